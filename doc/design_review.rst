@@ -1,0 +1,191 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : review findings on the Sukkur-PRE plan
+.. ----------------------------------------------------------------------------
+
+========================
+Sukkur-PRE Design Review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and worked only from the requirements and the plan. Each finding below was
+shown with a failing case. A second reading of the plan against the
+requirements gave findings S1 to S6. Every fix is carried in the Sukkur-PRE
+Interface Specification and the Sukkur-PRE Block Specification, and each
+finding names the test or run that covers it. A covering entry marked "open"
+has not been run yet.
+
+1 Findings
+==========
+
+The findings are listed in the table. Severity is S (serious) or M (minor).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 4 30 28
+
+   * - ID
+     - Failing case
+     - Sev
+     - Fix
+     - Covered by
+   * - R1
+     - The save counted beats, not source cycles. Run in series it took
+       4,740 cycles, over the 4,600 limit before the tail.
+     - S
+     - Slot, warp-state and unpaired record beats are assembled in the
+       background and slipped into the register-file stream. The tail is
+       bounded by a 32-cycle acknowledgement. The budget is recomputed for
+       448, 512 and 640 entries.
+     - Bench run workload (FIGURE save_cycles); Block Specification 6.1 for
+       the bound at 640
+   * - R2
+     - Tag 17 at cycle t and a new record 17 at t+1. The record path was a
+       stage shorter, so the old tag marked the new load returned and it was
+       never replayed.
+     - S
+     - Records reach the state at the tag's stage. A record beats a
+       same-entry tag there. An issue beats a same-cycle completion of its
+       slot.
+     - Pipeline protocol model; bench run reuse
+   * - R3
+     - No common cut of the register file, bitmap and warp state. A return
+       applied at F-1 had its data written after the first row read.
+     - S
+     - iss_stop_ack waits for non-memory write-back. The load-store unit
+       writes applied returns within 8 cycles. The cut follows at least
+       CUT_DELAY cycles after the freeze point. A later completion is an
+       error.
+     - Bench run reuse
+   * - R4
+     - An aborted save left the old valid header, and a restore loaded a
+       mixed context.
+     - S
+     - The first write of every save invalidates the header. Body writes
+       wait for its acknowledgement.
+     - Bench run abort
+   * - R5
+     - A reset of clk_cu alone was undefined at ports without a ready.
+     - S
+     - rst_cu_n resets the issue stage, load-store unit and L1 port too.
+       iss_ready and lsu_ready hold the senders off.
+     - Bench run cu_reset
+   * - R6
+     - Commands and the base were not ordered against a running command. A
+       back-to-back switch wrote the rest of save A into area B.
+     - S
+     - Packets run in arrival order, one at a time. The base is latched at a
+       command's start. A refused command gets an error event. STATUS
+       recovers the state after a front-end reset.
+     - Bench run commands
+   * - R7
+     - With a registered ready the replay port duplicated a replay or ran at
+       one every two cycles.
+     - S
+     - The replay port is credit-based.
+     - Bench run replay
+   * - R8
+     - A 12 um staging channel could not hold its cells and hold buffers.
+     - S
+     - Staging channels of at least 24 um, port registers at the channel
+       mouths, shared write-data flops a record pair, hold cells budgeted.
+     - Trial placement, channel utilization and congestion map
+   * - R9
+     - Long-axis wiring overflowed the spine with the staging banks at the
+       west end.
+     - S
+     - Staging pairs in the north centre above the L1 mux and the mem_ pins.
+     - Trial placement, congestion map
+   * - R10
+     - A west-fed clock trunk spread port-register arrivals by 200 ps.
+     - S
+     - Unbranched run to the block centre, balanced tree from there, unit
+       clock gates at equal depth.
+     - Clock-tree run, port skew at SS and FF
+   * - R11
+     - A synchronous reset behind a closed clock gate leaves the state
+       random.
+     - M
+     - Every gate enable is forced on in reset.
+     - Four-state reset simulation
+   * - R12
+     - Scan stitching could make a synchroniser's first stage feed another
+       chain flop.
+     - M
+     - Stage 1 feeds stage 2 on the chain, and no chain ends on a first
+       stage.
+     - Floorplan and scan check; crossings check
+   * - R13
+     - The 620 ps figure after a macro left out OCV.
+     - M
+     - The figure is about 590 ps, and macro-path figures are estimates.
+     - Block Specification 6.2
+   * - R14
+     - M6 and M8 both run horizontally, and a feed over every strap shows
+       little drop.
+     - M
+     - Short M7 straps join M6 to M8. Each bump is modelled as its pad area
+       on M9.
+     - IR-drop run with stated sources
+   * - R15
+     - A packet accepted in the clk_fe cycles after rst_cu_n falls is lost.
+     - M
+     - Replaced by S5.
+     - Bench run pkt_reset
+   * - R16
+     - The engine's share of the credit loop was not stated.
+     - M
+     - MEM_CREDITS covers an L1 credit return of 26 cycles.
+     - Bench run workload, L1 model at 26 cycles
+   * - R17
+     - At 448 or 576 entries one record bank has no partner.
+     - M
+     - The unpaired bank is read in the background.
+     - Block Specification 6.1 (SB_ENTRIES is 512, so no bank is unpaired)
+   * - R18
+     - Low halves returned back to back stall the register-file writer.
+     - M
+     - Response writes take priority, and the writer reads whichever pair is
+       free into a holding register.
+     - Bench run restore_order
+   * - S1
+     - Sixty-four returns at four a cycle need 32 completion cycles at two a
+       cycle, so completions arrive after the cut and restored warps hang.
+     - S
+     - The cut also waits for iss_cmpl_idle, which the issue stage holds low
+       while a completion of an applied return is unreported.
+     - Bench run completion_burst
+   * - S2
+     - A load outstanding at the freeze is replayed after a younger store of
+       its warp to the same word has completed, and reads the new value.
+     - S
+     - The load-store unit holds a store behind older loads to the same
+       words, cancels a held store at the stop, and the slot is issued again
+       after the restore (Interface Specification 8, item 3).
+     - Bench run ordering
+   * - S3
+     - A load spanning two lines completes after the first replay, before
+       the second line returns.
+     - S
+     - The load-store unit counts replayed loads by warp and register
+       (Interface Specification 8, item 4).
+     - Bench run ordering
+   * - S4
+     - A preempt queued behind a restore takes the old iss_stop_ack as its
+       own.
+     - S
+     - Four-phase handshake. A restore ends only once iss_stop_ack is seen
+       low, and iss_stop_req rises only while it is low.
+     - Message protocol model; bench run ordering
+   * - S5
+     - The packet port accepts packets while the clk_cu logic is in reset.
+     - M
+     - The clk_cu logic enters reset only after pkt_in_ready has been low for
+       two clk_fe cycles.
+     - Bench run pkt_reset
+   * - S6
+     - Eight replay credits sustain only 0.67 replays a cycle with a 6-cycle
+       credit return.
+     - M
+     - LSU_RPL_CREDITS is 16, and the load-store unit returns a credit
+       within 10 cycles.
+     - Bench run replay

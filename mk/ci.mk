@@ -1,0 +1,16 @@
+# ----------------------------------------------------------------------------
+# ci.mk : continuous-integration targets
+# ----------------------------------------------------------------------------
+SIGNOFF_CONFIG := signoff/sukkur_pre.toml
+
+.PHONY: ci ci-function ci-early
+
+# Lock, design, bench and mutants on the RTL
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/function
+
+# Constraints and taps on the placed database
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb --out build/ci/early
+
+ci: ci-function refmodel-test ci-flow ci-early check-floorplan
