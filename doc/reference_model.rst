@@ -58,7 +58,7 @@ Lines       4404   4436   4469   4501
 
 The checker reads a port trace on standard input and exits with status 0
 only when every checked line agrees with the model and the trace contains at
-least one TRACE line::
+least one MEMW, MEMR, RPL or EVT line::
 
     python3 model/pre_model.py check [--entries N] < trace.txt
 

@@ -932,6 +932,8 @@ class TraceChecker:
 
         if self.stats["trace"] == 0:
             self.error(0, "no TRACE lines in the input")
+        elif not (self.stats["writes"] or self.stats["reads"] or self.stats["replays"] or self.observed_events):
+            self.error(0, "trace has no MEMW, MEMR, RPL or EVT line to check")
         return not self.errors
 
     def summary(self):

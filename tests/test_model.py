@@ -551,6 +551,8 @@ def test_checker_rejects_unparsed_and_empty_input():
     assert not passed and "lower-case hex" in checker.errors[0]
     passed, checker = check(["# comment", "ok"])
     assert not passed and "no TRACE lines" in checker.errors[0]
+    passed, checker = check(["TRACE 1 REC 3 " + "0" * 64, "TRACE 2 RET 3"])
+    assert not passed and "no MEMW" in checker.errors[0]
 
 
 def test_command_line_exit_status():
