@@ -1,0 +1,275 @@
+// ----------------------------------------------------------------------------
+// pre_replay.sv : save-area addresses, restore read order and replay
+// ----------------------------------------------------------------------------
+module pre_replay #(
+  parameter int SB_ENTRIES      = 512,
+  parameter int IDX_W           = $clog2(SB_ENTRIES),
+  parameter int LSU_RPL_CREDITS = 16
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+
+  // Save-area address
+  input  logic [29:0]            base,
+  input  logic [12:0]            line_num,
+  output logic [41:0]            line_addr,
+
+  // Restore read order
+  input  logic                   seq_begin,
+  output logic                   seq_valid,
+  output logic [12:0]            seq_line,
+  output logic [12:0]            seq_count,
+  input  logic                   seq_take,
+
+  // Replay
+  input  logic                   replay_begin,
+  output logic                   replay_done,
+  input  logic [SB_ENTRIES-1:0]  outstanding,
+  output logic                   rpl_rd_valid,
+  output logic [IDX_W-1:0]       rpl_rd_entry,
+  input  logic [511:0]           rec_rd_data,
+
+  // Load-store replay port
+  output logic                   lsu_rpl_valid,
+  output logic [IDX_W-1:0]       lsu_rpl_index,
+  output logic [255:0]           lsu_rpl_data,
+  input  logic                   lsu_rpl_credit
+);
+
+  import pre_pkg::*;
+
+  localparam int GROUPS  = SB_ENTRIES / 64;
+  localparam int GROUP_W = $clog2(GROUPS);
+  localparam int CRED_W  = $clog2(LSU_RPL_CREDITS + 1);
+
+  // ==========================================================================
+  // Save-area address
+  // ==========================================================================
+  // The base is aligned to 4 KB, so only its upper 30 bits take a carry.
+  assign line_addr = {base + 30'(line_num[12:6]), line_num[5:0], 6'b0};
+
+  // ==========================================================================
+  // Restore read order
+  // ==========================================================================
+  localparam int Q_REC    = seq_rec(SB_ENTRIES);
+  localparam int Q_STATE  = seq_state(SB_ENTRIES);
+  localparam int Q_BITMAP = seq_bitmap(SB_ENTRIES);
+  localparam int Q_SLOT   = seq_slot(SB_ENTRIES);
+  localparam int Q_WS     = seq_ws(SB_ENTRIES);
+  localparam int Q_TOTAL  = seq_total(SB_ENTRIES);
+
+  logic          seq_active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seq_active <= 1'b0;
+      seq_count  <= '0;
+    end else if (seq_begin) begin
+      seq_active <= 1'b1;
+      seq_count  <= '0;
+    end else if (seq_take) begin
+      seq_count <= seq_count + 1'b1;
+      if (seq_count == 13'(Q_TOTAL - 1)) begin
+        seq_active <= 1'b0;
+      end
+    end
+  end
+
+  assign seq_valid = seq_active;
+
+  always_comb begin
+    if (seq_count < 13'(Q_REC)) begin
+      seq_line = 13'(line_rf(SB_ENTRIES)) + seq_count;
+    end else if (seq_count < 13'(Q_STATE)) begin
+      seq_line = 13'(line_rec(SB_ENTRIES) - Q_REC) + seq_count;
+    end else if (seq_count < 13'(Q_BITMAP)) begin
+      seq_line = 13'(line_state(SB_ENTRIES) - Q_STATE) + seq_count;
+    end else if (seq_count < 13'(Q_SLOT)) begin
+      seq_line = 13'(line_bitmap(SB_ENTRIES));
+    end else if (seq_count < 13'(Q_WS)) begin
+      seq_line = 13'(line_slot(SB_ENTRIES) - Q_SLOT) + seq_count;
+    end else begin
+      seq_line = 13'(line_ws(SB_ENTRIES) - Q_WS) + seq_count;
+    end
+  end
+
+  // ==========================================================================
+  // Replay credits
+  // ==========================================================================
+  logic              credit_q;
+  logic [CRED_W-1:0] credits;
+  logic              credit_ok;
+  logic              issue;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_q <= 1'b0;
+    end else begin
+      credit_q <= lsu_rpl_credit;
+    end
+  end
+
+  assign credit_ok = (credits != '0) | credit_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits <= CRED_W'(LSU_RPL_CREDITS);
+    end else begin
+      credits <= credits + CRED_W'(credit_q) - CRED_W'(issue);
+    end
+  end
+
+  // ==========================================================================
+  // Outstanding-entry scan
+  // ==========================================================================
+  // Level one keeps a flag for every 64-entry group, level two a copy of
+  // the group being replayed. The next group is loaded in the cycle in which
+  // the current copy runs empty, so the scan issues one entry every cycle.
+  logic [GROUPS-1:0]  group_pending;
+  logic               snapping;
+  logic               scanning;
+  logic               current_valid;
+  logic [GROUP_W-1:0] current_group;
+  logic [63:0]        current_bits;
+  logic [63:0]        lowest;
+  logic [5:0]         lowest_index;
+  logic [63:0]        remaining;
+  logic               next_found;
+  logic [GROUP_W-1:0] next_group;
+  logic [63:0]        next_bits;
+  logic               load_next;
+
+  always_comb begin
+    next_found = 1'b0;
+    next_group = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_pending[g]) begin
+        next_found = 1'b1;
+        next_group = GROUP_W'(g);
+      end
+    end
+  end
+
+  always_comb begin
+    next_bits = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (next_group == GROUP_W'(g)) begin
+        next_bits = outstanding[64*g +: 64];
+      end
+    end
+  end
+
+  assign lowest = current_bits & (~current_bits + 64'd1);
+
+  always_comb begin
+    lowest_index = '0;
+    for (int b = 0; b < 64; b++) begin
+      if (lowest[b]) begin
+        lowest_index = 6'(b);
+      end
+    end
+  end
+
+  assign issue     = scanning & current_valid & credit_ok;
+  assign remaining = current_bits & ~lowest;
+  assign load_next = scanning & next_found & (~current_valid | (issue & (remaining == '0)));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snapping      <= 1'b0;
+      scanning      <= 1'b0;
+      current_valid <= 1'b0;
+      group_pending <= '0;
+    end else if (replay_begin) begin
+      snapping      <= 1'b1;
+      scanning      <= 1'b0;
+      current_valid <= 1'b0;
+    end else if (snapping) begin
+      snapping <= 1'b0;
+      scanning <= 1'b1;
+      for (int g = 0; g < GROUPS; g++) begin
+        group_pending[g] <= |outstanding[64*g +: 64];
+      end
+    end else if (scanning) begin
+      if (load_next) begin
+        current_valid              <= 1'b1;
+        group_pending[next_group]  <= 1'b0;
+      end else if (issue && remaining == '0) begin
+        current_valid <= 1'b0;
+      end
+      if (!current_valid && !next_found) begin
+        scanning <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_next) begin
+      current_group <= next_group;
+      current_bits  <= next_bits;
+    end else if (issue) begin
+      current_bits <= remaining;
+    end
+  end
+
+  assign rpl_rd_valid = issue;
+  assign rpl_rd_entry = IDX_W'({current_group, lowest_index});
+
+  // ==========================================================================
+  // Replay port
+  // ==========================================================================
+  // The record reaches the scoreboard's read register three cycles after
+  // the issue, and the port register one cycle after that.
+  logic [2:0]       pipe_valid;
+  logic [IDX_W-1:0] pipe_entry [3];
+  logic             data_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pipe_valid    <= '0;
+      lsu_rpl_valid <= 1'b0;
+    end else begin
+      pipe_valid    <= {pipe_valid[1:0], issue};
+      lsu_rpl_valid <= pipe_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_entry[0] <= rpl_rd_entry;
+    pipe_entry[1] <= pipe_entry[0];
+    pipe_entry[2] <= pipe_entry[1];
+    lsu_rpl_index <= pipe_entry[2];
+  end
+
+  pre_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (rst | pipe_valid[2]),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    lsu_rpl_data <= pipe_entry[2][0] ? rec_rd_data[511:256] : rec_rd_data[255:0];
+  end
+
+  logic             replay_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst || replay_done) begin
+      replay_armed <= 1'b0;
+    end else if (replay_begin) begin
+      replay_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replay_done <= 1'b0;
+    end else begin
+      replay_done <= ~replay_begin & ~snapping & ~scanning & ~replay_done &
+                     (pipe_valid == '0) & ~lsu_rpl_valid & replay_armed;
+    end
+  end
+
+endmodule

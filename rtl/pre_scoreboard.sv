@@ -1,0 +1,350 @@
+// ----------------------------------------------------------------------------
+// pre_scoreboard.sv : outstanding-load scoreboard and freeze gate
+// ----------------------------------------------------------------------------
+module pre_scoreboard #(
+  parameter int SB_ENTRIES = 512,
+  parameter int IDX_W      = $clog2(SB_ENTRIES)
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+
+  // Load-store port
+  input  logic                   lsu_rec_valid,
+  input  logic [IDX_W-1:0]       lsu_rec_index,
+  input  logic [255:0]           lsu_rec_data,
+  input  logic [3:0]             lsu_ret_valid,
+  input  logic [4*IDX_W-1:0]     lsu_ret_tag,
+  input  logic                   discard,
+  input  logic                   stop_ack_q,
+  output logic                   rec_late,
+
+  // Reads for the save and the replay
+  input  logic                   line_rd_valid,
+  input  logic [IDX_W-2:0]       line_rd_index,
+  input  logic                   state_rd_valid,
+  input  logic [1:0]             state_rd_line,
+  input  logic                   rpl_rd_valid,
+  input  logic [IDX_W-1:0]       rpl_rd_entry,
+  output logic [511:0]           rd_data,
+
+  // Restore
+  input  logic                   rs_rec_valid,
+  input  logic [IDX_W-1:0]       rs_rec_entry,
+  input  logic [255:0]           rs_rec_data,
+  input  logic                   st_load_valid,
+  input  logic [1:0]             st_load_line,
+  input  logic [511:0]           st_load_data,
+
+  output logic [SB_ENTRIES-1:0]  outstanding
+);
+
+  import pre_pkg::*;
+
+  localparam int PAIRS       = SB_ENTRIES / 128;
+  localparam int PAIR_W      = (PAIRS > 1) ? $clog2(PAIRS) : 1;
+  localparam int ST_LINES    = state_lines(SB_ENTRIES);
+  localparam int HIGH_W      = IDX_W - 6;
+  localparam int HIGH_N      = 1 << HIGH_W;
+
+  // An odd record-bank count (448 or 576 entries) has no pair for its last
+  // bank and is not built.
+  if (SB_ENTRIES % 128 != 0) begin : g_odd_banks
+    pre_scoreboard_needs_even_record_banks u_unsupported ();
+  end
+
+  // ==========================================================================
+  // Stage 1, port registers
+  // ==========================================================================
+  logic               rec_valid_p;
+  logic [IDX_W-1:0]   rec_index_p;
+  logic [255:0]       rec_data_p;
+  logic [3:0]         ret_valid_p;
+  logic [4*IDX_W-1:0] ret_tag_p;
+  logic               gate_p;
+  logic               rec_ok_p;
+  logic [3:0]         ret_ok_p;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_valid_p <= 1'b0;
+      ret_valid_p <= '0;
+      gate_p      <= 1'b0;
+    end else begin
+      rec_valid_p <= lsu_rec_valid;
+      ret_valid_p <= lsu_ret_valid;
+      gate_p      <= discard;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rec_index_p <= lsu_rec_index;
+    rec_data_p  <= lsu_rec_data;
+    ret_tag_p   <= lsu_ret_tag;
+  end
+
+  // The freeze gate travels with the tags: gate_p is lsu_ret_discard as it
+  // was at the port in the tag's own cycle, applied here to the four valid
+  // bits so that it does not fan out to the state flops.
+  assign rec_ok_p = rec_valid_p & ~stop_ack_q;
+  assign rec_late = rec_valid_p & stop_ack_q;
+  assign ret_ok_p = ret_valid_p & {4{~gate_p}};
+
+  // ==========================================================================
+  // Stage 2, decode to one-hot
+  // ==========================================================================
+  function automatic logic [SB_ENTRIES-1:0] decode(input logic [IDX_W-1:0] index, input logic valid);
+    logic [7:0]        low;
+    logic [7:0]        mid;
+    logic [HIGH_N-1:0] high;
+    logic [SB_ENTRIES-1:0] hot;
+    low  = 8'd1 << index[2:0];
+    mid  = 8'd1 << index[5:3];
+    high = HIGH_N'(valid) << index[IDX_W-1:6];
+    for (int e = 0; e < SB_ENTRIES; e++) begin
+      hot[e] = low[e % 8] & mid[(e / 8) % 8] & high[e / 64];
+    end
+    return hot;
+  endfunction
+
+  logic [SB_ENTRIES-1:0] rec_hot_d;
+  logic [SB_ENTRIES-1:0] tag_hot_d;
+  logic                  any_p;
+  logic                  any_d;
+  logic                  decode_clk;
+  logic [SB_ENTRIES-1:0] tag_hot;
+
+  assign any_p = rec_ok_p | (|ret_ok_p);
+
+  always_comb begin
+    tag_hot = '0;
+    for (int k = 0; k < 4; k++) begin
+      tag_hot = tag_hot | decode(ret_tag_p[IDX_W*k +: IDX_W], ret_ok_p[k]);
+    end
+  end
+
+  pre_clock_gate u_decode_gate (
+    .clk       (clk),
+    .enable    (rst | any_p | any_d),
+    .scan_en   (scan_en),
+    .gated_clk (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    if (rst) begin
+      rec_hot_d <= '0;
+      tag_hot_d <= '0;
+      any_d     <= 1'b0;
+    end else begin
+      rec_hot_d <= decode(rec_index_p, rec_ok_p);
+      tag_hot_d <= tag_hot;
+      any_d     <= any_p;
+    end
+  end
+
+  // ==========================================================================
+  // Stage 3, merge and apply
+  // ==========================================================================
+  logic [SB_ENTRIES-1:0]        valid;
+  logic [SB_ENTRIES-1:0]        returned;
+  logic [ST_LINES*LINE_W-1:0]   state_vector;
+  logic [ST_LINES*LINE_W-1:0]   load_vector;
+  logic [ST_LINES*LINE_W-1:0]   load_select;
+  logic                         state_clk;
+
+  assign state_vector = {{(ST_LINES * LINE_W - 2 * SB_ENTRIES){1'b0}}, returned, valid};
+
+  always_comb begin
+    for (int j = 0; j < ST_LINES; j++) begin
+      load_vector[LINE_W*j +: LINE_W] = st_load_data;
+      load_select[LINE_W*j +: LINE_W] = {LINE_W{st_load_valid && st_load_line == 2'(j)}};
+    end
+  end
+
+  pre_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (rst | any_d | st_load_valid),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  // A record beats a tag of the same entry in the same stage, because that
+  // tag can only belong to the entry's previous load.
+  always_ff @(posedge state_clk) begin
+    for (int e = 0; e < SB_ENTRIES; e++) begin
+      if (rst) begin
+        valid[e]    <= 1'b0;
+        returned[e] <= 1'b0;
+      end else begin
+        if (load_select[e]) begin
+          valid[e] <= load_vector[e];
+        end else if (rec_hot_d[e]) begin
+          valid[e] <= 1'b1;
+        end
+        if (load_select[SB_ENTRIES + e]) begin
+          returned[e] <= load_vector[SB_ENTRIES + e];
+        end else if (rec_hot_d[e]) begin
+          returned[e] <= 1'b0;
+        end else if (tag_hot_d[e]) begin
+          returned[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign outstanding = valid & ~returned;
+
+  // ==========================================================================
+  // Record banks
+  // ==========================================================================
+  // Entry e lives in pair e / 128, bank e[0], row e[6:1], so a save line
+  // (entries 2k and 2k+1) is one row of one pair. The two banks of a pair
+  // share their write-data flops, since only one is written in a cycle.
+  logic               wr_valid;
+  logic [IDX_W-1:0]   wr_entry;
+  logic [255:0]       wr_data;
+
+  assign wr_valid = rec_ok_p | rs_rec_valid;
+  assign wr_entry = rs_rec_valid ? rs_rec_entry : rec_index_p;
+  assign wr_data  = rs_rec_valid ? rs_rec_data : rec_data_p;
+
+  logic [PAIR_W-1:0]  rd_pair;
+  logic [5:0]         rd_row;
+  logic [1:0]         rd_banks;
+
+  always_comb begin
+    if (rpl_rd_valid) begin
+      rd_pair  = PAIR_W'(rpl_rd_entry >> 7);
+      rd_row   = rpl_rd_entry[6:1];
+      rd_banks = rpl_rd_entry[0] ? 2'b10 : 2'b01;
+    end else begin
+      rd_pair  = PAIR_W'(line_rd_index >> 6);
+      rd_row   = line_rd_index[5:0];
+      rd_banks = {2{line_rd_valid}};
+    end
+  end
+
+  logic [511:0] pair_rdata [PAIRS];
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    logic          ce0;
+    logic          ce1;
+    logic          we0;
+    logic          we1;
+    logic [5:0]    addr;
+    logic [255:0]  wdata;
+    logic          write_here;
+    logic          read_here;
+    logic          wdata_clk;
+
+    assign write_here = wr_valid && (wr_entry >> 7) == IDX_W'(p);
+    assign read_here  = (rpl_rd_valid || line_rd_valid) && rd_pair == PAIR_W'(p);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        ce0 <= 1'b0;
+        ce1 <= 1'b0;
+        we0 <= 1'b0;
+        we1 <= 1'b0;
+      end else begin
+        ce0 <= (write_here & ~wr_entry[0]) | (read_here & rd_banks[0]);
+        ce1 <= (write_here & wr_entry[0]) | (read_here & rd_banks[1]);
+        we0 <= write_here & ~wr_entry[0];
+        we1 <= write_here & wr_entry[0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_here) begin
+        addr <= wr_entry[6:1];
+      end else begin
+        addr <= rd_row;
+      end
+    end
+
+    pre_clock_gate u_wdata_gate (
+      .clk       (clk),
+      .enable    (rst | write_here),
+      .scan_en   (scan_en),
+      .gated_clk (wdata_clk)
+    );
+
+    always_ff @(posedge wdata_clk) begin
+      wdata <= wr_data;
+    end
+
+    pre_sram_64x256 u_bank0 (
+      .clk   (clk),
+      .ce    (ce0),
+      .we    (we0),
+      .addr  (addr),
+      .wdata (wdata),
+      .rdata (pair_rdata[p][255:0])
+    );
+
+    pre_sram_64x256 u_bank1 (
+      .clk   (clk),
+      .ce    (ce1),
+      .we    (we1),
+      .addr  (addr),
+      .wdata (wdata),
+      .rdata (pair_rdata[p][511:256])
+    );
+  end
+
+  // ==========================================================================
+  // Read register
+  // ==========================================================================
+  logic [1:0]         rd_pipe;
+  logic [1:0]         state_pipe;
+  logic [PAIR_W-1:0]  pair_d1;
+  logic [PAIR_W-1:0]  pair_d2;
+  logic [1:0]         state_line_d1;
+  logic [1:0]         state_line_d2;
+  logic               rd_clk;
+  logic [511:0]       pair_mux;
+  logic [511:0]       state_mux;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_pipe    <= '0;
+      state_pipe <= '0;
+    end else begin
+      rd_pipe    <= {rd_pipe[0], rpl_rd_valid | line_rd_valid};
+      state_pipe <= {state_pipe[0], state_rd_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_d1       <= rd_pair;
+    pair_d2       <= pair_d1;
+    state_line_d1 <= state_rd_line;
+    state_line_d2 <= state_line_d1;
+  end
+
+  always_comb begin
+    pair_mux = '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      pair_mux = pair_mux | (pair_rdata[p] & {512{pair_d2 == PAIR_W'(p)}});
+    end
+  end
+
+  always_comb begin
+    state_mux = '0;
+    for (int j = 0; j < ST_LINES; j++) begin
+      state_mux = state_mux | (state_vector[LINE_W*j +: LINE_W] & {512{state_line_d2 == 2'(j)}});
+    end
+  end
+
+  pre_clock_gate u_rd_gate (
+    .clk       (clk),
+    .enable    (rst | rd_pipe[1] | state_pipe[1]),
+    .scan_en   (scan_en),
+    .gated_clk (rd_clk)
+  );
+
+  always_ff @(posedge rd_clk) begin
+    rd_data <= state_pipe[1] ? state_mux : pair_mux;
+  end
+
+endmodule
