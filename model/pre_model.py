@@ -494,6 +494,7 @@ class TraceChecker:
         self.observed_events = []
         self.errors = []
         self.stop_ack = False
+        self.stop_ack_since = None
         self.discard = False
         self.idle_changes = []
         self.capture_blocked = False
@@ -578,6 +579,7 @@ class TraceChecker:
             if self.save is None and self.restore is None and self.engine.state == RUN:
                 self.start("save", line_no)
             self.stop_ack = value
+            self.stop_ack_since = cycle
             if self.save is not None and self.save.stop_ack_cycle is None:
                 self.save.stop_ack_cycle = cycle
             return
@@ -610,8 +612,9 @@ class TraceChecker:
     def scoreboard_cycle(self, cycle, kinds):
         tags = [values[0] for _, values in kinds.get("RET", [])]
         record = None
+        # A record in the first cycle of iss_stop_ack is not yet after it.
         for line_no, (index, data) in kinds.get("REC", []):
-            if not self.stop_ack:
+            if not self.stop_ack or cycle == self.stop_ack_since:
                 record = (index, data)
             elif self.save is not None and self.save.protocol_record is None:
                 self.save.protocol_record = line_no

@@ -371,6 +371,9 @@ class Session:
         # save
         self.memw(20, 0, self.header(False))
         put(25, "STOPACK", 1)
+        if "record_at_stop" in self.variants:
+            put(25, "REC", 60, hex_of(self.record(60), 64))
+            records[60] = self.record(60)
         if "record_after_stop" in self.variants:
             put(26, "REC", 60, hex_of(self.record(60), 64))
         put(27, "RET", 100)
@@ -379,7 +382,7 @@ class Session:
         put(29, "RET", 3)
         put(30, "CMPL", 5)
 
-        valid = {3, 17, high, 41, 100}
+        valid = {3, 17, high, 41, 100} | ({60} if "record_at_stop" in self.variants else set())
         returned = {17, 40, 100}
         if "tag_at_freeze" in self.variants:
             returned.add(high)
@@ -480,6 +483,12 @@ def test_checker_passes_a_correct_session(entries):
     assert checker.stats["saves"] == 1 and checker.stats["restores"] == 1
     assert checker.stats["writes"] == Session(entries).total + 1
     assert checker.stats["replays"] == 3
+
+
+def test_checker_takes_a_record_in_the_first_cycle_of_stop_ack():
+    passed, checker = check(Session(512, ["record_at_stop"]).build())
+    assert passed, checker.errors
+    assert checker.stats["replays"] == 4
 
 
 def test_checker_passes_protocol_error_sessions():
