@@ -52,8 +52,8 @@ so every update reaches the state flops in port order.
 =====  =================  ===========================================================
 Stage  Registers          Work
 =====  =================  ===========================================================
-1      port registers     record, tags, lsu_ret_discard as it was at the port, and
-                          iss_stop_ack as it was at the port
+1      port registers     record, tags, and lsu_ret_discard and iss_stop_ack as they
+                          were at the port
 2      decode registers   one-hot record vector and the OR of the four tag vectors
 3      valid, returned    merge and apply, a record over a tag of the same entry
 =====  =================  ===========================================================
@@ -66,7 +66,8 @@ three predecoded fields (three, three and IDX_W - 6 bits), so that a state
 flop sees one AND3 per tag. The decode registers are gated and are cleared by
 the first idle cycle after an update.
 
-A record presented while iss_stop_ack was high at the port is dropped and
+A record presented in the first cycle of iss_stop_ack is applied. A record
+presented in a later cycle in which iss_stop_ack is high is dropped and
 reported to control, which raises the PROTOCOL error during a save. The state
 that the save writes is final two cycles after the freeze point F, and the
 record and state lines start at F + 3.
@@ -178,8 +179,9 @@ as on the L1 port, with LSU_RPL_CREDITS at reset.
 
 The slot banks are written one cycle after the issue port register. The
 bitmap is set by an issue and cleared by up to two completions, and an issue
-wins over a completion of its slot. From the cut the bitmap is frozen, and a
-completion then is reported as a PROTOCOL error. The bitmap stays frozen
+wins over a completion of its slot. A completion presented in the cut cycle
+is applied. From the next cycle the bitmap is frozen, and a completion then
+is reported as a PROTOCOL error. The bitmap stays frozen
 until iss_stop_req falls at the end of a restore.
 
 From the cut the slot banks are read four slots at a time into the slot-line

@@ -64,6 +64,7 @@ module pre_scoreboard #(
   logic               gate_p;
   logic               rec_ok_p;
   logic [3:0]         ret_ok_p;
+  logic               stop_ack_d;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -78,16 +79,26 @@ module pre_scoreboard #(
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      stop_ack_d <= 1'b0;
+    end else begin
+      stop_ack_d <= stop_ack_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     rec_index_p <= lsu_rec_index;
     rec_data_p  <= lsu_rec_data;
     ret_tag_p   <= lsu_ret_tag;
   end
 
-  // The freeze gate travels with the tags: gate_p is lsu_ret_discard as it
-  // was at the port in the tag's own cycle, applied here to the four valid
-  // bits so that it does not fan out to the state flops.
-  assign rec_ok_p = rec_valid_p & ~stop_ack_q;
-  assign rec_late = rec_valid_p & stop_ack_q;
+  // A record in the first cycle of iss_stop_ack is still applied, and only
+  // a later one is dropped as late. The freeze gate travels with the tags:
+  // gate_p is lsu_ret_discard as it was at the port in the tag's own cycle,
+  // applied here to the four valid bits so that it does not fan out to the
+  // state flops.
+  assign rec_late = rec_valid_p & stop_ack_q & stop_ack_d;
+  assign rec_ok_p = rec_valid_p & ~rec_late;
   assign ret_ok_p = ret_valid_p & {4{~gate_p}};
 
   // ==========================================================================

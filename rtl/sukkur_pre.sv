@@ -423,7 +423,7 @@ module sukkur_pre #(
     .iss_inst_wr_valid (iss_inst_wr_valid),
     .iss_inst_wr_slot  (iss_inst_wr_slot),
     .iss_inst_wr_data  (iss_inst_wr_data),
-    .cmpl_frozen       (cut_now | cut_done),
+    .cmpl_frozen       (cut_done),
     .cmpl_late         (cmpl_late),
     .save_start        (cut_now),
     .slot_line_valid   (slot_line_valid),
