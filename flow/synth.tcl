@@ -110,7 +110,7 @@ foreach line [split $stat \n] {
     if {[regexp {Chip area for module '[^']*': ([0-9.]+)} $line -> value]} {
         set area $value
     }
-    if {![regexp {^\s+([0-9]+)\s+[0-9.]+\s+([A-Za-z0-9_]+)$} $line -> number cell]} {
+    if {![regexp {^\s+([0-9]+)\s+[0-9.E+-]+\s+([A-Za-z0-9_]+)$} $line -> number cell]} {
         continue
     }
     if {![string match *_ASAP7_75t_* $cell] && ![string match fakeram* $cell]} {

@@ -8,3 +8,47 @@ design  = "design.json"
 synth = "build/flow/1_synth.v"
 odb   = "build/flow/6_final.odb"
 gds   = "build/flow/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/sukkur_pre_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sukkur_pre_shift.sdc"]
+
+[timing]
+max_delay_ns = 0.9          # crossing and reset bound, below the 937.5 ps period
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The platform ships no model for two of the four, so all four use the
+# project's own.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched by placement, after synthesis"
