@@ -24,6 +24,34 @@ sdc  = ["constraints/sukkur_pre_shift.sdc"]
 max_delay_ns = 0.9          # crossing and reset bound, below the 937.5 ps period
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Flat synthesis names a pointer or flag register after any of the nets that
+# it drives, and merges the equal alive-flag synchronisers of the two FIFOs,
+# so the entries name sources and first stages by pattern.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_cu_n", "rst_fe_n"]
+reason = "reset pins, asynchronous by the specification, each synchronised in both clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_packet.u_*_fifo.*"]
+to     = ["u_packet.u_*_fifo.u_*_ptr_sync.stage1*"]
+reason = "Gray-coded FIFO pointers, of which one bit changes at each push or pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_packet.u_*_fifo.*"]
+to     = ["u_packet.u_*_fifo.u_*_alive_sync.stage1*"]
+reason = "alive flag of each FIFO half, a level that holds for the whole reset window"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_packet.u_*_fifo.mem*"]
+reason = "FIFO words, written before the write pointer that releases them and read only once that pointer has passed its synchroniser"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 # The platform ships no model for two of the four, so all four use the
