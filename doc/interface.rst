@@ -404,8 +404,10 @@ SAVE_DONE is first valid at pkt_evt, in clk_cu cycles.
 4. The records and the state are written. The cut is the first cycle, at
    least CUT_DELAY cycles after F, in which iss_cmpl_idle is high at the
    port. At the cut the in-flight bitmap is sampled, the warp state is read
-   over iss_ws, and the register-file stream starts. A record write after
-   iss_stop_ack, and a completion after the cut, is a PROTOCOL error.
+   over iss_ws, and the register-file stream starts. A record presented in
+   the first cycle of iss_stop_ack is applied, and so is a completion
+   presented in the cut cycle. A record presented later in the save, and a
+   completion after the cut, is a PROTOCOL error.
 5. Register-file rows are read in order and written as two lines each. Slot,
    bitmap and warp-state lines are written among them. The order of lines on
    the port is free, since every line carries its address.
@@ -465,16 +467,25 @@ check them, and a compute unit that breaks one loses or corrupts a context.
 1. The load-store unit writes the register-file data of every applied return
    within 8 cycles of its tag. The register file shows a write to a read
    within 4 cycles.
-2. The issue stage holds iss_cmpl_idle low while it has a completion of an
-   applied return that it has not yet reported.
-3. The load-store unit holds a store or atomic behind its warp's older
-   outstanding loads to the same words. A store still held at iss_stop_ack
-   is cancelled, its slot stays in flight, and the issue stage issues it
-   again after the restore.
-4. After a restore the load-store unit counts the replayed loads of each
-   warp and destination register, and reports no replayed instruction
-   complete until iss_stop_req has fallen and its count is zero.
-5. The issue stage keeps iss_stop_ack high until iss_stop_req falls, and
-   lowers it within 16 cycles after that.
-6. L1 answers every request within 32 cycles, and returns a credit within 26
+2. The issue stage holds iss_cmpl_idle low while it has any completion that
+   it has not yet reported, a completion of an applied return or of a store
+   among them.
+3. The load-store unit holds a store behind its warp's older loads to the
+   same words until their return tags have been presented at lsu_ret. A
+   store still held at iss_stop_ack is cancelled, its slot stays in flight,
+   and the issue stage issues it again after the restore.
+4. An atomic that returns data is never replayed, so the issue stage raises
+   iss_stop_ack only once every atomic sent to L1 has returned, as for an
+   instruction that does not wait on memory.
+5. During a restore the load-store unit counts the replayed loads of each
+   warp and destination register. It reports no replayed instruction
+   complete before the fall of iss_stop_req that ends the restore, which it
+   latches, nor while the instruction's count is above zero.
+6. The issue stage keeps iss_stop_ack high until iss_stop_req falls, and
+   lowers it within 16 cycles after that. Issue resumes only after
+   iss_stop_ack has fallen.
+7. CUT_DELAY must cover the load-store unit's write bound and the register
+   file's read-after-write distance. Its reset value covers those of item 1,
+   and a smaller value loses register writes.
+8. L1 answers every request within 32 cycles, and returns a credit within 26
    cycles. The load-store unit returns a replay credit within 10 cycles.
