@@ -263,8 +263,8 @@ No.  Seen  Rule
 D1   port  iss_cmpl_idle is low while the issue stage holds any completion
            that it has not reported, a store's included (counterexample C4).
 D2   port  After a restore the issue stage issues nothing until it has
-           lowered iss_stop_ack. A record is a PROTOCOL error only from the
-           first cycle of iss_stop_ack in a save (counterexample C8).
+           lowered iss_stop_ack. A record is a PROTOCOL error only after
+           the first cycle of iss_stop_ack in a save (counterexample C8).
 D3   port  The load-store unit latches the fall of iss_stop_req after a
            restore. A later rise for a new preempt does not hold back the
            completion of a replayed load (counterexample C6).
