@@ -44,7 +44,39 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "sukkur_pre_tb",
+    "files": [
+      "models/fakeram7_64x256.sv",
+      "models/fakeram_256x64.sv",
+      "models/fakeram7_256x32.sv",
+      "models/fakeram7_128x64.sv",
+      "tb/sukkur_pre_tb_pkg.sv",
+      "tb/tb_register_file.sv",
+      "tb/tb_l1.sv",
+      "tb/tb_front_end.sv",
+      "tb/tb_issue_stage.sv",
+      "tb/tb_load_store.sv",
+      "tb/tb_scoreboard.sv",
+      "tb/sukkur_pre_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=reuse",
+      "+test=abort",
+      "+test=cu_reset",
+      "+test=commands",
+      "+test=replay",
+      "+test=pkt_reset",
+      "+test=restore_order",
+      "+test=resets +seed=7 +verilator+rand+reset+2",
+      "+test=completion_burst",
+      "+test=ordering"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/pre_model.py",
   "macros": [
