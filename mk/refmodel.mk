@@ -4,8 +4,8 @@
 REFMODEL_DIR     := build/refmodel
 REFMODEL_ENTRIES ?= 512
 
-# Workload run that prints the port trace on stdout
-TB_TRACE_RUN     ?= $(MAKE) --no-print-directory -s tb-workload TB_PLUSARGS=+trace
+# Workload run of the testbench, printing the port trace on stdout
+TB_TRACE_RUN     ?= $(BENCH_BIN) +test=workload +trace +period_ns=$(BENCH_PERIOD)
 
 .PHONY: refmodel-test model-check
 
@@ -16,7 +16,7 @@ refmodel-test:
 
 # pipefail, so that a failed simulation fails the target even when the
 # checker is given a partial trace
-model-check:
+model-check: bench-build
 	mkdir -p $(REFMODEL_DIR)
 	bash -o pipefail -c '$(TB_TRACE_RUN) | tee $(REFMODEL_DIR)/workload.trace \
 		| python3 model/pre_model.py check --entries $(REFMODEL_ENTRIES) \
