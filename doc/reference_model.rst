@@ -100,7 +100,8 @@ The checker applies the following checks.
    of the restored state in index order, each with its saved record, before
    iss_stop_ack falls.
 5. The events taken must be the model's events for the packets accepted,
-   in order.
+   in order. SAVE_DONE must be taken after the cycle of the valid header
+   write, and RESTORE_DONE not before the fall of iss_stop_ack.
 
 The summary line gives the count of saves, restores, refused restores,
 writes, reads, replays and events, and the longest span from the first cycle
@@ -161,6 +162,6 @@ generator written from the save-area table of the specification, and not
 from the model, produces full save and restore traces. The checker must pass
 them at all four sizes and with a PROTOCOL error, and must fail them when a
 tag at the freeze point is applied, a record line is wrong, two replays are
-swapped, an event is wrong, a body line is missing or the input is empty or
-unparsable. A run of ``make refmodel-test`` on this version passed all 44
+swapped, an event is wrong or early, a body line is missing or the input
+is empty or unparsable. A run of ``make refmodel-test`` on this version passed all 45
 tests.

@@ -505,6 +505,9 @@ class TraceChecker:
                       "replays": 0, "trace": 0}
         self.save_cycles = []
 
+    def expect(self, events, packet_line, start=None, earliest=None):
+        self.expected_events.extend((event, packet_line, start, earliest) for event in events)
+
     def error(self, line_no, message):
         self.errors.append(f"line {line_no}: {message}" if line_no else message)
 
@@ -649,7 +652,7 @@ class TraceChecker:
         while self.pending:
             packet_line, word = self.pending.popleft()
             events, action = self.engine.execute(word)
-            self.expected_events.extend((event, packet_line) for event in events)
+            self.expect(events, packet_line)
             if action == "save":
                 self.save = SaveRun(self.engine.active_base, packet_line)
                 self.freeze = FreezeGate()
@@ -664,7 +667,7 @@ class TraceChecker:
         while self.pending and self.save is None and self.restore is None:
             packet_line, word = self.pending.popleft()
             events, action = self.engine.execute(word)
-            self.expected_events.extend((event, packet_line) for event in events)
+            self.expect(events, packet_line)
             if action == "save":
                 self.error(packet_line, "PREEMPT accepted in RUN but no save followed")
             elif action == "restore":
@@ -795,8 +798,8 @@ class TraceChecker:
         if save.stop_ack_cycle is None:
             self.error(line_no, "save finished without iss_stop_ack")
         events = self.engine.finish_save(protocol)
-        self.expected_events.extend((event, save.line_no) for event in events[:-1])
-        self.expected_events.append((events[-1], save.line_no, save.stop_ack_cycle))
+        self.expect(events[:-1], save.line_no)
+        self.expect(events[-1:], save.line_no, start=save.stop_ack_cycle, earliest=cycle + 1)
         self.capture.bitmap = bitmap
         self.capture_blocked = True
         self.stats["saves"] += 1
@@ -852,7 +855,7 @@ class TraceChecker:
             restore.header_read = True
             if not self.layout.header_accepted(self.read_line(restore.base, 0)):
                 events = self.engine.reject_header()
-                self.expected_events.extend((event, restore.line_no) for event in events)
+                self.expect(events, restore.line_no)
                 self.stats["refused"] += 1
                 self.restore = None
             return
@@ -902,7 +905,7 @@ class TraceChecker:
             self.error(line_no, "iss_stop_ack fell before lsu_ret_discard fell")
         elif restore.next != len(restore.expected):
             self.error(line_no, f"iss_stop_ack fell after {restore.next} of {len(restore.expected)} replays")
-        self.expected_events.extend((event, restore.line_no) for event in self.engine.finish_restore())
+        self.expect(self.engine.finish_restore(), restore.line_no, earliest=cycle)
         self.stats["restores"] += 1
         self.restore = None
         self.capture_blocked = False
@@ -920,18 +923,21 @@ class TraceChecker:
 
         for position in range(max(len(self.expected_events), len(self.observed_events))):
             if position >= len(self.observed_events):
-                event, packet_line = self.expected_events[position][:2]
+                event, packet_line, _, _ = self.expected_events[position]
                 self.error(packet_line, f"expected event {describe_event(event)} never seen")
             elif position >= len(self.expected_events):
                 line_no, event, _ = self.observed_events[position]
                 self.error(line_no, f"unexpected event {describe_event(event)}")
             else:
                 line_no, event, cycle = self.observed_events[position]
-                expected = self.expected_events[position]
-                if event != expected[0]:
-                    self.error(line_no, f"event {describe_event(event)}, expected {describe_event(expected[0])}")
-                elif len(expected) == 3 and expected[2] is not None:
-                    self.save_cycles.append(cycle - expected[2])
+                expected, _, start, earliest = self.expected_events[position]
+                if event != expected:
+                    self.error(line_no, f"event {describe_event(event)}, expected {describe_event(expected)}")
+                elif earliest is not None and cycle < earliest:
+                    self.error(line_no, f"event {describe_event(event)} taken in cycle {cycle}, "
+                                        f"before cycle {earliest} that it must follow")
+                elif start is not None:
+                    self.save_cycles.append(cycle - start)
 
         if self.stats["trace"] == 0:
             self.error(0, "no TRACE lines in the input")

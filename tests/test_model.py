@@ -458,8 +458,12 @@ class Session:
         for entry in order:
             cycle += 1
             put(cycle, "RPL", entry, hex_of(records[entry], 64))
-        put(cycle + 5, "STOPACK", 0)
-        put(cycle + 6, "EVT", hex_of(pm.encode_event(2, 8, 0), 8))
+        if "early_restore_done" in self.variants:
+            put(cycle + 4, "EVT", hex_of(pm.encode_event(2, 8, 0), 8))
+            put(cycle + 5, "STOPACK", 0)
+        else:
+            put(cycle + 5, "STOPACK", 0)
+            put(cycle + 6, "EVT", hex_of(pm.encode_event(2, 8, 0), 8))
 
         # after the restore
         put(cycle + 10, "RET", 3)
@@ -503,6 +507,7 @@ def test_checker_passes_protocol_error_sessions():
     ("replay_swap", "expected entry 3"),
     ("wrong_event", "expected SAVE_DONE tag 7 state STOPPED"),
     ("missing_line", "1 body lines missing (regfile)"),
+    ("early_restore_done", "RESTORE_DONE tag 8 state RUN error 0 info 0 (20800000) taken in cycle"),
 ])
 def test_checker_fails_a_wrong_session(variant, message):
     passed, checker = check(Session(512, [variant]).build())
