@@ -124,11 +124,7 @@ State bits past 2 x SB_ENTRIES     zero
 Slot not in flight at the cut      its field is not checked, except that bits
                                    127:96 are zero
 Entry never written since reset    its record is not checked
-Record while iss_stop_ack is high  applied in the first cycle of
-                                   iss_stop_ack, ignored in later cycles, and
-                                   a PROTOCOL error only during a save
-Completion in the cut cycle        applied, and a completion in a later cycle
-                                   of the save is a PROTOCOL error
+Record while issue is stopped      ignored with no event outside a save
 State field of a PROTOCOL error    STOPPED, the state after the PREEMPT
 Bitmap and slots after a restore   rebuilt from the save area
 CONFIG bits 31:8, packet bits      ignored
@@ -163,5 +159,5 @@ from the model, produces full save and restore traces. The checker must pass
 them at all four sizes and with a PROTOCOL error, and must fail them when a
 tag at the freeze point is applied, a record line is wrong, two replays are
 swapped, an event is wrong or early, a body line is missing or the input
-is empty or unparsable. A run of ``make refmodel-test`` on this version passed all 45
-tests.
+is empty or unparsable. A run of ``make refmodel-test`` on this version
+passed all 45 tests.
