@@ -38,14 +38,16 @@ def main():
     # the figure that the floorplan sized the core for
     if not Path(args.outline).is_file():
         fail(CHECK, f"missing input {args.outline}")
-    stated = [line.split()[-1] for line in Path(args.outline).read_text().splitlines()
-              if line.startswith("utilization target")]
+    outline = {}
+    for line in Path(args.outline).read_text().splitlines():
+        words = line.rsplit(None, 1)
+        if len(words) == 2:
+            outline[words[0].strip()] = words[1]
     try:
-        stated = 100 * float(stated[0]) if len(stated) == 1 else None
-    except ValueError:
-        stated = None
-    if stated is None:
-        fail(CHECK, f"{args.outline} has no single line 'utilization target'")
+        stated = 100 * float(outline["utilization target"])
+        basis = 100 * (float(outline["cell area um2"]) + float(outline["macro area um2"])) / float(outline["core area um2"])
+    except (KeyError, ValueError) as error:
+        fail(CHECK, f"{args.outline}: cannot read the utilization target and areas ({error})")
     start = measure(args.start, work / "start.log", args.timeout)
     final = measure(args.final, work / "final.log", args.timeout)
 
@@ -72,7 +74,7 @@ def main():
     if final["unplaced"]:
         problems.append(f"{final['unplaced']:.0f} instances unplaced in {args.final}")
 
-    summary = (f"starting utilization {utilization:.2f}% (target {args.utilization:g}%, "
+    summary = (f"starting utilization {utilization:.2f}% (target {args.utilization:g}%, outline sized at {basis:.2f}%, "
                f"{start['cell_um2']:.0f} um2 cells and {start['macro_um2']:.0f} um2 macros over {start['core_um2']:.0f} um2), "
                f"SLVT {slvt:.2f}% of {final['logic']:.0f} instances (limit {args.slvt:g}%), "
                f"utilization {final_utilization:.2f}% in {Path(args.final).name}")
