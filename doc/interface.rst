@@ -172,7 +172,7 @@ Port             Dir    Width   Description
 ===============  =====  ======  =================================================
 lsu_ready        out    1       engine out of reset
 lsu_rec_valid    in     1       record write
-lsu_rec_index    in     9       load-queue entry
+lsu_rec_index    in     9       load-queue entry, IDX_W bits
 lsu_rec_data     in     256     record (section 5.3)
 lsu_ret_valid    in     4       return tag valid, one bit a lane
 lsu_ret_tag      in     36      return tags, lane k in bits 9k+8:9k
@@ -238,7 +238,7 @@ A packet holds an opcode, a tag that its event echoes and an operand.
 Bits       Field   Description
 =========  ======  ===========================================================
 63:60      op      opcode, below
-59:56      --      zero
+59:56      --      ignored
 55:48      tag     echoed in the event
 47:0       arg     operand
 =========  ======  ===========================================================
@@ -275,6 +275,10 @@ Bits       Field   Description
 7:0        info    STATUS: the last error code since reset, else 0
 =========  ======  ===========================================================
 
+The state field of a PROTOCOL error is that after the save (STOPPED). STATUS
+waits for a running command like any packet, so it reports RUN or STOPPED.
+The last error code is cleared by rst_cu_n.
+
 The error codes are these.
 
 ====  ====================  ===================================================
@@ -304,7 +308,7 @@ Index  Name        Bits   Reset  Description
                                  cut (section 7.1)
 =====  ==========  =====  =====  ===========================================
 
-The reset value covers the load-store unit's 8-cycle write bound and a
+Bits 31:8 of the value are ignored. The reset value covers the load-store unit's 8-cycle write bound and a
 register-file read-after-write distance of up to 4 cycles. The save-area base
 is set by SET_BASE, and the state and last error are read by STATUS.
 
@@ -378,7 +382,13 @@ Bits       Content
 71:64      format version, 1
 =========  =====================================================
 
-A restore accepts a header only if every field matches this engine.
+The invalid header differs from the valid one only in bits 31:0. A restore
+accepts a header only if the whole line equals the valid header of this
+engine. The line count is the total of the segments for SB_ENTRIES (4,404 at
+448 entries, 4,501 at 640). State bits beyond 2 x SB_ENTRIES are zero. A slot
+field holds whatever the slot bank holds, which is the slot's last issued
+instruction and is undefined for a slot never issued since reset. A record
+line is likewise undefined for an entry never written since reset.
 
 7 Sequences
 ===========
@@ -434,6 +444,11 @@ A RESTORE in state STOPPED runs the restore below.
    order, at most one a cycle and one for each credit.
 5. The engine lowers iss_stop_req, waits until iss_stop_ack is low at the
    port, and sends RESTORE_DONE. The state is then RUN.
+
+The restore also rebuilds the engine's own slot banks and in-flight bitmap
+from the save area, so that a later save captures the restored slots. While
+the state is STOPPED outside a restore, records, tags, issues and
+completions are ignored.
 
 7.3 Scoreboard in normal operation
 ----------------------------------
