@@ -159,6 +159,8 @@ package sukkur_pre_tb_pkg;
 
   typedef struct {
     int     slot;
+    int     row;
+    bit     replayed;
     longint ready;
   } done_t;
 

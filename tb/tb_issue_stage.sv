@@ -242,6 +242,9 @@ module tb_issue_stage
         done_t d;
         d = lsu_done_q.pop_front();
         lsu_applied_open--;
+        // The replay count of a register falls when its data is written
+        if (d.replayed && replay_count[d.row] > 0)
+          replay_count[d.row]--;
         if (!busy[d.slot]) begin
           if (iss_orphan_ok == 0)
             fail($sformatf("load-store result for slot %0d, which is not in flight", d.slot));
@@ -301,7 +304,7 @@ module tb_issue_stage
         end
       end
       // A completion of a slot still in flight, after the cut
-      if (inject_cmpl_after_cut != 0 && lanes == 0 && mon_cut_cycle >= 0 &&
+      if (inject_cmpl_after_cut != 0 && lanes == 0 && mon_state == ST_SAVING && mon_cut_cycle >= 0 &&
           cu_cycle > mon_cut_cycle + 2) begin
         cmpl_slots[0] = 0;
         for (int s = 0; s < SLOTS; s++)
@@ -444,11 +447,14 @@ module tb_issue_stage
           end
         end
       end else if (!iss_stop_req && ack) begin
-        if (fall_wait == 0)
+        // The first cycle with iss_stop_req low only starts the count
+        if (fall_wait == 0) begin
           fall_wait = (iss_ack_fall != 0) ? iss_ack_fall : rand_range(1, 16);
-        fall_wait--;
-        if (fall_wait == 0)
-          ack = 0;
+        end else begin
+          fall_wait--;
+          if (fall_wait == 0)
+            ack = 0;
+        end
       end else begin
         ack_wait = 0;
       end

@@ -54,11 +54,14 @@ module tb_load_store
   longint       credit_q [$];
   longint       last_credit;
   bit           prev_discard;
+  bit           ack_before;
 
   task automatic clear_entries();
     flight_list.delete();
     free_list.delete();
     rec_q.delete();
+    for (int r = 0; r < RF_ROWS; r++)
+      replay_count[r] = 0;
     for (int e = 0; e < SB_ENTRIES; e++) begin
       e_state[e]    = E_FREE;
       e_replayed[e] = 0;
@@ -80,6 +83,7 @@ module tb_load_store
     lsu_rpl_credit = 0;
     last_credit    = 0;
     prev_discard   = 0;
+    ack_before     = 0;
     clear_entries();
   end
 
@@ -252,10 +256,9 @@ module tb_load_store
           version = line_version.exists(longint'(line)) ? line_version[longint'(line)] : 0;
           delay = (lsu_wr_fixed != 0) ? lsu_wr_fixed : rand_range(1, 8);
           rf_late_write(int'(row), load_value(line, version), cu_cycle + delay);
-          lsu_done_q.push_back('{slot: int'(e_rec[entry][54:47]), ready: cu_cycle + delay});
+          lsu_done_q.push_back('{slot: int'(e_rec[entry][54:47]), row: int'(row),
+                                 replayed: e_replayed[entry], ready: cu_cycle + delay});
           lsu_applied_open++;
-          if (e_replayed[entry])
-            replay_count[row]--;
           e_state[entry]    = E_FREE;
           e_freed[entry]    = cu_cycle;
           e_replayed[entry] = 0;
@@ -298,7 +301,7 @@ module tb_load_store
           longint line;
           line = longint'(stores[i].line);
           line_version[line] = line_version.exists(line) ? line_version[line] + 1 : 1;
-          lsu_done_q.push_back('{slot: stores[i].slot, ready: cu_cycle + 1});
+          lsu_done_q.push_back('{slot: stores[i].slot, row: 0, replayed: 0, ready: cu_cycle + 1});
           lsu_applied_open++;
           stores.delete(i);
         end else begin
@@ -326,7 +329,7 @@ module tb_load_store
       end
 
       // One record a cycle
-      if (inject_record_after_ack != 0 && iss_stop_ack && rec_q.size() == 0) begin
+      if (inject_record_after_ack != 0 && ack_before && rec_q.size() == 0) begin
         lsu_rec_valid <= 1;
         lsu_rec_index <= IDX_W'($urandom);
         lsu_rec_data  <= rand256();
@@ -358,6 +361,7 @@ module tb_load_store
       end
 
       lsu_idle <= !(discard && flight_list.size() > 0) && cu_cycle >= lsu_idle_hold;
+      ack_before = iss_stop_ack;
     end
   end
 

@@ -709,10 +709,13 @@ module tb_scoreboard
         fail("iss_ready low with rst_cu_n high after the engine left reset");
     end
 
-    if (first_reset_done && !iss_ready && !rst_cu_n) begin
+    // The models leave reset at the pin, so a request the engine still shows
+    // after that, while iss_ready is low, would reach a live L1.
+    if (first_reset_done && !iss_ready && rst_cu_n && in_reset) begin
       if (mem_req_valid || lsu_rpl_valid || rf_rd_en || rf_wr_en || iss_inst_wr_valid ||
           iss_ws_rd_en || iss_ws_wr_en)
-        fail("a request output is valid while the engine is in reset");
+        fail($sformatf("a request output is valid while the engine is in reset: mem %0d rpl %0d rf_rd %0d rf_wr %0d inst_wr %0d ws_rd %0d ws_wr %0d",
+                       mem_req_valid, lsu_rpl_valid, rf_rd_en, rf_wr_en, iss_inst_wr_valid, iss_ws_rd_en, iss_ws_wr_en));
     end
 
     if (reset_seen && !in_reset && iss_ready) begin
@@ -739,10 +742,6 @@ module tb_scoreboard
       // Handshake order
       if (iss_stop_req && !prev_stop_req && prev_ack)
         fail("iss_stop_req rose while iss_stop_ack was high");
-      if (!iss_stop_ack && prev_ack && ack_fall_tag >= 0) begin
-        restore_ack_fall[ack_fall_tag] = k;
-        ack_fall_tag = -1;
-      end
 
       // Start of an operation
       if (op_kind == OP_NONE) begin
@@ -771,6 +770,11 @@ module tb_scoreboard
             fail("register-file, slot, warp-state or replay traffic with no command running");
         end
       endcase
+
+      if (!iss_stop_ack && prev_ack && ack_fall_tag >= 0) begin
+        restore_ack_fall[ack_fall_tag] = k;
+        ack_fall_tag = -1;
+      end
 
       prev_discard  = lsu_ret_discard;
       prev_ack      = iss_stop_ack;
