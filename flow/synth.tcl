@@ -73,7 +73,10 @@ puts $channel "set_driving_cell BUFx2_ASAP7_75t_$::setup::vt_primary"
 puts $channel "set_load 3.9"
 close $channel
 
-abc -D $period -constr $constraints {*}$liberty_args {*}$dont_use_args
+# Standard-cell mapping with delay targets, then buffering and sizing. The
+# default &nf script of abc maps for area and left the replay scan 130 ps
+# short of the period at synthesis.
+abc -D $period -constr $constraints -script flow/synth_abc.script {*}$liberty_args {*}$dont_use_args
 splitnets
 opt_clean -purge
 

@@ -10,7 +10,7 @@ SYNTH_NETLIST := build/flow/1_synth.v
 SYNTH_TOP     := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])' 2>/dev/null)
 SYNTH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SYNTH_PERIOD  := 937.5
-SYNTH_INPUTS  := design.json flow/synth.tcl flow/synth_clock_gate.v $(SYNTH_FILES) $(SETUP_OUTPUTS)
+SYNTH_INPUTS  := design.json flow/synth.tcl flow/synth_clock_gate.v flow/synth_abc.script $(SYNTH_FILES) $(SETUP_OUTPUTS)
 
 .PHONY: setup synth synth-stamps
 
