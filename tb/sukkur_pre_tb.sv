@@ -440,7 +440,7 @@ module sukkur_pre_tb;
     iss_enable = 0;
     waited = 0;
     while (u_issue.free_slots != SLOTS || u_load_store.flight_list.size() != 0 ||
-           iss_directed_q.size() != 0) begin
+           iss_directed_q.size() != 0 || rf_pending.size() != 0) begin
       @(posedge clk_cu);
       waited++;
       if (waited > timeout) begin
