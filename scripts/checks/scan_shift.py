@@ -217,8 +217,10 @@ def main():
 
     flops = sum(chain["length"] for chain in chains.values())
     if problems:
-        for problem in problems:
+        for problem in problems[:20]:
             print(f"{CHECK}: {problem}")
+        if len(problems) > 20:
+            print(f"{CHECK}: and {len(problems) - 20} more")
         wrong = {problem.split(":")[0] for problem in problems}
         fail(CHECK, f"{len(wrong)} of {len(chains)} chains wrong ({flops} flops listed)")
     print(f"{CHECK}: PASS {len(chains)} chains, {flops} flops, longest {longest}, "
