@@ -24,7 +24,10 @@ MACRO_MODELS    ?= $(sort $(wildcard models/*.sv))
 RCX_RULES       ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 SESSION         := $(PYTHON) $(CHECKS_BIN)/sessions.py
-FINAL_SPEF      := $(CHECKS_OUT)/extract/sukkur_pre.spef
+FINAL_SPEF      := $(CHECKS_OUT)/extract/$(notdir $(basename $(FINAL_ODB))).spef
+SCAN_NETLIST    := $(CHECKS_OUT)/scan_shift/$(notdir $(basename $(SCAN_ODB))).v
+RC_ESTIMATE     := $(CHECKS_OUT)/rc/estimate_$(notdir $(basename $(GRT_ODB))).spef
+RC_LENGTHS      := $(CHECKS_OUT)/rc/lengths_$(notdir $(basename $(FINAL_ODB))).tsv
 
 CHECK_TARGETS   := check-scan-shift check-reset-x check-clock-slew check-utilization-slvt \
                    check-rc-correlation check-grt-vs-signoff
@@ -53,30 +56,30 @@ $(FINAL_SPEF): $(wildcard $(FINAL_ODB))
 	    CHECK_RULES=$(RCX_RULES)
 	@mv $@.tmp $@
 
-$(CHECKS_OUT)/scan_shift/netlist.v: $(wildcard $(SCAN_ODB))
+$(SCAN_NETLIST): $(wildcard $(SCAN_ODB))
 	@mkdir -p $(@D)
 	@$(SESSION) scan_shift write_netlist.tcl $(@D)/write_netlist.log CHECK_ODB=$(SCAN_ODB) \
 	    CHECK_VERILOG=$@.tmp
 	@mv $@.tmp $@
 
-$(CHECKS_OUT)/rc/estimated.spef: $(wildcard $(GRT_ODB) $(SETUP_RC))
+$(RC_ESTIMATE): $(wildcard $(GRT_ODB) $(SETUP_RC))
 	@mkdir -p $(@D)
 	@$(SESSION) rc_correlation rc_estimate.tcl $(@D)/estimate.log CHECK_CORNER=TT CHECK_ODB=$(GRT_ODB) \
 	    CHECK_RC=$(SETUP_RC) CHECK_SPEF=$@.tmp
 	@mv $@.tmp $@
 
-$(CHECKS_OUT)/rc/lengths.tsv: $(wildcard $(FINAL_ODB))
+$(RC_LENGTHS): $(wildcard $(FINAL_ODB))
 	@mkdir -p $(@D)
 	@$(SESSION) rc_correlation rc_lengths.tcl $(@D)/lengths.log CHECK_ODB=$(FINAL_ODB) \
 	    CHECK_LENGTHS=$@.tmp
 	@mv $@.tmp $@
 
-RC_INPUTS := $(FINAL_SPEF) $(CHECKS_OUT)/rc/estimated.spef $(CHECKS_OUT)/rc/lengths.tsv
+RC_INPUTS := $(FINAL_SPEF) $(RC_ESTIMATE) $(RC_LENGTHS)
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-check-scan-shift: $(CHECKS_OUT)/scan_shift/netlist.v
+check-scan-shift: $(SCAN_NETLIST)
 	@$(PYTHON) $(CHECKS_BIN)/scan_shift.py --netlist $< --chains $(SCAN_CHAINS) \
 	    --models $(MACRO_MODELS) --work $(CHECKS_OUT)/scan_shift
 
@@ -96,13 +99,13 @@ check-utilization-slvt:
 
 check-rc-correlation: $(RC_INPUTS)
 	@$(PYTHON) $(CHECKS_BIN)/rc_correlation.py --extracted $(FINAL_SPEF) \
-	    --estimated $(CHECKS_OUT)/rc/estimated.spef --lengths $(CHECKS_OUT)/rc/lengths.tsv \
+	    --estimated $(RC_ESTIMATE) --lengths $(RC_LENGTHS) \
 	    --table $(CHECKS_OUT)/rc/nets.tsv
 
 # Proposed capacitance for the set-up, in the layout of its RC table
 rc-correction: $(RC_INPUTS)
 	-@$(PYTHON) $(CHECKS_BIN)/rc_correlation.py --extracted $(FINAL_SPEF) \
-	    --estimated $(CHECKS_OUT)/rc/estimated.spef --lengths $(CHECKS_OUT)/rc/lengths.tsv \
+	    --estimated $(RC_ESTIMATE) --lengths $(RC_LENGTHS) \
 	    --rc $(SETUP_RC_TABLE) --correct $(CHECKS_OUT)/rc_correction.tcl --source rcx_$(notdir $(basename $(FINAL_ODB)))
 	@test -f $(CHECKS_OUT)/rc_correction.tcl
 
