@@ -42,4 +42,4 @@ bench: $(BENCH_BIN)
 # One run with the port trace, for the reference model's checker
 bench-trace: $(BENCH_BIN)
 	$(BENCH_BIN) +test=$(TEST) +trace +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/trace_$(TEST).log 2>&1; \
-	  tail -1 $(BENCH_DIR)/trace_$(TEST).log
+	  grep -E "^BENCH (PASS|FAIL)$$" $(BENCH_DIR)/trace_$(TEST).log | tail -1

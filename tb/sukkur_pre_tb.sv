@@ -969,11 +969,16 @@ module sukkur_pre_tb;
     tag = preempt();
     wait_until_stop_req();
     stop_cycle = cu_cycle;
-    lsu_release_at = stop_cycle + 16;
+    // Most tags land before F and the last few at it, so that both the cut
+    // and the replay of the dropped ones are exercised.
+    lsu_release_at = stop_cycle + 19;
     wait_event(tag);
-    note($sformatf("freeze point %0d, cut %0d", mon_freeze_cycle, mon_cut_cycle));
+    note($sformatf("freeze point %0d, cut %0d, %0d tags dropped", mon_freeze_cycle, mon_cut_cycle,
+                   cov_tags_dropped));
     if (mon_cut_cycle - mon_freeze_cycle <= 12)
       fail("the burst did not hold the cut past CUT_DELAY");
+    if (cov_tags_dropped == 0 || cov_tags_dropped > 16)
+      fail($sformatf("%0d of 64 tags at or after F, expected 1 to 16", cov_tags_dropped));
     iss_ack_delay = 0;
     lsu_lat_min = 10;
     lsu_lat_max = 40;

@@ -1,0 +1,278 @@
+.. ----------------------------------------------------------------------------
+.. verification.rst : Sukkur-PRE top-level testbench and its runs
+.. ----------------------------------------------------------------------------
+
+=============================
+Sukkur-PRE Verification Plan
+=============================
+
+The top-level testbench (sukkur_pre_tb) drives the engine through all of its
+ports from models of the blocks around it and checks every port against the
+Sukkur-PRE Interface Specification. It is written from that specification,
+not from the RTL. It uses no DPI, writes no file, overrides no parameter and
+does not reach inside the design, so the same runs serve the bench, coverage,
+mutant and gate-level checks of sign-off. The runs are listed in the bench key
+of design.json and are built and run by ``make -f mk/bench.mk bench``.
+
+1 Structure
+===========
+
+Every model drives its inputs of the engine half a clock period after the
+rising edge and reads the engine's outputs of the same cycle. A cycle number
+is the count of clk_cu rising edges. The models are listed in the table
+below.
+
+=====================  =====================================================
+Model                  Behaviour
+=====================  =====================================================
+tb_front_end           Sends packets on clk_fe with random gaps and takes
+                       events with a random pkt_evt_ready. Drops both
+                       outputs as soon as rst_fe_n falls.
+tb_issue_stage         Issues arithmetic instructions, loads and stores into
+                       free slots, keeps a register scoreboard so that no two
+                       instructions in flight write one row, reports up to
+                       two completions a cycle and holds iss_cmpl_idle low
+                       while one is due. Raises iss_stop_ack once every
+                       arithmetic instruction has written back and every
+                       record is sent, and lowers it 1 to 16 cycles after
+                       iss_stop_req falls. Serves iss_ws reads two cycles
+                       late and takes the restore writes.
+tb_load_store          Writes one record a cycle when it sends a load, from
+                       its own free entries, and returns up to four tags a
+                       cycle. Writes the register row of an applied return
+                       within 8 cycles. Holds a store behind older loads of
+                       its warp to the same line and cancels it at
+                       iss_stop_ack (Interface Specification, section 8,
+                       item 3). Counts replayed loads by register (item 4),
+                       returns each replay credit within 10 cycles and keeps
+                       lsu_idle low while a discarded load is in L1.
+tb_l1                  Keeps the memory, returns one credit a cycle within 26
+                       cycles of its request and answers every request within
+                       32 cycles in one of four orders: in order, random,
+                       newest first, or low halves of register-file rows
+                       first with high halves at 30 cycles.
+tb_register_file       Returns a row two cycles after rf_rd_en. A write of
+                       the other models is seen by reads from 4 cycles after
+                       it lands, the longest distance allowed.
+tb_scoreboard          Monitors every port, keeps the scoreboard and in-flight
+                       bitmap in port order and checks each save and restore.
+=====================  =====================================================
+
+Expected operations and events are formed when a packet is accepted at
+pkt_in, from the engine state that the accepted packets predict. A packet
+accepted between the fall of a reset and the fall of pkt_in_ready gets no
+expectation, so any event of it fails the run.
+
+2 Checks
+========
+
+The scoreboard applies the rules of section 7.3 at the ports: a record sets
+valid and clears returned, a tag presented while lsu_ret_discard is low sets
+returned unless a record for the entry comes in the same cycle, an issue sets
+a bitmap bit and a completion clears it unless the slot is issued in the same
+cycle. A record in a cycle after the first of iss_stop_ack and a completion
+after the cut are left out, as the specification requires. The checks are
+these.
+
+==================  =========================================================
+Item                Check
+==================  =========================================================
+Save order          iss_stop_req rises only after a cycle with iss_stop_ack
+                    low. The first write is the invalid header. No body line
+                    before its acknowledgement. lsu_ret_discard rises after
+                    iss_stop_ack. No rf_rd_en, iss_ws_rd_en, register-file,
+                    slot, bitmap or warp-state line before the cut (the first
+                    cycle at least CUT_DELAY after F with iss_cmpl_idle high).
+                    No record or state line before F. Every body line exactly
+                    once, inside the area. The valid header only after every
+                    body acknowledgement, and SAVE_DONE after its own.
+Save image          Every line of the area after the valid header's
+                    acknowledgement: header, register file as the register
+                    model holds it, records of valid entries and state as at
+                    F, slots in flight and bitmap as at the cut, bits 127:96
+                    of every slot field zero, warp state as read at the cut.
+Restore order       Header read first, body reads only after its response,
+                    every line exactly once, no write. Every register row
+                    over rf_wr with the saved data, in-flight slots over
+                    iss_inst_wr in slot order, 128 warp-state words in
+                    address order, all before lsu_ret_discard falls, which
+                    needs a cycle of lsu_idle high before it. Replays only
+                    after that fall, exactly the outstanding entries in index
+                    order with their saved records, all before iss_stop_req
+                    falls. RESTORE_DONE after iss_stop_ack is low.
+Refused restore     No read after the header, no restore write, ERROR
+                    BAD_HEADER.
+Credits             No request on mem_ or lsu_rpl without a credit in hand,
+                    counted from 32 and 16 after rst_cu_n.
+Events              Code, tag, state, error and info of every event in packet
+                    order, valid held with stable data until taken, nothing
+                    left unanswered at the end of a run.
+Resets              pkt_in_ready low within 4 clk_fe cycles of either reset
+                    falling. iss_ready falls only after pkt_in_ready was low
+                    for two clk_fe cycles, and no packet is accepted while it
+                    is low. iss_ready equals lsu_ready. After rst_cu_n,
+                    iss_stop_req and lsu_ret_discard low and a STATUS answers
+                    RUN with no error. No request valid while iss_ready is
+                    low after rst_cu_n has risen.
+Completion          Every instruction in flight completes once issue stops
+                    after the last restore of a run.
+==================  =========================================================
+
+3 Runs
+======
+
+The eleven runs are listed in the table, with the review finding and the
+protocol model case each covers. The model cases are those of the Sukkur-PRE
+Model Counterexample Cases.
+
+================  ===========================================================  ============  ========
+Run               Stimulus                                                     Review        Case
+================  ===========================================================  ============  ========
+workload          Sustained traffic (issue in 95% of cycles, three loads in    R1, R16
+                  four, tags in bursts of four a cycle, two completions a
+                  cycle), save, restore and a second save under traffic, L1
+                  credits at 26 cycles, responses random within 32 cycles.
+reuse             Entry reuse in the cycle of its tag and the next one,        R2, R3       MC1, MC2,
+                  repeated tags, issue into a slot in its completion cycle,                 MC3 (port
+                  register writes at the 8-cycle bound, completions after                   part)
+                  iss_stop_ack. Directed record and tag lanes for MC1 (both
+                  runs) and MC2 around the freeze point.
+abort             Save, restore, a second save to the same base cut by         R4
+                  rst_cu_n after 2,000 lines, restore refused. Four foreign
+                  headers (entries, version, line count, key) refused.
+cu_reset          rst_cu_n alone after 600 save lines, after 1,500 restore     R5
+                  reads and after six replays, each followed by an issue and
+                  a record in the first cycle of iss_ready.
+commands          Back-to-back switch (base A, PREEMPT, base B, RESTORE),      R6            MC4, MC9
+                  restore while running, preempt while stopped, two unknown
+                  opcodes, an unknown register, CUT_DELAY of 16, a store
+                  completing 40 cycles after F, a record after iss_stop_ack
+                  and a completion after the cut (PROTOCOL), rst_fe_n after
+                  1,500 save lines and a STATUS after it.
+replay            255 loads outstanding, replay credits returned after 10      R7, S6
+                  cycles; then 256 outstanding with credits held for 2,500
+                  cycles after the first 16 replays.
+pkt_reset         rst_cu_n at eight phases of clk_fe with a packet offered     R15, S5
+                  in every clk_fe cycle after the fall: a PREEMPT, a
+                  SET_BASE and STATUS packets. A save to the base then in
+                  force shows whether the SET_BASE was kept.
+restore_order     Restore with low halves first and high halves at 30          R18           MC7
+                  cycles, lsu_idle held low until 72 cycles after the last
+                  read; a second restore newest first.
+resets            rst_cu_n, rst_fe_n and both, 32 ns each, falling at 40       (reset
+                  points 0.4 ns apart over a packet and its event, in          rules)
+                  traffic, from random start values (+seed=7), each followed
+                  by a packet in the first cycle of pkt_in_ready; then a save
+                  and a restore.
+completion_burst  64 single-line loads in 64 slots returned four a cycle in    S1
+                  the 16 cycles before F, completions two a cycle.
+ordering          Eight load and store pairs and a two-line load outstanding   S2, S3, S4    MC5, MC6,
+                  at the save; values in program order after the restore.                   MC8
+                  A two-line load replayed and a PREEMPT queued behind the
+                  RESTORE, with iss_stop_ack falling 16 cycles late.
+================  ===========================================================  ============  ========
+
+Model case MC3 asks for an assertion on the scoreboard flops inside the
+design. The testbench does not reach inside the design, so only the port
+pattern of MC3 is run, and its outcome is seen in the saved state.
+
+4 Results
+=========
+
+The results below are from ``signoff run signoff/sukkur_pre.toml --only
+lock,design,bench`` (runs seeded with +verilator+seed+1) and from ``make -f
+mk/bench.mk bench`` for the run times, on the RTL of the commit that adds
+this document.
+
+================  ======  ========  ==========================================
+Run               Result  Time (s)  Figures
+================  ======  ========  ==========================================
+workload          pass    1.4       save_cycles 4,533, restore 7,428 cycles
+reuse             pass    1.9
+abort             pass    1.9
+cu_reset          pass    2.3
+commands          fail    4.3       see 5
+replay            pass    1.9       replay_rate_pct 100 (255 in 255 cycles)
+pkt_reset         pass    1.1       3 packets accepted in each window
+restore_order     pass    1.6
+resets            pass    1.6
+completion_burst  pass    0.8
+ordering          pass    2.4
+================  ======  ========  ==========================================
+
+The eleven runs take about 21 s together. save_cycles is counted as section
+7.1 defines it, from the first cycle of iss_stop_ack to the first cycle in
+which SAVE_DONE is valid, and the workload run fails above 4,600. The restore
+time has no limit in the specification and is given for reference. Every run
+except commands also passed with +verilator+seed+1 to +4, and with
++verilator+rand+reset+2 at two further seeds.
+
+5 Findings
+==========
+
+The run below fails on the design. It is kept as it is and stands in
+tb/pending.
+
+==========  =======  =============  =====================================  ===========================
+Run         Cycle    Port           Expected and seen                      Specification
+==========  =======  =============  =====================================  ===========================
+commands    54,131   pkt_evt_data   rst_fe_n fell after 1,500 lines of     Interface Specification,
+                                    the save of tag 29. Expected no        section 2.2, rule 6
+                                    SAVE_DONE for it. Seen 0x11d20000
+                                    (SAVE_DONE, tag 29, STOPPED) ahead
+                                    of the STATUS.
+==========  =======  =============  =====================================  ===========================
+
+6 Not checked
+=============
+
+The following is not checked by the testbench.
+
+1. The record of an entry that is not valid and the field of a slot not in
+   flight at the cut, except bits 127:96. The specification gives them no
+   value.
+2. Bits other than 31:0 of the invalid header.
+3. The internal timing of the scoreboard pipeline (MC3), the scan ports
+   (scan_en is held at 0) and every output in a cycle in which its valid is
+   low.
+4. A request output while rst_cu_n is still low. The engine shows
+   mem_req_valid for one cycle after iss_ready falls in the cu_reset run,
+   while the L1 is itself in reset. The specification does not forbid it.
+5. Whether a packet accepted before a reset fell is executed. Its event may
+   come or not, and is checked only when it comes.
+6. A record in the first cycle of iss_stop_ack and a completion in the cut
+   cycle. The models never present them.
+7. Lane masks and word offsets of a record. The load-store model writes a
+   whole row and holds a store behind every older load of its warp to the
+   same line.
+8. Sizes other than SB_ENTRIES = 512, and the gate-level runs, which
+   sign-off makes from the same runs.
+
+7 Trace
+=======
+
+``make -f mk/bench.mk bench-trace TEST=name`` runs one run with +trace and
+keeps its output in build/tb/trace_name.log, for the reference model's
+checker. Each line is ``TRACE cycle kind fields``, with the clk_cu cycle in
+decimal and data in lower-case hexadecimal at full width. Nothing is printed
+without +trace.
+
+=========  ==============================  ===================================
+Kind       Fields                          When
+=========  ==============================  ===================================
+REC        index, data                     lsu_rec_valid
+RET        index                           each valid lane of lsu_ret_valid
+DISCARD    0 or 1                          lsu_ret_discard changes
+STOPACK    0 or 1                          iss_stop_ack changes
+CMPLIDLE   0 or 1                          iss_cmpl_idle changes
+ISSUE      slot, instruction               iss_issue_valid
+CMPL       slot                            each valid lane of iss_cmpl_valid
+MEMW       address, data                   write request at mem_
+MEMR       address                         read request at mem_
+RPL        index, data                     lsu_rpl_valid
+PKT        packet                          packet accepted, at the clk_cu
+                                           count of its clk_fe edge
+EVT        event                           event taken
+=========  ==============================  ===================================
+
+Port lines are printed only while the engine is out of reset.
