@@ -164,8 +164,10 @@ resets            rst_cu_n, rst_fe_n and both, 32 ns each, falling at 40       (
                   traffic, from random start values (+seed=7), each followed
                   by a packet in the first cycle of pkt_in_ready; then a save
                   and a restore.
-completion_burst  64 single-line loads in 64 slots returned four a cycle in    S1
-                  the 16 cycles before F, completions two a cycle.
+completion_burst  64 single-line loads in 64 slots returned four a cycle up    S1
+                  to F+1, completions two a cycle. The 56 returns before F
+                  hold the cut 22 cycles past F. The 8 from F on are
+                  replayed and complete after the restore.
 ordering          Eight load and store pairs and a two-line load outstanding   S2, S3, S4    MC5, MC6,
                   at the save; values in program order after the restore.                   MC8
                   A two-line load replayed and a PREEMPT queued behind the
@@ -205,7 +207,9 @@ The eleven runs take about 21 s together. save_cycles is counted as section
 which SAVE_DONE is valid, and the workload run fails above 4,600. The restore
 time has no limit in the specification and is given for reference. Every run
 except commands also passed with +verilator+seed+1 to +4, and with
-+verilator+rand+reset+2 at two further seeds.
++verilator+rand+reset+2 at two further seeds. The traces of the workload,
+reuse, commands, completion_burst and ordering runs pass the reference
+model's checker (``model/pre_model.py check``).
 
 5 Findings
 ==========
