@@ -135,12 +135,12 @@ if {$area eq "" || $count(all) == 0} {
     error "synth.tcl: no cell count or area in $work_dir/stat.txt"
 }
 
-set logic [expr {$count(all) - $count(buffer) - $count(tie)}]
+set logic [expr {$count(all) - $count(macro) - $count(buffer) - $count(tie)}]
 set cells [expr {$count(all) - $count(macro)}]
 set summary [list \
     [format "%-34s %10d" "instances" $count(all)] \
     [format "%-34s %10d" "standard cells" $cells] \
-    [format "%-34s %10d" "cells without buffers and ties" $logic] \
+    [format "%-34s %10d" "standard cells less buffers and ties" $logic] \
     [format "%-34s %10d" "buffers" $count(buffer)] \
     [format "%-34s %10d" "ties" $count(tie)] \
     [format "%-34s %10d" "flops" $count(flop)] \
