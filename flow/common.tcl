@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------------
+# common.tcl : views, corners and paths shared by layout stages
+# ----------------------------------------------------------------------------
+source flow/sukkur_pre.tcl
+
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set flow_dir      [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set report_dir    $flow_dir/reports
+set setup_dir     build/setup
+file mkdir $report_dir
+
+set_thread_count $threads
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+foreach part {kit cells} {
+    if {![file exists $setup_dir/$part.tcl]} {
+        error "common: $setup_dir/$part.tcl missing, run make setup"
+    }
+    source $setup_dir/$part.tcl
+}
+
+suppress_message STA 1212
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $::setup::cell_libs($corner) {
+        read_liberty -corner $corner $lib
+    }
+
+    # The macros have a typical view only, used at both corners.
+    foreach lib $::setup::macro_libs {
+        read_liberty -corner $corner $lib
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Technology set-up
+# ----------------------------------------------------------------------------
+proc load_layer_rc {} {
+    global setup_dir
+    source $setup_dir/rc.tcl
+}
+
+# ----------------------------------------------------------------------------
+# Stage hand-over
+# ----------------------------------------------------------------------------
+proc load_stage {odb} {
+    global flow_dir sdc_file
+    read_db $flow_dir/$odb
+    if {[file exists $sdc_file]} {
+        read_sdc $sdc_file
+    } else {
+        puts "common: $sdc_file is not written yet, stage runs without constraints"
+    }
+    load_layer_rc
+}

@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------------
+# global_place.tcl : global placement and scan chain stitching
+# ----------------------------------------------------------------------------
+source flow/common.tcl
+source flow/scan.tcl
+load_stage 2_pdn.odb
+
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+set_dont_use $::setup::dont_use
+
+# ----------------------------------------------------------------------------
+# Ties and port buffers
+# ----------------------------------------------------------------------------
+foreach {cell pin} [list $::setup::tie_low L $::setup::tie_high H] {
+    repair_tie_fanout -separation 5 [lindex [get_lib_pins */$cell/$pin] 0]
+}
+buffer_ports
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+set placement_mode {-routability_driven}
+if {[file exists $sdc_file]} {
+    lappend placement_mode -timing_driven
+}
+global_placement {*}$placement_mode \
+    -density   $place_density \
+    -pad_left  $place_pad \
+    -pad_right $place_pad
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+stitch_scan_chains $report_dir/scan_chains.txt
+
+estimate_parasitics -placement
+report_design_area
+write_db $flow_dir/3_place_gp.odb

@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl : power grid from M1 rails to M9 straps
+# ----------------------------------------------------------------------------
+source flow/common.tcl
+read_db $flow_dir/2_floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+
+# M6 and M8 both run east to west, so each M8 strap lies in the gap between
+# two M6 pairs and joins the M5 straps that cross it by V5 to V7 stacks. M7
+# carries no power strap. M9 lies under the bump columns.
+foreach net {VDD VSS} {
+    add_pdn_stripe -grid core -layer M8 -nets $net -width $m8_width -pitch $m8_pitch \
+        -offset [dict get $m8_offset $net]
+    add_pdn_stripe -grid core -layer M9 -nets $net -width $m9_width -pitch $m9_pitch \
+        -offset [dict get $m9_offset $net]
+}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
+
+# ----------------------------------------------------------------------------
+# Macro grid
+# ----------------------------------------------------------------------------
+# The macros bring VDD and VSS on M4 across their width, so the core M5
+# straps reach them through V4 only.
+set macro_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_cells [[$inst getMaster] getName]
+    }
+}
+define_pdn_grid -name macros -macro -cells [lsort -unique $macro_cells] -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+load_layer_rc
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+write_db $flow_dir/2_pdn.odb

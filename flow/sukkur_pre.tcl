@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------------
+# sukkur_pre.tcl : Sukkur-PRE layout settings by stage
+# ----------------------------------------------------------------------------
+set design_name        sukkur_pre
+set threads            8
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set utilization        0.47
+set aspect_ratio       4.0
+set core_margin        1.08
+set site_name          asap7sc7p5t
+set row_height         0.270
+set site_width         0.054
+
+# Macros by master and hierarchy
+set record_master      fakeram7_64x256
+set record_scope       *scoreboard*
+set staging_master     fakeram7_64x256
+set staging_scope      *streamer*
+set slot_low_master    fakeram_256x64
+set slot_high_master   fakeram7_256x32
+set warp_master        fakeram7_128x64
+set record_banks       8
+set staging_banks      4
+
+# Channels between the pin faces of a facing pair
+set staging_channel    24.0
+set record_channel     18.0
+set slot_channel       18.0
+
+# Macro halo, both as the row cut and the power-grid halo.
+set macro_halo         2.0
+
+# Rows shorter than this beside a macro receive no tap, so every channel and
+# end strip must be at least this wide plus both halos.
+set tap_row_min        14.0
+
+# Soft density limit in the channels, leaving tracks for the 527 pin escapes
+# of each macro face.
+set channel_density    70
+
+# Pins
+set north_layers       {M5 M7}
+set south_layers       {M5 M7}
+set west_layers        {M4 M6}
+set pin_length         0.240
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width         0.018
+set rail_pitch         0.540
+set m5_width           0.120
+set m5_pitch           5.400
+set m5_offset          0.300
+set m6_width           0.288
+set m6_pitch           5.400
+set m6_offset          0.513
+set m8_width           1.600
+set m8_pitch           10.800
+set m8_offset          {VDD 2.749 VSS 8.149}
+set m9_width           1.600
+set m9_pitch           50.000
+set m9_offset          {VDD 11.700 VSS 36.700}
+set stack_cut_pitch    0.078
+set v8_cut_pitch       0.114
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density      0.62
+set place_pad          1
+set min_route_layer    M2
+set max_route_layer    M7
+set min_clock_layer    M4
+set route_adjustment   0.25
+set sdc_file           constraints/sukkur_pre_func.sdc
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains        32
+set scan_chain_limit   512
+set scan_fe_clock      clk_fe
+set scan_cu_clock      clk_cu
+set scan_enable_port   scan_en
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set sync_scopes        {*sync*}
