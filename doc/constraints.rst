@@ -55,7 +55,10 @@ pins are never held, so that each mode times their paths.
 
 OpenSTA passes no clock edge through an ICG cell whose SE pin is held at 1,
 so the registers behind the 20 clock gates are untimed in mode shift in the
-flow's own sessions. Sign-off times them.
+flow's own sessions. Sign-off times them. The scan-in pins of SDFH flops
+keep their setup and hold checks in func with scan_en at 0 (shown in
+OpenSTA on two chained SDFHx1_ASAP7_75t_R at FF), so hold repair in func
+also covers the chains.
 
 3 Ports
 =======
