@@ -102,7 +102,7 @@ Restore order       Header read first, body reads only after its response,
                     falls. RESTORE_DONE after iss_stop_ack is low.
 Refused restore     No read after the header, no restore write, ERROR
                     BAD_HEADER.
-Credits             No request on mem_ or lsu_rpl without a credit in hand,
+Credits             No request on mem\_ or lsu_rpl without a credit in hand,
                     counted from 32 and 16 after rst_cu_n.
 Events              Code, tag, state, error and info of every event in packet
                     order, valid held with stable data until taken, nothing
@@ -125,54 +125,58 @@ The eleven runs are listed in the table, with the review finding and the
 protocol model case each covers. The model cases are those of the Sukkur-PRE
 Model Counterexample Cases.
 
-================  ===========================================================  ============  ========
-Run               Stimulus                                                     Review        Case
-================  ===========================================================  ============  ========
-workload          Sustained traffic (issue in 95% of cycles, three loads in    R1, R16
-                  four, tags in bursts of four a cycle, two completions a
-                  cycle), save, restore and a second save under traffic, L1
-                  credits at 26 cycles, responses random within 32 cycles.
-reuse             Entry reuse in the cycle of its tag and the next one,        R2, R3       MC1, MC2,
-                  repeated tags, issue into a slot in its completion cycle,                 MC3 (port
-                  register writes at the 8-cycle bound, completions after                   part)
-                  iss_stop_ack. Directed record and tag lanes for MC1 (both
-                  runs) and MC2 around the freeze point.
-abort             Save, restore, a second save to the same base cut by         R4
-                  rst_cu_n after 2,000 lines, restore refused. Four foreign
-                  headers (entries, version, line count, key) refused.
-cu_reset          rst_cu_n alone after 600 save lines, after 1,500 restore     R5
-                  reads and after six replays, each followed by an issue and
-                  a record in the first cycle of iss_ready.
-commands          Back-to-back switch (base A, PREEMPT, base B, RESTORE),      R6            MC4, MC9
-                  restore while running, preempt while stopped, two unknown
-                  opcodes, an unknown register, CUT_DELAY of 16, a store
-                  completing 40 cycles after F, a record after iss_stop_ack
-                  and a completion after the cut (PROTOCOL), rst_fe_n after
-                  1,500 save lines and a STATUS after it.
-replay            255 loads outstanding, replay credits returned after 10      R7, S6
-                  cycles; then 256 outstanding with credits held for 2,500
-                  cycles after the first 16 replays.
-pkt_reset         rst_cu_n at eight phases of clk_fe with a packet offered     R15, S5
-                  in every clk_fe cycle after the fall: a PREEMPT, a
-                  SET_BASE and STATUS packets. A save to the base then in
-                  force shows whether the SET_BASE was kept.
-restore_order     Restore with low halves first and high halves at 30          R18           MC7
-                  cycles, lsu_idle held low until 72 cycles after the last
-                  read; a second restore newest first.
-resets            rst_cu_n, rst_fe_n and both, 32 ns each, falling at 40       (reset
-                  points 0.4 ns apart over a packet and its event, in          rules)
-                  traffic, from random start values (+seed=7), each followed
-                  by a packet in the first cycle of pkt_in_ready; then a save
-                  and a restore.
-completion_burst  64 single-line loads in 64 slots returned four a cycle up    S1
-                  to F+1, completions two a cycle. The 56 returns before F
-                  hold the cut 22 cycles past F. The 8 from F on are
-                  replayed and complete after the restore.
-ordering          Eight load and store pairs and a two-line load outstanding   S2, S3, S4    MC5, MC6,
-                  at the save; values in program order after the restore.                   MC8
-                  A two-line load replayed and a PREEMPT queued behind the
-                  RESTORE, with iss_stop_ack falling 16 cycles late.
-================  ===========================================================  ============  ========
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 12 14
+
+   * - Run
+     - Stimulus
+     - Review
+     - Case
+   * - workload
+     - Sustained traffic (issue in 95% of cycles, three loads in four, tags in bursts of four a cycle, two completions a cycle), save, restore and a second save under traffic, L1 credits at 26 cycles, responses random within 32 cycles.
+     - R1, R16
+     -
+   * - reuse
+     - Entry reuse in the cycle of its tag and the next one, repeated tags, issue into a slot in its completion cycle, register writes at the 8-cycle bound, completions after iss_stop_ack. Directed record and tag lanes for MC1 (both runs) and MC2 around the freeze point.
+     - R2, R3
+     - MC1, MC2, MC3 (port part)
+   * - abort
+     - Save, restore, a second save to the same base cut by rst_cu_n after 2,000 lines, restore refused. Four foreign headers (entries, version, line count, key) refused.
+     - R4
+     -
+   * - cu_reset
+     - rst_cu_n alone after 600 save lines, after 1,500 restore reads and after six replays, each followed by an issue and a record in the first cycle of iss_ready.
+     - R5
+     -
+   * - commands
+     - Back-to-back switch (base A, PREEMPT, base B, RESTORE), restore while running, preempt while stopped, two unknown opcodes, an unknown register, CUT_DELAY of 16, a store completing 40 cycles after F, a record after iss_stop_ack and a completion after the cut (PROTOCOL), rst_fe_n after 1,500 save lines and a STATUS after it.
+     - R6
+     - MC4, MC9
+   * - replay
+     - 255 loads outstanding, replay credits returned after 10 cycles. Then 256 outstanding with credits held for 2,500 cycles after the first 16 replays.
+     - R7, S6
+     -
+   * - pkt_reset
+     - rst_cu_n at eight phases of clk_fe with a packet offered in every clk_fe cycle after the fall: a PREEMPT, a SET_BASE and STATUS packets. A save to the base then in force shows whether the SET_BASE was kept.
+     - R15, S5
+     -
+   * - restore_order
+     - Restore with low halves first and high halves at 30 cycles, lsu_idle held low until 72 cycles after the last read. A second restore newest first.
+     - R18
+     - MC7
+   * - resets
+     - rst_cu_n, rst_fe_n and both, 32 ns each, falling at 40 points 0.4 ns apart over a packet and its event, in traffic, from random start values (+seed=7), each followed by a packet in the first cycle of pkt_in_ready. Then a save and a restore.
+     - reset rules
+     -
+   * - completion_burst
+     - 64 single-line loads in 64 slots returned four a cycle up to F+1, completions two a cycle. The 56 returns before F hold the cut 22 cycles past F. The 8 from F on are replayed and complete after the restore.
+     - S1
+     -
+   * - ordering
+     - Eight load and store pairs and a two-line load outstanding at the save, values in program order after the restore. A two-line load replayed and a PREEMPT queued behind the RESTORE, with iss_stop_ack falling 16 cycles late.
+     - S2, S3, S4
+     - MC5, MC6, MC8
 
 Model case MC3 asks for an assertion on the scoreboard flops inside the
 design. The testbench does not reach inside the design, so only the port
