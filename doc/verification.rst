@@ -275,8 +275,8 @@ STOPACK    0 or 1                          iss_stop_ack changes
 CMPLIDLE   0 or 1                          iss_cmpl_idle changes
 ISSUE      slot, instruction               iss_issue_valid
 CMPL       slot                            each valid lane of iss_cmpl_valid
-MEMW       address, data                   write request at mem_
-MEMR       address                         read request at mem_
+MEMW       address, data                   write request at mem\_
+MEMR       address                         read request at mem\_
 RPL        index, data                     lsu_rpl_valid
 PKT        packet                          packet accepted, at the clk_cu
                                            count of its clk_fe edge
