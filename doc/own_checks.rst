@@ -124,8 +124,13 @@ of the slower clock after release, and one X or Z fails the check. Because a
 register behind a gate that stays shut in reset keeps its X, the check covers
 the rule that every clock-gate enable is forced on in reset.
 
-Only the data outputs wider than one bit are left out. A reset of one domain
-alone, and resets in mid-traffic, are covered by the testbench, not here.
+Only the data outputs wider than one bit are left out. The flops still
+unknown at the end of the run are counted and listed in
+build/checks/reset_x/unknown_flops.txt but not judged, because a data
+register without reset may stay unknown. State that reaches no output within
+the 200 cycles (a scoreboard bit read only by a save, for example) is judged
+only through that list. A reset of one domain alone, and resets in
+mid-traffic, are covered by the testbench, not here.
 
 5 Clock slew
 ============
@@ -205,9 +210,9 @@ The last figure of each check is listed below.
 Check                  Verdict   Figure                                              Run
 =====================  ========  ==================================================  ===========================================
 scan_shift             not run   no placed or final database yet                     ..
-reset_x                PASS      15 control outputs known at 466 samples in          ``make check-reset-x`` on the first
-                                 200 cycles after 32 ns of reset (19 s)              synthesis (38,131 instances, 11,909 flops,
-                                                                                     20 clock gates, 15 macros)
+reset_x                PASS      15 control outputs known at 466 samples in          ``make check-reset-x`` on the synthesis
+                                 200 cycles after 32 ns of reset, 3,856 of 11,910    of 51,551 instances (11,910 flops,
+                                 flops still unknown, all data registers (20 s)      20 clock gates, 15 macros)
 clock_slew             FAIL      the SDC of mode func sets no clock-path limit       ``make check-clock-slew`` (not run: no
                                  (expected, see below)                               final database yet)
 utilization_slvt       not run   no floorplan database yet                           ..

@@ -3,6 +3,7 @@
 # reset_x.py : four-state check of the control outputs after reset
 # ----------------------------------------------------------------------------
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -24,7 +25,11 @@ def pairs(values, what):
     return result
 
 
-def testbench(module, clocks, resets, inputs, watched, reset_ns, cycles, path):
+def reference(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
+
+
+def testbench(module, clocks, resets, inputs, watched, flops, reset_ns, cycles, path):
     slowest = max(float(period) for period in clocks.values())
     window = cycles * slowest
     lines = ["`timescale 1ps/1ps", "module reset_x_tb;"]
@@ -66,6 +71,8 @@ def testbench(module, clocks, resets, inputs, watched, reset_ns, cycles, path):
     lines.append(f"    #{round(window * 1000)};")
     for name in watched:
         lines.append(f"    $display(\"RESETX VALUE {name}=%b\", {name});")
+    for name, pin in flops:
+        lines.append(f"    if (dut.{reference(name)}.{pin} === 1'bx) $display(\"RESETX XFLOP {name}\");")
     lines.append("    $display(\"RESETX DONE %0d %0d\", samples, unknown);")
     lines.append("    $finish;")
     lines.append("  end")
@@ -121,7 +128,11 @@ def main():
         fail(CHECK, f"{args.top} has no 1-bit output")
 
     # Icarus build and run
-    testbench(module, clocks, resets, inputs, watched, args.reset_ns, args.cycles, work / "reset_x_tb.sv")
+    # Flops still unknown at the end are counted for the record, not judged: a data
+    # register without reset may stay unknown.
+    flops = [(name, "QN" if "QN" in pins else "Q") for cell, name, pins in module.instances
+             if re.match(r"(DFF|SDF)\w*_ASAP7", cell) and ("QN" in pins or "Q" in pins)]
+    testbench(module, clocks, resets, inputs, watched, flops, args.reset_ns, args.cycles, work / "reset_x_tb.sv")
     netlist.run(["iverilog", "-g2012", "-o", str(work / "reset_x.vvp"), "-s", "reset_x_tb",
                  str(work / "reset_x_tb.sv"), args.netlist, str(models)] + args.models,
                 work / "iverilog.log", args.timeout, CHECK)
@@ -142,8 +153,11 @@ def main():
     if unknown:
         fail(CHECK, f"{unknown} unknown samples on {', '.join(names)} in {args.cycles} cycles after reset "
                     f"({len(watched)} outputs watched)")
+    unknown_flops = [line.split()[2] for line in done if line.startswith("RESETX XFLOP")]
+    (work / "unknown_flops.txt").write_text("".join(f"{name}\n" for name in unknown_flops))
     print(f"{CHECK}: PASS {len(watched)} control outputs known at all {samples} samples "
-          f"in {args.cycles} cycles after {args.reset_ns:g} ns of reset")
+          f"in {args.cycles} cycles after {args.reset_ns:g} ns of reset "
+          f"({len(unknown_flops)} of {len(flops)} flops still unknown, listed in {work / 'unknown_flops.txt'})")
 
 
 if __name__ == "__main__":
