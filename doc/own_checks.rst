@@ -212,13 +212,18 @@ Check                  Verdict   Figure                                         
 scan_shift             not run   no placed or final database yet                     ..
 reset_x                PASS      15 control outputs known at 466 samples in          ``make check-reset-x`` on the synthesis
                                  200 cycles after 32 ns of reset, 3,856 of 11,910    of 51,551 instances (11,910 flops,
-                                 flops still unknown, all data registers (20 s)      20 clock gates, 15 macros)
+                                 flops still unknown (20 s)                          20 clock gates, 15 macros)
 clock_slew             FAIL      the SDC of mode func sets no clock-path limit       ``make check-clock-slew`` (not run: no
                                  (expected, see below)                               final database yet)
 utilization_slvt       not run   no floorplan database yet                           ..
 rc_correlation         not run   no routed database yet                              ..
 grt_vs_signoff         not run   no global route yet                                 ..
 =====================  ========  ==================================================  ===========================================
+
+The unknown flops are data words, FIFO words and port data registers, with a
+few exceptions that are not yet confirmed to be qualified by a valid bit:
+u_streamer.header_ok, u_streamer.disp_seg (3 bits), u_replay.current_bits
+(64 bits) and u_replay.pipe_entry (27 bits).
 
 The func and shift SDC set no ``set_max_transition -clock_path``, so
 clock_slew will fail until a limit is set, whatever the layout.
