@@ -246,20 +246,39 @@ module pre_packet #(
   // ==========================================================================
   // Event merge
   // ==========================================================================
-  // With the clk_fe half in reset an event is dropped rather than held, so
-  // that a save or restore can finish while the front end is in reset.
-  assign evt_accept    = ~evt_wr_active | ~evt_wr_full;
-  assign ctl_evt_ready = evt_accept;
-  assign evt_push      = (ctl_evt_valid | own_evt_valid) & evt_wr_active & ~evt_wr_full;
-  assign evt_wr_data   = ctl_evt_valid
-                         ? {ctl_evt_code, run_tag, ctl_evt_state, ctl_evt_error, 8'd0}
-                         : own_evt_data;
+  // A save or restore that a front-end reset overtakes runs to its end, but
+  // its events are dropped, because the front end no longer knows its tag.
+  logic          run_orphan;
+  logic          ctl_evt_send;
 
   always_ff @(posedge clk_cu) begin
     if (rst) begin
+      run_orphan <= 1'b0;
+    end else if (exec) begin
+      run_orphan <= 1'b0;
+    end else if (busy && !evt_wr_active) begin
+      run_orphan <= 1'b1;
+    end
+  end
+
+  // With the clk_fe half in reset an event is dropped rather than held, so
+  // that a save or restore can finish while the front end is in reset.
+  assign evt_accept    = ~evt_wr_active | ~evt_wr_full;
+  assign ctl_evt_send  = ctl_evt_valid & ~run_orphan;
+  assign ctl_evt_ready = evt_accept | run_orphan;
+  assign evt_push      = (ctl_evt_send | own_evt_valid) & evt_wr_active & ~evt_wr_full;
+  assign evt_wr_data   = ctl_evt_send
+                         ? {ctl_evt_code, run_tag, ctl_evt_state, ctl_evt_error, 8'd0}
+                         : own_evt_data;
+
+  // Last error, kept for STATUS even where its event was dropped
+  always_ff @(posedge clk_cu) begin
+    if (rst) begin
       last_error <= '0;
-    end else if ((ctl_evt_valid || own_evt_valid) && evt_accept && evt_wr_data[31:28] == EV_ERROR) begin
-      last_error <= evt_wr_data[15:8];
+    end else if (ctl_evt_valid && ctl_evt_ready && ctl_evt_code == EV_ERROR) begin
+      last_error <= ctl_evt_error;
+    end else if (own_evt_valid && evt_accept && !ctl_evt_valid && own_evt_data[31:28] == EV_ERROR) begin
+      last_error <= own_evt_data[15:8];
     end
   end
 
