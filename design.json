@@ -87,7 +87,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/sukkur_pre.tcl",
     "sdc": [
       "constraints/sukkur_pre_func.sdc"
     ]
