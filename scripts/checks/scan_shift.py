@@ -3,7 +3,6 @@
 # scan_shift.py : shift simulation through every scan chain
 # ----------------------------------------------------------------------------
 import argparse
-import random
 import re
 import sys
 from pathlib import Path
@@ -15,6 +14,7 @@ from netlist import fail
 
 CHECK = "scan_shift"
 PATTERN_BITS = 64
+SEED = 20211
 
 
 def read_chains(path):
@@ -183,13 +183,12 @@ def main():
     cycles = longest + PATTERN_BITS
     clocks = sorted({chain["clock"] for chain in chains.values()})
     testbench(module, clocks, args.scan_en, args.scan_in, args.scan_out, cycles, work / "scan_shift_tb.sv")
-    seed = random.Random(1).randrange(1, 1 << 30)
     netlist.run(["verilator", "--binary", "--timing", "--top-module", "scan_shift_tb", "-Wno-fatal", "-Wno-lint",
                  "-Wno-style", "-Wno-MULTIDRIVEN", "--x-assign", "unique", "--x-initial", "unique", "-O1",
                  "--build-jobs", "4", "--Mdir", str(work / "obj"), "-CFLAGS", "-O1",
                  str(work / "scan_shift_tb.sv"), args.netlist, str(cells), str(icg)] + args.models,
                 work / "verilator.log", args.timeout, CHECK)
-    netlist.run([str(work / "obj" / "Vscan_shift_tb"), "+verilator+rand+reset+2", f"+verilator+seed+{seed}"],
+    netlist.run([str(work / "obj" / "Vscan_shift_tb"), "+verilator+rand+reset+2", f"+verilator+seed+{SEED}"],
                 work / "simulation.log", args.timeout, CHECK)
 
     # shifted data against the pattern
