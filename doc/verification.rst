@@ -255,6 +255,9 @@ The following is not checked by the testbench.
    same line.
 8. Sizes other than SB_ENTRIES = 512, and the gate-level runs, which
    sign-off makes from the same runs.
+9. The number of cycles from the first cycle of iss_stop_ack to F. The
+   specification does not give it, so the testbench takes F from
+   lsu_ret_discard at the port.
 
 7 Trace
 =======
@@ -284,3 +287,32 @@ EVT        event                           event taken
 =========  ==============================  ===================================
 
 Port lines are printed only while the engine is out of reset.
+
+8 Mutants
+=========
+
+Sign-off draws 30 mutants over all modules and 20 more in the control logic,
+and runs every run of the testbench on each. The run ``signoff run
+signoff/sukkur_pre.toml --only lock,design,bench,mutants,coverage -j 4`` on
+the RTL of the commit that adds this section caught 29 of 30 and 18 of 20,
+against bars of 26 and 14. The three survivors are listed in the table below
+with the numbers of that draw. Each was applied by hand to a copy of the RTL
+and run through every run with the port trace. None of them changes a value
+that the Interface Specification defines, as the table explains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Reason it survives
+   * - 11
+     - Write enable of the upper bank of the high-half staging pair stuck at 1.
+     - The bank is also written in every cycle in which it is read, with stale data. Every staged half row is read exactly once after it is written, in a save and in a restore, and the macro model returns the word held before the edge in a write cycle, so the overwritten word is never read again. The traced ports of every run match those of the design, and the restore writes over rf_wr pass their check.
+   * - 100
+     - A refused PREEMPT latches the save-area base.
+     - A PREEMPT is refused only in state STOPPED, and the next save or restore latches the base again when it starts. In every run, and in a directed sequence of refused PREEMPTs around SET_BASE and RESTORE, the only change at the ports was mem_req_addr while mem_req_valid is low. The specification leaves that value undefined and the testbench does not check it (item 3 of section 6 above).
+   * - 101
+     - The save leaves its stop phase one cycle later.
+     - lsu_ret_discard rises three cycles after the first cycle of iss_stop_ack instead of two, so F and everything timed from it move one cycle later. The specification gives no such latency (item 9 of section 6 above), and the save stays correct around the later F.
