@@ -408,7 +408,8 @@ SAVE_DONE is first valid at pkt_evt, in clk_cu cycles.
    load-store unit has sent the record of every load issued. iss_stop_ack
    stays high until iss_stop_req falls.
 3. The engine raises lsu_ret_discard. The first cycle in which it is high at
-   the port is the freeze point F. Every return tag presented before F is
+   the port is the freeze point F, two cycles after the first cycle of
+   iss_stop_ack at the port. Every return tag presented before F is
    applied, and every tag presented at F or later is dropped by the engine
    and by the load-store unit.
 4. The records and the state are written. The cut is the first cycle, at

@@ -421,6 +421,8 @@ module tb_scoreboard
     if (lsu_ret_discard && s_freeze < 0) begin
       if (s_ack < 0)
         fail("lsu_ret_discard rose before iss_stop_ack");
+      else if (k != s_ack + 2)
+        fail($sformatf("freeze point %0d is not two cycles after iss_stop_ack at %0d", k, s_ack));
       s_freeze = k;
       mon_freeze_cycle = k;
       for (int e = 0; e < SB_ENTRIES; e++)
