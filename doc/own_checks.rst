@@ -209,16 +209,25 @@ The last figure of each check is listed below.
 =====================  ========  ==================================================  ===========================================
 Check                  Verdict   Figure                                              Run
 =====================  ========  ==================================================  ===========================================
-scan_shift             not run   no placed or final database yet                     ..
+scan_shift             PASS      32 chains, 11,910 flops, longest 374, 64 bits       ``make check-scan-shift`` with ``SCAN_ODB``
+                                 through each after its length (2 min 21 s)          on the first global placement with
+                                                                                     stitched chains
 reset_x                PASS      15 control outputs known at 466 samples in          ``make check-reset-x`` on the synthesis
                                  200 cycles after 32 ns of reset, 3,856 of 11,910    of 51,551 instances (11,910 flops,
                                  flops still unknown (20 s)                          20 clock gates, 15 macros)
-clock_slew             FAIL      the SDC of mode func sets no clock-path limit       ``make check-clock-slew`` (not run: no
-                                 (expected, see below)                               final database yet)
-utilization_slvt       not run   no floorplan database yet                           ..
+clock_slew             not run   no final database; the SDC sets no clock-path       ..
+                                 limit, so the check will fail as it stands
+utilization_slvt       FAIL      starting utilization 48.51% against 47%, the        ``check-utilization-slvt`` on the first
+                                 outline sized at 47.00% before the scan swap        floorplan, with the first global
+                                 (cells 6,828 to 7,696 um2); SLVT 0.00% of 62,074    placement as final database
+                                 instances
 rc_correlation         not run   no routed database yet                              ..
 grt_vs_signoff         not run   no global route yet                                 ..
 =====================  ========  ==================================================  ===========================================
+
+The outline is sized from the synthesized cell area, and the scan swap then
+adds 868 um2 of cell area (SDFH flops for DFFHQN), which moves the starting
+utilization 1.5 points over the specification's figure.
 
 The unknown flops are data words, FIFO words and port data registers, with a
 few exceptions that are not yet confirmed to be qualified by a valid bit:

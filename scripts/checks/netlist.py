@@ -1,7 +1,9 @@
 # ----------------------------------------------------------------------------
 # netlist.py : reader for flat structural Verilog netlists
 # ----------------------------------------------------------------------------
+import os
 import re
+import signal
 import subprocess
 import sys
 from pathlib import Path
@@ -177,14 +179,20 @@ def cell_directions(model_file):
 
 
 def run(command, log, timeout, check, cwd=None):
+    # The command runs in a session of its own, so that a time-out also ends the
+    # compilers and makes that it started.
     with open(log, "w") as handle:
         try:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=timeout, cwd=cwd)
-        except subprocess.TimeoutExpired:
-            fail(check, f"{command[0]} ran past {timeout} s (log {log})")
+            process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd,
+                                       start_new_session=True)
         except FileNotFoundError:
             fail(check, f"{command[0]} is not installed")
-    if result.returncode != 0:
+        try:
+            returncode = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            fail(check, f"{command[0]} ran past {timeout} s (log {log})")
+    if returncode != 0:
         tail = Path(log).read_text().splitlines()[-5:]
-        fail(check, f"{command[0]} exited with {result.returncode} (log {log}): " + " | ".join(tail))
+        fail(check, f"{command[0]} exited with {returncode} (log {log}): " + " | ".join(tail))

@@ -185,7 +185,7 @@ def main():
     testbench(module, clocks, args.scan_en, args.scan_in, args.scan_out, cycles, work / "scan_shift_tb.sv")
     netlist.run(["verilator", "--binary", "--timing", "--top-module", "scan_shift_tb", "-Wno-fatal", "-Wno-lint",
                  "-Wno-style", "-Wno-MULTIDRIVEN", "--x-assign", "unique", "--x-initial", "unique", "-O1",
-                 "--build-jobs", "4", "--Mdir", str(work / "obj"), "-CFLAGS", "-O1",
+                 "--build-jobs", "4", "--Mdir", str(work / "obj"), "-CFLAGS", "-O0",
                  str(work / "scan_shift_tb.sv"), args.netlist, str(cells), str(icg)] + args.models,
                 work / "verilator.log", args.timeout, CHECK)
     netlist.run([str(work / "obj" / "Vscan_shift_tb"), "+verilator+rand+reset+2", f"+verilator+seed+{SEED}"],

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 import json
 import os
+import signal
 import subprocess
 import sys
 import tomllib
@@ -70,19 +71,23 @@ def macro_libs(config):
 def run(check, script, environment, log, timeout):
     env = dict(os.environ)
     env.update(environment)
-    try:
-        with open(log, "w") as handle:
-            result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", str(HERE / script)],
-                                    stdout=handle, stderr=subprocess.STDOUT, env=env, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        fail(check, f"openroad ran past {timeout} s on {script} (log {log})")
-    except FileNotFoundError:
-        fail(check, "openroad is not installed")
+    with open(log, "w") as handle:
+        try:
+            process = subprocess.Popen(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", str(HERE / script)],
+                                       stdout=handle, stderr=subprocess.STDOUT, env=env, start_new_session=True)
+        except FileNotFoundError:
+            fail(check, "openroad is not installed")
+        try:
+            returncode = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            fail(check, f"openroad ran past {timeout} s on {script} (log {log})")
     lines = [line for line in Path(log).read_text().splitlines() if line.startswith("RESULT ")]
     if lines and lines[-1].startswith("RESULT FAIL"):
         fail(check, lines[-1][len("RESULT FAIL "):] + f" (log {log})")
-    if result.returncode != 0 or not lines or not lines[-1].startswith("RESULT DONE"):
-        fail(check, f"openroad stopped with {result.returncode} on {script} (log {log})")
+    if returncode != 0 or not lines or not lines[-1].startswith("RESULT DONE"):
+        fail(check, f"openroad stopped with {returncode} on {script} (log {log})")
     return lines
 
 
