@@ -13,4 +13,4 @@ ci-function:
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb --out build/ci/early
 
-ci: ci-function refmodel-test ci-flow ci-early check-floorplan
+ci: ci-function refmodel-test checks-selftest ci-flow ci-early check-floorplan
