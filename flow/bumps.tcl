@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# bumps.tcl : bump feed points on the M9 straps for sign-off
+# ----------------------------------------------------------------------------
+# Writes the [power] sources lines of the sign-off configuration from the
+# grid in the database. BUMP_ODB names the database, default 6_final.odb.
+source flow/sukkur_pre.tcl
+
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set odb_name [expr {[info exists ::env(BUMP_ODB)] ? $::env(BUMP_ODB) : "6_final.odb"}]
+read_db $flow_dir/$odb_name
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_y0 [expr {double([$die yMin]) / $dbu}]
+set die_y1 [expr {double([$die yMax]) / $dbu}]
+
+# ----------------------------------------------------------------------------
+# Bump sites
+# ----------------------------------------------------------------------------
+# Two rows along the long axis at a quarter and three quarters of the die
+# height, which leaves no point of the core further than a quarter height
+# from a row. In each row the bumps follow the M9 straps, so VDD and VSS
+# alternate and each rail's bumps stand one strap pitch (50 um) apart.
+set pad_size   16.0
+set point_step 4.0
+set rows [list [expr {$die_y0 + 0.25 * ($die_y1 - $die_y0)}] \
+               [expr {$die_y0 + 0.75 * ($die_y1 - $die_y0)}]]
+
+proc m9_straps {net_name} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set net   [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "bumps: no net $net_name"
+    }
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+                continue
+            }
+            lappend straps [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] \
+                                 [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        }
+    }
+    if {![llength $straps]} {
+        error "bumps: $net_name has no M9 strap"
+    }
+    return [lsort -real -index 0 $straps]
+}
+
+# ----------------------------------------------------------------------------
+# Feed points
+# ----------------------------------------------------------------------------
+# A pad is modelled by points at a 4 um step along the centre line of every
+# M9 strap of its net under the pad's 16 um square.
+set out_file $flow_dir/reports/bump_sources.toml
+file mkdir [file dirname $out_file]
+set out [open $out_file w]
+puts $out "# Written by flow/bumps.tcl from $odb_name: two bump rows, 16 um pads on the M9 straps"
+set half [expr {$pad_size / 2.0}]
+set summary {}
+foreach net {VDD VSS} {
+    set points {}
+    set bumps  0
+    foreach row_y $rows {
+        foreach strap [m9_straps $net] {
+            lassign $strap x0 x1 y0 y1
+            set centre_x [expr {($x0 + $x1) / 2.0}]
+            if {$row_y - $half < $y0 || $row_y + $half > $y1} {
+                continue
+            }
+            incr bumps
+            for {set offset [expr {-$half}]} {$offset <= $half + 1e-6} {set offset [expr {$offset + $point_step}]} {
+                lappend points [format {["M9", %.3f, %.3f]} $centre_x [expr {$row_y + $offset}]]
+            }
+        }
+    }
+    if {$bumps == 0} {
+        error "bumps: no $net strap passes under a bump row"
+    }
+    puts $out "sources.$net = \["
+    puts $out "    [join $points ",\n    "],"
+    puts $out "\]"
+    lappend summary [format "%-4s %3d bumps %4d points" $net $bumps [llength $points]]
+}
+close $out
+foreach line $summary {
+    puts "bumps: $line"
+}
+puts "bumps: rows at y = [format %.3f [lindex $rows 0]] and [format %.3f [lindex $rows 1]] um, written to $out_file"

@@ -1,0 +1,396 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : clock trees, macro clock hook-up and post-tree repair
+# ----------------------------------------------------------------------------
+source flow/common.tcl
+source $setup_dir/cells.tcl
+source $setup_dir/margins.tcl
+load_stage 3_place.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+set_dont_use $::setup::dont_use
+
+# ----------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder would give the fifteen macros a tree of their own, clocked
+# apart from the registers that feed and capture them. Their clock pins are
+# taken off before the build and hung on the register tree after it.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "" || ![get_property $pin is_clock]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "cts: clock pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+        lappend macro_clock_pins [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+
+# ----------------------------------------------------------------------------
+# clk_cu trunk
+# ----------------------------------------------------------------------------
+# The port registers span the whole long axis, so clk_cu runs unbranched
+# from its west pin to the block centre and the tree is balanced from there.
+# The builder leaves a trunk of buffers alone and starts at its last net.
+set trunk_clock   clk_cu
+set trunk_spacing 100.0
+set trunk_master  [[ord::get_db] findMaster $::setup::clock_root_buffer]
+
+set port_term [$block findBTerm $trunk_clock]
+set port_net  [$port_term getNet]
+set pin_box   [[lindex [$port_term getBPins] 0] getBBox]
+set pin_x     [expr {double([$pin_box xMax]) / $dbu}]
+set pin_y     [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set die       [$block getDieArea]
+set centre_x  [expr {double([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set stops     [expr {max(1, int(ceil(($centre_x - $pin_x) / $trunk_spacing)))}]
+
+set trunk_loads {}
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend trunk_loads $iterm
+    }
+}
+set previous $port_net
+for {set stop 1} {$stop <= $stops} {incr stop} {
+    set x    [expr {$pin_x + ($centre_x - $pin_x) * $stop / $stops}]
+    set inst [odb::dbInst_create $block $trunk_master ${trunk_clock}_trunk_$stop]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($pin_y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $previous
+    set net [odb::dbNet_create $block ${trunk_clock}_trunk_$stop]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    set previous $net
+}
+foreach iterm $trunk_loads {
+    $iterm disconnect
+    $iterm connect $previous
+}
+puts "cts: $trunk_clock trunk of $stops buffers to x = [format %.1f $centre_x] um, [llength $trunk_loads] loads moved"
+
+set_placement_padding -global -left $place_pad -right $place_pad
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+# Level balancing puts every clock gate at the same depth.
+repair_clock_inverters
+clock_tree_synthesis \
+    -root_buf                   $::setup::clock_root_buffer \
+    -buf_list                   $::setup::clock_buffers \
+    -sink_clustering_enable \
+    -balance_levels \
+    -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Macro clock hook-up
+# ----------------------------------------------------------------------------
+# Each macro gets a buffer of its own, of the master and on the input net of
+# the leaf buffer nearest its clock pin, so it sits at the depth of the
+# registers around it. Its 25 fF pin would otherwise slow that leaf.
+proc is_tree_cell {inst} {
+    return [regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]
+}
+
+proc tree_leaves {net_name} {
+    set block  [ord::get_db_block]
+    set leaves {}
+    set queue  [list [$block findNet $net_name]]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_tree_cell $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } elseif {[string match *DF* [[$inst getMaster] getName]]} {
+                incr flops
+            }
+        }
+        if {$flops > 0} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Trunk from the clock pin to the first branch point
+proc trunk_report {port out_file} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set net   [[$block findBTerm $port] getNet]
+    set out   [open $out_file a]
+    puts $out "trunk of $port"
+    puts $out [format "  %-40s %-22s %9s %9s %7s" net driver x_um y_um loads]
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set driver [net_driver $net]
+        set place {- -}
+        set master port
+        if {$driver ne ""} {
+            lassign [centre [[$driver getInst] getBBox]] x y
+            set place [list [format %.1f [expr {double($x) / $dbu}]] [format %.1f [expr {double($y) / $dbu}]]]
+            set master [[[$driver getInst] getMaster] getName]
+        }
+        puts $out [format "  %-40s %-22s %9s %9s %7d" [$net getName] $master {*}$place [llength $loads]]
+        if {[llength $loads] != 1 || ![is_tree_cell [[lindex $loads 0] getInst]]} {
+            break
+        }
+        set next [net_driver_of [[lindex $loads 0] getInst]]
+        if {$next eq "NULL"} {
+            break
+        }
+        set net $next
+    }
+    set die [$block getDieArea]
+    puts $out [format "  die centre %.1f %.1f" [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] \
+        [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]]
+    close $out
+}
+
+proc net_driver_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+set hookup_report [open $report_dir/cts_macro_clocks.rpt w]
+puts $hookup_report [format "%-40s %-24s %-28s %9s" macro "original net" "leaf buffer" "dist_um"]
+set index 0
+foreach entry $macro_clock_pins {
+    lassign $entry iterm net_name
+    lassign [centre [$iterm getBBox]] pin_x pin_y
+    set best ""
+    set best_distance 1e12
+    foreach leaf [tree_leaves $net_name] {
+        set driver [net_driver $leaf]
+        if {$driver eq "" || ![is_tree_cell [$driver getInst]]} {
+            continue
+        }
+        lassign [centre [[$driver getInst] getBBox]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no leaf buffer under $net_name for [[$iterm getInst] getName]"
+    }
+    set leaf_inst [$best getInst]
+    set parent    ""
+    foreach input [$leaf_inst getITerms] {
+        if {[$input isInputSignal]} {
+            set parent [$input getNet]
+        }
+    }
+    $iterm connect $parent
+    set macro_name [[$iterm getInst] getName]
+    set pin_name   [[$iterm getMTerm] getName]
+    insert_buffer \
+        -buffer_cell [[$leaf_inst getMaster] getName] \
+        -load_pins   [get_pins $macro_name/$pin_name] \
+        -location    [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name clkbuf_macro_$index \
+        -net_name    clknet_macro_$index
+    puts $hookup_report [format "%-40s %-24s %-28s %9.1f" $macro_name $net_name [$leaf_inst getName] \
+        [expr {double($best_distance) / $dbu}]]
+    incr index
+}
+close $hookup_report
+
+set_placement_padding -global -left $place_pad -right $place_pad
+detailed_placement
+estimate_parasitics -placement
+write_db $flow_dir/4_1_cts_tree.odb
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Tree figures
+# ----------------------------------------------------------------------------
+# Clock arrival at a register pin, midway between its early and late edge at
+# one corner, in ps.
+proc clock_arrival {pin corner} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ (\S+) } [$path tag] -> scene] && $scene eq $corner} {
+                lappend times [$path arrival]
+            }
+        }
+        $paths finish
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+proc worst_slack_at {corner side} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+}
+
+# Registers on port paths: the first register after an input and the last
+# before an output.
+proc port_registers {} {
+    set names {}
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+        if {$cell ne ""} {
+            lappend names [get_full_name $cell]
+        }
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+        if {$cell ne ""} {
+            lappend names [get_full_name $cell]
+        }
+    }
+    return [lsort -unique $names]
+}
+
+proc clock_figures {tag} {
+    global report_dir
+    sta::worst_slack_cmd max
+    set out [open $report_dir/cts_$tag.rpt w]
+    set ports [dict create]
+    foreach name [port_registers] {
+        dict set ports $name 1
+    }
+    puts $out [format "%-8s %-6s %8s %8s %8s %8s %10s %10s" clock corner regs min mean max port_regs port_dev]
+    foreach clock {clk_cu clk_fe} {
+        set pins [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"]
+        foreach corner {slow fast} {
+            set all {}
+            set port_times {}
+            foreach pin $pins {
+                set time [clock_arrival $pin $corner]
+                if {$time eq ""} {
+                    continue
+                }
+                lappend all $time
+                if {[dict exists $ports [get_full_name [get_cells -of_objects $pin]]]} {
+                    lappend port_times $time
+                }
+            }
+            set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+            set deviation 0.0
+            foreach time $port_times {
+                set deviation [expr {max($deviation, abs($time - $mean))}]
+            }
+            puts $out [format "%-8s %-6s %8d %8.1f %8.1f %8.1f %10d %10.1f" $clock $corner [llength $all] \
+                [tcl::mathfunc::min {*}$all] $mean [tcl::mathfunc::max {*}$all] [llength $port_times] $deviation]
+        }
+    }
+    puts $out ""
+    foreach corner {slow fast} {
+        puts $out [format "%-6s setup_wns %8s  hold_wns %8s  setup_tns %10.1f" $corner \
+            [worst_slack_at $corner max] [worst_slack_at $corner min] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]}]]
+    }
+    close $out
+    report_clock_skew -setup -digits 1 >> $report_dir/cts_$tag.rpt
+    report_clock_latency -digits 1 >> $report_dir/cts_$tag.rpt
+}
+clock_figures pre_repair
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+repair_timing -setup -setup_margin $::setup::margin(cts,setup) -repair_tns 100 -verbose
+
+# Hold repair uses the set-up's hold cells alone.
+set other_buffers {}
+foreach cell [get_lib_cells */BUF*] {
+    set name [get_name $cell]
+    if {$name ni $::setup::hold_buffers && $name ni $::setup::dont_use} {
+        lappend other_buffers $name
+    }
+}
+set other_buffers [lsort -unique $other_buffers]
+set_dont_use $other_buffers
+repair_timing -hold -hold_margin $::setup::margin(cts,hold) -max_buffer_percent 20 -verbose
+unset_dont_use $other_buffers
+set_dont_use $::setup::dont_use
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $flow_dir/4_cts.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+clock_figures post_repair
+report_cts -out_file $report_dir/cts_tree.rpt
+file delete $report_dir/cts_trunk.rpt
+foreach clock {clk_cu clk_fe} {
+    trunk_report $clock $report_dir/cts_trunk.rpt
+}
+report_design_area

@@ -1,0 +1,193 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : timing ECO on the routed database
+# ----------------------------------------------------------------------------
+# ECO_SPEF_DIR may name a folder of sign-off parasitics (CORNER.spef); else
+# the routed nets are extracted here with the platform's OpenRCX rules.
+source flow/common.tcl
+source $setup_dir/cells.tcl
+source $setup_dir/margins.tcl
+
+set ::clock_tree_built 1
+load_stage 5_route.odb
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+set_dont_use $::setup::dont_use
+
+set block [ord::get_db_block]
+set out   $report_dir/eco.rpt
+file delete $out
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+proc read_parasitics {} {
+    global flow_dir platform_dir
+    if {[info exists ::env(ECO_SPEF_DIR)]} {
+        foreach corner {slow fast} {
+            set candidates [glob -nocomplain $::env(ECO_SPEF_DIR)/*[string map {slow SS fast FF} $corner]*.spef]
+            if {[llength $candidates] != 1} {
+                error "eco: one $corner SPEF expected in $::env(ECO_SPEF_DIR), found [llength $candidates]"
+            }
+            read_spef -corner $corner [lindex $candidates 0]
+        }
+        return "sign-off SPEF"
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $flow_dir/eco.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $flow_dir/eco.spef
+    }
+    return "OpenRCX"
+}
+
+proc slack_figures {label} {
+    global out
+    set channel [open $out a]
+    puts $channel [format "%-12s setup_wns_slow %8.1f  hold_wns_slow %8.1f  hold_wns_fast %8.1f  setup_tns %10.1f" \
+        $label [worst_slack_at slow max] [worst_slack_at slow min] [worst_slack_at fast min] \
+        [sta::total_negative_slack_cmd max]]
+    close $channel
+}
+
+proc worst_slack_at {corner side} {
+    set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] 0]
+    if {$path eq ""} {
+        return 0.0
+    }
+    return [get_property $path slack]
+}
+
+set source [read_parasitics]
+puts "eco: parasitics from $source"
+slack_figures before
+
+# ----------------------------------------------------------------------------
+# Snapshot
+# ----------------------------------------------------------------------------
+# Every instance with master and place, to find the nets whose pins change.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+remove_fillers
+global_route -start_incremental
+
+repair_timing -setup -setup_margin $::setup::margin(drt,setup) -repair_tns 100 -verbose
+
+set other_buffers {}
+foreach cell [get_lib_cells */BUF*] {
+    set name [get_name $cell]
+    if {$name ni $::setup::hold_buffers && $name ni $::setup::dont_use} {
+        lappend other_buffers $name
+    }
+}
+set other_buffers [lsort -unique $other_buffers]
+set_dont_use $other_buffers
+repair_timing -hold -hold_margin $::setup::margin(drt,hold) -max_buffer_percent 20 -verbose
+
+# Hold endpoints that repair_timing leaves get a buffer in front of the pin.
+set hold_buffer [lindex $::setup::hold_buffers end]
+set patched 0
+foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -slack_max 0] {
+    set pin  [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {[get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq ""} {
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    insert_buffer \
+        -buffer_cell $hold_buffer \
+        -net         [get_full_name $net] \
+        -load_pins   $pin \
+        -buffer_name eco_hold_$patched \
+        -net_name    eco_hold_net_$patched
+    incr patched
+}
+unset_dont_use $other_buffers
+set_dont_use $::setup::dont_use
+puts "eco: $patched hold endpoints patched by insert_buffer"
+
+# Only new and resized cells move in legalisation.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+set_placement_padding -global -left $place_pad -right $place_pad
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Touched nets
+# ----------------------------------------------------------------------------
+# A net whose pins were added, resized or moved loses its detailed wires, so
+# the router builds it again from the incremental guides.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now  [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set removed 0
+dict for {name data} $before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set channel [open $out a]
+puts $channel [format "%-24s %8d" "instances changed" $changed]
+puts $channel [format "%-24s %8d" "instances removed" $removed]
+puts $channel [format "%-24s %8d" "hold patches" $patched]
+puts $channel [format "%-24s %8d" "nets rerouted" [dict size $touched]]
+close $channel
+
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+if {[dict size $touched] > 0} {
+    detailed_route \
+        -output_drc            $report_dir/eco_violations.rpt \
+        -verbose               1
+}
+if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+}
+write_db $flow_dir/5_3_eco.odb
+
+read_parasitics
+slack_figures after

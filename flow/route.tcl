@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------------
+# route.tcl : global routing with repair, then detailed routing
+# ----------------------------------------------------------------------------
+# ROUTE_STEP selects the step: global (4_cts.odb to 5_1_grt.odb) or detailed
+# (5_1_grt.odb to 5_route.odb).
+source flow/common.tcl
+source $setup_dir/cells.tcl
+source $setup_dir/margins.tcl
+
+set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
+if {$step ni {global detailed}} {
+    error "route: ROUTE_STEP must be global or detailed, not $step"
+}
+
+set ::clock_tree_built 1
+
+proc worst_slack_at {corner side} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+}
+
+proc timing_figures {out label} {
+    set channel [open $out a]
+    foreach corner {slow fast} {
+        puts $channel [format "%-24s %-6s setup_wns %8s  hold_wns %8s  setup_tns %10.1f" $label $corner \
+            [worst_slack_at $corner max] [worst_slack_at $corner min] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]}]]
+    }
+    close $channel
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+if {$step eq "global"} {
+    load_stage 4_cts.odb
+    set_propagated_clock [all_clocks]
+    set_dont_use $::setup::dont_use
+    set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+    set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+
+    set congestion $report_dir/grt_congestion.rpt
+    pin_access
+
+    # A route that still overflows after its congestion passes is written for
+    # inspection and ends the stage.
+    if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose} message]} {
+        write_db $flow_dir/5_1_grt-failed.odb
+        error "route: $message"
+    }
+    estimate_parasitics -global_routing
+
+    set out $report_dir/grt_timing.rpt
+    file delete $out
+    timing_figures $out "after global route"
+
+    # Repair on route estimates, each round legalised and routed again
+    set_placement_padding -global -left $place_pad -right $place_pad
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion
+
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $::setup::margin(grt,setup) -repair_tns 100 -verbose
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion
+
+    # Hold repair uses the set-up's hold cells alone.
+    estimate_parasitics -global_routing
+    set other_buffers {}
+    foreach cell [get_lib_cells */BUF*] {
+        set name [get_name $cell]
+        if {$name ni $::setup::hold_buffers && $name ni $::setup::dont_use} {
+            lappend other_buffers $name
+        }
+    }
+    set other_buffers [lsort -unique $other_buffers]
+    set_dont_use $other_buffers
+    repair_timing -hold -hold_margin $::setup::margin(grt,hold) -max_buffer_percent 20 -verbose
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion
+    unset_dont_use $other_buffers
+    set_dont_use $::setup::dont_use
+
+    check_placement -verbose
+
+    estimate_parasitics -global_routing
+    timing_figures $out "after repair"
+    write_guides $flow_dir/route.guide
+    write_db $flow_dir/5_1_grt.odb
+    report_design_area
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+load_stage 5_1_grt.odb
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+if {![grt::have_routes]} {
+    error "route: 5_1_grt.odb holds no global routes"
+}
+
+detailed_route \
+    -output_drc            $report_dir/drt_violations.rpt \
+    -output_maze           $report_dir/drt_maze.log \
+    -drc_report_iter_step  5 \
+    -verbose               1
+
+set markers [detailed_route_num_drvs]
+puts "route: $markers violations after detailed routing"
+write_db $flow_dir/5_route.odb
+
+if {![design_is_routed]} {
+    error "route: the design has unrouted nets"
+}
+report_design_area

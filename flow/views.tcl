@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------------
+# views.tcl : hand-off views of the final layout
+# ----------------------------------------------------------------------------
+# VIEW_STEP selects one session: slow, typical or fast (Liberty and SPEF of
+# that corner), abstract (LEF and netlist) or func and shift (SDC of the
+# mode). Each corner has a session of its own, since a timing model written
+# with several corners loaded takes the slow clock to output at every one.
+source flow/sukkur_pre.tcl
+source build/setup/kit.tcl
+
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/views"}]
+set step     [expr {[info exists ::env(VIEW_STEP)] ? $::env(VIEW_STEP) : ""}]
+set corners  {slow ss typical tt fast ff}
+set modes    [dict create func $sdc_file shift constraints/sukkur_pre_shift.sdc]
+if {![dict exists $corners $step] && ![dict exists $modes $step] && $step ne "abstract"} {
+    error "views: VIEW_STEP must be one of [dict keys $corners] abstract [dict keys $modes], not '$step'"
+}
+file mkdir $view_dir
+set_thread_count $threads
+suppress_message STA 1212
+
+read_db $flow_dir/6_final.odb
+
+# ----------------------------------------------------------------------------
+# Abstract and netlist
+# ----------------------------------------------------------------------------
+if {$step eq "abstract"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
+    write_verilog $view_dir/$design_name.v
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Liberty of one corner
+# ----------------------------------------------------------------------------
+set role [expr {[dict exists $corners $step] ? $step : "typical"}]
+foreach file [concat $::setup::cell_libs($role) $::setup::macro_libs] {
+    read_liberty $file
+}
+
+# Parasitics by OpenRCX with the platform's rules. The kit has one rule set,
+# so the three corners share their wire RC and differ in their cells.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::setup::platform/rcx_patterns.rules
+set spef $view_dir/${design_name}_[expr {[dict exists $corners $step] ? [dict get $corners $step] : "tt"}].spef
+write_spef $spef
+read_spef $spef
+
+set ::clock_tree_built 1
+
+# ----------------------------------------------------------------------------
+# SDC of one mode
+# ----------------------------------------------------------------------------
+if {[dict exists $modes $step]} {
+    read_sdc [dict get $modes $step]
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp -digits 3 $view_dir/${design_name}_$step.sdc
+    file delete $spef
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------------
+# The clock port's driving cell would be counted into every arc of the
+# model, so the SDC is read with set_driving_cell turned off.
+set dropped 0
+rename set_driving_cell set_driving_cell_in_sdc
+proc set_driving_cell {args} {
+    incr ::dropped
+}
+read_sdc $sdc_file
+rename set_driving_cell {}
+rename set_driving_cell_in_sdc set_driving_cell
+puts "views: $dropped set_driving_cell commands left out of the timing model"
+
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+set tag [dict get $corners $step]
+write_timing_model -library_name ${design_name}_$tag -cell_name $design_name $view_dir/${design_name}_$tag.lib

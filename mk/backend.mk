@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------------
+# backend.mk : clock tree, routing, ECO, fill, GDS and hand-off views
+# ----------------------------------------------------------------------------
+# Included ahead of the Makefile's own settings, so every name used in a
+# target or prerequisite is set here.
+BACKEND_DIR      ?= build/flow
+BACKEND_LOGS     := $(BACKEND_DIR)/logs
+BACKEND_STAMPS   := $(BACKEND_DIR)/stamps
+BACKEND_OPENROAD ?= openroad -threads 8 -exit -no_init
+VIEW_DIR         ?= build/views
+
+# Expanded when a recipe runs, once the other fragments have set them.
+BACKEND_COMMON    = flow/common.tcl flow/sukkur_pre.tcl $(SETUP_OUTPUTS) $(sort $(wildcard constraints/*.sdc))
+
+.PHONY: cts route eco finish gds views backend-stamps
+
+cts:    $(BACKEND_DIR)/4_cts.odb
+route:  $(BACKEND_DIR)/5_route.odb
+eco:    $(BACKEND_DIR)/5_3_eco.odb
+finish: $(BACKEND_DIR)/6_final.odb
+gds:    $(BACKEND_DIR)/6_final.gds
+views:  $(VIEW_DIR)/done
+
+backend-stamps: ;
+
+# A stage writes its log and reports, and fails with the tail of its log.
+# $(1) is the log name, $(2) the environment, $(3) the script.
+define backend_stage
+	@mkdir -p $(BACKEND_LOGS) $(BACKEND_DIR)/reports
+	@echo "flow: $(1)"
+	@/usr/bin/time -f "$(1): %e s elapsed, %M KB peak" -o $(BACKEND_LOGS)/$(1).time \
+	    env $(2) $(BACKEND_OPENROAD) $(3) > $(BACKEND_LOGS)/$(1).log 2>&1 || \
+	    { tail -20 $(BACKEND_LOGS)/$(1).log; exit 1; }
+	@cat $(BACKEND_LOGS)/$(1).time
+endef
+
+# ----------------------------------------------------------------------------
+# Stage inputs by content
+# ----------------------------------------------------------------------------
+# A stage reruns only when the content of its inputs changed, so the flow
+# restarts from the first stage whose inputs differ.
+$(BACKEND_STAMPS)/cts.sha: backend-stamps $(BACKEND_DIR)/3_place.odb
+	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/3_place.odb flow/cts.tcl $(BACKEND_COMMON)
+
+$(BACKEND_STAMPS)/global_route.sha: backend-stamps $(BACKEND_DIR)/4_cts.odb
+	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/4_cts.odb flow/route.tcl $(BACKEND_COMMON)
+
+$(BACKEND_STAMPS)/detailed_route.sha: backend-stamps $(BACKEND_DIR)/5_1_grt.odb
+	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/5_1_grt.odb flow/route.tcl $(BACKEND_COMMON)
+
+$(BACKEND_STAMPS)/eco.sha: backend-stamps $(BACKEND_DIR)/5_route.odb
+	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/5_route.odb flow/eco.tcl $(BACKEND_COMMON)
+
+$(BACKEND_STAMPS)/finish.sha: backend-stamps $(BACKEND_DIR)/5_3_eco.odb
+	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/5_3_eco.odb flow/finish.tcl flow/bumps.tcl $(BACKEND_COMMON)
+
+$(BACKEND_STAMPS)/gds.sha: backend-stamps $(BACKEND_DIR)/6_final.odb
+	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/6_final.def flow/gds.py $(SETUP_OUTPUTS)
+
+$(BACKEND_STAMPS)/views.sha: backend-stamps $(BACKEND_DIR)/6_final.odb
+	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/6_final.odb flow/views.tcl $(BACKEND_COMMON)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+$(BACKEND_DIR)/4_cts.odb: $(BACKEND_STAMPS)/cts.sha
+	$(call backend_stage,cts,,flow/cts.tcl)
+
+$(BACKEND_DIR)/5_1_grt.odb: $(BACKEND_STAMPS)/global_route.sha
+	$(call backend_stage,global_route,ROUTE_STEP=global,flow/route.tcl)
+
+$(BACKEND_DIR)/5_route.odb: $(BACKEND_STAMPS)/detailed_route.sha
+	$(call backend_stage,detailed_route,ROUTE_STEP=detailed,flow/route.tcl)
+
+$(BACKEND_DIR)/5_3_eco.odb: $(BACKEND_STAMPS)/eco.sha
+	$(call backend_stage,eco,,flow/eco.tcl)
+
+# The bump feed points are read off the final grid for the sign-off
+# configuration.
+$(BACKEND_DIR)/6_final.odb: $(BACKEND_STAMPS)/finish.sha
+	$(call backend_stage,finish,,flow/finish.tcl)
+	$(call backend_stage,bumps,,flow/bumps.tcl)
+
+$(BACKEND_DIR)/6_final.gds: $(BACKEND_STAMPS)/gds.sha
+	@mkdir -p $(BACKEND_LOGS)
+	@echo "flow: gds"
+	@$(PYTHON_EXE) flow/gds.py --def $(BACKEND_DIR)/6_final.def --top sukkur_pre \
+	    --kit build/setup/kit.tcl --out $@ > $(BACKEND_LOGS)/gds.log 2>&1 || \
+	    { tail -20 $(BACKEND_LOGS)/gds.log; exit 1; }
+	@tail -1 $(BACKEND_LOGS)/gds.log
+
+# One session a corner for the timing models, then the abstract and the
+# constraints of each mode.
+$(VIEW_DIR)/done: $(BACKEND_STAMPS)/views.sha
+	@rm -f $@
+	$(call backend_stage,views_slow,VIEW_STEP=slow,flow/views.tcl)
+	$(call backend_stage,views_typical,VIEW_STEP=typical,flow/views.tcl)
+	$(call backend_stage,views_fast,VIEW_STEP=fast,flow/views.tcl)
+	$(call backend_stage,views_abstract,VIEW_STEP=abstract,flow/views.tcl)
+	$(call backend_stage,views_func,VIEW_STEP=func,flow/views.tcl)
+	$(call backend_stage,views_shift,VIEW_STEP=shift,flow/views.tcl)
+	@touch $@
