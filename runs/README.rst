@@ -1,0 +1,56 @@
+.. ----------------------------------------------------------------------------
+.. README.rst : table of Sukkur-PRE runs
+.. ----------------------------------------------------------------------------
+
+===============
+Sukkur-PRE Runs
+===============
+
+Each run that decided something has a record in this folder. The table
+lists every such run in order. Slack figures are at the slow corner (SS) in
+mode func unless a record says otherwise, and every figure through a macro
+is an estimate, since the macros have only a typical timing view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 16 10 10 10 12 8 10
+
+   * - Run
+     - What
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 01
+     - First synthesis, default ABC script
+     - synthesis
+     - -130 (ideal)
+     - n/a
+     - -21 (ideal)
+     - n/a
+     - n/a
+     - 26,306
+   * - 02
+     - Synthesis mapped for delay
+     - synthesis
+     - 0 (ideal)
+     - 0
+     - not read
+     - n/a
+     - n/a
+     - 26,413
+   * - 03
+     - First trial placement, outline 478 x 120 um
+     - global route
+     - -690 (placer estimate)
+     - not read
+     - not read
+     - 236,223
+     - not run
+     - 26,413 before placement
+
+Run records: `01 and 02, first synthesis <01_first_synthesis.rst>`_,
+`03, first trial placement <03_first_placement.rst>`_.
