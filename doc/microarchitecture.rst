@@ -18,22 +18,23 @@ implements them.
 The units are listed below with their modules. Each module lives in a file
 of its own name under ``rtl/``.
 
-==================  ==============  =========================================================
-Unit                Module          Contents
-==================  ==============  =========================================================
-Packet unit         pre_packet      clk_fe receiver, command and event FIFOs, decode, base,
-                                    CUT_DELAY, last error
-Control             pre_control     engine state, iss_stop_req, lsu_ret_discard, freeze
-                                    count, cut, protocol-error flag, events
-Scoreboard          pre_scoreboard  record and tag pipeline, 2 x SB_ENTRIES state flops,
-                                    record banks, read register
-Context streamer    pre_streamer    L1 request pipeline, credits, register-file reader and
-                                    writer, staging banks, restore drain
-Replay sequencer    pre_replay      save-area address adder, restore read order,
-                                    outstanding-entry scan, replay port
-Instruction capture pre_icap        slot banks, in-flight bitmap, slot-line assembly
-Warp state          pre_warp_state  iss_ws capture, warp-state bank, warp-line assembly
-==================  ==============  =========================================================
+====================  ==============  =========================================================
+Unit                  Module          Contents
+====================  ==============  =========================================================
+Packet unit           pre_packet      clk_fe receiver, command and event FIFOs, decode, base,
+                                      CUT_DELAY, last error
+Control               pre_control     engine state, iss_stop_req, lsu_ret_discard, freeze
+                                      count, cut, protocol-error flag, events
+Scoreboard            pre_scoreboard  record and tag pipeline, 2 x SB_ENTRIES state flops,
+                                      record banks, group registers, east line register,
+                                      read register
+Context streamer      pre_streamer    L1 request pipeline, credits, register-file reader and
+                                      writer, staging banks, restore drain
+Replay sequencer      pre_replay      save-area address adder, restore read order,
+                                      outstanding-entry scan, replay port
+Instruction capture   pre_icap        slot banks, in-flight bitmap, slot-line assembly
+Warp state            pre_warp_state  iss_ws capture, warp-state bank, warp-line assembly
+====================  ==============  =========================================================
 
 The library modules are ``pre_sram_64x256``, ``pre_sram_256x64``,
 ``pre_sram_256x32``, ``pre_sram_128x64``, ``pre_clock_gate``, ``pre_sync``,
@@ -78,14 +79,53 @@ record and state lines start at F + 3.
 Entry e is held in pair e / 128, bank e[0] of the pair, row e[6:1]. A save
 line (entries 2k and 2k + 1) is therefore one row of one pair, read in one
 cycle. A replay reads one bank. The two banks of a pair share one set of
-256 write-data flops, since at most one of them is written in a cycle. The
-pair outputs are merged by an AND-OR selection into the 512-bit read
-register, which is loaded three cycles after the request and is shared by
-the save stream, the state lines and the replay.
+256 write-data flops, since at most one of them is written in a cycle.
 
-Only even bank counts are built. An SB_ENTRIES value that is not a multiple
+Pairs 2g and 2g + 1 form record group g. The output of the pair that was
+read is selected within its group and loaded into the group's 512-bit
+register two cycles after the request. One cycle later the group registers
+or the state vector are selected into the 512-bit read register, which is
+shared by the save stream, the state lines, the slot and warp-state lines
+and the replay. A record is therefore in the read register four cycles
+after the request.
+
+Only even bank counts are built, with at least two record groups. An SB_ENTRIES value that is not a multiple
 of 128 instantiates a module that does not exist, so elaboration stops with
 an error that names the cause.
+
+2.3 Line buses along the long axis
+----------------------------------
+
+The block is placed in a 4:1 outline with the record pairs along the south
+edge, pairs 0 and 1 in the west and pairs 2 and 3 in the east, the slot and
+warp-state banks at the north-east end, and the L1 request registers in the
+centre. With one 512-bit line bus from each record pair and separate slot
+and warp-state buses from the east end, 3,200 to 4,200 nets crossed each
+vertical cut between x = 120 um and x = 320 um of the first trial placement,
+against about 1,400 to 2,000 horizontal tracks. The line path is therefore
+cut into registered hops, so that at most one 512-bit line bus runs along
+each half of the long axis. The hop registers are listed below.
+
+=============================  =====  ===================================================
+Register                       Stage  Sources
+=============================  =====  ===================================================
+u_scoreboard.group_rd_q[g]     2      pairs 2g and 2g + 1, for every group but the last
+u_scoreboard.east_line_q       2      pairs of the last group, slot-line assembly
+                                      register, warp-line assembly register
+u_scoreboard.rd_data           3      group registers, east line register, state
+                                      vector
+=============================  =====  ===================================================
+
+The group registers and the east line register are meant to be placed beside
+their sources, and the read register in the centre beside the L1 request
+registers. The east line register can carry three sources because each line
+takes its own slot in the L1 request pipeline, so only one of them is loaded
+in a cycle. The records are read before the cut, the slot and warp-state
+lines after it, and the replay only during a restore. The slot-line and
+warp-line assembly registers still take one 96-bit or 64-bit word a cycle
+from their banks and sit directly before the east line register. At
+SB_ENTRIES = 512 the hops add 1,024 flops and one cycle to every line and
+replay read.
 
 3 Context streamer
 ==================
@@ -93,22 +133,33 @@ an error that names the cause.
 3.1 L1 request pipeline
 -----------------------
 
-Every L1 request goes through four stages. Stage 0 selects the line and takes
-a credit. Stage 1 loads the staging-bank address flops. In stage 2 the record
-bank or staging bank is read. Stage 3 selects the line data and loads the
-request registers, which drive the port in the next cycle. Every source
-therefore sees the same latency.
+Every L1 request goes through the five stages below, and the request
+registers drive the port in the cycle after stage 4. Every source therefore
+sees the same latency.
+
+=====  ========================================================================
+Stage  Work
+=====  ========================================================================
+0      line selected, credit taken, record-bank address flops loaded
+1      record bank read
+2      group register or east line register loaded, staging-bank address
+       flops loaded
+3      read register loaded, staging bank read
+4      line data selected, request registers loaded
+=====  ========================================================================
 
 The selection order in a save is: slot line, warp-state line, bitmap line,
-record lines, state lines, staging lines. A slot or warp-state line is taken
-from its assembly register in stage 3 and is marked reserved in stages 1 to
-3, so that it is never sent twice.
+record lines, state lines, staging lines. A slot or warp-state line is copied
+from its assembly register into the east line register in stage 2 and is
+marked reserved in stages 1 and 2, so that it is never sent twice.
 
 The credit counter starts at MEM_CREDITS and counts down in stage 0 and up
 in every cycle in which the registered mem_req_credit is high. A credit that
-arrives in the same cycle is used at once. The credit loop inside the engine
-is five cycles: the credit port register, stage 0 to 3, and the request
-register.
+arrives in the same cycle is used at once. A credit at the port in cycle c
+can pay for a request in stage 0 in cycle c + 1, which is at the port in
+cycle c + 6. The credit loop inside the engine is therefore six cycles, the
+most that the Sukkur-PRE Interface Specification allows for MEM_CREDITS = 32
+with an L1 credit return of 26 cycles.
 
 3.2 Register-file stream
 ------------------------
@@ -171,8 +222,10 @@ entry every cycle while credits last. The state flops cannot change under
 the scan, because lsu_idle guarantees that only replayed loads can return.
 
 A replay reads its record bank in the cycle after the issue, and the record
-reaches the lsu_rpl_data register four cycles after the issue. Credits work
-as on the L1 port, with LSU_RPL_CREDITS at reset.
+reaches the lsu_rpl_data register five cycles after the issue. Credits work
+as on the L1 port, with LSU_RPL_CREDITS at reset. The replay credit loop is
+six cycles inside the engine, so 16 credits sustain one replay a cycle with a
+credit return of 10 cycles.
 
 5 Instruction capture and warp state
 ====================================
@@ -224,7 +277,10 @@ Gate                                Enable
 scoreboard decode registers         an update in stage 1 or stage 2
 scoreboard state flops              an update in stage 2, or a state load
 record-pair write data (per pair)   a write to the pair
-scoreboard read register            a read in its second stage
+record group register (per group)   a record read of the group in stage 2, and
+                                    for the east line register a slot or
+                                    warp-state line
+scoreboard read register            a line or replay read in stage 3
 staging write data (per pair)       a register-file row or a response for it
 register-file read data             a row due at the port
 holding register                    a drain read that is not a second half

@@ -219,10 +219,10 @@ module pre_replay #(
   // ==========================================================================
   // Replay port
   // ==========================================================================
-  // The record reaches the scoreboard's read register three cycles after
+  // The record reaches the scoreboard's read register four cycles after
   // the issue, and the port register one cycle after that.
-  logic [2:0]       pipe_valid;
-  logic [IDX_W-1:0] pipe_entry [3];
+  logic [3:0]       pipe_valid;
+  logic [IDX_W-1:0] pipe_entry [4];
   logic             data_clk;
 
   always_ff @(posedge clk) begin
@@ -230,8 +230,8 @@ module pre_replay #(
       pipe_valid    <= '0;
       lsu_rpl_valid <= 1'b0;
     end else begin
-      pipe_valid    <= {pipe_valid[1:0], issue};
-      lsu_rpl_valid <= pipe_valid[2];
+      pipe_valid    <= {pipe_valid[2:0], issue};
+      lsu_rpl_valid <= pipe_valid[3];
     end
   end
 
@@ -239,18 +239,19 @@ module pre_replay #(
     pipe_entry[0] <= rpl_rd_entry;
     pipe_entry[1] <= pipe_entry[0];
     pipe_entry[2] <= pipe_entry[1];
-    lsu_rpl_index <= pipe_entry[2];
+    pipe_entry[3] <= pipe_entry[2];
+    lsu_rpl_index <= pipe_entry[3];
   end
 
   pre_clock_gate u_data_gate (
     .clk       (clk),
-    .enable    (rst | pipe_valid[2]),
+    .enable    (rst | pipe_valid[3]),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    lsu_rpl_data <= pipe_entry[2][0] ? rec_rd_data[511:256] : rec_rd_data[255:0];
+    lsu_rpl_data <= pipe_entry[3][0] ? rec_rd_data[511:256] : rec_rd_data[255:0];
   end
 
   logic             replay_armed;

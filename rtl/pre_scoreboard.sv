@@ -26,6 +26,10 @@ module pre_scoreboard #(
   input  logic [1:0]             state_rd_line,
   input  logic                   rpl_rd_valid,
   input  logic [IDX_W-1:0]       rpl_rd_entry,
+  input  logic                   slot_rd_valid,
+  input  logic [383:0]           slot_line_data,
+  input  logic                   ws_rd_valid,
+  input  logic [511:0]           ws_line_data,
   output logic [511:0]           rd_data,
 
   // Restore
@@ -43,6 +47,9 @@ module pre_scoreboard #(
 
   localparam int PAIRS       = SB_ENTRIES / 128;
   localparam int PAIR_W      = (PAIRS > 1) ? $clog2(PAIRS) : 1;
+  localparam int GROUPS      = (PAIRS + 1) / 2;
+  localparam int GROUP_W     = (GROUPS > 1) ? $clog2(GROUPS) : 1;
+  localparam int EAST        = GROUPS - 1;
   localparam int ST_LINES    = state_lines(SB_ENTRIES);
   localparam int HIGH_W      = IDX_W - 6;
   localparam int HIGH_N      = 1 << HIGH_W;
@@ -51,6 +58,12 @@ module pre_scoreboard #(
   // bank and is not built.
   if (SB_ENTRIES % 128 != 0) begin : g_odd_banks
     pre_scoreboard_needs_even_record_banks u_unsupported ();
+  end
+
+  // The last record group carries the east line bus, so at least one other
+  // group is needed (384 entries or more).
+  if (GROUPS < 2) begin : g_one_group
+    pre_scoreboard_needs_two_record_groups u_unsupported ();
   end
 
   // ==========================================================================
@@ -304,58 +317,134 @@ module pre_scoreboard #(
   end
 
   // ==========================================================================
-  // Read register
+  // Group registers and east line bus
   // ==========================================================================
-  logic [1:0]         rd_pipe;
-  logic [1:0]         state_pipe;
-  logic [PAIR_W-1:0]  pair_d1;
-  logic [PAIR_W-1:0]  pair_d2;
-  logic [1:0]         state_line_d1;
-  logic [1:0]         state_line_d2;
-  logic               rd_clk;
-  logic [511:0]       pair_mux;
-  logic [511:0]       state_mux;
+  // Pairs 2g and 2g+1 form group g, and each group has its own line register
+  // beside its banks, so that one 512-bit bus and not one per pair runs along
+  // each half of the block. The last group's register is the east line bus.
+  // It also carries the slot and warp-state lines, each of which takes the
+  // place of a record read in the streamer's pipeline.
+  logic [2:0]          rd_pipe;
+  logic [2:0]          state_pipe;
+  logic [2:0]          slot_pipe;
+  logic [2:0]          ws_pipe;
+  logic [PAIR_W-1:0]   pair_d1;
+  logic [PAIR_W-1:0]   pair_d2;
+  logic [GROUP_W-1:0]  group_d2;
+  logic [GROUP_W-1:0]  group_d3;
+  logic [1:0]          state_line_d1;
+  logic [1:0]          state_line_d2;
+  logic [1:0]          state_line_d3;
+  logic                east_extra_d2;
+  logic [511:0]        slot_line_wide;
+  logic [511:0]        group_rd_q [EAST];
+  logic [511:0]        east_line_q;
+  logic [511:0]        group_line [GROUPS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_pipe    <= '0;
       state_pipe <= '0;
+      slot_pipe  <= '0;
+      ws_pipe    <= '0;
     end else begin
-      rd_pipe    <= {rd_pipe[0], rpl_rd_valid | line_rd_valid};
-      state_pipe <= {state_pipe[0], state_rd_valid};
+      rd_pipe    <= {rd_pipe[1:0], rpl_rd_valid | line_rd_valid};
+      state_pipe <= {state_pipe[1:0], state_rd_valid};
+      slot_pipe  <= {slot_pipe[1:0], slot_rd_valid};
+      ws_pipe    <= {ws_pipe[1:0], ws_rd_valid};
     end
   end
+
+  assign east_extra_d2 = slot_pipe[1] | ws_pipe[1];
+  assign group_d2      = east_extra_d2 ? GROUP_W'(EAST) : GROUP_W'(pair_d2 >> 1);
 
   always_ff @(posedge clk) begin
     pair_d1       <= rd_pair;
     pair_d2       <= pair_d1;
+    group_d3      <= group_d2;
     state_line_d1 <= state_rd_line;
     state_line_d2 <= state_line_d1;
+    state_line_d3 <= state_line_d2;
   end
 
   always_comb begin
-    pair_mux = '0;
-    for (int p = 0; p < PAIRS; p++) begin
-      pair_mux = pair_mux | (pair_rdata[p] & {512{pair_d2 == PAIR_W'(p)}});
+    slot_line_wide = '0;
+    for (int f = 0; f < 4; f++) begin
+      slot_line_wide[128*f +: 96] = slot_line_data[96*f +: 96];
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [511:0]  pair_sel;
+    logic          load;
+    logic          group_clk;
+
+    if (2 * g + 1 < PAIRS) begin : g_two
+      assign pair_sel = pair_d2[0] ? pair_rdata[2*g+1] : pair_rdata[2*g];
+    end else begin : g_one
+      assign pair_sel = pair_rdata[2*g];
+    end
+
+    assign load = (rd_pipe[1] | east_extra_d2) & (group_d2 == GROUP_W'(g));
+
+    pre_clock_gate u_group_gate (
+      .clk       (clk),
+      .enable    (rst | load),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk)
+    );
+
+    if (g == EAST) begin : g_east
+      always_ff @(posedge group_clk) begin
+        if (slot_pipe[1]) begin
+          east_line_q <= slot_line_wide;
+        end else if (ws_pipe[1]) begin
+          east_line_q <= ws_line_data;
+        end else begin
+          east_line_q <= pair_sel;
+        end
+      end
+
+      assign group_line[g] = east_line_q;
+    end else begin : g_west
+      always_ff @(posedge group_clk) begin
+        group_rd_q[g] <= pair_sel;
+      end
+
+      assign group_line[g] = group_rd_q[g];
+    end
+  end
+
+  // ==========================================================================
+  // Read register
+  // ==========================================================================
+  logic               rd_clk;
+  logic [511:0]       group_mux;
+  logic [511:0]       state_mux;
+
+  always_comb begin
+    group_mux = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_mux = group_mux | (group_line[g] & {512{group_d3 == GROUP_W'(g)}});
     end
   end
 
   always_comb begin
     state_mux = '0;
     for (int j = 0; j < ST_LINES; j++) begin
-      state_mux = state_mux | (state_vector[LINE_W*j +: LINE_W] & {512{state_line_d2 == 2'(j)}});
+      state_mux = state_mux | (state_vector[LINE_W*j +: LINE_W] & {512{state_line_d3 == 2'(j)}});
     end
   end
 
   pre_clock_gate u_rd_gate (
     .clk       (clk),
-    .enable    (rst | rd_pipe[1] | state_pipe[1]),
+    .enable    (rst | rd_pipe[2] | state_pipe[2] | slot_pipe[2] | ws_pipe[2]),
     .scan_en   (scan_en),
     .gated_clk (rd_clk)
   );
 
   always_ff @(posedge rd_clk) begin
-    rd_data <= state_pipe[1] ? state_mux : pair_mux;
+    rd_data <= state_pipe[2] ? state_mux : group_mux;
   end
 
 endmodule

@@ -53,6 +53,8 @@ module pre_streamer #(
   output logic [IDX_W-2:0]    line_rd_index,
   output logic                state_rd_valid,
   output logic [1:0]          state_rd_line,
+  output logic                slot_rd_valid,
+  output logic                ws_rd_valid,
   input  logic [511:0]        sb_rd_data,
   output logic                rs_rec_valid,
   output logic [IDX_W-1:0]    rs_rec_entry,
@@ -64,7 +66,6 @@ module pre_streamer #(
   // Instruction capture
   input  logic                slot_line_valid,
   input  logic [5:0]          slot_line_index,
-  input  logic [383:0]        slot_line_data,
   output logic                slot_line_take,
   input  logic [255:0]        bitmap,
   output logic                bitmap_load,
@@ -76,7 +77,6 @@ module pre_streamer #(
   // Warp state
   input  logic                ws_line_valid,
   input  logic [3:0]          ws_line_index,
-  input  logic [511:0]        ws_line_data,
   output logic                ws_line_take,
   output logic                ws_wr_valid,
   output logic [6:0]          ws_wr_addr,
@@ -218,16 +218,22 @@ module pre_streamer #(
   logic [3:0]          s1_src;
   logic [3:0]          s2_src;
   logic [3:0]          s3_src;
+  logic [3:0]          s4_src;
   logic                s1_valid;
   logic                s2_valid;
   logic                s3_valid;
+  logic                s4_valid;
   logic [12:0]         s1_line;
   logic [12:0]         s2_line;
   logic [12:0]         s3_line;
+  logic [12:0]         s4_line;
   logic [7:0]          s1_tag;
   logic [7:0]          s2_tag;
   logic [7:0]          s3_tag;
+  logic [7:0]          s4_tag;
   logic [5:0]          s1_row;
+  logic [5:0]          s2_row;
+  logic                pipe_empty;
   logic                slot_reserved;
   logic                ws_reserved;
   logic [5:0]          rf_decided;
@@ -250,17 +256,16 @@ module pre_streamer #(
   logic [12:0]         drain_q;
   logic                room;
 
-  assign slot_reserved = (s1_valid & s1_src == SRC_SLOT) | (s2_valid & s2_src == SRC_SLOT) |
-                         (s3_valid & s3_src == SRC_SLOT);
-  assign ws_reserved   = (s1_valid & s1_src == SRC_WS) | (s2_valid & s2_src == SRC_WS) |
-                         (s3_valid & s3_src == SRC_WS);
+  assign slot_reserved = (s1_valid & s1_src == SRC_SLOT) | (s2_valid & s2_src == SRC_SLOT);
+  assign ws_reserved   = (s1_valid & s1_src == SRC_WS) | (s2_valid & s2_src == SRC_WS);
+  assign pipe_empty    = ~s1_valid & ~s2_valid & ~s3_valid & ~s4_valid & ~mem_req_valid;
 
-  // A staging pair read in stage 0 reaches the bank two cycles later. The
+  // A staging pair read in stage 0 reaches the bank three cycles later. The
   // low pair is written five cycles after a register-file read decision and
-  // the high pair six cycles after, so rf_decided[2] and rf_decided[3] name
+  // the high pair six cycles after, so rf_decided[1] and rf_decided[2] name
   // the pair that is busy then.
-  assign low_ready  = (low_rd != low_wr) & ~rf_decided[2];
-  assign high_ready = (high_rd != high_wr) & ~rf_decided[3];
+  assign low_ready  = (low_rd != low_wr) & ~rf_decided[1];
+  assign high_ready = (high_rd != high_wr) & ~rf_decided[2];
   assign pick_low   = low_ready & (~high_ready | (low_rd <= high_rd));
   assign pick_high  = high_ready & ~pick_low;
 
@@ -328,6 +333,8 @@ module pre_streamer #(
   assign line_rd_index  = rec_sent[RECL_W-1:0];
   assign state_rd_valid = fire & sv_body & (s0_src == SRC_SB) & (rec_sent == (RECL_W + 1)'(REC_LINES));
   assign state_rd_line  = st_sent;
+  assign slot_rd_valid  = fire & sv_body & (s0_src == SRC_SLOT);
+  assign ws_rd_valid    = fire & sv_body & (s0_src == SRC_WS);
 
   // ==========================================================================
   // Save counters
@@ -379,7 +386,7 @@ module pre_streamer #(
           end
         end
         SV_HDR_WAIT: begin
-          if (unacked == '0 && !s1_valid && !s2_valid && !s3_valid && !mem_req_valid) begin
+          if (unacked == '0 && pipe_empty) begin
             sv_phase <= SV_BODY;
           end
         end
@@ -389,7 +396,7 @@ module pre_streamer #(
           end
         end
         SV_TAIL: begin
-          if (unacked == '0 && !s1_valid && !s2_valid && !s3_valid && !mem_req_valid) begin
+          if (unacked == '0 && pipe_empty) begin
             sv_phase <= SV_HDR_VALID;
           end
         end
@@ -399,7 +406,7 @@ module pre_streamer #(
           end
         end
         SV_DONE_WAIT: begin
-          if (unacked == '0 && !s1_valid && !s2_valid && !s3_valid && !mem_req_valid) begin
+          if (unacked == '0 && pipe_empty) begin
             sv_phase  <= SV_IDLE;
             save_done <= 1'b1;
           end
@@ -627,8 +634,8 @@ module pre_streamer #(
   logic                stage_read_low;
   logic                stage_read_high;
 
-  assign stage_read_low  = s1_valid & (s1_src == SRC_LOW);
-  assign stage_read_high = s1_valid & (s1_src == SRC_HIGH);
+  assign stage_read_low  = s2_valid & (s2_src == SRC_LOW);
+  assign stage_read_high = s2_valid & (s2_src == SRC_HIGH);
 
   for (genvar p = 0; p < 2; p++) begin : g_stage
     logic          ce;
@@ -664,7 +671,7 @@ module pre_streamer #(
       end else if (rsp_write) begin
         addr <= rsp_tag_q[6:1];
       end else if (save_read) begin
-        addr <= s1_row;
+        addr <= s2_row;
       end else begin
         addr <= rd_entry[6:1];
       end
@@ -849,17 +856,19 @@ module pre_streamer #(
   end
 
   // ==========================================================================
-  // Pipeline stages 1 to 3 and the request registers
+  // Pipeline stages 1 to 4 and the request registers
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
     end else begin
       s1_valid <= fire;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
     end
   end
 
@@ -867,37 +876,36 @@ module pre_streamer #(
     s1_src  <= s0_src;
     s2_src  <= s1_src;
     s3_src  <= s2_src;
+    s4_src  <= s3_src;
     s1_line <= s0_line;
     s2_line <= s1_line;
     s3_line <= s2_line;
+    s4_line <= s3_line;
     s1_tag  <= s0_tag;
     s2_tag  <= s1_tag;
     s3_tag  <= s2_tag;
+    s4_tag  <= s3_tag;
     s1_row  <= (s0_src == SRC_LOW) ? low_rd[5:0] : high_rd[5:0];
+    s2_row  <= s1_row;
   end
 
-  assign slot_line_take = s3_valid & (s3_src == SRC_SLOT);
-  assign ws_line_take   = s3_valid & (s3_src == SRC_WS);
-  assign line_num       = s3_line;
+  // The scoreboard's east line register copies a slot or warp-state line in
+  // stage 2, so the assembly register is released then.
+  assign slot_line_take = s2_valid & (s2_src == SRC_SLOT);
+  assign ws_line_take   = s2_valid & (s2_src == SRC_WS);
+  assign line_num       = s4_line;
 
-  logic [511:0]  slot_line_wide;
   logic [511:0]  line_data;
   logic          req_data_clk;
 
+  // Slot and warp-state lines come through the scoreboard's read register
   always_comb begin
-    slot_line_wide = '0;
-    for (int f = 0; f < 4; f++) begin
-      slot_line_wide[128*f +: 96] = slot_line_data[96*f +: 96];
-    end
-  end
-
-  always_comb begin
-    case (s3_src)
+    case (s4_src)
       SRC_HDR_INVALID: line_data = header_line(SB_ENTRIES, 1'b0);
       SRC_HDR_VALID:   line_data = header_line(SB_ENTRIES, 1'b1);
-      SRC_SB:          line_data = sb_rd_data;
-      SRC_SLOT:        line_data = slot_line_wide;
-      SRC_WS:          line_data = ws_line_data;
+      SRC_SB,
+      SRC_SLOT,
+      SRC_WS:          line_data = sb_rd_data;
       SRC_BITMAP:      line_data = {256'd0, bitmap};
       SRC_LOW:         line_data = stage_rdata[0];
       SRC_HIGH:        line_data = stage_rdata[1];
@@ -907,7 +915,7 @@ module pre_streamer #(
 
   pre_clock_gate u_req_data_gate (
     .clk       (clk),
-    .enable    (rst | (s3_valid & (s3_src != SRC_READ))),
+    .enable    (rst | (s4_valid & (s4_src != SRC_READ))),
     .scan_en   (scan_en),
     .gated_clk (req_data_clk)
   );
@@ -920,14 +928,14 @@ module pre_streamer #(
     if (rst) begin
       mem_req_valid <= 1'b0;
     end else begin
-      mem_req_valid <= s3_valid;
+      mem_req_valid <= s4_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    mem_req_write <= (s3_src != SRC_READ);
+    mem_req_write <= (s4_src != SRC_READ);
     mem_req_addr  <= line_addr;
-    mem_req_tag   <= s3_tag;
+    mem_req_tag   <= s4_tag;
   end
 
 endmodule

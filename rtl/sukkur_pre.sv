@@ -175,6 +175,8 @@ module sukkur_pre #(
   logic [IDX_W-2:0]        line_rd_index;
   logic                    state_rd_valid;
   logic [1:0]              state_rd_line;
+  logic                    slot_rd_valid;
+  logic                    ws_rd_valid;
   logic                    rpl_rd_valid;
   logic [IDX_W-1:0]        rpl_rd_entry;
   logic [511:0]            sb_rd_data;
@@ -296,6 +298,10 @@ module sukkur_pre #(
     .state_rd_line  (state_rd_line),
     .rpl_rd_valid   (rpl_rd_valid),
     .rpl_rd_entry   (rpl_rd_entry),
+    .slot_rd_valid  (slot_rd_valid),
+    .slot_line_data (slot_line_data),
+    .ws_rd_valid    (ws_rd_valid),
+    .ws_line_data   (ws_line_data),
     .rd_data        (sb_rd_data),
     .rs_rec_valid   (rs_rec_valid),
     .rs_rec_entry   (rs_rec_entry),
@@ -351,6 +357,8 @@ module sukkur_pre #(
     .line_rd_index   (line_rd_index),
     .state_rd_valid  (state_rd_valid),
     .state_rd_line   (state_rd_line),
+    .slot_rd_valid   (slot_rd_valid),
+    .ws_rd_valid     (ws_rd_valid),
     .sb_rd_data      (sb_rd_data),
     .rs_rec_valid    (rs_rec_valid),
     .rs_rec_entry    (rs_rec_entry),
@@ -360,7 +368,6 @@ module sukkur_pre #(
     .st_load_data    (st_load_data),
     .slot_line_valid (slot_line_valid),
     .slot_line_index (slot_line_index),
-    .slot_line_data  (slot_line_data),
     .slot_line_take  (slot_line_take),
     .bitmap          (bitmap),
     .bitmap_load     (bitmap_load),
@@ -370,7 +377,6 @@ module sukkur_pre #(
     .slot_wr_data    (slot_wr_data),
     .ws_line_valid   (ws_line_valid),
     .ws_line_index   (ws_line_index),
-    .ws_line_data    (ws_line_data),
     .ws_line_take    (ws_line_take),
     .ws_wr_valid     (ws_wr_valid),
     .ws_wr_addr      (ws_wr_addr),
