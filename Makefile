@@ -15,7 +15,7 @@ STAMP        := scripts/content_stamp.sh
 FLOW_COMMON  := flow/common.tcl flow/sukkur_pre.tcl $(SETUP_OUTPUTS)
 FLOW_SDC     := $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: floorplan pdn place ci-flow check-floorplan check-floorplan-selftest flow-stamps
+.PHONY: floorplan pdn place place-congestion ci-flow check-floorplan check-floorplan-selftest flow-stamps
 
 floorplan: $(FLOW_DIR)/2_pdn.odb
 
@@ -66,6 +66,10 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_STAMPS)/place.sha
 	@klayout -zz -rd def_file=$(FLOW_DIR)/3_place.def -rd png_file=$(FLOW_REPORTS)/place_layout.png \
 	    -r flow/picture.py > $(FLOW_LOGS)/picture.log 2>&1 || { tail -5 $(FLOW_LOGS)/picture.log; exit 1; }
 	@echo "flow: picture in $(FLOW_REPORTS)/place_layout.png"
+
+# Global-route congestion of the placement, outside CI: about half an hour
+place-congestion: $(FLOW_DIR)/3_place.odb
+	$(call run_stage,congestion)
 
 # ----------------------------------------------------------------------------
 # Flow checks

@@ -20,11 +20,12 @@ buffer_ports
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-set placement_mode {-routability_driven}
-if {[file exists $sdc_file]} {
-    lappend placement_mode -timing_driven
+# Resizing during timing-driven placement is kept virtual: kept changes made
+# the placement diverge late (overflow 0.22 when reverted) on this block.
+if {![file exists $sdc_file]} {
+    error "global_place: $sdc_file missing"
 }
-global_placement {*}$placement_mode \
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 \
     -density   $place_density \
     -pad_left  $place_pad \
     -pad_right $place_pad

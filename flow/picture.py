@@ -23,27 +23,47 @@ config.read_lef_with_def = False
 config.dbu = 0.001
 options.lefdef_config = config
 
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# Outlines of the placed instances, redrawn flat on layers of their own
+picture = pya.Layout()
+picture.dbu = layout.dbu
+canvas = picture.create_cell("placed")
+die = picture.layer(1, 0)
+macro_layer = picture.layer(2, 0)
+cell_layer = picture.layer(3, 0)
+tap_layer = picture.layer(4, 0)
+canvas.shapes(die).insert(top.bbox())
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith("fakeram"):
+        target = macro_layer
+    elif name.startswith("TAPCELL"):
+        target = tap_layer
+    else:
+        target = cell_layer
+    canvas.shapes(target).insert(instance.bbox())
+
 view = pya.LayoutView()
-view.load_layout(def_file, options, False)
-view.clear_layers()
+view.show_layout(picture, False)
 
-# Layers: cell outlines, M9 straps and pins
-def show(source, colour, dither):
-    layer = pya.LayerProperties()
-    layer.source = source
-    layer.fill_color = colour
-    layer.frame_color = colour
-    layer.dither_pattern = dither
-    view.insert_layer(view.end_layers(), layer)
+def show(layer, colour, dither):
+    properties = pya.LayerProperties()
+    properties.source = f"{layer}/0"
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = dither
+    view.insert_layer(view.end_layers(), properties)
 
-show("235/0", 0x3a6fc4, 5)
-show("90/0", 0xe07b39, 9)
-for pin_layer in ("40/251", "50/251", "60/251", "70/251"):
-    show(pin_layer, 0xc62828, 0)
+show(1, 0x000000, 1)
+show(3, 0x4f7fd0, 0)
+show(4, 0xb0b0b0, 0)
+show(2, 0x37474f, 0)
 
 view.set_config("background-color", "#ffffff")
-view.set_config("text-visible", "false")
-view.set_config("cell-box-visible", "false")
+view.set_config("grid-visible", "false")
 view.max_hier()
 view.zoom_fit()
 view.save_image(png_file, 2400, 640)

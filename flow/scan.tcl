@@ -7,12 +7,11 @@
 # ----------------------------------------------------------------------------
 # scan_replace does not run on this kit, so every flop is rebuilt by odb as
 # its scan twin. SDFH and SDFL have only QN, so a flop mapped with Q gets an
-# inverter behind the twin.
+# inverter behind the twin. The scan pins stay open until the chains are
+# stitched, so that the 12,000-pin enable net does not pull on placement.
 proc swap_scan_flops {report_file} {
-    global scan_enable_port
     set block   [ord::get_db_block]
     set db      [ord::get_db]
-    set enable  [[$block findBTerm $scan_enable_port] getNet]
     set swapped 0
     set inverted 0
     set counts  [dict create]
@@ -41,7 +40,6 @@ proc swap_scan_flops {report_file} {
         set flop [odb::dbInst_create $block $twin $name]
         [$flop findITerm CLK] connect $clock_net
         [$flop findITerm D]   connect $data_net
-        [$flop findITerm SE]  connect $enable
         if {$output eq "QN"} {
             if {$output_net ne "NULL"} {
                 [$flop findITerm QN] connect $output_net
@@ -117,6 +115,31 @@ proc clock_root {iterm} {
     return $root
 }
 
+# Loads of a net other than scan inputs, seen through buffers and inverters
+# (a flop with only QN reaches the next D through an inverter).
+proc functional_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend loads {*}[functional_loads [$output getNet]]
+                }
+            }
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        lappend loads port
+    }
+    return $loads
+}
+
 # First stages: a flop in a synchroniser whose output drives exactly one
 # load, the data pin of another flop of the same synchroniser and clock.
 proc synchroniser_links {flops} {
@@ -133,16 +156,11 @@ proc synchroniser_links {flops} {
             continue
         }
         set net [[[[ord::get_db_block] findInst $name] findITerm QN] getNet]
-        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        if {$net eq "NULL"} {
             continue
         }
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-        if {[llength $loads] != 1} {
+        set loads [functional_loads $net]
+        if {[llength $loads] != 1 || $loads eq "port"} {
             continue
         }
         set load [lindex $loads 0]
@@ -217,8 +235,10 @@ proc remove_dead_driver {net} {
 
 proc stitch_scan_chains {chain_file} {
     global scan_chains scan_chain_limit scan_fe_clock scan_cu_clock scan_in_port scan_out_port
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
+    global scan_enable_port
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set enable [connect_port_net $scan_enable_port]
 
     # Scan flops with place and clock
     set flops [dict create]
@@ -231,6 +251,7 @@ proc stitch_scan_chains {chain_file} {
         if {$clock ni [list $scan_fe_clock $scan_cu_clock]} {
             error "scan: [$inst getName] is clocked from '$clock'"
         }
+        [$inst findITerm SE] connect $enable
         dict set flops [$inst getName] [dict create \
             x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
             y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \

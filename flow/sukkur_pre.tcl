@@ -27,8 +27,8 @@ set staging_banks      4
 
 # Channels between the pin faces of a facing pair
 set staging_channel    24.0
-set record_channel     18.0
-set slot_channel       18.0
+set record_channel     18.5
+set slot_channel       18.5
 
 # Macro halo, both as the row cut and the power-grid halo.
 set macro_halo         2.0
@@ -70,7 +70,7 @@ set v8_cut_pitch       0.114
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density      0.62
+set place_density      0.60
 set place_pad          1
 set min_route_layer    M2
 set max_route_layer    M7
