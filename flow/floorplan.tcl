@@ -18,6 +18,14 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+# The flops are swapped before the outline is sized, so that the starting
+# utilization counts the scan flops that are placed.
+file mkdir $report_dir
+swap_scan_flops $report_dir/scan_swap.rpt
+
+# ----------------------------------------------------------------------------
 # Outline from utilization
 # ----------------------------------------------------------------------------
 set cell_area  0.0
@@ -377,11 +385,6 @@ tapcell \
     -endcap_master  $::setup::tap_cell \
     -halo_width_x   $macro_halo \
     -halo_width_y   $macro_halo
-
-# ----------------------------------------------------------------------------
-# Scan flops
-# ----------------------------------------------------------------------------
-swap_scan_flops $report_dir/scan_swap.rpt
 
 report_design_area
 write_db $flow_dir/2_floorplan.odb
