@@ -216,17 +216,24 @@ close $macro_report
 # ----------------------------------------------------------------------------
 # Channel density limits
 # ----------------------------------------------------------------------------
+# Each channel runs between the pin faces of a placed pair, over the
+# height of the banks.
+proc pair_channel {left right} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set a [[$block findInst $left] getBBox]
+    set b [[$block findInst $right] getBBox]
+    return [list [expr {double([$a xMax]) / $dbu}] [expr {double(min([$a yMin], [$b yMin])) / $dbu}] \
+                 [expr {double([$b xMin]) / $dbu}] [expr {double(max([$a yMax], [$b yMax])) / $dbu}]]
+}
 set channel_boxes {}
-foreach pair {0 1} {
-    set x [expr {$staging_x0 + $pair * $pair_width + $bank_width}]
-    lappend channel_boxes "staging $pair" $x $north_y [expr {$x + $staging_channel}] $core_y1
+foreach {left right} $staging pair {0 1} {
+    lappend channel_boxes "staging $pair" {*}[pair_channel $left $right]
 }
-foreach index {0 1 2 3} {
-    set x [expr {[lindex $group_x0 [expr {$index / 2}]] + ($index % 2) * $record_pair + $bank_width}]
-    lappend channel_boxes "record $index" $x $south_y [expr {$x + $record_channel}] [expr {$south_y + $bank_height}]
+foreach {left right} $records index {0 1 2 3} {
+    lappend channel_boxes "record $index" {*}[pair_channel $left $right]
 }
-set x [expr {$low_x + $low_width}]
-lappend channel_boxes "slot" $x [expr {$core_y1 - $low_height}] [expr {$x + $slot_channel}] $core_y1
+lappend channel_boxes "slot" {*}[pair_channel $slot_low $slot_high]
 
 set channel_file [open $report_dir/channels.txt w]
 foreach {label x0 y0 x1 y1} $channel_boxes {
