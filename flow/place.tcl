@@ -17,6 +17,12 @@ repair_design
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
+# The legalizer takes the channels' density limits for full blockages and
+# searches for minutes to empty them, so they are removed here: they have
+# served global placement.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 set_placement_padding -global -left $place_pad -right $place_pad
 detailed_placement
 optimize_mirroring
