@@ -46,7 +46,7 @@ proc slack_figures {label} {
     set channel [open $out a]
     puts $channel [format "%-12s setup_wns_slow %8.1f  hold_wns_slow %8.1f  hold_wns_fast %8.1f  setup_tns %10.1f" \
         $label [worst_slack_at slow max] [worst_slack_at slow min] [worst_slack_at fast min] \
-        [sta::total_negative_slack_cmd max]]
+        [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
     close $channel
 }
 

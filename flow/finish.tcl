@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 source flow/common.tcl
 source $setup_dir/cells.tcl
+source $setup_dir/kit.tcl
 
 set ::clock_tree_built 1
 load_stage 5_3_eco.odb
@@ -11,10 +12,18 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-# Every row is filled with the plain fillers. The set-up's decaps are left
-# out here: they carry M1 shapes, and dropped in after routing they can
-# break spacing to the routed wires. Static drop does not count them.
-filler_placement -prefix FILLER_ $::setup::fillers
+# Every row is filled, widest cell first, with the set-up's decaps and then
+# its fillers. The fillers alone would take about a million instances. A gap
+# takes a cell of its neighbours' threshold implant, so the lists are
+# repeated in every flavour that the design uses.
+set fillers {}
+foreach filler [concat $::setup::decaps $::setup::fillers] {
+    regexp {^(.*_ASAP7_75t_)[A-Z]+$} $filler -> stem
+    foreach vt $::setup::vt_all {
+        lappend fillers $stem$vt
+    }
+}
+filler_placement -prefix FILLER_ $fillers
 global_connect
 check_placement -verbose
 
