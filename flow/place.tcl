@@ -26,10 +26,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 set_placement_padding -global -left $place_pad -right $place_pad
 detailed_placement
 optimize_mirroring
-set violations [check_placement -verbose]
-if {$violations != 0} {
-    error "place: $violations placement violations"
-}
+check_placement -verbose
+
+# Supplies of the buffers and ties added since the grid was built
+global_connect
 
 estimate_parasitics -placement
 write_db $flow_dir/3_place.odb
@@ -42,9 +42,10 @@ report_design_area
 set timing_report $report_dir/place_timing.rpt
 report_checks -corner slow -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout input_pins} -digits 1 > $timing_report
-report_worst_slack -corner slow -max -digits 1 >> $timing_report
+report_checks -corner fast -path_delay min -group_path_count 1 -digits 1 >> $timing_report
+report_worst_slack -max -digits 1 >> $timing_report
+report_worst_slack -min -digits 1 >> $timing_report
 report_tns -digits 1 >> $timing_report
-report_worst_slack -corner fast -min -digits 1 >> $timing_report
 
 # Channel fill: cell area over row area in each channel between facing banks
 set block [ord::get_db_block]
@@ -129,7 +130,7 @@ for {set cut 50} {$cut < [$core xMax] / $dbu} {incr cut 50} {
     set blocked 0
     foreach box $macros {
         if {[$box xMin] <= $x && [$box xMax] >= $x} {
-            incr blocked [$box dy]
+            incr blocked [$box getDY]
         }
     }
     set open   [expr {double([$core dy] - $blocked) / $dbu}]
