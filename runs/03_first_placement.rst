@@ -29,20 +29,21 @@ congestion, all of it in the horizontal layers.
   M7      1075518     124941     11.6%        671
   Total   6527562    3582466     54.9%     236223
 
-Counting the nets whose pins span a vertical cut of the placed design gave
-3,200 to 4,200 nets at x = 120 to 320 um, against about 1,400 to 2,000
-horizontal tracks in a cut 120 um high, where M2 and M4 are free only in the
-26 um spine between the macro rows. The main contributors were the four
-record pairs' 512-bit read data, which all met in one pair multiplexer at the
-centre, the 384-bit slot-line and 512-bit warp-line buses from the east end,
-and the 256-bit record write data. The vertical layers were lightly used.
+The congestion report names the spine under the staging banks in the block
+centre (near x = 228 um, y = 68 um) as the first hotspot, with the staging
+banks' read data among its nets. Counting the nets whose pins span a
+vertical cut gave 3,200 to 4,200 nets at x = 120 to 320 um. The largest
+named groups were the four record pairs' 512-bit read data, which all met in
+one pair multiplexer at the centre, the 384-bit slot-line and 512-bit
+warp-line buses from the east end, and the 256-bit record write data. The
+vertical layers were lightly used.
 
-Two changes followed. The RTL now carries one registered 512-bit line bus
-along each half of the long axis, with a register for each record group and
-one east bus shared by the east record group, the slot lines and the
-warp-state lines. The floorplan now sizes the core after the scan flops are
-in, so that the starting utilization is 47% of the netlist that is placed
-(it was 48.5% with the scan flops).
+Two changes followed, both judged in run 04. The RTL now carries one
+registered 512-bit line bus along each half of the long axis, with a
+register for each record group and one east bus shared by the east record
+group, the slot lines and the warp-state lines. The floorplan now sizes the
+core after the scan flops are in, so that the starting utilization is 47% of
+the netlist that is placed (it was 48.5% with the scan flops).
 
 Not run on this placement: detailed placement to completion, the timing
 report with parasitics, the clock tree and routing.

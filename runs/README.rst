@@ -52,5 +52,16 @@ is an estimate, since the macros have only a typical timing view.
      - not run
      - 26,413 before placement
 
-Run records: `01 and 02, first synthesis <01_first_synthesis.rst>`_,
+   * - 04
+     - Trial placement with one line bus a half
+     - detailed placement
+     - -609.2
+     - -349.8
+     - -5.3 (ideal)
+     - not run
+     - not run
+     - 28,369 before placement
+
+Run records: `04, trial placement with line buses <04_second_placement.rst>`_,
+`01 and 02, first synthesis <01_first_synthesis.rst>`_,
 `03, first trial placement <03_first_placement.rst>`_.
