@@ -12,7 +12,8 @@ shown with a failing case. A second reading of the plan against the
 requirements gave findings S1 to S6. Every fix is carried in the Sukkur-PRE
 Interface Specification and the Sukkur-PRE Block Specification, and each
 finding names the test or run that covers it. A covering entry marked "open"
-has not been run yet.
+has not been run yet or has not yet passed. Every bench run named below
+passes on the RTL of commit 4472316.
 
 1 Findings
 ==========
@@ -88,32 +89,35 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
      - S
      - Staging channels of at least 24 um, port registers at the channel
        mouths, shared write-data flops a record pair, hold cells budgeted.
-     - Trial placement, channel utilization and congestion map
+     - Trial placements of runs 03 and 04, channel fill and congestion
    * - R9
      - Long-axis wiring overflowed the spine with the staging banks at the
        west end.
      - S
      - Staging pairs in the north centre above the L1 mux and the mem_ pins.
-     - Trial placement, congestion map
+     - Global route of run 03 and long-axis cut report of run 04, still
+       congested (open)
    * - R10
      - A west-fed clock trunk spread port-register arrivals by 200 ps.
      - S
      - Unbranched run to the block centre, balanced tree from there, unit
        clock gates at equal depth.
-     - Clock-tree run, port skew at SS and FF
+     - Clock-tree run, port skew at SS and FF (open, no clock tree built
+       on the full design yet)
    * - R11
      - A synchronous reset behind a closed clock gate leaves the state
        random.
      - M
      - Every gate enable is forced on in reset.
-     - Four-state reset simulation
+     - Four-state reset simulation (reset_x, on the synthesized netlist)
    * - R12
      - Scan stitching could make a synchroniser's first stage feed another
        chain flop.
      - M
      - Stage 1 feeds stage 2 on the chain, and no chain ends on a first
        stage.
-     - Floorplan and scan check; crossings check
+     - Floorplan and scan check of run 04; crossings check after layout
+       (open)
    * - R13
      - The 620 ps figure after a macro left out OCV.
      - M
@@ -125,7 +129,7 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
      - M
      - Short M7 straps join M6 to M8. Each bump is modelled as its pad area
        on M9.
-     - IR-drop run with stated sources
+     - IR-drop run with stated sources (open, no routed layout yet)
    * - R15
      - A packet accepted in the clk_fe cycles after rst_cu_n falls is lost.
      - M
