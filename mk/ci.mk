@@ -14,3 +14,13 @@ ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb --out build/ci/early
 
 ci: ci-function refmodel-test checks-selftest ci-flow ci-early check-floorplan
+
+# ----------------------------------------------------------------------------
+# Whole sign-off, outside CI
+# ----------------------------------------------------------------------------
+.PHONY: signoff
+
+# Every stage to GDS and the hand-off views, the command, then the own checks
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/sukkur_pre
+	$(MAKE) checks
