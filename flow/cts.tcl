@@ -8,8 +8,17 @@ load_stage 3_place.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 set_dont_use $::setup::dont_use
+
+# Tree and gate cells can land over a macro or in a full channel, a few
+# rows further from free sites than the legaliser's default reach.
+set legal_displacement {2000 200}
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 
 # ----------------------------------------------------------------------------
 # Macro clock pins off the tree
@@ -41,11 +50,91 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# Synthesis gives one gate to each enable, and placement leaves it beside its
+# enable logic, up to 230 um from registers that span up to 350 um of the
+# long axis. The RTL's x1 gate cannot drive that (320 ps of slew at the slow
+# corner), and one branch over such a span spreads its arrivals by 70 ps. A
+# gate whose registers span more than gate_span is cloned, the registers are
+# shared out among the clones by x, and every gate stands at the centroid of
+# its own registers with the x4 drive in the clock buffers' flavour. The
+# clones take the original's clock, enable and test enable, so the logic is
+# unchanged. The enable nets that grow are repaired after the tree.
+set gate_span    100.0
+set gate_flavour [lindex [split [lindex $::setup::clock_buffers 0] _] end]
+set gate_master  [[ord::get_db] findMaster ICGx4_ASAP7_75t_$gate_flavour]
+set gate_report  [open $report_dir/cts_clock_gates.rpt w]
+puts $gate_report [format "%-52s %6s %9s %9s %9s" gate sinks x_um y_um span_um]
+
+proc place_at_centroid {inst sinks} {
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        lassign [centre [[$iterm getInst] getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setPlacementStatus PLACED
+    return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::setup::clock_gate} {
+        lappend gates $inst
+    }
+}
+foreach inst $gates {
+    set gated [[$inst findITerm GCLK] getNet]
+    set keyed {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend keyed [list [lindex [centre [[$iterm getInst] getBBox]] 0] $iterm]
+        }
+    }
+    set sinks  [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    set xs     [lmap entry $keyed {lindex $entry 0}]
+    set span   [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
+    set copies [expr {max(1, int(ceil($span / $gate_span)))}]
+    set size   [expr {int(ceil([llength $sinks] / double($copies)))}]
+    $inst swapMaster $gate_master
+    for {set copy 0} {$copy < $copies} {incr copy} {
+        set group [lrange $sinks [expr {$copy * $size}] [expr {($copy + 1) * $size - 1}]]
+        if {![llength $group]} {
+            continue
+        }
+        set gate $inst
+        if {$copy > 0} {
+            set gate [odb::dbInst_create $block $gate_master [$inst getName]_clone_$copy]
+            foreach pin {CLK ENA SE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block [$gated getName]_clone_$copy]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        set group_span [place_at_centroid $gate $group]
+        lassign [$gate getLocation] x y
+        puts $gate_report [format "%-52s %6d %9.1f %9.1f %9.1f" [$gate getName] [llength $group] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$group_span / $dbu}]]
+    }
+}
+close $gate_report
+
+# ----------------------------------------------------------------------------
 # clk_cu trunk
 # ----------------------------------------------------------------------------
 # The port registers span the whole long axis, so clk_cu runs unbranched
 # from its west pin to the block centre and the tree is balanced from there.
-# The builder leaves a trunk of buffers alone and starts at its last net.
+# The first buffer stands at the pin, so the port's driver sees no wire,
+# and the builder leaves a trunk of buffers alone and starts at its last net.
 set trunk_clock   clk_cu
 set trunk_spacing 100.0
 set trunk_master  [[ord::get_db] findMaster $::setup::clock_root_buffer]
@@ -57,7 +146,7 @@ set pin_x     [expr {double([$pin_box xMax]) / $dbu}]
 set pin_y     [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
 set die       [$block getDieArea]
 set centre_x  [expr {double([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set stops     [expr {max(1, int(ceil(($centre_x - $pin_x) / $trunk_spacing)))}]
+set stops     [expr {max(2, int(ceil(($centre_x - $pin_x) / $trunk_spacing)) + 1)}]
 
 set trunk_loads {}
 foreach iterm [$port_net getITerms] {
@@ -67,7 +156,7 @@ foreach iterm [$port_net getITerms] {
 }
 set previous $port_net
 for {set stop 1} {$stop <= $stops} {incr stop} {
-    set x    [expr {$pin_x + ($centre_x - $pin_x) * $stop / $stops}]
+    set x    [expr {$pin_x + ($centre_x - $pin_x) * ($stop - 1) / ($stops - 1)}]
     set inst [odb::dbInst_create $block $trunk_master ${trunk_clock}_trunk_$stop]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($pin_y * $dbu)}]
     $inst setPlacementStatus PLACED
@@ -84,7 +173,7 @@ foreach iterm $trunk_loads {
 puts "cts: $trunk_clock trunk of $stops buffers to x = [format %.1f $centre_x] um, [llength $trunk_loads] loads moved"
 
 set_placement_padding -global -left $place_pad -right $place_pad
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -137,10 +226,6 @@ proc tree_leaves {net_name} {
         }
     }
     return $leaves
-}
-
-proc centre {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc net_driver {net} {
@@ -246,7 +331,7 @@ foreach entry $macro_clock_pins {
 close $hookup_report
 
 set_placement_padding -global -left $place_pad -right $place_pad
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 estimate_parasitics -placement
 write_db $flow_dir/4_1_cts_tree.odb
 
@@ -362,6 +447,11 @@ clock_figures pre_repair
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Electrical repair first, for the enable nets of the moved clock gates.
+repair_design
+detailed_placement -max_displacement $legal_displacement
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin $::setup::margin(cts,setup) -repair_tns 100 -verbose
 
 # Hold repair uses the set-up's hold cells alone.
@@ -378,7 +468,7 @@ repair_timing -hold -hold_margin $::setup::margin(cts,hold) -max_buffer_percent 
 unset_dont_use $other_buffers
 set_dont_use $::setup::dont_use
 
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 check_placement -verbose
 estimate_parasitics -placement
 
