@@ -1,0 +1,231 @@
+.. ----------------------------------------------------------------------------
+.. backend.rst : Sukkur-PRE clock tree, routing, ECO and hand-off views
+.. ----------------------------------------------------------------------------
+
+==========================================
+Sukkur-PRE Clock Tree, Routing and Views
+==========================================
+
+The back end takes the placed database of Sukkur-PRE (build/flow/3_place.odb)
+to the final database, the GDS and the hand-off views. Each stage is one
+OpenROAD session on the database of the stage before, driven by make
+(mk/backend.mk). A stage reruns only when the content of one of its inputs
+has changed, so a rebuild restarts from the first stage whose inputs differ.
+
+1 Stages
+========
+
+The stages, their scripts and their products are listed below. Every
+database lies in build/flow, every log in build/flow/logs and every report
+in build/flow/reports.
+
+==============  ====================  ======================================
+Target          Script                Product
+==============  ====================  ======================================
+cts             flow/cts.tcl          4_1_cts_tree.odb, 4_cts.odb
+route           flow/route.tcl        5_1_grt.odb, then 5_route.odb
+eco             flow/eco.tcl          5_3_eco.odb
+finish          flow/finish.tcl       6_final.odb, 6_final.def, 6_final.v,
+                flow/bumps.tcl        reports/bump_sources.toml
+gds             flow/gds.py           6_final.gds
+views           flow/views.tcl        build/views/
+==============  ====================  ======================================
+
+Every stage that repairs timing loads the slow (SS, 0.63 V, 100 C) and the
+fast (FF) Liberty, the macros' typical view in both, and repairs to the
+stage margins of the technology set-up (build/setup/margins.tcl). Hold
+buffers are taken only from the set-up's hold cells. After the tree is built
+every session sets ``::clock_tree_built`` before it reads the SDC, so that
+the port budgets count from the mean clock arrival at the registers.
+
+2 Clock structure
+=================
+
+2.1 clk_cu
+----------
+
+clk_cu enters at mid-height on the west edge. It runs unbranched along the
+spine to the block centre through a trunk of BUFx24_ASAP7_75t_L buffers. The
+first stands at the pin, so that the port's driver sees no wire, and the
+others follow at most 100 um apart. The tree builder leaves the trunk alone
+and builds from its last net, with its top branch point at the centre. Level
+balancing puts every clock gate at the same depth.
+
+Synthesis gives one clock gate to each enable, and placement leaves it beside
+its enable logic. On the placed design the gates stood up to 230 um from the
+registers they clock, whose span along the long axis reached 350 um. Before
+the tree is built, a gate whose registers span more than 100 um is cloned,
+the registers are shared out among the clones by x, and each gate is placed
+at the centroid of its own registers. The clones take the original's clock,
+enable and test enable pins. Every gate is given the x4 drive in the clock
+buffers' flavour (ICGx4_ASAP7_75t_L), because the x1 gate of the RTL gave
+320 ps of slew on its output wire at the slow corner.
+
+The fifteen macros' clock pins are taken off clk_cu before the build and
+hung on the register tree after it. Each macro gets a buffer of its own, of
+the master of the leaf buffer nearest its clock pin and driven from that
+leaf's input net, so that the macro is clocked at the depth of the registers
+around it. Its 25 fF clock pin would otherwise slow that leaf by more than
+its registers' spread.
+
+2.2 clk_fe
+----------
+
+clk_fe has a small tree of its own at the west end, rooted beside the packet
+unit.
+
+2.3 Tree figures
+----------------
+
+The figures below are those of the clock tree stage before timing repair,
+from reports/cts_pre_repair.rpt. Runs B and C started from the placed
+database written on 24 December at 21:22 (WNS -609 ps at SS with ideal
+clocks), and run A from the one written at 21:12 from the same netlist. An
+arrival is the midpoint of the early and late arrival at a register's clock
+pin at one corner. A port register is the first register after an input or
+the last before an output. The deviation is the largest distance of a port
+register from the mean arrival of all registers of the clock. The three
+runs differ only in the treatment of the clock gates.
+
+=======================================  ========  ========  ========
+Figure                                   Run A     Run B     Run C
+=======================================  ========  ========  ========
+Clock gates                              22 x1     22 x4     46 x4
+Gates placed at their registers          no        yes       yes
+clk_cu mean insertion, SS (ps)           736       551       486
+clk_cu mean insertion, FF (ps)           442       362       318
+clk_cu arrival range, SS (ps)            692-807   511-633   427-560
+Port-register deviation, SS (ps)         57.5      68.8      60.0
+Port-register deviation, FF (ps)         59.8      54.1      47.2
+Delay buffers added by balancing         70        29        24
+clk_fe mean insertion, SS / FF (ps)      142 / 79  142 / 79  142 / 79
+clk_fe port-register deviation (ps)      2.3       2.3       2.3
+=======================================  ========  ========  ========
+
+Run C is the stage as committed. The specification's window is 47 ps
+(5% of the period) at every corner, and the insertion is budgeted at about
+400 ps, so neither is met yet at SS. The remaining deviation comes from three
+groups, measured on run C at SS against the mean:
+
+* the 256 registers of the replay data gate (lsu_rpl_data), 54 to 56 ps
+  late, a narrow group with no clone whose branch the balancer set too deep;
+* the ungated registers, whose branch spans the whole core and arrives 0 to
+  60 ps late at the port registers, latest at both ends of the long axis;
+* the registers of the L1 request data gate, up to 48 ps late, and those of
+  the register-file data gate, down to 37 ps early.
+
+The macro hook-up of run C placed three record-bank buffers 80 to 99 um from
+their leaf, since the leaves near those banks belong to gated branches.
+
+3 Routing
+=========
+
+Signals route on M2 to M7 and clock nets on M4 to M7. M8 and M9 carry only
+the power grid. The global route uses the flow's layer adjustment of 0.25
+and up to 100 congestion passes. A route that still overflows is written as
+5_1_grt-failed.odb and stops the stage. Otherwise the design is repaired on
+the global-route parasitics in three rounds (electrical, setup, hold), each
+legalised and routed again incrementally, and written as 5_1_grt.odb with
+its guides. Detailed routing then runs on 8 threads and writes 5_route.odb.
+The stage fails if a net is left unrouted.
+
+4 ECO
+=====
+
+The ECO stage repairs the last violations on the routed database. It reads
+the sign-off parasitics when ECO_SPEF_DIR names their folder, and otherwise
+extracts the routed nets with OpenRCX and the platform's rules. Setup and
+hold are repaired to the detailed-route margins. A hold endpoint that repair
+leaves gets a hold buffer in front of its pin by insert_buffer. Only new and
+resized cells move in legalisation, because every other cell is locked. A
+net whose pins were added, resized or moved loses its detailed wires and is
+routed again from the incremental global route. The stage writes
+5_3_eco.odb and reports its slack before and after in reports/eco.rpt.
+
+5 Fill and final database
+=========================
+
+Every row is filled, widest cell first, with the set-up's decaps and then its
+fillers, each in every threshold flavour that the design uses, because a gap
+takes a cell of its neighbours' implant. The fillers alone would take about a
+million instances. The final database, its DEF and its netlist are written
+as 6_final.odb, 6_final.def and 6_final.v.
+
+6 GDS
+=====
+
+flow/gds.py streams 6_final.def with KLayout, using the platform's
+technology file and layer map. The LEF files are given to the reader by
+absolute path, so that the DEF keeps its vias from any folder. Every cell is
+replaced by the kit's GDS. The platform ships no GDS for the four fakeram
+masters, so the macros are streamed as empty cells of their own name (black
+boxes). Any other cell without layout, and any orphan cell, stops the
+stream.
+
+7 Power feed points
+===================
+
+The block is fed on M9 at the bump sites of the Sukkur-PRE Block
+Specification, section 6.4. flow/bumps.tcl reads the M9 straps of VDD and
+VSS from the database and writes the sign-off feed points. The two bump rows
+lie at a quarter and three quarters of the die height, so that no point of
+the core is more than a quarter height from a row. In each row the bumps
+stand on the M9 straps, so VDD and VSS alternate every 25 um and each rail's
+bumps are 50 um apart. Each 16 um pad is modelled by five points 4 um apart
+on the centre line of the strap under it.
+
+The table gives the sites on the final die of 493.5 um by 125.0 um, read
+from the power grid of the run of 24 December.
+
+=======  ======  =====================  ===========================
+Net      Bumps   Columns x (um)         Rows y (um)
+=======  ======  =====================  ===========================
+VDD      20      12.78 + 50 k, k 0..9   31.25, 93.76
+VSS      20      37.78 + 50 k, k 0..9   31.25, 93.76
+=======  ======  =====================  ===========================
+
+8 Hand-off views
+================
+
+The views are written into build/views from the final database. Every
+timing view is written in a session of its own with one corner loaded,
+because a model written with several corners takes the slow clock to output
+at every one. The SDC is read for the models with set_driving_cell turned
+off, since the clock port's driving cell would otherwise be counted into
+every arc. The table lists the views.
+
+===============================  ==============================================
+File                             Content
+===============================  ==============================================
+sukkur_pre.lef                   abstract by write_abstract_lef, occupied
+                                 layers bloated
+sukkur_pre_ss.lib                timing model at SS
+sukkur_pre_tt.lib                timing model at TT
+sukkur_pre_ff.lib                timing model at FF
+sukkur_pre_ss.spef               OpenRCX parasitics, also _tt and _ff
+sukkur_pre.v                     final netlist
+sukkur_pre_func.sdc              constraints of mode func, as read
+sukkur_pre_shift.sdc             constraints of mode shift, as read
+===============================  ==============================================
+
+The kit has one OpenRCX rule set, so the three SPEF files hold the same wire
+parasitics and the corners differ only in their cells. Every figure through a
+macro rests on its typical-only view and is an estimate.
+
+9 Status
+========
+
+The clock tree stage was run three times on the placed database, and none of
+the runs finished its timing repair. The placed database misses setup at SS
+by 609 ps with ideal clocks (total -350 ns). After the tree the worst paths
+run from the clk_cu reset register to the clock-gate enables through about
+1.3 ns of buffered wire along the long axis, and through the replay
+sequencer's pending-group logic (u_replay.group_pending to
+u_replay.current_bits, 1.48 ns). Setup repair after the tree stalled at
+-381 ps after 900 passes in run B, and runs B and C were stopped there. No
+global or detailed route, ECO, fill, GDS or view of the real design has been
+made. On a test netlist with the same macros and floorplan the global route
+(no overflow), the fill, the GDS stream and the LEF, netlist, SDC and SS
+model were made. The detailed route of that netlist did not converge in the
+time given to it, so the ECO's detailed route and the views' extraction have
+not run anywhere.
