@@ -222,7 +222,8 @@ run from the clk_cu reset register to the clock-gate enables through about
 1.3 ns of buffered wire along the long axis, and through the replay
 sequencer's pending-group logic (u_replay.group_pending to
 u_replay.current_bits, 1.48 ns). Setup repair after the tree stalled at
--381 ps after 900 passes in run B, and runs B and C were stopped there. No
+-381 ps after 900 passes in run B, which was stopped there, and run C was
+stopped as its repair began, since the paths that limit lie upstream. No
 global or detailed route, ECO, fill, GDS or view of the real design has been
 made. On a test netlist with the same macros and floorplan the global route
 (no overflow), the fill, the GDS stream and the LEF, netlist, SDC and SS
