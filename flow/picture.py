@@ -1,67 +1,70 @@
 # ----------------------------------------------------------------------------
-# picture.py : layout picture of a placed DEF
+# picture.py : placement picture of a placed DEF
 # ----------------------------------------------------------------------------
 # Run as: klayout -zz -rd def_file=DEF -rd png_file=PNG -r flow/picture.py
 import os
+import re
 
 import pya
 
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
 
-# Views
-technology = pya.Technology()
-technology.load(platform + "/KLayout/asap7.lyt")
-options = technology.load_layout_options
-config = options.lefdef_config
-lefs = [platform + "/lef/asap7_tech_1x_201209.lef"]
-for flavour in ("R", "L", "SL"):
-    lefs.append(platform + f"/lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef")
-for macro in ("fakeram7_64x256", "fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64"):
-    lefs.append(platform + f"/lef/{macro}.lef")
-config.lef_files = lefs
-config.read_lef_with_def = False
-config.dbu = 0.001
-options.lefdef_config = config
+# Master sizes from the LEF files
+lefs = [f"{platform}/lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
+lefs += [f"{platform}/lef/{macro}.lef" for macro in
+         ("fakeram7_64x256", "fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64")]
+sizes = {}
+for lef in lefs:
+    macro = None
+    for line in open(lef):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            macro = words[1]
+        elif len(words) >= 4 and words[0] == "SIZE" and macro:
+            sizes[macro] = (float(words[1]), float(words[3]))
 
-layout = pya.Layout()
-layout.read(def_file, options)
-top = layout.top_cell()
-
-# Outlines of the placed instances, redrawn flat on layers of their own
+# Outlines of the placed components, read from the DEF text. KLayout's own
+# DEF reader draws every cell with its pins and vias, which hides the
+# placement at this size.
+text = open(def_file).read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 picture = pya.Layout()
-picture.dbu = layout.dbu
+picture.dbu = 1.0 / units
 canvas = picture.create_cell("placed")
-die = picture.layer(1, 0)
-macro_layer = picture.layer(2, 0)
-cell_layer = picture.layer(3, 0)
-tap_layer = picture.layer(4, 0)
-canvas.shapes(die).insert(top.bbox())
-for instance in top.each_inst():
-    name = instance.cell.name
-    if name.startswith("fakeram"):
-        target = macro_layer
-    elif name.startswith("TAPCELL"):
-        target = tap_layer
-    else:
-        target = cell_layer
-    canvas.shapes(target).insert(instance.bbox())
+layers = {kind: picture.layer(number, 0) for kind, number in (("die", 1), ("macro", 2), ("cell", 3), ("tap", 4))}
 
+die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+canvas.shapes(layers["die"]).insert(pya.Box(*[int(value) for value in die.groups()]))
+
+components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+pattern = r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)"
+for match in re.finditer(pattern, components):
+    name, master, x, y, orientation = match.groups()
+    if master not in sizes:
+        continue
+    width, height = sizes[master]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    box = pya.Box(int(x), int(y), int(x) + round(width * units), int(y) + round(height * units))
+    if master.startswith("fakeram"):
+        kind = "macro"
+    elif master.startswith("TAPCELL"):
+        kind = "tap"
+    else:
+        kind = "cell"
+    canvas.shapes(layers[kind]).insert(box)
+
+# Rendering: cells blue, taps grey, macros dark, die frame black
 view = pya.LayoutView()
 view.show_layout(picture, False)
-
-def show(layer, colour, dither):
+view.clear_layers()
+for number, colour, dither in ((3, 0x3d6fb6, 0), (4, 0x9e9e9e, 0), (2, 0x37474f, 0), (1, 0x000000, 1)):
     properties = pya.LayerProperties()
-    properties.source = f"{layer}/0"
+    properties.source = f"{number}/0@1"
     properties.fill_color = colour
     properties.frame_color = colour
     properties.dither_pattern = dither
     view.insert_layer(view.end_layers(), properties)
-
-show(1, 0x000000, 1)
-show(3, 0x4f7fd0, 0)
-show(4, 0xb0b0b0, 0)
-show(2, 0x37474f, 0)
-
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.max_hier()

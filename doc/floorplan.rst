@@ -1,0 +1,347 @@
+.. ----------------------------------------------------------------------------
+.. floorplan.rst : Sukkur-PRE outline, macros, pins, power grid and scan
+.. ----------------------------------------------------------------------------
+
+=====================
+Sukkur-PRE Floorplan
+=====================
+
+Sukkur-PRE is a flat block of 4:1 outline, about 491 um by 123 um of core,
+lying between the register file on its north edge and the load-store unit
+and L1 on its south edge. Data flows across the short axis, so the wide
+buses cross the block vertically, and the long axis carries only what joins
+the two ends. The staging banks stand in the north centre, the eight record
+banks in two groups along the south edge, and the slot and warp-state banks
+at the north-east end. The packet unit, the clock entry and the scan ports
+are at the west end.
+
+The floorplan is written in flow/floorplan.tcl and flow/pdn.tcl, with its
+sizes in flow/sukkur_pre.tcl. Every macro and pin is found by query (master
+name and hierarchy, port prefix) and every position is computed from the
+core edges. The figures below come from ``make place`` at commit e94c907 on
+the netlist of RTL commit 4472316 (54,900 cells, 12,988 flops, 15 macros).
+
+1 Outline
+=========
+
+The core is sized from the netlist after every flop has become its scan
+twin, so that the starting utilization of the specification (47%) holds for
+the netlist that is placed. Taps are not counted. With A the core area, H
+its height and W its width:
+
+- A = (cell area + macro area) / 0.47
+- H = sqrt(A / 4), rounded up to whole rows of 0.27 um
+- W = A / H, rounded up to whole sites of 0.054 um
+
+The die is the core plus 1.08 um (four rows) on each side. The table gives
+the figures of the run.
+
+=====================================  ==============
+Item                                   Value
+=====================================  ==============
+Standard cells (after the scan swap)   54,900
+Cell area                              8,281.2 um2
+Macro area                             20,087.7 um2
+Core area                              60,361.9 um2
+Core, W x H                            491.346 x 122.850 um
+Aspect ratio                           4.00
+Die, W x H                             493.506 x 125.010 um
+Rows                                   455
+=====================================  ==============
+
+2 Macros
+========
+
+Every SRAM has its 527 signal pins on one vertical edge, on M4, and its
+supply on M4 stripes across its width. Each bank is therefore paired with
+another across a channel into which both pin faces open. The north row
+uses R0 and MY and the south row MX and R180, so that in both rows the
+read-data band (the lower part of the pin edge in R0) faces the spine. Each
+macro is placed flush with its core edge, less than one M4 pitch (48 nm)
+inward where that puts its pins on the M4 tracks.
+
+The placement rules are these.
+
+==================  ===================  ==========================================
+Macro               Orientation          Position
+==================  ===================  ==========================================
+Staging pair k      MY left, R0 right    north edge, two pairs side by side,
+                                         centred on the core, 24 um channel
+Record pair k       R180 left, MX right  south edge, pairs 0 and 1 from the west
+                                         end, pairs 2 and 3 to the east end,
+                                         18.5 um channel
+Slot, bits 95:64    R0                   north-east corner
+Slot, bits 63:0     MY                   facing it across an 18.5 um channel
+Warp state          R0                   backing onto the low slot bank
+==================  ===================  ==========================================
+
+Pairs are taken in name order of the query, so that staging pair k holds
+banks 2k and 2k+1 and receives half k of a register-file row. The run
+placed the macros as follows (lower-left corner, um).
+
+=========================================  =======  =========  ========
+Instance                                   Orient   x          y
+=========================================  =======  =========  ========
+u_streamer.g_stage[0].u_bank0.u_macro      MY       156.253    77.088
+u_streamer.g_stage[0].u_bank1.u_macro      R0       213.503    77.088
+u_streamer.g_stage[1].u_bank0.u_macro      MY       246.753    77.088
+u_streamer.g_stage[1].u_bank1.u_macro      R0       304.003    77.088
+u_warp_state.u_bank.u_macro                R0       432.126    102.288
+u_icap.u_slot_low.u_macro                  MY       448.846    81.888
+u_icap.u_slot_high.u_macro                 R0       484.066    81.888
+u_scoreboard.g_pair[0].u_bank0.u_macro     R180     1.080      1.080
+u_scoreboard.g_pair[0].u_bank1.u_macro     MX       52.830     1.080
+u_scoreboard.g_pair[1].u_bank0.u_macro     R180     86.080     1.080
+u_scoreboard.g_pair[1].u_bank1.u_macro     MX       137.830    1.080
+u_scoreboard.g_pair[2].u_bank0.u_macro     R180     322.426    1.080
+u_scoreboard.g_pair[2].u_bank1.u_macro     MX       374.176    1.080
+u_scoreboard.g_pair[3].u_bank0.u_macro     R180     407.426    1.080
+u_scoreboard.g_pair[3].u_bank1.u_macro     MX       459.176    1.080
+=========================================  =======  =========  ========
+
+The record groups stand flush with the west and east core edges, and the
+151.3 um between them is the south centre, which holds the scoreboard
+state, the tag pipeline and the lsu\_ and mem\_ pins. Pairs in a group abut
+back to back, as do the two staging pairs, so that no strip narrower than
+a tapped row is left between macros.
+
+3 Channels and keep-outs
+========================
+
+Rows are cut 2 um from every macro edge. The halo leaves the router room
+to reach the M4 pins, which sit on every M4 track of the edge, and it is
+also the halo of the macro power grid. Rows shorter than 14 um beside a
+macro receive no tap from the tap inserter, so every channel is at least
+14 um plus both halos wide. During global placement each channel carries a
+partial placement blockage at 70% density, leaving tracks for the pin
+escapes of its two faces. The blockages are removed before detailed
+placement, because the legalizer takes them for full blockages.
+
+The channel widths follow from the cells they must hold and from the tap
+rule. The staging figure is the write-data flops of a pair, its port
+registers and source multiplexers and the hold buffers of its inputs, about
+500 um2 (Sukkur-PRE Design Review, R8).
+
+=========  ========  ===========  ============  ==================================
+Channel    Width     Row length   Row area      Rule
+=========  ========  ===========  ============  ==================================
+Staging    24.0 um   20.0 um      936 um2       specification minimum, R8 cell area
+                                                at 70% density
+Record     18.5 um   14.5 um      679 um2       specification minimum 12 um,
+                                                widened for taps
+Slot       18.5 um   14.5 um      609 um2       taps
+=========  ========  ===========  ============  ==================================
+
+4 Pins
+======
+
+Pins are placed on the tracks of the layers below, alternating between the
+two layers of an edge and spread evenly over the span of their group. The
+table gives the groups of the run (spans in um along the edge).
+
+================================  ======  =======  ===============  ======
+Group                             Edge    Layers   Span             Pins
+================================  ======  =======  ===============  ======
+rf\_ data, by slice               north   M5, M7   156.3 to 337.2   2,048
+rf\_ enables and addresses        north   M7, M5   centre, 12 um    24
+iss\_                             north   M5, M7   339.6 to 490.0   369
+lsu\_                             south   M5, M7   173.1 to 224.0   576
+mem\_                             south   M5, M7   224.2 to 320.4   1,087
+pkt\_                             west    M4, M6   71.0 to 121.4    100
+clk_cu, clk_fe, rst\_, scan_en    west    M6       60.1 to 64.9     5
+scan_in, scan_out                 west    M4, M6   3.8 to 53.4      64
+================================  ======  =======  ===============  ======
+
+Each staging pair's span (90.5 um, bank to bank) carries the half of the
+register-file row that passes through it: pair h holds bits 512h to 512h+511
+of rf_rd_data and rf_wr_data, interleaved bit by bit, so that each slice
+drops straight into its pair's channel. The lsu\_ and mem\_ groups share the
+south centre in proportion to their pin counts. The clocks and resets enter
+at mid-height, from which the clk_cu trunk runs to the block centre.
+
+5 Power grid
+============
+
+The grid is built by pdngen. Signals use M1 to M7 and M8 and M9 carry power
+only. The macros bring VDD and VSS on M4 and are joined by V4 wherever a
+core M5 strap crosses them. The layers are these.
+
+=====  ===========  ========  =========  ==============  =========================
+Layer  Direction    Width     Pitch      Offset          Role
+=====  ===========  ========  =========  ==============  =========================
+M1     vertical     0.018     0.54       rails           cell rails
+M2     horizontal   0.018     0.54       rails           cell rails
+M5     vertical     0.120     5.4        0.300           core and macro straps
+M6     horizontal   0.288     5.4        0.513           core straps
+M8     horizontal   1.600     10.8       VDD 2.749,      joins M5 by via stacks
+                                         VSS 8.149
+M9     vertical     1.600     50.0       VDD 11.7,       under the bump columns
+                                         VSS 36.7
+=====  ===========  ========  =========  ==============  =========================
+
+M6 and M8 both run east to west and cannot meet. Each M8 strap therefore
+lies in the gap between two M6 pairs and joins every M5 strap that crosses
+it through a stack of V5, V6 and V7, so that M7 holds only the small
+landing pads of those stacks and no power strap. The stacks are drawn at a
+cut pitch of 0.078 um and the M8 to M9 arrays at 0.114 um, the pitches that
+the kit's deck accepts. M9 straps of each net lie 50 um apart, VDD and VSS
+alternating every 25 um, under the bump columns of the Sukkur-PRE Block
+Specification, section 6.4. The pdn stage checks each net with
+check_power_grid.
+
+6 Placement
+===========
+
+Global placement is timing-driven, with the functional constraints, and
+routability-driven, at a target density of 0.60 and one site of padding on
+each side of a cell. Resizing during timing-driven placement is kept
+virtual, because kept changes made the placement diverge late on this
+block. Ports are buffered and ties are repaired before it. After the scan chains
+are stitched, repair_design, detailed placement and mirroring follow.
+
+7 Scan chains
+=============
+
+Every flop is swapped for its scan twin by odb in the floorplan stage
+(scan_replace does not run on this kit): DFFHQNxN becomes SDFHxN, and a
+flop with a Q output would get an inverter behind the twin. The scan pins
+stay open through global placement and are stitched by location after it.
+
+- Chain 0 holds the clk_fe flops and chains 1 to 31 the clk_cu flops, each
+  flop's clock being traced back to its port through buffers and clock
+  gates.
+- The clk_cu flops are cut by x into 31 slices of equal count, and each
+  slice is ordered in a serpentine over bands of sqrt(2 x area / flops).
+- A synchroniser's first stage is a flop in a synchroniser instance whose
+  output (through inverters) feeds only the data pin of another flop on the
+  same clock. It is put on the chain directly ahead of that flop, so that no
+  chain ends on a first stage.
+- scan_en reaches every SE pin, and scan_in and scan_out of each chain
+  replace the ties of the RTL.
+
+The chain list is written to build/flow/reports/scan_chains.txt.
+
+8 Checks
+========
+
+``make check-floorplan`` runs scripts/check_floorplan.tcl on the placed
+database. It reads the database, the flow settings and the floorplan's
+outline, channel and chain reports, and fails on a missing input or a line
+it cannot read. ``make check-floorplan-selftest`` plants one fault at a
+time in a copy of the placed database and expects each to be found. The
+items are these.
+
+============  =================================================================
+Item          Rule
+============  =================================================================
+outline       core sized at 47% from the outline report, aspect 4.0 +/- 0.1
+utilization   placed utilization, reported
+macros        north row R0 or MY and south row MX or R180, flush with the edge,
+              each pair facing across at least 24 um (staging) or 12 um
+              (record), staging over the centre, slot and warp banks east of
+              it, record banks split evenly
+halo          no cell within 2 um of a macro
+channels      every channel of the floorplan report between two macro faces,
+              and its fill (cell area over channel area) reported
+rows          no row under 14 um, a tap in every row
+pins          each group on its edge, layers and span
+layers        signals on M2 to M7, no signal special wire on M8 or M9, no
+              supply strap on M7, both nets strapped on M8 and M9
+scan          32 chains traced from scan_in to scan_out, each at most 512
+              flops of one clock, every scan flop on a chain, no flop without
+              scan, each first stage followed by its second stage, the chain
+              list equal to the traced chains, every clock gate's SE on
+              scan_en
+============  =================================================================
+
+``make ci-flow`` builds the design through placement and then runs
+scripts/check_flow.sh: it fails on a constraint that matches no object, on
+any finding of check_setup (unconstrained endpoints among them), on a
+macro outside the die, off the manufacturing grid or overlapping another,
+on a check_placement violation, and on a supply pin without a net or a
+supply net that fails check_power_grid.
+
+9 Trial placement
+=================
+
+The figures of this section come from ``make ci-flow`` at the commit named
+in the introduction, on 8 threads, with ideal clocks and placement
+parasitics at the slow corner (SS). Every figure through a macro is an
+estimate, since the macros have only a typical timing view.
+
+The run times of the stages were these.
+
+==============  ===========  ==========
+Stage           Time         Peak
+==============  ===========  ==========
+floorplan       36 s         0.9 GB
+pdn             242 s        2.0 GB
+global_place    1,573 s      1.9 GB
+place           188 s        1.6 GB
+==============  ===========  ==========
+
+Of the pdn stage, 181 s is check_power_grid on the two nets. Global
+placement is 26 minutes, most of it in the timing-driven resizing rounds,
+so the flow through placement exceeds the 20 minutes that CI aims at.
+
+Placement inserted 9,602 buffers in 3,226 nets (repair_design) and
+legalized with a largest move of 38.8 um. The core is 50% full after
+placement. The worst setup slack at SS is -609.2 ps and the total -349.8 ns
+in mode func; the worst hold slack is -5.3 ps. The failing endpoints fall
+into the groups below (worst slack of each group).
+
+==================================================  ==========  ===========
+Start and end                                       Slack (ps)  Endpoints
+==================================================  ==========  ===========
+u_replay.group_pending to u_replay.current_bits     -609.2      64
+top rst register to clock-gate enables         -522.7      8
+top rst register to u_scoreboard.state_vector  -469.5      125
+u_icap.issue_valid_q to u_icap.bank_addr            -430.2      4
+u_control.since_freeze to u_scoreboard.g_pair       -341.6      8
+rs_rec_entry to u_scoreboard.returned               -306.6      451
+u_scoreboard.pair_d2 to u_scoreboard.east_line_q    -302.0      293
+==================================================  ==========  ===========
+
+The worst path has 14 cells: group_pending (136 ps clock to output into
+five loads), an OA211, OR3 and AND3 reduction, an AND4 into 20 fF (143 ps),
+three BUFx2 stages fanning out to ten loads each (418 ps together) and a
+five-level multiplexer into current_bits. It is logic depth and fan-out in
+the replay scan, not wire. The reset paths start at one register and fan
+out to every state flop and clock-gate enable of the clk_cu side.
+
+The channels hold the cells below (cell area over row area).
+
+==========  =======  ==========  =========  ======
+Channel     Width    Rows (um2)  Cells      Fill
+==========  =======  ==========  =========  ======
+staging 0   24.0 um  932.5       410.0      44.0%
+staging 1   24.0 um  932.5       480.1      51.5%
+record 0    18.5 um  677.3       101.9      15.1%
+record 1    18.5 um  677.3       238.2      35.2%
+record 2    18.5 um  677.3       218.5      32.3%
+record 3    18.5 um  677.3       76.2       11.2%
+slot        18.5 um  607.8       38.5       6.3%
+==========  =======  ==========  =========  ======
+
+Along the long axis, the nets whose pins span each vertical cut are counted
+against the horizontal signal tracks there (M2 and M4 only where no macro
+stands, M6 over the full height, power straps not deducted).
+
+=======  =====  =======  ========
+Cut      Nets   Tracks   Demand
+=======  =====  =======  ========
+50 um    1180   7890     15.0%
+100 um   2074   5615     36.9%
+150 um   3774   5615     67.2%
+200 um   4128   7890     52.3%
+250 um   3980   5615     70.9%
+300 um   3007   7890     38.1%
+350 um   1850   5615     32.9%
+400 um   1611   5615     28.7%
+450 um   922    5848     15.8%
+=======  =====  =======  ========
+
+The cuts at 150 and 250 um cross a staging bank and a record bank, where
+only M6 and the 29 um spine remain, and carry the most. A global route of
+this placement is ``make place-congestion``. The layout picture is
+build/flow/reports/place_layout.png.
