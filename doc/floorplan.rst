@@ -18,8 +18,9 @@ are at the west end.
 The floorplan is written in flow/floorplan.tcl and flow/pdn.tcl, with its
 sizes in flow/sukkur_pre.tcl. Every macro and pin is found by query (master
 name and hierarchy, port prefix) and every position is computed from the
-core edges. The figures below come from ``make place`` at commit e94c907 on
-the netlist of RTL commit 4472316 (54,900 cells, 12,988 flops, 15 macros).
+core edges. The figures below come from one ``make ci-flow`` on the netlist
+of RTL commit 4472316 (54,900 cells, 12,988 flops, 15 macros), with the
+flow of commit 67d439b.
 
 1 Outline
 =========
@@ -264,8 +265,8 @@ supply net that fails check_power_grid.
 9 Trial placement
 =================
 
-The figures of this section come from ``make ci-flow`` at the commit named
-in the introduction, on 8 threads, with ideal clocks and placement
+The figures of this section come from the run named in the introduction,
+on 8 threads, with ideal clocks and placement
 parasitics at the slow corner (SS). Every figure through a macro is an
 estimate, since the macros have only a typical timing view.
 

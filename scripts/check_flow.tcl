@@ -88,8 +88,8 @@ foreach first $macros {
 verdict macros [expr {[llength $problems] == 0 && [llength $macros] > 0}] \
     [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "[llength $macros] macros inside the die, on grid, apart"}]
 
-set violations [check_placement -verbose]
-verdict placement [expr {$violations == 0}] "check_placement: $violations violations"
+set status [catch {check_placement -verbose} message]
+verdict placement [expr {$status == 0}] [expr {$status ? "check_placement: $message" : "check_placement clean"}]
 
 # ----------------------------------------------------------------------------
 # Supplies
