@@ -62,6 +62,17 @@ is an estimate, since the macros have only a typical timing view.
      - not run
      - 28,369 before placement
 
-Run records: `04, trial placement with line buses <04_second_placement.rst>`_,
+   * - 05
+     - Clock-tree trials A to C on run 04
+     - clock tree, stopped before repair
+     - -1040 (C, before repair)
+     - not read
+     - -96 (C, FF)
+     - not run
+     - not run
+     - as run 04
+
+Run records: `05, clock-tree trials <05_clock_tree_trials.rst>`_,
+`04, trial placement with line buses <04_second_placement.rst>`_,
 `01 and 02, first synthesis <01_first_synthesis.rst>`_,
 `03, first trial placement <03_first_placement.rst>`_.
