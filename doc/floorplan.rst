@@ -165,7 +165,8 @@ at mid-height, from which the clk_cu trunk runs to the block centre.
 
 The grid is built by pdngen. Signals use M1 to M7 and M8 and M9 carry power
 only. The macros bring VDD and VSS on M4 and are joined by V4 wherever a
-core M5 strap crosses them. The layers are these.
+core M5 strap crosses them. The layers are these (offsets from the core
+edge, in um).
 
 =====  ===========  ========  =========  ==============  =========================
 Layer  Direction    Width     Pitch      Offset          Role
@@ -184,11 +185,14 @@ M6 and M8 both run east to west and cannot meet. Each M8 strap therefore
 lies in the gap between two M6 pairs and joins every M5 strap that crosses
 it through a stack of V5, V6 and V7, so that M7 holds only the small
 landing pads of those stacks and no power strap. The stacks are drawn at a
-cut pitch of 0.078 um and the M8 to M9 arrays at 0.114 um, the pitches that
-the kit's deck accepts. M9 straps of each net lie 50 um apart, VDD and VSS
+cut pitch of 0.078 um and the M8 to M9 arrays at 0.114 um, because pdngen's
+default via arrays above M6 break the deck's cut spacing on this kit. No
+DRC has been run on this grid yet. M9 straps of each net lie 50 um apart, VDD and VSS
 alternating every 25 um, under the bump columns of the Sukkur-PRE Block
-Specification, section 6.4. The pdn stage checks each net with
-check_power_grid.
+Specification, section 6.4. In the run the VDD straps are centred at
+x = 12.78 + 50k um and the VSS straps at x = 37.78 + 50k um (die
+coordinates, k = 0 to 9). The pdn stage and ``make ci-flow`` check each
+net with check_power_grid.
 
 6 Placement
 ===========
@@ -229,8 +233,12 @@ The chain list is written to build/flow/reports/scan_chains.txt.
 database. It reads the database, the flow settings and the floorplan's
 outline, channel and chain reports, and fails on a missing input or a line
 it cannot read. ``make check-floorplan-selftest`` plants one fault at a
-time in a copy of the placed database and expects each to be found. The
-items are these.
+time in a copy of the placed database and expects each to be found: a
+staging bank turned away from its channel, an rf\_ pin moved to the west
+edge, a scan input left open, an unreadable chain-list line, a missing
+channel report, a record bank pushed off the die and a constraint naming a
+missing port. On the run of section 9 every case failed as expected and the
+unchanged copy passed. The items are these.
 
 ============  =================================================================
 Item          Rule

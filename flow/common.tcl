@@ -48,10 +48,9 @@ proc load_layer_rc {} {
 proc load_stage {odb} {
     global flow_dir sdc_file
     read_db $flow_dir/$odb
-    if {[file exists $sdc_file]} {
-        read_sdc $sdc_file
-    } else {
-        puts "common: $sdc_file is not written yet, stage runs without constraints"
+    if {![file exists $sdc_file]} {
+        error "common: $sdc_file missing"
     }
+    read_sdc $sdc_file
     load_layer_rc
 }

@@ -37,8 +37,8 @@ set macro_halo         2.0
 # end strip must be at least this wide plus both halos.
 set tap_row_min        14.0
 
-# Soft density limit in the channels, leaving tracks for the 527 pin escapes
-# of each macro face.
+# Density limit in the channels during global placement, leaving tracks for
+# the 527 pin escapes of each macro face.
 set channel_density    70
 
 # Pins
