@@ -351,6 +351,23 @@ Cut      Nets   Tracks   Demand
 =======  =====  =======  ========
 
 The cuts at 150 and 250 um cross a staging bank and a record bank, where
-only M6 and the 29 um spine remain, and carry the most. A global route of
-this placement is ``make place-congestion``. The layout picture is
-build/flow/reports/place_layout.png.
+only M6 and the 29 um spine remain, and carry the most.
+
+``make place-congestion`` routed this placement globally (5 repair rounds,
+18 minutes) and ended with congestion. The overflow is almost all in the
+horizontal layers, while M5 and M7 are lightly used, so the long axis
+(Sukkur-PRE Design Review, R9) is not closed by this floorplan.
+
+=======  =========  =========  =======  ==========
+Layer    Resource   Demand     Usage    Overflow
+=======  =========  =========  =======  ==========
+M2       1078647    694880     64.4%    56867
+M3       1425755    804207     56.4%    3179
+M4       1104009    764287     69.2%    68309
+M5       1268864    601527     47.4%    2532
+M6       969120     590058     60.9%    73543
+M7       1132143    260138     23.0%    2180
+Total    6978538    3715097    53.2%    206610
+=======  =========  =========  =======  ==========
+
+The layout picture is build/flow/reports/place_layout.png.
