@@ -38,7 +38,10 @@ The long-axis report of the flow counts 3,774 to 4,128 nets across the cuts
 at x = 150 to 250 um, against 5,615 to 7,890 horizontal tracks, so 52% to 71%
 of the cut (review R9). The placer still could not reach its congestion
 target, so the congestion lies in local hotspots, not in the cut as a whole.
-No global route was run on this placement.
+A global route of this placement (``make place-congestion``, 1,093 s) still
+overflows by 206,610, against 236,223 in run 03, again almost all in the
+horizontal layers (M2 56,867, M4 68,309, M6 73,543; the vertical layers
+about 7,900 together, M7 23% used). Review R9 stays open.
 
 The worst setup path runs through the outstanding-entry scan of the replay
 sequencer, from u_replay.group_pending to u_replay.current_bits, with about

@@ -58,7 +58,7 @@ is an estimate, since the macros have only a typical timing view.
      - -609.2
      - -349.8
      - -5.3 (ideal)
-     - not run
+     - 206,610
      - not run
      - 28,369 before placement
 

@@ -39,8 +39,9 @@ macros have only a typical timing view.
 | Scan shift | every chain | 32 chains pass | scripts/checks, run 03 placement |
 | Control outputs after reset | none unknown | none unknown in 200 cycles | scripts/checks reset_x, synthesis of run 02 |
 
-Open, in order: the replay scan and the other long paths of run 04, the
-placement congestion in the block centre, then the clock tree, routing,
+Open, in order: the replay scan, the reset register's fan-out and the other
+long paths of run 04, the horizontal global-route overflow of run 04
+(206,610), then the clock tree, routing,
 ECO, GDS and the whole sign-off run in both modes. The RTL freeze follows
 those runs.
 
@@ -69,7 +70,7 @@ $FLOW_HOME. build/ holds every result and is not committed.
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of lock, design, bench and mutants; reference-model tests; flow through global placement with its checks; early sign-off; floorplan and scan check |
+| `bash .ci/run` | the test command (about an hour, 26 minutes of it global placement, against an aim of 20): sign-off of lock, design, bench and mutants; reference-model tests; flow through global placement with its checks; early sign-off; floorplan and scan check |
 | `make bench` | every testbench run |
 | `make model` | the Murphi models (outside CI) |
 | `make synth place` | synthesis and placement |
