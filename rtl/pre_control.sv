@@ -67,6 +67,8 @@ module pre_control (
   logic          cmpl_idle_q;
   logic          lsu_idle_q;
   logic [8:0]    since_freeze;
+  logic          body_ready;
+  logic          cut_ready;
   logic          protocol_error;
 
   // --------------------------------------------------------------------------
@@ -95,17 +97,24 @@ module pre_control (
   // since_freeze is 0 in the freeze point F. The cut sits in the port cycle
   // before the one in which cmpl_idle_q is seen, so a count above CUT_DELAY
   // puts it at least CUT_DELAY cycles after F.
+  // body_ready and cut_ready hold since_freeze >= 3 and since_freeze >
+  // cut_delay, compared a cycle early against the count before the increment,
+  // because body_go and cut_now fan out across the block. cut_delay cannot
+  // change while the count runs, since packets wait while a save runs.
   always_ff @(posedge clk) begin
     if (rst || !lsu_ret_discard) begin
       since_freeze <= '0;
+      body_ready   <= 1'b0;
+      cut_ready    <= 1'b0;
     end else if (!since_freeze[8]) begin
       since_freeze <= since_freeze + 1'b1;
+      body_ready   <= (since_freeze >= 9'd2);
+      cut_ready    <= (since_freeze >= {1'b0, cut_delay});
     end
   end
 
-  assign body_go = lsu_ret_discard & (since_freeze >= 9'd3);
-  assign cut_now = (phase == C_SV_BODY) & ~cut_done & cmpl_idle_q &
-                   (since_freeze > {1'b0, cut_delay});
+  assign body_go = lsu_ret_discard & body_ready;
+  assign cut_now = (phase == C_SV_BODY) & ~cut_done & cmpl_idle_q & cut_ready;
 
   // cut_done also freezes the bitmap while stopped and restoring, and is
   // cleared with iss_stop_req so that the first completion after a restore

@@ -123,98 +123,121 @@ module pre_replay #(
   // ==========================================================================
   // Outstanding-entry scan
   // ==========================================================================
-  // Level one keeps a flag for every 64-entry group, level two a copy of
-  // the group being replayed. The next group is loaded in the cycle in which
-  // the current copy runs empty, so the scan issues one entry every cycle.
+  // Level one keeps a flag for every 64-entry group and a one-hot pick of the
+  // lowest flagged group. Level two holds two group copies. The older copy
+  // issues its lowest entry every cycle. Once it is empty the younger copy
+  // issues and the empty one loads the picked group, so the group choice and
+  // the copy never share a cycle and the scan still issues one entry a cycle.
   logic [GROUPS-1:0]  group_pending;
+  logic [GROUPS-1:0]  pick;
+  logic [GROUPS-1:0]  pick_rest;
+  logic [GROUPS-1:0]  pick_next;
+  logic [GROUPS-1:0]  snap_pending;
+  logic [GROUPS-1:0]  snap_pick;
+  logic [GROUP_W-1:0] pick_group;
+  logic [63:0]        pick_bits;
   logic               snapping;
   logic               scanning;
-  logic               current_valid;
-  logic [GROUP_W-1:0] current_group;
-  logic [63:0]        current_bits;
-  logic [63:0]        lowest;
-  logic [5:0]         lowest_index;
-  logic [63:0]        remaining;
-  logic               next_found;
-  logic [GROUP_W-1:0] next_group;
-  logic [63:0]        next_bits;
-  logic               load_next;
+  logic               older;
+  logic               older_empty;
+  logic               source;
+  logic               refill;
+  logic [63:0]        copy_bits [2];
+  logic [GROUP_W-1:0] copy_group [2];
+  logic [1:0]         copy_empty;
+  logic [63:0]        copy_lowest [2];
+  logic [5:0]         copy_index [2];
+
+  function automatic logic [GROUPS-1:0] lowest_group(input logic [GROUPS-1:0] flags);
+    return flags & (~flags + GROUPS'(1));
+  endfunction
 
   always_comb begin
-    next_found = 1'b0;
-    next_group = '0;
-    for (int g = GROUPS - 1; g >= 0; g--) begin
-      if (group_pending[g]) begin
-        next_found = 1'b1;
-        next_group = GROUP_W'(g);
-      end
-    end
-  end
-
-  always_comb begin
-    next_bits = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      if (next_group == GROUP_W'(g)) begin
-        next_bits = outstanding[64*g +: 64];
-      end
+      snap_pending[g] = |outstanding[64*g +: 64];
     end
   end
 
-  assign lowest = current_bits & (~current_bits + 64'd1);
+  assign snap_pick = lowest_group(snap_pending);
+  assign pick_rest = group_pending & ~pick;
+  assign pick_next = lowest_group(pick_rest);
 
   always_comb begin
-    lowest_index = '0;
-    for (int b = 0; b < 64; b++) begin
-      if (lowest[b]) begin
-        lowest_index = 6'(b);
+    pick_group = '0;
+    pick_bits  = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      pick_group = pick_group | (GROUP_W'(g) & {GROUP_W{pick[g]}});
+      pick_bits  = pick_bits | (outstanding[64*g +: 64] & {64{pick[g]}});
+    end
+  end
+
+  // Level two
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      copy_empty[s]  = (copy_bits[s] == '0);
+      copy_lowest[s] = copy_bits[s] & (~copy_bits[s] + 64'd1);
+      copy_index[s]  = '0;
+      for (int b = 0; b < 64; b++) begin
+        if (copy_lowest[s][b]) begin
+          copy_index[s] = 6'(b);
+        end
       end
     end
   end
 
-  assign issue     = scanning & current_valid & credit_ok;
-  assign remaining = current_bits & ~lowest;
-  assign load_next = scanning & next_found & (~current_valid | (issue & (remaining == '0)));
+  assign older_empty = older ? copy_empty[1] : copy_empty[0];
+  assign source      = older_empty ? ~older : older;
+  assign refill      = scanning & older_empty;
+  assign issue       = scanning & ~(&copy_empty) & credit_ok;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       snapping      <= 1'b0;
       scanning      <= 1'b0;
-      current_valid <= 1'b0;
       group_pending <= '0;
+      pick          <= '0;
     end else if (replay_begin) begin
-      snapping      <= 1'b1;
-      scanning      <= 1'b0;
-      current_valid <= 1'b0;
+      snapping <= 1'b1;
+      scanning <= 1'b0;
     end else if (snapping) begin
-      snapping <= 1'b0;
-      scanning <= 1'b1;
-      for (int g = 0; g < GROUPS; g++) begin
-        group_pending[g] <= |outstanding[64*g +: 64];
-      end
+      snapping      <= 1'b0;
+      scanning      <= 1'b1;
+      group_pending <= snap_pending;
+      pick          <= snap_pick;
     end else if (scanning) begin
-      if (load_next) begin
-        current_valid              <= 1'b1;
-        group_pending[next_group]  <= 1'b0;
-      end else if (issue && remaining == '0) begin
-        current_valid <= 1'b0;
+      if (refill) begin
+        group_pending <= pick_rest;
+        pick          <= pick_next;
       end
-      if (!current_valid && !next_found) begin
+      if ((&copy_empty) && group_pending == '0) begin
         scanning <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_next) begin
-      current_group <= next_group;
-      current_bits  <= next_bits;
-    end else if (issue) begin
-      current_bits <= remaining;
+    if (rst || snapping) begin
+      older <= 1'b0;
+    end else if (refill) begin
+      older <= ~older;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (snapping) begin
+        copy_bits[s] <= '0;
+      end else if (refill && older == 1'(s)) begin
+        copy_bits[s]  <= pick_bits;
+        copy_group[s] <= pick_group;
+      end else if (issue && source == 1'(s)) begin
+        copy_bits[s] <= copy_bits[s] & ~copy_lowest[s];
+      end
     end
   end
 
   assign rpl_rd_valid = issue;
-  assign rpl_rd_entry = IDX_W'({current_group, lowest_index});
+  assign rpl_rd_entry = source ? IDX_W'({copy_group[1], copy_index[1]}) : IDX_W'({copy_group[0], copy_index[0]});
 
   // ==========================================================================
   // Replay port

@@ -7,6 +7,7 @@ module pre_scoreboard #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic [SB_ENTRIES/64-1:0] rst_slice,
   input  logic                   scan_en,
 
   // Load-store port
@@ -137,6 +138,7 @@ module pre_scoreboard #(
   logic                  any_d;
   logic                  decode_clk;
   logic [SB_ENTRIES-1:0] tag_hot;
+  logic [SB_ENTRIES-1:0] rec_hot;
 
   assign any_p = rec_ok_p | (|ret_ok_p);
 
@@ -154,15 +156,26 @@ module pre_scoreboard #(
     .gated_clk (decode_clk)
   );
 
+  assign rec_hot = decode(rec_index_p, rec_ok_p);
+
   always_ff @(posedge decode_clk) begin
     if (rst) begin
-      rec_hot_d <= '0;
-      tag_hot_d <= '0;
-      any_d     <= 1'b0;
+      any_d <= 1'b0;
     end else begin
-      rec_hot_d <= decode(rec_index_p, rec_ok_p);
-      tag_hot_d <= tag_hot;
-      any_d     <= any_p;
+      any_d <= any_p;
+    end
+  end
+
+  // Each 64-entry slice takes its own reset copy
+  always_ff @(posedge decode_clk) begin
+    for (int e = 0; e < SB_ENTRIES; e++) begin
+      if (rst_slice[e / 64]) begin
+        rec_hot_d[e] <= 1'b0;
+        tag_hot_d[e] <= 1'b0;
+      end else begin
+        rec_hot_d[e] <= rec_hot[e];
+        tag_hot_d[e] <= tag_hot[e];
+      end
     end
   end
 
@@ -196,7 +209,7 @@ module pre_scoreboard #(
   // tag can only belong to the entry's previous load.
   always_ff @(posedge state_clk) begin
     for (int e = 0; e < SB_ENTRIES; e++) begin
-      if (rst) begin
+      if (rst_slice[e / 64]) begin
         valid[e]    <= 1'b0;
         returned[e] <= 1'b0;
       end else begin
@@ -265,7 +278,7 @@ module pre_scoreboard #(
     assign read_here  = (rpl_rd_valid || line_rd_valid) && rd_pair == PAIR_W'(p);
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst_slice[2*p]) begin
         ce0 <= 1'b0;
         ce1 <= 1'b0;
         we0 <= 1'b0;
@@ -288,7 +301,7 @@ module pre_scoreboard #(
 
     pre_clock_gate u_wdata_gate (
       .clk       (clk),
-      .enable    (rst | write_here),
+      .enable    (rst_slice[2*p] | write_here),
       .scan_en   (scan_en),
       .gated_clk (wdata_clk)
     );
@@ -330,6 +343,8 @@ module pre_scoreboard #(
   logic [2:0]          ws_pipe;
   logic [PAIR_W-1:0]   pair_d1;
   logic [PAIR_W-1:0]   pair_d2;
+  logic                east_extra_d1;
+  logic [GROUP_W-1:0]  group_d1;
   logic [GROUP_W-1:0]  group_d2;
   logic [GROUP_W-1:0]  group_d3;
   logic [1:0]          state_line_d1;
@@ -355,6 +370,8 @@ module pre_scoreboard #(
     end
   end
 
+  assign east_extra_d1 = slot_pipe[0] | ws_pipe[0];
+  assign group_d1      = east_extra_d1 ? GROUP_W'(EAST) : GROUP_W'(pair_d1 >> 1);
   assign east_extra_d2 = slot_pipe[1] | ws_pipe[1];
   assign group_d2      = east_extra_d2 ? GROUP_W'(EAST) : GROUP_W'(pair_d2 >> 1);
 
@@ -374,41 +391,75 @@ module pre_scoreboard #(
     end
   end
 
+  // The load and the line selects of each group are decoded a stage early
+  // into registers beside the group, one copy per 128-bit quarter, so that
+  // only a wire and one AND-OR level lie between them and the line register.
+  // keep stops synthesis from merging the copies with pair_d2.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic [511:0]  pair_sel;
-    logic          load;
+    logic [511:0]  even_data;
+    logic [511:0]  odd_data;
+    logic          load_q;
     logic          group_clk;
 
+    assign even_data = pair_rdata[2*g];
+
     if (2 * g + 1 < PAIRS) begin : g_two
-      assign pair_sel = pair_d2[0] ? pair_rdata[2*g+1] : pair_rdata[2*g];
+      assign odd_data = pair_rdata[2*g+1];
     end else begin : g_one
-      assign pair_sel = pair_rdata[2*g];
+      assign odd_data = pair_rdata[2*g];
     end
 
-    assign load = (rd_pipe[1] | east_extra_d2) & (group_d2 == GROUP_W'(g));
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        load_q <= 1'b0;
+      end else begin
+        load_q <= (rd_pipe[0] | east_extra_d1) & (group_d1 == GROUP_W'(g));
+      end
+    end
 
     pre_clock_gate u_group_gate (
       .clk       (clk),
-      .enable    (rst | load),
+      .enable    (rst | load_q),
       .scan_en   (scan_en),
       .gated_clk (group_clk)
     );
 
     if (g == EAST) begin : g_east
-      always_ff @(posedge group_clk) begin
-        if (slot_pipe[1]) begin
-          east_line_q <= slot_line_wide;
-        end else if (ws_pipe[1]) begin
-          east_line_q <= ws_line_data;
-        end else begin
-          east_line_q <= pair_sel;
+      logic [3:0] take_slot;
+      logic [3:0] take_ws;
+      logic [3:0] take_odd;
+      logic [3:0] take_even;
+
+      for (genvar q = 0; q < 4; q++) begin : g_quarter
+        (* keep *)
+        always_ff @(posedge clk) begin
+          take_slot[q] <= slot_pipe[0];
+          take_ws[q]   <= ~slot_pipe[0] & ws_pipe[0];
+          take_odd[q]  <= ~east_extra_d1 & pair_d1[0];
+          take_even[q] <= ~east_extra_d1 & ~pair_d1[0];
+        end
+
+        always_ff @(posedge group_clk) begin
+          east_line_q[128*q +: 128] <= (slot_line_wide[128*q +: 128] & {128{take_slot[q]}}) |
+                                       (ws_line_data[128*q +: 128] & {128{take_ws[q]}}) |
+                                       (odd_data[128*q +: 128] & {128{take_odd[q]}}) |
+                                       (even_data[128*q +: 128] & {128{take_even[q]}});
         end
       end
 
       assign group_line[g] = east_line_q;
     end else begin : g_west
-      always_ff @(posedge group_clk) begin
-        group_rd_q[g] <= pair_sel;
+      logic [3:0] take_odd;
+
+      for (genvar q = 0; q < 4; q++) begin : g_quarter
+        (* keep *)
+        always_ff @(posedge clk) begin
+          take_odd[q] <= pair_d1[0];
+        end
+
+        always_ff @(posedge group_clk) begin
+          group_rd_q[g][128*q +: 128] <= take_odd[q] ? odd_data[128*q +: 128] : even_data[128*q +: 128];
+        end
       end
 
       assign group_line[g] = group_rd_q[g];

@@ -84,19 +84,35 @@ module sukkur_pre #(
   // pkt_in_ready has been low for two clk_fe cycles before it enters reset.
   localparam int CU_HOLD = 8;
 
+  // Reset copies, one per unit and one per 64 scoreboard entries
+  localparam int SLICES        = SB_ENTRIES / 64;
+  localparam int RST_HALF      = 0;
+  localparam int RST_PACKET    = 1;
+  localparam int RST_CONTROL   = 2;
+  localparam int RST_SB        = 3;
+  localparam int RST_STREAMER  = 4;
+  localparam int RST_REPLAY    = 5;
+  localparam int RST_ICAP      = 6;
+  localparam int RST_WARP      = 7;
+  localparam int RST_SLICE     = 8;
+  localparam int RST_COPIES    = RST_SLICE + SLICES;
+
   // ==========================================================================
   // Resets
   // ==========================================================================
   logic          cu_rst_cu_early;
   logic          rst_pre;
-  logic          rst;
+  logic [RST_COPIES-1:0] rst;
   logic          cu_rst_fe_early;
   logic          fe_rst_fe_early;
   logic          fe_rst_cu_early;
   logic          cu_half_reset;
   logic          fe_half_reset;
 
-  pre_reset_sync #(.HOLD(CU_HOLD)) u_rst_cu_in_cu (
+  pre_reset_sync #(
+    .HOLD   (CU_HOLD),
+    .COPIES (RST_COPIES)
+  ) u_rst_cu_in_cu (
     .clk          (clk_cu),
     .rst_n_pin    (rst_cu_n),
     .rst_early    (cu_rst_cu_early),
@@ -128,7 +144,7 @@ module sukkur_pre #(
     .rst_late     ()
   );
 
-  assign cu_half_reset = cu_rst_cu_early | rst | cu_rst_fe_early;
+  assign cu_half_reset = cu_rst_cu_early | rst[RST_HALF] | cu_rst_fe_early;
   assign fe_half_reset = fe_rst_fe_early | fe_rst_cu_early;
 
   // ==========================================================================
@@ -220,7 +236,7 @@ module sukkur_pre #(
     .pkt_evt_ready (pkt_evt_ready),
     .pkt_evt_data  (pkt_evt_data),
     .clk_cu        (clk_cu),
-    .rst           (rst),
+    .rst           (rst[RST_PACKET]),
     .cu_half_reset (cu_half_reset),
     .state         (state),
     .busy          (busy),
@@ -240,7 +256,7 @@ module sukkur_pre #(
   // ==========================================================================
   pre_control u_control (
     .clk             (clk_cu),
-    .rst             (rst),
+    .rst             (rst[RST_CONTROL]),
     .rst_pre         (rst_pre),
     .iss_ready       (iss_ready),
     .lsu_ready       (lsu_ready),
@@ -282,7 +298,8 @@ module sukkur_pre #(
     .IDX_W      (IDX_W)
   ) u_scoreboard (
     .clk            (clk_cu),
-    .rst            (rst),
+    .rst            (rst[RST_SB]),
+    .rst_slice      (rst[RST_SLICE +: SLICES]),
     .scan_en        (scan_en),
     .lsu_rec_valid  (lsu_rec_valid),
     .lsu_rec_index  (lsu_rec_index),
@@ -321,7 +338,7 @@ module sukkur_pre #(
     .MEM_CREDITS (MEM_CREDITS)
   ) u_streamer (
     .clk             (clk_cu),
-    .rst             (rst),
+    .rst             (rst[RST_STREAMER]),
     .scan_en         (scan_en),
     .rf_rd_en        (rf_rd_en),
     .rf_rd_addr      (rf_rd_addr),
@@ -392,7 +409,7 @@ module sukkur_pre #(
     .LSU_RPL_CREDITS (LSU_RPL_CREDITS)
   ) u_replay (
     .clk            (clk_cu),
-    .rst            (rst),
+    .rst            (rst[RST_REPLAY]),
     .scan_en        (scan_en),
     .base           (base),
     .line_num       (line_num),
@@ -419,7 +436,7 @@ module sukkur_pre #(
   // ==========================================================================
   pre_icap u_icap (
     .clk               (clk_cu),
-    .rst               (rst),
+    .rst               (rst[RST_ICAP]),
     .scan_en           (scan_en),
     .iss_issue_valid   (iss_issue_valid),
     .iss_issue_slot    (iss_issue_slot),
@@ -449,7 +466,7 @@ module sukkur_pre #(
   // ==========================================================================
   pre_warp_state u_warp_state (
     .clk            (clk_cu),
-    .rst            (rst),
+    .rst            (rst[RST_WARP]),
     .scan_en        (scan_en),
     .iss_ws_rd_en   (iss_ws_rd_en),
     .iss_ws_wr_en   (iss_ws_wr_en),
