@@ -510,6 +510,8 @@ module pre_streamer #(
   logic [12:0]         disp_index;
   logic [2:0]          disp_step;
   logic                disp_last;
+  logic [511:0]        hold_low;
+  logic [511:0]        hold_high;
   logic [511:0]        holding;
   logic                hold_pair;
   logic [2:0]          drain_seg;
@@ -711,6 +713,8 @@ module pre_streamer #(
   // Register-file writer and dispatch
   // ==========================================================================
   logic          hold_clk;
+  logic          hold_low_clk;
+  logic          hold_high_clk;
   logic          rf_wr_clk;
   logic          hold_load;
   logic          rf_wr_load;
@@ -726,9 +730,35 @@ module pre_streamer #(
   );
 
   always_ff @(posedge hold_clk) begin
-    holding   <= stage_rdata[dp_pair[1]];
     hold_pair <= dp_pair[1];
   end
+
+  // Each staging pair has its own holding register beside its channel, so
+  // that each half of rf_wr_data is fed by one pair only and no 512-bit
+  // multiplexer spans the two channels.
+  pre_clock_gate u_hold_low_gate (
+    .clk       (clk),
+    .enable    (rst | (hold_load & ~dp_pair[1])),
+    .scan_en   (scan_en),
+    .gated_clk (hold_low_clk)
+  );
+
+  pre_clock_gate u_hold_high_gate (
+    .clk       (clk),
+    .enable    (rst | (hold_load & dp_pair[1])),
+    .scan_en   (scan_en),
+    .gated_clk (hold_high_clk)
+  );
+
+  always_ff @(posedge hold_low_clk) begin
+    hold_low <= stage_rdata[0];
+  end
+
+  always_ff @(posedge hold_high_clk) begin
+    hold_high <= stage_rdata[1];
+  end
+
+  assign holding = hold_pair ? hold_high : hold_low;
 
   pre_clock_gate u_rf_wr_gate (
     .clk       (clk),
@@ -739,9 +769,9 @@ module pre_streamer #(
 
   always_ff @(posedge rf_wr_clk) begin
     if (hold_pair) begin
-      rf_wr_data <= {holding, stage_rdata[0]};
+      rf_wr_data <= {hold_high, stage_rdata[0]};
     end else begin
-      rf_wr_data <= {stage_rdata[1], holding};
+      rf_wr_data <= {stage_rdata[1], hold_low};
     end
     rf_wr_addr <= dp_row[1];
   end
