@@ -61,6 +61,26 @@ module pre_icap (
     cmpl_slot_q  <= iss_cmpl_slot;
   end
 
+  // The bitmap decode loads issue_valid_q and issue_slot_q with some 500
+  // inputs, so the slot-bank controls take their own copies. keep stops
+  // synthesis from merging them.
+  logic          bank_issue_q;
+  logic [7:0]    bank_slot_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_issue_q <= 1'b0;
+    end else begin
+      bank_issue_q <= iss_issue_valid;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    bank_slot_q <= iss_issue_slot;
+  end
+
   // --------------------------------------------------------------------------
   // In-flight bitmap
   // --------------------------------------------------------------------------
@@ -155,7 +175,7 @@ module pre_icap (
   logic          wdata_enable;
   logic          wdata_clk;
 
-  assign wdata_enable = rst | issue_valid_q | slot_wr_valid;
+  assign wdata_enable = rst | bank_issue_q | slot_wr_valid;
 
   pre_clock_gate u_wdata_gate (
     .clk       (clk),
@@ -169,16 +189,16 @@ module pre_icap (
       bank_ce <= 1'b0;
       bank_we <= 1'b0;
     end else begin
-      bank_ce <= issue_valid_q | slot_wr_valid | read_issue;
-      bank_we <= issue_valid_q | slot_wr_valid;
+      bank_ce <= bank_issue_q | slot_wr_valid | read_issue;
+      bank_we <= bank_issue_q | slot_wr_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (slot_wr_valid) begin
       bank_addr <= slot_wr_slot;
-    end else if (issue_valid_q) begin
-      bank_addr <= issue_slot_q;
+    end else if (bank_issue_q) begin
+      bank_addr <= bank_slot_q;
     end else begin
       bank_addr <= read_slot;
     end

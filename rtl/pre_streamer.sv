@@ -507,7 +507,6 @@ module pre_streamer #(
   logic                other_busy;
   logic                disp_busy;
   logic [2:0]          disp_seg;
-  logic [12:0]         disp_index;
   logic [2:0]          disp_step;
   logic                disp_last;
   logic [511:0]        hold_low;
@@ -810,25 +809,92 @@ module pre_streamer #(
 
   always_ff @(posedge clk) begin
     if (dp_valid[1] && !dp_rf[1]) begin
-      disp_seg   <= dp_seg[1];
-      disp_index <= dp_index[1];
+      disp_seg <= dp_seg[1];
     end
   end
 
-  assign rs_rec_valid  = disp_busy & (disp_seg == SEG_REC);
-  assign rs_rec_entry  = IDX_W'({disp_index, disp_step[0]});
-  assign rs_rec_data   = disp_step[0] ? holding[511:256] : holding[255:0];
+  // Dispatch copies
+  // Each destination has its own copy of the step and index registers, in
+  // the same cycle, because one register fanned out to the record banks, the
+  // scoreboard state, the slot banks and the warp-state port along the whole
+  // block. keep stops synthesis from merging the copies.
+  logic                rec_busy;
+  logic [3:0]          rec_half;
+  logic [IDX_W-2:0]    rec_index;
+  logic [1:0]          state_line;
+  logic [1:0]          slot_step;
+  logic [5:0]          slot_index;
+  logic [2:0]          ws_step;
+  logic [3:0]          ws_index;
+
+  // rec_busy is disp_busy of a record segment
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst || restore_begin) begin
+      rec_busy <= 1'b0;
+    end else if (dp_valid[1] && !dp_rf[1]) begin
+      rec_busy <= (dp_seg[1] == SEG_REC);
+    end else if (disp_busy && disp_last) begin
+      rec_busy <= 1'b0;
+    end
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_rec_half
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst || restore_begin || (dp_valid[1] && !dp_rf[1])) begin
+        rec_half[q] <= 1'b0;
+      end else if (disp_busy) begin
+        rec_half[q] <= ~rec_half[q];
+      end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst || restore_begin || (dp_valid[1] && !dp_rf[1])) begin
+      slot_step <= '0;
+    end else if (disp_busy) begin
+      slot_step <= slot_step + 1'b1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst || restore_begin || (dp_valid[1] && !dp_rf[1])) begin
+      ws_step <= '0;
+    end else if (disp_busy) begin
+      ws_step <= ws_step + 1'b1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (dp_valid[1] && !dp_rf[1]) begin
+      rec_index  <= dp_index[1][IDX_W-2:0];
+      state_line <= dp_index[1][1:0];
+      slot_index <= dp_index[1][5:0];
+      ws_index   <= dp_index[1][3:0];
+    end
+  end
+
+  assign rs_rec_valid  = rec_busy;
+  assign rs_rec_entry  = {rec_index, rec_half[0]};
+
+  for (genvar q = 0; q < 4; q++) begin : g_rec_data
+    assign rs_rec_data[64*q +: 64] = rec_half[q] ? holding[256+64*q +: 64] : holding[64*q +: 64];
+  end
   assign st_load_valid = disp_busy & (disp_seg == SEG_STATE);
-  assign st_load_line  = disp_index[1:0];
+  assign st_load_line  = state_line;
   assign st_load_data  = holding;
   assign bitmap_load   = disp_busy & (disp_seg == SEG_BITMAP);
   assign bitmap_data   = holding[255:0];
   assign slot_wr_valid = disp_busy & (disp_seg == SEG_SLOT);
-  assign slot_wr_slot  = {disp_index[5:0], disp_step[1:0]};
-  assign slot_wr_data  = holding[128*disp_step[1:0] +: 96];
+  assign slot_wr_slot  = {slot_index, slot_step};
+  assign slot_wr_data  = holding[128*slot_step +: 96];
   assign ws_wr_valid   = disp_busy & (disp_seg == SEG_WS);
-  assign ws_wr_addr    = {disp_index[3:0], disp_step};
-  assign ws_wr_data    = holding[64*disp_step +: 64];
+  assign ws_wr_addr    = {ws_index, ws_step};
+  assign ws_wr_data    = holding[64*ws_step +: 64];
 
   // ==========================================================================
   // Restore phases
