@@ -215,10 +215,13 @@ aligned to 4 KB, so the adder carries only into the upper 30 bits.
 
 The outstanding-entry scan is a two-level priority search. When the replay
 starts, a flag is set for every 64-entry group that holds an outstanding
-entry. The first flagged group is copied into a 64-bit register, and each
-cycle the lowest set bit of the copy is issued and cleared. The next group
-is loaded in the cycle in which the copy runs empty, so the scan issues one
-entry every cycle while credits last. The state flops cannot change under
+entry, and a one-hot register picks the lowest flagged group. Two 64-bit
+registers hold copies of groups. Each cycle the lowest set bit of the older
+copy is issued and cleared. When the older copy is empty, the younger one
+issues instead, and the empty copy loads the picked group in the same cycle
+and becomes the younger. The group choice and the copy are thus made in
+different cycles, and the scan still issues one entry every cycle while
+credits last, in ascending entry order. The state flops cannot change under
 the scan, because lsu_idle guarantees that only replayed loads can return.
 
 A replay reads its record bank in the cycle after the issue, and the record
@@ -324,6 +327,12 @@ be taken in the current cycle.
 iss_ready and lsu_ready are registered from the stage of the clk_cu delay
 line one ahead of the logic reset, so they fall in the first cycle of the
 logic reset and rise in the first cycle after it.
+
+The last stage of the clk_cu delay line is built as parallel copies, all
+loaded from the same stage and so asserted in the same cycle. Each unit
+takes its own copy, and the scoreboard takes one more for every 64 entries
+of its state, decode and bank-control flops. The copies carry the keep
+attribute, so that synthesis does not merge them.
 
 8.2 Minimum reset length
 ------------------------
