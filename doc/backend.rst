@@ -26,7 +26,7 @@ cts             flow/cts.tcl          4_1_cts_tree.odb, 4_cts.odb
 route           flow/route.tcl        5_1_grt.odb, then 5_route.odb
 eco             flow/eco.tcl          5_3_eco.odb
 finish          flow/finish.tcl       6_final.odb, 6_final.def, 6_final.v,
-                flow/bumps.tcl        reports/bump_sources.toml
+                flow/bumps.tcl        signoff/sukkur_pre.power.toml
 gds             flow/gds.py           6_final.gds
 views           flow/views.tcl        build/views/
 ==============  ====================  ======================================

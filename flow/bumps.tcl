@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
 # bumps.tcl : bump feed points on the M9 straps for sign-off
 # ----------------------------------------------------------------------------
-# Writes the [power] sources lines of the sign-off configuration from the
-# grid in the database. BUMP_ODB names the database, default 6_final.odb.
+# Writes the [power] sources of the sign-off configuration from the grid in
+# the database. BUMP_ODB names the database (default 6_final.odb) and
+# BUMP_OUT the file (default signoff/sukkur_pre.power.toml).
 source flow/sukkur_pre.tcl
 
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
@@ -55,10 +56,13 @@ proc m9_straps {net_name} {
 # ----------------------------------------------------------------------------
 # A pad is modelled by points at a 4 um step along the centre line of every
 # M9 strap of its net under the pad's 16 um square.
-set out_file $flow_dir/reports/bump_sources.toml
+# The sign-off configuration includes the file. It is committed, and a
+# rebuild on the frozen outline writes it unchanged.
+set out_file [expr {[info exists ::env(BUMP_OUT)] ? $::env(BUMP_OUT) : "signoff/sukkur_pre.power.toml"}]
 file mkdir [file dirname $out_file]
 set out [open $out_file w]
-puts $out "# Written by flow/bumps.tcl from $odb_name: two bump rows, 16 um pads on the M9 straps"
+puts $out "# Written by flow/bumps.tcl from the final grid: two bump rows, 16 um pads on the M9 straps"
+puts $out "\[power\]"
 set half [expr {$pad_size / 2.0}]
 set summary {}
 foreach net {VDD VSS} {

@@ -452,9 +452,9 @@ repair_design
 detailed_placement -max_displacement $legal_displacement
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $::setup::margin(cts,setup) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::setup::margin(cts,setup) -repair_tns 100 -max_passes 1000 -verbose
 
-# Hold repair uses the set-up's hold cells alone.
+# Hold repair uses the set-up's hold buffers and delay cells alone.
 set other_buffers {}
 foreach cell [get_lib_cells */BUF*] {
     set name [get_name $cell]
@@ -464,6 +464,7 @@ foreach cell [get_lib_cells */BUF*] {
 }
 set other_buffers [lsort -unique $other_buffers]
 set_dont_use $other_buffers
+unset_dont_use $::setup::delay_cells
 repair_timing -hold -hold_margin $::setup::margin(cts,hold) -max_buffer_percent 20 -verbose
 unset_dont_use $other_buffers
 set_dont_use $::setup::dont_use

@@ -321,7 +321,10 @@ proc bus_bit {bus bit} {
 }
 
 # Register-file data by slice. Half h of a row goes through staging pair h,
-# so each pair's span carries that half's read and write bits in bit order.
+# so each pair's pins carry that half's read and write bits in bit order.
+# They stand over the pair's channel and the bank edges beside it, not over
+# the whole pair: spread over the pair, half of them had to turn along the
+# long axis to reach the channel mouth (run 04's global route).
 set rf_width      1024
 set half_width    [expr {$rf_width / 2}]
 set rf_control    [port_bits {rf_*_en}]
@@ -334,8 +337,9 @@ foreach pair {0 1} {
         set index [expr {$pair * $half_width + $bit}]
         lappend slice [bus_bit rf_rd_data $index] [bus_bit rf_wr_data $index]
     }
-    set lo [expr {$staging_x0 + $pair * $pair_width}]
-    spread_pins $slice north $lo [expr {$lo + $pair_width}] $north_layers
+    set mouth [expr {$staging_x0 + $pair * $pair_width + $bank_width}]
+    spread_pins $slice north [expr {$mouth - $rf_pin_reach}] \
+        [expr {$mouth + $staging_channel + $rf_pin_reach}] $north_layers
 }
 
 # Register-file control at the mouth between the pairs, rather than over a

@@ -14,6 +14,12 @@ set_dont_use $::setup::dont_use
 estimate_parasitics -placement
 repair_design
 
+# Setup repair on placement estimates, ideal clocks. Hold waits for the tree.
+source $setup_dir/margins.tcl
+report_worst_slack -max -digits 1
+repair_timing -setup -setup_margin $::setup::margin(place,setup) -max_passes 1000 -verbose
+report_worst_slack -max -digits 1
+
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------

@@ -68,12 +68,12 @@ if {$step eq "global"} {
     global_route -end_incremental -congestion_report_file $congestion
 
     estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin $::setup::margin(grt,setup) -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin $::setup::margin(grt,setup) -repair_tns 100 -max_passes 1000 -verbose
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $congestion
 
-    # Hold repair uses the set-up's hold cells alone.
+    # Hold repair uses the set-up's hold buffers and delay cells alone.
     estimate_parasitics -global_routing
     set other_buffers {}
     foreach cell [get_lib_cells */BUF*] {
@@ -84,6 +84,7 @@ if {$step eq "global"} {
     }
     set other_buffers [lsort -unique $other_buffers]
     set_dont_use $other_buffers
+    unset_dont_use $::setup::delay_cells
     repair_timing -hold -hold_margin $::setup::margin(grt,hold) -max_buffer_percent 20 -verbose
     global_route -start_incremental
     detailed_placement

@@ -41,7 +41,10 @@ set tap_row_min        14.0
 # the 527 pin escapes of each macro face.
 set channel_density    70
 
-# Pins
+# Pins. The rf_ data pins of a staging pair stand over its channel and this
+# far over each bank beside it, so that 512 pins a layer use at most 60% of
+# the M7 tracks there.
+set rf_pin_reach       16.0
 set north_layers       {M5 M7}
 set south_layers       {M5 M7}
 set west_layers        {M4 M6}
@@ -70,7 +73,7 @@ set v8_cut_pitch       0.114
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density      0.60
+set place_density      0.45
 set place_pad          1
 set min_route_layer    M2
 set max_route_layer    M7

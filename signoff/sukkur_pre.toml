@@ -1,13 +1,17 @@
 # ----------------------------------------------------------------------------
 # sukkur_pre.toml : Sukkur-PRE sign-off configuration
 # ----------------------------------------------------------------------------
-include = "signoff/sukkur_pre.limits.toml"
+include = ["signoff/sukkur_pre.limits.toml", "signoff/sukkur_pre.power.toml"]
 design  = "design.json"
 
+# A trial layout in another build folder is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/6_final.odb"
+gds   = "$flow/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
