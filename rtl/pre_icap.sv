@@ -45,6 +45,7 @@ module pre_icap (
   logic [1:0]    cmpl_valid_q;
   logic [15:0]   cmpl_slot_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_valid_q <= 1'b0;
@@ -55,6 +56,7 @@ module pre_icap (
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     issue_slot_q <= iss_issue_slot;
     issue_inst_q <= iss_issue_inst;
@@ -62,8 +64,8 @@ module pre_icap (
   end
 
   // The bitmap decode loads issue_valid_q and issue_slot_q with some 500
-  // inputs, so the slot-bank controls take their own copies. keep stops
-  // synthesis from merging them.
+  // inputs, so the slot-bank controls take their own copies. keep on both
+  // the port registers and the copies stops synthesis from merging them.
   logic          bank_issue_q;
   logic [7:0]    bank_slot_q;
 
