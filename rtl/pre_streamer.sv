@@ -226,7 +226,7 @@ module pre_streamer #(
   logic [12:0]         s1_line;
   logic [12:0]         s2_line;
   logic [12:0]         s3_line;
-  logic [12:0]         s4_line;
+  logic [41:0]         s4_addr;
   logic [7:0]          s1_tag;
   logic [7:0]          s2_tag;
   logic [7:0]          s3_tag;
@@ -976,7 +976,7 @@ module pre_streamer #(
     s1_line <= s0_line;
     s2_line <= s1_line;
     s3_line <= s2_line;
-    s4_line <= s3_line;
+    s4_addr <= line_addr;
     s1_tag  <= s0_tag;
     s2_tag  <= s1_tag;
     s3_tag  <= s2_tag;
@@ -989,7 +989,11 @@ module pre_streamer #(
   // stage 2, so the assembly register is released then.
   assign slot_line_take = s2_valid & (s2_src == SRC_SLOT);
   assign ws_line_take   = s2_valid & (s2_src == SRC_WS);
-  assign line_num       = s4_line;
+
+  // The save-area address is added in stage 3 and registered, because the
+  // adder sits in the replay sequencer across the block from the L1 port.
+  // The base cannot change while a command runs.
+  assign line_num       = s3_line;
 
   logic [511:0]  line_data;
   logic          req_data_clk;
@@ -1030,7 +1034,7 @@ module pre_streamer #(
 
   always_ff @(posedge clk) begin
     mem_req_write <= (s4_src != SRC_READ);
-    mem_req_addr  <= line_addr;
+    mem_req_addr  <= s4_addr;
     mem_req_tag   <= s4_tag;
   end
 
