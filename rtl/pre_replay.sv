@@ -145,6 +145,8 @@ module pre_replay #(
   logic [63:0]        copy_bits [2];
   logic [GROUP_W-1:0] copy_group [2];
   logic [1:0]         copy_empty;
+  logic [1:0]         copy_load;
+  logic [1:0]         copy_clear;
   logic [63:0]        copy_lowest [2];
   logic [5:0]         copy_index [2];
 
@@ -190,6 +192,15 @@ module pre_replay #(
   assign refill      = scanning & older_empty;
   assign issue       = scanning & ~(&copy_empty) & credit_ok;
 
+  // Clearing the lowest bit of an empty copy changes nothing, so each
+  // copy's clear needs only the other copy's empty flag and not the source.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      copy_load[s]  = scanning & (older == 1'(s)) & copy_empty[s];
+      copy_clear[s] = scanning & credit_ok & ((older == 1'(s)) | copy_empty[1-s]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       snapping      <= 1'b0;
@@ -227,10 +238,10 @@ module pre_replay #(
     for (int s = 0; s < 2; s++) begin
       if (snapping) begin
         copy_bits[s] <= '0;
-      end else if (refill && older == 1'(s)) begin
+      end else if (copy_load[s]) begin
         copy_bits[s]  <= pick_bits;
         copy_group[s] <= pick_group;
-      end else if (issue && source == 1'(s)) begin
+      end else if (copy_clear[s]) begin
         copy_bits[s] <= copy_bits[s] & ~copy_lowest[s];
       end
     end
