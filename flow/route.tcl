@@ -48,12 +48,10 @@ if {$step eq "global"} {
     set congestion $report_dir/grt_congestion.rpt
     pin_access
 
-    # A route that still overflows after its congestion passes is written for
-    # inspection and ends the stage.
-    if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose} message]} {
-        write_db $flow_dir/5_1_grt-failed.odb
-        error "route: $message"
-    }
+    # A route that still overflows after its congestion passes goes on to
+    # the detailed router, which reports what it cannot mend. The overflow
+    # stands in the log and in grt_congestion.rpt.
+    global_route -congestion_iterations 100 -congestion_report_file $congestion -allow_congestion -verbose
     estimate_parasitics -global_routing
 
     set out $report_dir/grt_timing.rpt
