@@ -263,6 +263,9 @@ module sukkur_pre_tb;
                    cov_tags_before_f, cov_tags_dropped, cov_cmpl_after_ack, cov_first_access));
     note($sformatf("saves %0d, restores %0d, refused restores %0d, events %0d",
                    mon_saves_done, mon_restores_done, mon_restores_refused, fe_evt_count));
+    if (fe_ready_rises > 0)
+      note($sformatf("pkt_in_ready rose %0d times after a reset, at least %.3f ns after iss_ready",
+                     fe_ready_rises, fe_ready_lead_min));
   endfunction
 
   function automatic void verdict();

@@ -108,6 +108,21 @@ module tb_front_end
     cu_cycle_at_fe_edge = cu_cycle;
   end
 
+  // pkt_in_ready rises only after the clk_cu logic has left reset
+  always @(posedge iss_ready) begin
+    iss_ready_rise_at = $realtime;
+  end
+
+  always @(posedge pkt_in_ready) begin
+    if (reset_done_once) begin
+      fe_ready_rises++;
+      if (!iss_ready)
+        fail("pkt_in_ready rose while the clk_cu logic is in reset (iss_ready low)");
+      else if ($realtime - iss_ready_rise_at < fe_ready_lead_min)
+        fe_ready_lead_min = $realtime - iss_ready_rise_at;
+    end
+  end
+
   // Drive the next cycle
   always @(negedge clk_fe) begin
     if (!rst_fe_n) begin
