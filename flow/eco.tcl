@@ -182,6 +182,7 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 # ----------------------------------------------------------------------------
 if {[dict size $touched] > 0} {
     detailed_route \
+        -droute_end_iter       $drt_iterations \
         -output_drc            $report_dir/eco_violations.rpt \
         -verbose               1
 }

@@ -51,7 +51,7 @@ if {$step eq "global"} {
     # A route that still overflows after its congestion passes goes on to
     # the detailed router, which reports what it cannot mend. The overflow
     # stands in the log and in grt_congestion.rpt.
-    global_route -congestion_iterations 100 -congestion_report_file $congestion -allow_congestion -verbose
+    global_route -congestion_iterations $grt_iterations -congestion_report_file $congestion -allow_congestion -verbose
     estimate_parasitics -global_routing
 
     set out $report_dir/grt_timing.rpt
@@ -111,6 +111,7 @@ if {![grt::have_routes]} {
 }
 
 detailed_route \
+    -droute_end_iter       $drt_iterations \
     -output_drc            $report_dir/drt_violations.rpt \
     -output_maze           $report_dir/drt_maze.log \
     -drc_report_iter_step  5 \
