@@ -214,10 +214,13 @@ foreach inst [$block getInsts] {
 close $macro_report
 
 # ----------------------------------------------------------------------------
-# Channel density limits
+# Channels
 # ----------------------------------------------------------------------------
-# Each channel runs between the pin faces of a placed pair, over the
-# height of the banks.
+# Each channel runs between the pin faces of a placed pair, over the height
+# of the banks. The boxes feed the channel-fill report. Run 04 held them to
+# 70% density in global placement, which with the 0.60 target capped the
+# staging channels at about 45%, and half of the rf_ port registers went 50
+# to 150 um away, beside the staging row.
 proc pair_channel {left right} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -237,7 +240,6 @@ lappend channel_boxes "slot" {*}[pair_channel $slot_low $slot_high]
 
 set channel_file [open $report_dir/channels.txt w]
 foreach {label x0 y0 x1 y1} $channel_boxes {
-    create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $channel_density
     puts $channel_file [format "%-12s %10.3f %10.3f %10.3f %10.3f" [string map {" " _} $label] $x0 $y0 $x1 $y1]
 }
 close $channel_file

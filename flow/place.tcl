@@ -23,9 +23,8 @@ report_worst_slack -max -digits 1
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
-# The legalizer takes the channels' density limits for full blockages and
-# searches for minutes to empty them, so they are removed here: they have
-# served global placement.
+# The legalizer takes partial blockages for full ones and searches for
+# minutes to empty them, so any left from global placement are removed.
 foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
 }

@@ -25,8 +25,11 @@ set warp_master        fakeram7_128x64
 set record_banks       8
 set staging_banks      4
 
-# Channels between the pin faces of a facing pair
-set staging_channel    24.0
+# Channels between the pin faces of a facing pair. A staging channel holds
+# its pair's 2,048 port, write-data and holding flops, their multiplexers
+# and the hold cells of its macro inputs, about 1,000 um2, at the placement
+# density of 0.60.
+set staging_channel    40.0
 set record_channel     18.5
 set slot_channel       18.5
 
@@ -36,10 +39,6 @@ set macro_halo         2.0
 # Rows shorter than this beside a macro receive no tap, so every channel and
 # end strip must be at least this wide plus both halos.
 set tap_row_min        14.0
-
-# Density limit in the channels during global placement, leaving tracks for
-# the 527 pin escapes of each macro face.
-set channel_density    70
 
 # Pins. The rf_ data pins of a staging pair stand over its channel and this
 # far over each bank beside it, so that 512 pins a layer use at most 60% of
@@ -73,7 +72,7 @@ set v8_cut_pitch       0.114
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density      0.45
+set place_density      0.60
 set place_pad          1
 set min_route_layer    M2
 set max_route_layer    M7
