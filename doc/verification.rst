@@ -110,7 +110,8 @@ Events              Code, tag, state, error and info of every event in packet
 Resets              pkt_in_ready low within 4 clk_fe cycles of either reset
                     falling. iss_ready falls only after pkt_in_ready was low
                     for two clk_fe cycles, and no packet is accepted while it
-                    is low. iss_ready equals lsu_ready. After rst_cu_n,
+                    is low. pkt_in_ready rises only while iss_ready is high.
+                    iss_ready equals lsu_ready. After rst_cu_n,
                     iss_stop_req and lsu_ret_discard low and a STATUS answers
                     RUN with no error. No request valid while iss_ready is
                     low after rst_cu_n has risen.
@@ -283,12 +284,11 @@ Port lines are printed only while the engine is out of reset.
 
 Sign-off draws 30 mutants over all modules and 20 more in the control logic,
 and runs every run of the testbench on each. The run ``signoff run
-signoff/sukkur_pre.toml --only lock,design,bench,mutants,coverage -j 4`` on
-the RTL of the commit that adds this section caught 29 of 30 and 18 of 20,
-against bars of 26 and 14. The survivors are listed in the table below
-with the numbers of that draw. Each was applied by hand to a copy of the RTL
-and run through every run with the port trace. None of them changes a value
-that the Interface Specification defines, as the table explains.
+signoff/sukkur_pre.toml --only design,bench,mutants -j 4`` on the RTL of the
+commit that adds this table caught 29 of 30 and 19 of 20, against bars of
+26 and 14. Before the pkt_in_ready check of section 2 it caught 28 and 19.
+The mutants of that draw that survived at some point are listed in the table
+below with their numbers.
 
 .. list-table::
    :header-rows: 1
@@ -296,13 +296,20 @@ that the Interface Specification defines, as the table explains.
 
    * - Mutant
      - Change
-     - Reason it survives
+     - Outcome
    * - 11
      - Write enable of the upper bank of the high-half staging pair stuck at 1.
-     - The bank is also written in every cycle in which it is read, with stale data. Every staged half row is read exactly once after it is written, in a save and in a restore, and the macro model returns the word held before the edge in a write cycle, so the overwritten word is never read again. The traced ports of every run match those of the design, and the restore writes over rf_wr pass their check.
+     - Survives, and cannot be seen at the ports. The bank is also written in every cycle in which it is read, at the address read and with stale data, and the macro model returns the word held before the edge. In a save each staged half row is written once from a register-file read and read once for L1, and the reader does not write a row again until both pairs have read it out. In a restore each staging word is written by a response and read once by the drain, which clears its filled flag, and only a response for a new tag sets it again. rst_cu_n clears the counters and the filled flags, and rst_fe_n does not reach the streamer. Every word that the mutant overwrites is therefore written before it is read again, for any traffic that keeps the rules of the Interface Specification. The same mutant on a record bank is caught by the replay run, whose second save reads records that the replay has read.
+   * - 14
+     - The clk_cu half of the packet FIFOs leaves reset with the early reset copy (rst[RST_HALF] stuck at 0), eight clk_cu cycles before the rest of the clk_cu logic.
+     - Caught by the resets run. pkt_in_ready then rises up to 0.3 ns before iss_ready in some phases of the two clocks, against a lead of at least 7.19 ns on the design. A packet in the first cycle of pkt_in_ready does not show it, because that packet reaches the clk_cu side at least four clk_cu cycles after the logic has left reset.
    * - 100
      - A refused PREEMPT latches the save-area base.
-     - A PREEMPT is refused only in state STOPPED, and the next save or restore latches the base again when it starts. In every run, and in a directed sequence of refused PREEMPTs around SET_BASE and RESTORE, the only change at the ports was mem_req_addr while mem_req_valid is low. The specification leaves that value undefined and the testbench does not check it (item 3 of section 6 above).
+     - Survives, and cannot be seen at the ports. A PREEMPT is refused only in state STOPPED, since packets wait while a save or restore runs. Nothing is requested in that state, and the next command that can run, a RESTORE, latches the base again when it starts. The only change at the ports is mem_req_addr while mem_req_valid is low, which the specification leaves undefined (item 3 of section 6 above).
    * - 101
-     - The save leaves its stop phase one cycle later.
-     - Caught since the specification fixes F at two cycles after the first cycle of iss_stop_ack. The save order check fails on the mutant in the workload run (freeze point 2088 against iss_stop_ack at 2085).
+     - The stop phase of a save tests iss_stop_ack inverted.
+     - Caught since the specification fixes F at two cycles after the first cycle of iss_stop_ack. The save order check fails on the mutant in the completion_burst run (freeze point 186 against iss_stop_ack at 183).
+
+The draw has no mutant that exchanges two of the parallel copies of the
+clk_cu reset. Such a mutant could not be caught, since the copies are
+registered from one signal in the same cycle and always hold equal values.
