@@ -302,7 +302,7 @@ below with their numbers.
      - Survives, and cannot be seen at the ports. The bank is also written in every cycle in which it is read, at the address read and with stale data, and the macro model returns the word held before the edge. In a save each staged half row is written once from a register-file read and read once for L1, and the reader does not write a row again until both pairs have read it out. In a restore each staging word is written by a response and read once by the drain, which clears its filled flag, and only a response for a new tag sets it again. rst_cu_n clears the counters and the filled flags, and rst_fe_n does not reach the streamer. Every word that the mutant overwrites is therefore written before it is read again, for any traffic that keeps the rules of the Interface Specification. The same mutant on a record bank is caught by the replay run, whose second save reads records that the replay has read.
    * - 14
      - The clk_cu half of the packet FIFOs leaves reset with the early reset copy (rst[RST_HALF] stuck at 0), eight clk_cu cycles before the rest of the clk_cu logic.
-     - Caught by the resets run. pkt_in_ready then rises up to 0.3 ns before iss_ready in some phases of the two clocks, against a lead of at least 7.19 ns on the design. A packet in the first cycle of pkt_in_ready does not show it, because that packet reaches the clk_cu side at least four clk_cu cycles after the logic has left reset.
+     - Caught by the pkt_reset run, which sign-off runs first (one failure), and by the resets run (eight). pkt_in_ready then rises up to 0.3 ns before iss_ready in some phases of the two clocks, against a lead of at least 7.19 ns on the design. A packet in the first cycle of pkt_in_ready does not show it, because that packet reaches the clk_cu side at least four clk_cu cycles after the logic has left reset.
    * - 100
      - A refused PREEMPT latches the save-area base.
      - Survives, and cannot be seen at the ports. A PREEMPT is refused only in state STOPPED, since packets wait while a save or restore runs. Nothing is requested in that state, and the next command that can run, a RESTORE, latches the base again when it starts. The only change at the ports is mem_req_addr while mem_req_valid is low, which the specification leaves undefined (item 3 of section 6 above).
