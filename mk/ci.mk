@@ -5,9 +5,9 @@ SIGNOFF_CONFIG := signoff/sukkur_pre.toml
 
 .PHONY: ci ci-function ci-early
 
-# Lock, design, bench and mutants on the RTL
+# Lock, design, bench, coverage and mutants on the RTL
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # Constraints and taps on the placed database
 ci-early: ci-flow
