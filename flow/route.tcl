@@ -51,12 +51,34 @@ if {$step eq "global"} {
     # A route that still overflows after its congestion passes goes on to
     # the detailed router, which reports what it cannot mend. The overflow
     # stands in the log and in grt_congestion.rpt.
+    file delete $congestion
     global_route -congestion_iterations $grt_iterations -congestion_report_file $congestion -allow_congestion -verbose
     estimate_parasitics -global_routing
 
     set out $report_dir/grt_timing.rpt
     file delete $out
     timing_figures $out "after global route"
+
+    # Repair on an overflowing route reads wires that the detailed router
+    # will move, and each incremental round runs the congestion passes again
+    # (about ten minutes a pass on run 06), so it waits for a clean route.
+    set overflowed 0
+    if {[file exists $congestion]} {
+        set channel [open $congestion]
+        set overflowed [regexp -all {violation type} [read $channel]]
+        close $channel
+    }
+    if {$overflowed > 0} {
+        puts "route: $overflowed congested global cells left, repair at global route skipped"
+        set channel [open $out a]
+        puts $channel "repair skipped: $overflowed congested global cells"
+        close $channel
+        check_placement -verbose
+        write_guides $flow_dir/route.guide
+        write_db $flow_dir/5_1_grt.odb
+        report_design_area
+        exit
+    }
 
     # Repair on route estimates, each round legalised and routed again
     set_placement_padding -global -left $place_pad -right $place_pad

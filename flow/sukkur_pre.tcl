@@ -80,10 +80,11 @@ set min_clock_layer    M4
 set route_adjustment   0.25
 
 # Repair passes of the routers. Run 04's placement still overflowed by about
-# 200,000 after five global passes, and each pass took minutes, so both
-# routers stop after a bounded number and leave the rest to the records.
-set grt_iterations     10
-set drt_iterations     12
+# 200,000 after five global passes, and on run 06 a pass took ten minutes,
+# so both routers stop after a bounded number and leave the rest to the
+# records.
+set grt_iterations     3
+set drt_iterations     8
 set sdc_file           constraints/sukkur_pre_func.sdc
 
 # ----------------------------------------------------------------------------
