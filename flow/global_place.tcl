@@ -22,15 +22,15 @@ buffer_ports
 # ----------------------------------------------------------------------------
 # Resizing during timing-driven placement is kept virtual: kept changes made
 # the placement diverge late (overflow 0.22 when reverted) on this block.
-# The second net reweighting, at an overflow of about 0.20, made it diverge
-# too: runs 04 and 06 were reverted to an overflow of 0.22, and run 07 ran
-# past 5,000 iterations at 0.5 with ten times the wire length. Nets are
-# reweighted once, at 0.64.
+# Placement is not routability-driven. Its inflation never reached the
+# congestion target here, and the return to its best snapshot made the
+# placement diverge: runs 04 and 06 were reverted to an overflow of 0.22,
+# and run 07 twice ran on at an overflow of 0.3 to 0.5 with ten times the
+# wire length, with one net reweighting as with two.
 if {![file exists $sdc_file]} {
     error "global_place: $sdc_file missing"
 }
-global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 \
-    -timing_driven_net_reweight_overflow {64} \
+global_placement -timing_driven -keep_resize_below_overflow 0 \
     -density   $place_density \
     -pad_left  $place_pad \
     -pad_right $place_pad
