@@ -8,6 +8,13 @@ source $setup_dir/cells.tcl
 source $setup_dir/margins.tcl
 
 set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
+
+# A trial can bound the repair passes further than the settings do.
+foreach {name variable} {GRT_ITERATIONS grt_iterations DRT_ITERATIONS drt_iterations} {
+    if {[info exists ::env($name)]} {
+        set $variable $::env($name)
+    }
+}
 if {$step ni {global detailed}} {
     error "route: ROUTE_STEP must be global or detailed, not $step"
 }
