@@ -52,6 +52,18 @@ if {$step eq "global"} {
     set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
     set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
 
+    # The tree's non-default rules come off before routing. On run 06 the
+    # global router, short of tracks, dropped them one clock net at a time
+    # and began its repair passes again after each, for over an hour.
+    set rules 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr rules
+        }
+    }
+    puts "route: non-default rules taken off $rules nets"
+
     set congestion $report_dir/grt_congestion.rpt
     pin_access
 
