@@ -13,6 +13,10 @@ create_clock -name clk_fe -period $period(clk_fe) [get_ports clk_fe]
 set_clock_uncertainty -setup 28.0 [all_clocks]
 set_clock_uncertainty -hold   8.0 [all_clocks]
 
+# Clock-pin slew: the sign-off limit of 60 ps at the typical corner, with a
+# third more, since the SDC's limit holds at the slow corner too.
+set_max_transition 80.0 -clock_path [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -29,7 +29,10 @@ clk_fe     1250.0       10000         packet receiver and FIFO halves
 =========  ===========  ============  ================================
 
 Every clock carries 28 ps of setup and 8 ps of hold uncertainty in both
-modes. Clocks are ideal until the tree is built. A session that sets
+modes. The slew at a clock pin is limited to 80 ps: the sign-off limit is
+60 ps at the typical corner, and the SDC's limit also holds at the slow
+corner, where the slews are about a third longer. Clocks are ideal until
+the tree is built. A session that sets
 ``::clock_tree_built`` to 1 before sourcing the SDC gets propagated clocks,
 and the port delays are then measured from the mean arrival at the
 registers (section 3). The flow must source the SDC again after clock tree

@@ -18,9 +18,9 @@ are at the west end.
 The floorplan is written in flow/floorplan.tcl and flow/pdn.tcl, with its
 sizes in flow/sukkur_pre.tcl. Every macro and pin is found by query (master
 name and hierarchy, port prefix) and every position is computed from the
-core edges. The figures below come from one ``make ci-flow`` on the netlist
-of RTL commit 4472316 (54,900 cells, 12,988 flops, 15 macros), with the
-flow of commit 67d439b.
+core edges. The figures below come from run 07, ``make place`` on the
+netlist of the frozen RTL (commit 4580876: 54,266 cells, 13,666 flops, 15
+macros), with the flow of commit f291211.
 
 1 Outline
 =========
@@ -40,14 +40,14 @@ the figures of the run.
 =====================================  ==============
 Item                                   Value
 =====================================  ==============
-Standard cells (after the scan swap)   54,900
-Cell area                              8,281.2 um2
+Standard cells (after the scan swap)   54,266
+Cell area                              8,392.8 um2
 Macro area                             20,087.7 um2
-Core area                              60,361.9 um2
-Core, W x H                            491.346 x 122.850 um
+Core area                              60,600.9 um2
+Core, W x H                            492.210 x 123.120 um
 Aspect ratio                           4.00
-Die, W x H                             493.506 x 125.010 um
-Rows                                   455
+Die, W x H                             494.370 x 125.280 um
+Rows                                   456
 =====================================  ==============
 
 2 Macros
@@ -67,7 +67,7 @@ The placement rules are these.
 Macro               Orientation          Position
 ==================  ===================  ==========================================
 Staging pair k      MY left, R0 right    north edge, two pairs side by side,
-                                         centred on the core, 24 um channel
+                                         centred on the core, 40 um channel
 Record pair k       R180 left, MX right  south edge, pairs 0 and 1 from the west
                                          end, pairs 2 and 3 to the east end,
                                          18.5 um channel
@@ -83,21 +83,21 @@ placed the macros as follows (lower-left corner, um).
 =========================================  =======  =========  ========
 Instance                                   Orient   x          y
 =========================================  =======  =========  ========
-u_streamer.g_stage[0].u_bank0.u_macro      MY       156.253    77.088
-u_streamer.g_stage[0].u_bank1.u_macro      R0       213.503    77.088
-u_streamer.g_stage[1].u_bank0.u_macro      MY       246.753    77.088
-u_streamer.g_stage[1].u_bank1.u_macro      R0       304.003    77.088
-u_warp_state.u_bank.u_macro                R0       432.126    102.288
-u_icap.u_slot_low.u_macro                  MY       448.846    81.888
-u_icap.u_slot_high.u_macro                 R0       484.066    81.888
+u_streamer.g_stage[0].u_bank0.u_macro      MY       140.685    77.376
+u_streamer.g_stage[0].u_bank1.u_macro      R0       213.935    77.376
+u_streamer.g_stage[1].u_bank0.u_macro      MY       247.185    77.376
+u_streamer.g_stage[1].u_bank1.u_macro      R0       320.435    77.376
+u_warp_state.u_bank.u_macro                R0       432.990    102.576
+u_icap.u_slot_low.u_macro                  MY       449.710    82.176
+u_icap.u_slot_high.u_macro                 R0       484.930    82.176
 u_scoreboard.g_pair[0].u_bank0.u_macro     R180     1.080      1.080
 u_scoreboard.g_pair[0].u_bank1.u_macro     MX       52.830     1.080
 u_scoreboard.g_pair[1].u_bank0.u_macro     R180     86.080     1.080
 u_scoreboard.g_pair[1].u_bank1.u_macro     MX       137.830    1.080
-u_scoreboard.g_pair[2].u_bank0.u_macro     R180     322.426    1.080
-u_scoreboard.g_pair[2].u_bank1.u_macro     MX       374.176    1.080
-u_scoreboard.g_pair[3].u_bank0.u_macro     R180     407.426    1.080
-u_scoreboard.g_pair[3].u_bank1.u_macro     MX       459.176    1.080
+u_scoreboard.g_pair[2].u_bank0.u_macro     R180     323.290    1.080
+u_scoreboard.g_pair[2].u_bank1.u_macro     MX       375.040    1.080
+u_scoreboard.g_pair[3].u_bank0.u_macro     R180     408.290    1.080
+u_scoreboard.g_pair[3].u_bank1.u_macro     MX       460.040    1.080
 =========================================  =======  =========  ========
 
 The record groups stand flush with the west and east core edges, and the
@@ -113,21 +113,25 @@ Rows are cut 2 um from every macro edge. The halo leaves the router room
 to reach the M4 pins, which sit on every M4 track of the edge, and it is
 also the halo of the macro power grid. Rows shorter than 14 um beside a
 macro receive no tap from the tap inserter, so every channel is at least
-14 um plus both halos wide. During global placement each channel carries a
-partial placement blockage at 70% density, leaving tracks for the pin
-escapes of its two faces. The blockages are removed before detailed
-placement, because the legalizer takes them for full blockages.
+14 um plus both halos wide. No channel carries a placement blockage. In
+runs 03 to 06 each channel was held to 70% density during global placement,
+which stacked with the density target and left the staging channels about
+45% full, so that half of the rf\_ port registers went into the free north
+row 50 to 150 um away.
 
 The channel widths follow from the cells they must hold and from the tap
-rule. The staging figure is the write-data flops of a pair, its port
-registers and source multiplexers and the hold buffers of its inputs, about
-500 um2 (Sukkur-PRE Design Review, R8).
+rule. A staging channel holds its pair's 512 rf\_ input registers, 512
+write-data flops, 512 holding flops and 512 rf\_ output registers (2,048
+scan flops of 0.36 um2), their multiplexers and the hold cells of the bank
+inputs, about 1,000 um2. At the placement density of 0.60 that takes 33 um
+of rows, so the channel is 40 um wide (Sukkur-PRE Design Review, R8; the
+review's own figure of about 500 um2 left out the port and holding flops).
 
 =========  ========  ===========  ============  ==================================
 Channel    Width     Row length   Row area      Rule
 =========  ========  ===========  ============  ==================================
-Staging    24.0 um   20.0 um      936 um2       specification minimum, R8 cell area
-                                                at 70% density
+Staging    40.0 um   36.0 um      1,685 um2     R8 cell area at 0.60 density,
+                                                over the 24 um minimum
 Record     18.5 um   14.5 um      679 um2       specification minimum 12 um,
                                                 widened for taps
 Slot       18.5 um   14.5 um      609 um2       taps
@@ -143,20 +147,23 @@ table gives the groups of the run (spans in um along the edge).
 ================================  ======  =======  ===============  ======
 Group                             Edge    Layers   Span             Pins
 ================================  ======  =======  ===============  ======
-rf\_ data, by slice               north   M5, M7   156.3 to 337.2   2,048
-rf\_ enables and addresses        north   M7, M5   centre, 12 um    24
-iss\_                             north   M5, M7   339.6 to 490.0   369
-lsu\_                             south   M5, M7   173.1 to 224.0   576
-mem\_                             south   M5, M7   224.2 to 320.4   1,087
-pkt\_                             west    M4, M6   71.0 to 121.4    100
-clk_cu, clk_fe, rst\_, scan_en    west    M6       60.1 to 64.9     5
-scan_in, scan_out                 west    M4, M6   3.8 to 53.4      64
+rf\_ data, pair 0                 north   M5, M7   157.9 to 229.9   1,024
+rf\_ data, pair 1                 north   M5, M7   264.4 to 336.4   1,024
+rf\_ enables and addresses        north   M7, M5   241.2 to 253.2   24
+iss\_                             north   M5, M7   355.7 to 491.3   369
+lsu\_                             south   M5, M7   173.1 to 224.4   576
+mem\_                             south   M5, M7   224.4 to 321.3   1,087
+pkt\_                             west    M4, M6   70.6 to 122.2    100
+clk_cu, clk_fe, rst\_, scan_en    west    M6       59.6 to 65.6     5
+scan_in, scan_out                 west    M4, M6   3.1 to 54.6      64
 ================================  ======  =======  ===============  ======
 
-Each staging pair's span (90.5 um, bank to bank) carries the half of the
-register-file row that passes through it: pair h holds bits 512h to 512h+511
-of rf_rd_data and rf_wr_data, interleaved bit by bit, so that each slice
-drops straight into its pair's channel. The lsu\_ and mem\_ groups share the
+Each staging pair carries the half of the register-file row that passes
+through it: pair h holds bits 512h to 512h+511 of rf_rd_data and rf_wr_data,
+interleaved bit by bit, over its channel and 16 um of each bank beside it,
+so that each slice drops straight into its channel. At 512 pins a layer
+that uses about 60% of the M7 tracks. Spread over the whole pair (90.5 um,
+runs 03 to 05) half of the pins had to turn along the long axis first. The lsu\_ and mem\_ groups share the
 south centre in proportion to their pin counts. The clocks and resets enter
 at mid-height, from which the clk_cu trunk runs to the block centre.
 
@@ -197,12 +204,15 @@ net with check_power_grid.
 6 Placement
 ===========
 
-Global placement is timing-driven, with the functional constraints, and
-routability-driven, at a target density of 0.60 and one site of padding on
-each side of a cell. Resizing during timing-driven placement is kept
-virtual, because kept changes made the placement diverge late on this
-block. Ports are buffered and ties are repaired before it. After the scan chains
-are stitched, repair_design, detailed placement and mirroring follow.
+Global placement is timing-driven, with the functional constraints, at a
+target density of 0.60 and one site of padding on each side of a cell.
+Resizing during timing-driven placement is kept virtual, because kept
+changes made the placement diverge late on this block. The routability
+mode is not used: on this block it never reached its congestion target, and
+its return to its best snapshot made the placement diverge (run 07). Ports
+are buffered and ties are repaired before it. After the scan chains are
+stitched, repair_design, repair_timing (at most 1,000 passes, 50 ps setup
+margin), detailed placement and mirroring follow.
 
 7 Scan chains
 =============

@@ -188,8 +188,24 @@ and every macro output is registered before wide logic.
 The macros take 20,087 um2. The standard cells were estimated at about
 9,000 um2 at synthesis plus about 3,400 hold cells at the macro inputs after
 the clock tree. The core is set at RTL freeze from the synthesized cell area
-and the macro area at 47% utilization, with a 4:1 outline. The figures of the
-first synthesis and the outline are given in the Sukkur-PRE Floorplan.
+and the macro area at 47% utilization, with a 4:1 outline.
+
+The RTL is frozen at commit 4580876. Its netlist has 54,281 instances (13,666
+flops, 24 clock gates) and 8,392.8 um2 of cells after the scan swap, and the
+outline below follows from it. A later RTL change needs a reason from a
+report, a review or a failing test.
+
+===============================  =========================
+Item                             Frozen value
+===============================  =========================
+Core, W x H                      492.210 x 123.120 um
+Core area                        60,600.9 um2
+Die, W x H                       494.370 x 125.280 um
+Die area                         61,934.7 um2
+Starting utilization             47.0% (cells and macros)
+===============================  =========================
+
+The derivation of the outline is given in the Sukkur-PRE Floorplan.
 
 6.4 Power and IR drop
 ---------------------

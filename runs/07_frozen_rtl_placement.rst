@@ -1,0 +1,67 @@
+.. ----------------------------------------------------------------------------
+.. 07_frozen_rtl_placement.rst : placement of the frozen RTL, 40 um staging channels
+.. ----------------------------------------------------------------------------
+
+=========================================
+Run 07: Frozen RTL, 40 um Staging Channels
+=========================================
+
+Run 07 placed the RTL of commit 4580876, which is the RTL frozen for the
+layout, with the floorplan and flow of commit f291211 (``make place``, 8
+threads). It differs from run 04 in three ways.
+
+- RTL: the replay scan keeps two 64-bit group copies and a registered group
+  pick, the last clk_cu reset stage is 16 parallel copies (one a unit, eight
+  in the scoreboard), the freeze-count compares are registered a cycle
+  early, the dispatch and issue registers are copied per destination, the
+  record line selects are registered a stage early, and each staging pair
+  has its own holding register.
+- Floorplan: the staging channels are 40 um wide with no density limit, and
+  the rf\_ pins of a pair stand over its channel and 16 um of each bank.
+- Global placement is timing-driven only, at a density target of 0.60.
+
+Two earlier attempts of this run were stopped in global placement. In both
+the placer diverged right after its routability mode gave up and returned
+to its best snapshot (congestion 1.40 against the target): the overflow
+went from 0.17 to between 0.3 and 0.5 and the wire length rose tenfold, and
+the first attempt was still there after 5,000 iterations. The first
+attempt reweighted nets twice, the second once, so the reweighting was not
+the cause, and the routability mode was taken out.
+
+==========================================  ============  ============
+Figure                                      Run 04        Run 07
+==========================================  ============  ============
+Instances at synthesis                      54,915        54,281
+Flops, clock gates                          12,988, 22    13,666, 24
+Core (um)                                   491.3 x 122.9 492.2 x 123.1
+Global placement time                       1,573 s       1,439 s
+Wire length after detailed placement (um)   not read      1,330,802
+Buffers from repair_design                  9,602         5,948
+Setup WNS at SS before repair_timing        -609.2 ps     -511.8 ps
+Setup WNS at SS after repair_timing         not run       -7.8 ps
+Setup WNS at SS after detailed placement    -609.2 ps     -52.4 ps
+Setup TNS at SS after detailed placement    -349.8 ns     -61.7 ps
+Hold WNS at FF, ideal clocks                -5.3 ps       -5.5 ps
+Utilization placed                          50.3%         49%
+Staging channel fill                        44.0%, 51.5%  55.1%, 56.9%
+==========================================  ============  ============
+
+The reset, replay, freeze-count and dispatch paths of run 04 are gone from
+the report. repair_timing (1,000 passes at most) reached -7.8 ps over 82
+endpoints, and legalization, with a largest move of 38.1 um, left -52.4 ps,
+5.6% of the period, against the aim of about 5%. The worst path is now an
+output port register placed away from its pin:
+
+::
+
+  iss_ws_wr_data[41]_reg/QN            166.5   (13.9 fF)
+  INVx2, three BUFx12f wire buffers     477.4
+  output2306 (BUFx2) to the port        541.9  arrival
+  required (420 ps output budget)       489.5
+                                        -52.4  slack
+
+The other failing endpoints are the scan outputs of chains 27 to 31 and a
+path from u_streamer.hold_pair to the record write-data flops. Along the
+long axis the nets across the cut at x = 150 um fell from 3,762 to 2,357,
+because the rf\_ port registers now stand in their channels; the cuts at
+x = 200 and 250 um are unchanged (4,173 and 3,975).
