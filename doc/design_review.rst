@@ -89,21 +89,26 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
      - S
      - Staging channels of at least 24 um, port registers at the channel
        mouths, shared write-data flops a record pair, hold cells budgeted.
-     - Trial placements of runs 03 and 04, channel fill and congestion
+       The channels are 40 um, since a pair's port, write-data and holding
+       flops take about 1,000 um2.
+     - Trial placements of runs 03 to 07; run 07 fills the staging channels
+       to 55% and 57% with the rf\_ registers in them
    * - R9
      - Long-axis wiring overflowed the spine with the staging banks at the
        west end.
      - S
      - Staging pairs in the north centre above the L1 mux and the mem_ pins.
-     - Global route of run 03 and long-axis cut report of run 04, still
-       congested (open)
+     - Global routes of runs 03, 04, 06 and 07 and the long-axis cut
+       reports; run 07 still overflows by 162,666 between x = 160 and
+       320 um (open)
    * - R10
      - A west-fed clock trunk spread port-register arrivals by 200 ps.
      - S
      - Unbranched run to the block centre, balanced tree from there, unit
        clock gates at equal depth.
-     - Clock-tree run, port skew at SS and FF (open, no clock tree built
-       on the full design yet)
+     - Clock trees of runs 05 to 07; in run 07 the port registers lie
+       within 50.7 ps (SS) and 41.7 ps (FF) of the mean, against 46.9 ps
+       (open at SS)
    * - R11
      - A synchronous reset behind a closed clock gate leaves the state
        random.
@@ -116,8 +121,8 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
      - M
      - Stage 1 feeds stage 2 on the chain, and no chain ends on a first
        stage.
-     - Floorplan and scan check of run 04; crossings check after layout
-       (open)
+     - Floorplan and scan check of runs 04 and 07 (18 first stages
+       followed on their chains); crossings check after layout (open)
    * - R13
      - The 620 ps figure after a macro left out OCV.
      - M

@@ -73,3 +73,11 @@ A first global route with 100 repair passes was stopped after 56 minutes in
 its fourth pass, about ten minutes a pass. The routers' passes are now
 bounded (three global, eight detailed), and repair at global route waits
 for a route without congestion.
+
+The second global route, with the non-default rules off and no congestion
+pass, took 204 s and left 429,940 of overflow, almost all of it on M2 and
+M4 (207,201 and 141,233), while M5 and M7 stayed at 23% and 6% use. The
+detailed router (one pass) was stopped at 10% of its first pass after 14
+minutes and 14 GB, since the whole pass would have taken over two hours
+and the placement of run 07 was better. Run 06 reached no detailed route,
+fill, GDS or sign-off.

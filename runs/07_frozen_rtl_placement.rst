@@ -65,3 +65,53 @@ path from u_streamer.hold_pair to the record write-data flops. Along the
 long axis the nets across the cut at x = 150 um fell from 3,762 to 2,357,
 because the rf\_ port registers now stand in their channels; the cuts at
 x = 200 and 250 um are unchanged (4,173 and 3,975).
+
+Clock tree and global route
+===========================
+
+The tree (flow/cts.tcl, 871 s) was built as in run 06 and repaired, and
+the global route followed with three congestion passes (564 s). Both
+stages were run directly on the placed database, outside make.
+
+==========================================  ============  ============
+Figure                                      Run 06        Run 07
+==========================================  ============  ============
+clk_cu insertion at SS, min / mean / max    397/455/553   434/484/544
+Port registers from the mean, SS / FF       73.1 / 48.4   50.7 / 41.7
+Setup WNS at SS after repair                -313.2 ps     -2.7 ps
+Setup TNS at SS after repair                -202.8 ns     -2.7 ps
+Hold WNS at SS / FF after repair            27.5 / -9.2   34.9 / 8.3
+Hold buffers                                9,339         10,830
+Design area after the tree (um2)            32,044        31,555
+Global-route passes                         5             3
+Global-route overflow                       247,153       162,666
+  M2, M4, M6                                61,129,       53,098,
+                                            84,418,       48,231,
+                                            86,990        55,403
+Global-route demand                         3,956,311     3,386,257
+==========================================  ============  ============
+
+Setup and hold are met at the clock tree but for one endpoint at -2.7 ps.
+The port registers spread 50.7 ps from the mean at SS, against 5% of the
+period (46.9 ps), so review R10 stays open by 4 ps at SS. The tree's
+non-default rules came off 94 clock nets before the global route.
+
+The global route still overflows, by 162,666, a third less than run 04
+with fewer passes. The congested cells now lie between x = 160 and 320 um
+only, with the most (about half of the overflow) between x = 200 and 280
+um: over the staging banks, in the spine and in the south centre, where the
+read data of both staging pairs and the record groups meet the mem\_ and
+lsu\_ pins. Review R9 stays open.
+
+Overflow by region (sum over the global cells of each 40 x 25 um box; x
+and y of the lower-left corner, um):
+
+=====  =====  =====  =====  =====  =====  =====  =====
+y      120    160    200    240    280    320    360
+=====  =====  =====  =====  =====  =====  =====  =====
+100    477    1381   5538   4375   2557   402    0
+75     768    1424   3735   2561   878    68     0
+50     418    400    3009   1242   30     4      1
+25     644    1309   4614   2140   23     138    159
+0      2027   1642   3756   635    0      62     9
+=====  =====  =====  =====  =====  =====  =====  =====

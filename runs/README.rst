@@ -72,7 +72,28 @@ is an estimate, since the macros have only a typical timing view.
      - not run
      - as run 04
 
-Run records: `05, clock-tree trials <05_clock_tree_trials.rst>`_,
+   * - 06
+     - rf\_ pins over the channels, density 0.45, trial backend (RTL of run 04)
+     - global route; detailed route stopped
+     - -313.2 (clock tree)
+     - -202.8
+     - -9.2 (FF)
+     - 247,153
+     - not run
+     - 32,044 after the tree
+   * - 07
+     - Frozen RTL, 40 um staging channels, timing-driven placement
+     - global route (detailed route in progress)
+     - -52.4 placed, -2.7 clock tree
+     - -0.06 placed
+     - 8.3 (FF, clock tree)
+     - 162,666
+     - not run
+     - 31,555 after the tree
+
+Run records: `07, frozen RTL <07_frozen_rtl_placement.rst>`_,
+`06, pins and density trial <06_pins_density_trial.rst>`_,
+`05, clock-tree trials <05_clock_tree_trials.rst>`_,
 `04, trial placement with line buses <04_second_placement.rst>`_,
 `01 and 02, first synthesis <01_first_synthesis.rst>`_,
 `03, first trial placement <03_first_placement.rst>`_.

@@ -9,41 +9,45 @@ replays the captured loads one a cycle and releases issue. The block is one
 flat level, `sukkur_pre`, in ASAP7 at 1.067 GHz (clk_cu, 937.5 ps), with
 about 50,000 standard cells and 15 SRAM macros.
 
-![Placed layout of run 04: staging banks in the north centre, record pairs along the south edge, slot and warp-state banks at the north-east end](runs/04_place_layout.png)
+![Placed layout of run 07: staging banks in the north centre with their logic in the 40 um channels, record pairs along the south edge, slot and warp-state banks at the north-east end](runs/07_place_layout.png)
 
 ## Targets and results
 
-The block is **not signed off**. The layout has reached detailed placement
-(run 04 in runs/), with no clock tree, routing or GDS yet, and the RTL is not
-frozen. The figures below come from the RTL of commit 4472316 and the runs
-named in the table. Timing figures through a macro are estimates, because the
+The block is **not signed off**. The RTL is frozen at commit 4580876, and
+the outline with it (core 492.210 x 123.120 um, die 494.370 x 125.280 um, at
+47% starting utilization). Its layout (run 07 in runs/) has a clock tree and
+a global route that still overflows, and no sign-off run of a routed layout
+has been made. The figures below come from the frozen RTL and the runs named
+in the table. Timing figures through a macro are estimates, because the
 macros have only a typical timing view.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Full save | at most 4,600 cycles | 4,536 | bench run workload |
+| Full save | at most 4,600 cycles | 4,536 (4,540 in the sign-off bench) | bench run workload |
 | Replay rate | one a cycle | 100% with credits back after 10 cycles | bench run replay |
-| Standard cells | about 50,000 | 54,915 instances at synthesis | run 04 |
-| Starting utilization | 47% | sized at 47.00%, 50.34% placed | run 04, check-floorplan |
-| Outline | 4:1, fixed at RTL freeze | core 491.3 x 122.9 um, not frozen | run 04 |
-| Setup at SS, 5% OCV | no negative slack | -609.2 ps at placement, ideal clocks, before timing repair | run 04 |
-| Hold at SS and FF | no negative slack | -5.3 ps at placement, ideal clocks | run 04 |
-| SLVT share | at most 25% of instances | 0% (before timing repair) | run 04 synthesis |
+| Standard cells | about 50,000 | 54,281 instances at synthesis | run 07 |
+| Starting utilization | 47% | sized at 47.0%, 49% placed, 52% after the tree | run 07 |
+| Outline | 4:1, fixed at RTL freeze | core 492.210 x 123.120 um, frozen | run 07 |
+| Setup at SS, 5% OCV | within about 5% of the period at placement, none negative at sign-off | -52.4 ps placed (ideal clocks), -2.7 ps after the tree | run 07 |
+| Hold at SS and FF | no negative slack | +34.9 ps SS, +8.3 ps FF after the tree | run 07 |
+| Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 50.7 ps SS, 41.7 ps FF | run 07, clock tree |
+| Global-route overflow | none | 162,666 after 3 passes | run 07 |
+| SLVT share | at most 25% of instances | 0% at synthesis; not read after repair | run 07 synthesis |
 | Static IR drop | at most 2.5% | not run | |
 | Estimated against extracted capacitance | within 10% on 90% of nets > 20 um, M2 to M7 | not run | |
 | Global-route WNS against sign-off | within 25 ps | not run | |
 | Testbench | every run passes | 11 of 11 | `signoff run --only bench` |
-| Coverage | 90% of lines and branches | 99.5% lines, 97.2% branches | `signoff run --only coverage` |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants` |
 | Protocol models | no error, no deadlock | pass, seeded faults caught | `make model` |
 | Scan shift | every chain | 32 chains pass | scripts/checks, run 03 placement |
 | Control outputs after reset | none unknown | none unknown in 200 cycles | scripts/checks reset_x, synthesis of run 02 |
 
-Open, in order: the replay scan, the reset register's fan-out and the other
-long paths of run 04, the horizontal global-route overflow of run 04
-(206,610), then the clock tree, routing,
-ECO, GDS and the whole sign-off run in both modes. The RTL freeze follows
-those runs.
+Open, in order: the horizontal global-route overflow in the centre (review
+R9, run 07), which keeps the detailed route from converging; the port-register
+clock window at SS (R10, 4 ps over); then the detailed route, ECO, GDS and
+the whole sign-off run in both modes, with the IR drop (R14) and the own
+checks on the routed layout. CI takes about an hour, over its 20-minute aim.
 
 ## Repository
 
