@@ -161,7 +161,7 @@ for {set stop 1} {$stop <= $stops} {incr stop} {
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($pin_y * $dbu)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $previous
-    set net [odb::dbNet_create $block ${trunk_clock}_trunk_$stop]
+    set net [odb::dbNet_create $block ${trunk_clock}_trunk_net_$stop]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     set previous $net

@@ -28,6 +28,23 @@ global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Names
+# ----------------------------------------------------------------------------
+# A net named as an instance cannot stand in a Verilog netlist, and the
+# trunk of runs up to 07 named its buffers and nets alike, so such nets are
+# renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "finish: $renamed nets renamed apart from instances"
+
+# ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
 write_db      $flow_dir/6_final.odb
