@@ -41,13 +41,16 @@ macros have only a typical timing view.
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants` |
 | Protocol models | no error, no deadlock | pass, seeded faults caught | `make model` |
 | Scan shift | every chain | 32 chains pass | scripts/checks, run 03 placement |
-| Control outputs after reset | none unknown | none unknown in 200 cycles | scripts/checks reset_x, synthesis of run 02 |
+| Control outputs after reset | none unknown | 15 outputs known at every sample in 200 cycles | scripts/checks reset_x, synthesis of run 07 |
+| Early sign-off on the placement | lock, placement, exceptions, constrained, sdc | all pass | `signoff run --early`, run 07 |
+| Floorplan and scan targets | every item | 9 of 9 | scripts/check_floorplan.tcl, run 07 |
 
 Open, in order: the horizontal global-route overflow in the centre (review
 R9, run 07), which keeps the detailed route from converging; the port-register
 clock window at SS (R10, 4 ps over); then the detailed route, ECO, GDS and
 the whole sign-off run in both modes, with the IR drop (R14) and the own
-checks on the routed layout. CI takes about an hour, over its 20-minute aim.
+checks on the routed layout. CI takes about 50 minutes (21 of them global
+placement), over its 20-minute aim.
 
 ## Repository
 
@@ -74,7 +77,7 @@ $FLOW_HOME. build/ holds every result and is not committed.
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command (about an hour, 26 minutes of it global placement, against an aim of 20): sign-off of lock, design, bench and mutants; reference-model tests; flow through global placement with its checks; early sign-off; floorplan and scan check |
+| `bash .ci/run` | the test command (about 50 minutes, 21 of them global placement, against an aim of 20): sign-off of lock, design, bench, coverage and mutants; reference-model tests; own-check self-tests; flow through detailed placement with its checks; early sign-off; floorplan and scan check |
 | `make bench` | every testbench run |
 | `make model` | the Murphi models (outside CI) |
 | `make synth place` | synthesis and placement |
