@@ -121,13 +121,20 @@ their leaf, since the leaves near those banks belong to gated branches.
 =========
 
 Signals route on M2 to M7 and clock nets on M4 to M7. M8 and M9 carry only
-the power grid. The global route uses the flow's layer adjustment of 0.25
-and up to 100 congestion passes. A route that still overflows is written as
-5_1_grt-failed.odb and stops the stage. Otherwise the design is repaired on
-the global-route parasitics in three rounds (electrical, setup, hold), each
-legalised and routed again incrementally, and written as 5_1_grt.odb with
-its guides. Detailed routing then runs on 8 threads and writes 5_route.odb.
-The stage fails if a net is left unrouted.
+the power grid. The tree's non-default rules come off before the global
+route, because on run 06 the router, short of tracks, dropped them one net
+at a time and began its congestion passes again after each. The global
+route uses the flow's layer adjustment of 0.25 and three congestion passes
+(about ten minutes a pass on this block). When it still overflows, the
+stage says so in its log and in reports/grt_timing.rpt and writes
+5_1_grt.odb without repair, since repair on detoured wires would be undone
+by the detailed router and each incremental round would run the passes
+again. On a route without congestion the design is repaired on the
+global-route parasitics in three rounds (electrical, setup, hold), each
+legalised and routed again incrementally. Detailed routing runs on 8
+threads with at most eight passes and writes 5_route.odb. The stage fails
+if a net is left unrouted. GRT_ITERATIONS and DRT_ITERATIONS bound the
+passes of one trial further.
 
 4 ECO
 =====
