@@ -115,3 +115,27 @@ y      120    160    200    240    280    320    360
 25     644    1309   4614   2140   23     138    159
 0      2027   1642   3756   635    0      62     9
 =====  =====  =====  =====  =====  =====  =====  =====
+
+Detailed route
+==============
+
+The detailed router ran on the overflowing global route with its passes
+bounded to one for this trial (DRT_ITERATIONS=1, 8 threads). The first
+pass took 1 h 53 min and 42.7 GB at its peak and ended with 408,848
+violations, 1,987,262 um of wire (M2 325,149, M3 427,192, M4 419,949, M5
+326,982, M6 347,132, M7 140,857) and 1,594,466 vias. The bound of one
+turned out to let a second pass start, which reached 426,946 violations at
+10% in 8 minutes with 43.6 GB in use, and was stopped, since it would have
+run past the time left for sign-off. No detailed route was written.
+
+The first whole sign-off run is therefore made on the global route:
+finish (fill, final database and netlist) and GDS were run on 5_1_grt.odb
+in place of the ECO database, which has placement, tree and grid but no
+signal wires. Every check that needs wires (routing, parasitics, slack,
+the DRC and LVS of the signal layers) is expected to fail on it, and the
+checks of netlist, grid, macros, placement and IR drop judge the real
+layout. The ECO stage was not run.
+
+Not run on this layout: ECO, a detailed route that converges, the RC
+correlation and the global-route-against-sign-off check (both need routed
+nets), and the hand-off views.
