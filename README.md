@@ -16,8 +16,11 @@ about 50,000 standard cells and 15 SRAM macros.
 The block is **not signed off**. The RTL is frozen at commit 4580876, and
 the outline with it (core 492.210 x 123.120 um, die 494.370 x 125.280 um, at
 47% starting utilization). Its layout (run 07 in runs/) has a clock tree and
-a global route that still overflows, and no sign-off run of a routed layout
-has been made. The figures below come from the frozen RTL and the runs named
+a global route that still overflows, and its first detailed-route pass left
+408,848 violations, so no detailed route was written. The first whole
+sign-off run was made on the globally routed layout, with fill and GDS, and
+the checks that need signal wires fail there; every such miss stands in
+signoff/pending. The figures below come from the frozen RTL and the runs named
 in the table. Timing figures through a macro are estimates, because the
 macros have only a typical timing view.
 
@@ -32,6 +35,8 @@ macros have only a typical timing view.
 | Hold at SS and FF | no negative slack | +34.9 ps SS, +8.3 ps FF after the tree | run 07 |
 | Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 50.7 ps SS, 41.7 ps FF | run 07, clock tree |
 | Global-route overflow | none | 162,666 after 3 passes | run 07 |
+| Detailed route | no violation | 408,848 after one pass; not written | run 07 |
+| Sign-off, whole run on the global route | SIGNOFF PASS | lock, design, bench, coverage, mutants, size, placement, macros, grid, crossings and equiv pass; routing and lvs fail (no signal wires); timing, power and IR cannot run without parasitics; structure fails on 19 constant outputs and 8 unread inputs not yet listed | `signoff run`, run 07 |
 | SLVT share | at most 25% of instances | 0% at synthesis; not read after repair | run 07 synthesis |
 | Static IR drop | at most 2.5% | not run | |
 | Estimated against extracted capacitance | within 10% on 90% of nets > 20 um, M2 to M7 | not run | |
@@ -47,9 +52,11 @@ macros have only a typical timing view.
 
 Open, in order: the horizontal global-route overflow in the centre (review
 R9, run 07), which keeps the detailed route from converging; the port-register
-clock window at SS (R10, 4 ps over); then the detailed route, ECO, GDS and
-the whole sign-off run in both modes, with the IR drop (R14) and the own
-checks on the routed layout. CI takes about 50 minutes (21 of them global
+clock window at SS (R10, 4 ps over); the [[allow]] entries for the constant
+outputs and reserved inputs; then a detailed route, ECO and a whole sign-off
+run with parasitics in both modes, with the IR drop (R14), the hand-off
+views and the own checks that need routed nets (RC correlation, global-route
+against sign-off slack, clock-pin slew on extracted nets). CI takes about 50 minutes (21 of them global
 placement), over its 20-minute aim.
 
 ## Repository
