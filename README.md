@@ -36,7 +36,9 @@ macros have only a typical timing view.
 | Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 50.7 ps SS, 41.7 ps FF | run 07, clock tree |
 | Global-route overflow | none | 162,666 after 3 passes | run 07 |
 | Detailed route | no violation | 408,848 after one pass; not written | run 07 |
-| Sign-off, whole run on the global route | SIGNOFF PASS | lock, design, bench, coverage, mutants, size, placement, macros, grid, crossings and equiv pass; routing and lvs fail (no signal wires); timing, power and IR cannot run without parasitics; structure fails on 19 constant outputs and 8 unread inputs not yet listed | `signoff run`, run 07 |
+| Sign-off, whole run on the global route | SIGNOFF PASS | SIGNOFF FAIL: 14 checks pass (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, crossings, placement, macros, grid, goals); routing and lvs fail (no signal wires); timing, power and IR cannot run without parasitics; drc fails on 509 M6 width and 127 V7 enclosure errors in the grid's via stacks; structure fails on 19 constant outputs and 8 unread inputs not yet listed | `signoff run`, run 07 |
+| Utilization and SLVT share on the final database | 47% at start, SLVT at most 25% | 47.00% at start, 51.78% final, SLVT 3.23% of 77,250 instances | scripts/checks utilization_slvt, run 07 |
+| Scan shift | every chain | 32 chains, 13,666 flops, 64 bits through each | scripts/checks scan_shift, run 07 final netlist |
 | SLVT share | at most 25% of instances | 0% at synthesis; not read after repair | run 07 synthesis |
 | Static IR drop | at most 2.5% | not run | |
 | Estimated against extracted capacitance | within 10% on 90% of nets > 20 um, M2 to M7 | not run | |
@@ -45,7 +47,6 @@ macros have only a typical timing view.
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants` |
 | Protocol models | no error, no deadlock | pass, seeded faults caught | `make model` |
-| Scan shift | every chain | 32 chains pass | scripts/checks, run 03 placement |
 | Control outputs after reset | none unknown | 15 outputs known at every sample in 200 cycles | scripts/checks reset_x, synthesis of run 07 |
 | Early sign-off on the placement | lock, placement, exceptions, constrained, sdc | all pass | `signoff run --early`, run 07 |
 | Floorplan and scan targets | every item | 9 of 9 | scripts/check_floorplan.tcl, run 07 |
