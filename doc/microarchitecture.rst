@@ -200,12 +200,15 @@ than 128 lines are held between the drain pointer and the read counter.
 
 Response writes own their pair in the following cycle. The drain reads the
 other pair in that cycle, and for a register-file row it reads whichever half
-is filled and free. The first half goes into a 512-bit holding register, and
-the second half is joined with it into the rf_wr_data register. A line of any
-other segment is read into the holding register and handed out in steps:
-two records, one state line, the bitmap, four slots (each also sent over
-iss_inst_wr when its bitmap bit is set) or eight warp-state words over
-iss_ws_wr.
+is filled and free. The first half goes into the 512-bit holding register of
+its pair, beside the pair's channel, and the second half is joined with it
+into the rf_wr_data register. Every drain read also loads a second 512-bit
+register, the held line, in the spine between the pairs. A line of any other
+segment is handed out from the held line in steps: two records, one state
+line, the bitmap, four slots (each also sent over iss_inst_wr when its bitmap
+bit is set) or eight warp-state words over iss_ws_wr. The response data
+register has one copy for each staging pair, so that each pair's write data
+comes from a register at its own channel.
 
 4 Replay sequencer
 ==================
@@ -286,9 +289,11 @@ record group register (per group)   a record read of the group in stage 2, and
 scoreboard read register            a line or replay read in stage 3
 staging write data (per pair)       a register-file row or a response for it
 register-file read data             a row due at the port
-holding register                    a drain read that is not a second half
+holding register (per pair)         a drain read of the pair that is not a
+                                    second half
+held line                           a drain read that is not a second half
 rf_wr_data and rf_wr_addr           a second half
-mem_rsp_data                        a restore in progress
+mem_rsp_data (one copy per pair)    a restore in progress
 mem_req_data                        a write request in stage 3
 replay data                         a replay in its last stage
 slot write data, bitmap, assembly   an issue or restore write, an update, a read

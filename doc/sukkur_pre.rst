@@ -207,6 +207,28 @@ Starting utilization             47.0% (cells and macros)
 
 The derivation of the outline is given in the Sukkur-PRE Floorplan.
 
+The RTL changes made since the freeze are listed below. Each leaves every
+cycle at the ports unchanged (bench 11 of 11, save_cycles 4,536) and is
+placed in the frozen outline.
+
+=================================  ===========================================
+Change                             Reason
+=================================  ===========================================
+mem_rsp_data register, one copy    run 07 global route: 512 nets from the
+per staging pair                   shared register at one channel ran over
+                                   the staging banks to the other channel on
+                                   M6, the largest group of nets in the
+                                   overflowing cells above the banks
+held line, a register loaded with  run 07 cut analysis: behind a multiplexer
+the holding registers, for the     of the two pair registers, every bit of
+records, state, slots and warp     both ran to the record banks, the state,
+state                              the slot banks and the warp-state port,
+                                   about 900 nets across x = 225 um
+=================================  ===========================================
+
+With them the netlist has 55,556 instances (14,690 flops) and starts at
+47.8% utilization in the frozen outline.
+
 6.4 Power and IR drop
 ---------------------
 

@@ -123,7 +123,7 @@ module pre_streamer #(
   logic                rsp_valid_q;
   logic                rsp_write_q;
   logic [7:0]          rsp_tag_q;
-  logic [511:0]        rsp_data_q;
+  logic [1:0][511:0]   rsp_data_q;
   logic                restoring;
   logic                rsp_clk;
   logic [7:0]          unacked;
@@ -150,8 +150,14 @@ module pre_streamer #(
     .gated_clk (rsp_clk)
   );
 
-  always_ff @(posedge rsp_clk) begin
-    rsp_data_q <= mem_rsp_data;
+  // One copy of the response data per staging pair. A single register fed
+  // both pairs' write-data multiplexers and sent 512 nets over the staging
+  // banks to the far channel. keep stops synthesis from merging the copies.
+  for (genvar p = 0; p < 2; p++) begin : g_rsp_copy
+    (* keep *)
+    always_ff @(posedge rsp_clk) begin
+      rsp_data_q[p] <= mem_rsp_data;
+    end
   end
 
   assign credit_ok = (credits != '0) | credit_q;
@@ -532,7 +538,7 @@ module pre_streamer #(
 
   always_ff @(posedge clk) begin
     if (rsp_header) begin
-      header_ok <= (rsp_data_q == header_line(SB_ENTRIES, 1'b1));
+      header_ok <= (rsp_data_q[0] == header_line(SB_ENTRIES, 1'b1));
     end
   end
 
@@ -686,7 +692,7 @@ module pre_streamer #(
     );
 
     always_ff @(posedge wdata_clk) begin
-      wdata <= restoring ? rsp_data_q : rf_rd_data_q[512*p +: 512];
+      wdata <= restoring ? rsp_data_q[p] : rf_rd_data_q[512*p +: 512];
     end
 
     pre_sram_64x256 u_bank0 (
@@ -728,8 +734,12 @@ module pre_streamer #(
     .gated_clk (hold_clk)
   );
 
+  // The record banks, the state, the slot banks and the warp-state port read
+  // their own copy of the held line. Behind a multiplexer of the two pair
+  // registers, each bit of both pairs ran to all four along the block.
   always_ff @(posedge hold_clk) begin
     hold_pair <= dp_pair[1];
+    holding   <= dp_pair[1] ? stage_rdata[1] : stage_rdata[0];
   end
 
   // Each staging pair has its own holding register beside its channel, so
@@ -756,8 +766,6 @@ module pre_streamer #(
   always_ff @(posedge hold_high_clk) begin
     hold_high <= stage_rdata[1];
   end
-
-  assign holding = hold_pair ? hold_high : hold_low;
 
   pre_clock_gate u_rf_wr_gate (
     .clk       (clk),

@@ -84,3 +84,24 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched by placement, after synthesis"
+
+# ----------------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["mem_req_addr[0]", "mem_req_addr[1]", "mem_req_addr[2]", "mem_req_addr[3]", "mem_req_addr[4]", "mem_req_addr[5]"]
+reason = "L1 requests are whole 64-byte lines, so the byte address bits below the line are zero (Sukkur-PRE Interface Specification, section 3.4)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["pkt_evt_data[3]", "pkt_evt_data[4]", "pkt_evt_data[5]", "pkt_evt_data[6]", "pkt_evt_data[7]",
+          "pkt_evt_data[11]", "pkt_evt_data[12]", "pkt_evt_data[13]", "pkt_evt_data[14]", "pkt_evt_data[15]",
+          "pkt_evt_data[18]", "pkt_evt_data[19]", "pkt_evt_data[31]"]
+reason = "upper bits of the event's info, error, state and code fields, whose defined values all fit below them (Sukkur-PRE Interface Specification, section 4.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["pkt_in_data[8]", "pkt_in_data[9]", "pkt_in_data[10]", "pkt_in_data[11]",
+          "pkt_in_data[56]", "pkt_in_data[57]", "pkt_in_data[58]", "pkt_in_data[59]"]
+reason = "packet bits 59:56 are ignored, and arg bits 11:8 are read by no opcode, since SET_BASE takes arg[41:12] and CONFIG takes arg[47:40] and arg[7:0] (Sukkur-PRE Interface Specification, sections 4.1 and 4.3)"
