@@ -124,8 +124,13 @@ Signals route on M2 to M7 and clock nets on M4 to M7. M8 and M9 carry only
 the power grid. The tree's non-default rules come off before the global
 route, because on run 06 the router, short of tracks, dropped them one net
 at a time and began its congestion passes again after each. The global
-route uses the flow's layer adjustment of 0.25 and three congestion passes
-(about ten minutes a pass on this block). When it still overflows, the
+route derates each layer by its own adjustment and makes three congestion
+passes. M2 keeps 15% for cell-pin access, M3 and M4 10%, and M5 to M7,
+which carry no cell pins, 5%. With the stock 0.25 on every layer the
+derating and the straps took 27% to 32% of M5 to M7 from the router
+(run 07). On run 07's tree, two passes with 0.10 on M2 to M4, 0.05 on M5
+and none above left an overflow of 53,551, against 162,666 after three
+passes at 0.25, all of it in the centre over x = 140 to 300 um. When it still overflows, the
 stage says so in its log and in reports/grt_timing.rpt and writes
 5_1_grt.odb without repair, since repair on detoured wires would be undone
 by the detailed router and each incremental round would run the passes

@@ -144,26 +144,29 @@ Pins are placed on the tracks of the layers below, alternating between the
 two layers of an edge and spread evenly over the span of their group. The
 table gives the groups of the run (spans in um along the edge).
 
-================================  ======  =======  ===============  ======
-Group                             Edge    Layers   Span             Pins
-================================  ======  =======  ===============  ======
-rf\_ data, pair 0                 north   M5, M7   157.9 to 229.9   1,024
-rf\_ data, pair 1                 north   M5, M7   264.4 to 336.4   1,024
-rf\_ enables and addresses        north   M7, M5   241.2 to 253.2   24
-iss\_                             north   M5, M7   355.7 to 491.3   369
-lsu\_                             south   M5, M7   173.1 to 224.4   576
-mem\_                             south   M5, M7   224.4 to 321.3   1,087
-pkt\_                             west    M4, M6   70.6 to 122.2    100
-clk_cu, clk_fe, rst\_, scan_en    west    M6       59.6 to 65.6     5
-scan_in, scan_out                 west    M4, M6   3.1 to 54.6      64
-================================  ======  =======  ===============  ======
+================================  ======  ==========  ===============  ======
+Group                             Edge    Layers      Span             Pins
+================================  ======  ==========  ===============  ======
+rf\_ data, pair 0                 north   M3, M5, M7  173.9 to 213.9   1,024
+rf\_ data, pair 1                 north   M3, M5, M7  280.4 to 320.4   1,024
+rf\_ enables and addresses        north   M7, M5      241.2 to 253.2   24
+iss\_                             north   M5, M7      355.7 to 491.3   369
+lsu\_                             south   M5, M7      173.1 to 224.4   576
+mem\_                             south   M5, M7      224.4 to 321.3   1,087
+pkt\_                             west    M4, M6      70.6 to 122.2    100
+clk_cu, clk_fe, rst\_, scan_en    west    M6          59.6 to 65.6     5
+scan_in, scan_out                 west    M4, M6      3.1 to 54.6      64
+================================  ======  ==========  ===============  ======
 
 Each staging pair carries the half of the register-file row that passes
 through it: pair h holds bits 512h to 512h+511 of rf_rd_data and rf_wr_data,
-interleaved bit by bit, over its channel and 16 um of each bank beside it,
-so that each slice drops straight into its channel. At 512 pins a layer
-that uses about 60% of the M7 tracks. Spread over the whole pair (90.5 um,
-runs 03 to 05) half of the pins had to turn along the long axis first. The lsu\_ and mem\_ groups share the
+interleaved bit by bit, over its 40 um channel only, so that each slice
+drops straight into its channel. On three layers the 1,024 pins take 31% of
+the M3 tracks, 41% of the M5 tracks and 55% of the M7 tracks over the
+channel. Spread over the whole pair (runs 03 to 05) half of the pins had to
+turn along the long axis first, and with 16 um over each bank beside the
+channel (run 07) the pins over a bank turned on M6 above it, where the
+global route of run 07 overflowed most. The lsu\_ and mem\_ groups share the
 south centre in proportion to their pin counts. The clocks and resets enter
 at mid-height, from which the clk_cu trunk runs to the block centre.
 

@@ -42,6 +42,13 @@ proc load_layer_rc {} {
     source $setup_dir/rc.tcl
 }
 
+proc set_layer_adjustments {} {
+    global route_adjustment
+    foreach {layer value} $route_adjustment {
+        set_global_routing_layer_adjustment $layer $value
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Stage hand-over
 # ----------------------------------------------------------------------------

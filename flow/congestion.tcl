@@ -5,7 +5,7 @@ source flow/common.tcl
 load_stage 3_place.odb
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+set_layer_adjustments
 
 # A route that may overflow, with few repair rounds: this reads the demand
 # and is never saved as a database.

@@ -45,6 +45,11 @@ foreach inst [$block getInsts] {
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set sized_width  $core_width
+set sized_height $core_height
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_height
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
@@ -65,6 +70,9 @@ puts $outline [format "%-24s %12d" "standard cells" $cell_count]
 puts $outline [format "%-24s %12.1f" "cell area um2" $cell_area]
 puts $outline [format "%-24s %12.1f" "macro area um2" $macro_area]
 puts $outline [format "%-24s %12.3f" "utilization target" $utilization]
+puts $outline [format "%-24s %12.3f" "sized core width um" $sized_width]
+puts $outline [format "%-24s %12.3f" "sized core height um" $sized_height]
+puts $outline [format "%-24s %12.3f" "starting utilization" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $outline [format "%-24s %12.1f" "core area um2" [expr {$core_width * $core_height}]]
 puts $outline [format "%-24s %12.3f" "core width um" $core_width]
 puts $outline [format "%-24s %12.3f" "core height um" $core_height]
@@ -324,9 +332,8 @@ proc bus_bit {bus bit} {
 
 # Register-file data by slice. Half h of a row goes through staging pair h,
 # so each pair's pins carry that half's read and write bits in bit order.
-# They stand over the pair's channel and the bank edges beside it, not over
-# the whole pair: spread over the pair, half of them had to turn along the
-# long axis to reach the channel mouth (run 04's global route).
+# They stand over the pair's channel only. Spread over the pair (run 04) or
+# 16 um over each bank (run 07), the pins over a bank turned on M6 above it.
 set rf_width      1024
 set half_width    [expr {$rf_width / 2}]
 set rf_control    [port_bits {rf_*_en}]
@@ -341,7 +348,7 @@ foreach pair {0 1} {
     }
     set mouth [expr {$staging_x0 + $pair * $pair_width + $bank_width}]
     spread_pins $slice north [expr {$mouth - $rf_pin_reach}] \
-        [expr {$mouth + $staging_channel + $rf_pin_reach}] $north_layers
+        [expr {$mouth + $staging_channel + $rf_pin_reach}] $rf_layers
 }
 
 # Register-file control at the mouth between the pairs, rather than over a

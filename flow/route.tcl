@@ -50,7 +50,7 @@ if {$step eq "global"} {
     set_propagated_clock [all_clocks]
     set_dont_use $::setup::dont_use
     set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-    set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+    set_layer_adjustments
 
     # The tree's non-default rules come off before routing. On run 06 the
     # global router, short of tracks, dropped them one clock net at a time

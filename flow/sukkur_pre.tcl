@@ -9,6 +9,10 @@ set threads            8
 # ----------------------------------------------------------------------------
 set utilization        0.47
 set aspect_ratio       4.0
+
+# Core outline, fixed at RTL freeze (commit 4580876) from the utilization
+# and aspect ratio above. Later netlists are placed in it unchanged.
+set frozen_core        {492.210 123.120}
 set core_margin        1.08
 set site_name          asap7sc7p5t
 set row_height         0.270
@@ -40,10 +44,11 @@ set macro_halo         2.0
 # end strip must be at least this wide plus both halos.
 set tap_row_min        14.0
 
-# Pins. The rf_ data pins of a staging pair stand over its channel and this
-# far over each bank beside it, so that 512 pins a layer use at most 60% of
-# the M7 tracks there.
-set rf_pin_reach       16.0
+# Pins. The rf_ data pins of a staging pair stand over its channel only, on
+# three layers, so that none turns over a bank on M6 (run 07's global route).
+# 342 pins a layer use 31% of the M3 tracks and 55% of the M7 tracks there.
+set rf_pin_reach       0.0
+set rf_layers          {M3 M5 M7}
 set north_layers       {M5 M7}
 set south_layers       {M5 M7}
 set west_layers        {M4 M6}
@@ -77,7 +82,12 @@ set place_pad          1
 set min_route_layer    M2
 set max_route_layer    M7
 set min_clock_layer    M4
-set route_adjustment   0.25
+
+# Global-route derating by layer. M2 to M4 keep a share for cell-pin access,
+# M5 for the macro pins' vias, and M6 and M7 carry no pins. With the stock
+# 0.25 on every layer, derating and straps took 27% to 32% of M5 to M7 from
+# the global router (run 07).
+set route_adjustment   {M2 0.15 M3 0.10 M4 0.10 M5 0.05 M6 0.05 M7 0.05}
 
 # Repair passes of the routers. Run 04's placement still overflowed by about
 # 200,000 after five global passes, and on run 06 a pass took ten minutes,

@@ -82,10 +82,21 @@ foreach key {{cell area um2} {macro area um2} {utilization target} {core area um
 set core_width  [um [$core dx]]
 set core_height [um [$core dy]]
 set sized_at    [expr {([dict get $outline {cell area um2}] + [dict get $outline {macro area um2}]) / ($core_width * $core_height)}]
-verdict outline [expr {abs($sized_at - $spec_utilization) < 0.005 && abs($core_width / $core_height - $spec_aspect) < 0.1 \
-                       && abs($core_width - [dict get $outline {core width um}]) < 0.01}] \
-    [format "core %.3f x %.3f um, aspect %.3f, sized at %.2f%% from the netlist" \
-        $core_width $core_height [expr {$core_width / $core_height}] [expr {100 * $sized_at}]]
+
+# After RTL freeze the core must be the frozen outline, and a netlist changed
+# since then may start up to one point away from the specification's figure.
+if {[info exists frozen_core]} {
+    lassign $frozen_core frozen_width frozen_height
+    set outline_ok [expr {abs($core_width - $frozen_width) < 0.001 && abs($core_height - $frozen_height) < 0.001 \
+                          && abs($sized_at - $spec_utilization) < 0.01}]
+    set outline_rule "frozen outline"
+} else {
+    set outline_ok [expr {abs($sized_at - $spec_utilization) < 0.005 && abs($core_width - [dict get $outline {core width um}]) < 0.01}]
+    set outline_rule "sized from the netlist"
+}
+verdict outline [expr {$outline_ok && abs($core_width / $core_height - $spec_aspect) < 0.1}] \
+    [format "core %.3f x %.3f um (%s), aspect %.3f, starting utilization %.2f%%" \
+        $core_width $core_height $outline_rule [expr {$core_width / $core_height}] [expr {100 * $sized_at}]]
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -314,7 +325,7 @@ verdict rows [expr {$short == 0 && $untapped == 0}] \
 # Pins
 # ----------------------------------------------------------------------------
 set rules {
-    rf_   north {M5 M7}
+    rf_   north {M3 M5 M7}
     iss_  north {M5 M7}
     lsu_  south {M5 M7}
     mem_  south {M5 M7}
