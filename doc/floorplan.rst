@@ -196,8 +196,23 @@ lies in the gap between two M6 pairs and joins every M5 strap that crosses
 it through a stack of V5, V6 and V7, so that M7 holds only the small
 landing pads of those stacks and no power strap. The stacks are drawn at a
 cut pitch of 0.078 um and the M8 to M9 arrays at 0.114 um, because pdngen's
-default via arrays above M6 break the deck's cut spacing on this kit. No
-DRC has been run on this grid yet. M9 straps of each net lie 50 um apart, VDD and VSS
+default via arrays above M6 break the deck's cut spacing on this kit. Each
+stack is held to eight rows of V5, V6 and V7 cuts, so that its M6 pad is
+0.600 um tall against the 0.640 um that M6 allows across its length, and
+every V7 cut lies 11 nm inside the ends of its M7 pad. A stack sized to the
+M8 strap (20, 20 and 21 rows) broke M6.W.2 and V7.M7.EN.1 at every one of
+the 2,116 crossings. The rules of the platform's KLayout deck for M4 to V9
+were run on the grid and macros alone, streamed from the pdn stage's
+database without its cells.
+The unbounded stacks gave 2,116 markers of M6.W.2, but none of V7.M7.EN.1,
+which the deck misses where an array is whole. Cut into strips through the
+stack centres, as a windowed check cuts them, they gave 4,232 of each. The
+bounded stacks gave none of either in both forms, and no rule on M5 to M9
+or V4 to V8 gained a marker. Only the auxiliary rules V4.M5.AUX.2,
+V5.M6.AUX.2 and V7.M8.AUX.2 keep markers, as many as before or fewer. A stack
+now has 24 cuts in place of 61, so its resistance is about 2.5 times as
+high. The IR drop has not been estimated again since.
+M9 straps of each net lie 50 um apart, VDD and VSS
 alternating every 25 um, under the bump columns of the Sukkur-PRE Block
 Specification, section 6.4. In the run the VDD straps are centred at
 x = 12.78 + 50k um and the VSS straps at x = 37.78 + 50k um (die

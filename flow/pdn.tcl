@@ -34,7 +34,11 @@ foreach net {VDD VSS} {
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
+# Bounded to eight rows, each M5 to M8 stack spans 0.578 um of cuts and an M6
+# pad of 0.600 um, under the 0.640 um that M6 allows across its length. A
+# stack sized to the 1.6 um M8 strap breaks that limit, and its V7 array
+# overhangs the V6 array's M7 pad with no end enclosure.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # ----------------------------------------------------------------------------
