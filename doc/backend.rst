@@ -124,8 +124,8 @@ Signals route on M2 to M7 and clock nets on M4 to M7. M8 and M9 carry only
 the power grid. The tree's non-default rules come off before the global
 route, because on run 06 the router, short of tracks, dropped them one net
 at a time and began its congestion passes again after each. The global
-route derates each layer by its own adjustment and makes three congestion
-passes. M2 keeps 15% for cell-pin access, M3 and M4 10%, and M5 to M7,
+route derates each layer by its own adjustment and makes at most eight
+congestion passes. M2 keeps 15% for cell-pin access, M3 and M4 10%, and M5 to M7,
 which carry no cell pins, 5%. With the stock 0.25 on every layer the
 derating and the straps took 27% to 32% of M5 to M7 from the router
 (run 07). On run 07's tree, two passes with 0.10 on M2 to M4, 0.05 on M5

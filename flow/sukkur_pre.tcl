@@ -89,11 +89,10 @@ set min_clock_layer    M4
 # the global router (run 07).
 set route_adjustment   {M2 0.15 M3 0.10 M4 0.10 M5 0.05 M6 0.05 M7 0.05}
 
-# Repair passes of the routers. Run 04's placement still overflowed by about
-# 200,000 after five global passes, and on run 06 a pass took ten minutes,
-# so both routers stop after a bounded number and leave the rest to the
-# records.
-set grt_iterations     3
+# Repair passes of the routers, bounded so that a route that cannot clear
+# ends and leaves the rest to the records. On run 07's tree, ten global
+# passes took the overflow from 53,551 after two to 24,219.
+set grt_iterations     8
 set drt_iterations     8
 set sdc_file           constraints/sukkur_pre_func.sdc
 

@@ -54,7 +54,7 @@ prepare macro_orient macro_orient
 expect macro_orient fail "do not face each other" "$work/macro_orient.log" floorplan macro_orient
 
 prepare pin_side pin_side
-expect pin_side fail "rf_rd_data[0] on M5 away from the north edge" "$work/pin_side.log" floorplan pin_side
+expect pin_side fail "rf_rd_data[0] on M3 away from the north edge" "$work/pin_side.log" floorplan pin_side
 
 prepare chain_break chain_break
 expect chain_break fail "breaks after" "$work/chain_break.log" floorplan chain_break
@@ -62,6 +62,10 @@ expect chain_break fail "breaks after" "$work/chain_break.log" floorplan chain_b
 prepare chain_list none
 echo "chain 99 clk_cu twelve scan_in[99] scan_out[99]" >> "$work/chain_list/reports/scan_chains.txt"
 expect chain_list fail "cannot read 'chain 99" "$work/chain_list.log" floorplan chain_list
+
+prepare outline_start none
+sed -i 's/^cell area um2 .*/cell area um2                 12000.0/' "$work/outline_start/reports/outline.rpt"
+expect outline_start fail "outline          FAIL" "$work/outline_start.log" floorplan outline_start
 
 prepare no_channels none
 rm "$work/no_channels/reports/channels.txt"
