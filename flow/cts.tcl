@@ -99,13 +99,25 @@ foreach inst $gates {
     set xs     [lmap entry $keyed {lindex $entry 0}]
     set span   [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
     set copies [expr {max(1, int(ceil($span / $gate_span)))}]
-    set size   [expr {int(ceil([llength $sinks] / double($copies)))}]
     $inst swapMaster $gate_master
+
+    # Registers are shared out by equal strips of x, not equal counts. On run
+    # 08 equal counts left one response-data gate with 256 registers over
+    # 179 um, which arrived 47 to 60 ps after the mean at SS.
+    set x_min  [tcl::mathfunc::min {*}$xs]
+    set strip  [expr {max(1.0, ($span * $dbu) / $copies)}]
+    set groups {}
     for {set copy 0} {$copy < $copies} {incr copy} {
-        set group [lrange $sinks [expr {$copy * $size}] [expr {($copy + 1) * $size - 1}]]
-        if {![llength $group]} {
-            continue
-        }
+        lappend groups {}
+    }
+    foreach iterm $sinks {
+        set x [lindex [centre [[$iterm getInst] getBBox]] 0]
+        set index [expr {min($copies - 1, int(($x - $x_min) / $strip))}]
+        lset groups $index [concat [lindex $groups $index] [list $iterm]]
+    }
+    set groups [lsearch -all -inline -not -exact $groups {}]
+    for {set copy 0} {$copy < [llength $groups]} {incr copy} {
+        set group [lindex $groups $copy]
         set gate $inst
         if {$copy > 0} {
             set gate [odb::dbInst_create $block $gate_master [$inst getName]_clone_$copy]
