@@ -98,17 +98,20 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
        west end.
      - S
      - Staging pairs in the north centre above the L1 mux and the mem_ pins.
-     - Global routes of runs 03, 04, 06 and 07 and the long-axis cut
-       reports; run 07 still overflows by 162,666 between x = 160 and
-       320 um (open)
+     - Global routes of runs 03, 04 and 06 to 08 and the long-axis cut
+       reports; run 07 overflowed by 162,666 between x = 160 and 320 um;
+       with the register copies and channel pins of run 08 the overflow
+       of two passes on the placement halved, and 28,201 are left after
+       the tree and eight passes, most between x = 140 and 180 um (open)
    * - R10
      - A west-fed clock trunk spread port-register arrivals by 200 ps.
      - S
      - Unbranched run to the block centre, balanced tree from there, unit
        clock gates at equal depth.
-     - Clock trees of runs 05 to 07; in run 07 the port registers lie
-       within 50.7 ps (SS) and 41.7 ps (FF) of the mean, against 46.9 ps
-       (open at SS)
+     - Clock trees of runs 05 to 08; in run 07 the port registers lay
+       within 50.7 ps (SS) and 41.7 ps (FF) of the mean, in run 08 within
+       73.9 and 61.1 ps, and 52.4 and 52.6 ps on run 08's placement with
+       gate clones split by strips of x, against 46.9 ps (open)
    * - R11
      - A synchronous reset behind a closed clock gate leaves the state
        random.
@@ -132,9 +135,11 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
      - M6 and M8 both run horizontally, and a feed over every strap shows
        little drop.
      - M
-     - Short M7 straps join M6 to M8. Each bump is modelled as its pad area
-       on M9.
-     - IR-drop run with stated sources (open, no routed layout yet)
+     - Via stacks of eight rows join M5 to M8 in the gap between M6
+       pairs, so M7 holds only their pads. Each bump is modelled as its
+       pad area on M9.
+     - IR-drop run with stated sources (open); DRC of the grid alone with
+       the platform deck's M4 to V9 rules, clean on the bounded stacks
    * - R15
      - A packet accepted in the clk_fe cycles after rst_cu_n falls is lost.
      - M

@@ -77,7 +77,11 @@ set v8_cut_pitch       0.114
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density      0.60
+# At 0.60 the centre could not hold its logic, and part of the west staging
+# pair's writer went west of the staging row, across the strip where the
+# staging and record banks overlap. 0.70 cut the nets across x = 150 um from
+# 2,602 to 2,069 and the two-pass overflow from 32,919 to 23,424 (run 08).
+set place_density      0.70
 set place_pad          1
 set min_route_layer    M2
 set max_route_layer    M7
