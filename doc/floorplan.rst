@@ -223,15 +223,16 @@ net with check_power_grid.
 ===========
 
 Global placement is timing-driven, with the functional constraints, at a
-target density of 0.70 and one site of padding on each side of a cell. Run
-08 was placed at 0.60, at which the centre could not hold its logic. Part of
-the west staging pair's register-file writer went west of the staging row,
-and its nets crossed the strip at x = 140 to 171 um where the staging and
-record banks overlap and only 29 um of the height has M2 and M4. Placed at
-0.70 from the same grid database, the nets across x = 150 um fell from
-2,602 to 2,069 and the overflow of a two-pass global route on the placement
-from 32,919 to 23,424, with setup at SS after legalization at +29.8 ps
-(+30.2 ps at 0.60).
+target density of 0.60 and one site of padding on each side of a cell. At
+0.60 part of the west staging pair's register-file writer is placed west of
+the staging row (run 08), and its nets cross the strip at x = 140 to 171 um
+where the staging and record banks overlap and only 29 um of the height has
+M2 and M4. A trial at 0.70 from run 08's grid database cut the nets across
+x = 150 um from 2,602 to 2,069 and the overflow of a two-pass global route
+on the placement from 32,919 to 23,424. After the tree and eight passes,
+though, it overflowed by 52,227 against 28,201, with a new hot spot at the
+east staging channel, and setup at SS fell to -74.2 ps after the tree
+(-1.6 ps at 0.60), so the target stays at 0.60.
 Resizing during timing-driven placement is kept virtual, because kept
 changes made the placement diverge late on this block. The routability
 mode is not used: on this block it never reached its congestion target, and

@@ -77,11 +77,11 @@ set v8_cut_pitch       0.114
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# At 0.60 the centre could not hold its logic, and part of the west staging
-# pair's writer went west of the staging row, across the strip where the
-# staging and record banks overlap. 0.70 cut the nets across x = 150 um from
-# 2,602 to 2,069 and the two-pass overflow from 32,919 to 23,424 (run 08).
-set place_density      0.70
+# A trial at 0.70 on run 08's grid database halved the overflow of the
+# placement's west strip, but after the tree and eight global passes it
+# overflowed by 52,227 against 28,201 at 0.60, with a new hot spot at the
+# east staging channel, and setup at SS after the tree fell to -74.2 ps.
+set place_density      0.60
 set place_pad          1
 set min_route_layer    M2
 set max_route_layer    M7
