@@ -83,15 +83,26 @@ is an estimate, since the macros have only a typical timing view.
      - 32,044 after the tree
    * - 07
      - Frozen RTL, 40 um staging channels, timing-driven placement
-     - global route (detailed route in progress)
+     - one detailed-route pass, 408,848 violations, not written
      - -52.4 placed, -2.7 clock tree
      - -0.06 placed
      - 8.3 (FF, clock tree)
      - 162,666
      - not run
      - 31,555 after the tree
+   * - 08
+     - Response and held-line copies, rf\_ pins over the channels,
+       layer adjustments; whole sign-off run
+     - one detailed-route pass, 207,856 violations, fill, GDS, sign-off
+     - +30.2 placed, -1.6 clock tree, -525.1 sign-off
+     - -590.9 sign-off
+     - -139.4 (FF, sign-off)
+     - 28,201
+     - 207,856 (router)
+     - 32,128 after the tree
 
-Run records: `07, frozen RTL <07_frozen_rtl_placement.rst>`_,
+Run records: `08, register copies and first route <08_copies_pins_route.rst>`_,
+`07, frozen RTL <07_frozen_rtl_placement.rst>`_,
 `06, pins and density trial <06_pins_density_trial.rst>`_,
 `05, clock-tree trials <05_clock_tree_trials.rst>`_,
 `04, trial placement with line buses <04_second_placement.rst>`_,

@@ -9,56 +9,65 @@ replays the captured loads one a cycle and releases issue. The block is one
 flat level, `sukkur_pre`, in ASAP7 at 1.067 GHz (clk_cu, 937.5 ps), with
 about 50,000 standard cells and 15 SRAM macros.
 
-![Placed layout of run 07: staging banks in the north centre with their logic in the 40 um channels, record pairs along the south edge, slot and warp-state banks at the north-east end](runs/07_place_layout.png)
+![Run 08 after its first detailed-route pass: M4 (blue), M6 (red) and M7 (green) drawn over the other layers. M4 fills the centre and M6 the tops of the staging banks, where the route still overflows](runs/08_route_layers.png)
 
 ## Targets and results
 
-The block is **not signed off**. The RTL is frozen at commit 4580876, and
+The block is **not signed off**. The RTL was frozen at commit 4580876, and
 the outline with it (core 492.210 x 123.120 um, die 494.370 x 125.280 um, at
-47% starting utilization). Its layout (run 07 in runs/) has a clock tree and
-a global route that still overflows, and its first detailed-route pass left
-408,848 violations, so no detailed route was written. The first whole
-sign-off run was made on the globally routed layout, with fill and GDS, and
-the checks that need signal wires fail there; every such miss stands in
-signoff/pending. The figures below come from the frozen RTL and the runs named
-in the table. Timing figures through a macro are estimates, because the
-macros have only a typical timing view.
+47% starting utilization). Two RTL changes were made since, each with a
+reason from run 07's global route (Sukkur-PRE Block Specification, section
+6.3), and the netlist now starts at 47.8% in the frozen outline. The layout
+of record is run 08 (runs/08_copies_pins_route.rst). Its global route still
+overflows by 28,201 after eight passes, a sixth of run 07's, and its first
+detailed-route pass left 207,856 violations, most of them in the centre. It
+was written as it stands, filled and streamed to GDS without the ECO stage,
+and the whole sign-off run was made on it in both modes at every corner
+with extracted parasitics (runs/signoff.csv). Every miss stands in
+signoff/pending. Timing figures through a macro are estimates, because the
+macros have only a typical timing view, and every timing figure of run 08
+is taken on a route with shorts.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Full save | at most 4,600 cycles | 4,536 (4,540 in the sign-off bench) | bench run workload |
 | Replay rate | one a cycle | 100% with credits back after 10 cycles | bench run replay |
-| Standard cells | about 50,000 | 54,281 instances at synthesis | run 07 |
-| Starting utilization | 47% | sized at 47.0%, 49% placed, 52% after the tree | run 07 |
-| Outline | 4:1, fixed at RTL freeze | core 492.210 x 123.120 um, frozen | run 07 |
-| Setup at SS, 5% OCV | within about 5% of the period at placement, none negative at sign-off | -52.4 ps placed (ideal clocks), -2.7 ps after the tree | run 07 |
-| Hold at SS and FF | no negative slack | +34.9 ps SS, +8.3 ps FF after the tree | run 07 |
-| Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 50.7 ps SS, 41.7 ps FF | run 07, clock tree |
-| Global-route overflow | none | 162,666 after 3 passes | run 07 |
-| Detailed route | no violation | 408,848 after one pass; not written | run 07 |
-| Sign-off, whole run on the global route | SIGNOFF PASS | SIGNOFF FAIL: 14 checks pass (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, crossings, placement, macros, grid, goals); routing and lvs fail (no signal wires); timing, power and IR cannot run without parasitics; drc fails on 509 M6 width and 127 V7 enclosure errors in the grid's via stacks; structure fails on 19 constant outputs and 8 unread inputs not yet listed | `signoff run`, run 07 |
-| Utilization and SLVT share on the final database | 47% at start, SLVT at most 25% | 47.00% at start, 51.78% final, SLVT 3.23% of 77,250 instances | scripts/checks utilization_slvt, run 07 |
-| Scan shift | every chain | 32 chains, 13,666 flops, 64 bits through each | scripts/checks scan_shift, run 07 final netlist |
-| SLVT share | at most 25% of instances | 0% at synthesis; not read after repair | run 07 synthesis |
-| Static IR drop | at most 2.5% | not run | |
-| Estimated against extracted capacitance | within 10% on 90% of nets > 20 um, M2 to M7 | not run | |
-| Global-route WNS against sign-off | within 25 ps | not run | |
-| Testbench | every run passes | 11 of 11 | `signoff run --only bench` |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants` |
+| Standard cells | about 50,000 | 55,556 instances at synthesis | run 08 |
+| Starting utilization | 47% | 47.79% in the frozen outline (missed by 0.79 points), 52.72% final | scripts/checks utilization_slvt, run 08 |
+| Outline | 4:1, fixed at RTL freeze | core 492.210 x 123.120 um, frozen | run 08 |
+| SLVT share | at most 25% of instances | 1.40% of 79,933 instances | scripts/checks utilization_slvt, run 08 |
+| Setup at SS, 5% OCV | none negative at sign-off | -525 ps (4,307 endpoints); +30.2 ps placed, -1.6 ps after the tree | `signoff run`, run 08 |
+| Hold at SS and FF | no negative slack | -107 ps SS, -139 ps FF (2,078 endpoints); +15.4 and +10.3 ps after the tree | `signoff run`, run 08 |
+| Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 73.9 ps SS, 61.1 ps FF after the tree; 52.4 and 52.6 ps in a trial tree with clones by strips | run 08, clock tree |
+| Clock-pin slew | 80 ps (SDC) | 1,930 pins over in 6 mode-corner runs, worst 416.3 ps | scripts/checks clock_slew, run 08 |
+| Global-route overflow | none | 28,201 after 8 passes | run 08 |
+| Detailed route | no violation | 207,856 after the first pass | run 08 |
+| DRC | none beyond a stock block's | 12 rules in 130 of 650 windows (M4 spacing and bends most, 4,101 at most), all on signal wires; the grid clean | `signoff run`, run 08 |
+| LVS | clean | 2,193 shorts | `signoff run`, run 08 |
+| Static IR drop | at most 2.5% | VDD 2.85% at the warp-state bank, VSS 2.50% | `signoff run`, run 08 |
+| Estimated against extracted capacitance | within 10% on 90% of nets > 20 um, M2 to M7 | 9% to 23% of nets within 10% on each layer | scripts/checks rc_correlation, run 08 |
+| Global-route WNS against sign-off | within 25 ps | -404.9 ps at global route against -525.1 ps, 120.2 ps apart | scripts/checks grt_vs_signoff, run 08 |
+| Scan shift | every chain | 32 chains, 14,690 flops | scripts/checks scan_shift, run 08 final netlist |
+| Control outputs after reset | none unknown | 15 outputs known at every sample in 200 cycles | scripts/checks reset_x, run 08 synthesis |
+| Testbench | every run passes | 11 of 11 | `signoff run`, run 08 |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run`, run 08 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run`, run 08 |
 | Protocol models | no error, no deadlock | pass, seeded faults caught | `make model` |
-| Control outputs after reset | none unknown | 15 outputs known at every sample in 200 cycles | scripts/checks reset_x, synthesis of run 07 |
-| Early sign-off on the placement | lock, placement, exceptions, constrained, sdc | all pass | `signoff run --early`, run 07 |
-| Floorplan and scan targets | every item | 9 of 9 | scripts/check_floorplan.tcl, run 07 |
+| Floorplan and scan targets | every item | 9 of 9 | scripts/check_floorplan.tcl, run 08 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for run 08: Liberty at SS, TT and FF, SPEF at SS and FF, SDC of mode func; no SDC of mode shift | flow/views.tcl, run 08 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL; the items listed in signoff/pending, and four rows (structure, parasitics, corners, power) that passed and were removed from it | `signoff run signoff/sukkur_pre.toml`, run 08 |
 
-Open, in order: the horizontal global-route overflow in the centre (review
-R9, run 07), which keeps the detailed route from converging; the port-register
-clock window at SS (R10, 4 ps over); the [[allow]] entries for the constant
-outputs and reserved inputs; then a detailed route, ECO and a whole sign-off
-run with parasitics in both modes, with the IR drop (R14), the hand-off
-views and the own checks that need routed nets (RC correlation, global-route
-against sign-off slack, clock-pin slew on extracted nets). CI takes about 50 minutes (21 of them global
-placement), over its 20-minute aim.
+Open, in order: the centre's routing (review R9). The run 08 record traces
+what is left to the strip at x = 140 to 180 um, where the west staging bank
+stands over the inner west record bank, and to the logic that placement put
+west of the staging row. Then the ECO stage and a converged detailed route,
+which the slack, DRC, LVS, slew and correlation figures above wait on; the
+port-register clock window (R10); the IR drop on VDD; and the RC
+correlation fed back into the set-up. Since run 08 the flow has two changes
+that run 08 did not use: clock-gate clones by strips of x, and the grid's
+bounded via stacks, which run 08 got on its global-route database. CI
+takes about 50 minutes (21 of them global placement), over its 20-minute
+aim.
 
 ## Repository
 
