@@ -159,7 +159,8 @@ checks-selftest:
 	        --estimated $(SELFTEST_OUT)/rc_case/estimated_$$estimate.spef --lengths $(SELFTEST_OUT)/rc_case/$$lengths.tsv; \
 	done; \
 	for case in grt_case:grt_case_gap:fail:"gap -40.0 ps" grt_case_garbled:grt_case_close:fail:"cannot read" \
-	            grt_case:grt_case_close:pass:"gap -7.0 ps"; do \
+	            grt_case:grt_case_close:pass:"gap -7.0 ps" grt_case_flow:grt_case_close:pass:"gap -7.0 ps" \
+	            grt_case_flow:grt_case_gap:fail:"gap -40.0 ps"; do \
 	    report=$${case%%:*}; rest=$${case#*:}; signoff=$${rest%%:*}; rest=$${rest#*:}; \
 	    run grt_vs_signoff-$$report-$$signoff $${rest%%:*} "$${rest#*:}" $(SELFTEST_OUT)/$${report}_$${signoff}.log \
 	        $(PYTHON) $(CHECKS_BIN)/grt_vs_signoff.py --report $(CHECKS_CASES)/$$report.rpt \

@@ -201,3 +201,40 @@ run 07 are gone with the bounded stacks. The VDD drop peaks at the
 warp-state bank in the north-east corner. No drop was computed on run 07,
 so how much of it the bounded stacks (24 cuts in place of 61) add is not
 known.
+
+The verdict was SIGNOFF FAIL with 14 checks passed. structure, parasitics,
+corners, power and record failed only on their pending rows, which nothing
+fails under any more, and the rows were removed. clocks, sdc, constrained
+and exceptions stayed open, because their timing audit at SS had not
+finished after 60 minutes on this route. The run wrote runs/signoff.csv
+(power 120.9 mW, wire length 1,865,150 um, cell area 11,863.5 um2).
+
+Own checks
+==========
+
+The project's own checks ran on the same layout, by their scripts in
+scripts/checks.
+
+==================  ======  ================================================
+Check               Result  Figure
+==================  ======  ================================================
+scan_shift          pass    32 chains, 14,690 flops, longest 463
+reset_x             pass    15 control outputs known after reset
+utilization_slvt    fail    start 47.79% (47% within 0.5 point), final
+                            52.72%, SLVT 1.40% of 79,933 instances
+clock_slew          fail    1,930 pins over 80 ps in six mode-corner runs,
+                            worst 416.3 ps at FF
+rc_correlation      fail    9% to 23% of nets within 10% on M2 to M7
+grt_vs_signoff      fail    -404.9 ps at global route, -525.1 ps at
+                            sign-off, 120.2 ps apart
+==================  ======  ================================================
+
+grt_vs_signoff could not read the flow's report at first, since route.tcl
+writes one labelled line a corner and the script read only bare corner
+lines. The script now reads both, with a flow-format case that passes and
+one that fails in its self-test. The hand-off views were built from the
+final database by flow/views.tcl, one session a corner: LEF, netlist,
+Liberty at SS, TT and FF, SPEF at SS and FF and the SDC of mode func.
+
+Not run: the ECO stage, a second detailed-route pass, the RC correction of
+the set-up, and the flow's own order (grid before placement) for run 08.

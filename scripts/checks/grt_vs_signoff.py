@@ -16,23 +16,29 @@ NUMBER = r"(-?[0-9]+(?:\.[0-9]*)?(?:[eE][-+]?[0-9]+)?)"
 
 
 def read_report(path):
-    # Blocks of corner lines, each closed by setup_tns. The flow writes one block after
-    # the first global route and one after repair, times in ps.
+    # Blocks of corner lines, times in ps. The flow writes one labelled line a corner
+    # ("after global route slow setup_wns .. hold_wns .. setup_tns ..") and a note when
+    # it skips repair; older reports hold bare corner lines, each block closed by setup_tns.
     blocks = []
     current = {}
+    labelled = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         text = line.strip()
-        if not text:
+        if not text or re.fullmatch(r"repair skipped: .*", text):
             continue
+        full = re.fullmatch(rf"(.+?)\s+(\S+)\s+setup_wns\s+{NUMBER}\s+hold_wns\s+{NUMBER}\s+setup_tns\s+{NUMBER}", text)
         corner = re.fullmatch(rf"(\S+)\s+setup_wns\s+{NUMBER}\s+hold_wns\s+{NUMBER}", text)
         total = re.fullmatch(rf"setup_tns\s+{NUMBER}", text)
-        if corner:
+        if full:
+            labelled.setdefault(full.group(1), {})[full.group(2)] = float(full.group(3))
+        elif corner:
             current[corner.group(1)] = float(corner.group(2))
         elif total and current:
             blocks.append(current)
             current = {}
         else:
             fail(CHECK, f"{path}:{number}: cannot read '{text}'")
+    blocks.extend(labelled.values())
     if current or not blocks:
         fail(CHECK, f"{path}: no complete block of corner lines and setup_tns")
     return blocks

@@ -55,7 +55,7 @@ is taken on a route with shorts.
 | Protocol models | no error, no deadlock | pass, seeded faults caught | `make model` |
 | Floorplan and scan targets | every item | 9 of 9 | scripts/check_floorplan.tcl, run 08 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for run 08: Liberty at SS, TT and FF, SPEF at SS and FF, SDC of mode func; no SDC of mode shift | flow/views.tcl, run 08 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL; the items listed in signoff/pending, and four rows (structure, parasitics, corners, power) that passed and were removed from it | `signoff run signoff/sukkur_pre.toml`, run 08 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 14 checks pass; structure, parasitics, corners, power and record passed but for their pending rows, now removed; routing, ir, drc, lvs, slack, electrical open; clocks, sdc, constrained and exceptions open, their timing audit not finished within 60 minutes on the route with shorts; power 120.9 mW | `signoff run signoff/sukkur_pre.toml`, run 08 |
 
 Open, in order: the centre's routing (review R9). The run 08 record traces
 what is left to the strip at x = 140 to 180 um, where the west staging bank
