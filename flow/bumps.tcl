@@ -54,8 +54,9 @@ proc m9_straps {net_name} {
 # ----------------------------------------------------------------------------
 # Feed points
 # ----------------------------------------------------------------------------
-# A pad is modelled by points at a 4 um step along the centre line of every
-# M9 strap of its net under the pad's 16 um square.
+# A pad stands over each bundle of M9 straps of its net, centred on the
+# bundle, and is modelled by points at a 4 um step along the centre line of
+# every strap of the bundle under the pad's 16 um square.
 # The sign-off configuration includes the file. It is committed, and a
 # rebuild on the frozen outline writes it unchanged.
 set out_file [expr {[info exists ::env(BUMP_OUT)] ? $::env(BUMP_OUT) : "signoff/sukkur_pre.power.toml"}]
@@ -68,16 +69,33 @@ set summary {}
 foreach net {VDD VSS} {
     set points {}
     set bumps  0
+    set bundles {}
+    set bundle  {}
+    foreach strap [m9_straps $net] {
+        set centre_x [expr {([lindex $strap 0] + [lindex $strap 1]) / 2.0}]
+        if {[llength $bundle] && $centre_x - [lindex $bundle 0 0] > $pad_size} {
+            lappend bundles $bundle
+            set bundle {}
+        }
+        lappend bundle [list $centre_x {*}[lrange $strap 2 3]]
+    }
+    lappend bundles $bundle
     foreach row_y $rows {
-        foreach strap [m9_straps $net] {
-            lassign $strap x0 x1 y0 y1
-            set centre_x [expr {($x0 + $x1) / 2.0}]
-            if {$row_y - $half < $y0 || $row_y + $half > $y1} {
-                continue
+        foreach bundle $bundles {
+            set pad_x [expr {([lindex $bundle 0 0] + [lindex $bundle end 0]) / 2.0}]
+            set pad_points {}
+            foreach strap $bundle {
+                lassign $strap centre_x y0 y1
+                if {abs($centre_x - $pad_x) > $half || $row_y - $half < $y0 || $row_y + $half > $y1} {
+                    continue
+                }
+                for {set offset [expr {-$half}]} {$offset <= $half + 1e-6} {set offset [expr {$offset + $point_step}]} {
+                    lappend pad_points [format {["M9", %.3f, %.3f]} $centre_x [expr {$row_y + $offset}]]
+                }
             }
-            incr bumps
-            for {set offset [expr {-$half}]} {$offset <= $half + 1e-6} {set offset [expr {$offset + $point_step}]} {
-                lappend points [format {["M9", %.3f, %.3f]} $centre_x [expr {$row_y + $offset}]]
+            if {[llength $pad_points]} {
+                incr bumps
+                lappend points {*}$pad_points
             }
         }
     }

@@ -23,12 +23,17 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_p
 
 # M6 and M8 both run east to west, so each M8 strap lies in the gap between
 # two M6 pairs and joins the M5 straps that cross it by V5 to V7 stacks. M7
-# carries no power strap. M9 lies under the bump columns.
+# carries no power strap. M9 lies under the bump columns, three straps under
+# each pad, since no M9 strap may be wider than 2 um and one 1.6 um strap a
+# column dropped 2.85% of VDD on run 08. pdngen leaves out straps set 3 um
+# apart, so they stand 6 um apart.
 foreach net {VDD VSS} {
     add_pdn_stripe -grid core -layer M8 -nets $net -width $m8_width -pitch $m8_pitch \
         -offset [dict get $m8_offset $net]
-    add_pdn_stripe -grid core -layer M9 -nets $net -width $m9_width -pitch $m9_pitch \
-        -offset [dict get $m9_offset $net]
+    foreach shift $m9_bundle {
+        add_pdn_stripe -grid core -layer M9 -nets $net -width $m9_width -pitch $m9_pitch \
+            -offset [expr {[dict get $m9_offset $net] + $shift}]
+    }
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -57,6 +62,53 @@ define_pdn_grid -name macros -macro -cells [lsort -unique $macro_cells] -voltage
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# M6 straps cut over the staging and record banks
+# ----------------------------------------------------------------------------
+# M6 is the only horizontal signal layer over a bank, and its straps took
+# 14% of the M6 tracks where a staging bank stands over a record bank, the
+# narrowest cross-section of the core (run 08's global route). The grid is
+# laid again with an M6 obstruction over each strap's width across these
+# banks, and the obstructions are removed after it. The M5 to M8 stacks over
+# the banks stay, since the obstructions miss their M6 pads.
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set strap_min [expr {100 * [$block getDbUnitsPerMicron]}]
+set straps {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M6" && [$box getDX] > $strap_min} {
+                lappend straps [list [$box yMin] [$box yMax]]
+            }
+        }
+    }
+}
+
+pdngen -ripup
+set m6   [$tech findLayer M6]
+set keep [expr {[$tech getManufacturingGrid] * 10}]
+set obstructions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni [list $staging_master $record_master]} {
+        continue
+    }
+    set bank [$inst getBBox]
+    foreach strap $straps {
+        lassign $strap y0 y1
+        if {$y1 < [$bank yMin] || $y0 > [$bank yMax]} {
+            continue
+        }
+        lappend obstructions [odb::dbObstruction_create $block $m6 [$bank xMin] [expr {$y0 - $keep}] \
+                                  [$bank xMax] [expr {$y1 + $keep}]]
+    }
+}
+pdngen
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
+puts "pdn: M6 straps cut over [llength $obstructions] bank crossings"
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -68,9 +68,10 @@ set m6_offset          0.513
 set m8_width           1.600
 set m8_pitch           10.800
 set m8_offset          {VDD 2.749 VSS 8.149}
-set m9_width           1.600
+set m9_width           1.800
 set m9_pitch           50.000
 set m9_offset          {VDD 11.700 VSS 36.700}
+set m9_bundle          {-6.0 0.0 6.0}
 set stack_cut_pitch    0.078
 set v8_cut_pitch       0.114
 
