@@ -25,11 +25,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------------
 # scan_en selects the scan path of every flop and opens every clock gate, so
-# each mode holds it at one value: 0 in func, 1 in shift.
+# each mode holds it at one value: 0 in func, 1 in shift. The layout flow
+# leaves it free, so that repair buffers its net, which buffer_ports and
+# repair_design skip under case analysis (run 08 left 14,741 pins on one
+# unbuffered net), and mends hold on the shift paths as well.
 if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
-} else {
+} elseif {$sdc_mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
+} elseif {$sdc_mode ne "flow"} {
+    error "sdc: unknown mode $sdc_mode"
 }
 
 # ----------------------------------------------------------------------------

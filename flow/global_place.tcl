@@ -3,6 +3,9 @@
 # ----------------------------------------------------------------------------
 source flow/common.tcl
 source flow/scan.tcl
+
+# Nets are weighted by the paths of the functional mode.
+set sdc_file $func_sdc_file
 load_stage 2_pdn.odb
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer

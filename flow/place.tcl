@@ -33,9 +33,6 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Buffers, ties and repairs added since the grid need their supply pins.
-global_connect
-
 # Supplies of the buffers and ties added since the grid was built
 global_connect
 

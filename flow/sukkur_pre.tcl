@@ -99,7 +99,11 @@ set route_adjustment   {M2 0.15 M3 0.10 M4 0.10 M5 0.05 M6 0.05 M7 0.05}
 # passes took the overflow from 53,551 after two to 24,219.
 set grt_iterations     8
 set drt_iterations     8
-set sdc_file           constraints/sukkur_pre_func.sdc
+
+# Global placement reads the functional mode. Repair from detailed placement
+# on reads the flow's own constraints, with scan_en free.
+set func_sdc_file      constraints/sukkur_pre_func.sdc
+set sdc_file           constraints/sukkur_pre_flow.sdc
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -12,7 +12,7 @@ set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/fl
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/views"}]
 set step     [expr {[info exists ::env(VIEW_STEP)] ? $::env(VIEW_STEP) : ""}]
 set corners  {slow ss typical tt fast ff}
-set modes    [dict create func $sdc_file shift constraints/sukkur_pre_shift.sdc]
+set modes    [dict create func $func_sdc_file shift constraints/sukkur_pre_shift.sdc]
 if {![dict exists $corners $step] && ![dict exists $modes $step] && $step ne "abstract"} {
     error "views: VIEW_STEP must be one of [dict keys $corners] abstract [dict keys $modes], not '$step'"
 }
@@ -70,7 +70,7 @@ rename set_driving_cell set_driving_cell_in_sdc
 proc set_driving_cell {args} {
     incr ::dropped
 }
-read_sdc $sdc_file
+read_sdc $func_sdc_file
 rename set_driving_cell {}
 rename set_driving_cell_in_sdc set_driving_cell
 puts "views: $dropped set_driving_cell commands left out of the timing model"
