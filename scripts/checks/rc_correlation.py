@@ -14,6 +14,7 @@ from netlist import fail
 CHECK = "rc_correlation"
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 UNITS = {"FF": 1.0, "PF": 1000.0, "NF": 1e6}
+FIT_PASSES = 300
 
 
 def read_spef(path):
@@ -61,9 +62,84 @@ def read_lengths(path):
     return lengths
 
 
-def correct_table(path, factors, weights, source):
-    # The set-up's RC table with the capacitance of each fitted layer scaled. The signal
-    # wire takes the length-weighted mean of the layers, a wire named after a layer that
+def read_table(path):
+    text = Path(path).read_text()
+    match = re.search(r"^set rc_layers \{\n(.*?)^\}", text, flags=re.S | re.M)
+    if not match:
+        fail(CHECK, f"{path}: no table rc_layers")
+    layers = {}
+    for line in match.group(1).splitlines():
+        words = line.split()
+        if len(words) != 4:
+            fail(CHECK, f"{path}: cannot read '{line.strip()}' in rc_layers")
+        layers[words[0]] = None if words[2] == "-" else float(words[2])
+    return layers
+
+
+def solve(matrix, vector):
+    # Gaussian elimination with partial pivoting, None when singular.
+    size = len(vector)
+    rows = [list(matrix[index]) + [vector[index]] for index in range(size)]
+    for column in range(size):
+        pivot = max(range(column, size), key=lambda index: abs(rows[index][column]))
+        if abs(rows[pivot][column]) < 1e-12 * max(1.0, abs(matrix[column][column])):
+            return None
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        for index in range(column + 1, size):
+            ratio = rows[index][column] / rows[column][column]
+            rows[index] = [value - ratio * lead for value, lead in zip(rows[index], rows[column])]
+    result = [0.0] * size
+    for index in reversed(range(size)):
+        rest = sum(rows[index][column] * result[column] for column in range(index + 1, size))
+        result[index] = (rows[index][size] - rest) / rows[index][index]
+    return result
+
+
+def fit_capacitance(entries, lengths, table, fitted_layers):
+    # Capacitance per um on the routed wire, fitted to the least absolute relative error
+    # by reweighted least squares. A plain least-squares fit is pulled low by the few nets
+    # far off, while the check's window needs the errors centred on zero.
+    rows = []
+    for name, _, _, extract, _ in entries:
+        known = 0.0
+        for layer, length in lengths[name].items():
+            if layer in fitted_layers:
+                continue
+            if table.get(layer) is None:
+                fail(CHECK, f"net {name} has {length:.1f} um on {layer}, which has no capacitance in the table")
+            known += table[layer] * length
+        rows.append(([lengths[name].get(layer, 0.0) / extract for layer in fitted_layers], 1.0 - known / extract))
+
+    size = len(fitted_layers)
+    weights = [1.0] * len(rows)
+    values = None
+    for _ in range(FIT_PASSES):
+        matrix = [[0.0] * size for _ in range(size)]
+        vector = [0.0] * size
+        for (row, target), weight in zip(rows, weights):
+            for first in range(size):
+                scaled = weight * row[first]
+                vector[first] += scaled * target
+                matrix_row = matrix[first]
+                for second in range(first, size):
+                    matrix_row[second] += scaled * row[second]
+        for first in range(size):
+            for second in range(first):
+                matrix[first][second] = matrix[second][first]
+        previous = values
+        values = solve(matrix, vector)
+        if values is None:
+            fail(CHECK, "the capacitance fit is singular (" + ", ".join(fitted_layers) + ")")
+        if previous and max(abs(new / old - 1) for new, old in zip(values, previous)) < 1e-6:
+            return dict(zip(fitted_layers, values))
+        weights = [1.0 / max(abs(sum(length * value for length, value in zip(row, values)) - target), 1e-3)
+                   for row, target in rows]
+    fail(CHECK, f"the capacitance fit did not settle in {FIT_PASSES} passes")
+
+
+def correct_table(path, fitted, weights, source):
+    # The set-up's RC table with the fitted capacitance. The signal wire takes the
+    # length-weighted mean of the fitted layers, a wire named after a layer that
     # layer's value.
     text = Path(path).read_text()
     blocks = {}
@@ -78,10 +154,9 @@ def correct_table(path, factors, weights, source):
         if len(words) != 4:
             fail(CHECK, f"{path}: cannot read '{line.strip()}' in rc_layers")
         layers[words[0]] = words
-    for layer in factors:
+    for layer in fitted:
         if layer not in layers or layers[layer][2] == "-":
             fail(CHECK, f"{path} gives no capacitance for {layer}")
-    fitted = {layer: float(layers[layer][2]) * factor for layer, factor in factors.items()}
 
     def row(words, width):
         return f"    {words[0]:<{width}}{words[1]:<13}{words[2]:<13}{words[3]}"
@@ -183,19 +258,43 @@ def main():
 
     # proposed capacitance for the set-up
     if args.correct:
-        factors = {}
+        table = read_table(args.rc)
+        fitted_layers = []
         for layer in LAYERS:
-            entries = nets[layer]
-            if len(entries) >= args.min_nets:
-                factors[layer] = sum(entry[3] for entry in entries) / sum(entry[2] for entry in entries)
+            if len(nets[layer]) >= args.min_nets:
+                fitted_layers.append(layer)
             else:
-                print(f"{CHECK}: {layer} keeps its capacitance, {len(entries)} nets are too few to fit")
-        if not factors:
+                print(f"{CHECK}: {layer} keeps its capacitance, {len(nets[layer])} nets are too few to fit")
+        if not fitted_layers:
             fail(CHECK, "no layer has enough nets to fit")
-        weights = {layer: sum(layers.get(layer, 0.0) for layers in lengths.values()) for layer in factors}
-        Path(args.correct).write_text(correct_table(args.rc, factors, weights, args.source))
+        for layer in fitted_layers:
+            if table.get(layer) is None:
+                fail(CHECK, f"{args.rc} gives no capacitance for {layer}")
+        entries = [entry for layer in LAYERS for entry in nets[layer]]
+        fitted = fit_capacitance(entries, lengths, table, fitted_layers)
+
+        # The fitted values on the route's own wire bound what the table alone can reach.
+        # A value beyond half or twice the table's points to a broken input, not a fit.
+        print(f"{CHECK}: fit   table_ff_um  fitted_ff_um  factor  within_on_routed_wire")
+        merged = {**table, **fitted}
+        insane = []
+        for layer in fitted_layers:
+            value = fitted[layer]
+            within = 0
+            for name, _, _, extract, _ in nets[layer]:
+                model = sum(merged[other] * length for other, length in lengths[name].items())
+                within += abs(model / extract - 1) <= args.tolerance / 100
+            factor = value / table[layer]
+            print(f"{CHECK}: {layer:5} {table[layer]:.5f}      {value:.5f}       {factor:5.3f}   "
+                  f"{100 * within / len(nets[layer]):5.1f}%")
+            if not 0.5 <= factor <= 2.0:
+                insane.append(f"{layer} {value:.5f} fF/um is x{factor:.3f} of the table's")
+        if insane:
+            fail(CHECK, "fitted capacitance outside half to twice the table's, no table written: " + ", ".join(insane))
+        weights = {layer: sum(layers.get(layer, 0.0) for layers in lengths.values()) for layer in fitted}
+        Path(args.correct).write_text(correct_table(args.rc, fitted, weights, args.source))
         print(f"{CHECK}: proposed table written to {args.correct}: " +
-              ", ".join(f"{layer} x{factor:.3f}" for layer, factor in factors.items()))
+              ", ".join(f"{layer} {value:.5f}" for layer, value in fitted.items()))
 
     summary = ", ".join(judged) if judged else "no layer judged"
     if problems:
