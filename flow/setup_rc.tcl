@@ -11,12 +11,12 @@
 #   layer  resistance   capacitance  source
 set rc_layers {
     M1     7.04175e-02  1.00000e-10  setRC
-    M2     4.62311e-02  1.84542e-01  setRC
-    M3     3.63251e-02  1.53955e-01  setRC
-    M4     2.03083e-02  1.89434e-01  setRC
-    M5     1.93005e-02  1.71593e-01  setRC
-    M6     1.18619e-02  1.76146e-01  setRC
-    M7     1.25311e-02  1.47030e-01  setRC
+    M2     4.62311e-02  2.14650e-01  rcx_run08
+    M3     3.63251e-02  2.00184e-01  rcx_run08
+    M4     2.03083e-02  2.37691e-01  rcx_run08
+    M5     1.93005e-02  2.26049e-01  rcx_run08
+    M6     1.18619e-02  2.28771e-01  rcx_run08
+    M7     1.25311e-02  1.88921e-01  rcx_run08
     M8     8.44656e-03  -            rcx_rules
     M9     8.89465e-03  -            rcx_rules
 }
@@ -37,6 +37,6 @@ set rc_vias {
 # Wires before routing
 #   kind    resistance   capacitance  source
 set rc_wires {
-    signal  3.23151e-02  1.73323e-01  setRC
-    clock   1.93005e-02  1.71593e-01  M5
+    signal  3.23151e-02  2.19829e-01  rcx_run08
+    clock   1.93005e-02  2.26049e-01  M5
 }
