@@ -274,19 +274,24 @@ def main():
         fitted = fit_capacitance(entries, lengths, table, fitted_layers)
 
         # The fitted values on the route's own wire bound what the table alone can reach.
+        # The estimate against the given table on the routed wire shows how far the global
+        # route's wire differs, when the estimate was made with that table.
         # A value beyond half or twice the table's points to a broken input, not a fit.
-        print(f"{CHECK}: fit   table_ff_um  fitted_ff_um  factor  within_on_routed_wire")
+        print(f"{CHECK}: fit   table_ff_um  fitted_ff_um  factor  fitted_within  estimate_within")
         merged = {**table, **fitted}
         insane = []
         for layer in fitted_layers:
             value = fitted[layer]
             within = 0
-            for name, _, _, extract, _ in nets[layer]:
+            agree = 0
+            for name, _, estimate, extract, _ in nets[layer]:
                 model = sum(merged[other] * length for other, length in lengths[name].items())
                 within += abs(model / extract - 1) <= args.tolerance / 100
+                model = sum(table[other] * length for other, length in lengths[name].items())
+                agree += abs(estimate / model - 1) <= args.tolerance / 100
             factor = value / table[layer]
             print(f"{CHECK}: {layer:5} {table[layer]:.5f}      {value:.5f}       {factor:5.3f}   "
-                  f"{100 * within / len(nets[layer]):5.1f}%")
+                  f"{100 * within / len(nets[layer]):5.1f}%         {100 * agree / len(nets[layer]):5.1f}%")
             if not 0.5 <= factor <= 2.0:
                 insane.append(f"{layer} {value:.5f} fF/um is x{factor:.3f} of the table's")
         if insane:
