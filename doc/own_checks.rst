@@ -177,15 +177,75 @@ capacitance, less one. On each of M2 to M7, 90% of the nets must lie within
 third of the 10% margin, is reported as too few to judge and fails. Every
 judged net is written to build/checks/rc/nets.tsv.
 
-``make rc-correction`` scales each layer's capacitance by its extracted over
-estimated total and writes the set-up's RC table, in the layout of
-flow/setup_rc.tcl, to build/checks/rc_correction.tcl. The signal wire takes
-the length-weighted mean of the fitted layers, and a wire row that names a
-layer as its source takes that layer's value. Resistance is not fitted.
+``make rc-correction`` fits the capacitance per um of each layer that has at
+least 30 judged nets and writes the set-up's RC table, in the layout of
+flow/setup_rc.tcl, to build/checks/rc_correction.tcl. The fit takes every
+judged net's extracted total and its routed length on each layer, and
+minimises the sum of absolute relative errors by reweighted least squares.
+This centres each layer's errors on zero, as the 10% window needs, where a
+plain least-squares fit is pulled low by the few nets far off. Wire on the
+other layers keeps the table's value. The global route's wire is not used,
+because its layers differ from the detailed route's. A fitted value outside
+half to twice the table's stops the step without writing a table. The
+signal wire takes the length-weighted mean of the fitted layers, and a wire
+row that names a layer as its source takes that layer's value. Resistance is
+not fitted.
+
+The step prints two shares for each layer. The first is the share of nets
+within 10% when the fitted values are applied to their routed wire, which
+bounds what any per-layer table can reach on that route. The second is the
+share of nets whose estimate lies within 10% of the given table applied to
+their routed wire. It measures how far the global route's wire differs from
+the detailed route's, and holds only when the estimate was made with that
+table.
 
 Coupling capacitance is counted in the extracted total, which the estimate
 has no term for. Nets that span several layers are judged on their main
 layer only.
+
+7.1 Correction from run 08
+--------------------------
+
+The capacitance of flow/setup_rc.tcl was fitted on run 08. The estimate is
+rc_estimate.tcl at TT on run 08's global-route database, with the table
+written as flow/setup.tcl writes it. The reference is sign-off's OpenRCX
+extraction of run 08's final database, and the routed lengths are those of
+rc_lengths.tcl on the same database. The fit raised every layer by 16% to
+32% over the platform's values, and the signal wire from 0.173 to
+0.220 fF/um.
+
+The shares of nets over 20 um within 10%, before and after the fit, are
+listed below with the two shares that the fit prints. The last column
+compares the estimate made with the platform's table to that table.
+
+=====  =====  ========  ========  =======  =======  =======  =======  ===========  ==============
+Layer  Nets   C before  C fitted  Within   Median   Within   Median   Fitted on    Estimate
+              (fF/um)   (fF/um)   before   before   after    after    routed wire  on routed wire
+=====  =====  ========  ========  =======  =======  =======  =======  ===========  ==============
+M2     3078   0.18454   0.21465   22.5%    -16.9%   52.3%    +0.0%    56.7%        96.8%
+M3     4007   0.15396   0.20018   9.8%     -22.3%   73.6%    -1.8%    80.4%        98.7%
+M4     5900   0.18943   0.23769   10.4%    -20.9%   77.1%    -0.3%    81.7%        99.8%
+M5     3267   0.17159   0.22605   8.9%     -23.6%   78.6%    -1.1%    80.1%        99.9%
+M6     4816   0.17615   0.22877   11.0%    -24.1%   59.8%    -2.3%    63.2%        98.4%
+M7     777    0.14703   0.18892   10.7%    -23.2%   58.7%    -1.6%    59.8%        99.9%
+=====  =====  ========  ========  =======  =======  =======  =======  ===========  ==============
+
+The platform's values left every layer 17% to 24% low in the median, and the
+fit removes that bias. The check still fails on every layer. On 96.8% to
+99.9% of nets the estimate lies within 10% of the table applied to the detailed
+route's wire, so the global route's wire is not what limits the
+correlation. The limit is the spread of extracted capacitance per um between
+nets. Even the fitted values applied to the routed wire itself bring only
+57% to 82% of nets within 10%.
+
+A one-off comparison by net position on run 08, not part of make, shows
+that the spread follows the wire density along the block. In the centre (x
+from 120 to 280 um, 12,833 nets), where the global route overflows and the
+detailed route left shorts, the corrected estimate is 5.0% low in the median
+and 78% of nets lie within 10%. At the ends (x below 120 um and above 400 um,
+3,418 nets) it is 10% to 16% high, with 34% to 48% within 10%. A per-layer
+value cannot follow that, and the values themselves come from a route with
+shorts, so the table must be fitted again on the first route without them.
 
 8 Global route against sign-off
 ===============================
@@ -221,7 +281,8 @@ utilization_slvt       FAIL      starting utilization 48.51% against 47%, the   
                                  outline sized at 47.00% before the scan swap        floorplan, with the first global
                                  (cells 6,828 to 7,696 um2); SLVT 0.00% of 62,074    placement as final database
                                  instances
-rc_correlation         not run   no routed database yet                              ..
+rc_correlation         FAIL      52% to 79% of nets over 20 um within 10% on M2 to   ``rc_estimate.tcl`` with the table fitted
+                                 M7 (9% to 23% before the fit), see section 7.1      on run 08, against run 08's extraction
 grt_vs_signoff         not run   no global route yet                                 ..
 =====================  ========  ==================================================  ===========================================
 
