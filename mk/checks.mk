@@ -158,6 +158,13 @@ checks-selftest:
 	        $(PYTHON) $(CHECKS_BIN)/rc_correlation.py --extracted $(SELFTEST_OUT)/rc_case/extracted.spef \
 	        --estimated $(SELFTEST_OUT)/rc_case/estimated_$$estimate.spef --lengths $(SELFTEST_OUT)/rc_case/$$lengths.tsv; \
 	done; \
+	for case in rc_table:pass:"proposed table written" rc_table_low_m3:fail:"no table written"; do \
+	    name=$${case%%:*}; rest=$${case#*:}; \
+	    run rc_correction-$$name $${rest%%:*} "$${rest#*:}" $(SELFTEST_OUT)/$$name.log \
+	        $(PYTHON) $(CHECKS_BIN)/rc_correlation.py --extracted $(SELFTEST_OUT)/rc_case/extracted.spef \
+	        --estimated $(SELFTEST_OUT)/rc_case/estimated_good.spef --lengths $(SELFTEST_OUT)/rc_case/lengths.tsv \
+	        --rc $(CHECKS_CASES)/$$name.tcl --correct $(SELFTEST_OUT)/$$name.correct.tcl; \
+	done; \
 	for case in grt_case:grt_case_gap:fail:"gap -40.0 ps" grt_case_garbled:grt_case_close:fail:"cannot read" \
 	            grt_case:grt_case_close:pass:"gap -7.0 ps" grt_case_flow:grt_case_close:pass:"gap -7.0 ps" \
 	            grt_case_flow:grt_case_gap:fail:"gap -40.0 ps"; do \
