@@ -256,31 +256,34 @@ detailed route    5          5          only extraction and the sign-off session
 
 Placement and global-route estimates use the per-layer values of
 flow/setup_rc.tcl, one table that the correlation step against OpenRCX on
-the routed nets rewrites. The first values are the platform's (setRC.tcl for
-M1 to M7 and the vias, the extraction rules for M8 and M9, which the
-platform leaves without resistance). The table gives them.
+the routed nets rewrites. Resistance is the platform's (setRC.tcl for M1 to
+M7 and the vias, the extraction rules for M8 and M9, which the platform
+leaves without resistance). Capacitance on M2 to M7 is fitted to OpenRCX on
+run 08's routed nets, 16% to 32% above the platform's values, which were
+low on every layer. The table gives both.
 
 =======  ================  ===============  ==================================
 Layer    R (ohm/um)        C (fF/um)        Source
 =======  ================  ===============  ==================================
 M1       70.4              0 (1e-10)        setRC.tcl
-M2       46.2              0.185            setRC.tcl
-M3       36.3              0.154            setRC.tcl
-M4       20.3              0.189            setRC.tcl
-M5       19.3              0.172            setRC.tcl
-M6       11.9              0.176            setRC.tcl
-M7       12.5              0.147            setRC.tcl
+M2       46.2              0.215            setRC.tcl, C fitted on run 08
+M3       36.3              0.200            setRC.tcl, C fitted on run 08
+M4       20.3              0.238            setRC.tcl, C fitted on run 08
+M5       19.3              0.226            setRC.tcl, C fitted on run 08
+M6       11.9              0.229            setRC.tcl, C fitted on run 08
+M7       12.5              0.189            setRC.tcl, C fitted on run 08
 M8       8.45              not set          extraction rules
 M9       8.89              not set          extraction rules
-signal   32.3              0.173            setRC.tcl
-clock    19.3              0.172            M5 row
+signal   32.3              0.220            length-weighted mean of M2 to M7
+clock    19.3              0.226            M5 row
 =======  ================  ===============  ==================================
 
 Clock wires are estimated as M5, the middle of the clock layers M4 to M7,
-in place of the platform's 51 ohm/um, which is an M2 figure. These values
-are uncorrelated until the correlation run is recorded, and the
-specification's ±10% target on signal nets longer than 20 um is not yet
-measured.
+in place of the platform's 51 ohm/um, which is an M2 figure. Clock nets
+were not part of the fit. The fit and its limits are described with the
+project's own checks (Sukkur-PRE Own Checks, section 7.1). Run 09 was placed with the
+platform's capacitance and took the fitted values from detailed placement
+on.
 
 7 Synthesis
 ===========
