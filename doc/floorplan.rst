@@ -184,11 +184,12 @@ Layer  Direction    Width     Pitch      Offset          Role
 M1     vertical     0.018     0.54       rails           cell rails
 M2     horizontal   0.018     0.54       rails           cell rails
 M5     vertical     0.120     5.4        0.300           core and macro straps
-M6     horizontal   0.288     5.4        0.513           core straps
+M6     horizontal   0.288     5.4        0.513           core straps, cut over the
+                                                         staging and record banks
 M8     horizontal   1.600     10.8       VDD 2.749,      joins M5 by via stacks
                                          VSS 8.149
-M9     vertical     1.600     50.0       VDD 11.7,       under the bump columns
-                                         VSS 36.7
+M9     vertical     1.800     50.0       VDD 11.7,       three a bump column,
+                                         VSS 36.7        6 um apart
 =====  ===========  ========  =========  ==============  =========================
 
 M6 and M8 both run east to west and cannot meet. Each M8 strap therefore
@@ -212,11 +213,25 @@ or V4 to V8 gained a marker. Only the auxiliary rules V4.M5.AUX.2,
 V5.M6.AUX.2 and V7.M8.AUX.2 keep markers, as many as before or fewer. A stack
 now has 24 cuts in place of 61, so its resistance is about 2.5 times as
 high. The IR drop has not been estimated again since.
-M9 straps of each net lie 50 um apart, VDD and VSS
-alternating every 25 um, under the bump columns of the Sukkur-PRE Block
-Specification, section 6.4. In the run the VDD straps are centred at
-x = 12.78 + 50k um and the VSS straps at x = 37.78 + 50k um (die
-coordinates, k = 0 to 9). The pdn stage and ``make ci-flow`` check each
+M6 is the only horizontal signal layer over a bank, and where a staging
+bank stands over a record bank (x = 140 to 171 um and 323 to 354 um) the
+M6 straps took 14% of the tracks of the narrowest cross-section of the core.
+Run 08's global route overflowed most there. The straps are therefore cut
+over the eight record and four staging banks: pdngen lays the grid once,
+then again with an M6 obstruction over each strap's width across these
+banks, and the obstructions are removed. The M5 to M8 stacks over the banks
+stay, since the obstructions miss their pads, so a bank's straps still reach
+M8 where they cross it. Over the three small banks at the east end the M6
+straps remain.
+
+The M9 bump columns of each net lie 50 um apart, VDD and VSS alternating
+every 25 um, under the bump columns of the Sukkur-PRE Block Specification,
+section 6.4. Each column holds three straps of 1.8 um, 6 um apart, under one
+16 um pad. With one 1.6 um strap a column, run 08 dropped 2.85% of VDD,
+because M9 is resistive and no M9 strap may be wider than 2 um (M9.W.5).
+pdngen leaves out straps set 3 um apart, so five straps a column could not
+be drawn. The column centres are x = 12.78 + 50k um for VDD and
+x = 37.78 + 50k um for VSS (die coordinates, k = 0 to 9). The pdn stage and ``make ci-flow`` check each
 net with check_power_grid.
 
 6 Placement
