@@ -297,46 +297,96 @@ proc net_driver_of {inst} {
     return "NULL"
 }
 
+# Nets of the ungated tree under a clock net
+proc tree_nets {net_name} {
+    set block [ord::get_db_block]
+    set nets  {}
+    set queue [list [$block findNet $net_name]]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_tree_cell [$iterm getInst]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# A macro's buffer hangs on the net that feeds the nearest leaf buffer or
+# clock gate. Hung on register leaves alone (run 09's first tree), the
+# macros took nets up to 112 um away, since the registers beside them are
+# gated, and their clocks came 130 ps late at FF. Hold repair then put four
+# delay cells on each write-data input, and those cost 173 ps of setup at SS.
+# Beside a clock gate the macro is clocked a little ahead of the gated
+# registers that feed it.
 set hookup_report [open $report_dir/cts_macro_clocks.rpt w]
-puts $hookup_report [format "%-40s %-24s %-28s %9s" macro "original net" "leaf buffer" "dist_um"]
+puts $hookup_report [format "%-40s %-24s %-44s %9s" macro "original net" "beside" "dist_um"]
+set candidates [dict create]
+foreach net_name [lsort -unique [lmap entry $macro_clock_pins {lindex $entry 1}]] {
+    set list {}
+    foreach leaf [tree_leaves $net_name] {
+        set driver [net_driver $leaf]
+        if {$driver eq "" || ![is_tree_cell [$driver getInst]]} {
+            continue
+        }
+        set leaf_inst [$driver getInst]
+        foreach input [$leaf_inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend list [list {*}[centre [$leaf_inst getBBox]] [$input getNet] $leaf_inst]
+            }
+        }
+    }
+    foreach net [tree_nets $net_name] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+                lappend list [list {*}[centre [$inst getBBox]] $net $inst]
+            }
+        }
+    }
+    dict set candidates $net_name $list
+}
+
 set index 0
 foreach entry $macro_clock_pins {
     lassign $entry iterm net_name
     lassign [centre [$iterm getBBox]] pin_x pin_y
     set best ""
     set best_distance 1e12
-    foreach leaf [tree_leaves $net_name] {
-        set driver [net_driver $leaf]
-        if {$driver eq "" || ![is_tree_cell [$driver getInst]]} {
-            continue
-        }
-        lassign [centre [[$driver getInst] getBBox]] x y
+    foreach candidate [dict get $candidates $net_name] {
+        lassign $candidate x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
-            set best $driver
+            set best $candidate
             set best_distance $distance
         }
     }
     if {$best eq ""} {
-        error "cts: no leaf buffer under $net_name for [[$iterm getInst] getName]"
+        error "cts: no leaf buffer or clock gate under $net_name for [[$iterm getInst] getName]"
     }
-    set leaf_inst [$best getInst]
-    set parent    ""
-    foreach input [$leaf_inst getITerms] {
-        if {[$input isInputSignal]} {
-            set parent [$input getNet]
-        }
+    lassign $best x y parent beside
+    set buffer_cell [lindex $::setup::clock_buffers end]
+    set driver [net_driver $parent]
+    if {$driver ne "" && [is_tree_cell [$driver getInst]]} {
+        set buffer_cell [[[$driver getInst] getMaster] getName]
     }
     $iterm connect $parent
     set macro_name [[$iterm getInst] getName]
     set pin_name   [[$iterm getMTerm] getName]
     insert_buffer \
-        -buffer_cell [[$leaf_inst getMaster] getName] \
+        -buffer_cell $buffer_cell \
         -load_pins   [get_pins $macro_name/$pin_name] \
         -location    [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
         -buffer_name clkbuf_macro_$index \
         -net_name    clknet_macro_$index
-    puts $hookup_report [format "%-40s %-24s %-28s %9.1f" $macro_name $net_name [$leaf_inst getName] \
+    puts $hookup_report [format "%-40s %-24s %-44s %9.1f" $macro_name $net_name [$beside getName] \
         [expr {double($best_distance) / $dbu}]]
     incr index
 }

@@ -7,6 +7,11 @@ source flow/common.tcl
 source $setup_dir/cells.tcl
 source $setup_dir/margins.tcl
 
+# A trial can bound the router's repair passes further than the settings do.
+if {[info exists ::env(DRT_ITERATIONS)]} {
+    set drt_iterations $::env(DRT_ITERATIONS)
+}
+
 set ::clock_tree_built 1
 load_stage 5_route.odb
 set_propagated_clock [all_clocks]
