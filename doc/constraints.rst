@@ -49,12 +49,21 @@ File                                 Content
 ===================================  ===========================================
 constraints/sukkur_pre_func.sdc      mode func: periods and port budgets
 constraints/sukkur_pre_shift.sdc     mode shift: periods and port budgets
+constraints/sukkur_pre_flow.sdc      layout repair: func periods and budgets,
+                                     scan_en free
 constraints/sukkur_pre_common.sdc    clocks, environment, ports, crossings
 ===================================  ===========================================
 
 scan_en is held by case analysis, at 0 in func and at 1 in shift, because it
 selects the scan path of every flop and opens every clock gate. The reset
 pins are never held, so that each mode times their paths.
+
+The layout flow repairs with a third file, which takes the periods and
+budgets of func and holds nothing. buffer_ports and repair_design skip a net
+under case analysis, and on run 08 scan_en reached its 14,741 pins unbuffered
+from the port, which sign-off read as a 2.2 us slew. Global placement and
+the hand-off views keep the func constraints. Sign-off reads only func and
+shift.
 
 OpenSTA passes no clock edge through an ICG cell whose SE pin is held at 1,
 so the registers behind the 20 clock gates are untimed in mode shift in the

@@ -1,0 +1,149 @@
+.. ----------------------------------------------------------------------------
+.. 09_grid_hookup_route.rst : grid cut over the banks, macro clocks, route
+.. ----------------------------------------------------------------------------
+
+========================================================
+Run 09: M6 Cut over the Banks, Macro Clocks, Second Route
+========================================================
+
+Run 09 took the frozen netlist of run 08 (commit 46b906c) from the
+floorplan through the detailed route with the stage scripts called
+directly, 8 threads each, in the flow of commits 7f34de1 (floorplan to
+placement) and f21277d (clock tree and route). Four causes read off run 08
+were answered before it.
+
+- Run 08's global route overflowed most where a staging bank stands over a
+  record bank (x = 140 to 171 um and 323 to 354 um). Over a bank M6 is the
+  only horizontal signal layer, and its power straps took 14% of its
+  tracks. The straps are now cut over the twelve 64x256 banks, and the M5
+  to M8 stacks over them stay (flow/pdn.tcl, 212 cut crossings).
+- Run 08 dropped 2.85% of VDD. M9 carries the bump current along the short
+  axis, is resistive, and no M9 strap may be wider than 2 um. Each bump
+  column now has three 1.8 um straps, 6 um apart, under one pad.
+- Sign-off read a 2.2 us slew on scan_en, which fed 14,741 pins from its
+  port unbuffered, because buffer_ports and repair_design skip a net under
+  case analysis. The flow now repairs with constraints of its own
+  (constraints/sukkur_pre_flow.sdc) in which scan_en is free. Global
+  placement keeps the functional constraints.
+- The set-up's layer capacitance was 17% to 24% below OpenRCX on run 08's
+  routed nets. The fitted table (commit f1061c3) was copied into the
+  set-up after global placement, so run 09 was placed with the platform's
+  values and repaired with the fitted ones from detailed placement on.
+
+The global placement is the same as run 08's, since the netlist, outline,
+density and placement constraints are unchanged and placement reads no
+layer above M2 (the placer's trace matches run 08's line for line).
+
+Placement
+=========
+
+Two global-route passes on the placed database compare the grids.
+
+==========================================  ============  ============
+Figure                                      Run 08        Run 09
+==========================================  ============  ============
+M6 capacity in the global router            1,256,503     1,352,205
+Overflow, two passes on the placement       32,919        18,059
+  M2, M4, M6                                5,385,        2,834,
+                                            8,859,        5,474,
+                                            18,512        9,643
+Buffers from repair_design at placement     6,994         11,275
+Setup WNS at SS after detailed placement    +30.2 ps      -15.9 ps
+Setup TNS at SS after detailed placement    0             -19.1 ps
+==========================================  ============  ============
+
+The overflow over the west staging bank (x = 140 to 180 um, y above 75 um)
+fell from 2,291 to 1,132 in the sum over the cells of the congestion
+report, but over the inner west record bank below it (y under 50 um) it
+stayed at about 6,000. Repair at placement buffered scan_en and met the
+higher wire capacitance with 4,281 more buffers and 1,003 resized cells.
+
+Clock tree
+==========
+
+The first tree (build folder flow09a) hung each macro's clock buffer on the
+net of the nearest register leaf. The registers beside the banks are gated,
+so the nearest ungated leaf lay up to 112 um away, and a staging bank's
+clock arrived 130 ps after its write-data registers at FF. Hold repair then
+strung up to four HB4xp67 cells on each write-data input. At SS those cost
+173 ps of setup:
+
+::
+
+  hold50384/Y (HB4xp67_ASAP7_75t_R)     166.6
+  hold39864/Y (HB4xp67_ASAP7_75t_R)     182.3
+  hold50385/Y (HB4xp67_ASAP7_75t_R)     214.2
+  ...
+  -173.0   slack (VIOLATED)
+
+The tree stage now hangs each macro beside the nearest leaf buffer or clock
+gate (commit f21277d), so a bank is clocked a little ahead of the gated
+registers that feed it. The run continued from that tree, built again on
+the same placement.
+
+==========================================  ============  ============  ============
+Figure                                      Run 08        Run 09,       Run 09
+                                                          first tree
+==========================================  ============  ============  ============
+clk_cu insertion at SS, min / mean / max    432/479/553   454/534/612   376/536/614
+Port registers from the mean, SS / FF       73.9 / 61.1   73.1 / 72.0   64.0 / 70.7
+Setup WNS at SS after repair                -1.6 ps       -173.0 ps     -96.4 ps
+Setup TNS at SS after repair                -1.6 ps       -4,157.9 ps   -615.8 ps
+Hold WNS at SS / FF after repair            15.4 / 10.3   19.8 / -12.4  15.3 / -11.3
+Hold buffers                                3,066         820           8,323
+Design area after the tree                  32,128 um2    33,112 um2    32,813 um2
+==========================================  ============  ============  ============
+
+The hold buffers of the run's tree drive 3,048 scan inputs, since the
+flow's constraints now time the shift paths, 1,196 D pins, 2,920 other
+cell inputs and the macros' write-data pins. The first tree's hold repair
+stopped early with its margin unmet. The port registers still lie up to
+70.7 ps from the mean, over the 46.9 ps of review R10, and the insertion
+delay is about 130 ps over the plan's 400 ps, with the fitted wire
+capacitance.
+
+Global route
+============
+
+==========================================  ============  ============
+Figure                                      Run 08        Run 09
+==========================================  ============  ============
+Overflow after eight passes                 28,201        15,346
+  M2, M4, M6                                3,986,        2,460,
+                                            8,212,        4,516,
+                                            15,844        8,325
+Wire length                                 2,081,907 um  2,017,684 um
+Setup WNS at SS, global-route parasitics    -404.9 ps     -310.6 ps
+Setup TNS at SS                             -151.2 ns     -187.8 ns
+Hold WNS at SS / FF                         -118.2 /      -67.4 /
+                                            -150.5 ps     -82.8 ps
+==========================================  ============  ============
+
+The overflow fell by 46%, but it still lies in two columns: x = 140 to
+180 um over the full height (about 7,800 in the sum of the report's cells)
+and x = 200 to 240 um (about 6,150). Repair at global route was skipped,
+since 9,777 global cells overflow. The 2,752 failing endpoints at SS are
+mostly 512-bit registers behind a select or an enable of high fanout
+(state_pipe to sb_rd_data, s4_src to mem_req_data, rs_rec_valid to the
+record write data, disp_busy to state_vector), whose buffer trees were
+built on placement estimates and lie on detoured wires at global route.
+
+Density trial
+=============
+
+With the cut grid, a placement at a density of 0.70 was taken through the
+tree (the new macro hook-up) and eight global passes again, in build
+folders of its own (flow09b, flow09d). Legalising the first tree's hold
+buffers moved cells so far that the wire length rose by 25%.
+
+==========================================  ============  ============
+Figure                                      0.60 (run)    0.70 (trial)
+==========================================  ============  ============
+Staging channel fill                        57%, 67%      65%, 75%
+Setup WNS at SS after the tree              -96.4 ps      -161.5 ps
+Port registers from the mean, SS / FF       64.0 / 70.7   51.6 / 48.7
+Overflow after eight passes                 15,346        20,850
+Setup WNS at SS, global-route parasitics    -310.6 ps     -748.7 ps
+==========================================  ============  ============
+
+The target stays at 0.60.
