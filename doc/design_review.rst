@@ -102,7 +102,9 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
        reports; run 07 overflowed by 162,666 between x = 160 and 320 um;
        with the register copies and channel pins of run 08 the overflow
        of two passes on the placement halved, and 28,201 are left after
-       the tree and eight passes, most between x = 140 and 180 um (open)
+       the tree and eight passes, most between x = 140 and 180 um; with
+       the M6 straps cut over the banks (run 09) 15,346 are left, over the
+       inner west record bank and at x = 200 to 240 um (open)
    * - R10
      - A west-fed clock trunk spread port-register arrivals by 200 ps.
      - S
@@ -111,7 +113,9 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
      - Clock trees of runs 05 to 08; in run 07 the port registers lay
        within 50.7 ps (SS) and 41.7 ps (FF) of the mean, in run 08 within
        73.9 and 61.1 ps, and 52.4 and 52.6 ps on run 08's placement with
-       gate clones split by strips of x, against 46.9 ps (open)
+       gate clones split by strips of x, in run 09 (fitted wire
+       capacitance, macros beside the clock gates) 64.0 and 70.7 ps,
+       against 46.9 ps (open)
    * - R11
      - A synchronous reset behind a closed clock gate leaves the state
        random.
@@ -137,7 +141,7 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
      - M
      - Via stacks of eight rows join M5 to M8 in the gap between M6
        pairs, so M7 holds only their pads. Each bump is modelled as its
-       pad area on M9.
+       pad area on M9, over three M9 straps a bump column (run 09).
      - IR-drop run with stated sources (open); DRC of the grid alone with
        the platform deck's M4 to V9 rules, clean on the bounded stacks
    * - R15
