@@ -62,11 +62,16 @@ buffers' flavour (ICGx4_ASAP7_75t_L), because the x1 gate of the RTL gave
 320 ps of slew on its output wire at the slow corner.
 
 The fifteen macros' clock pins are taken off clk_cu before the build and
-hung on the register tree after it. Each macro gets a buffer of its own, of
-the master of the leaf buffer nearest its clock pin and driven from that
-leaf's input net, so that the macro is clocked at the depth of the registers
-around it. Its 25 fF clock pin would otherwise slow that leaf by more than
-its registers' spread.
+hung on the ungated tree after it. Each macro gets a buffer of its own at
+its clock pin, on the net that feeds the leaf buffer or clock gate nearest
+that pin, of the master of that net's driver. A bank beside a clock gate is
+thereby clocked a little ahead of the gated registers that feed it, and at
+the depth of the registers around it elsewhere. Its 25 fF clock pin would
+otherwise slow a leaf by more than its registers' spread. Hung on register
+leaves alone (run 09's first tree), banks took nets up to 112 um away,
+since the registers beside them are gated. Their clocks came 130 ps after
+their write-data registers at FF, and the delay cells of hold repair on the
+write-data inputs cost 173 ps of setup at SS.
 
 2.2 clk_fe
 ----------
