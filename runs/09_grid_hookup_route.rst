@@ -147,3 +147,23 @@ Setup WNS at SS, global-route parasitics    -310.6 ps     -748.7 ps
 ==========================================  ============  ============
 
 The target stays at 0.60.
+
+Grid and IR drop
+================
+
+The grid of run 09 was also laid on run 08's final database in place of its
+own (pdngen -ripup, then the grid commands of flow/pdn.tcl, in a build
+folder of its own), and the bump points were written from it by
+flow/bumps.tcl. `signoff run --only ir` on that database read:
+
+==========================  ============  ==============================
+Figure                      Run 08 grid   Run 09 grid on run 08's layout
+==========================  ============  ==============================
+M9 straps a bump column     1 x 1.6 um    3 x 1.8 um
+Feed points, VDD / VSS      100 / 100     300 / 290
+VDD drop                    2.85%         2.25%
+VSS drop                    2.50%         1.79%
+==========================  ============  ==============================
+
+The east VSS column has two straps, since its third would lie outside the
+core.
