@@ -28,7 +28,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # each mode holds it at one value: 0 in func, 1 in shift. The layout flow
 # leaves it free, so that repair buffers its net, which buffer_ports and
 # repair_design skip under case analysis (run 08 left 14,741 pins on one
-# unbuffered net), and mends hold on the shift paths as well.
+# unbuffered net), and mends hold on the shift paths as well. scan_en gets
+# no budget there, so its own pins are not timed, as in both modes.
 if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$sdc_mode eq "shift"} {

@@ -82,7 +82,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-repair_timing -setup -setup_margin $::setup::margin(drt,setup) -repair_tns 100 -verbose
+# Setup is mended by sizing, threshold swaps and pin swaps alone. The moves
+# that make or remove nets estimate them from the global routes, which on a
+# routed database need not reach every pin. On run 08's route rebuffering
+# stopped the ECO (RSZ-0074, found route to 1 pins, expected 2), and after
+# two clones the slack fell from -498 to -1,027 ps and the session crashed.
+repair_timing -setup -setup_margin $::setup::margin(drt,setup) -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 
 set other_buffers {}
 foreach cell [get_lib_cells */BUF*] {

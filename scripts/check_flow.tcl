@@ -12,7 +12,12 @@ proc verdict {item ok detail} {
     puts [format "check_flow: %-14s %-4s %s" $item [expr {$ok ? "PASS" : "FAIL"}] $detail]
 }
 
+# The functional mode's constraints are judged, as sign-off reads them. The
+# flow's own repair constraints leave scan_en free and without a budget, so
+# the scan-enable pins are endpoints without a clock there, and sign-off
+# holds scan_en constant in both of its modes.
 set odb $::env(CHECK_ODB)
+set sdc_file $func_sdc_file
 if {[info exists ::env(CHECK_SDC)]} {
     set sdc_file $::env(CHECK_SDC)
 }
