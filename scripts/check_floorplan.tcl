@@ -684,7 +684,8 @@ foreach inst [$block getInsts] {
     incr gates
     set net [[$inst findITerm SE] getNet]
     set source ""
-    for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+    # Repair may string the scan-enable net through dozens of repeaters.
+    for {set step 0} {$step < 1000 && $net ne "NULL"} {incr step} {
         set port ""
         foreach bterm [$net getBTerms] {
             set port [$bterm getName]
