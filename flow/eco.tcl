@@ -19,6 +19,7 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 set_dont_use $::setup::dont_use
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set out   $report_dir/eco.rpt
 file delete $out
 
@@ -111,11 +112,13 @@ foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 2
     if {[get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq ""} {
         continue
     }
-    set net [get_nets -of_objects $pin]
+    set net  [get_nets -of_objects $pin]
+    set load [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
     insert_buffer \
         -buffer_cell $hold_buffer \
         -net         [get_full_name $net] \
         -load_pins   $pin \
+        -location    [list [expr {double([$load xMin]) / $dbu}] [expr {double([$load yMin]) / $dbu}]] \
         -buffer_name eco_hold_$patched \
         -net_name    eco_hold_net_$patched
     incr patched
@@ -133,8 +136,11 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Every other cell is locked, so a new cell may have to go a few rows
+# further than the legaliser's default reach. On run 08's route 200 hold
+# buffers found no site within it (DPL-0036).
 set_placement_padding -global -left $place_pad -right $place_pad
-detailed_placement
+detailed_placement -max_displacement {2000 200}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED
