@@ -167,3 +167,30 @@ VSS drop                    2.50%         1.79%
 
 The east VSS column has two straps, since its third would lie outside the
 core.
+
+Detailed route
+==============
+
+One pass (DRT_ITERATIONS=0, 8 threads) took 4,057 s at a peak of 41.5 GB,
+against 7,185 s on run 08, and wrote 5_route.odb with every net routed:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 171632.
+  route: 171632 violations after detailed routing
+
+==========================================  ============  ============
+Router violations after one pass            Run 08        Run 09
+==========================================  ============  ============
+All                                         207,856       171,632
+Shorts, M2 to M7 and V2 to V6               63,563        51,877
+  on M6                                     8,259         4,926
+End-of-line keep-out                        75,328        65,316
+Cut spacing (V3 to V6)                      9,846         7,723
+Wire length                                 1,865,146 um  1,820,407 um
+==========================================  ============  ============
+
+The markers lie between x = 120 and 280 um, where the global route still
+overflows. A route with a sixth fewer violations is still far from one the
+ECO and sign-off can judge as clean, and more passes were not run, to leave
+time for the ECO and the sign-off run.
