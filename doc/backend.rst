@@ -151,12 +151,18 @@ passes of one trial further.
 
 The ECO stage repairs the last violations on the routed database. It reads
 the sign-off parasitics when ECO_SPEF_DIR names their folder, and otherwise
-extracts the routed nets with OpenRCX and the platform's rules. Setup and
-hold are repaired to the detailed-route margins. A hold endpoint that repair
-leaves gets a hold buffer in front of its pin by insert_buffer. Only new and
-resized cells move in legalisation, because every other cell is locked. A
-net whose pins were added, resized or moved loses its detailed wires and is
-routed again from the incremental global route. The stage writes
+extracts the routed nets with OpenRCX and the platform's rules. Setup is
+repaired to the detailed-route margin by sizing, threshold swaps and pin
+swaps only. Rebuffering builds its trees from global routes, which on a
+routed database need not reach every pin, and on run 08's route it stopped
+the stage (RSZ-0074), while two clones made the slack worse by 500 ps and
+crashed the session. Hold is repaired to its margin, and a hold endpoint
+that repair leaves gets a hold buffer at its load by insert_buffer. Only new
+and resized cells move in legalisation, because every other cell is locked,
+and they may move up to 2,000 sites and 200 rows. A net whose pins were
+added, resized or moved loses its detailed wires, and the incremental global
+route routes it again. The detailed router then made a whole pass over the
+design on run 09, as long as the route stage's first pass. The stage writes
 5_3_eco.odb and reports its slack before and after in reports/eco.rpt.
 
 5 Fill and final database
