@@ -56,12 +56,19 @@ proc slack_figures {label} {
     close $channel
 }
 
+# Worst slack over every path group, not that of the first group
 proc worst_slack_at {corner side} {
-    set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] 0]
-    if {$path eq ""} {
-        return 0.0
+    set worst ""
+    foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
     }
-    return [get_property $path slack]
+    if {$worst eq ""} {
+        error "eco: no $side path at $corner"
+    }
+    return $worst
 }
 
 set source [read_parasitics]
