@@ -194,3 +194,40 @@ The markers lie between x = 120 and 280 um, where the global route still
 overflows. A route with a sixth fewer violations is still far from one the
 ECO and sign-off can judge as clean, and more passes were not run, to leave
 time for the ECO and the sign-off run.
+
+ECO
+===
+
+The ECO stage (flow/eco.tcl of commit 87f3d10) ran on 5_route.odb with
+OpenRCX parasitics. On them setup at SS began at -350.0 ps, 39 ps worse
+than at global route.
+
+=========================================  ==============  ==============
+Figure on OpenRCX parasitics               Before repair   After repair
+=========================================  ==============  ==============
+Setup WNS at SS                            -350.0 ps       -176.9 ps
+Setup endpoints missed at SS               3,431           1,140
+Setup TNS at SS (endpoints)                -272.3 ns       -35.1 ns
+Hold WNS (worst corner)                    -69.3 ps        -67.5 ps
+Hold endpoints missed                      2,214           not read
+=========================================  ==============  ==============
+
+Setup repair resized 4,360 cells (2,606 of them to a faster threshold
+flavour) and swapped pins on 319. Hold repair placed 28 buffers and then
+stopped short of its margin, and insert_buffer patched the 200 worst hold
+endpoints left, mostly scan inputs (mem_req_data[59]_reg/SI at -67.5 ps).
+The 4,373 new and resized cells were all legalised with the rest locked,
+and 8,859 nets lost their wires. The incremental global route and the
+detailed router then began a whole pass over the design, and 57 minutes
+into the stage, at a peak of 48.8 GB, the router stopped:
+
+::
+
+  [ERROR DRT-1231] Pin u_streamer.hold_low\[312\]_reg/D does not have access point
+  Error: eco.tcl, 205 DRT-1231
+
+The stage wrote no database. 5_route.odb was copied to 5_3_eco.odb as it
+stood, and finish, the bump points and the GDS followed. The ECO's repair
+is therefore not in the layout of record. Its report line before repair
+gave the slack of the first path group (+13.0 ps, clk_fe) in place of the
+worst, which is fixed in eco.tcl since.
