@@ -231,3 +231,64 @@ stood, and finish, the bump points and the GDS followed. The ECO's repair
 is therefore not in the layout of record. Its report line before repair
 gave the slack of the first path group (+13.0 ps, clk_fe) in place of the
 worst, which is fixed in eco.tcl since.
+
+Sign-off
+========
+
+`signoff run signoff/sukkur_pre.toml --record` was run on this layout, the
+whole run in both modes at every corner, with the parasitics that it
+extracts itself. The table gives its main figures beside run 08's.
+
+==========================================  ==============  ==============
+Check                                       Run 08          Run 09
+==========================================  ==============  ==============
+setup at SS (func)                          -525.1 ps,      -350.0 ps,
+                                            4,307           3,302
+                                            endpoints       endpoints
+hold at SS / FF (func)                      -107.2 /        -32.4 /
+                                            -139.4 ps       -58.7 ps
+slew misses at SS (func)                    22,172          4,483
+capacitance misses at SS (func)             31              10
+lvs                                         2,193 shorts    2,540 shorts
+routing items failed                        42 of 46        41 of 45
+routing marker lines                        107,681         98,700
+drc rules failed, 130 of 650 windows        12              25
+ir, VDD / VSS                               2.85% / 2.50%   2.25% / 1.92%
+==========================================  ==============  ==============
+
+Setup at SS now misses most on the 512-bit selects of the scoreboard read
+register (state_pipe[2] to sb_rd_data) and hold at FF on scan inputs
+(scan_in[2] to mem_req_addr[14]_reg/SI). The scan-enable net is buffered
+since this run, and of its pins only five clock-gate test enables remain
+among the slew misses (the worst 0.53 ns at u_scoreboard.u_state_gate/SE,
+against 2.2 us on run 08). The worst slew, 1.02 ns, is on a logic input in
+the centre. The drop meets 2.5% on both rails with the three M9 straps a
+column, and the ir row of signoff/pending was removed. The drc windows are
+drawn anew for each run, so the rule counts of runs 08 and 09 come from
+different windows. Run 09's markers of the judged rules lie mostly between
+x = 120 and 280 um, in the overflowing centre. Whether the few outside it
+touch the grid was not traced.
+
+Own checks and views
+====================
+
+The project's own checks ran on the same layout, by their scripts in
+scripts/checks, called directly.
+
+==================  ======  ================================================
+Check               Result  Figure
+==================  ======  ================================================
+scan_shift          pass    32 chains, 14,690 flops, longest 463
+reset_x             pass    15 control outputs known after reset
+utilization_slvt    fail    start 47.79% (47% within 0.5 point), final
+                            53.85%, SLVT 2.11% of 81,706 instances
+clock_slew          fail    1,064 pins over 80 ps in six mode-corner runs,
+                            worst 273.5 ps at FF (1,930 and 416.3 ps on
+                            run 08)
+rc_correlation      fail    M2 51%, M3 72%, M4 77%, M5 78%, M6 62%, M7 60%
+                            of nets within 10%
+==================  ======  ================================================
+
+The hand-off views were built from the final database by flow/views.tcl,
+one session a corner: LEF, netlist, Liberty at SS, TT and FF, SPEF at SS
+and FF, and the SDC of both modes, func and shift.

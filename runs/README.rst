@@ -100,8 +100,22 @@ is an estimate, since the macros have only a typical timing view.
      - 28,201
      - 207,856 (router)
      - 32,128 after the tree
+   * - 09
+     - M6 straps cut over the banks, three M9 straps a bump column, flow
+       constraints with scan_en free, fitted capacitance, macro clocks
+       beside the clock gates; whole sign-off run
+     - one detailed-route pass, 171,632 violations; ECO stopped in its
+       router; fill, GDS, sign-off
+     - -15.9 placed, -96.4 clock tree, -310.6 global route, -350.0
+       sign-off
+     - -274.6 sign-off
+     - -58.7 (FF, sign-off)
+     - 15,346
+     - 171,632 (router)
+     - 32,813 after the tree
 
-Run records: `08, register copies and first route <08_copies_pins_route.rst>`_,
+Run records: `09, grid cut over the banks and second route <09_grid_hookup_route.rst>`_,
+`08, register copies and first route <08_copies_pins_route.rst>`_,
 `07, frozen RTL <07_frozen_rtl_placement.rst>`_,
 `06, pins and density trial <06_pins_density_trial.rst>`_,
 `05, clock-tree trials <05_clock_tree_trials.rst>`_,
