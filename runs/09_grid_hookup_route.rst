@@ -237,7 +237,15 @@ Sign-off
 
 `signoff run signoff/sukkur_pre.toml --record` was run on this layout, the
 whole run in both modes at every corner, with the parasitics that it
-extracts itself. The table gives its main figures beside run 08's.
+extracts itself. The verdict was SIGNOFF FAIL with 18 checks passed (14 on run 08): lock,
+design, bench, size, coverage, placement, structure, grid, equiv,
+crossings, mutants, gatesim, power, macros, parasitics, corners, rtl and
+goals. ir failed only on its pending row, which nothing fails under any
+more, and the row was removed. clocks, sdc, constrained and exceptions
+stayed open, because their timing audit at SS had again not finished after
+60 minutes. The run wrote runs/signoff.csv (power 121.8 mW, wire length
+1,820,400 um, cell area 12,548.3 um2). The table gives its main figures
+beside run 08's.
 
 ==========================================  ==============  ==============
 Check                                       Run 08          Run 09
@@ -287,7 +295,12 @@ clock_slew          fail    1,064 pins over 80 ps in six mode-corner runs,
                             run 08)
 rc_correlation      fail    M2 51%, M3 72%, M4 77%, M5 78%, M6 62%, M7 60%
                             of nets within 10%
+grt_vs_signoff      fail    -310.6 ps at global route, -350.0 ps at
+                            sign-off, 39.4 ps apart (120.2 ps on run 08)
 ==================  ======  ================================================
+
+Not run: a second detailed-route pass, an ECO stage that completes, and the
+flow's make targets for this run (every stage was called directly).
 
 The hand-off views were built from the final database by flow/views.tcl,
 one session a corner: LEF, netlist, Liberty at SS, TT and FF, SPEF at SS

@@ -58,7 +58,7 @@ shorts.
 | Protocol models | no error, no deadlock | pass, seeded faults caught | `make model` |
 | Floorplan and scan targets | every item | 9 of 9 | scripts/check_floorplan.tcl, run 08 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for run 09: Liberty at SS, TT and FF, SPEF at SS and FF, SDC of modes func and shift | flow/views.tcl, run 09 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 14 checks pass; structure, parasitics, corners, power and record passed but for their pending rows, now removed; routing, ir, drc, lvs, slack, electrical open; clocks, sdc, constrained and exceptions open, their timing audit not finished within 60 minutes on the route with shorts; power 120.9 mW | `signoff run signoff/sukkur_pre.toml`, run 08 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass (ir, power and grid among them); routing, drc, lvs, slack and electrical open; clocks, sdc, constrained and exceptions open, their timing audit not finished within 60 minutes on the route with shorts; ir failed only on its pending row, now removed; power 121.8 mW | `signoff run signoff/sukkur_pre.toml`, run 09 |
 
 Open, in order: the centre's routing (review R9). With the M6 straps cut
 over the banks, run 09's overflow lies in two columns, x = 140 to 180 um
