@@ -53,10 +53,10 @@ shorts.
 | Scan shift | every chain | 32 chains, 14,690 flops | scripts/checks scan_shift, run 09 final netlist |
 | Control outputs after reset | none unknown | 15 outputs known at every sample in 200 cycles | scripts/checks reset_x, run 09 synthesis |
 | Testbench | every run passes | 11 of 11 | `signoff run`, run 08 |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run`, run 08 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run`, run 08 |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run`, run 09 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run`, run 09 |
 | Protocol models | no error, no deadlock | pass, seeded faults caught | `make model` |
-| Floorplan and scan targets | every item | 9 of 9 | scripts/check_floorplan.tcl, run 08 |
+| Floorplan and scan targets | every item | 9 of 9 | scripts/check_floorplan.tcl, CI clone of commit 3c7276e |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for run 09: Liberty at SS, TT and FF, SPEF at SS and FF, SDC of modes func and shift | flow/views.tcl, run 09 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass (ir, power and grid among them); routing, drc, lvs, slack and electrical open; clocks, sdc, constrained and exceptions open, their timing audit not finished within 60 minutes on the route with shorts; ir failed only on its pending row, now removed; power 121.8 mW | `signoff run signoff/sukkur_pre.toml`, run 09 |
 
