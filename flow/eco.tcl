@@ -204,11 +204,58 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# On a routed block the router can stop with DRT-1231 (a pin without access
+# point) on a net that the ECO did not touch; run 09's ECO stopped so on
+# u_streamer.hold_low[312]_reg/D. The nets of the pins that it names lose
+# their wires too, and the route is run again, at most three times.
+proc pins_without_access {log} {
+    set pins {}
+    set channel [open $log r]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $channel
+    return [lsort -unique $pins]
+}
+
 if {[dict size $touched] > 0} {
-    detailed_route \
-        -droute_end_iter       $drt_iterations \
-        -output_drc            $report_dir/eco_violations.rpt \
-        -verbose               1
+    for {set attempt 1} {1} {incr attempt} {
+        set log $report_dir/eco_route_$attempt.log
+        set code [catch {
+            tee -file $log [list detailed_route \
+                -droute_end_iter $drt_iterations \
+                -output_drc      $report_dir/eco_violations.rpt \
+                -verbose         1]
+        } message]
+        if {!$code} {
+            break
+        }
+        set pins [pins_without_access $log]
+        if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3} {
+            error "eco: detailed route attempt $attempt failed: $message"
+        }
+        set channel [open $out a]
+        foreach pin $pins {
+            set iterm NULL
+            set split [string last / $pin]
+            set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst ne "NULL"} {
+                set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+            }
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                close $channel
+                error "eco: pin $pin of DRT-1231 not found in the database"
+            }
+            set net [$iterm getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts $channel [format "%-24s %s (net %s), attempt %d" "no access point" $pin [$net getName] $attempt]
+        }
+        close $channel
+    }
 }
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
