@@ -157,8 +157,9 @@ set centre_y [expr {($core_y0 + $core_y1) / 2.0}]
 # Staging pairs in the north centre. The left bank of a pair is MY and the
 # right one R0, so both pin faces open on the pair's channel.
 set pair_width    [expr {2 * $bank_width + $staging_channel}]
-set staging_x0    [expr {$centre_x - $pair_width}]
-set staging_x1    [expr {$centre_x + $pair_width}]
+set staging_mid   [expr {$centre_x + $staging_offset}]
+set staging_x0    [expr {$staging_mid - $pair_width}]
+set staging_x1    [expr {$staging_mid + $pair_width}]
 set north_y       [expr {$core_y1 - $bank_height}]
 set macro_places  {}
 foreach {left right} $staging pair {0 1} {
@@ -353,7 +354,7 @@ foreach pair {0 1} {
 
 # Register-file control at the mouth between the pairs, rather than over a
 # channel, so it reaches both pairs.
-spread_pins $rf_control north [expr {$centre_x - 6.0}] [expr {$centre_x + 6.0}] [lreverse $north_layers]
+spread_pins $rf_control north [expr {$staging_mid - 6.0}] [expr {$staging_mid + 6.0}] [lreverse $north_layers]
 
 # Issue-stage port over the east end of the north row.
 spread_pins [port_bits iss_*] north [expr {$staging_x1 + 2.0}] [expr {$core_x1 - 2.0}] $north_layers
@@ -394,6 +395,16 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $unplaced] > 0} {
     error "floorplan: pins outside every edge group: [lrange $unplaced 0 20]"
+}
+
+# ----------------------------------------------------------------------------
+# North keep-out for global placement
+# ----------------------------------------------------------------------------
+if {$north_keepout_x0 >= 0.0} {
+    set keepout [list [expr {$core_x0 + $north_keepout_x0}] $north_y \
+                      [expr {$staging_x0 - $macro_halo}] $core_y1]
+    create_blockage -region $keepout -max_density $north_keepout_density
+    puts "floorplan: north keep-out $keepout at density $north_keepout_density"
 }
 
 # ----------------------------------------------------------------------------

@@ -42,6 +42,39 @@ proc timing_figures {out label} {
     close $channel
 }
 
+# Failing endpoints by register group (bit indices folded), worst first, and
+# the worst setup and hold paths in full.
+proc path_figures {out label} {
+    set channel [open $out a]
+    foreach {corner side} {slow max fast min slow min} {
+        set groups [dict create]
+        set count 0
+        foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max 0] {
+            set key "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+            regsub -all {\[[0-9]+\]} $key {[]} key
+            set slack [get_property $path slack]
+            if {![dict exists $groups $key]} {
+                dict set groups $key [list $slack 0]
+            }
+            lassign [dict get $groups $key] worst number
+            dict set groups $key [list [expr {min($worst, $slack)}] [incr number]]
+            incr count
+        }
+        puts $channel "$label: $count failing $side endpoints at $corner"
+        set rows {}
+        dict for {key value} $groups {
+            lappend rows [list {*}$value $key]
+        }
+        foreach row [lrange [lsort -real -index 0 $rows] 0 24] {
+            puts $channel [format "  %8.1f %6d  %s" {*}$row]
+        }
+    }
+    close $channel
+    report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1 >> $out
+    report_checks -path_delay min -scenes fast -fields {fanout cap slew} -digits 1 >> $out
+}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -77,6 +110,8 @@ if {$step eq "global"} {
     set out $report_dir/grt_timing.rpt
     file delete $out
     timing_figures $out "after global route"
+    file delete $report_dir/grt_paths.rpt
+    path_figures $report_dir/grt_paths.rpt "after global route"
 
     # Repair on an overflowing route reads wires that the detailed router
     # will move, and each incremental round runs the congestion passes again
@@ -135,6 +170,7 @@ if {$step eq "global"} {
 
     estimate_parasitics -global_routing
     timing_figures $out "after repair"
+    path_figures $report_dir/grt_paths.rpt "after repair"
     write_guides $flow_dir/route.guide
     write_db $flow_dir/5_1_grt.odb
     report_design_area

@@ -34,8 +34,30 @@ set staging_banks      4
 # and the hold cells of its macro inputs, about 1,000 um2, at the placement
 # density of 0.60.
 set staging_channel    40.0
+if {[info exists ::env(STAGING_CHANNEL)]} {
+    set staging_channel $::env(STAGING_CHANNEL)
+}
 set record_channel     18.5
 set slot_channel       18.5
+
+# East shift of the staging row from the core centre. Where a staging bank
+# stands over a record bank, only M6 and the strip between them run east to
+# west. STAGING_OFFSET in the environment sets it for a trial.
+set staging_offset     0.0
+if {[info exists ::env(STAGING_OFFSET)]} {
+    set staging_offset $::env(STAGING_OFFSET)
+}
+
+# Global placement keeps the north row west of the staging banks nearly
+# empty from this distance from the west core edge on (a partial blockage
+# at the density below, removed before legalisation), so that cells of the
+# staging datapath do not spill west of the first bank. A negative distance
+# leaves the row free. NORTH_KEEPOUT sets it for a trial.
+set north_keepout_x0      -1.0
+set north_keepout_density 0.05
+if {[info exists ::env(NORTH_KEEPOUT)]} {
+    set north_keepout_x0 $::env(NORTH_KEEPOUT)
+}
 
 # Macro halo, both as the row cut and the power-grid halo.
 set macro_halo         2.0
