@@ -199,7 +199,7 @@ puts $channel [format "%-24s %8d" "hold patches" $patched]
 puts $channel [format "%-24s %8d" "nets rerouted" [dict size $touched]]
 close $channel
 
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed route

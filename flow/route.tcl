@@ -10,7 +10,8 @@ source $setup_dir/margins.tcl
 set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
 
 # A trial can bound the repair passes further than the settings do.
-foreach {name variable} {GRT_ITERATIONS grt_iterations DRT_ITERATIONS drt_iterations} {
+foreach {name variable} {GRT_ITERATIONS grt_iterations DRT_ITERATIONS drt_iterations
+                         GRT_REPAIR_OVERFLOW grt_repair_overflow} {
     if {[info exists ::env($name)]} {
         set $variable $::env($name)
     }
@@ -115,14 +116,15 @@ if {$step eq "global"} {
 
     # Repair on an overflowing route reads wires that the detailed router
     # will move, and each incremental round runs the congestion passes again
-    # (about ten minutes a pass on run 06), so it waits for a clean route.
+    # (about ten minutes a pass on run 06), so it waits for a route with at
+    # most grt_repair_overflow congested global cells.
     set overflowed 0
     if {[file exists $congestion]} {
         set channel [open $congestion]
         set overflowed [regexp -all {violation type} [read $channel]]
         close $channel
     }
-    if {$overflowed > 0} {
+    if {$overflowed > $grt_repair_overflow} {
         puts "route: $overflowed congested global cells left, repair at global route skipped"
         set channel [open $out a]
         puts $channel "repair skipped: $overflowed congested global cells"
@@ -139,13 +141,13 @@ if {$step eq "global"} {
     repair_design
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $congestion
+    global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion -congestion_report_file $congestion
 
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $::setup::margin(grt,setup) -repair_tns 100 -max_passes 1000 -verbose
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $congestion
+    global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion -congestion_report_file $congestion
 
     # Hold repair uses the set-up's hold buffers and delay cells alone.
     estimate_parasitics -global_routing
@@ -162,7 +164,7 @@ if {$step eq "global"} {
     repair_timing -hold -hold_margin $::setup::margin(grt,hold) -max_buffer_percent 20 -verbose
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $congestion
+    global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion -congestion_report_file $congestion
     unset_dont_use $other_buffers
     set_dont_use $::setup::dont_use
 

@@ -120,6 +120,14 @@ set route_adjustment   {M2 0.15 M3 0.10 M4 0.10 M5 0.05 M6 0.05 M7 0.05}
 # ends and leaves the rest to the records. On run 07's tree, ten global
 # passes took the overflow from 53,551 after two to 24,219.
 set grt_iterations     8
+
+# Repair at global route runs when at most this many global cells overflow.
+# Run 10's route after the tree left 662 after eight passes, with setup at
+# SS at -390.6 ps on global-route parasitics, most of it on selects and
+# enables of high fanout whose buffer trees were built on placement
+# estimates; repair on the route's parasitics is worth more there than the
+# detours it may add.
+set grt_repair_overflow 1000
 set drt_iterations     8
 
 # Global placement reads the functional mode. Repair from detailed placement
