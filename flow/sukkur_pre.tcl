@@ -32,8 +32,10 @@ set staging_banks      4
 # Channels between the pin faces of a facing pair. A staging channel holds
 # its pair's 2,048 port, write-data and holding flops, their multiplexers
 # and the hold cells of its macro inputs, about 1,000 um2, at the placement
-# density of 0.60.
-set staging_channel    40.0
+# density of 0.60. At 40 um part of the west pair's datapath was placed west
+# of its first bank and crossed it on M6 (run 10's trials); 50 um leaves the
+# cells room in the channel.
+set staging_channel    50.0
 if {[info exists ::env(STAGING_CHANNEL)]} {
     set staging_channel $::env(STAGING_CHANNEL)
 }
@@ -42,8 +44,13 @@ set slot_channel       18.5
 
 # East shift of the staging row from the core centre. Where a staging bank
 # stands over a record bank, only M6 and the strip between them run east to
-# west. STAGING_OFFSET in the environment sets it for a trial.
-set staging_offset     0.0
+# west. Centred, the west staging bank stood over the inner west record bank
+# (x = 140 to 171 um), and the overflow of runs 07 to 09 lay in that column
+# and the next. Shifted by 41.904 um (776 sites), the west bank starts east
+# of the west record group and the third bank ends west of the east one, so
+# that only the fourth stands over a record bank (run 10's trials).
+# STAGING_OFFSET in the environment sets it for a trial.
+set staging_offset     41.904
 if {[info exists ::env(STAGING_OFFSET)]} {
     set staging_offset $::env(STAGING_OFFSET)
 }
@@ -53,7 +60,7 @@ if {[info exists ::env(STAGING_OFFSET)]} {
 # at the density below, removed before legalisation), so that cells of the
 # staging datapath do not spill west of the first bank. A negative distance
 # leaves the row free. NORTH_KEEPOUT sets it for a trial.
-set north_keepout_x0      -1.0
+set north_keepout_x0      60.0
 set north_keepout_density 0.05
 if {[info exists ::env(NORTH_KEEPOUT)]} {
     set north_keepout_x0 $::env(NORTH_KEEPOUT)
