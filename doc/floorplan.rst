@@ -18,9 +18,11 @@ are at the west end.
 The floorplan is written in flow/floorplan.tcl and flow/pdn.tcl, with its
 sizes in flow/sukkur_pre.tcl. Every macro and pin is found by query (master
 name and hierarchy, port prefix) and every position is computed from the
-core edges. The figures below come from run 07, ``make place`` on the
-netlist of the frozen RTL (commit 4580876: 54,266 cells, 13,666 flops, 15
-macros), with the flow of commit f291211.
+core edges. The outline figures below come from run 07, ``make place`` on
+the netlist of the frozen RTL (commit 4580876: 54,266 cells, 13,666 flops,
+15 macros), with the flow of commit f291211. The macro positions, channels
+and pin spans are those of run 10 (commit 5305e75), which shifted the
+staging row east and widened its channels.
 
 1 Outline
 =========
@@ -67,7 +69,8 @@ The placement rules are these.
 Macro               Orientation          Position
 ==================  ===================  ==========================================
 Staging pair k      MY left, R0 right    north edge, two pairs side by side,
-                                         centred on the core, 40 um channel
+                                         41.904 um east of the core centre,
+                                         50 um channel
 Record pair k       R180 left, MX right  south edge, pairs 0 and 1 from the west
                                          end, pairs 2 and 3 to the east end,
                                          18.5 um channel
@@ -83,10 +86,10 @@ placed the macros as follows (lower-left corner, um).
 =========================================  =======  =========  ========
 Instance                                   Orient   x          y
 =========================================  =======  =========  ========
-u_streamer.g_stage[0].u_bank0.u_macro      MY       140.685    77.376
-u_streamer.g_stage[0].u_bank1.u_macro      R0       213.935    77.376
-u_streamer.g_stage[1].u_bank0.u_macro      MY       247.185    77.376
-u_streamer.g_stage[1].u_bank1.u_macro      R0       320.435    77.376
+u_streamer.g_stage[0].u_bank0.u_macro      MY       172.589    77.376
+u_streamer.g_stage[0].u_bank1.u_macro      R0       255.839    77.376
+u_streamer.g_stage[1].u_bank0.u_macro      MY       289.089    77.376
+u_streamer.g_stage[1].u_bank1.u_macro      R0       372.339    77.376
 u_warp_state.u_bank.u_macro                R0       432.990    102.576
 u_icap.u_slot_low.u_macro                  MY       449.710    82.176
 u_icap.u_slot_high.u_macro                 R0       484.930    82.176
@@ -106,6 +109,23 @@ state, the tag pipeline and the lsu\_ and mem\_ pins. Pairs in a group abut
 back to back, as do the two staging pairs, so that no strip narrower than
 a tapped row is left between macros.
 
+Over a macro only M5 to M7 are free, so M6 is the only horizontal signal
+layer there. Where a staging bank stands over a record bank, the long axis
+is crossed by M6 alone, apart from the 30 um strip between the two rows.
+With the staging row centred (runs 03 to 09), the west staging bank stood
+over the inner west record bank (x = 140 to 171 um), and every global
+route of runs 07 to 09 overflowed most in that column and the one east of
+it. The staging row therefore stands 41.904 um (776 sites) east of the
+core centre, so that its west bank starts east of the west record group
+and its third bank ends west of the east group. Only the fourth bank
+stands over a record bank (x = 375 to 406 um), at the east end, where
+fewer nets cross (run 09's placement: 1,668 nets across x = 340 um against
+2,705 across x = 155 um). It still spans the core centre and stands above the
+mem\_ pins. Run 10's trials (runs/10_staging_shift_route.rst) took the
+overflow of a two-pass global route on the placement from 18,059 at the
+centre to 1,943 at a shift of 48.6 um, and to 555 with the channel and
+keep-out below.
+
 3 Channels and keep-outs
 ========================
 
@@ -124,14 +144,21 @@ rule. A staging channel holds its pair's 512 rf\_ input registers, 512
 write-data flops, 512 holding flops and 512 rf\_ output registers (2,048
 scan flops of 0.36 um2), their multiplexers and the hold cells of the bank
 inputs, about 1,000 um2. At the placement density of 0.60 that takes 33 um
-of rows, so the channel is 40 um wide (Sukkur-PRE Design Review, R8; the
-review's own figure of about 500 um2 left out the port and holding flops).
+of rows, so the channel was 40 um wide in runs 07 to 09 (Sukkur-PRE Design
+Review, R8; the review's own figure of about 500 um2 left out the port and
+holding flops). With the staging row shifted east, the rows west of the
+first staging bank are free, and at 40 um part of the west pair's datapath
+went there: the global route over that bank carried rf\_ port nets and the
+bank's own write and read data across it on M6 (run 10's trials). The
+channels are therefore 50 um wide, and after run 10's placement they are
+55% and 62% full.
 
 =========  ========  ===========  ============  ==================================
 Channel    Width     Row length   Row area      Rule
 =========  ========  ===========  ============  ==================================
-Staging    40.0 um   36.0 um      1,685 um2     R8 cell area at 0.60 density,
-                                                over the 24 um minimum
+Staging    50.0 um   46.0 um      2,151 um2     R8 cell area at 0.60 density,
+                                                over the 24 um minimum, and
+                                                room for the datapath (run 10)
 Record     18.5 um   14.5 um      679 um2       specification minimum 12 um,
                                                 widened for taps
 Slot       18.5 um   14.5 um      609 um2       taps
@@ -142,15 +169,15 @@ Slot       18.5 um   14.5 um      609 um2       taps
 
 Pins are placed on the tracks of the layers below, alternating between the
 two layers of an edge and spread evenly over the span of their group. The
-table gives the groups of the run (spans in um along the edge).
+table gives the groups of run 10 (spans in um along the edge).
 
 ================================  ======  ==========  ===============  ======
 Group                             Edge    Layers      Span             Pins
 ================================  ======  ==========  ===============  ======
-rf\_ data, pair 0                 north   M3, M5, M7  173.9 to 213.9   1,024
-rf\_ data, pair 1                 north   M3, M5, M7  280.4 to 320.4   1,024
-rf\_ enables and addresses        north   M7, M5      241.2 to 253.2   24
-iss\_                             north   M5, M7      355.7 to 491.3   369
+rf\_ data, pair 0                 north   M3, M5, M7  205.8 to 255.8   1,024
+rf\_ data, pair 1                 north   M3, M5, M7  322.3 to 372.3   1,024
+rf\_ enables and addresses        north   M7, M5      283.1 to 295.1   24
+iss\_                             north   M5, M7      407.6 to 491.3   369
 lsu\_                             south   M5, M7      173.1 to 224.4   576
 mem\_                             south   M5, M7      224.4 to 321.3   1,087
 pkt\_                             west    M4, M6      70.6 to 122.2    100
@@ -238,7 +265,15 @@ net with check_power_grid.
 ===========
 
 Global placement is timing-driven, with the functional constraints, at a
-target density of 0.60 and one site of padding on each side of a cell. At
+target density of 0.60 and one site of padding on each side of a cell.
+During global placement the north row from 60 um off the west core edge to
+the first staging bank carries a partial blockage at 5% density, which the
+placement stage removes before legalisation. The packet unit keeps the
+first 60 um beside its pins. Without it, cells of the staging datapath and
+the scoreboard spread into that row and reached their banks and pins over
+the first staging bank on M6; with it, the wire length of a two-pass global
+route on the placement fell from 1,858,782 to 1,779,194 um at a shift of
+48.6 um and the overflow from 1,943 to 1,101 (run 10's trials). At
 0.60 part of the west staging pair's register-file writer is placed west of
 the staging row (run 08), and its nets cross the strip at x = 140 to 171 um
 where the staging and record banks overlap and only 29 um of the height has

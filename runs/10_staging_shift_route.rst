@@ -1,0 +1,157 @@
+.. ----------------------------------------------------------------------------
+.. 10_staging_shift_route.rst : staging row shifted east, channels, keep-out
+.. ----------------------------------------------------------------------------
+
+================================================================
+Run 10: Staging Row Shifted East, Wider Channels, North Keep-out
+================================================================
+
+Run 10 took the frozen netlist of runs 08 and 09 (commit 46b906c) through
+a new floorplan, placement, tree and global route, with the stage scripts
+called directly, 8 threads each, in build folders of their own for the
+trials and in the run's own folder from the tree on. Its floorplan is that
+of commit 5305e75. The cause was read off run 09's placement and global
+route before any trial was made.
+
+Cause
+=====
+
+Run 09's global route after the tree overflowed by 15,346. Summed over the
+global cells of its congestion report by 20 um column
+(scripts/analysis/overflow_columns.py), the horizontal
+overflow lay only in x = 140 to 180 um and x = 200 to 240 um, over the
+full height, and none in the staging channel between them:
+
+::
+
+  x (um)     120   140   160   180   200   220   240   260 ... 480
+  y > 77       0  1675  1403     0  1781  1551   121    19       0
+  47 to 77     2   944   735     0   189   753    79     4       0
+  y < 47      16  1227  2793     0   262  1614   110     2       0
+
+The first column is where the west staging bank (x = 140.7 to 173.9 um)
+stood over the inner west record bank (x = 137.8 to 171.1 um). Over a bank
+only M6 runs east to west, so the long axis there had M6 alone over 92 um
+of the height and M2, M4 and M6 in the 30 um strip between the rows. The
+east counterpart (x = 323 to 354 um) showed no overflow. Counting the nets
+whose pins lie on both sides of a cut (scripts/analysis/nets_across.tcl
+on run 09's placed database) gave these figures:
+
+==========  ======  ======  ======  ======  ======  ======  ======  ======
+Cut, um     100     155     190     225     260     300     340     400
+==========  ======  ======  ======  ======  ======  ======  ======  ======
+Nets        1,304   2,705   3,624   4,156   3,433   2,028   1,668   1,390
+==========  ======  ======  ======  ======  ======  ======  ======  ======
+
+The load across the block peaks west of the centre, and the west end of
+the staging row, where the cross-section is narrowest, carried 2,705 nets
+against 1,668 at the east end. Placement left the rows west of x = 120 um
+and east of x = 380 um almost empty (2% to 27% fill in the north row), so
+the ends add little; the staging row's position decides where the narrow
+cross-sections fall.
+
+Trials
+======
+
+The staging row was shifted east from the core centre by a setting
+(staging_offset, in sites of 0.054 um), each trial from the floorplan to
+a two-pass global route on the placement (flow/congestion.tcl), four to
+five trials side by side.
+
+=================  =======  ========  ==========  ===========  ============
+Trial              Shift    Channel   Keep-out    Setup after  Overflow,
+                   (um)     (um)                  placement    two passes
+=================  =======  ========  ==========  ===========  ============
+run 09             0        40        none        -15.9 ps     18,059
+o16                16.2     40        none        -25.3 ps     10,913
+o32                32.4     40        none        +1.2 ps      5,914
+o37                37.8     40        none        -73.3 ps     4,621
+o43                43.2     40        none        -31.9 ps     3,125
+o48                48.6     40        none        -58.9 ps     1,943
+o54                54.0     40        none        stopped: DPL-0036
+o59                59.4     40        none        -27.7 ps     1,005
+o48k               48.6     40        from 60 um  -56.0 ps     1,101
+o48c50             48.6     50        none        -63.3 ps     965
+o48c50k            48.6     50        from 60 um  -61.8 ps     1,034
+o42c50k (run 10)   41.904   50        from 60 um  -59.4 ps     555
+=================  =======  ========  ==========  ===========  ============
+
+The wire length of the two-pass route fell with the shift (1,899,564 um at
+16.2 um to 1,855,141 um at 59.4 um) and further with the keep-out
+(1,728,286 um for o48c50k, 1,710,967 um for run 10). Trial o54 stopped in
+legalisation on one repair buffer that found no site (DPL-0036, wire49017)
+and was not pursued.
+
+At a shift of 48.6 um the overflow left the west column, and the global
+cells over the first staging bank (x = 189 to 222 um) carried the nets of
+the rf\_ ports and of the bank's own write and read data: 1,782 and 878
+entries for rf_wr_data and rf_rd_data, 1,126 and 854 for the bank's wdata
+and rdata in the sources of o48's congested cells. Part of the west pair's
+datapath had been placed in the north row west of the first bank, which
+the shift had freed. Two changes answer that: the staging channels are
+50 um wide in place of 40, and global placement holds the north row west
+of the staging banks, from 60 um off the west core edge, to 5% density
+(a partial blockage that the placement stage removes before legalisation).
+At 48.6 um the last overflow then lay at x = 320 to 340 um, where the third
+staging bank (to x = 329.0 um) stood 5.7 um over the first east record
+bank. A shift of 41.904 um ends that bank at x = 322.3 um, clear of the
+record bank at 323.3 um, and starts the first bank at x = 172.6 um, clear
+of the west group at 171.1 um; only the fourth staging bank stands over a
+record bank (x = 375.0 to 405.6 um).
+
+Clock tree
+==========
+
+==========================================  ============  ============  ============  ============
+Figure                                      Run 09        o48           o48c50k       Run 10
+==========================================  ============  ============  ============  ============
+clk_cu insertion at SS, min / mean / max    376/536/614   390/539/635   392/539/629   481/548/619
+Port registers from the mean, SS / FF       64.0 / 70.7   96.7 / 85.1   89.8 / 88.8   70.6 / 62.3
+Setup WNS at SS after repair                -96.4 ps      -144.3 ps     -160.1 ps     -125.5 ps
+Setup TNS at SS after repair                -615.8 ps     -271.6 ps     -12,016.0 ps  -2,765.9 ps
+Hold WNS at SS / FF after repair            15.3 / -11.3  16.1 / 9.9    31.7 / 8.2    31.3 / 5.2
+Hold buffers                                8,323         8,385         9,867         4,075
+==========================================  ============  ============  ============  ============
+
+Run 10's tree needed half the hold buffers of run 09 and kept hold met at
+both corners. The port registers still lie up to 70.6 ps from the mean,
+over the 46.9 ps of review R10.
+
+Global route
+============
+
+=========================================  ============  ============  ============  ============
+Figure                                     Run 09        o48           o48c50k       Run 10,
+                                                                                     before repair
+=========================================  ============  ============  ============  ============
+Overflow after eight passes                15,346        3,252         1,755         1,110
+  M2, M4, M6                               2,460,        393,          280,          148,
+                                           4,516,        700,          333,          202,
+                                           8,325         2,053         1,059         660
+Congested global cells                     9,777         2,091         1,125         662
+Wire length                                2,017,684 um  2,036,524 um  1,984,334 um  1,910,073 um
+Setup WNS at SS, global-route parasitics   -310.6 ps     -489.2 ps     -404.3 ps     -390.6 ps
+Setup TNS at SS                            -187.8 ns     -230.2 ns     -447.6 ns     -219.4 ns
+Hold WNS at SS / FF                        -67.4 /       -159.3 /      -178.1 /      -32.2 /
+                                           -82.8 ps      -191.4 ps     -175.2 ps     -61.1 ps
+=========================================  ============  ============  ============  ============
+
+On o48c50k the worst hold path at FF read the tree on global-route
+parasitics in full (a global route of its own with
+report_checks -format full_clock_expanded, not committed): the capture
+register rf_wr_data[237]_reg was clocked at 688.7 ps against 406.6 ps for
+its launch register, through three top-level delay buffers of the tree
+and a cloned clock gate whose input wire alone took 123.0 ps at FF. The
+tree balanced on placement estimates came apart where its upper nets lie
+on detoured global routes. Run 10's tree held together better (hold
+-61.1 ps at FF).
+
+Run 10's failing setup endpoints at SS on the route's parasitics are the
+selects and enables of high fanout named in run 09's record, with
+u_replay.group_pending to copy_bits (-390.6 ps), state_pipe to sb_rd_data
+(-387.3 ps) and rs_rec_valid to the record write data (-363.6 ps) the
+worst (reports/grt_paths.rpt). Their buffer trees were built on placement
+estimates. With 662 congested global cells left, the route stage was set
+to repair at global route when at most 1,000 cells overflow
+(grt_repair_overflow, commit 762e018), in place of skipping repair on any
+overflow.
