@@ -130,11 +130,10 @@ set grt_iterations     8
 
 # Repair at global route runs when at most this many global cells overflow.
 # Run 10's route after the tree left 662 after eight passes, with setup at
-# SS at -390.6 ps on global-route parasitics, most of it on selects and
-# enables of high fanout whose buffer trees were built on placement
-# estimates; repair on the route's parasitics is worth more there than the
-# detours it may add.
-set grt_repair_overflow 1000
+# SS at -390.6 ps on global-route parasitics. Allowed at 1,000, its
+# repair_design had not finished its first reporting step after 32 minutes
+# and was stopped, so repair waits for a route without overflow again.
+set grt_repair_overflow 0
 set drt_iterations     8
 
 # Global placement reads the functional mode. Repair from detailed placement
