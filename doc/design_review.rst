@@ -104,7 +104,10 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
        of two passes on the placement halved, and 28,201 are left after
        the tree and eight passes, most between x = 140 and 180 um; with
        the M6 straps cut over the banks (run 09) 15,346 are left, over the
-       inner west record bank and at x = 200 to 240 um (open)
+       inner west record bank and at x = 200 to 240 um; with the staging
+       row 41.904 um east of the centre, 50 um staging channels and a
+       north keep-out in global placement (run 10) 1,110 are left, most on
+       M6 at x = 240 to 340 um (open)
    * - R10
      - A west-fed clock trunk spread port-register arrivals by 200 ps.
      - S

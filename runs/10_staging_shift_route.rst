@@ -115,7 +115,13 @@ Hold buffers                                8,323         8,385         9,867   
 
 Run 10's tree needed half the hold buffers of run 09 and kept hold met at
 both corners. The port registers still lie up to 70.6 ps from the mean,
-over the 46.9 ps of review R10.
+over the 46.9 ps of review R10, but only 9 of 4,635 clk_cu port registers
+lie outside the window at SS, all of them late: seven mem_req_addr
+registers that placement put at x = 41 to 49 um, 200 um west of their
+pins, at 50.8 to 51.1 ps; the reset synchroniser's first stage
+u_rst_cu_in_cu.u_sync.stage1 at 51.4 ps; and u_icap.cmpl_slot_q[0] at
+70.6 ps, on the tree's latest leaf (arrivals read from the tree stage's
+database with placement parasitics).
 
 Global route
 ============
@@ -155,3 +161,36 @@ estimates. With 662 congested global cells left, the route stage was set
 to repair at global route when at most 1,000 cells overflow
 (grt_repair_overflow, commit 762e018), in place of skipping repair on any
 overflow.
+
+Repair at global route was then tried on run 10's route (build folder
+flow10_grtrepair). Its repair_design had not finished its first reporting
+step after 32 minutes on the route's parasitics and was stopped; the
+setting went back to 0 (commit eeee578), so the run continued from the
+route without repair, as runs 08 and 09 did.
+
+Detailed route
+==============
+
+The detailed route ran from the route without repair, first with three
+passes (DRT_ITERATIONS=2, 8 threads). The first pass took 52 minutes at a
+peak of 38.9 GB:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 108980.
+
+==========================================  ============  ============
+After the first pass                        Run 09        Run 10
+==========================================  ============  ============
+Violations                                  171,632       108,980
+Shorts, M1 to M7 and V2 to V6               51,877        29,266
+End-of-line keep-out                        65,316        42,370
+Wire length                                 1,820,407 um  1,730,930 um
+==========================================  ============  ============
+
+M2 carries the most markers (11,900 shorts and 18,865 end-of-line
+keep-out markers), then M3 and M4.
+
+The second pass had reached 10% after 12 minutes, which put the three
+passes at over four hours, so the run was stopped and the stage called
+again with one pass (DRT_ITERATIONS=0), as on runs 08 and 09.
