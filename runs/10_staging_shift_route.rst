@@ -194,3 +194,72 @@ keep-out markers), then M3 and M4.
 The second pass had reached 10% after 12 minutes, which put the three
 passes at over four hours, so the run was stopped and the stage called
 again with one pass (DRT_ITERATIONS=0), as on runs 08 and 09.
+
+The one-pass route took 3,339 s at a peak of 39.9 GB and wrote 5_route.odb
+with every net routed and the same 108,980 violations. Its violation
+report holds 55,703 markers, of which 28,282 lie between x = 200 and
+280 um and 48,901 between x = 160 and 360 um.
+
+Finish and sign-off
+===================
+
+No ECO was run on run 10: the ECO's own detailed route would have taken
+about as long as the route itself. 5_route.odb was copied to 5_3_eco.odb,
+and fill, the bump points (unchanged from run 09, since the grid does not
+move with the macros), GDS and the views were made from it, with the own
+checks and the whole sign-off run (--record).
+
+==========================================  ============  ============
+Sign-off figure                             Run 09        Run 10
+==========================================  ============  ============
+Setup WNS at SS, func                       -350.0 ps     -384.4 ps
+Endpoints missing setup at SS               3,302         3,299
+Hold WNS at SS / FF                         -32.4 /       -31.9 /
+                                            -58.7 ps      -58.7 ps
+Slew misses at SS                           4,483         3,794
+LVS shorts                                  2,540         3,050
+DRC rules failing in 130 windows            25            23
+Largest DRC rule count                      3,462         2,364
+                                            (M4.S.2)      (M4.AUX.3)
+Static IR drop, VDD / VSS                   2.25% /       2.33% /
+                                            1.92%         1.85%
+==========================================  ============  ============
+
+The worst setup path at SS runs from u_replay.group_pending[0] to
+copy_bits[0][33], a select of high fanout, as at global route; the worst
+hold paths at SS and FF end on a scan input (east_line_q[396]/SI). The
+router's violations fell by a third and its shorts by 44%, but the LVS
+trace found more shorted nets than on run 09, all in the crowded centre.
+
+The timing audit finished this time (in 62 minutes). sdc, constrained and
+exceptions passed every item and failed only on their pending rows, which
+were removed. clocks stays open: the port registers lie up to 104.9 ps
+from the mean clock arrival at SS (u_icap.cmpl_slot_q[0], 612 of 4,635
+over 46.9 ps), 98.3 ps at TT and 94.9 ps at FF, against 70.6 ps and 9
+registers after the tree on placement parasitics; and 61 clock pins miss
+the 60 ps slew limit at TT (134.2 ps at most). The whole run ended SIGNOFF
+FAIL with 19 checks passed (run 09: 18), power 122.8 mW.
+
+Own checks on run 10 (build/checks, called directly):
+
+==================  ======  ==================================================
+Check               Result  Figure
+==================  ======  ==================================================
+scan_shift          PASS    32 chains, 14,690 flops, longest 463
+reset_x             PASS    15 control outputs known at all 466 samples
+utilization_slvt    FAIL    starting 47.79% against 47%; final 53.83%; SLVT
+                            1.85% of 82,277 instances
+clock_slew          FAIL    1,054 pins over 80 ps in six mode-corner runs,
+                            worst 309.0 ps at a macro clock buffer's input
+rc_correlation      FAIL    55% (M7) to 82% (M4) of nets over 20 um within
+                            10%, against 90%
+grt_vs_signoff      PASS    -390.6 ps at global route against -384.4 ps at
+                            sign-off, 6.2 ps apart (run 09: 39.4 ps)
+==================  ======  ==================================================
+
+What run 10 leaves open: the global route's last 1,110 of overflow and
+the M2 crowding of the centre, which leave the detailed route with
+108,980 violations after one pass; repair on global-route parasitics,
+which waits for a route without overflow; the ECO on a routed database;
+and the tree's spread on routed wires at the port registers.
+

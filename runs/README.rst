@@ -113,8 +113,20 @@ is an estimate, since the macros have only a typical timing view.
      - 15,346
      - 171,632 (router)
      - 32,813 after the tree
+   * - 10
+     - Staging row 41.904 um east of the centre, 50 um staging channels,
+       north keep-out in global placement; whole sign-off run
+     - one detailed-route pass, 108,980 violations; fill, GDS, sign-off
+     - -59.4 placed, -125.5 clock tree, -390.6 global route, -384.4
+       sign-off
+     - -245.7 sign-off
+     - -58.7 (FF, sign-off)
+     - 1,110
+     - 108,980 (router)
+     - 32,796 after the tree
 
-Run records: `09, grid cut over the banks and second route <09_grid_hookup_route.rst>`_,
+Run records: `10, staging row shifted east <10_staging_shift_route.rst>`_,
+`09, grid cut over the banks and second route <09_grid_hookup_route.rst>`_,
 `08, register copies and first route <08_copies_pins_route.rst>`_,
 `07, frozen RTL <07_frozen_rtl_placement.rst>`_,
 `06, pins and density trial <06_pins_density_trial.rst>`_,

@@ -9,7 +9,7 @@ replays the captured loads one a cycle and releases issue. The block is one
 flat level, `sukkur_pre`, in ASAP7 at 1.067 GHz (clk_cu, 937.5 ps), with
 about 50,000 standard cells and 15 SRAM macros.
 
-![Run 09 after its first detailed-route pass: M4 (blue), M6 (red) and M7 (green) drawn over the other layers. M4 fills the centre, where the route still overflows; over the banks M6 holds signals only, since its power straps are cut there](runs/09_route_layers.png)
+![Run 10 after its detailed-route pass: M4 (blue), M6 (red) and M7 (green) drawn over the other layers. The staging row stands 41.9 um east of the centre, so that only its east bank stands over a record bank; M4 fills the centre, and over the banks M6 holds signals only](runs/10_route_layers.png)
 
 ## Targets and results
 
@@ -18,61 +18,64 @@ the outline with it (core 492.210 x 123.120 um, die 494.370 x 125.280 um, at
 47% starting utilization). Two RTL changes were made since, each with a
 reason from run 07's global route (Sukkur-PRE Block Specification, section
 6.3), and the netlist now starts at 47.8% in the frozen outline. The layout
-of record is run 09 (runs/09_grid_hookup_route.rst). Its power grid leaves
-M6 to signals over the staging and record banks, and its global route
-overflows by 15,346 after eight passes, against 28,201 on run 08. Its first
-detailed-route pass left 171,632 violations, most of them in the centre.
-The ECO stage repaired setup from -350 to -177 ps on extracted parasitics,
-but its router stopped on a pin without access, so the routed database was
-filled and streamed to GDS as it stood. The whole sign-off run was made on
-it in both modes at every corner with extracted parasitics
+of record is run 10 (runs/10_staging_shift_route.rst). Its staging row
+stands 41.904 um east of the core centre with 50 um channels, so that only
+one staging bank stands over a record bank, and global placement keeps the
+north row west of the staging banks free. Its global route overflows by
+1,110 after eight passes (run 09: 15,346), and its detailed-route pass left
+108,980 violations (run 09: 171,632). No ECO was run on it, and the routed
+database was filled and streamed to GDS as it stood. The whole sign-off run
+was made on it in both modes at every corner with extracted parasitics
 (runs/signoff.csv). Every miss stands in signoff/pending. Timing figures
 through a macro are estimates, because the macros have only a typical
-timing view, and every timing figure of run 09 is taken on a route with
+timing view, and every timing figure of run 10 is taken on a route with
 shorts.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Full save | at most 4,600 cycles | 4,536 (4,540 in the sign-off bench) | bench run workload |
 | Replay rate | one a cycle | 100% with credits back after 10 cycles | bench run replay |
-| Standard cells | about 50,000 | 55,556 instances at synthesis | run 08 and run 09 |
-| Starting utilization | 47% | 47.79% in the frozen outline (missed by 0.79 points), 53.85% final | scripts/checks utilization_slvt, run 09 |
-| Outline | 4:1, fixed at RTL freeze | core 492.210 x 123.120 um, frozen | run 09 |
-| SLVT share | at most 25% of instances | 2.11% of 81,706 instances | scripts/checks utilization_slvt, run 09 |
-| Setup at SS, 5% OCV | none negative at sign-off | -350.0 ps (3,302 endpoints); -15.9 ps placed, -96.4 ps after the tree, -310.6 ps at global route | `signoff run`, run 09 |
-| Hold at SS and FF | no negative slack | -32.4 ps SS (118 endpoints), -58.7 ps FF (1,244 endpoints, scan inputs the worst); +15.3 and -11.3 ps after the tree | `signoff run`, run 09 |
-| Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 64.0 ps SS, 70.7 ps FF after the tree | run 09, clock tree |
-| Clock-pin slew | 80 ps (SDC) | 1,064 pins over in 6 mode-corner runs, worst 273.5 ps | scripts/checks clock_slew, run 09 |
-| Global-route overflow | none | 15,346 after 8 passes (28,201 on run 08) | run 09 |
-| Detailed route | no violation | 171,632 after the first pass (207,856 on run 08) | run 09 |
-| DRC | none beyond a stock block's | 25 rules in 130 of 650 windows (M4 spacing and bends most, 3,462 at most), mostly in the overflowing centre | `signoff run`, run 09 |
-| LVS | clean | 2,540 shorts | `signoff run`, run 09 |
-| Static IR drop | at most 2.5% | VDD 2.25%, VSS 1.92% | `signoff run`, run 09 |
-| Estimated against extracted capacitance | within 10% on 90% of nets > 20 um, M2 to M7 | 51% to 78% of nets within 10% on each layer, with the capacitance fitted to run 08 | scripts/checks rc_correlation, run 09 |
-| Global-route WNS against sign-off | within 25 ps | -310.6 ps at global route against -350.0 ps, 39.4 ps apart (120.2 ps on run 08) | scripts/checks grt_vs_signoff, run 09 |
-| Scan shift | every chain | 32 chains, 14,690 flops | scripts/checks scan_shift, run 09 final netlist |
-| Control outputs after reset | none unknown | 15 outputs known at every sample in 200 cycles | scripts/checks reset_x, run 09 synthesis |
-| Testbench | every run passes | 11 of 11 | `signoff run`, run 08 |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run`, run 09 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run`, run 09 |
+| Standard cells | about 50,000 | 55,556 instances at synthesis | runs 08 to 10 |
+| Starting utilization | 47% | 47.79% in the frozen outline (missed by 0.79 points), 53.83% final | scripts/checks utilization_slvt, run 10 |
+| Outline | 4:1, fixed at RTL freeze | core 492.210 x 123.120 um, frozen | run 10 |
+| SLVT share | at most 25% of instances | 1.85% of 82,277 instances | scripts/checks utilization_slvt, run 10 |
+| Setup at SS, 5% OCV | none negative at sign-off | -384.4 ps (3,299 endpoints); -59.4 ps placed, -125.5 ps after the tree, -390.6 ps at global route | `signoff run`, run 10 |
+| Hold at SS and FF | no negative slack | -31.9 ps SS (9 endpoints), -58.7 ps FF (764 endpoints, scan inputs the worst); +31.3 and +5.2 ps after the tree | `signoff run`, run 10 |
+| Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 104.9 ps SS, 98.3 ps TT, 94.9 ps FF at sign-off (612 of 4,635 over at SS); 70.6 ps SS and 62.3 ps FF after the tree, 9 registers over | `signoff run` and clock tree, run 10 |
+| Clock-pin slew | 80 ps (SDC) | 1,054 pins over in 6 mode-corner runs, worst 309.0 ps | scripts/checks clock_slew, run 10 |
+| Global-route overflow | none | 1,110 after 8 passes (15,346 on run 09) | run 10 |
+| Detailed route | no violation | 108,980 after the first pass (171,632 on run 09) | run 10 |
+| DRC | none beyond a stock block's | 23 rules in 130 of 650 windows (M4 bends and spacing most, 2,364 at most), in the centre | `signoff run`, run 10 |
+| LVS | clean | 3,050 shorts | `signoff run`, run 10 |
+| Static IR drop | at most 2.5% | VDD 2.33%, VSS 1.85% | `signoff run`, run 10 |
+| Estimated against extracted capacitance | within 10% on 90% of nets > 20 um, M2 to M7 | 55% to 82% of nets within 10% on each layer, with the capacitance fitted to run 08 | scripts/checks rc_correlation, run 10 |
+| Global-route WNS against sign-off | within 25 ps | -390.6 ps at global route against -384.4 ps, 6.2 ps apart (39.4 ps on run 09) | scripts/checks grt_vs_signoff, run 10 |
+| Scan shift | every chain | 32 chains, 14,690 flops | scripts/checks scan_shift, run 10 final netlist |
+| Control outputs after reset | none unknown | 15 outputs known at every sample in 200 cycles | scripts/checks reset_x, run 10 synthesis |
+| Testbench | every run passes | 15 of 15 items | `signoff run`, run 10 |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run`, run 10 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run`, run 10 |
 | Protocol models | no error, no deadlock | pass, seeded faults caught | `make model` |
-| Floorplan and scan targets | every item | 9 of 9 | scripts/check_floorplan.tcl, CI clone of commit 3c7276e |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for run 09: Liberty at SS, TT and FF, SPEF at SS and FF, SDC of modes func and shift | flow/views.tcl, run 09 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass (ir, power and grid among them); routing, drc, lvs, slack and electrical open; clocks, sdc, constrained and exceptions open, their timing audit not finished within 60 minutes on the route with shorts; ir failed only on its pending row, now removed; power 121.8 mW | `signoff run signoff/sukkur_pre.toml`, run 09 |
+| Floorplan and scan targets | every item | 9 of 9 | scripts/check_floorplan.tcl, CI clone of commit 5305e75 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for run 10: Liberty at SS, TT and FF, SPEF at SS and FF, SDC of modes func and shift, LEF and netlist | flow/views.tcl, run 10 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass (ir, power, gate simulation, equivalence and crossings among them); routing, drc, lvs, slack, clocks and electrical open; sdc, constrained and exceptions pass every item and fail only on their pending rows, now removed; power 122.8 mW | `signoff run signoff/sukkur_pre.toml`, run 10 |
 
-Open, in order: the centre's routing (review R9). With the M6 straps cut
-over the banks, run 09's overflow lies in two columns, x = 140 to 180 um
-over the full height, where the west staging bank stands over the inner
-west record bank, and x = 200 to 240 um. The horizontal layers there carry
-more than they hold, while M7 is a tenth used, so the next step is to take
-horizontal demand out of those columns (logic that placement puts west of
-the staging row, the 512-bit selects and enables of the centre) rather than
-more router passes. Then an ECO stage that completes (DRT-1231 is met by
-destroying the wires of the nets at the pin and routing again), which the
-slack, DRC, LVS and slew figures wait on; the port-register clock window
-(R10); and the capacitance table, which no per-layer value can bring within
-10% on 90% of nets. CI takes about 44 minutes (21 of them global
-placement), over its 20-minute aim.
+Open, in order: the centre's routing (review R9). With the staging row
+shifted east, run 10's global route overflows by 1,110, most of it on M6 at
+x = 240 to 340 um, and its detailed-route pass leaves 108,980 violations,
+half of them at x = 200 to 280 um, with M2 the most crowded layer. Setup
+at global route (-390.6 ps) lies on the selects and enables of high fanout,
+whose buffer trees were built on placement estimates; repair at global
+route waits for a route without overflow, and allowed on run 10's route it
+did not finish its first step in 32 minutes. Next come an ECO stage that
+completes on a routed database (it now clears the wires of the nets at a
+pin without access point and routes again, not yet run), which the slack,
+DRC, LVS and slew figures wait on; the port-register clock window (R10),
+which 9 registers missed after the tree on placement parasitics and 612
+miss at sign-off, where the tree's arrivals spread on the routed wires;
+and the capacitance table, which no per-layer value can
+bring within 10% on 90% of nets. CI takes about 40 minutes with four jobs
+(22 of them global placement), over its 20-minute aim.
 
 ## Repository
 
@@ -99,7 +102,7 @@ $FLOW_HOME. build/ holds every result and is not committed.
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command (about 44 minutes, 21 of them global placement, against an aim of 20): sign-off of lock, design, bench, coverage and mutants; reference-model tests; own-check self-tests; flow through detailed placement with its checks; early sign-off; floorplan and scan check |
+| `bash .ci/run` | the test command (about 40 minutes with four make jobs, 22 of them global placement, against an aim of 20): sign-off of lock, design, bench, coverage and mutants; reference-model tests; own-check self-tests; flow through detailed placement with its checks; early sign-off; floorplan and scan check |
 | `make bench` | every testbench run |
 | `make model` | the Murphi models (outside CI) |
 | `make synth place` | synthesis and placement |
