@@ -139,9 +139,16 @@ passes at 0.25, all of it in the centre over x = 140 to 300 um. When it still ov
 stage says so in its log and in reports/grt_timing.rpt and writes
 5_1_grt.odb without repair, since repair on detoured wires would be undone
 by the detailed router and each incremental round would run the passes
-again. On a route without congestion the design is repaired on the
+again. The setting grt_repair_overflow allows repair up to a number of
+congested global cells; at 1,000 on run 10's route (662 cells), repair_design
+had not finished its first reporting step after 32 minutes and was stopped,
+so it stands at 0. On a route without congestion the design is repaired on the
 global-route parasitics in three rounds (electrical, setup, hold), each
-legalised and routed again incrementally. Detailed routing runs on 8
+legalised and routed again incrementally; each incremental round keeps
+the pass bound and allows congestion, since without them the router takes
+50 passes and stops on congestion. The stage writes the failing endpoints
+by register group and the worst paths to reports/grt_paths.rpt. Detailed
+routing runs on 8
 threads with at most eight passes and writes 5_route.odb. The stage fails
 if a net is left unrouted. GRT_ITERATIONS and DRT_ITERATIONS bound the
 passes of one trial further.
@@ -162,8 +169,13 @@ and resized cells move in legalisation, because every other cell is locked,
 and they may move up to 2,000 sites and 200 rows. A net whose pins were
 added, resized or moved loses its detailed wires, and the incremental global
 route routes it again. The detailed router then made a whole pass over the
-design on run 09, as long as the route stage's first pass. The stage writes
-5_3_eco.odb and reports its slack before and after in reports/eco.rpt.
+design on run 09, as long as the route stage's first pass, and stopped
+with DRT-1231 (a pin without access point) on a net that the ECO had not
+touched. The stage now reads the router's log (reports/eco_route_N.log),
+clears the wires of the nets of the pins that DRT-1231 names and routes
+again, at most three times; this path has not yet run on a routed
+database. The stage writes 5_3_eco.odb and reports its slack before and
+after in reports/eco.rpt.
 
 5 Fill and final database
 =========================

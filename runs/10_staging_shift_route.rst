@@ -231,7 +231,7 @@ hold paths at SS and FF end on a scan input (east_line_q[396]/SI). The
 router's violations fell by a third and its shorts by 44%, but the LVS
 trace found more shorted nets than on run 09, all in the crowded centre.
 
-The timing audit finished this time (in 62 minutes). sdc, constrained and
+The timing audit finished this time (the whole run took 62 minutes). sdc, constrained and
 exceptions passed every item and failed only on their pending rows, which
 were removed. clocks stays open: the port registers lie up to 104.9 ps
 from the mean clock arrival at SS (u_icap.cmpl_slot_q[0], 612 of 4,635
