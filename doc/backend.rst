@@ -22,7 +22,8 @@ in build/flow/reports.
 ==============  ====================  ======================================
 Target          Script                Product
 ==============  ====================  ======================================
-cts             flow/cts.tcl          4_1_cts_tree.odb, 4_cts.odb
+cts             flow/cts.tcl          4_1_cts_tree.odb,
+                                      4_2_cts_balanced.odb, 4_cts.odb
 route           flow/route.tcl        5_1_grt.odb, then 5_route.odb
 eco             flow/eco.tcl          5_3_eco.odb
 finish          flow/finish.tcl       6_final.odb, 6_final.def, 6_final.v,
@@ -72,6 +73,39 @@ leaves alone (run 09's first tree), banks took nets up to 112 um away,
 since the registers beside them are gated. Their clocks came 130 ps after
 their write-data registers at FF, and the delay cells of hold repair on the
 write-data inputs cost 173 ps of setup at SS.
+
+After the hook-up the stage balances the latency of the tree by the STA's
+own arrivals on placement parasitics at SS. The builder makes one tree for
+the gates, one under each gate and one for the ungated registers, and
+balances them by its own delay estimates. On run 10's tree, timed on the
+same parasitics, the gated subtrees stood 542 to 628 ps from the clock pin,
+the ungated registers 564 to 660 ps and the macros 513 to 659 ps. Hold
+repair then put about 4,000 buffers on the macros' write-data inputs, which
+have a 50 ps hold time, and the port registers missed the clock window. The
+balance target is the 90th percentile of the arrivals of all clk_cu
+registers. Every balance point then gets a chain of clock buffers
+(BUFx4_ASAP7_75t_L) in front of it that brings the mean arrival of its
+registers up to the target. The balance points are every clock gate, every
+leaf buffer of the ungated tree, and every macro's clock buffer. A macro is
+balanced to 30 ps ahead of the target, since it captures write data with a
+50 ps hold time and launches the long read paths. A macro later than its
+target first has its buffer moved up the tree, to the input net of the
+buffer that drives it, as many levels as keep it at or after the target.
+Late leaf buffers of the ungated tree stay where they are. On run 11's
+first tree, 31 of them were lifted together, and they loaded their new
+parents so much that they arrived 90 ps later than before. The first pass
+counts 30 ps a buffer, more than one adds at SS, so that no point
+overshoots. The second pass takes the delay a buffer added in the first
+(26.6 ps on run 11) and closes the rest. reports/cts_balance.rpt lists
+every point with its mean, target and chain, and the balanced tree is
+written as 4_2_cts_balanced.odb.
+
+From the tree on, the wire RC of the estimates is scaled by the setting
+tree_wire_scale (1.20 for signal and clock nets). On run 10's global-route
+database the global routes gave 1.19 times the placement estimate's wire
+capacitance on the clock nets (median) and 1.24 times on the signal nets
+over 5 um (sum), since the routes detour where the Steiner estimate runs
+straight. Placement keeps the set-up's values.
 
 2.2 clk_fe
 ----------

@@ -42,6 +42,22 @@ proc load_layer_rc {} {
     source $setup_dir/rc.tcl
 }
 
+# Wire RC of the estimates before routing, scaled by kind (signal, clock)
+# from the set-up's values: scales is a list of kind and factor.
+proc scale_wire_rc {scales} {
+    global setup_dir
+    set channel [open $setup_dir/rc.tcl]
+    set text [read $channel]
+    close $channel
+    foreach {kind scale} $scales {
+        if {![regexp "set_wire_rc -$kind\\s+-resistance (\\S+) -capacitance (\\S+)" $text -> r c]} {
+            error "common: no $kind wire RC in $setup_dir/rc.tcl"
+        }
+        set_wire_rc -$kind -resistance [expr {$r * $scale}] -capacitance [expr {$c * $scale}]
+        puts "common: $kind wire RC scaled by $scale"
+    }
+}
+
 proc set_layer_adjustments {} {
     global route_adjustment
     foreach {layer value} $route_adjustment {

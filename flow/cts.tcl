@@ -5,6 +5,7 @@ source flow/common.tcl
 source $setup_dir/cells.tcl
 source $setup_dir/margins.tcl
 load_stage 3_place.odb
+scale_wire_rc $tree_wire_scale
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -404,6 +405,297 @@ write_db $flow_dir/4_1_cts_tree.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Latency balancing
+# ----------------------------------------------------------------------------
+# The builder makes one tree for the gates, one under each gate and one for
+# the ungated registers, and balances them by its own delay estimates. On
+# run 10's tree, timed on the same placement parasitics, the gated subtrees
+# stood 542 to 628 ps from the clock pin at SS, the ungated registers 564 to
+# 660 ps and the macros 513 to 659 ps, so that hold repair put about 4,000
+# buffers on the write-data inputs of the macros (a 50 ps hold time) and the
+# port registers missed the clock window. Timed here by the STA, each
+# balance point gets a chain of clock buffers in front of it that brings the
+# mean arrival of its registers up to a common target: every gate, every
+# leaf buffer of the ungated tree, and every macro's clock buffer, the macros
+# macro_lead ahead of the target, since they capture write data with a
+# 50 ps hold time and launch the long read paths. The target is the
+# balance_quantile of all register arrivals of the clock, so that the late
+# end of the ungated tree is left as it is and the rest is raised to it.
+set balance_clock    clk_cu
+set balance_corner   slow
+set balance_quantile 0.90
+set balance_margin   6.0
+set macro_lead       30.0
+set delay_master     [lindex $::setup::clock_buffers 0]
+set trunk_end        $previous
+
+proc latest_arrival {pin corner} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) } [$path tag] -> scene] && $scene eq $corner} {
+            lappend times [$path arrival]
+        }
+    }
+    $paths finish
+    if {![llength $times]} {
+        return ""
+    }
+    return [expr {1e12 * [tcl::mathfunc::max {*}$times]}]
+}
+
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Register clock pins under a net, through tree cells and not through gates
+proc registers_under {net} {
+    set pins  {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_tree_cell $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } elseif {[string match *DF* [[$inst getMaster] getName]]} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {iterms corner} {
+    set times {}
+    foreach iterm $iterms {
+        set time [latest_arrival [sta_pin $iterm] $corner]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Balance points: {name load_iterm register_iterms offset}. The load is the
+# pin in front of which the chain goes; a macro is timed at its clock pin.
+proc balance_points {clock} {
+    set block  [ord::get_db_block]
+    set points {}
+    set gated  [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set sinks [registers_under [[$inst findITerm GCLK] getNet]]
+        foreach iterm $sinks {
+            dict set gated [$iterm getInst] 1
+        }
+        lappend points [list [$inst getName] [$inst findITerm CLK] $sinks 0.0]
+    }
+    foreach leaf [tree_leaves [$::trunk_end getName]_regs] {
+        set driver [net_driver $leaf]
+        if {$driver eq "" || ![is_tree_cell [$driver getInst]]} {
+            continue
+        }
+        set sinks {}
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isInputSignal] && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend sinks $iterm
+            }
+        }
+        set leaf_inst [$driver getInst]
+        foreach input [$leaf_inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend points [list [$leaf_inst getName] $input $sinks 0.0]
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_macro_* [$inst getName]]} {
+            continue
+        }
+        set macro_pin ""
+        foreach iterm [[net_driver_of $inst] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set macro_pin $iterm
+            }
+        }
+        if {$macro_pin eq ""} {
+            error "cts: [$inst getName] drives no macro clock pin"
+        }
+        lappend points [list [$inst getName] [$inst findITerm A] [list $macro_pin] -$::macro_lead]
+    }
+    return $points
+}
+
+proc balance_target {clock corner quantile} {
+    # Arrivals exist only once the timing graph is brought up to date.
+    sta::worst_slack_cmd max
+    set times {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"] {
+        set time [latest_arrival $pin $corner]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} {
+        error "cts: no clock arrival at the registers of $clock"
+    }
+    set times [lsort -real $times]
+    return [lindex $times [expr {int($quantile * ([llength $times] - 1))}]]
+}
+
+set balance_report [open $report_dir/cts_balance.rpt w]
+puts $balance_report [format "%-56s %5s %9s %9s %7s" point pass mean_ps target_ps added]
+
+# A macro later than its target cannot be mended by a chain. Its clock
+# buffer moves up the tree instead, to the input net of the buffer that
+# drives it, as many levels as keep it at or after the target; the chains
+# then close the rest. Run 10's tree had two staging and two record macros
+# 60 to 75 ps late. Late leaf buffers of the ungated tree stay where they
+# are: lifted together on run 11's first tree, 31 leaves loaded their new
+# parents so that they came 90 ps later than before.
+proc driver_output_arrival {net corner} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        return ""
+    }
+    return [latest_arrival [sta_pin $driver] $corner]
+}
+
+estimate_parasitics -placement
+set target [balance_target $balance_clock $balance_corner $balance_quantile]
+set lifted 0
+foreach point [balance_points $balance_clock] {
+    lassign $point name load sinks offset
+    if {![string match clkbuf_macro_* $name]} {
+        continue
+    }
+    set mean [mean_arrival $sinks $balance_corner]
+    if {$mean eq "" || $mean <= $target + $offset + $balance_margin} {
+        continue
+    }
+    set net      [$load getNet]
+    set base     [driver_output_arrival $net $balance_corner]
+    set best     ""
+    set expected $mean
+    set levels   0
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_tree_cell [$driver getInst]] || [string match ${balance_clock}_trunk_* [[$driver getInst] getName]]} {
+            break
+        }
+        set upper [[$driver getInst] findITerm A]
+        if {$upper eq "NULL" || [$upper getNet] eq "NULL"} {
+            break
+        }
+        set upper_net [$upper getNet]
+        set arrival [driver_output_arrival $upper_net $balance_corner]
+        if {$arrival eq "" || $base eq ""} {
+            break
+        }
+        set candidate [expr {$arrival + ($mean - $base)}]
+        if {$candidate < $target + $offset - 2.0 * $balance_margin} {
+            break
+        }
+        set best     $upper_net
+        set expected $candidate
+        set net      $upper_net
+        incr levels
+    }
+    if {$best ne ""} {
+        $load disconnect
+        $load connect $best
+        incr lifted
+    }
+    puts $balance_report [format "%-56s %5s %9.1f %9.1f %7s" $name lift $mean [expr {$target + $offset}] \
+        "$levels up, [format %.1f $expected]"]
+}
+puts "cts: $lifted late macro clock buffers moved up the tree"
+# The first pass counts a buffer of the chain at first_unit ps, more than it
+# adds at SS, so that no point overshoots; the second takes the delay per
+# buffer from the first pass's chains.
+set added_total 0
+set first_unit  30.0
+set unit_delay  $first_unit
+set first_pass  [dict create]
+for {set pass 1} {$pass <= 2} {incr pass} {
+    estimate_parasitics -placement
+    set target [balance_target $balance_clock $balance_corner $balance_quantile]
+    set points [balance_points $balance_clock]
+    if {$pass == 2} {
+        set units {}
+        foreach point $points {
+            lassign $point name load sinks offset
+            if {[dict exists $first_pass $name] && [lindex [dict get $first_pass $name] 1] > 0} {
+                lassign [dict get $first_pass $name] before count
+                set mean [mean_arrival $sinks $balance_corner]
+                lappend units [expr {($mean - $before) / $count}]
+            }
+        }
+        if {[llength $units]} {
+            set unit_delay [lindex [lsort -real $units] [expr {[llength $units] / 2}]]
+        }
+        if {$unit_delay < 5.0} {
+            error "cts: balance buffers add [format %.1f $unit_delay] ps each, too little to balance with"
+        }
+    }
+    puts "cts: balance pass $pass, target [format %.1f $target] ps at $balance_corner, [format %.1f $unit_delay] ps a buffer"
+    foreach point $points {
+        lassign $point name load sinks offset
+        set mean [mean_arrival $sinks $balance_corner]
+        if {$mean eq ""} {
+            continue
+        }
+        set short [expr {$target + $offset - $mean}]
+        set count 0
+        if {$short > $balance_margin} {
+            set count [expr {int($pass == 1 ? floor($short / $unit_delay) : round($short / $unit_delay))}]
+        }
+        if {$count > 0} {
+            lassign [centre [[$load getInst] getBBox]] x y
+            for {set index 0} {$index < $count} {incr index} {
+                set buffer_name clkbal_[incr added_total]
+                insert_buffer \
+                    -buffer_cell $delay_master \
+                    -load_pins   [sta_pin $load] \
+                    -location    [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -buffer_name $buffer_name \
+                    -net_name    ${buffer_name}_net
+            }
+        }
+        dict set first_pass $name [list $mean $count]
+        puts $balance_report [format "%-56s %5d %9.1f %9.1f %7d" $name $pass $mean [expr {$target + $offset}] $count]
+    }
+    set_placement_padding -global -left $place_pad -right $place_pad
+    detailed_placement -max_displacement $legal_displacement
+}
+estimate_parasitics -placement
+set target [balance_target $balance_clock $balance_corner $balance_quantile]
+puts $balance_report [format "balance buffers %d, target after %.1f ps" $added_total $target]
+close $balance_report
+puts "cts: $added_total balance buffers"
+
+# Port budgets count from the mean clock arrival, which the balance moved.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+write_db $flow_dir/4_2_cts_balanced.odb
 
 # ----------------------------------------------------------------------------
 # Tree figures

@@ -220,6 +220,7 @@ proc pins_without_access {log} {
     return [lsort -unique $pins]
 }
 
+set_thread_count $drt_threads
 if {[dict size $touched] > 0} {
     for {set attempt 1} {1} {incr attempt} {
         set log $report_dir/eco_route_$attempt.log

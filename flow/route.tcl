@@ -105,7 +105,16 @@ if {$step eq "global"} {
     # the detailed router, which reports what it cannot mend. The overflow
     # stands in the log and in grt_congestion.rpt.
     file delete $congestion
-    global_route -congestion_iterations $grt_iterations -congestion_report_file $congestion -allow_congestion -verbose
+    set router_options {}
+    if {[info exists ::env(GRT_CUGR)] && $::env(GRT_CUGR)} {
+        lappend router_options -use_cugr
+    }
+    if {[info exists ::env(GRT_RESISTANCE_AWARE)] && $::env(GRT_RESISTANCE_AWARE)} {
+        lappend router_options -resistance_aware
+    }
+    set grt_log $report_dir/grt_route.log
+    tee -file $grt_log [list global_route -congestion_iterations $grt_iterations \
+        -congestion_report_file $congestion -allow_congestion -verbose {*}$router_options]
     estimate_parasitics -global_routing
 
     set out $report_dir/grt_timing.rpt
@@ -118,16 +127,33 @@ if {$step eq "global"} {
     # will move, and each incremental round runs the congestion passes again
     # (about ten minutes a pass on run 06), so it waits for a route with at
     # most grt_repair_overflow congested global cells.
+    # The overflow is read from the router's own final report; a route whose
+    # report is missing or unparsed counts as overflowing. The congestion
+    # file is written only when cells overflow, so its absence proves nothing.
+    set overflow ""
+    set channel [open $grt_log]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+            set overflow $total
+        }
+    }
+    close $channel
     set overflowed 0
     if {[file exists $congestion]} {
         set channel [open $congestion]
         set overflowed [regexp -all {violation type} [read $channel]]
         close $channel
     }
+    if {$overflow eq ""} {
+        puts "route: no final congestion report in $grt_log, the route counts as overflowing"
+        set overflowed [expr {$grt_repair_overflow + 1}]
+    } elseif {$overflow > 0 && $overflowed == 0} {
+        set overflowed [expr {$grt_repair_overflow + 1}]
+    }
     if {$overflowed > $grt_repair_overflow} {
-        puts "route: $overflowed congested global cells left, repair at global route skipped"
+        puts "route: overflow [expr {$overflow eq {} ? {unknown} : $overflow}], $overflowed congested global cells left, repair at global route skipped"
         set channel [open $out a]
-        puts $channel "repair skipped: $overflowed congested global cells"
+        puts $channel "repair skipped: overflow [expr {$overflow eq {} ? {unknown} : $overflow}], $overflowed congested global cells"
         close $channel
         check_placement -verbose
         write_guides $flow_dir/route.guide
@@ -138,7 +164,7 @@ if {$step eq "global"} {
 
     # Repair on route estimates, each round legalised and routed again
     set_placement_padding -global -left $place_pad -right $place_pad
-    repair_design
+    repair_design -verbose
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion -congestion_report_file $congestion
@@ -183,6 +209,7 @@ if {$step eq "global"} {
 # Detailed route
 # ----------------------------------------------------------------------------
 load_stage 5_1_grt.odb
+set_thread_count $drt_threads
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 if {![grt::have_routes]} {

@@ -112,10 +112,23 @@ set v8_cut_pitch       0.114
 # overflowed by 52,227 against 28,201 at 0.60, with a new hot spot at the
 # east staging channel, and setup at SS after the tree fell to -74.2 ps.
 set place_density      0.60
+if {[info exists ::env(PLACE_DENSITY)]} {
+    set place_density $::env(PLACE_DENSITY)
+}
 set place_pad          1
 set min_route_layer    M2
 set max_route_layer    M7
 set min_clock_layer    M4
+
+# Wire RC of the estimates from the clock tree on, as factors on the
+# set-up's per-um values. On run 10's global-route database, the global
+# routes gave 1.19 times the placement estimate's wire capacitance on the
+# clock nets (median; 5% to 95% of nets 1.05 to 1.48) and 1.24 times on
+# the signal nets over 5 um (sum), since routes detour round the macros and
+# each other where the Steiner estimate runs straight. Repair after the tree
+# and the latency balance then time the wires that the router will build.
+# Placement keeps the set-up's values.
+set tree_wire_scale    {signal 1.20 clock 1.20}
 
 # Global-route derating by layer. M2 to M4 keep a share for cell-pin access,
 # M5 for the macro pins' vias, and M6 and M7 carry no pins. With the stock
@@ -129,12 +142,24 @@ set route_adjustment   {M2 0.15 M3 0.10 M4 0.10 M5 0.05 M6 0.05 M7 0.05}
 set grt_iterations     8
 
 # Repair at global route runs when at most this many global cells overflow.
-# Run 10's route after the tree left 662 after eight passes, with setup at
-# SS at -390.6 ps on global-route parasitics. Allowed at 1,000, its
-# repair_design had not finished its first reporting step after 32 minutes
-# and was stopped, so repair waits for a route without overflow again.
-set grt_repair_overflow 0
+# Run 10's route after the tree left 662 after eight passes (1,110 track
+# overflow), and thirty passes left 452 (524) with 6.6% more wire, so the
+# passes alone do not clear it. On run 10, with repair allowed at 1,000
+# cells, a repair_design without progress lines was stopped after 32
+# minutes. On a trial route of run 11's first balanced tree (711 cells,
+# setup at SS -479.3 ps on global-route parasitics), repair_design with
+# -verbose mended 1,146 nets with 2,470 buffers in 14 minutes (-303.7 ps),
+# and repair_timing alone took the slack to -106.7 ps in 9 minutes. The
+# overflow is 0.1% of the global cells, while the routes detour by about a
+# fifth everywhere, which the placement estimate does not see, so repair
+# runs on a route with up to this many congested cells.
+set grt_repair_overflow 2000
 set drt_iterations     8
+
+# The detailed router runs alone, on more threads than the other stages:
+# run 10's first pass kept 7.6 of its 8 threads busy for 53 minutes and
+# peaked at 39 GB. The count is pinned, so that a route repeats exactly.
+set drt_threads        12
 
 # Global placement reads the functional mode. Repair from detailed placement
 # on reads the flow's own constraints, with scan_en free.
