@@ -93,10 +93,15 @@ target first has its buffer moved up the tree, to the input net of the
 buffer that drives it, as many levels as keep it at or after the target.
 Late leaf buffers of the ungated tree stay where they are. On run 11's
 first tree, 31 of them were lifted together, and they loaded their new
-parents so much that they arrived 90 ps later than before. The first pass
+parents so much that they arrived 90 ps later than before. Before the balance, the
+builder's own delay buffers (delaybuf_*) that drive one load each come out,
+since the chains replace them: on run 11's first tree, four of them stood
+between the trunk and the ungated tree and put its registers 656 to 795 ps
+from the clock pin at SS on the scaled estimates, against 662 to 701 ps for
+the gated subtrees. Run 11's tree lost 22 of them. The first pass
 counts 30 ps a buffer, more than one adds at SS, so that no point
 overshoots. The second pass takes the delay a buffer added in the first
-(26.6 ps on run 11) and closes the rest. reports/cts_balance.rpt lists
+(24.8 ps on run 11) and closes the rest; run 11's tree took 549 of them. reports/cts_balance.rpt lists
 every point with its mean, target and chain, and the balanced tree is
 written as 4_2_cts_balanced.odb.
 
@@ -169,21 +174,24 @@ which carry no cell pins, 5%. With the stock 0.25 on every layer the
 derating and the straps took 27% to 32% of M5 to M7 from the router
 (run 07). On run 07's tree, two passes with 0.10 on M2 to M4, 0.05 on M5
 and none above left an overflow of 53,551, against 162,666 after three
-passes at 0.25, all of it in the centre over x = 140 to 300 um. When it still overflows, the
-stage says so in its log and in reports/grt_timing.rpt and writes
-5_1_grt.odb without repair, since repair on detoured wires would be undone
-by the detailed router and each incremental round would run the passes
-again. The setting grt_repair_overflow allows repair up to a number of
-congested global cells; at 1,000 on run 10's route (662 cells), repair_design
-had not finished its first reporting step after 32 minutes and was stopped,
-so it stands at 0. On a route without congestion the design is repaired on the
-global-route parasitics in three rounds (electrical, setup, hold), each
-legalised and routed again incrementally; each incremental round keeps
-the pass bound and allows congestion, since without them the router takes
-50 passes and stops on congestion. The stage writes the failing endpoints
+passes at 0.25, all of it in the centre over x = 140 to 300 um. The overflow is read from the router's own
+final report, captured with tee; a route whose report is missing or cannot
+be parsed counts as overflowing, and so does one that overflows without a
+congestion file. On run 11's trials the CUGR router wrote no congestion
+file with 168,322 of wire overflow, and the stage, which then counted the
+missing file as no congestion, went on to repair and stopped there
+(RSZ-0074). The setting grt_repair_overflow allows repair up to a number
+of congested global cells, now 2,000. Thirty passes on run 10's tree left
+524 of overflow (8 passes: 1,110) with 6.6% more wire, so the passes alone
+do not clear it. On a trial route of run 11's first balanced tree (711
+cells), repair_design with -verbose mended 1,146 nets in 14 minutes and
+repair_timing took setup at SS from -479.3 to -106.7 ps in 9 minutes. The
+design is repaired on the global-route parasitics in three rounds
+(electrical, setup, hold), each legalised and routed again incrementally;
+each incremental round keeps the pass bound and allows congestion, since
+without them the router takes 50 passes and stops on congestion. The stage writes the failing endpoints
 by register group and the worst paths to reports/grt_paths.rpt. Detailed
-routing runs on 8
-threads with at most eight passes and writes 5_route.odb. The stage fails
+routing runs on 12 threads (drt_threads) with at most eight passes and writes 5_route.odb. The stage fails
 if a net is left unrouted. GRT_ITERATIONS and DRT_ITERATIONS bound the
 passes of one trial further.
 

@@ -564,6 +564,40 @@ proc balance_target {clock corner quantile} {
 set balance_report [open $report_dir/cts_balance.rpt w]
 puts $balance_report [format "%-56s %5s %9s %9s %7s" point pass mean_ps target_ps added]
 
+# The builder's own delay buffers (delaybuf_*) come out first where each
+# drives one load, since the balance below replaces them with chains timed
+# by the STA. On run 11's first balanced tree, four of them stood between
+# the trunk and the ungated tree and put its registers 656 to 795 ps from
+# the clock pin at SS, against 662 to 701 ps for the gated subtrees.
+set unbuffered 0
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+        continue
+    }
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || [llength [$output getBTerms]] > 0} {
+        continue
+    }
+    set load [lindex $loads 0]
+    $load disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    $load connect $input
+    incr unbuffered
+}
+puts $balance_report "builder's delay buffers removed: $unbuffered"
+puts "cts: $unbuffered delay buffers of the builder removed"
+
 # A macro later than its target cannot be mended by a chain. Its clock
 # buffer moves up the tree instead, to the input net of the buffer that
 # drives it, as many levels as keep it at or after the target; the chains

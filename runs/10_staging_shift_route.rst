@@ -110,11 +110,16 @@ Port registers from the mean, SS / FF       64.0 / 70.7   96.7 / 85.1   89.8 / 8
 Setup WNS at SS after repair                -96.4 ps      -144.3 ps     -160.1 ps     -125.5 ps
 Setup TNS at SS after repair                -615.8 ps     -271.6 ps     -12,016.0 ps  -2,765.9 ps
 Hold WNS at SS / FF after repair            15.3 / -11.3  16.1 / 9.9    31.7 / 8.2    31.3 / 5.2
-Hold buffers                                8,323         8,385         9,867         4,075
+Hold buffers (RSZ-0032)                     8,323         8,385         9,867         4,075
+Hold cells added, counted in the databases  8,311                                     9,442
 ==========================================  ============  ============  ============  ============
 
-Run 10's tree needed half the hold buffers of run 09 and kept hold met at
-both corners. The port registers still lie up to 70.6 ps from the mean,
+Run 10's tree kept hold met at both corners. Its hold repair ran in more
+than one round, and the tool's closing line (RSZ-0032, 4,075) counts only
+the last: the hold cells of the set-up (BUFx2 and BUFx3 in R, HB1 to HB4)
+grew from 2,372 in 4_1_cts_tree.odb to 11,814 in 4_cts.odb, 9,442 added,
+against 8,311 on run 09 (counted in run 11's session; the trial columns
+keep the tool's figure). The port registers still lie up to 70.6 ps from the mean,
 over the 46.9 ps of review R10, but only 9 of 4,635 clk_cu port registers
 lie outside the window at SS, all of them late: seven mem_req_addr
 registers that placement put at x = 41 to 49 um, 200 um west of their
