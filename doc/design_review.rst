@@ -107,7 +107,8 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
        inner west record bank and at x = 200 to 240 um; with the staging
        row 41.904 um east of the centre, 50 um staging channels and a
        north keep-out in global placement (run 10) 1,110 are left, most on
-       M6 at x = 240 to 340 um (open)
+       M6 at x = 240 to 340 um; thirty passes leave 524, and run 11's tree
+       1,269 after eight (open)
    * - R10
      - A west-fed clock trunk spread port-register arrivals by 200 ps.
      - S
@@ -117,8 +118,11 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
        within 50.7 ps (SS) and 41.7 ps (FF) of the mean, in run 08 within
        73.9 and 61.1 ps, and 52.4 and 52.6 ps on run 08's placement with
        gate clones split by strips of x, in run 09 (fitted wire
-       capacitance, macros beside the clock gates) 64.0 and 70.7 ps,
-       against 46.9 ps (open)
+       capacitance, macros beside the clock gates) 64.0 and 70.7 ps, in
+       run 10 70.6 and 62.3 ps after the tree and 104.9 and 94.9 ps at
+       sign-off; in run 11, with the latency balance on estimates scaled
+       to the routes, 76.5 and 62.0 ps after the tree, the late end of the
+       ungated tree the widest, against 46.9 ps (open)
    * - R11
      - A synchronous reset behind a closed clock gate leaves the state
        random.

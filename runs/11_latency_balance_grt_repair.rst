@@ -1,0 +1,203 @@
+.. ----------------------------------------------------------------------------
+.. 11_latency_balance_grt_repair.rst : tree latency balance, repair at global route
+.. ----------------------------------------------------------------------------
+
+=====================================================================
+Run 11: Tree Latency Balance, Scaled Estimates, Repair at Global Route
+=====================================================================
+
+Run 11 took run 10's placed database (build/flow/3_place.odb, frozen
+netlist of commit 46b906c, floorplan of commit 5305e75) through a new clock
+tree and global route. The stage scripts were called directly, 8 threads
+each, every trial in a build folder of its own, two to four side by side.
+The causes below were read off run 10's databases before the trials.
+
+Cause
+=====
+
+Run 10's setup at SS fell from -125.5 ps after the tree to -390.6 ps at
+global route. Its global-route database (5_1_grt.odb), read again with
+``estimate_parasitics -global_routing``, gives the same -390.6 ps, so its
+wires could be compared with the placement estimate on one netlist
+(scripts/analysis/estimate_vs_route.tcl, summed by
+scripts/analysis/estimate_ratios.py, and scripts/analysis/tree_arrivals.tcl
+on the tree stage's 4_1_cts_tree.odb):
+
+* Clock nets: the global routes carry 1.19 times the estimate's wire
+  capacitance (median of 1,249 nets; 5% to 95% of nets 1.05 to 1.48;
+  9,055 fF against 7,405 fF in all). The late clock arrival at the 14,368
+  clk_cu register pins at SS rises from 513-661 ps (mean 586) to 640-857 ps
+  (mean 736): by 106 to 241 ps, 149 ps on average, with a spread of 25 ps.
+* Signal nets (every twentieth): the global routes carry 1.08 times the
+  estimate on nets of 5 to 50 um (median) and 1.20 times over 50 um; by
+  sum, 1.24 times on the nets over 5 um.
+* The worst path, u_replay.group_pending to copy_bits, had +52.7 ps after
+  the tree. Its four gates stand at x = 162, 233, 276 and 238 um; at global
+  route a two-pin net of 74 um half-perimeter carries 32.1 fF, and an
+  OAI22x1 drives it with 440 ps of slew. The launch clock comes 149 ps
+  after the capture clock.
+* The tree itself is unbalanced on its own estimate. Timed on placement
+  parasitics at SS, the gated subtrees stood 542 to 628 ps from the clock
+  pin (each within about 10 ps), the ungated registers 564 to 660 ps, and
+  the macros 513 to 659 ps. A staging macro's clock came 118 ps after the
+  write-data registers that feed it at FF, against a 50 ps hold time.
+
+The global route's usage was 9% on M7, 31% on M5, 42% on M6 and 50% on M4:
+the horizontal layers limit the route. The placement keeps the cells in
+x = 170 to 360 um at the density target and leaves the west rows nearly
+empty.
+
+Trials
+======
+
+Every trial started from run 10's databases.
+
+=======  ==============================================  ==========================================
+Trial    Change                                          Result
+=======  ==============================================  ==========================================
+g30      30 congestion passes on run 10's tree           overflow 524 (8 passes: 1,110), wire
+                                                         2,035,480 um (1,910,073), 80 minutes
+cugr     the CUGR global router                          wire overflow 168,322; no congestion
+                                                         file, counted as clean, and repair
+                                                         stopped (RSZ-0074)
+d50      global placement at density 0.50                setup at placement -253.0 ps (run 10:
+                                                         -59.4), placement overflow 626 (555),
+                                                         wire 1,859,424 um (1,710,967)
+d45      global placement at density 0.45                setup at placement -267.3 ps, overflow
+                                                         903, wire 1,956,662 um
+c1       tree and its repair with the wire RC scaled     arrivals 505-711 ps before repair;
+         (clock 1.2, signal 1.15)                        global route: setup -293.5 ps, hold
+                                                         -92.4 / -102.3 ps, overflow 1,107
+bal      latency balance, first form                     arrivals 533-641 ps, port registers
+                                                         69.1 ps from the mean; setup -112.4 ps
+                                                         after repair; global route: setup
+                                                         -479.3 ps, hold -23.4 / -63.8 ps,
+                                                         overflow 1,161
+bal2     balance with late leaves and macros moved up    arrivals 533-631 ps, port registers
+                                                         43.8 ps (SS) and 61.9 ps (FF) from the
+                                                         mean; setup -111.6 ps after repair
+=======  ==============================================  ==========================================
+
+Arrivals are those of the tree stage before repair at SS, on placement
+parasitics, midpoints of early and late. Global-route figures are at SS
+(setup, hold) and FF (hold) on global-route parasitics after eight passes.
+
+The extra passes and the other router do not clear the overflow, and a
+lower density lengthens the wires and raises it, as on run 06. The scaled
+estimates show the tree as unbalanced as it will be after routing, and
+their repair took 97 ps off the global route's setup miss. The balance
+closes the gated subtrees and the macros on the estimate, but the global
+route of trial bal shows that the setup miss at global route comes from
+wires that the repair on placement estimates does not see.
+
+Two trials of repair on trial bal's global route (711 congested cells), in
+sessions of their own on 4 threads, settled whether repair can run on a
+route that overflows:
+
+* repair_design with -verbose reported every 1,000 nets and finished the
+  87,656 in 14 minutes, with 2,470 buffers on 1,146 nets; setup at SS went
+  from -479.3 to -303.7 ps.
+* repair_timing alone took setup at SS from -479.3 to -106.7 ps in 9
+  minutes.
+
+On run 10 repair_design had run without -verbose and was stopped after 32
+minutes without a line of progress. Repair at global route now runs on a
+route with up to 2,000 congested cells.
+
+Hold cells
+==========
+
+The closing line of hold repair (RSZ-0032) counts only its last round.
+Counted in the databases, the hold cells of the set-up (BUFx2 and BUFx3 in
+the R flavour, HB1 to HB4) grew during the tree stage by 8,311 on run 09,
+9,442 on run 10 (the line said 4,075), 9,261 on trial bal, 8,285 on bal2
+and 9,468 on run 11's first tree. On run 11's first tree 3,246 of them end
+on scan inputs, 1,339 on macro write-data inputs and 2,045 on D pins, the
+rest on gate inputs before them. The balance moves arrivals at SS; the
+hold misses lie at FF and on the scan path between neighbours of
+different subtrees, so it has not reduced them.
+
+Run 11's tree
+=============
+
+Run 11's tree is that of the committed cts.tcl: the balance, with the
+builder's single-load delay buffers removed first and late macro buffers
+moved up the tree, on estimates scaled by 1.2 (setting tree_wire_scale).
+A first tree without the removal, and with late leaves of the ungated tree
+moved up as well, was stopped before its repair: its 31 lifted leaves
+loaded their new parents and came 90 ps later than before (arrivals up to
+771 ps, port registers 128.1 ps from the mean). A second, without lifting
+leaves (run 11a below), was taken to global route. The figures are those of
+the tree stage on the scaled placement estimates, so they read later than
+run 10's unscaled ones.
+
+==========================================  ============  ============  ============
+Figure                                      Run 10        Run 11a       Run 11
+==========================================  ============  ============  ============
+Wire RC of the estimates                    set-up's      x 1.2         x 1.2
+Builder's delay buffers removed             none          none          22
+Late macro buffers moved up                 none          7             2
+Balance buffers                             none          117           549
+clk_cu arrivals at SS, min / mean / max     481/548/619   596/638/744   564/611/687
+Port registers from the mean, SS / FF       70.6 / 62.3   101.8 / 90.1  76.5 / 62.0
+Setup WNS at SS after repair                -125.5 ps     -207.9 ps     -194.5 ps
+Setup TNS at SS after repair                -2.8 ns       -23.0 ns      -16.2 ns
+Hold WNS at SS after repair                 31.3 ps       28.2 ps       22.9 ps
+Hold cells added (databases)                9,442         9,468         9,188
+==========================================  ============  ============  ============
+
+On run 11's balanced tree (4_2_cts_balanced.odb, late arrivals at SS on
+the scaled estimates, scripts/analysis/tree_arrivals.tcl) the means of the
+gated subtrees lie at 640 to 677 ps against a target of 651 ps, and the
+ungated registers span 634 to 732 ps: the spread left is that of the
+ungated tree, whose late leaves the balance leaves as they are.
+
+Global route
+============
+
+=========================================  ============  ============  ============
+Figure, after eight passes                 Run 10        Run 11a       Run 11
+=========================================  ============  ============  ============
+Overflow                                   1,110         1,206         1,269
+Congested global cells                     662           764           773
+Wire length (um)                           1,910,073     1,943,994     1,931,122
+Setup WNS at SS                            -390.6 ps     -378.2 ps     -342.5 ps
+Setup TNS at SS                            -219 ns       -150.4 ns     -51.0 ns
+Failing setup endpoints at SS              3,310         2,303         1,145
+Hold WNS at SS / FF                        -32.2 / -61.1 -97.2 / -112  -75.5 / -108.2
+=========================================  ============  ============  ============
+
+Run 11a's repair at global route: repair_design mended 821 nets with 1,663
+buffers in about 45 minutes beside other runs, and repair_timing ended at
+-200.3 ps (RSZ-0062). Its hold repair ran on global-route parasitics at
+about 18 iterations a minute, against hundreds a minute on placement
+estimates, and had reached -65.9 ps (TNS -42.7 ns) after 14 minutes when
+the run was stopped, so that run 11 had the machine.
+
+Hold repair on global-route parasitics was timed once more in a session of
+its own, on trial bal's global route without repair (hold at FF -63.8 ps):
+it placed 1,753 hold buffers in 167 s and stopped at -22.0 ps, about ten
+iterations a second. On run 11a it ran after repair_design, repair_timing
+and their incremental routes, at 18 iterations a minute. The cause of the
+difference has not been found. On the same route with placement estimates
+scaled by 1.2, hold stood at -1.2 ps and took 51 buffers: the hold misses
+at global route come from the clock arrivals on the routed clock nets.
+
+Run 11's repair at global route
+===============================
+
+Run 11's global-route stage repaired on the route of eight passes (773
+congested cells): repair_design, an incremental route, repair_timing, an
+incremental route, then hold repair. Its figures stand in the stage log
+(build/flow11b/logs/global_route.log of the session):
+
+* repair_design mended the 772 nets with slew misses with 1,612 buffers
+  and resized 177 instances, in about an hour beside run 11a (its log
+  lines carry no times);
+* repair_timing started at -150.0 ps after repair_design and had reached
+  -100.3 ps, TNS -13.6 ns, after 4,000 iterations; its worst endpoint is
+  scan_out[31], an output of mode func under the port budget.
+
+Not run: the rest of run 11's global-route stage (see the closing lines
+below), a detailed route, the ECO stage and the sign-off run on run 11.
+Run 10 stays the layout of record.

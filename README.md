@@ -29,7 +29,12 @@ was made on it in both modes at every corner with extracted parasitics
 (runs/signoff.csv). Every miss stands in signoff/pending. Timing figures
 through a macro are estimates, because the macros have only a typical
 timing view, and every timing figure of run 10 is taken on a route with
-shorts.
+shorts. Run 11 (runs/11_latency_balance_grt_repair.rst) took run 10's
+placement through a clock tree balanced by the STA's own arrivals, on
+estimates whose wire RC is scaled by 1.2 to the global routes, and a global
+route: setup at SS after eight passes is -342.5 ps with TNS -51.0 ns
+(run 10: -390.6 ps, -219 ns). Its repair at global route did not finish
+in the session, so it has no routed database.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -39,11 +44,11 @@ shorts.
 | Starting utilization | 47% | 47.79% in the frozen outline (missed by 0.79 points), 53.83% final | scripts/checks utilization_slvt, run 10 |
 | Outline | 4:1, fixed at RTL freeze | core 492.210 x 123.120 um, frozen | run 10 |
 | SLVT share | at most 25% of instances | 1.85% of 82,277 instances | scripts/checks utilization_slvt, run 10 |
-| Setup at SS, 5% OCV | none negative at sign-off | -384.4 ps (3,299 endpoints); -59.4 ps placed, -125.5 ps after the tree, -390.6 ps at global route | `signoff run`, run 10 |
+| Setup at SS, 5% OCV | none negative at sign-off | -384.4 ps (3,299 endpoints); -59.4 ps placed, -125.5 ps after the tree, -390.6 ps at global route; run 11: -342.5 ps at global route before repair (1,145 endpoints) | `signoff run`, run 10; global route, run 11 |
 | Hold at SS and FF | no negative slack | -31.9 ps SS (9 endpoints), -58.7 ps FF (764 endpoints, scan inputs the worst); +31.3 and +5.2 ps after the tree | `signoff run`, run 10 |
-| Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 104.9 ps SS, 98.3 ps TT, 94.9 ps FF at sign-off (612 of 4,635 over at SS); 70.6 ps SS and 62.3 ps FF after the tree, 9 registers over | `signoff run` and clock tree, run 10 |
+| Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 104.9 ps SS, 98.3 ps TT, 94.9 ps FF at sign-off (612 of 4,635 over at SS); 70.6 ps SS and 62.3 ps FF after the tree, 9 registers over; run 11: 76.5 ps SS and 62.0 ps FF after the tree on estimates scaled by 1.2 | `signoff run` and clock tree, run 10; clock tree, run 11 |
 | Clock-pin slew | 80 ps (SDC) | 1,054 pins over in 6 mode-corner runs, worst 309.0 ps | scripts/checks clock_slew, run 10 |
-| Global-route overflow | none | 1,110 after 8 passes (15,346 on run 09) | run 10 |
+| Global-route overflow | none | 1,110 after 8 passes (15,346 on run 09), 524 after 30 passes; run 11: 1,269 after 8 | runs 10 and 11 |
 | Detailed route | no violation | 108,980 after the first pass (171,632 on run 09) | run 10 |
 | DRC | none beyond a stock block's | 23 rules in 130 of 650 windows (M4 bends and spacing most, 2,364 at most), in the centre | `signoff run`, run 10 |
 | LVS | clean | 3,050 shorts | `signoff run`, run 10 |
@@ -60,22 +65,21 @@ shorts.
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for run 10: Liberty at SS, TT and FF, SPEF at SS and FF, SDC of modes func and shift, LEF and netlist | flow/views.tcl, run 10 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass (ir, power, gate simulation, equivalence and crossings among them); routing, drc, lvs, slack, clocks and electrical open; sdc, constrained and exceptions pass every item and fail only on their pending rows, now removed; power 122.8 mW | `signoff run signoff/sukkur_pre.toml`, run 10 |
 
-Open, in order: the centre's routing (review R9). With the staging row
-shifted east, run 10's global route overflows by 1,110, most of it on M6 at
-x = 240 to 340 um, and its detailed-route pass leaves 108,980 violations,
-half of them at x = 200 to 280 um, with M2 the most crowded layer. Setup
-at global route (-390.6 ps) lies on the selects and enables of high fanout,
-whose buffer trees were built on placement estimates; repair at global
-route waits for a route without overflow, and allowed on run 10's route it
-did not finish its first step in 32 minutes. Next come an ECO stage that
-completes on a routed database (it now clears the wires of the nets at a
-pin without access point and routes again, not yet run), which the slack,
-DRC, LVS and slew figures wait on; the port-register clock window (R10),
-which 9 registers missed after the tree on placement parasitics and 612
-miss at sign-off, where the tree's arrivals spread on the routed wires;
-and the capacitance table, which no per-layer value can
-bring within 10% on 90% of nets. CI takes about 40 minutes with four jobs
-(22 of them global placement), over its 20-minute aim.
+Open, in order: the centre's routing (review R9). Run 10's global route
+overflows by 1,110, most of it on M6 at x = 240 to 340 um, thirty passes
+leave 524, and neither another router nor a lower placement density does
+better (run 11's trials). Repair at global route now runs on such a route,
+and repair_timing on global-route parasitics took one trial from -479.3 to
+-106.7 ps in 9 minutes, but hold repair on those parasitics made about 18
+iterations a minute, so run 11's global-route stage did not finish; the
+tree stage adds about 9,200 hold cells, 3,246 of them on scan inputs, and
+they are the next target. Next come the detailed route and the ECO stage
+on a routed database (it clears the wires of the nets at a pin without
+access point and routes again, not yet run), which the slack, DRC, LVS and
+slew figures wait on; the port-register clock window (R10), where the late
+end of the ungated tree is left after the balance; and the capacitance
+table, which no per-layer value can bring within 10% on 90% of nets. CI
+passed in 1,997 s on the last landing, over its 20-minute aim.
 
 ## Repository
 
@@ -102,7 +106,7 @@ $FLOW_HOME. build/ holds every result and is not committed.
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command (about 40 minutes with four make jobs, 22 of them global placement, against an aim of 20): sign-off of lock, design, bench, coverage and mutants; reference-model tests; own-check self-tests; flow through detailed placement with its checks; early sign-off; floorplan and scan check |
+| `bash .ci/run` | the test command (33 to 40 minutes with four make jobs, about 20 of them global placement, against an aim of 20): sign-off of lock, design, bench, coverage and mutants; reference-model tests; own-check self-tests; flow through detailed placement with its checks; early sign-off; floorplan and scan check |
 | `make bench` | every testbench run |
 | `make model` | the Murphi models (outside CI) |
 | `make synth place` | synthesis and placement |
