@@ -178,8 +178,8 @@ Hold repair on global-route parasitics was timed once more in a session of
 its own, on trial bal's global route without repair (hold at FF -63.8 ps):
 it placed 1,753 hold buffers in 167 s and stopped at -22.0 ps, about ten
 iterations a second. On run 11a it ran after repair_design, repair_timing
-and their incremental routes, at 18 iterations a minute. The cause of the
-difference has not been found. On the same route with placement estimates
+and their incremental routes, at 18 iterations a minute; its likely cause
+is taken up under run 11's repair below. On the same route with placement estimates
 scaled by 1.2, hold stood at -1.2 ps and took 51 buffers: the hold misses
 at global route come from the clock arrivals on the routed clock nets.
 
@@ -194,10 +194,22 @@ incremental route, then hold repair. Its figures stand in the stage log
 * repair_design mended the 772 nets with slew misses with 1,612 buffers
   and resized 177 instances, in about an hour beside run 11a (its log
   lines carry no times);
-* repair_timing started at -150.0 ps after repair_design and had reached
-  -100.3 ps, TNS -13.6 ns, after 4,000 iterations; its worst endpoint is
-  scan_out[31], an output of mode func under the port budget.
+* repair_timing started at -150.0 ps after repair_design and ended at
+  -100.3 ps with 117 endpoints failing (RSZ-0062), after 2,850 resizes,
+  264 buffers and 206 pin swaps; its worst endpoint is scan_out[31], an
+  output of mode func under the port budget;
+* hold repair started at -108.2 ps at FF (TNS -48 ns) and made about ten
+  iterations a minute; at its 50th (-69.4 ps) the run was stopped, since
+  it could not finish in the session.
 
-Not run: the rest of run 11's global-route stage (see the closing lines
-below), a detailed route, the ECO stage and the sign-off run on run 11.
-Run 10 stays the layout of record.
+A trial in a session of its own then ran the same incremental round on
+trial bal's route and hold repair after it: hold repair stopped at once
+with GRT-0183 (heap underflow during 3D maze routing of a net), so after an
+incremental round the global router routes the nets that hold repair
+changes as it goes. That is the likely cause of the rate, not measured: on
+a route read from the database with no incremental round, hold repair
+took 167 s.
+
+Not run: the rest of run 11's global-route stage, a detailed route, the
+ECO stage and the sign-off run on run 11. Run 10 stays the layout of
+record.
