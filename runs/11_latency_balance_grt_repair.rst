@@ -210,6 +210,23 @@ changes as it goes. That is the likely cause of the rate, not measured: on
 a route read from the database with no incremental round, hold repair
 took 167 s.
 
+A last trial, in one session on trial bal's route read from its database
+(no incremental round), ran the stage's three repairs in turn with the
+stage's margins on global-route parasitics (a session script of the
+trial, not committed; its steps are those of flow/route.tcl without the
+incremental rounds):
+
+* repair_design: setup at SS from -479.3 to -303.7 ps, in 818 s;
+* repair_timing: to -106.7 ps with TNS -1.19 ns (from -224 ns), in 862 s;
+* hold repair: at FF from -63.8 to -22.0 ps and TNS -62 ps in about six
+  minutes; it then went on placing buffers, 1,346 in all, with TNS fixed
+  at -62.2 ps on sb_rd_data[460]_reg/D, and was stopped at
+  landing before the reroute that was to follow.
+
+Repair on a route read from the database is thus fast and reaches about
+-107 ps; hold repair needs a bound on its iterations where it stops
+gaining.
+
 Not run: the rest of run 11's global-route stage, a detailed route, the
 ECO stage and the sign-off run on run 11. Run 10 stays the layout of
 record.

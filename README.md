@@ -71,7 +71,11 @@ leave 524, and neither another router nor a lower placement density does
 better (run 11's trials). Repair at global route now runs on such a route,
 and repair_timing on global-route parasitics took one trial from -479.3 to
 -106.7 ps in 9 minutes, but hold repair on those parasitics made about 18
-iterations a minute, so run 11's global-route stage did not finish; the
+iterations a minute after the stage's incremental rounds, so run 11's
+global-route stage did not finish. On a route read from the database, the
+three repairs took a trial to -106.7 ps (TNS -1.19 ns) and hold at FF to
+-22.0 ps in about 35 minutes, so the stage is to repair so and route once
+more; the
 tree stage adds about 9,200 hold cells, 3,246 of them on scan inputs, and
 they are the next target. Next come the detailed route and the ECO stage
 on a routed database (it clears the wires of the nets at a pin without
