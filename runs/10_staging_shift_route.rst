@@ -118,7 +118,7 @@ Run 10's tree kept hold met at both corners. Its hold repair ran in more
 than one round, and the tool's closing line (RSZ-0032, 4,075) counts only
 the last: the hold cells of the set-up (BUFx2 and BUFx3 in R, HB1 to HB4)
 grew from 2,372 in 4_1_cts_tree.odb to 11,814 in 4_cts.odb, 9,442 added,
-against 8,311 on run 09 (counted in run 11's session; the trial columns
+against 8,311 on run 09 (counted during run 11; the trial columns
 keep the tool's figure). The port registers still lie up to 70.6 ps from the mean,
 over the 46.9 ps of review R10, but only 9 of 4,635 clk_cu port registers
 lie outside the window at SS, all of them late: seven mem_req_addr

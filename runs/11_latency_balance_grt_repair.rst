@@ -189,7 +189,7 @@ Run 11's repair at global route
 Run 11's global-route stage repaired on the route of eight passes (773
 congested cells): repair_design, an incremental route, repair_timing, an
 incremental route, then hold repair. Its figures stand in the stage log
-(build/flow11b/logs/global_route.log of the session):
+(build/flow11b/logs/global_route.log, not committed):
 
 * repair_design mended the 772 nets with slew misses with 1,612 buffers
   and resized 177 instances, in about an hour beside run 11a (its log
@@ -200,7 +200,7 @@ incremental route, then hold repair. Its figures stand in the stage log
   output of mode func under the port budget;
 * hold repair started at -108.2 ps at FF (TNS -48 ns) and made about ten
   iterations a minute; at its 50th (-69.4 ps) the run was stopped, since
-  it could not finish in the session.
+  it could not finish before the run's records had to be written.
 
 A trial in a session of its own then ran the same incremental round on
 trial bal's route and hold repair after it: hold repair stopped at once

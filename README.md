@@ -33,8 +33,8 @@ shorts. Run 11 (runs/11_latency_balance_grt_repair.rst) took run 10's
 placement through a clock tree balanced by the STA's own arrivals, on
 estimates whose wire RC is scaled by 1.2 to the global routes, and a global
 route: setup at SS after eight passes is -342.5 ps with TNS -51.0 ns
-(run 10: -390.6 ps, -219 ns). Its repair at global route did not finish
-in the session, so it has no routed database.
+(run 10: -390.6 ps, -219 ns). Its repair at global route was stopped
+unfinished, so it has no routed database.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
