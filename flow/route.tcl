@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
 # route.tcl : global routing with repair, then detailed routing
 # ----------------------------------------------------------------------------
-# ROUTE_STEP selects the step: global (4_cts.odb to 5_1_grt.odb) or detailed
-# (5_1_grt.odb to 5_route.odb).
+# ROUTE_STEP selects the step: global (4_cts.odb to 5_1_grt_route.odb),
+# repair (to 5_1_grt.odb) or detailed (to 5_route.odb).
 source flow/common.tcl
 source $setup_dir/cells.tcl
 source $setup_dir/margins.tcl
@@ -11,13 +11,14 @@ set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}
 
 # A trial can bound the repair passes further than the settings do.
 foreach {name variable} {GRT_ITERATIONS grt_iterations DRT_ITERATIONS drt_iterations
-                         GRT_REPAIR_OVERFLOW grt_repair_overflow} {
+                         GRT_REPAIR_OVERFLOW grt_repair_overflow
+                         GRT_HOLD_ITERATIONS grt_hold_iterations} {
     if {[info exists ::env($name)]} {
         set $variable $::env($name)
     }
 }
-if {$step ni {global detailed}} {
-    error "route: ROUTE_STEP must be global or detailed, not $step"
+if {$step ni {global repair detailed}} {
+    error "route: ROUTE_STEP must be global, repair or detailed, not $step"
 }
 
 set ::clock_tree_built 1
@@ -76,6 +77,54 @@ proc path_figures {out label} {
     report_checks -path_delay min -scenes fast -fields {fanout cap slew} -digits 1 >> $out
 }
 
+# Global route with the router's log kept, then global-route parasitics
+proc route_globally {log congestion} {
+    global grt_iterations
+    file delete $congestion
+    set router_options {}
+    if {[info exists ::env(GRT_CUGR)] && $::env(GRT_CUGR)} {
+        lappend router_options -use_cugr
+    }
+    if {[info exists ::env(GRT_RESISTANCE_AWARE)] && $::env(GRT_RESISTANCE_AWARE)} {
+        lappend router_options -resistance_aware
+    }
+    tee -file $log [list global_route -congestion_iterations $grt_iterations \
+        -congestion_report_file $congestion -allow_congestion -verbose {*}$router_options]
+    estimate_parasitics -global_routing
+}
+
+# Congested global cells of a route. The overflow is read from the router's
+# own final report, and a route whose report is missing or unparsed counts
+# as overflowing. The congestion file is written only when cells overflow,
+# so its absence proves nothing.
+proc congested_cells {log congestion} {
+    global grt_repair_overflow
+    set overflow ""
+    set channel [open $log]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+            set overflow $total
+        }
+    }
+    close $channel
+    if {$overflow eq ""} {
+        puts "route: no final congestion report in $log, the route counts as overflowing"
+        return [expr {$grt_repair_overflow + 1}]
+    }
+    set cells 0
+    if {[file exists $congestion]} {
+        set channel [open $congestion]
+        set cells [regexp -all {violation type} [read $channel]]
+        close $channel
+    }
+    if {$overflow > 0 && $cells == 0} {
+        puts "route: overflow $overflow without a congestion file, the route counts as overflowing"
+        return [expr {$grt_repair_overflow + 1}]
+    }
+    puts "route: overflow $overflow, $cells congested global cells"
+    return $cells
+}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -98,62 +147,46 @@ if {$step eq "global"} {
     }
     puts "route: non-default rules taken off $rules nets"
 
-    set congestion $report_dir/grt_congestion.rpt
     pin_access
-
-    # A route that still overflows after its congestion passes goes on to
-    # the detailed router, which reports what it cannot mend. The overflow
-    # stands in the log and in grt_congestion.rpt.
-    file delete $congestion
-    set router_options {}
-    if {[info exists ::env(GRT_CUGR)] && $::env(GRT_CUGR)} {
-        lappend router_options -use_cugr
-    }
-    if {[info exists ::env(GRT_RESISTANCE_AWARE)] && $::env(GRT_RESISTANCE_AWARE)} {
-        lappend router_options -resistance_aware
-    }
-    set grt_log $report_dir/grt_route.log
-    tee -file $grt_log [list global_route -congestion_iterations $grt_iterations \
-        -congestion_report_file $congestion -allow_congestion -verbose {*}$router_options]
-    estimate_parasitics -global_routing
+    route_globally $report_dir/grt_route.log $report_dir/grt_congestion.rpt
 
     set out $report_dir/grt_timing.rpt
-    file delete $out
+    file delete $out $report_dir/grt_paths.rpt
     timing_figures $out "after global route"
-    file delete $report_dir/grt_paths.rpt
     path_figures $report_dir/grt_paths.rpt "after global route"
+    write_db $flow_dir/5_1_grt_route.odb
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair at global route
+# ----------------------------------------------------------------------------
+# Repair runs in a session of its own on the route read back from the
+# database, and the whole design is routed again once it ends. In the
+# session that routed, every change is rerouted as repair goes: there
+# repair_design took 45 to 60 minutes on run 11's route and hold repair ran
+# at about ten iterations a minute, against 14 minutes and six minutes on
+# the same kind of route read from its database.
+if {$step eq "repair"} {
+    load_stage 5_1_grt_route.odb
+    set_propagated_clock [all_clocks]
+    set_dont_use $::setup::dont_use
+    set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+    set_layer_adjustments
+    if {![grt::have_routes]} {
+        error "route: 5_1_grt_route.odb holds no global routes"
+    }
+    estimate_parasitics -global_routing
+    set out $report_dir/grt_timing.rpt
 
     # Repair on an overflowing route reads wires that the detailed router
-    # will move, and each incremental round runs the congestion passes again
-    # (about ten minutes a pass on run 06), so it waits for a route with at
-    # most grt_repair_overflow congested global cells.
-    # The overflow is read from the router's own final report; a route whose
-    # report is missing or unparsed counts as overflowing. The congestion
-    # file is written only when cells overflow, so its absence proves nothing.
-    set overflow ""
-    set channel [open $grt_log]
-    foreach line [split [read $channel] \n] {
-        if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
-            set overflow $total
-        }
-    }
-    close $channel
-    set overflowed 0
-    if {[file exists $congestion]} {
-        set channel [open $congestion]
-        set overflowed [regexp -all {violation type} [read $channel]]
-        close $channel
-    }
-    if {$overflow eq ""} {
-        puts "route: no final congestion report in $grt_log, the route counts as overflowing"
-        set overflowed [expr {$grt_repair_overflow + 1}]
-    } elseif {$overflow > 0 && $overflowed == 0} {
-        set overflowed [expr {$grt_repair_overflow + 1}]
-    }
+    # will move, so it waits for a route with at most grt_repair_overflow
+    # congested global cells.
+    set overflowed [congested_cells $report_dir/grt_route.log $report_dir/grt_congestion.rpt]
     if {$overflowed > $grt_repair_overflow} {
-        puts "route: overflow [expr {$overflow eq {} ? {unknown} : $overflow}], $overflowed congested global cells left, repair at global route skipped"
+        puts "route: $overflowed congested global cells left, repair at global route skipped"
         set channel [open $out a]
-        puts $channel "repair skipped: overflow [expr {$overflow eq {} ? {unknown} : $overflow}], $overflowed congested global cells"
+        puts $channel "repair skipped: $overflowed congested global cells"
         close $channel
         check_placement -verbose
         write_guides $flow_dir/route.guide
@@ -162,21 +195,17 @@ if {$step eq "global"} {
         exit
     }
 
-    # Repair on route estimates, each round legalised and routed again
     set_placement_padding -global -left $place_pad -right $place_pad
     repair_design -verbose
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion -congestion_report_file $congestion
-
-    estimate_parasitics -global_routing
+    timing_figures $out "after repair_design"
     repair_timing -setup -setup_margin $::setup::margin(grt,setup) -repair_tns 100 -max_passes 1000 -verbose
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion -congestion_report_file $congestion
+    timing_figures $out "after setup repair"
 
-    # Hold repair uses the set-up's hold buffers and delay cells alone.
-    estimate_parasitics -global_routing
+    # Hold repair uses the set-up's hold buffers and delay cells alone. It is
+    # bounded: on a trial route of run 11's first balanced tree it had taken
+    # hold TNS at FF from -10.2 ns to -62 ps by its 880th iteration, and then
+    # placed 300 buffers more without gain on an endpoint whose setup slack
+    # allowed no delay.
     set other_buffers {}
     foreach cell [get_lib_cells */BUF*] {
         set name [get_name $cell]
@@ -187,18 +216,23 @@ if {$step eq "global"} {
     set other_buffers [lsort -unique $other_buffers]
     set_dont_use $other_buffers
     unset_dont_use $::setup::delay_cells
-    repair_timing -hold -hold_margin $::setup::margin(grt,hold) -max_buffer_percent 20 -verbose
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion -congestion_report_file $congestion
+    repair_timing -hold -hold_margin $::setup::margin(grt,hold) -max_buffer_percent 20 \
+        -max_iterations $grt_hold_iterations -verbose
     unset_dont_use $other_buffers
     set_dont_use $::setup::dont_use
+    timing_figures $out "after hold repair"
 
+    detailed_placement
     check_placement -verbose
 
-    estimate_parasitics -global_routing
+    # The whole design is routed again, so that the detailed router gets
+    # guides for every new and moved cell.
+    grt::clear_route_guides
+    pin_access
+    route_globally $report_dir/grt_reroute.log $report_dir/grt_reroute_congestion.rpt
     timing_figures $out "after repair"
     path_figures $report_dir/grt_paths.rpt "after repair"
+    puts "route: [congested_cells $report_dir/grt_reroute.log $report_dir/grt_reroute_congestion.rpt] congested global cells after the second route"
     write_guides $flow_dir/route.guide
     write_db $flow_dir/5_1_grt.odb
     report_design_area

@@ -154,6 +154,10 @@ set grt_iterations     8
 # fifth everywhere, which the placement estimate does not see, so repair
 # runs on a route with up to this many congested cells.
 set grt_repair_overflow 2000
+
+# Hold repair at global route stops after this many iterations (see
+# route.tcl), since past them it placed buffers without gain.
+set grt_hold_iterations 1000
 set drt_iterations     8
 
 # The detailed router runs alone, on more threads than the other stages:

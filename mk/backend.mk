@@ -45,6 +45,9 @@ $(BACKEND_STAMPS)/cts.sha: backend-stamps $(BACKEND_DIR)/3_place.odb
 $(BACKEND_STAMPS)/global_route.sha: backend-stamps $(BACKEND_DIR)/4_cts.odb
 	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/4_cts.odb flow/route.tcl $(BACKEND_COMMON)
 
+$(BACKEND_STAMPS)/grt_repair.sha: backend-stamps $(BACKEND_DIR)/5_1_grt_route.odb
+	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/5_1_grt_route.odb flow/route.tcl $(BACKEND_COMMON)
+
 $(BACKEND_STAMPS)/detailed_route.sha: backend-stamps $(BACKEND_DIR)/5_1_grt.odb
 	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/5_1_grt.odb flow/route.tcl $(BACKEND_COMMON)
 
@@ -66,8 +69,11 @@ $(BACKEND_STAMPS)/views.sha: backend-stamps $(BACKEND_DIR)/6_final.odb
 $(BACKEND_DIR)/4_cts.odb: $(BACKEND_STAMPS)/cts.sha
 	$(call backend_stage,cts,,flow/cts.tcl)
 
-$(BACKEND_DIR)/5_1_grt.odb: $(BACKEND_STAMPS)/global_route.sha
+$(BACKEND_DIR)/5_1_grt_route.odb: $(BACKEND_STAMPS)/global_route.sha
 	$(call backend_stage,global_route,ROUTE_STEP=global,flow/route.tcl)
+
+$(BACKEND_DIR)/5_1_grt.odb: $(BACKEND_STAMPS)/grt_repair.sha
+	$(call backend_stage,grt_repair,ROUTE_STEP=repair,flow/route.tcl)
 
 $(BACKEND_DIR)/5_route.odb: $(BACKEND_STAMPS)/detailed_route.sha
 	$(call backend_stage,detailed_route,ROUTE_STEP=detailed,flow/route.tcl)
