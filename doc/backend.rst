@@ -186,11 +186,20 @@ of congested global cells, now 2,000. Thirty passes on run 10's tree left
 do not clear it. On a trial route of run 11's first balanced tree (711
 cells), repair_design with -verbose mended 1,146 nets in 14 minutes and
 repair_timing took setup at SS from -479.3 to -106.7 ps in 9 minutes. The
-design is repaired on the global-route parasitics in three rounds
-(electrical, setup, hold), each legalised and routed again incrementally;
-each incremental round keeps the pass bound and allows congestion, since
-without them the router takes 50 passes and stops on congestion. The stage writes the failing endpoints
-by register group and the worst paths to reports/grt_paths.rpt. Detailed
+route is written to 5_1_grt_route.odb, and repair runs in a session of its
+own on that database, with global-route parasitics: repair_design, setup
+repair, then hold repair with the hold buffers and delay cells alone. The
+design is then legalised and routed again as a whole, with the same pass
+bound, and written to 5_1_grt.odb. In the session that routed, the router
+reroutes every change as repair goes. On run 11 repair_design took 45 to
+60 minutes there and hold repair made about ten iterations a minute, while
+on a route read from its database the three repairs took about 35 minutes.
+Hold repair stops after 1,000 iterations (grt_hold_iterations), because on
+that trial it had taken hold TNS at FF from -10.2 ns to -62 ps by its
+880th and then placed 300 buffers more without gain on an endpoint whose
+setup slack allowed no delay. The stage writes the failing endpoints by
+register group and the worst paths to reports/grt_paths.rpt, and the
+slack after each repair to reports/grt_timing.rpt. Detailed
 routing runs on 12 threads (drt_threads) with at most eight passes and writes 5_route.odb. The stage fails
 if a net is left unrouted. GRT_ITERATIONS and DRT_ITERATIONS bound the
 passes of one trial further.
