@@ -200,7 +200,10 @@ that trial it had taken hold TNS at FF from -10.2 ns to -62 ps by its
 setup slack allowed no delay. The stage writes the failing endpoints by
 register group and the worst paths to reports/grt_paths.rpt, and the
 slack after each repair to reports/grt_timing.rpt. Detailed
-routing runs on 12 threads (drt_threads) with at most eight passes and writes 5_route.odb. The stage fails
+routing runs on 12 threads (drt_threads) and writes 5_route.odb. It makes
+one pass (drt_iterations 0), because on run 10 the first pass took 52
+minutes and left 108,980 violations, and the second had reached 10% after
+12 minutes; more passes wait for a route that does not overflow. The stage fails
 if a net is left unrouted. GRT_ITERATIONS and DRT_ITERATIONS bound the
 passes of one trial further.
 

@@ -158,7 +158,12 @@ set grt_repair_overflow 2000
 # Hold repair at global route stops after this many iterations (see
 # route.tcl), since past them it placed buffers without gain.
 set grt_hold_iterations 1000
-set drt_iterations     8
+
+# Last pass of the detailed router, counted from 0. While the global route
+# overflows, the first pass leaves about 100,000 violations and each further
+# pass takes over an hour: on run 10 the first took 52 minutes (108,980
+# violations), and the second had reached 10% after 12 minutes.
+set drt_iterations     0
 
 # The detailed router runs alone, on more threads than the other stages:
 # run 10's first pass kept 7.6 of its 8 threads busy for 53 minutes and
