@@ -108,7 +108,8 @@ foreach cell [get_lib_cells */BUF*] {
 set other_buffers [lsort -unique $other_buffers]
 set_dont_use $other_buffers
 unset_dont_use $::setup::delay_cells
-repair_timing -hold -hold_margin $::setup::margin(drt,hold) -max_buffer_percent 20 -verbose
+repair_timing -hold -hold_margin $::setup::margin(drt,hold) -max_buffer_percent 20 \
+    -max_iterations $grt_hold_iterations -verbose
 
 # Hold endpoints that repair_timing leaves get a buffer in front of the pin.
 set hold_buffer [lindex $::setup::hold_buffers end]

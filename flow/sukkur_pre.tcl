@@ -155,8 +155,9 @@ set grt_iterations     8
 # runs on a route with up to this many congested cells.
 set grt_repair_overflow 2000
 
-# Hold repair at global route stops after this many iterations (see
-# route.tcl), since past them it placed buffers without gain.
+# Hold repair at global route and in the ECO stops after this many
+# iterations (see route.tcl), since past them it placed buffers without
+# gain.
 set grt_hold_iterations 1000
 
 # Last pass of the detailed router, counted from 0. While the global route
