@@ -313,6 +313,18 @@ stay open through global placement and are stitched by location after it.
 
 The chain list is written to build/flow/reports/scan_chains.txt.
 
+Once the clock tree is built and balanced, each chain is stitched again by
+clock leaf. It keeps its flops, its clock and its two ports, and a
+synchroniser keeps its stages in order. Its units are grouped by the leaf
+net at their clock pins, the groups follow a serpentine over the chain's
+area, and within a group the nearest unit comes next. A hop between two
+leaves carries their skew, while a hop under one leaf carries almost none.
+On run 11's balanced tree 3,443 of the 8,123 hops between leaves failed
+hold at the tree margin and none of the 6,535 hops under one leaf did.
+Stitched by leaf, the same tree had 2,090 hops between leaves, of which
+839 failed, and the flop-to-flop length rose from 25.6 to 30.9 mm. The
+final chain list is written to build/flow/reports/scan_chains_cts.txt.
+
 8 Checks
 ========
 

@@ -53,8 +53,8 @@ path is a make variable of the same fragment.
 =========================  ===================================================================
 Target                     Inputs
 =========================  ===================================================================
-check-scan-shift           ``SCAN_ODB`` (default 6_final.odb, or 3_place.odb), scan_chains.txt,
-                           models/\*.sv
+check-scan-shift           ``SCAN_ODB`` (default 6_final.odb), ``SCAN_CHAINS`` (default
+                           scan_chains_cts.txt, scan_chains.txt for 3_place.odb), models/\*.sv
 check-reset-x              1_synth.v, models/\*.sv
 check-clock-slew           6_final.odb, the modes and SDC of the sign-off configuration
 check-utilization-slvt     2_floorplan.odb, 6_final.odb, reports/outline.rpt

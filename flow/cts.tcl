@@ -4,6 +4,7 @@
 source flow/common.tcl
 source $setup_dir/cells.tcl
 source $setup_dir/margins.tcl
+source flow/scan.tcl
 load_stage 3_place.odb
 scale_wire_rc $tree_wire_scale
 
@@ -725,6 +726,16 @@ set target [balance_target $balance_clock $balance_corner $balance_quantile]
 puts $balance_report [format "balance buffers %d, target after %.1f ps" $added_total $target]
 close $balance_report
 puts "cts: $added_total balance buffers"
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+# Each chain keeps its flops and ends, and its units are stitched again by
+# leaf net. On run 11's balanced tree no scan hop under one leaf failed hold
+# at the tree margin, against 3,443 of the 8,123 hops between leaves; so
+# stitched, 839 of 2,090 did, for 20% more scan wire.
+restitch_by_leaf $report_dir/scan_chains.txt $report_dir/scan_chains_cts.txt
+estimate_parasitics -placement
 
 # Port budgets count from the mean clock arrival, which the balance moved.
 read_sdc $sdc_file

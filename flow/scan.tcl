@@ -369,3 +369,235 @@ proc stitch_scan_chains {chain_file} {
     close $out
     puts "scan: [dict size $flops] flops on $scan_chains chains, [dict size $links] synchroniser links"
 }
+
+# ----------------------------------------------------------------------------
+# Chain order by clock leaf
+# ----------------------------------------------------------------------------
+# Once the tree is built, each chain keeps its flops and its ends, and its
+# units are stitched again leaf net by leaf net. A hop between two leaves
+# carries their skew, so that hold repair at the tree put a hold cell on
+# most of them, while a hop under one leaf needs none.
+proc unit_leaf {members} {
+    set flop [[ord::get_db_block] findInst [lindex $members 0]]
+    return [[[$flop findITerm CLK] getNet] getName]
+}
+
+proc scan_buffer {inst} {
+    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# The pin that carries a chain's last flop to its scan output: the port
+# itself, or the input of the first of the port's buffers.
+proc chain_tail {port_name last} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port_name]
+    set sink  $bterm
+    set net   [$bterm getNet]
+    for {set step 0} {$step < 16} {incr step} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "scan: no driver on [$net getName] towards $port_name"
+        }
+        set inst [$driver getInst]
+        if {[$inst getName] eq $last} {
+            return $sink
+        }
+        if {![scan_buffer $inst]} {
+            error "scan: $port_name is driven through [$inst getName], not by $last"
+        }
+        set sink [$inst findITerm A]
+        set net  [$sink getNet]
+    }
+    error "scan: no path from $last to $port_name"
+}
+
+# Manhattan length from flop to flop along an order, um
+proc chain_length {names} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set length 0.0
+    set last   ""
+    foreach name $names {
+        set box [[$block findInst $name] getBBox]
+        set here [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        if {$last ne ""} {
+            set length [expr {$length + abs([lindex $here 0] - [lindex $last 0]) + abs([lindex $here 1] - [lindex $last 1])}]
+        }
+        set last $here
+    }
+    return $length
+}
+
+proc read_chain_file {chain_file} {
+    set chains {}
+    set channel [open $chain_file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^chain\s+(\d+)\s+(\S+)\s+(\d+)\s+(\S+)\s+(\S+)} $line -> index clock count in_name out_name]} {
+            lappend chains [dict create index $index clock $clock count $count in $in_name out $out_name entries {}]
+        } elseif {[regexp {^\s+(first|next|plain)\s+(\S+)$} $line -> role name]} {
+            set chain [lindex $chains end]
+            dict lappend chain entries [list $role $name]
+            lset chains end $chain
+        } elseif {[string trim $line] ne "" && ![string match "#*" $line]} {
+            close $channel
+            error "scan: cannot read '$line' in $chain_file"
+        }
+    }
+    close $channel
+    foreach chain $chains {
+        if {[llength [dict get $chain entries]] != [dict get $chain count]} {
+            error "scan: chain [dict get $chain index] lists [llength [dict get $chain entries]] flops, not [dict get $chain count]"
+        }
+    }
+    return $chains
+}
+
+proc restitch_by_leaf {chain_file out_file} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set out   [open $out_file w]
+    puts $out [format "# %-6s %-8s %6s %-14s %-14s" chain clock flops scan_in scan_out]
+    set hops_before 0
+    set hops_after  0
+    set removed     0
+    set length_before 0.0
+    set length_after  0.0
+    foreach chain [read_chain_file $chain_file] {
+        set entries [dict get $chain entries]
+        set names   [lmap entry $entries {lindex $entry 1}]
+        set roles   [dict create]
+        foreach entry $entries {
+            dict set roles [lindex $entry 1] [lindex $entry 0]
+        }
+
+        # Units: a first stage runs on into the stage after it.
+        set units {}
+        set members {}
+        foreach entry $entries {
+            lappend members [lindex $entry 1]
+            if {[lindex $entry 0] ne "first"} {
+                lappend units $members
+                set members {}
+            }
+        }
+        if {[llength $members] > 0} {
+            error "scan: chain [dict get $chain index] ends on a first stage"
+        }
+
+        set previous_leaf ""
+        foreach unit $units {
+            set leaf [unit_leaf $unit]
+            if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+                incr hops_before
+            }
+            set previous_leaf $leaf
+        }
+
+        # Leaf groups in a serpentine over the chain's area, and within a group
+        # the nearest unit next
+        set groups [dict create]
+        foreach unit $units {
+            set flop [$block findInst [lindex $unit end]]
+            set box  [$flop getBBox]
+            set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            dict lappend groups [unit_leaf $unit] [list $x $y $unit]
+        }
+        set centres {}
+        dict for {leaf placed} $groups {
+            set xs [lmap item $placed {lindex $item 0}]
+            set ys [lmap item $placed {lindex $item 1}]
+            lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                                  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $leaf]
+        }
+        set xs     [lsort -real [lmap item $centres {lindex $item 0}]]
+        set ys     [lsort -real [lmap item $centres {lindex $item 1}]]
+        set width  [expr {max(1.0, [lindex $xs end] - [lindex $xs 0])}]
+        set height [expr {max(1.0, [lindex $ys end] - [lindex $ys 0])}]
+        set band   [expr {max(1.08, sqrt(2.0 * $width * $height / [llength $centres]))}]
+        set order  {}
+        set here   ""
+        foreach centre [serpentine $centres $band] {
+            set left [dict get $groups [lindex $centre 2]]
+            if {$here eq ""} {
+                set here [lrange [lindex [serpentine $left 1.08] 0] 0 1]
+            }
+            while {[llength $left] > 0} {
+                set best 0
+                set best_distance ""
+                for {set index 0} {$index < [llength $left]} {incr index} {
+                    lassign [lindex $left $index] x y
+                    set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+                    if {$best_distance eq "" || $distance < $best_distance} {
+                        set best $index
+                        set best_distance $distance
+                    }
+                }
+                set item [lindex $left $best]
+                set left [lreplace $left $best $best]
+                lappend order {*}[lindex $item 2]
+                set here [lrange $item 0 1]
+            }
+        }
+        if {[lsort $order] ne [lsort $names]} {
+            error "scan: chain [dict get $chain index] lost flops in the new order"
+        }
+        incr hops_after [expr {[dict size $groups] - 1}]
+        set length_before [expr {$length_before + [chain_length $names]}]
+        set length_after  [expr {$length_after + [chain_length $order]}]
+
+        # Ends of the chain
+        set first [$block findInst [lindex $names 0]]
+        set head  [[$first findITerm SI] getNet]
+        set tail  [chain_tail [dict get $chain out] [lindex $names end]]
+
+        # Old scan connections off, and buffers that then drive nothing out
+        set old_nets {}
+        foreach name $names {
+            set iterm [[$block findInst $name] findITerm SI]
+            set net [$iterm getNet]
+            $iterm disconnect
+            if {$net ne "NULL" && $net ne $head} {
+                lappend old_nets [$net getName]
+            }
+        }
+        lappend old_nets [[$tail getNet] getName]
+        $tail disconnect
+        set before [llength [$block getInsts]]
+        foreach name [lsort -unique $old_nets] {
+            set net [$block findNet $name]
+            if {$net ne "NULL"} {
+                remove_dead_driver $net
+            }
+        }
+        incr removed [expr {$before - [llength [$block getInsts]]}]
+
+        # New order
+        set previous $head
+        foreach name $order {
+            set flop [$block findInst $name]
+            [$flop findITerm SI] connect $previous
+            set qn [$flop findITerm QN]
+            set previous [$qn getNet]
+            if {$previous eq "NULL"} {
+                set net_name ${name}_scan
+                for {set suffix 1} {[$block findNet $net_name] ne "NULL"} {incr suffix} {
+                    set net_name ${name}_scan_$suffix
+                }
+                set previous [odb::dbNet_create $block $net_name]
+                $qn connect $previous
+            }
+        }
+        $tail connect $previous
+
+        puts $out [format "chain %-6d %-8s %6d %-14s %-14s" [dict get $chain index] [dict get $chain clock] \
+            [llength $order] [dict get $chain in] [dict get $chain out]]
+        foreach name $order {
+            puts $out "  [dict get $roles $name] $name"
+        }
+    }
+    close $out
+    puts [format "scan: chains stitched again by clock leaf, hops between leaves %d before and %d after, flop-to-flop length %.0f um before and %.0f um after, %d buffers removed" \
+        $hops_before $hops_after $length_before $length_after $removed]
+    return [list $hops_before $hops_after $removed]
+}
