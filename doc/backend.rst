@@ -194,10 +194,14 @@ bound, and written to 5_1_grt.odb. In the session that routed, the router
 reroutes every change as repair goes. On run 11 repair_design took 45 to
 60 minutes there and hold repair made about ten iterations a minute, while
 on a route read from its database the three repairs took about 35 minutes.
-Hold repair stops after 1,000 iterations (grt_hold_iterations), because on
-that trial it had taken hold TNS at FF from -10.2 ns to -62 ps by its
-880th and then placed 300 buffers more without gain on an endpoint whose
-setup slack allowed no delay. The stage writes the failing endpoints by
+Hold repair places at most 3% of the instance count in buffers
+(grt_hold_buffer_percent). Its -max_iterations does not bound it: on run
+11's route it went past 2,600 iterations and 3,100 buffers, its worst
+endpoint unchanged since the 140th, and on the trial it had placed 300
+buffers without gain after the 880th. On run 11's route, 2,770 buffers had
+taken hold TNS at FF from -53.7 to about -1.2 ns. Electrical and setup
+repair are written to 5_1_grt_setup.odb first, and GRT_REPAIR_FROM=setup
+starts the step again from there. The stage writes the failing endpoints by
 register group and the worst paths to reports/grt_paths.rpt, and the
 slack after each repair to reports/grt_timing.rpt. Detailed
 routing runs on 12 threads (drt_threads) and writes 5_route.odb. It makes
@@ -217,7 +221,8 @@ repaired to the detailed-route margin by sizing, threshold swaps and pin
 swaps only. Rebuffering builds its trees from global routes, which on a
 routed database need not reach every pin, and on run 08's route it stopped
 the stage (RSZ-0074), while two clones made the slack worse by 500 ps and
-crashed the session. Hold is repaired to its margin, and a hold endpoint
+crashed the session. Hold is repaired to its margin with at most 3% of the instance count in
+buffers (eco_hold_buffer_percent), and a hold endpoint
 that repair leaves gets a hold buffer at its load by insert_buffer. Only new
 and resized cells move in legalisation, because every other cell is locked,
 and they may move up to 2,000 sites and 200 rows. A net whose pins were

@@ -108,8 +108,13 @@ foreach cell [get_lib_cells */BUF*] {
 set other_buffers [lsort -unique $other_buffers]
 set_dont_use $other_buffers
 unset_dont_use $::setup::delay_cells
-repair_timing -hold -hold_margin $::setup::margin(drt,hold) -max_buffer_percent 20 \
-    -max_iterations $grt_hold_iterations -verbose
+if {[catch {repair_timing -hold -hold_margin $::setup::margin(drt,hold) \
+                -max_buffer_percent $eco_hold_buffer_percent -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+        error $message
+    }
+    puts "eco: hold repair stopped at its buffer bound"
+}
 
 # Hold endpoints that repair_timing leaves get a buffer in front of the pin.
 set hold_buffer [lindex $::setup::hold_buffers end]

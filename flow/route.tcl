@@ -12,7 +12,7 @@ set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}
 # A trial can bound the repair passes further than the settings do.
 foreach {name variable} {GRT_ITERATIONS grt_iterations DRT_ITERATIONS drt_iterations
                          GRT_REPAIR_OVERFLOW grt_repair_overflow
-                         GRT_HOLD_ITERATIONS grt_hold_iterations} {
+                         GRT_HOLD_BUFFER_PERCENT grt_hold_buffer_percent} {
     if {[info exists ::env($name)]} {
         set $variable $::env($name)
     }
@@ -168,16 +168,35 @@ if {$step eq "global"} {
 # at about ten iterations a minute, against 14 minutes and six minutes on
 # the same kind of route read from its database.
 if {$step eq "repair"} {
-    load_stage 5_1_grt_route.odb
+    set resume [expr {[info exists ::env(GRT_REPAIR_FROM)] ? $::env(GRT_REPAIR_FROM) : ""}]
+    if {$resume ni {"" setup}} {
+        error "route: GRT_REPAIR_FROM must be setup or unset, not $resume"
+    }
+    load_stage [expr {$resume eq "setup" ? "5_1_grt_setup.odb" : "5_1_grt_route.odb"}]
     set_propagated_clock [all_clocks]
     set_dont_use $::setup::dont_use
     set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
     set_layer_adjustments
     if {![grt::have_routes]} {
-        error "route: 5_1_grt_route.odb holds no global routes"
+        error "route: the database holds no global routes"
     }
     estimate_parasitics -global_routing
+
+    # The report keeps the global step's lines and those of the repair that
+    # this session starts from.
     set out $report_dir/grt_timing.rpt
+    set channel [open $out]
+    set kept {}
+    foreach line [split [string trim [read $channel]] \n] {
+        if {[string match "after global route*" $line] || ($resume eq "setup" &&
+            ([string match "after repair_design*" $line] || [string match "after setup repair*" $line]))} {
+            lappend kept $line
+        }
+    }
+    close $channel
+    set channel [open $out w]
+    puts $channel [join $kept \n]
+    close $channel
 
     # Repair on an overflowing route reads wires that the detailed router
     # will move, so it waits for a route with at most grt_repair_overflow
@@ -195,17 +214,21 @@ if {$step eq "repair"} {
         exit
     }
 
+    # Electrical and setup repair, written as 5_1_grt_setup.odb, from which
+    # GRT_REPAIR_FROM=setup starts again.
     set_placement_padding -global -left $place_pad -right $place_pad
-    repair_design -verbose
-    timing_figures $out "after repair_design"
-    repair_timing -setup -setup_margin $::setup::margin(grt,setup) -repair_tns 100 -max_passes 1000 -verbose
-    timing_figures $out "after setup repair"
+    if {$resume eq ""} {
+        repair_design -verbose
+        timing_figures $out "after repair_design"
+        repair_timing -setup -setup_margin $::setup::margin(grt,setup) -repair_tns 100 -max_passes 1000 -verbose
+        timing_figures $out "after setup repair"
+        write_db $flow_dir/5_1_grt_setup.odb
+    }
 
-    # Hold repair uses the set-up's hold buffers and delay cells alone. It is
-    # bounded: on a trial route of run 11's first balanced tree it had taken
-    # hold TNS at FF from -10.2 ns to -62 ps by its 880th iteration, and then
-    # placed 300 buffers more without gain on an endpoint whose setup slack
-    # allowed no delay.
+    # Hold repair uses the set-up's hold buffers and delay cells alone, and
+    # at most grt_hold_buffer_percent of the instances. -max_iterations does
+    # not bound it: on run 11's route it went on past 2,600 iterations and
+    # 3,100 buffers, with the worst endpoint unchanged from the 140th.
     set other_buffers {}
     foreach cell [get_lib_cells */BUF*] {
         set name [get_name $cell]
@@ -214,13 +237,20 @@ if {$step eq "repair"} {
         }
     }
     set other_buffers [lsort -unique $other_buffers]
-    set_dont_use $other_buffers
-    unset_dont_use $::setup::delay_cells
-    repair_timing -hold -hold_margin $::setup::margin(grt,hold) -max_buffer_percent 20 \
-        -max_iterations $grt_hold_iterations -verbose
-    unset_dont_use $other_buffers
-    set_dont_use $::setup::dont_use
-    timing_figures $out "after hold repair"
+    if {$grt_hold_buffer_percent > 0} {
+        set_dont_use $other_buffers
+        unset_dont_use $::setup::delay_cells
+        if {[catch {repair_timing -hold -hold_margin $::setup::margin(grt,hold) \
+                        -max_buffer_percent $grt_hold_buffer_percent -verbose} message]} {
+            if {![string match *RSZ-0060* $message]} {
+                error $message
+            }
+            puts "route: hold repair stopped at its buffer bound"
+        }
+        unset_dont_use $other_buffers
+        set_dont_use $::setup::dont_use
+        timing_figures $out "after hold repair"
+    }
 
     detailed_placement
     check_placement -verbose

@@ -155,10 +155,12 @@ set grt_iterations     8
 # runs on a route with up to this many congested cells.
 set grt_repair_overflow 2000
 
-# Hold repair at global route and in the ECO stops after this many
-# iterations (see route.tcl), since past them it placed buffers without
-# gain.
-set grt_hold_iterations 1000
+# Hold repair at global route and in the ECO places at most this share of
+# the instance count in buffers. On run 11's route, 2,770 buffers (3%) had
+# taken hold TNS at FF from -53.7 to about -1.2 ns, and the worst endpoint
+# had not moved since the 140th iteration.
+set grt_hold_buffer_percent 3
+set eco_hold_buffer_percent 3
 
 # Last pass of the detailed router, counted from 0. While the global route
 # overflows, the first pass leaves about 100,000 violations and each further
