@@ -200,8 +200,11 @@ Hold repair places at most 3% of the instance count in buffers
 endpoint unchanged since the 140th, and on the trial it had placed 300
 buffers without gain after the 880th. On run 11's route, 2,770 buffers had
 taken hold TNS at FF from -53.7 to about -1.2 ns. Electrical and setup
-repair are written to 5_1_grt_setup.odb first, and GRT_REPAIR_FROM=setup
-starts the step again from there. The stage writes the failing endpoints by
+repair are written to 5_1_grt_setup.odb and hold repair to
+5_1_grt_hold.odb, and GRT_REPAIR_FROM=setup or hold starts the step again
+after the one named. Legalisation then reaches as far as in the tree stage
+(2,000 um and 200 rows), because on run 11 six hold buffers beside the
+macros' pins found no site within the default reach (DPL-0036). The stage writes the failing endpoints by
 register group and the worst paths to reports/grt_paths.rpt, and the
 slack after each repair to reports/grt_timing.rpt. Detailed
 routing runs on 12 threads (drt_threads) and writes 5_route.odb. It makes

@@ -169,10 +169,10 @@ if {$step eq "global"} {
 # the same kind of route read from its database.
 if {$step eq "repair"} {
     set resume [expr {[info exists ::env(GRT_REPAIR_FROM)] ? $::env(GRT_REPAIR_FROM) : ""}]
-    if {$resume ni {"" setup}} {
-        error "route: GRT_REPAIR_FROM must be setup or unset, not $resume"
+    if {$resume ni {"" setup hold}} {
+        error "route: GRT_REPAIR_FROM must be setup, hold or unset, not $resume"
     }
-    load_stage [expr {$resume eq "setup" ? "5_1_grt_setup.odb" : "5_1_grt_route.odb"}]
+    load_stage [dict get {"" 5_1_grt_route.odb setup 5_1_grt_setup.odb hold 5_1_grt_hold.odb} $resume]
     set_propagated_clock [all_clocks]
     set_dont_use $::setup::dont_use
     set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
@@ -188,8 +188,10 @@ if {$step eq "repair"} {
     set channel [open $out]
     set kept {}
     foreach line [split [string trim [read $channel]] \n] {
-        if {[string match "after global route*" $line] || ($resume eq "setup" &&
-            ([string match "after repair_design*" $line] || [string match "after setup repair*" $line]))} {
+        set label [string range $line 0 23]
+        if {[string match "after global route*" $label] ||
+            ($resume ne "" && [string trim $label] in {"after repair_design" "after setup repair"}) ||
+            ($resume eq "hold" && [string trim $label] eq "after hold repair")} {
             lappend kept $line
         }
     }
@@ -214,8 +216,9 @@ if {$step eq "repair"} {
         exit
     }
 
-    # Electrical and setup repair, written as 5_1_grt_setup.odb, from which
-    # GRT_REPAIR_FROM=setup starts again.
+    # Electrical and setup repair, written as 5_1_grt_setup.odb, then hold
+    # repair, written as 5_1_grt_hold.odb. GRT_REPAIR_FROM=setup or hold
+    # starts again after the one named.
     set_placement_padding -global -left $place_pad -right $place_pad
     if {$resume eq ""} {
         repair_design -verbose
@@ -237,7 +240,7 @@ if {$step eq "repair"} {
         }
     }
     set other_buffers [lsort -unique $other_buffers]
-    if {$grt_hold_buffer_percent > 0} {
+    if {$resume ne "hold" && $grt_hold_buffer_percent > 0} {
         set_dont_use $other_buffers
         unset_dont_use $::setup::delay_cells
         if {[catch {repair_timing -hold -hold_margin $::setup::margin(grt,hold) \
@@ -250,9 +253,13 @@ if {$step eq "repair"} {
         unset_dont_use $other_buffers
         set_dont_use $::setup::dont_use
         timing_figures $out "after hold repair"
+        write_db $flow_dir/5_1_grt_hold.odb
     }
 
-    detailed_placement
+    # Hold buffers crowd beside the macros' pins, and on run 11 six of them
+    # found no site within the legaliser's default reach (DPL-0036), so the
+    # reach is that of the tree stage.
+    detailed_placement -max_displacement {2000 200}
     check_placement -verbose
 
     # The whole design is routed again, so that the detailed router gets
