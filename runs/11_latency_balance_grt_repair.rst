@@ -227,6 +227,65 @@ Repair on a route read from the database is thus fast and reaches about
 -107 ps; hold repair needs a bound on its iterations where it stops
 gaining.
 
-Not run: the rest of run 11's global-route stage, a detailed route, the
-ECO stage and the sign-off run on run 11. Run 10 stays the layout of
-record.
+Repair in a session of its own
+==============================
+
+The global-route stage was then split (commit 9f7585d): the route is
+written to 5_1_grt_route.odb, and repair runs in a second session on that
+database, followed by legalisation and a second whole route. Run 11's
+route was taken again and came out the same (overflow 1,269, setup at SS
+-342.5 ps). On it, in the second session:
+
+* repair_design mended the 772 nets with slew misses with 1,597 buffers
+  and resized 177 instances (-342.5 to -218.9 ps);
+* repair_timing took setup at SS to -135.3 ps with TNS -0.79 ns (RSZ-0062,
+  1,589 endpoints at its start), inserting 287 buffers and resizing 2,839
+  instances (1,794 of them by threshold);
+* hold repair started at -108.1 ps at FF (3,582 endpoints, TNS -53.7 ns).
+  Its bound of 1,000 iterations (-max_iterations) did not stop it: it went
+  past its 2,690th iteration with 3,134 buffers, TNS -0.77 ns and the
+  worst endpoint (sb_rd_data[479]_reg/SI, -58.2 ps) unchanged since the
+  140th, and was stopped by hand.
+
+The bound became a buffer count, 3% of the instances
+(grt_hold_buffer_percent, commit cdae4db), and repair_design and setup
+repair now write 5_1_grt_setup.odb. The step started again from that
+database stopped at the bound (RSZ-0060) after 2,749 hold buffers, with
+hold at FF -58.2 ps on the same endpoint and setup TNS at SS -2.5 ns. Its
+legalisation then failed on six hold buffers (DPL-0036, default reach of
+500 sites and 100 rows). With the tree stage's reach, and hold repair
+written to 5_1_grt_hold.odb as well (commit 4fa6ad5), the step ran
+through from the setup database in 1,384 s: the cells moved up to 43.3 um
+(3% more wire), and the second route gave:
+
+==========================================  ================  ================
+Figure                                      Before repair     After repair
+==========================================  ================  ================
+Overflow                                    1,269             1,373
+Congested global cells                      773               826
+Wire length (um)                            1,931,122         1,977,609
+Setup WNS at SS                             -342.5 ps         -246.5 ps
+Setup TNS at SS                             -51.0 ns          -41.4 ns
+Hold WNS at SS / FF, ps                     -75.5 / -108.2    -32.8 / -53.8
+==========================================  ================  ================
+
+The second route undid most of what repair had read on the first: setup
+TNS was -0.79 ns after setup repair, on routes that the moved and new
+cells no longer follow, and -41.4 ns once every net was routed again.
+Run 11 went no further. Run 12 (runs/12_scan_by_clock_leaf.rst), the same
+placement with its scan chains stitched by clock leaf, did better at the
+same point and took the detailed route.
+
+Rebuild by make from a clean checkout
+=====================================
+
+A clean clone of commit 9f7585d, with an empty build folder, was built
+with ``make build/flow/5_1_grt.odb``: set-up, synthesis, floorplan, grid,
+global placement (1,309 s), placement (369 s), the tree stage (1,540 s)
+and the global route (929 s), 8 threads each, beside other runs. Every
+database it wrote is identical, byte for byte (MD5), to the one that run
+10 (through 3_place.odb) or run 11 (4_1_cts_tree.odb to
+5_1_grt_route.odb) had made by stage calls, and its global-route figures
+are the same (overflow 1,269, setup at SS -342.5 ps). The make was
+stopped at its repair step, whose hold repair of that commit has no
+working bound (below). The stages after it were not rebuilt by make.

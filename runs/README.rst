@@ -128,17 +128,18 @@ is an estimate, since the macros have only a typical timing view.
      - Latency balance of the tree by the STA's arrivals, estimates scaled
        by 1.2 from the tree on, repair at global route on an overflowing
        route (run 10's placement)
-     - global route; repair at global route not finished (hold repair on
-       global-route parasitics too slow), no detailed route
-     - -194.5 clock tree (scaled estimates), -342.5 global route before
-       repair
-     - -51.0 global route before repair
-     - -108.2 (FF, global route before repair)
-     - 1,269
+     - global route with repair in a session of its own and a second
+       route; no detailed route
+     - -194.5 clock tree (scaled estimates), -342.5 global route, -135.3
+       after setup repair, -246.5 after the second route
+     - -41.4 after the second route
+     - -53.8 (FF, after the second route)
+     - 1,373 after the second route
      - n/a
      - see record
 
-Run records: `11, tree latency balance and repair at global route <11_latency_balance_grt_repair.rst>`_,
+Run records: `12, scan chains stitched by clock leaf <12_scan_by_clock_leaf.rst>`_,
+`11, tree latency balance and repair at global route <11_latency_balance_grt_repair.rst>`_,
 `10, staging row shifted east <10_staging_shift_route.rst>`_,
 `09, grid cut over the banks and second route <09_grid_hookup_route.rst>`_,
 `08, register copies and first route <08_copies_pins_route.rst>`_,
