@@ -205,7 +205,11 @@ puts $channel [format "%-24s %8d" "hold patches" $patched]
 puts $channel [format "%-24s %8d" "nets rerouted" [dict size $touched]]
 close $channel
 
-global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+# The touched nets are routed without congestion passes. With the route
+# stage's eight, run 12's incremental route of 5,115 nets was still in maze
+# routing after 48 minutes and was stopped.
+global_route -end_incremental -congestion_iterations $eco_grt_iterations -allow_congestion \
+    -congestion_report_file $report_dir/eco_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed route

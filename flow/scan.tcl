@@ -386,13 +386,26 @@ proc scan_buffer {inst} {
     return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
+proc net_loads {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 # The pin that carries a chain's last flop to its scan output: the port
-# itself, or the input of the first of the port's buffers.
+# itself, or the input of the first of the port's buffers that serve the
+# port alone. Repair can hang functional loads on a buffer of that path,
+# and such a buffer stays on the old flop with them.
 proc chain_tail {port_name last} {
-    set block [ord::get_db_block]
-    set bterm [$block findBTerm $port_name]
-    set sink  $bterm
-    set net   [$bterm getNet]
+    set block  [ord::get_db_block]
+    set bterm  [$block findBTerm $port_name]
+    set sink   $bterm
+    set net    [$bterm getNet]
+    set shared 0
     for {set step 0} {$step < 16} {incr step} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
@@ -405,8 +418,13 @@ proc chain_tail {port_name last} {
         if {![scan_buffer $inst]} {
             error "scan: $port_name is driven through [$inst getName], not by $last"
         }
-        set sink [$inst findITerm A]
-        set net  [$sink getNet]
+        if {[net_loads $net] > 1} {
+            set shared 1
+        }
+        set net [[$inst findITerm A] getNet]
+        if {!$shared} {
+            set sink [$inst findITerm A]
+        }
     }
     error "scan: no path from $last to $port_name"
 }

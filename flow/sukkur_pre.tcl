@@ -161,6 +161,7 @@ set grt_repair_overflow 2000
 # had not moved since the 140th iteration.
 set grt_hold_buffer_percent 3
 set eco_hold_buffer_percent 3
+set eco_grt_iterations  0
 
 # Last pass of the detailed router, counted from 0. While the global route
 # overflows, the first pass leaves about 100,000 violations and each further
