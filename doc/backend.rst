@@ -230,7 +230,9 @@ that repair leaves gets a hold buffer at its load by insert_buffer. Only new
 and resized cells move in legalisation, because every other cell is locked,
 and they may move up to 2,000 sites and 200 rows. A net whose pins were
 added, resized or moved loses its detailed wires, and the incremental global
-route routes it again. The detailed router then made a whole pass over the
+route routes it again, without congestion passes (eco_grt_iterations),
+because with eight passes run 12's incremental route of 5,115 nets was
+still in maze routing after 48 minutes. The detailed router then made a whole pass over the
 design on run 09, as long as the route stage's first pass, and stopped
 with DRT-1231 (a pin without access point) on a net that the ECO had not
 touched. The stage now reads the router's log (reports/eco_route_N.log),

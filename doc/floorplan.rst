@@ -317,7 +317,9 @@ Once the clock tree is built and balanced, each chain is stitched again by
 clock leaf. It keeps its flops, its clock and its two ports, and a
 synchroniser keeps its stages in order. Its units are grouped by the leaf
 net at their clock pins, the groups follow a serpentine over the chain's
-area, and within a group the nearest unit comes next. A hop between two
+area, and within a group the nearest unit comes next. A buffer between the last flop
+and its scan-out port that also drives functional loads stays on the old
+flop, and the port's own buffers move to the new one. A hop between two
 leaves carries their skew, while a hop under one leaf carries almost none.
 On run 11's balanced tree 3,443 of the 8,123 hops between leaves failed
 hold at the tree margin and none of the 6,535 hops under one leaf did.
