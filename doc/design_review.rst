@@ -108,7 +108,9 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
        row 41.904 um east of the centre, 50 um staging channels and a
        north keep-out in global placement (run 10) 1,110 are left, most on
        M6 at x = 240 to 340 um; thirty passes leave 524, and run 11's tree
-       1,269 after eight (open)
+       1,269 after eight; run 12's (scan chains by clock leaf) 1,284, and
+       1,395 after repair and a second route, with 125,161 violations
+       after one detailed-route pass (open)
    * - R10
      - A west-fed clock trunk spread port-register arrivals by 200 ps.
      - S
@@ -122,7 +124,9 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
        run 10 70.6 and 62.3 ps after the tree and 104.9 and 94.9 ps at
        sign-off; in run 11, with the latency balance on estimates scaled
        to the routes, 76.5 and 62.0 ps after the tree, the late end of the
-       ungated tree the widest, against 46.9 ps (open)
+       ungated tree the widest; in run 12 76.2 and 61.8 ps after the tree
+       and 120.5 ps (SS) at sign-off, 1,416 registers over, against
+       46.9 ps (open)
    * - R11
      - A synchronous reset behind a closed clock gate leaves the state
        random.
@@ -136,7 +140,9 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
      - Stage 1 feeds stage 2 on the chain, and no chain ends on a first
        stage.
      - Floorplan and scan check of runs 04 and 07 (18 first stages
-       followed on their chains); crossings check after layout (open)
+       followed on their chains); the crossings check after layout passes
+       on run 10 and on run 12, whose chains are stitched again by clock
+       leaf with each synchroniser's stages kept in order
    * - R13
      - The 620 ps figure after a macro left out OCV.
      - M

@@ -10,9 +10,11 @@ Run 12 took run 10's placed database (the same 3_place.odb as run 11)
 through the committed tree stage with one change: once the tree is built
 and balanced, each scan chain is stitched again by clock leaf
 (restitch_by_leaf in flow/scan.tcl, called from flow/cts.tcl). It was
-taken to global route and its repair, to judge the change there, and no
-further. The stage scripts were called directly, 8 threads each, in
-build/flow12.
+taken to global route and its repair, and, being the better of runs 11 and
+12 there, through the detailed route, the ECO stage and the whole sign-off
+run. The stage scripts were called directly, 8 threads each (the detailed
+router 12), in build/flow12, and the sign-off of the route without ECO in
+build/flow12n.
 
 Cause
 =====
@@ -99,3 +101,115 @@ Times are in ps and ns. Run 11's hold repair stopped at its bound with its
 worst endpoint, a scan input, unchanged since its 140th iteration. Run
 12's met hold at every endpoint with 490 buffers. The second route undid
 most of the setup repair on both runs.
+
+After the second route, the worst hold misses at FF are the input ports
+rf_rd_data (542 endpoints, -68.2 ps) and mem_rsp_data (355, -36.3 ps) into
+their first registers. The worst setup paths are a reset register to a
+scoreboard clock-gate enable (-218.5 ps) and the last registers before
+scan_out under its port budget (-190.3 ps). Both sides follow the clock
+arrivals of the port registers (review R10).
+
+Detailed route
+==============
+
+The detailed route made its one pass (drt_iterations 0) in 2,603 s on 12
+threads, at a peak of 41.9 GB:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 125161.
+
+==========================================  ================  ================
+After the first pass                        Run 10            Run 12
+==========================================  ================  ================
+Violations                                  108,980           125,161
+Shorts, M1 to M7 and V2 to V6               29,266            34,219
+End-of-line keep-out                        42,370            49,095
+==========================================  ================  ================
+
+Equivalence
+===========
+
+The sign-off run on the route (below) failed equivalence: 256 of 14,690
+registers (base[0]_reg and 255 more) and one macro input
+(u_warp_state.u_bank.u_macro/wd_in[59]) had next states that differ from
+the synthesised netlist. The own scan-shift check had passed on the same
+tree, since it shifts the chains and does not compare the functional
+logic. The cause lay in the new stitching. Repair had put buffers on the
+path from a chain's last flop to its scan_out port, and some of them also
+drive functional loads. The stitching moved the first such buffer to the
+chain's new last flop, and its functional loads with it. Read with
+``signoff run --only equiv`` on the tree databases, run 12's balanced tree
+fails in the same way (256 registers and the macro input), and run 11's
+balanced tree stitched by the corrected procedure, which leaves a shared
+buffer on its old flop, passes 6 of 6 items (commit 6844c35). Run 12's
+layout keeps the fault, so it is not a layout of record.
+
+ECO
+===
+
+The ECO stage ran on run 12's routed database with OpenRCX parasitics:
+
+::
+
+  before       setup_wns_slow   -232.7  hold_wns_slow    -30.0  hold_wns_fast    -90.8  setup_tns   -33634.2
+
+Setup repair by sizing, threshold swaps and pin swaps took setup at SS to
+-143.8 ps (1,083 endpoints at its start). Hold repair (1,660 endpoints,
+-90.8 ps at FF) ended after 3,130 iterations with 192 hold buffers and
+-34.6 ps (RSZ-0064), and 200 endpoints got a buffer by insert_buffer: 2,487
+instances changed, and 5,115 nets lost their wires. Its incremental global
+route, with the route stage's eight congestion passes, was still in maze
+routing after 48 minutes (seen in a stack trace) and was stopped. The
+stage now routes the touched nets without congestion passes
+(eco_grt_iterations), and it was started again on the same database. It
+repeated the same repair and reached the incremental route after 12
+minutes, and that route too was still in maze routing (updateDirtyRoutes
+to mazeRouteMSMD in a stack trace) after 52 minutes, when it was stopped
+at landing. So the ECO has repaired and legalised on a routed database,
+twice, but has not yet routed its changes. Routing them needs an
+incremental route that does not reroute the congested design around them.
+
+Sign-off of the route
+=====================
+
+Fill, bump points and GDS were made from the route without ECO (build
+folder flow12n), and the whole sign-off run was made on it (-j 6, 71
+minutes beside the ECO). Its figures were not kept in runs/signoff.csv,
+which holds those of the layout of record.
+
+::
+
+  SIGNOFF FAIL sukkur_pre (not signed off): 17 passed; failed: gatesim, equiv, rtl, power, ir;
+  open: routing, drc, lvs, slack, clocks, electrical
+
+Gate simulation, equivalence and the RTL comparison fail on the stitching
+fault above, and power and IR drop could not run, since their workload
+fails on the final netlist (BENCH FAIL in test workload). Crossings pass
+with the new chains.
+
+==========================================  ================  ================
+Sign-off figure                             Run 10            Run 12
+==========================================  ================  ================
+Setup at SS, func                           -384.4 ps         -232.7 ps
+Setup endpoints missing at SS               3,299             993
+Hold at SS / FF                             -31.9 / -58.7     -4.5 / -64.1
+Hold endpoints missing at FF                764               932
+Port registers from the mean, SS            104.9 ps (612)    120.5 ps (1,416)
+Clock-pin slew at TT over 60 ps             61 pins           59 pins
+Slew misses at SS                           3,794             611
+LVS shorts                                  3,050             3,342
+Equivalence, gate simulation                pass              fail
+==========================================  ================  ================
+
+The worst setup path runs from a reset register to a scoreboard clock-gate
+enable (rst[10]_reg to u_scoreboard.g_pair[1].u_wdata_gate/ENA), and the
+worst hold paths at FF are the rf_rd_data inputs into their first
+registers. The port registers lie further from the mean than on run 10
+(review R10). The own checks on the final database: scan shift passes
+(32 chains, 14,690 flops); 744 clock-pin slews over 80 ps in six
+mode-corner runs, worst 268.8 ps (run 10: 1,054, 309.0 ps); SLVT 4.54% of
+85,948 instances; capacitance within 10% on 54% (M7) to 84% (M4) of nets
+over 20 um.
+
+Not run: the ECO's route, its fill, GDS and sign-off; views of run 12.

@@ -137,6 +137,18 @@ is an estimate, since the macros have only a typical timing view.
      - 1,373 after the second route
      - n/a
      - see record
+   * - 12
+     - Scan chains stitched again by clock leaf after the tree (run 10's
+       placement); the stitching moved port buffers with functional loads
+     - one detailed-route pass, sign-off without ECO; ECO repaired but its
+       incremental route did not end
+     - -193.9 clock tree (scaled estimates), -235.2 global route, -218.5
+       after repair and the second route, -232.7 sign-off
+     - -36.5 sign-off
+     - -64.1 (FF, sign-off)
+     - 1,395 after the second route
+     - 125,161 (router)
+     - see record
 
 Run records: `12, scan chains stitched by clock leaf <12_scan_by_clock_leaf.rst>`_,
 `11, tree latency balance and repair at global route <11_latency_balance_grt_repair.rst>`_,

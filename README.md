@@ -29,12 +29,22 @@ was made on it in both modes at every corner with extracted parasitics
 (runs/signoff.csv). Every miss stands in signoff/pending. Timing figures
 through a macro are estimates, because the macros have only a typical
 timing view, and every timing figure of run 10 is taken on a route with
-shorts. Run 11 (runs/11_latency_balance_grt_repair.rst) took run 10's
-placement through a clock tree balanced by the STA's own arrivals, on
-estimates whose wire RC is scaled by 1.2 to the global routes, and a global
-route: setup at SS after eight passes is -342.5 ps with TNS -51.0 ns
-(run 10: -390.6 ps, -219 ns). Its repair at global route was stopped
-unfinished, so it has no routed database.
+shorts.
+
+Runs 11 and 12 took run 10's placement through a clock tree balanced by
+the STA's own arrivals and a global route whose repair runs in a session
+of its own, followed by a second whole route. Run 12
+(runs/12_scan_by_clock_leaf.rst) also stitches the scan chains again by
+clock leaf after the tree, which cut the tree stage's hold cells from
+9,188 to 6,984 and met hold at global route with 490 buffers. It was
+routed (one pass, 125,161 violations) and the whole sign-off run was made
+on that route without ECO (build folder flow12n, runs/signoff.csv).
+Equivalence failed there on 256 registers and one macro input: the new
+stitching had moved a port buffer that also drives functional loads. The
+flow is corrected (commit 6844c35) and passes equivalence on the same
+tree, but run 12's layout keeps the fault, so run 10 stays the layout of
+record. A make from a clean checkout rebuilt run 10's and run 11's
+databases byte for byte through the global route (commit 9f7585d).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -44,18 +54,18 @@ unfinished, so it has no routed database.
 | Starting utilization | 47% | 47.79% in the frozen outline (missed by 0.79 points), 53.83% final | scripts/checks utilization_slvt, run 10 |
 | Outline | 4:1, fixed at RTL freeze | core 492.210 x 123.120 um, frozen | run 10 |
 | SLVT share | at most 25% of instances | 1.85% of 82,277 instances | scripts/checks utilization_slvt, run 10 |
-| Setup at SS, 5% OCV | none negative at sign-off | -384.4 ps (3,299 endpoints); -59.4 ps placed, -125.5 ps after the tree, -390.6 ps at global route; run 11: -342.5 ps at global route before repair (1,145 endpoints) | `signoff run`, run 10; global route, run 11 |
-| Hold at SS and FF | no negative slack | -31.9 ps SS (9 endpoints), -58.7 ps FF (764 endpoints, scan inputs the worst); +31.3 and +5.2 ps after the tree | `signoff run`, run 10 |
-| Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 104.9 ps SS, 98.3 ps TT, 94.9 ps FF at sign-off (612 of 4,635 over at SS); 70.6 ps SS and 62.3 ps FF after the tree, 9 registers over; run 11: 76.5 ps SS and 62.0 ps FF after the tree on estimates scaled by 1.2 | `signoff run` and clock tree, run 10; clock tree, run 11 |
-| Clock-pin slew | 80 ps (SDC) | 1,054 pins over in 6 mode-corner runs, worst 309.0 ps | scripts/checks clock_slew, run 10 |
-| Global-route overflow | none | 1,110 after 8 passes (15,346 on run 09), 524 after 30 passes; run 11: 1,269 after 8 | runs 10 and 11 |
-| Detailed route | no violation | 108,980 after the first pass (171,632 on run 09) | run 10 |
+| Setup at SS, 5% OCV | none negative at sign-off | -384.4 ps (3,299 endpoints); -59.4 ps placed, -125.5 ps after the tree, -390.6 ps at global route; run 12 (stitching fault, no ECO): -232.7 ps at sign-off (993 endpoints), -218.5 ps at global route after repair and a second route | `signoff run`, runs 10 and 12 |
+| Hold at SS and FF | no negative slack | -31.9 ps SS (9 endpoints), -58.7 ps FF (764 endpoints, scan inputs the worst); +31.3 and +5.2 ps after the tree; run 12: -4.5 ps SS, -64.1 ps FF (932 endpoints, rf_rd_data inputs the worst) | `signoff run`, runs 10 and 12 |
+| Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 104.9 ps SS, 98.3 ps TT, 94.9 ps FF at sign-off (612 of 4,635 over at SS); 70.6 ps SS and 62.3 ps FF after the tree, 9 registers over; run 11: 76.5 ps SS and 62.0 ps FF after the tree on estimates scaled by 1.2; run 12: 120.5 ps SS at sign-off (1,416 over) | `signoff run` and clock tree, run 10; clock tree, run 11; `signoff run`, run 12 |
+| Clock-pin slew | 80 ps (SDC) | 1,054 pins over in 6 mode-corner runs, worst 309.0 ps; run 12: 744, worst 268.8 ps | scripts/checks clock_slew, runs 10 and 12 |
+| Global-route overflow | none | 1,110 after 8 passes (15,346 on run 09), 524 after 30 passes; run 11: 1,269 after 8; run 12: 1,284, and 1,395 after repair and a second route | runs 10 to 12 |
+| Detailed route | no violation | 108,980 after the first pass (171,632 on run 09); run 12: 125,161 | runs 10 and 12 |
 | DRC | none beyond a stock block's | 23 rules in 130 of 650 windows (M4 bends and spacing most, 2,364 at most), in the centre | `signoff run`, run 10 |
-| LVS | clean | 3,050 shorts | `signoff run`, run 10 |
+| LVS | clean | 3,050 shorts; run 12: 3,342 | `signoff run`, runs 10 and 12 |
 | Static IR drop | at most 2.5% | VDD 2.33%, VSS 1.85% | `signoff run`, run 10 |
 | Estimated against extracted capacitance | within 10% on 90% of nets > 20 um, M2 to M7 | 55% to 82% of nets within 10% on each layer, with the capacitance fitted to run 08 | scripts/checks rc_correlation, run 10 |
 | Global-route WNS against sign-off | within 25 ps | -390.6 ps at global route against -384.4 ps, 6.2 ps apart (39.4 ps on run 09) | scripts/checks grt_vs_signoff, run 10 |
-| Scan shift | every chain | 32 chains, 14,690 flops | scripts/checks scan_shift, run 10 final netlist |
+| Scan shift | every chain | 32 chains, 14,690 flops (run 12 too, chains by clock leaf) | scripts/checks scan_shift, run 10 and run 12 final netlists |
 | Control outputs after reset | none unknown | 15 outputs known at every sample in 200 cycles | scripts/checks reset_x, run 10 synthesis |
 | Testbench | every run passes | 15 of 15 items | `signoff run`, run 10 |
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run`, run 10 |
@@ -63,27 +73,23 @@ unfinished, so it has no routed database.
 | Protocol models | no error, no deadlock | pass, seeded faults caught | `make model` |
 | Floorplan and scan targets | every item | 9 of 9 | scripts/check_floorplan.tcl, CI clone of commit 5305e75 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for run 10: Liberty at SS, TT and FF, SPEF at SS and FF, SDC of modes func and shift, LEF and netlist | flow/views.tcl, run 10 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass (ir, power, gate simulation, equivalence and crossings among them); routing, drc, lvs, slack, clocks and electrical open; sdc, constrained and exceptions pass every item and fail only on their pending rows, now removed; power 122.8 mW | `signoff run signoff/sukkur_pre.toml`, run 10 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass (ir, power, gate simulation, equivalence and crossings among them); routing, drc, lvs, slack, clocks and electrical open; sdc, constrained and exceptions pass every item and fail only on their pending rows, now removed; power 122.8 mW; run 12: SIGNOFF FAIL, 17 pass, equivalence, gate simulation and the RTL comparison fail on the stitching fault, power and IR drop cannot run on it | `signoff run signoff/sukkur_pre.toml`, runs 10 and 12 |
 
-Open, in order: the centre's routing (review R9). Run 10's global route
-overflows by 1,110, most of it on M6 at x = 240 to 340 um, thirty passes
-leave 524, and neither another router nor a lower placement density does
-better (run 11's trials). Repair at global route now runs on such a route,
-and repair_timing on global-route parasitics took one trial from -479.3 to
--106.7 ps in 9 minutes, but hold repair on those parasitics made about 18
-iterations a minute after the stage's incremental rounds, so run 11's
-global-route stage did not finish. On a route read from the database, the
-three repairs took a trial to -106.7 ps (TNS -1.19 ns) and hold at FF to
--22.0 ps in about 35 minutes, so the stage is to repair so and route once
-more; the
-tree stage adds about 9,200 hold cells, 3,246 of them on scan inputs, and
-they are the next target. Next come the detailed route and the ECO stage
-on a routed database (it clears the wires of the nets at a pin without
-access point and routes again, not yet run), which the slack, DRC, LVS and
-slew figures wait on; the port-register clock window (R10), where the late
-end of the ungated tree is left after the balance; and the capacitance
-table, which no per-layer value can bring within 10% on 90% of nets. CI
-passed in 1,997 s on the last landing, over its 20-minute aim.
+Open, in order: the centre's routing (review R9). The global route
+overflows by 1,110 to 1,395 after eight passes on runs 10 to 12, most of
+it on M6 at x = 240 to 340 um, and neither more passes, another router nor
+a lower placement density does better (run 11's trials). Repair at global
+route now runs in a session of its own with a bounded hold repair, but the
+second whole route that follows undid most of it (run 12: -99.9 ps after
+setup repair, -218.5 ps after the route). The ECO stage has repaired and
+legalised on run 12's routed database twice, and each time its
+incremental global route was still in maze routing after 48 and 52
+minutes, so the ECO has not yet routed its changes. Next come a rebuild of run 12 with the corrected
+stitching, which make can do from a clean checkout; the port-register
+clock window (R10), which sets the worst hold misses at FF (rf_rd_data
+inputs) and the setup misses to scan_out; and the capacitance table, which
+no per-layer value can bring within 10% on 90% of nets. CI passed in
+2,229 s on commit cdae4db, over its 20-minute aim.
 
 ## Repository
 
