@@ -38,11 +38,12 @@ of its own, followed by a second whole route. Run 12
 clock leaf after the tree, which cut the tree stage's hold cells from
 9,188 to 6,984 and met hold at global route with 490 buffers. It was
 routed (one pass, 125,161 violations) and the whole sign-off run was made
-on that route without ECO (build folder flow12n, runs/signoff.csv).
+on that route without ECO (build folder flow12n). Its figures stand in
+the run record, and runs/signoff.csv keeps run 10's.
 Equivalence failed there on 256 registers and one macro input: the new
 stitching had moved a port buffer that also drives functional loads. The
 flow is corrected (commit 6844c35) and passes equivalence on the same
-tree, but run 12's layout keeps the fault, so run 10 stays the layout of
+balanced tree, but run 12's layout keeps the fault, so run 10 stays the layout of
 record. A make from a clean checkout rebuilt run 10's and run 11's
 databases byte for byte through the global route (commit 9f7585d).
 
