@@ -145,6 +145,12 @@ balanced tree stitched by the corrected procedure, which leaves a shared
 buffer on its old flop, passes 6 of 6 items (commit 6844c35). Run 12's
 layout keeps the fault, so it is not a layout of record.
 
+The tree stage of the corrected flow was then run on the same placement
+(build folder flow13). It stitched the same 2,082 hops between leaves,
+added 6,971 hold cells, left the port registers 76.2 ps (SS) and 61.8 ps
+(FF) from the mean, and its 4_cts.odb passes equivalence, 6 of 6 items.
+It was not taken further.
+
 ECO
 ===
 
