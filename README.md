@@ -90,7 +90,8 @@ stitching, which make can do from a clean checkout; the port-register
 clock window (R10), which sets the worst hold misses at FF (rf_rd_data
 inputs) and the setup misses to scan_out; and the capacitance table, which
 no per-layer value can bring within 10% on 90% of nets. CI passed in
-2,229 s on commit cdae4db, over its 20-minute aim.
+2,229 s on commit cdae4db and in 2,874 s on commit 40b2cc1 beside a tree
+run, over its 20-minute aim.
 
 ## Repository
 
