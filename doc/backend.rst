@@ -219,27 +219,69 @@ passes of one trial further.
 
 The ECO stage repairs the last violations on the routed database. It reads
 the sign-off parasitics when ECO_SPEF_DIR names their folder, and otherwise
-extracts the routed nets with OpenRCX and the platform's rules. Setup is
-repaired to the detailed-route margin by sizing, threshold swaps and pin
-swaps only. Rebuffering builds its trees from global routes, which on a
-routed database need not reach every pin, and on run 08's route it stopped
-the stage (RSZ-0074), while two clones made the slack worse by 500 ps and
-crashed the session. Hold is repaired to its margin with at most 3% of the instance count in
-buffers (eco_hold_buffer_percent), and a hold endpoint
-that repair leaves gets a hold buffer at its load by insert_buffer. Only new
-and resized cells move in legalisation, because every other cell is locked,
-and they may move up to 2,000 sites and 200 rows. A net whose pins were
-added, resized or moved loses its detailed wires, and the incremental global
-route routes it again, without congestion passes (eco_grt_iterations),
-because with eight passes run 12's incremental route of 5,115 nets was
-still in maze routing after 48 minutes. The detailed router then made a whole pass over the
-design on run 09, as long as the route stage's first pass, and stopped
-with DRT-1231 (a pin without access point) on a net that the ECO had not
-touched. The stage now reads the router's log (reports/eco_route_N.log),
-clears the wires of the nets of the pins that DRT-1231 names and routes
-again, at most three times; this path has not yet run on a routed
-database. The stage writes 5_3_eco.odb and reports its slack before and
-after in reports/eco.rpt.
+extracts the routed nets with OpenRCX and the platform's rules. The stored
+global routes are loaded first: the router's database callback marks the
+nets of every cell whose master changes, and without them loaded it crashed
+the session at the first swap on run 12's route (signal 11 in
+grt::GlobalRouter::addDirtyNet). The stage has two parts.
+
+Threshold swaps come first and always run. Setup is repaired to the
+detailed-route margin by repair_timing with threshold swaps alone (-sequence
+vt_swap, with pin swaps, sizing, buffering, cloning and the last-gasp moves
+turned off). A cell of another threshold flavour has the same outline and
+pins in the kit's LEF, so the routed wires stand as they are. Any change
+other than a flavour is taken back: the swap move took the hold cell
+HB4xp67 (R) to BUFx4 (SL) 190 times on run 12's global route, and that
+cell has another outline and no hold delay. A faster flavour also shortens
+the short paths through the cell. On run 12's global route after repair
+(its 5_1_grt.odb, global-route parasitics, scripts/analysis/vt_swap_probe.tcl)
+the swaps alone took setup at SS from -218.5 to -190.3 ps, and hold at SS
+from -12.8 to -60.4 ps. So every swapped cell that lies on a path that
+misses hold at SS or FF takes its old master back, and the paths are timed
+again until none does (at most 20 rounds, else the stage fails). There 91
+of 1,081 swaps were taken back in two rounds; setup stayed at -190.3 ps,
+total negative slack went from -20.9 to -5.6 ns, and hold came back to its
+figures before the swaps. The stage itself on run 12's routed database
+(5_route.odb, OpenRCX parasitics, build folder eco_t10, one report line
+fewer than now) kept 706 swaps, took 4 back for hold and 202 other changes
+back, and took setup at SS from -232.7 to -187.0 ps and total negative
+slack from -33.6 to -6.8 ns in 7 minutes, with hold unchanged (-30.0 ps at
+SS, -90.8 ps at FF on these parasitics). The counts and figures go to
+reports/eco.rpt.
+
+The routed repair runs only with ECO_REROUTE=1. Setup is repaired by sizing
+and threshold swaps. Pin swaps are left out, because they move nets between
+the pins of a cell that keeps its master and place, which the stage does not
+find among the changed cells; run 12's ECO had swapped pins on 52 cells
+before this was seen. Rebuffering builds its trees from global routes, which
+on a routed database need not reach every pin, and on run 08's route it
+stopped the stage (RSZ-0074), while two clones made the slack worse by 500
+ps and crashed the session. Hold is repaired to its margin with at most 3%
+of the instance count in buffers (eco_hold_buffer_percent), and a hold
+endpoint that repair leaves gets a hold buffer at its load by insert_buffer.
+Only new and resized cells move in legalisation, because every other cell is
+locked, and they may move up to 2,000 sites and 200 rows. A net whose pins
+were added, resized or moved loses its detailed wires. The whole-design
+global route then routes only the nets without wires, because the router
+leaves a net with detailed wires alone: on run 12's route it routed 4,642
+such nets in 3 minutes 41 seconds. The incremental router
+(global_route -start_incremental and -end_incremental), which the stage
+used before, stayed in its maze stage on 3,321 such nets for over 25
+minutes, with and without -allow_congestion, and for 48 and 52 minutes on
+run 12's 5,115, and was stopped each time; on 201 nets of new hold buffers
+it took a second.
+
+The detailed router then makes a whole pass over the design. On run 09, and
+in a trial of this routed repair on run 12's route (global-route
+parasitics, 7 threads, 41 GB), it stopped with DRT-1231, a pin
+without access point, between 20% and 30% of the pass: run 12's three pins
+(a scan input and two data inputs) are on cells and nets that the ECO had
+not changed, with their wires in place. The stage reads the router's log
+(reports/eco_route_N.log), clears the wires of the nets of the pins that
+DRT-1231 names and routes again, at most three times. This loop has not run
+to its end on a routed database, so the routed repair is off by default.
+The stage writes 5_3_eco.odb and reports its slack before and after in
+reports/eco.rpt.
 
 5 Fill and final database
 =========================

@@ -3,6 +3,12 @@
 # ----------------------------------------------------------------------------
 # ECO_SPEF_DIR may name a folder of sign-off parasitics (CORNER.spef); else
 # the routed nets are extracted here with the platform's OpenRCX rules.
+#
+# The stage has two parts. Threshold swaps come first: a cell that changes
+# only its threshold flavour keeps its outline and its pins, so the routed
+# wires stand as they are. The routed repair follows only with ECO_REROUTE=1
+# (eco_reroute below): sizing, hold buffers, legalisation, and a route of
+# the nets that lost their wires.
 source flow/common.tcl
 source $setup_dir/cells.tcl
 source $setup_dir/margins.tcl
@@ -11,6 +17,11 @@ source $setup_dir/margins.tcl
 if {[info exists ::env(DRT_ITERATIONS)]} {
     set drt_iterations $::env(DRT_ITERATIONS)
 }
+
+# The routed repair is off by default. On run 12's route its detailed
+# router makes a whole pass over the design (about as long as the route
+# stage's), and it has not yet ended on a routed database.
+set eco_reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : 0}]
 
 set ::clock_tree_built 1
 load_stage 5_route.odb
@@ -71,6 +82,12 @@ proc worst_slack_at {corner side} {
     return $worst
 }
 
+# Repair swaps masters, and the global router's database callback then
+# marks the nets of each swapped cell for a new route. With the stored
+# global routes not loaded, that crashed the session on run 12's route
+# (signal 11 in grt::GlobalRouter::addDirtyNet at the first threshold swap).
+# So they are loaded first; the parasitics read next replace their estimates.
+estimate_parasitics -global_routing
 set source [read_parasitics]
 puts "eco: parasitics from $source"
 slack_figures before
@@ -84,19 +101,125 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-remove_fillers
-global_route -start_incremental
+# The master of the same cell in another threshold flavour
+proc flavour_base {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+    return $base
+}
 
+# Every instance whose master differs from the snapshot's
+proc changed_masters {} {
+    global block before
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] &&
+            [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+proc restore_master {inst} {
+    global before
+    set master [[ord::get_db] findMaster [lindex [dict get $before [$inst getName]] 0]]
+    if {$master eq "NULL" || ![$inst swapMaster $master]} {
+        error "eco: [$inst getName] cannot take its master back"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Threshold swaps
+# ----------------------------------------------------------------------------
+# Setup is mended first by threshold swaps alone, which leave outlines, pins
+# and wires as they are. Pin swaps are left out: they move nets between pins
+# of an unchanged cell, whose wires would then join the wrong pins.
+remove_fillers
+repair_timing -setup -sequence vt_swap -setup_margin $::setup::margin(drt,setup) -repair_tns 100 \
+    -max_passes 1000 -skip_pin_swap -skip_size_down -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_last_gasp -verbose
+
+slack_figures "swapped"
+
+# Any other change is taken back, so that no wire has to move.
+set undone 0
+foreach inst [changed_masters] {
+    if {[flavour_base [[$inst getMaster] getName]] ne [flavour_base [lindex [dict get $before [$inst getName]] 0]]} {
+        restore_master $inst
+        incr undone
+    }
+}
+
+# A faster flavour also shortens the short paths through the cell. On run
+# 12's route the swaps took setup at SS from -218.5 to -190.3 ps on
+# global-route parasitics and hold at SS from -12.8 to -59.0 ps. A swap on
+# a path that misses hold at either corner is taken back, and the paths are
+# timed again until no swapped cell lies on one.
+set held 0
+for {set round 1} {$round <= 20} {incr round} {
+    set swapped [dict create]
+    foreach inst [changed_masters] {
+        dict set swapped [$inst getName] $inst
+    }
+    set taken 0
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max 0] {
+            foreach point [get_property $path points] {
+                set cell [get_cells -quiet -of_objects [get_property $point pin]]
+                if {$cell eq ""} {
+                    continue
+                }
+                set name [get_full_name $cell]
+                if {[dict exists $swapped $name]} {
+                    restore_master [dict get $swapped $name]
+                    dict unset swapped $name
+                    incr taken
+                }
+            }
+        }
+    }
+    incr held $taken
+    if {$taken == 0} {
+        break
+    }
+    if {$round == 20} {
+        error "eco: swaps still on failing hold paths after $round rounds"
+    }
+}
+set kept [llength [changed_masters]]
+set channel [open $out a]
+puts $channel [format "%-24s %8d" "threshold swaps kept" $kept]
+puts $channel [format "%-24s %8d" "taken back for hold" $held]
+puts $channel [format "%-24s %8d" "other changes undone" $undone]
+close $channel
+slack_figures "after swaps"
+
+if {!$eco_reroute} {
+    write_db $flow_dir/5_3_eco.odb
+    slack_figures after
+    exit
+}
+
+# The routed repair starts from the swapped design.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
 # Setup is mended by sizing, threshold swaps and pin swaps alone. The moves
 # that make or remove nets estimate them from the global routes, which on a
 # routed database need not reach every pin. On run 08's route rebuffering
 # stopped the ECO (RSZ-0074, found route to 1 pins, expected 2), and after
 # two clones the slack fell from -498 to -1,027 ps and the session crashed.
+# Pin swaps are left out, because the nets that they move are not found
+# below: the cell keeps its master and place.
 repair_timing -setup -setup_margin $::setup::margin(drt,setup) -repair_tns 100 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+    -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 
 set other_buffers {}
 foreach cell [get_lib_cells */BUF*] {
@@ -205,11 +328,18 @@ puts $channel [format "%-24s %8d" "hold patches" $patched]
 puts $channel [format "%-24s %8d" "nets rerouted" [dict size $touched]]
 close $channel
 
-# The touched nets are routed without congestion passes. With the route
-# stage's eight, run 12's incremental route of 5,115 nets was still in maze
-# routing after 48 minutes and was stopped.
-global_route -end_incremental -congestion_iterations $eco_grt_iterations -allow_congestion \
-    -congestion_report_file $report_dir/eco_congestion.rpt
+# The nets without wires are routed globally. The router leaves a net with
+# detailed wires alone, so the whole-design command routes only these, in
+# 3 minutes 41 seconds for 4,642 nets on run 12's route. The incremental
+# router (global_route -start_incremental and -end_incremental) stayed in
+# its maze stage on 3,321 such nets for over 25 minutes, with and without
+# -allow_congestion, and for 48 and 52 minutes on 5,115, and was stopped
+# each time.
+grt::clear_route_guides
+pin_access
+set_layer_adjustments
+global_route -congestion_iterations $grt_iterations -allow_congestion \
+    -congestion_report_file $report_dir/eco_congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
 # Detailed route
