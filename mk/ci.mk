@@ -20,7 +20,9 @@ ci: ci-function refmodel-test checks-selftest ci-flow ci-early check-floorplan
 # ----------------------------------------------------------------------------
 .PHONY: signoff
 
-# Every stage to GDS and the hand-off views, the command, then the own checks
+# Every stage to GDS and the hand-off views, the command, then the own checks.
+# The run writes its figures to runs/signoff.csv, the record of the layout
+# that make built; a trial run elsewhere leaves --record out.
 signoff: gds views
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/sukkur_pre
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/sukkur_pre --record
 	$(MAKE) checks

@@ -122,4 +122,4 @@ $FLOW_HOME. build/ holds every result and is not committed.
 | `make bench` | every testbench run |
 | `make model` | the Murphi models (outside CI) |
 | `make synth place` | synthesis and placement |
-| `make signoff` | every stage to GDS, the hand-off views, `signoff run signoff/sukkur_pre.toml` and the project's own checks |
+| `make signoff` | every stage to GDS, the hand-off views, `signoff run signoff/sukkur_pre.toml --record` (its figures into runs/signoff.csv) and the project's own checks |
