@@ -190,7 +190,17 @@ route is written to 5_1_grt_route.odb, and repair runs in a session of its
 own on that database, with global-route parasitics: repair_design, setup
 repair, then hold repair with the hold buffers and delay cells alone. The
 design is then legalised and routed again as a whole, with the same pass
-bound, and written to 5_1_grt.odb. In the session that routed, the router
+bound, and written to 5_1_grt.odb. Setup repair there sizes and swaps
+thresholds only. The second route undid much of what new buffers and clones
+gained, because repair times their nets on global routes that no longer
+reach their pins (EST-0026): on run 12's route the whole setup repair went
+from -235.2 to -99.9 ps and, routed again, to -194.7 ps, while sizing and
+swaps alone went to -139.4 ps and, routed again, to -161.4 ps, with total
+negative slack -5.1 against -10.2 ns (scripts/analysis/grt_sizing_probe.tcl
+and grt_critical_probe.tcl, neither with hold repair). Routing the 10% most
+critical nets first (-critical_nets_percentage 10) gave the same slack to
+the tenth of a picosecond as the default. Run 13 was built before this
+change and repairs setup with every move. In the session that routed, the router
 reroutes every change as repair goes. On run 11 repair_design took 45 to
 60 minutes there and hold repair made about ten iterations a minute, while
 on a route read from its database the three repairs took about 35 minutes.

@@ -223,7 +223,15 @@ if {$step eq "repair"} {
     if {$resume eq ""} {
         repair_design -verbose
         timing_figures $out "after repair_design"
-        repair_timing -setup -setup_margin $::setup::margin(grt,setup) -repair_tns 100 -max_passes 1000 -verbose
+        # Setup is repaired by sizing and threshold swaps alone. The second
+        # route undoes much of what new buffers and clones gain, since their
+        # nets are timed on routes that no longer reach their pins: on run
+        # 12's route the whole repair went from -235.2 to -99.9 ps and, routed
+        # again, to -194.7 ps; sizing and swaps alone went to -139.4 ps and,
+        # routed again, to -161.4 ps (total negative slack -10.2 against
+        # -5.1 ns; scripts/analysis/grt_sizing_probe.tcl).
+        repair_timing -setup -setup_margin $::setup::margin(grt,setup) -repair_tns 100 -max_passes 1000 \
+            -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose
         timing_figures $out "after setup repair"
         write_db $flow_dir/5_1_grt_setup.odb
     }
