@@ -22,7 +22,11 @@ ci: ci-function refmodel-test checks-selftest ci-flow ci-early check-floorplan
 
 # Every stage to GDS and the hand-off views, the command, then the own checks.
 # The run writes its figures to runs/signoff.csv, the record of the layout
-# that make built; a trial run elsewhere leaves --record out.
+# that make built; a trial run elsewhere leaves --record out. The own checks
+# run whatever the verdict, and the target fails if either failed.
 signoff: gds views
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/sukkur_pre --record
-	$(MAKE) checks
+	@status=0; \
+	echo "signoff run $(SIGNOFF_CONFIG) --out build/signoff/sukkur_pre --record"; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/sukkur_pre --record || status=$$?; \
+	$(MAKE) checks || { [ $$status -ne 0 ] || status=1; }; \
+	exit $$status
