@@ -171,7 +171,10 @@ for {set round 1} {$round <= 20} {incr round} {
                 if {$cell eq ""} {
                     continue
                 }
-                set name [get_full_name $cell]
+                # The database's name: the timer's drops the escapes before
+                # brackets, so a swapped register was not found by it on
+                # run 13 and hold at FF went from -34.9 to -61.6 ps.
+                set name [[sta::sta_to_db_inst $cell] getName]
                 if {[dict exists $swapped $name]} {
                     restore_master [dict get $swapped $name]
                     dict unset swapped $name
