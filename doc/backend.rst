@@ -251,12 +251,21 @@ misses hold at SS or FF takes its old master back, and the paths are timed
 again until none does (at most 20 rounds, else the stage fails). There 91
 of 1,081 swaps were taken back in two rounds; setup stayed at -190.3 ps,
 total negative slack went from -20.9 to -5.6 ns, and hold came back to its
-figures before the swaps. The stage itself on run 12's routed database
-(5_route.odb, OpenRCX parasitics, build folder eco_t10, one report line
-fewer than now) kept 706 swaps, took 4 back for hold and 202 other changes
-back, and took setup at SS from -232.7 to -187.0 ps and total negative
-slack from -33.6 to -6.8 ns in 7 minutes, with hold unchanged (-30.0 ps at
-SS, -90.8 ps at FF on these parasitics). The counts and figures go to
+figures before the swaps. The stage's first form read its slack after the swaps in the same session,
+and those figures were not those of the written database: on run 13 it
+read -204.7 ps of setup at SS and -61.6 ps of hold at FF, while 5_3_eco.odb
+read in a new session with the same extraction gave -218.0 and -34.9 ps,
+hold as before the swaps. Its figures on run 12's routed database (-232.7
+to -187.0 ps, build folder eco_t10) are of that kind and are not a result.
+The stage now reads the extraction again after each change of masters,
+which serves since the wires do not change. Run on run 13's routed
+database (build folder eco_t13) it kept 879 swaps, took none back for hold
+and 1,003 other changes back, and gave setup at SS -235.5 to -218.0 ps,
+total negative slack -67.0 to -56.7 ns, and hold -11.3 ps at SS and -34.9
+ps at FF before and after, the same figures as the written database of run
+13 read again. Before the hold cells were taken back the swaps read
+-161.5 ps: most of what the swap move gains on this route it gains by
+turning hold cells into fast buffers. The counts and figures go to
 reports/eco.rpt.
 
 The routed repair runs only with ECO_REROUTE=1. Setup is repaired by sizing
@@ -366,18 +375,29 @@ macro rests on its typical-only view and is an estimate.
 9 Status
 ========
 
-The clock tree stage was run three times on the placed database, and none of
-the runs finished its timing repair. The placed database misses setup at SS
-by 609 ps with ideal clocks (total -350 ns). After the tree the worst paths
-run from the clk_cu reset register to the clock-gate enables through about
-1.3 ns of buffered wire along the long axis, and through the replay
-sequencer's pending-group logic (u_replay.group_pending to
-u_replay.current_bits, 1.48 ns). Setup repair after the tree stalled at
--381 ps after 900 passes in run B, which was stopped there, and run C was
-stopped as its repair began, since the paths that limit lie upstream. No
-global or detailed route, ECO, fill, GDS or view of the real design has been
-made. On a test netlist with the same macros and floorplan the global route
-(no overflow), the fill, the GDS stream and the LEF, netlist, SDC and SS
-model were made. The detailed route of that netlist did not converge in the
-time given to it, so the ECO's detailed route and the views' extraction have
-not run anywhere.
+Every stage has run on the full design, and ``make signoff`` has built one
+layout from a clean checkout to GDS, views and sign-off (run 13,
+runs/13_make_from_clean_checkout.rst). No layout is signed off. What stands
+in the way, read on runs 10 to 13:
+
+* The global route overflows by about 1,300 after eight passes, most of it
+  in the centre (review R9), and the detailed router's one pass leaves
+  109,000 to 133,000 violations, with about 36,000 shorts on run 13.
+* The second whole route after repair at global route undoes much of the
+  repair (run 13: -200.2 to -274.2 ps). Repair there now sizes and swaps
+  thresholds only, which lost 22 ps on the second route of run 12's repair
+  against 95 ps for the whole repair; no run has been built with it yet.
+* The port registers drift from the mean clock arrival once the clock nets
+  are routed: on run 13's routed database an rf_rd_data register is clocked
+  146 ps after the mean at FF, so its input needs hold delay that then
+  misses setup at SS (review R10).
+* The ECO stage makes threshold swaps with a hold guard on the routed
+  database. Its routed repair (ECO_REROUTE=1) routes its nets globally in
+  minutes, but its detailed router has stopped with DRT-1231 on pins of
+  nets that it had not changed, on run 09 and on run 12's route.
+* The stages that time a loaded database read the SDC before the
+  parasitics, so the register that at_mean_arrival picks as the port
+  budgets' reference is chosen on a database without wires. On run 13's
+  ECO database, read with the SDC after the extraction, setup at SS reads
+  -205.6 ps against -218.0 ps, and hold at FF -36.6 against -34.9 ps. The
+  sign-off timing script (its audit.tcl) reads the SPEF before the SDC.

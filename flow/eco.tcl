@@ -37,7 +37,14 @@ file delete $out
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-proc read_parasitics {} {
+# With again set, the extraction of this session is read once more, which
+# serves while only threshold flavours change, since the wires stay. After
+# swaps and master changes the session's own timing was not that of the
+# written database: on run 13 it read -204.7 ps of setup at SS and -61.6
+# ps of hold at FF after the hold guard, and the written database read
+# -218.0 and -34.9 ps with the same extraction in a new session. So the
+# extraction is read again after each change of masters.
+proc read_parasitics {{again 0}} {
     global flow_dir platform_dir
     if {[info exists ::env(ECO_SPEF_DIR)]} {
         foreach corner {slow fast} {
@@ -49,9 +56,11 @@ proc read_parasitics {} {
         }
         return "sign-off SPEF"
     }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $flow_dir/eco.spef
+    if {!$again} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $flow_dir/eco.spef
+    }
     foreach corner {slow fast} {
         read_spef -corner $corner $flow_dir/eco.spef
     }
@@ -140,6 +149,7 @@ repair_timing -setup -sequence vt_swap -setup_margin $::setup::margin(drt,setup)
     -max_passes 1000 -skip_pin_swap -skip_size_down -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_last_gasp -verbose
 
+read_parasitics 1
 slack_figures "swapped"
 
 # Any other change is taken back, so that no wire has to move.
@@ -150,6 +160,7 @@ foreach inst [changed_masters] {
         incr undone
     }
 }
+read_parasitics 1
 
 # A faster flavour also shortens the short paths through the cell. On run
 # 12's route the swaps took setup at SS from -218.5 to -190.3 ps on
@@ -187,6 +198,7 @@ for {set round 1} {$round <= 20} {incr round} {
     if {$taken == 0} {
         break
     }
+    read_parasitics 1
     if {$round == 20} {
         error "eco: swaps still on failing hold paths after $round rounds"
     }
