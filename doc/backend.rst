@@ -395,9 +395,18 @@ in the way, read on runs 10 to 13:
   database. Its routed repair (ECO_REROUTE=1) routes its nets globally in
   minutes, but its detailed router has stopped with DRT-1231 on pins of
   nets that it had not changed, on run 09 and on run 12's route.
-* The stages that time a loaded database read the SDC before the
-  parasitics, so the register that at_mean_arrival picks as the port
-  budgets' reference is chosen on a database without wires. On run 13's
-  ECO database, read with the SDC after the extraction, setup at SS reads
-  -205.6 ps against -218.0 ps, and hold at FF -36.6 against -34.9 ps. The
-  sign-off timing script (its audit.tcl) reads the SPEF before the SDC.
+* The stages read the SDC as they load a database, before any parasitics,
+  so the register that at_mean_arrival picks as the port budgets'
+  reference is chosen by cell delays alone. The sign-off timing script
+  (its audit.tcl) reads the SPEF, then the SDC, then the SPEF again. On
+  run 13's ECO database read that way setup at SS reads -205.6 ps
+  against -218.0 ps, and hold at FF -36.6 against -34.9 ps. The repair
+  step of the global route and the ECO stage now read the SDC after the
+  parasitics (after run 13). Run so on run 13's databases outside the
+  make (build folders eco_t14 and grt_t14), the ECO read -223.0 ps of
+  setup at SS (TNS -55.2 ns) and hold -11.3 and -36.6 ps before its swaps,
+  -223.0 ps (TNS -46.3 ns) after them, and the repair step, resumed after
+  hold repair, read -286.0 ps (TNS -63.6 ns) and hold -21.9 and -65.9 ps
+  after the second route, against -274.2 ps (-77.5 ns), -5.3 and -42.9 ps
+  in the make. The global step still reads the SDC first, because the
+  global router takes its clock nets from the timer.

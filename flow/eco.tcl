@@ -24,8 +24,8 @@ if {[info exists ::env(DRT_ITERATIONS)]} {
 set eco_reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : 0}]
 
 set ::clock_tree_built 1
-load_stage 5_route.odb
-set_propagated_clock [all_clocks]
+read_db $flow_dir/5_route.odb
+load_layer_rc
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 set_dont_use $::setup::dont_use
 
@@ -99,6 +99,15 @@ proc worst_slack_at {corner side} {
 estimate_parasitics -global_routing
 set source [read_parasitics]
 puts "eco: parasitics from $source"
+
+# The SDC is read once the parasitics are, and they are read again after it,
+# as the sign-off timing script does: at_mean_arrival picks the register
+# that the port budgets count from when the SDC is read, and on a database
+# without parasitics it picks by cell delays alone. Run 13's ECO database
+# read so gave setup at SS -205.6 ps against -218.0 ps.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+read_parasitics 1
 slack_figures before
 
 # ----------------------------------------------------------------------------

@@ -172,14 +172,23 @@ if {$step eq "repair"} {
     if {$resume ni {"" setup hold}} {
         error "route: GRT_REPAIR_FROM must be setup, hold or unset, not $resume"
     }
-    load_stage [dict get {"" 5_1_grt_route.odb setup 5_1_grt_setup.odb hold 5_1_grt_hold.odb} $resume]
-    set_propagated_clock [all_clocks]
+    # The SDC is read once the routes are estimated, and the estimate is made
+    # again after it: at_mean_arrival picks the register that the port
+    # budgets count from when the SDC is read, and on a database without
+    # parasitics it picks by cell delays alone. Read so, run 13's ECO
+    # database gave setup at SS -205.6 ps against -218.0 ps, as the sign-off
+    # timing script reads it (parasitics, SDC, parasitics).
+    read_db $flow_dir/[dict get {"" 5_1_grt_route.odb setup 5_1_grt_setup.odb hold 5_1_grt_hold.odb} $resume]
+    load_layer_rc
     set_dont_use $::setup::dont_use
     set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
     set_layer_adjustments
     if {![grt::have_routes]} {
         error "route: the database holds no global routes"
     }
+    estimate_parasitics -global_routing
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
     estimate_parasitics -global_routing
 
     # The report keeps the global step's lines and those of the repair that
