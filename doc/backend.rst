@@ -25,7 +25,8 @@ Target          Script                Product
 cts             flow/cts.tcl          4_1_cts_tree.odb,
                                       4_2_cts_balanced.odb, 4_cts.odb
 route           flow/route.tcl        5_1_grt.odb, then 5_route.odb
-eco             flow/eco.tcl          5_3_eco.odb
+eco             flow/eco.tcl,         5_3_eco.odb
+                flow/eco_apply.tcl
 finish          flow/finish.tcl       6_final.odb, 6_final.def, 6_final.v,
                 flow/bumps.tcl        signoff/sukkur_pre.power.toml
 gds             flow/gds.py           6_final.gds
@@ -268,6 +269,26 @@ ps at FF before and after, the same figures as the written database of run
 turning hold cells into fast buffers. The counts and figures go to
 reports/eco.rpt.
 
+The swaps are then written into the routed database in a session of its
+own (flow/eco_apply.tcl), which reads 5_route.odb and the list of swaps
+(reports/eco_swaps.txt) and swaps the masters alone. In the repair's
+session the swaps took away the detailed wires of the nets at each swapped
+cell, while the same swap made directly on the database keeps them: run
+13's database, written from that session, had 3,564 nets without wires,
+which sign-off reported as opens and as nets without parasitics. The
+session also crashes at the first swap if the global routes are not loaded
+(signal 11 in grt::GlobalRouter::addDirtyNet), so they are loaded there
+first. eco_apply.tcl fails if a swap would change more than the threshold
+flavour (seen on tests/cases/eco_swaps_outline.txt, a hold cell to BUFx4)
+or if the count of nets without wires changes; the second check has not
+been seen to fail, since no input was found that makes a plain swap take
+wires away. It then reads the parasitics, the SDC and the parasitics again
+and writes the slack of the written database to reports/eco.rpt. On run
+13's route (build folder eco_t15) it wrote 646 swaps and left no net
+without wires; setup at SS went from -223.0 to -223.0 ps, total negative
+slack from -55.2 to -46.3 ns, and hold stayed at -11.3 ps at SS and -36.6
+ps at FF.
+
 The routed repair runs only with ECO_REROUTE=1. Setup is repaired by sizing
 and threshold swaps. Pin swaps are left out, because they move nets between
 the pins of a cell that keeps its master and place, which the stage does not
@@ -392,7 +413,9 @@ in the way, read on runs 10 to 13:
   146 ps after the mean at FF, so its input needs hold delay that then
   misses setup at SS (review R10).
 * The ECO stage makes threshold swaps with a hold guard on the routed
-  database. Its routed repair (ECO_REROUTE=1) routes its nets globally in
+  database, and writes them into it in a session of its own, since run
+  13's database, written from the repair's session, had lost the wires of
+  3,564 nets. Its routed repair (ECO_REROUTE=1) routes its nets globally in
   minutes, but its detailed router has stopped with DRT-1231 on pins of
   nets that it had not changed, on run 09 and on run 12's route.
 * The stages read the SDC as they load a database, before any parasitics,

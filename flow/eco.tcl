@@ -53,6 +53,7 @@ proc read_parasitics {{again 0}} {
                 error "eco: one $corner SPEF expected in $::env(ECO_SPEF_DIR), found [llength $candidates]"
             }
             read_spef -corner $corner [lindex $candidates 0]
+            set ::env(ECO_SPEF_[string toupper $corner]) [file normalize [lindex $candidates 0]]
         }
         return "sign-off SPEF"
     }
@@ -63,6 +64,7 @@ proc read_parasitics {{again 0}} {
     }
     foreach corner {slow fast} {
         read_spef -corner $corner $flow_dir/eco.spef
+        set ::env(ECO_SPEF_[string toupper $corner]) [file normalize $flow_dir/eco.spef]
     }
     return "OpenRCX"
 }
@@ -220,9 +222,20 @@ puts $channel [format "%-24s %8d" "other changes undone" $undone]
 close $channel
 slack_figures "after swaps"
 
+# The swaps are written into the routed database in a session of its own
+# (flow/eco_apply.tcl), which swaps the masters alone. In this session the
+# repair has the global router's database callback: it marks the nets of
+# each swapped cell for a new route and takes their detailed wires away.
+# Written from here, run 13's database had 3,564 nets without wires, and
+# sign-off found them without parasitics.
 if {!$eco_reroute} {
-    write_db $flow_dir/5_3_eco.odb
-    slack_figures after
+    set channel [open $report_dir/eco_swaps.txt w]
+    foreach inst [changed_masters] {
+        puts $channel [list [$inst getName] [[$inst getMaster] getName]]
+    }
+    close $channel
+    set ::env(FLOW_DIR) $flow_dir
+    exec openroad -threads $threads -exit -no_init flow/eco_apply.tcl >@ stdout 2>@ stderr
     exit
 }
 

@@ -52,7 +52,7 @@ $(BACKEND_STAMPS)/detailed_route.sha: backend-stamps $(BACKEND_DIR)/5_1_grt.odb
 	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/5_1_grt.odb flow/route.tcl $(BACKEND_COMMON)
 
 $(BACKEND_STAMPS)/eco.sha: backend-stamps $(BACKEND_DIR)/5_route.odb
-	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/5_route.odb flow/eco.tcl $(BACKEND_COMMON)
+	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/5_route.odb flow/eco.tcl flow/eco_apply.tcl $(BACKEND_COMMON)
 
 $(BACKEND_STAMPS)/finish.sha: backend-stamps $(BACKEND_DIR)/5_3_eco.odb
 	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/5_3_eco.odb flow/finish.tcl flow/bumps.tcl $(BACKEND_COMMON)

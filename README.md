@@ -35,17 +35,23 @@ Runs 11 and 12 took run 10's placement through a clock tree balanced by
 the STA's own arrivals and a global route whose repair runs in a session
 of its own, followed by a second whole route. Run 12
 (runs/12_scan_by_clock_leaf.rst) also stitches the scan chains again by
-clock leaf after the tree, which cut the tree stage's hold cells from
-9,188 to 6,984 and met hold at global route with 490 buffers. It was
-routed (one pass, 125,161 violations) and the whole sign-off run was made
-on that route without ECO (build folder flow12n). Its figures stand in
-the run record, and runs/signoff.csv keeps run 10's.
-Equivalence failed there on 256 registers and one macro input: the new
-stitching had moved a port buffer that also drives functional loads. The
-flow is corrected (commit 6844c35) and passes equivalence on the same
-balanced tree, but run 12's layout keeps the fault, so run 10 stays the layout of
-record. A make from a clean checkout rebuilt run 10's and run 11's
-databases byte for byte through the global route (commit 9f7585d).
+clock leaf after the tree, and equivalence failed on it: the stitching had
+moved a port buffer that also drives functional loads. The flow is
+corrected (commit 6844c35).
+
+Run 13 (runs/13_make_from_clean_checkout.rst) is the first layout that
+`make signoff` built alone, from a clean checkout through GDS, views and
+the whole sign-off run in both modes at every corner, with the corrected
+stitching: equivalence, gate simulation, the RTL comparison, crossings,
+power and IR drop pass on it. Its ECO stage left 3,564 nets without
+wires: the threshold swaps that repair_timing made in that session took
+away the wires of the nets at the swapped cells, while the same swap made
+directly on the database keeps them. LVS reports them as opens and the
+parasitics check as nets without parasitics, so run 13's timing figures
+are optimistic and it is not a layout of record. The ECO stage now writes its swaps into the
+routed database in a session of its own, and run again on run 13's route
+it left every wire in place (build folder eco_t15). runs/signoff.csv keeps
+run 10's figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
