@@ -110,7 +110,9 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
        M6 at x = 240 to 340 um; thirty passes leave 524, and run 11's tree
        1,269 after eight; run 12's (scan chains by clock leaf) 1,284, and
        1,395 after repair and a second route, with 125,161 violations
-       after one detailed-route pass (open)
+       after one detailed-route pass; run 13's (make from a clean
+       checkout) 1,281, 1,336 after repair and a second route, and
+       133,166 violations after one pass (open)
    * - R10
      - A west-fed clock trunk spread port-register arrivals by 200 ps.
      - S
@@ -125,8 +127,11 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
        sign-off; in run 11, with the latency balance on estimates scaled
        to the routes, 76.5 and 62.0 ps after the tree, the late end of the
        ungated tree the widest; in run 12 76.2 and 61.8 ps after the tree
-       and 120.5 ps (SS) at sign-off, 1,416 registers over, against
-       46.9 ps (open)
+       and 120.5 ps (SS) at sign-off, 1,416 registers over; in run 13
+       76.2 and 61.8 ps after the tree and 108.7 ps (SS) at sign-off,
+       872 over, with an rf_rd_data register clocked 146 ps after the
+       mean at FF on the routed database, so that the hold delay of its
+       input misses setup at SS by up to 223.7 ps; against 46.9 ps (open)
    * - R11
      - A synchronous reset behind a closed clock gate leaves the state
        random.
@@ -141,7 +146,7 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
        stage.
      - Floorplan and scan check of runs 04 and 07 (18 first stages
        followed on their chains); the crossings check after layout passes
-       on run 10 and on run 12, whose chains are stitched again by clock
+       on run 10 and on runs 12 and 13, whose chains are stitched again by clock
        leaf with each synchroniser's stages kept in order
    * - R13
      - The 620 ps figure after a macro left out OCV.

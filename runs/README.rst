@@ -149,8 +149,22 @@ is an estimate, since the macros have only a typical timing view.
      - 1,395 after the second route
      - 125,161 (router)
      - see record
+   * - 13
+     - Every stage by make from a clean checkout, with the corrected
+       stitching; the ECO's swaps took 3,564 nets' wires away
+     - whole sign-off in both modes; the corrected ECO on the same route
+       with sign-off of parasitics, LVS and slack
+     - -185.5 clock tree (scaled estimates), -291.4 global route, -274.2
+       after repair and the second route, -152.2 sign-off (3,564 nets
+       without wires), -223.7 sign-off with the corrected ECO
+     - -46.3 sign-off (corrected ECO)
+     - -38.2 (FF, sign-off, corrected ECO)
+     - 1,336 after the second route
+     - 133,166 (router)
+     - see record
 
-Run records: `12, scan chains stitched by clock leaf <12_scan_by_clock_leaf.rst>`_,
+Run records: `13, every stage by make from a clean checkout <13_make_from_clean_checkout.rst>`_,
+`12, scan chains stitched by clock leaf <12_scan_by_clock_leaf.rst>`_,
 `11, tree latency balance and repair at global route <11_latency_balance_grt_repair.rst>`_,
 `10, staging row shifted east <10_staging_shift_route.rst>`_,
 `09, grid cut over the banks and second route <09_grid_hookup_route.rst>`_,

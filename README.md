@@ -61,14 +61,14 @@ run 10's figures.
 | Starting utilization | 47% | 47.79% in the frozen outline (missed by 0.79 points), 53.83% final | scripts/checks utilization_slvt, run 10 |
 | Outline | 4:1, fixed at RTL freeze | core 492.210 x 123.120 um, frozen | run 10 |
 | SLVT share | at most 25% of instances | 1.85% of 82,277 instances | scripts/checks utilization_slvt, run 10 |
-| Setup at SS, 5% OCV | none negative at sign-off | -384.4 ps (3,299 endpoints); -59.4 ps placed, -125.5 ps after the tree, -390.6 ps at global route; run 12 (stitching fault, no ECO): -232.7 ps at sign-off (993 endpoints), -218.5 ps at global route after repair and a second route | `signoff run`, runs 10 and 12 |
-| Hold at SS and FF | no negative slack | -31.9 ps SS (9 endpoints), -58.7 ps FF (764 endpoints, scan inputs the worst); +31.3 and +5.2 ps after the tree; run 12: -4.5 ps SS, -64.1 ps FF (932 endpoints, rf_rd_data inputs the worst) | `signoff run`, runs 10 and 12 |
-| Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 104.9 ps SS, 98.3 ps TT, 94.9 ps FF at sign-off (612 of 4,635 over at SS); 70.6 ps SS and 62.3 ps FF after the tree, 9 registers over; run 11: 76.5 ps SS and 62.0 ps FF after the tree on estimates scaled by 1.2; run 12: 120.5 ps SS at sign-off (1,416 over) | `signoff run` and clock tree, run 10; clock tree, run 11; `signoff run`, run 12 |
+| Setup at SS, 5% OCV | none negative at sign-off | -384.4 ps (3,299 endpoints); -59.4 ps placed, -125.5 ps after the tree, -390.6 ps at global route; run 12 (stitching fault, no ECO): -232.7 ps at sign-off (993 endpoints), -218.5 ps at global route after repair and a second route; run 13 with the corrected ECO: -223.7 ps at sign-off (958 endpoints), -274.2 ps at global route after repair and a second route | `signoff run`, runs 10, 12 and 13 (`--only parasitics,lvs,slack` for 13's corrected ECO) |
+| Hold at SS and FF | no negative slack | -31.9 ps SS (9 endpoints), -58.7 ps FF (764 endpoints, scan inputs the worst); +31.3 and +5.2 ps after the tree; run 12: -4.5 ps SS, -64.1 ps FF (932 endpoints, rf_rd_data inputs the worst); run 13 with the corrected ECO: -11.3 ps SS (1 endpoint), -38.2 ps FF (192 endpoints, rf_rd_data inputs the worst) | `signoff run`, runs 10, 12 and 13 |
+| Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 104.9 ps SS, 98.3 ps TT, 94.9 ps FF at sign-off (612 of 4,635 over at SS); 70.6 ps SS and 62.3 ps FF after the tree, 9 registers over; run 11: 76.5 ps SS and 62.0 ps FF after the tree on estimates scaled by 1.2; run 12: 120.5 ps SS at sign-off (1,416 over); run 13: 108.7 ps SS at sign-off (872 over) | `signoff run` and clock tree, run 10; clock tree, run 11; `signoff run`, runs 12 and 13 |
 | Clock-pin slew | 80 ps (SDC) | 1,054 pins over in 6 mode-corner runs, worst 309.0 ps; run 12: 744, worst 268.8 ps | scripts/checks clock_slew, runs 10 and 12 |
-| Global-route overflow | none | 1,110 after 8 passes (15,346 on run 09), 524 after 30 passes; run 11: 1,269 after 8; run 12: 1,284, and 1,395 after repair and a second route | runs 10 to 12 |
-| Detailed route | no violation | 108,980 after the first pass (171,632 on run 09); run 12: 125,161 | runs 10 and 12 |
+| Global-route overflow | none | 1,110 after 8 passes (15,346 on run 09), 524 after 30 passes; run 11: 1,269 after 8; run 12: 1,284, and 1,395 after repair and a second route; run 13: 1,281 and 1,336 | runs 10 to 13 |
+| Detailed route | no violation | 108,980 after the first pass (171,632 on run 09); run 12: 125,161; run 13: 133,166 | runs 10, 12 and 13 |
 | DRC | none beyond a stock block's | 23 rules in 130 of 650 windows (M4 bends and spacing most, 2,364 at most), in the centre | `signoff run`, run 10 |
-| LVS | clean | 3,050 shorts; run 12: 3,342 | `signoff run`, runs 10 and 12 |
+| LVS | clean | 3,050 shorts; run 12: 3,342; run 13: 3,248 shorts and 3,564 opens (ECO fault), 3,319 shorts and no open with the corrected ECO | `signoff run`, runs 10, 12 and 13 |
 | Static IR drop | at most 2.5% | VDD 2.33%, VSS 1.85% | `signoff run`, run 10 |
 | Estimated against extracted capacitance | within 10% on 90% of nets > 20 um, M2 to M7 | 55% to 82% of nets within 10% on each layer, with the capacitance fitted to run 08 | scripts/checks rc_correlation, run 10 |
 | Global-route WNS against sign-off | within 25 ps | -390.6 ps at global route against -384.4 ps, 6.2 ps apart (39.4 ps on run 09) | scripts/checks grt_vs_signoff, run 10 |
@@ -83,21 +83,25 @@ run 10's figures.
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass (ir, power, gate simulation, equivalence and crossings among them); routing, drc, lvs, slack, clocks and electrical open; sdc, constrained and exceptions pass every item and fail only on their pending rows, now removed; power 122.8 mW; run 12: SIGNOFF FAIL, 17 pass, equivalence, gate simulation and the RTL comparison fail on the stitching fault, power and IR drop cannot run on it | `signoff run signoff/sukkur_pre.toml`, runs 10 and 12 |
 
 Open, in order: the centre's routing (review R9). The global route
-overflows by 1,110 to 1,395 after eight passes on runs 10 to 12, most of
+overflows by 1,110 to 1,395 after eight passes on runs 10 to 13, most of
 it on M6 at x = 240 to 340 um, and neither more passes, another router nor
-a lower placement density does better (run 11's trials). Repair at global
-route now runs in a session of its own with a bounded hold repair, but the
-second whole route that follows undid most of it (run 12: -99.9 ps after
-setup repair, -218.5 ps after the route). The ECO stage has repaired and
-legalised on run 12's routed database twice, and each time its
-incremental global route was still in maze routing after 48 and 52
-minutes, so the ECO has not yet routed its changes. Next come a rebuild of run 12 with the corrected
-stitching, which make can do from a clean checkout; the port-register
-clock window (R10), which sets the worst hold misses at FF (rf_rd_data
-inputs) and the setup misses to scan_out; and the capacitance table, which
-no per-layer value can bring within 10% on 90% of nets. CI passed in
-2,229 s on commit cdae4db and in 2,874 s on commit 40b2cc1 beside a tree
-run, over its 20-minute aim.
+a lower placement density does better (run 11's trials); the detailed
+router's one pass leaves 109,000 to 133,000 violations and about 3,000
+LVS shorts. The second whole route after repair at global route undoes
+much of the repair (run 13: -200.2 to -274.2 ps); repair there now sizes
+and swaps thresholds only, which on run 12's route lost 22 ps on the
+second route against 95 ps, and no layout has been built with it yet. The
+port-register clock window (R10): the rf_rd_data registers are clocked
+late once the clock nets are routed, so the hold delay of their inputs
+sets the worst setup misses at SS and the worst hold misses at FF. The
+ECO stage now ends on a routed database with threshold swaps, written in
+a session of its own; its routed repair (ECO_REROUTE=1) routes its nets
+globally in minutes, but its detailed router stopped with DRT-1231 on
+pins of nets that it had not changed. Next is `make signoff` again from a
+clean checkout, to build and judge a layout with the corrected ECO and
+the repair by sizing, and the capacitance table, which no per-layer value
+can bring within 10% on 90% of nets. CI passed in 2,096 s on commit
+c8cda43 beside a sign-off run, over its 20-minute aim.
 
 ## Repository
 
