@@ -162,9 +162,16 @@ Sign-off
 taken into the repository, whose runs/signoff.csv keeps the layout of
 record's (run 10).
 
+It took 5,039 s (-j default, beside the ECO trials and CI):
+
 ::
 
-  (verdict line)
+  SIGNOFF FAIL sukkur_pre (not signed off): 21 passed; failed: parasitics; open: routing, drc, lvs,
+  slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Equivalence (6 of 6 items), gate simulation (22 of 22), the RTL comparison,
+crossings, power (124.32 mW) and IR drop pass; routing's items fail on the
+3,564 opens and the router's markers, and parasitics fails on the same nets.
 
 ==========================================  =============  =============  =============
 Sign-off figure                             Run 10         Run 13         Run 13, ECO of eco_t15
@@ -189,3 +196,27 @@ are not. There the worst setup paths are the rf_rd_data inputs into their
 first registers (-223.7 ps), through the hold delay cells that their late
 clocks call for (review R10), and the worst hold miss at FF is on the same
 inputs (-38.2 ps).
+
+Own checks
+==========
+
+``make checks`` ran after the sign-off run in the same make, on run 13's
+final database (make signoff: 7,451 s for the second invocation, exit 2):
+
+::
+
+  scan_shift: PASS 32 chains, 14690 flops, longest 463, 64 bits through each after its length
+  reset_x: PASS 15 control outputs known at all 466 samples in 200 cycles after 32 ns of reset
+  clock_slew: FAIL 662 clock-tree pin slews over the limit, worst 305.5 ps (func SS)
+  utilization_slvt: FAIL starting utilization 47.79% (target 47%), SLVT 5.28% of 86226 instances
+      (limit 25%), utilization 54.85% in 6_final.odb
+  rc_correlation: FAIL M2 61%, M3 74%, M4 81%, M5 66%, M6 57%, M7 55% (need 90% within 10%)
+  grt_vs_signoff: FAIL -274.2 ps at global route, -152.2 ps at sign-off, gap -122.0 ps (limit 25)
+
+The gap of grt_vs_signoff rests on run 13's optimistic sign-off figure;
+against the corrected ECO's -223.7 ps it is 50.5 ps, read by hand and not
+by the check.
+
+Not run: the views, the own checks and the whole sign-off on the layout
+with the corrected ECO; a layout with repair by sizing at global route.
+

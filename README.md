@@ -64,7 +64,7 @@ run 10's figures.
 | Setup at SS, 5% OCV | none negative at sign-off | -384.4 ps (3,299 endpoints); -59.4 ps placed, -125.5 ps after the tree, -390.6 ps at global route; run 12 (stitching fault, no ECO): -232.7 ps at sign-off (993 endpoints), -218.5 ps at global route after repair and a second route; run 13 with the corrected ECO: -223.7 ps at sign-off (958 endpoints), -274.2 ps at global route after repair and a second route | `signoff run`, runs 10, 12 and 13 (`--only parasitics,lvs,slack` for 13's corrected ECO) |
 | Hold at SS and FF | no negative slack | -31.9 ps SS (9 endpoints), -58.7 ps FF (764 endpoints, scan inputs the worst); +31.3 and +5.2 ps after the tree; run 12: -4.5 ps SS, -64.1 ps FF (932 endpoints, rf_rd_data inputs the worst); run 13 with the corrected ECO: -11.3 ps SS (1 endpoint), -38.2 ps FF (192 endpoints, rf_rd_data inputs the worst) | `signoff run`, runs 10, 12 and 13 |
 | Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 104.9 ps SS, 98.3 ps TT, 94.9 ps FF at sign-off (612 of 4,635 over at SS); 70.6 ps SS and 62.3 ps FF after the tree, 9 registers over; run 11: 76.5 ps SS and 62.0 ps FF after the tree on estimates scaled by 1.2; run 12: 120.5 ps SS at sign-off (1,416 over); run 13: 108.7 ps SS at sign-off (872 over) | `signoff run` and clock tree, run 10; clock tree, run 11; `signoff run`, runs 12 and 13 |
-| Clock-pin slew | 80 ps (SDC) | 1,054 pins over in 6 mode-corner runs, worst 309.0 ps; run 12: 744, worst 268.8 ps | scripts/checks clock_slew, runs 10 and 12 |
+| Clock-pin slew | 80 ps (SDC) | 1,054 pins over in 6 mode-corner runs, worst 309.0 ps; run 12: 744, worst 268.8 ps; run 13: 662, worst 305.5 ps | scripts/checks clock_slew, runs 10, 12 and 13 |
 | Global-route overflow | none | 1,110 after 8 passes (15,346 on run 09), 524 after 30 passes; run 11: 1,269 after 8; run 12: 1,284, and 1,395 after repair and a second route; run 13: 1,281 and 1,336 | runs 10 to 13 |
 | Detailed route | no violation | 108,980 after the first pass (171,632 on run 09); run 12: 125,161; run 13: 133,166 | runs 10, 12 and 13 |
 | DRC | none beyond a stock block's | 23 rules in 130 of 650 windows (M4 bends and spacing most, 2,364 at most), in the centre | `signoff run`, run 10 |
@@ -80,7 +80,7 @@ run 10's figures.
 | Protocol models | no error, no deadlock | pass, seeded faults caught | `make model` |
 | Floorplan and scan targets | every item | 9 of 9 | scripts/check_floorplan.tcl, CI clone of commit 5305e75 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for run 10: Liberty at SS, TT and FF, SPEF at SS and FF, SDC of modes func and shift, LEF and netlist | flow/views.tcl, run 10 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass (ir, power, gate simulation, equivalence and crossings among them); routing, drc, lvs, slack, clocks and electrical open; sdc, constrained and exceptions pass every item and fail only on their pending rows, now removed; power 122.8 mW; run 12: SIGNOFF FAIL, 17 pass, equivalence, gate simulation and the RTL comparison fail on the stitching fault, power and IR drop cannot run on it | `signoff run signoff/sukkur_pre.toml`, runs 10 and 12 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass (ir, power, gate simulation, equivalence and crossings among them); routing, drc, lvs, slack, clocks and electrical open; sdc, constrained and exceptions pass every item and fail only on their pending rows, now removed; power 122.8 mW; run 12: SIGNOFF FAIL, 17 pass, equivalence, gate simulation and the RTL comparison fail on the stitching fault, power and IR drop cannot run on it; run 13: SIGNOFF FAIL, 21 pass (equivalence, gate simulation, crossings, power 124.32 mW and IR among them), parasitics fails on the 3,564 nets that its ECO left without wires | `signoff run signoff/sukkur_pre.toml`, runs 10, 12 and 13 |
 
 Open, in order: the centre's routing (review R9). The global route
 overflows by 1,110 to 1,395 after eight passes on runs 10 to 13, most of
