@@ -35,12 +35,13 @@ The global-placement database is byte for byte run 10's (md5 4e8e34f5),
 and the tree database byte for byte that of the corrected flow's tree stage
 on run 10's placement (build folder flow13, md5 c6ff3c84), which passed
 ``signoff run --only equiv``, 6 of 6 items. Times are those of the stage
-logs, beside other runs on the same 15 cores.
+logs (synthesis from the files' times), beside other runs on the same 15
+cores.
 
 =====================  ========  ========  ====================================
 Stage                  Time (s)  Peak GB   Result
 =====================  ========  ========  ====================================
-synthesis              about 300           55,556 instances, 14,690 flops
+synthesis              109                 55,556 instances, 14,690 flops
 floorplan, grid        232       2.1
 global placement       1,328     1.4       md5 equal to run 10's
 placement              486       1.6
