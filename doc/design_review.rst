@@ -97,7 +97,7 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
      - Long-axis wiring overflowed the spine with the staging banks at the
        west end.
      - S
-     - Staging pairs in the north centre above the L1 mux and the mem_ pins.
+     - Staging pairs in the north centre above the L1 mux and the mem\_ pins.
      - Global routes of runs 03, 04 and 06 to 08 and the long-axis cut
        reports; run 07 overflowed by 162,666 between x = 160 and 320 um;
        with the register copies and channel pins of run 08 the overflow

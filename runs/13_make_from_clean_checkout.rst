@@ -62,17 +62,17 @@ arrival of clk_cu.
 Global route and its repair
 ===========================
 
-=========================================  ===========  ===========
-Figure, global-route parasitics            Run 12       Run 13
-=========================================  ===========  ===========
-Setup WNS / TNS at SS after the route      -235.2 / -57.0  -291.4 / -42.0
-Hold WNS at SS / FF after the route        -96.5 / -122.2  -61.5 / -88.1
-Setup WNS / TNS after setup repair         -99.9 / -0.95   -200.2 / -1.50
-Hold buffers, hold WNS at SS / FF after    490, +10.9 / +10.0  2,685, +12.3 / -41.0
-Overflow after the second route            1,395        1,336
-Setup WNS / TNS after the second route     -218.5 / -20.9  -274.2 / -77.5
-Hold WNS at SS / FF after the second route -12.8 / -68.2   -5.3 / -42.9
-=========================================  ===========  ===========
+==========================================  ==================  ====================
+Figure, global-route parasitics             Run 12              Run 13
+==========================================  ==================  ====================
+Setup WNS / TNS at SS after the route       -235.2 / -57.0      -291.4 / -42.0
+Hold WNS at SS / FF after the route         -96.5 / -122.2      -61.5 / -88.1
+Setup WNS / TNS after setup repair          -99.9 / -0.95       -200.2 / -1.50
+Hold buffers, hold WNS at SS / FF after     490, +10.9 / +10.0  2,685, +12.3 / -41.0
+Overflow after the second route             1,395               1,336
+Setup WNS / TNS after the second route      -218.5 / -20.9      -274.2 / -77.5
+Hold WNS at SS / FF after the second route  -12.8 / -68.2       -5.3 / -42.9
+==========================================  ==================  ====================
 
 Times are in ps and ns. Run 13's hold repair stopped at its bound (RSZ-0060,
 3% of the instances), and its setup repair stopped at -200.2 ps on a path
@@ -174,22 +174,22 @@ Equivalence (6 of 6 items), gate simulation (22 of 22), the RTL comparison,
 crossings, power (124.32 mW) and IR drop pass; routing's items fail on the
 3,564 opens and the router's markers, and parasitics fails on the same nets.
 
-==========================================  =============  =============  =============
-Sign-off figure                             Run 10         Run 13         Run 13, ECO of eco_t15
-==========================================  =============  =============  =============
-Setup at SS, func                           -384.4 ps      -152.2 ps      -223.7 ps
-Setup endpoints missing at SS               3,299          50             958
-Output setup at SS (scan_out)               not read       -126.6 ps      -144.0 ps
-Hold at SS / FF                             -31.9 / -58.7  -32.7 / -61.9  -11.3 / -38.2
-Hold endpoints missing at FF                764            731            192
-Port registers from the mean, SS            104.9 ps (612)  108.7 ps (872)  not run
-Clock-pin slew at TT over 60 ps             61 pins        46 pins        not run
-Slew misses at SS                           3,794          446            not run
-LVS                                         3,050 shorts   3,248 shorts,  3,319 shorts
-                                                           3,564 opens
-Nets without parasitics                     0              3,564          0
-Equivalence, gate simulation, crossings     pass           pass           not run
-==========================================  =============  =============  =============
+=======================================  ===================  ===================  ======================
+Sign-off figure                          Run 10               Run 13               Run 13, ECO of eco_t15
+=======================================  ===================  ===================  ======================
+Setup at SS, func                        -384.4 ps            -152.2 ps            -223.7 ps
+Setup endpoints missing at SS            3,299                50                   958
+Output setup at SS (scan_out)            not read             -126.6 ps            -144.0 ps
+Hold at SS / FF                          -31.9 / -58.7 ps     -32.7 / -61.9 ps     -11.3 / -38.2 ps
+Hold endpoints missing at FF             764                  731                  192
+Port registers from the mean, SS         104.9 ps (612 over)  108.7 ps (872 over)  not run
+Clock-pin slew at TT over 60 ps          61 pins              46 pins              not run
+Slew misses at SS                        3,794                446                  not run
+LVS shorts                               3,050                3,248                3,319
+LVS opens                                not read             3,564                0
+Nets without parasitics                  0                    3,564                0
+Equivalence, gate simulation, crossings  pass                 pass                 not run
+=======================================  ===================  ===================  ======================
 
 Run 13's own timing figures rest on 3,564 nets without wires, which the
 timer reads with no wire load, so they are optimistic; the third column's
