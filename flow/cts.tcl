@@ -408,6 +408,32 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Long clock wires
+# ----------------------------------------------------------------------------
+# After the builder and the macro hook-up, 29 clock nets of run 13's tree had
+# a load over 60 um from their driver, up to 135 um, among them the net that
+# fed the clock gate of the rf_data registers of staging pair 1 (118 um from
+# the leaf buffer at the centre). Such a wire meets its estimate on the
+# placement and not once routed: the rf_rd_data registers were 0.8 ps late
+# on average after the tree, 47.1 ps on the global route and 41.8 ps at
+# sign-off (118.0 ps at most). Each clock wire longer than clock_wire_reach
+# is therefore buffered before the balance, so that the balance times the
+# buffered tree. The resizer warns that a reach under 113 um costs wire
+# delay on its estimates. On run 13's placement (run 15) the step buffered
+# 44 nets with 66 buffers; after the tree the port registers stood within
+# 36.1 ps (SS) and 27.1 ps (FF) of the mean against 76.2 and 61.8 ps, with
+# 6,086 hold buffers against 7,035; after repair and the second route setup
+# at SS was -227.3 ps against -324.4 ps (run 14), TNS -19.7 against -51.7
+# ns, hold -5.4 and -37.8 ps against -26.7 and -62.2 ps, and the overflow
+# 1,345 against 1,627. On the first global route the port registers still
+# stood up to 98.5 ps from the mean (78.9 ps without).
+set clock_wire_reach 50.0
+repair_clock_nets -max_wire_length $clock_wire_reach
+set_placement_padding -global -left $place_pad -right $place_pad
+detailed_placement -max_displacement $legal_displacement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Latency balancing
 # ----------------------------------------------------------------------------
 # The builder makes one tree for the gates, one under each gate and one for
