@@ -470,6 +470,49 @@ proc read_chain_file {chain_file} {
     return $chains
 }
 
+# A scan input reaches its chain through a buffer, as the functional inputs
+# do (sign-off's electrical check, port_buffers). Global placement buffers
+# the ports before the chains exist, so an input whose first flop needed no
+# hold cell met that flop directly: scan_in[0] on runs 13 and 14. The buffer
+# is made on the database, as the rest of the stitching is (the resizer's
+# insert_buffer stopped here with EST-0104 on the edited nets), stands at
+# the flop, and is legalised with the tree's repair.
+proc buffer_scan_input {net index} {
+    if {[llength [$net getBTerms]] == 0} {
+        return 0
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+        lappend loads $iterm
+    }
+    if {![llength $loads]} {
+        return 0
+    }
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster [lindex $::setup::hold_buffers 0]]
+    if {$master eq "NULL"} {
+        error "scan: buffer master [lindex $::setup::hold_buffers 0] not found"
+    }
+    set buffer [odb::dbInst_create $block $master scan_in_buffer_$index]
+    set first [[lindex $loads 0] getInst]
+    $buffer setLocation {*}[$first getLocation]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block scan_in_buffer_net_$index]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    return 1
+}
+
 proc restitch_by_leaf {chain_file out_file} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -480,6 +523,7 @@ proc restitch_by_leaf {chain_file out_file} {
     set removed     0
     set length_before 0.0
     set length_after  0.0
+    set buffered      0
     foreach chain [read_chain_file $chain_file] {
         set entries [dict get $chain entries]
         set names   [lmap entry $entries {lindex $entry 1}]
@@ -607,6 +651,7 @@ proc restitch_by_leaf {chain_file out_file} {
             }
         }
         $tail connect $previous
+        incr buffered [buffer_scan_input $head [dict get $chain index]]
 
         puts $out [format "chain %-6d %-8s %6d %-14s %-14s" [dict get $chain index] [dict get $chain clock] \
             [llength $order] [dict get $chain in] [dict get $chain out]]
@@ -615,7 +660,7 @@ proc restitch_by_leaf {chain_file out_file} {
         }
     }
     close $out
-    puts [format "scan: chains stitched again by clock leaf, hops between leaves %d before and %d after, flop-to-flop length %.0f um before and %.0f um after, %d buffers removed" \
-        $hops_before $hops_after $length_before $length_after $removed]
+    puts [format "scan: chains stitched again by clock leaf, hops between leaves %d before and %d after, flop-to-flop length %.0f um before and %.0f um after, %d buffers removed, %d scan inputs buffered" \
+        $hops_before $hops_after $length_before $length_after $removed $buffered]
     return [list $hops_before $hops_after $removed]
 }

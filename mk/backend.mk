@@ -40,7 +40,7 @@ endef
 # A stage reruns only when the content of its inputs changed, so the flow
 # restarts from the first stage whose inputs differ.
 $(BACKEND_STAMPS)/cts.sha: backend-stamps $(BACKEND_DIR)/3_place.odb
-	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/3_place.odb flow/cts.tcl $(BACKEND_COMMON)
+	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/3_place.odb flow/cts.tcl flow/scan.tcl $(BACKEND_COMMON)
 
 $(BACKEND_STAMPS)/global_route.sha: backend-stamps $(BACKEND_DIR)/4_cts.odb
 	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/4_cts.odb flow/route.tcl $(BACKEND_COMMON)
