@@ -75,7 +75,19 @@ since the registers beside them are gated. Their clocks came 130 ps after
 their write-data registers at FF, and the delay cells of hold repair on the
 write-data inputs cost 173 ps of setup at SS.
 
-After the hook-up the stage balances the latency of the tree by the STA's
+After the hook-up every clock wire longer than 50 um is buffered
+(repair_clock_nets -max_wire_length 50), so that the balance below times
+the buffered tree. On run 13's tree 29 clock nets had a load over 60 um
+from their driver, up to 135.7 um; the gate of staging pair 1's rf data
+took its clock over 118 um from a leaf at the centre, and its registers,
+0.8 ps late on average after the tree, were 47.1 ps late on the global
+route and 41.8 ps at sign-off. With the step (run 15,
+runs/15_clock_wire_reach.rst) the port registers lay within 36.1 ps of the
+mean at SS after the tree against 76.2 ps, and setup at SS after repair and
+the second route was -227.3 ps against -324.4 ps; on the global route the
+port registers still spread up to 98.5 ps.
+
+The stage then balances the latency of the tree by the STA's
 own arrivals on placement parasitics at SS. The builder makes one tree for
 the gates, one under each gate and one for the ungated registers, and
 balances them by its own delay estimates. On run 10's tree, timed on the
@@ -396,22 +408,26 @@ macro rests on its typical-only view and is an estimate.
 9 Status
 ========
 
-Every stage has run on the full design, and ``make signoff`` has built one
-layout from a clean checkout to GDS, views and sign-off (run 13,
-runs/13_make_from_clean_checkout.rst). No layout is signed off. What stands
-in the way, read on runs 10 to 13:
+Every stage has run on the full design, and ``make signoff`` has built two
+layouts from a clean checkout to GDS, views and sign-off (runs 13 and 14;
+run 14, runs/14_make_corrected_eco.rst, is the layout of record). No
+layout is signed off. What stands in the way, read on runs 10 to 15:
 
 * The global route overflows by about 1,300 after eight passes, most of it
   in the centre (review R9), and the detailed router's one pass leaves
-  109,000 to 133,000 violations, with about 36,000 shorts on run 13.
+  109,000 to 142,000 violations, with about 39,000 shorts on run 14. Each
+  bank of staging pair 1 sends 512 read-data loads more than 50 um west,
+  to the multiplexers of the held line's copies and of mem_req_data beside
+  pair 0.
 * The second whole route after repair at global route undoes much of the
-  repair (run 13: -200.2 to -274.2 ps). Repair there now sizes and swaps
-  thresholds only, which lost 22 ps on the second route of run 12's repair
-  against 95 ps for the whole repair; no run has been built with it yet.
+  repair: run 13 (whole repair) went from -200.2 to -274.2 ps, run 14
+  (sizing and threshold swaps) from -179.0 to -324.4 ps with an overflow
+  of 1,627, and run 15 (sizing, buffered clock wires) from -172.2 to
+  -227.3 ps.
 * The port registers drift from the mean clock arrival once the clock nets
-  are routed: on run 13's routed database an rf_rd_data register is clocked
-  146 ps after the mean at FF, so its input needs hold delay that then
-  misses setup at SS (review R10).
+  are routed (review R10). Buffering the long clock wires keeps them
+  within the window after the tree (run 15: 36.1 ps at SS) but not on the
+  global route (98.5 ps); the balance runs on placement estimates.
 * The ECO stage makes threshold swaps with a hold guard on the routed
   database, and writes them into it in a session of its own, since run
   13's database, written from the repair's session, had lost the wires of

@@ -112,7 +112,14 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
        1,395 after repair and a second route, with 125,161 violations
        after one detailed-route pass; run 13's (make from a clean
        checkout) 1,281, 1,336 after repair and a second route, and
-       133,166 violations after one pass (open)
+       133,166 violations after one pass; run 14's 1,281, 1,627 after
+       repair by sizing and a second route, and 141,940 violations after
+       one pass, 86% of them between x = 160 and 360 um. On run 13's tree
+       each bank of staging pair 1 sends 512 of its read-data loads more
+       than 50 um west, to the multiplexers that choose between the pairs
+       for the held line's copies and for mem\_req\_data, which stand
+       beside pair 0 (x = 150 to 250 um); pair 0 sends 10 to 30 so
+       (scripts/analysis/stage_read_sinks.tcl) (open)
    * - R10
      - A west-fed clock trunk spread port-register arrivals by 200 ps.
      - S
@@ -131,7 +138,18 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
        76.2 and 61.8 ps after the tree and 108.7 ps (SS) at sign-off,
        872 over, with an rf_rd_data register clocked 146 ps after the
        mean at FF on the routed database, so that the hold delay of its
-       input misses setup at SS by up to 223.7 ps; against 46.9 ps (open)
+       input misses setup at SS by up to 223.7 ps. The rf_rd_data
+       registers stood 0.8 ps after the mean on average after run 13's
+       tree, 47.1 ps on the global route and 41.8 ps at sign-off (118.0
+       ps at most): the gate of pair 1's rf data took its clock over a
+       118 um wire from a leaf buffer at the centre, one of 29 clock nets
+       with a load over 60 um from the driver (probes
+       register_arrivals.tcl, arrival_shift.py and clock_wire_reach.tcl
+       in scripts/analysis).
+       With every clock wire over 50 um buffered before the balance (run
+       15) the port registers lay within 36.1 ps (SS) and 27.1 ps (FF)
+       after the tree, and up to 98.5 ps on the global route (78.9 ps
+       without); against 46.9 ps (open)
    * - R11
      - A synchronous reset behind a closed clock gate leaves the state
        random.
@@ -146,8 +164,8 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
        stage.
      - Floorplan and scan check of runs 04 and 07 (18 first stages
        followed on their chains); the crossings check after layout passes
-       on run 10 and on runs 12 and 13, whose chains are stitched again by clock
-       leaf with each synchroniser's stages kept in order
+       on run 10 and on runs 12 to 14, whose chains are stitched again by
+       clock leaf with each synchroniser's stages kept in order
    * - R13
      - The 620 ps figure after a macro left out OCV.
      - M

@@ -324,8 +324,12 @@ leaves carries their skew, while a hop under one leaf carries almost none.
 On run 11's balanced tree 3,443 of the 8,123 hops between leaves failed
 hold at the tree margin and none of the 6,535 hops under one leaf did.
 Stitched by leaf, the same tree had 2,090 hops between leaves, of which
-839 failed, and the flop-to-flop length rose from 25.6 to 30.9 mm. The
-final chain list is written to build/flow/reports/scan_chains_cts.txt.
+839 failed, and the flop-to-flop length rose from 25.6 to 30.9 mm. A scan
+input that still meets its first flop directly then gets a buffer beside
+that flop, as the functional inputs have theirs (sign-off's port_buffers
+found scan_in[0] unbuffered on runs 13 and 14; the tree stage on run 14's
+placement buffered 4 of the 32). The final chain list is written to
+build/flow/reports/scan_chains_cts.txt.
 
 8 Checks
 ========
