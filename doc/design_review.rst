@@ -149,7 +149,8 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
        With every clock wire over 50 um buffered before the balance (run
        15) the port registers lay within 36.1 ps (SS) and 27.1 ps (FF)
        after the tree, and up to 98.5 ps on the global route (78.9 ps
-       without); against 46.9 ps (open)
+       without). Run 14 (the layout of record, without the step): 110.2
+       ps at SS at sign-off, 1,625 of 4,635 over; against 46.9 ps (open)
    * - R11
      - A synchronous reset behind a closed clock gate leaves the state
        random.

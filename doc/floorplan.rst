@@ -408,8 +408,8 @@ into the groups below (worst slack of each group).
 Start and end                                       Slack (ps)  Endpoints
 ==================================================  ==========  ===========
 u_replay.group_pending to u_replay.current_bits     -609.2      64
-top rst register to clock-gate enables         -522.7      8
-top rst register to u_scoreboard.state_vector  -469.5      125
+top rst register to clock-gate enables              -522.7      8
+top rst register to u_scoreboard.state_vector       -469.5      125
 u_icap.issue_valid_q to u_icap.bank_addr            -430.2      4
 u_control.since_freeze to u_scoreboard.g_pair       -341.6      8
 rs_rec_entry to u_scoreboard.returned               -306.6      451

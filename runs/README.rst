@@ -162,8 +162,36 @@ is an estimate, since the macros have only a typical timing view.
      - 1,336 after the second route
      - 133,166 (router)
      - see record
+   * - 14
+     - Make from a clean checkout with repair at global route by sizing
+       and the ECO's swaps written in a session of its own; layout of
+       record
+     - whole sign-off in both modes (audit again alone)
+     - -185.5 clock tree (scaled estimates), -291.4 global route, -324.4
+       after repair and the second route, -317.9 before and after the ECO
+       (OpenRCX), -318.4 sign-off
+     - -51.6 sign-off
+     - -39.1 (FF, sign-off)
+     - 1,627 after the second route
+     - 141,940 (router)
+     - 13,125 cells
+   * - 15
+     - Clock wires over 50 um buffered before the latency balance (run
+       14's placement, outside make)
+     - ECO, finish, GDS; sign-off of parasitics, LVS, slack and
+       electrical (clocks stopped unfinished)
+     - -184.5 clock tree (scaled estimates), -239.6 global route, -227.3
+       after repair and the second route, -251.1 after the ECO (OpenRCX),
+       -251.2 sign-off
+     - -22.1 sign-off
+     - -43.1 (FF, sign-off)
+     - 1,345 after the second route
+     - 124,174 (router)
+     - see record
 
-Run records: `13, every stage by make from a clean checkout <13_make_from_clean_checkout.rst>`_,
+Run records: `15, clock wires buffered before the balance <15_clock_wire_reach.rst>`_,
+`14, make from a clean checkout with the corrected ECO <14_make_corrected_eco.rst>`_,
+`13, every stage by make from a clean checkout <13_make_from_clean_checkout.rst>`_,
 `12, scan chains stitched by clock leaf <12_scan_by_clock_leaf.rst>`_,
 `11, tree latency balance and repair at global route <11_latency_balance_grt_repair.rst>`_,
 `10, staging row shifted east <10_staging_shift_route.rst>`_,

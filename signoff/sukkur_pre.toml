@@ -6,9 +6,10 @@ design  = "design.json"
 
 # Every tool's time-out is doubled. The constraint audit at SS in mode func
 # (sdc, constrained, exceptions and clocks read it) ran past its 60 minutes
-# on run 14's layout, beside a detailed route on the same machine; on run
-# 13's, beside other runs, the clocks check that waits for it ended 65
-# minutes into the run.
+# on run 14's layout beside a detailed route on the same machine, and took
+# 72 minutes when run again with the four checks alone (beside CI and
+# another sign-off run); on run 13's the clocks check that waits for it
+# ended 65 minutes into the run.
 patience = 2
 
 # A trial layout in another build folder is judged with -D flow=FOLDER.

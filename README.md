@@ -9,7 +9,7 @@ replays the captured loads one a cycle and releases issue. The block is one
 flat level, `sukkur_pre`, in ASAP7 at 1.067 GHz (clk_cu, 937.5 ps), with
 about 50,000 standard cells and 15 SRAM macros.
 
-![Run 10 after its detailed-route pass: M4 (blue), M6 (red) and M7 (green) drawn over the other layers. The staging row stands 41.9 um east of the centre, so that only its east bank stands over a record bank; M4 fills the centre, and over the banks M6 holds signals only](runs/10_route_layers.png)
+![Run 14 after its detailed-route pass and ECO: M4 (blue), M6 (red) and M7 (green) drawn over the other layers. The staging row stands 41.9 um east of the centre, so that only its east bank stands over a record bank; M4 fills the centre, and over the banks M6 holds signals only](runs/14_route_layers.png)
 
 ## Targets and results
 
@@ -17,91 +17,87 @@ The block is **not signed off**. The RTL was frozen at commit 4580876, and
 the outline with it (core 492.210 x 123.120 um, die 494.370 x 125.280 um, at
 47% starting utilization). Two RTL changes were made since, each with a
 reason from run 07's global route (Sukkur-PRE Block Specification, section
-6.3), and the netlist now starts at 47.8% in the frozen outline. The layout
-of record is run 10 (runs/10_staging_shift_route.rst). Its staging row
-stands 41.904 um east of the core centre with 50 um channels, so that only
-one staging bank stands over a record bank, and global placement keeps the
-north row west of the staging banks free. Its global route overflows by
-1,110 after eight passes (run 09: 15,346), and its detailed-route pass left
-108,980 violations (run 09: 171,632). No ECO was run on it, and the routed
-database was filled and streamed to GDS as it stood. The whole sign-off run
-was made on it in both modes at every corner with extracted parasitics
-(runs/signoff.csv). Every miss stands in signoff/pending. Timing figures
-through a macro are estimates, because the macros have only a typical
-timing view, and every timing figure of run 10 is taken on a route with
-shorts.
+6.3), and the netlist now starts at 47.8% in the frozen outline.
 
-Runs 11 and 12 took run 10's placement through a clock tree balanced by
-the STA's own arrivals and a global route whose repair runs in a session
-of its own, followed by a second whole route. Run 12
-(runs/12_scan_by_clock_leaf.rst) also stitches the scan chains again by
-clock leaf after the tree, and equivalence failed on it: the stitching had
-moved a port buffer that also drives functional loads. The flow is
-corrected (commit 6844c35).
+The layout of record is run 14 (runs/14_make_corrected_eco.rst), which
+`make signoff` built from a clean checkout of commit 4720ea2: run 10's
+floorplan and placement (the staging row 41.904 um east of the core centre
+with 50 um channels), a tree balanced by the STA's own arrivals with the
+scan chains stitched again by clock leaf, repair at global route by sizing
+and threshold swaps followed by a second whole route, one detailed-route
+pass, and an ECO of threshold swaps written into the routed database in a
+session of its own. The whole sign-off run was made on it in both modes at
+every corner with extracted parasitics (runs/signoff.csv). Its constraint
+audit ran past its time-out beside another run, so sdc, constrained,
+exceptions and clocks were run again on the same layout, alone. Every miss
+stands in signoff/pending. Timing figures through a macro are estimates,
+because the macros have only a typical timing view, and every timing
+figure of run 14 is taken on a route with shorts: the global route
+overflows by 1,627 after the second route, and the detailed-route pass
+left 141,940 violations.
 
-Run 13 (runs/13_make_from_clean_checkout.rst) is the first layout that
-`make signoff` built alone, from a clean checkout through GDS, views and
-the whole sign-off run in both modes at every corner, with the corrected
-stitching: equivalence, gate simulation, the RTL comparison, crossings,
-power and IR drop pass on it. Its ECO stage left 3,564 nets without
-wires: the threshold swaps that repair_timing made in that session took
-away the wires of the nets at the swapped cells, while the same swap made
-directly on the database keeps them. LVS reports them as opens and the
-parasitics check as nets without parasitics, so run 13's timing figures
-are optimistic and it is not a layout of record. The ECO stage now writes its swaps into the
-routed database in a session of its own, and run again on run 13's route
-it left every wire in place (build folder eco_t15). runs/signoff.csv keeps
-run 10's figures.
+Runs 10 to 13 led there: run 10 (runs/10_staging_shift_route.rst) was the
+first layout with the whole sign-off run, without an ECO; runs 11 and 12
+balanced the tree and stitched the chains by leaf, and run 12's stitching
+broke equivalence (corrected in commit 6844c35); run 13, the first built by
+make alone, lost the wires of 3,564 nets in its ECO, which now writes its
+swaps in a session of its own. Run 15 (runs/15_clock_wire_reach.rst), on
+the same placement outside make, buffers every clock wire over 50 um before
+the latency balance, which the flow now does: after repair and the second
+route its setup at SS was -227.3 ps against run 14's -324.4 ps, and -251.2
+ps against -318.4 ps at sign-off (slack, LVS, parasitics and electrical
+only).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Full save | at most 4,600 cycles | 4,536 (4,540 in the sign-off bench) | bench run workload |
 | Replay rate | one a cycle | 100% with credits back after 10 cycles | bench run replay |
 | Standard cells | about 50,000 | 55,556 instances at synthesis | runs 08 to 10 |
-| Starting utilization | 47% | 47.79% in the frozen outline (missed by 0.79 points), 53.83% final | scripts/checks utilization_slvt, run 10 |
-| Outline | 4:1, fixed at RTL freeze | core 492.210 x 123.120 um, frozen | run 10 |
-| SLVT share | at most 25% of instances | 1.85% of 82,277 instances | scripts/checks utilization_slvt, run 10 |
-| Setup at SS, 5% OCV | none negative at sign-off | -384.4 ps (3,299 endpoints); -59.4 ps placed, -125.5 ps after the tree, -390.6 ps at global route; run 12 (stitching fault, no ECO): -232.7 ps at sign-off (993 endpoints), -218.5 ps at global route after repair and a second route; run 13 with the corrected ECO: -223.7 ps at sign-off (958 endpoints), -274.2 ps at global route after repair and a second route | `signoff run`, runs 10, 12 and 13 (`--only parasitics,lvs,slack` for 13's corrected ECO) |
-| Hold at SS and FF | no negative slack | -31.9 ps SS (9 endpoints), -58.7 ps FF (764 endpoints, scan inputs the worst); +31.3 and +5.2 ps after the tree; run 12: -4.5 ps SS, -64.1 ps FF (932 endpoints, rf_rd_data inputs the worst); run 13 with the corrected ECO: -11.3 ps SS (1 endpoint), -38.2 ps FF (192 endpoints, rf_rd_data inputs the worst) | `signoff run`, runs 10, 12 and 13 |
-| Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 104.9 ps SS, 98.3 ps TT, 94.9 ps FF at sign-off (612 of 4,635 over at SS); 70.6 ps SS and 62.3 ps FF after the tree, 9 registers over; run 11: 76.5 ps SS and 62.0 ps FF after the tree on estimates scaled by 1.2; run 12: 120.5 ps SS at sign-off (1,416 over); run 13: 108.7 ps SS at sign-off (872 over) | `signoff run` and clock tree, run 10; clock tree, run 11; `signoff run`, runs 12 and 13 |
-| Clock-pin slew | 80 ps (SDC) | 1,054 pins over in 6 mode-corner runs, worst 309.0 ps; run 12: 744, worst 268.8 ps; run 13: 662, worst 305.5 ps | scripts/checks clock_slew, runs 10, 12 and 13 |
-| Global-route overflow | none | 1,110 after 8 passes (15,346 on run 09), 524 after 30 passes; run 11: 1,269 after 8; run 12: 1,284, and 1,395 after repair and a second route; run 13: 1,281 and 1,336 | runs 10 to 13 |
-| Detailed route | no violation | 108,980 after the first pass (171,632 on run 09); run 12: 125,161; run 13: 133,166 | runs 10, 12 and 13 |
-| DRC | none beyond a stock block's | 23 rules in 130 of 650 windows (M4 bends and spacing most, 2,364 at most), in the centre | `signoff run`, run 10 |
-| LVS | clean | 3,050 shorts; run 12: 3,342; run 13: 3,248 shorts and 3,564 opens (ECO fault), 3,319 shorts and no open with the corrected ECO | `signoff run`, runs 10, 12 and 13 |
-| Static IR drop | at most 2.5% | VDD 2.33%, VSS 1.85% | `signoff run`, run 10 |
-| Estimated against extracted capacitance | within 10% on 90% of nets > 20 um, M2 to M7 | 55% to 82% of nets within 10% on each layer, with the capacitance fitted to run 08 | scripts/checks rc_correlation, run 10 |
-| Global-route WNS against sign-off | within 25 ps | -390.6 ps at global route against -384.4 ps, 6.2 ps apart (39.4 ps on run 09) | scripts/checks grt_vs_signoff, run 10 |
-| Scan shift | every chain | 32 chains, 14,690 flops (run 12 too, chains by clock leaf) | scripts/checks scan_shift, run 10 and run 12 final netlists |
-| Control outputs after reset | none unknown | 15 outputs known at every sample in 200 cycles | scripts/checks reset_x, run 10 synthesis |
-| Testbench | every run passes | 15 of 15 items | `signoff run`, run 10 |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run`, run 10 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run`, run 10 |
+| Starting utilization | 47% | 47.79% in the frozen outline (missed by 0.79 points), 54.81% final | scripts/checks utilization_slvt, run 14 |
+| Outline | 4:1, fixed at RTL freeze | core 492.210 x 123.120 um, frozen | run 14 |
+| SLVT share | at most 25% of instances | 5.64% of 85,856 instances | scripts/checks utilization_slvt, run 14 |
+| Setup at SS, 5% OCV | none negative at sign-off | -318.4 ps (688 endpoints, TNS -51.6 ns), rf_rd_data inputs through their hold cells the worst; -185.5 ps after the tree, -291.4 ps at global route, -324.4 ps after repair and a second route; run 10: -384.4 ps; run 15 (tree with buffered clock wires, outside make): -227.3 ps after repair and a second route, -251.2 ps (606 endpoints, TNS -22.1 ns) in a sign-off run of parasitics, LVS, slack and electrical | `signoff run`, run 14; route stage reports, runs 14 and 15 |
+| Hold at SS and FF | no negative slack | -15.4 ps SS, -28.5 ps TT, -39.1 ps FF (533 endpoints, mem_rsp_data inputs the worst); run 10: -31.9 and -58.7 ps | `signoff run`, run 14 |
+| Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 110.2 ps SS, 98.6 ps TT, 92.2 ps FF at sign-off (1,625 of 4,635 over at SS); 76.2 ps SS and 61.8 ps FF after the tree; run 10: 104.9 ps SS (612 over); run 15 (clock wires buffered before the balance): 36.1 ps SS and 27.1 ps FF after the tree, 98.5 ps SS on the global route | `signoff run` (clocks run again alone) and clock tree, run 14; clock tree and global route, run 15 |
+| Clock-pin slew | 80 ps (SDC) | 786 pins over in 6 mode-corner runs, worst 260.8 ps (run 10: 1,054, 309.0 ps) | scripts/checks clock_slew, run 14 |
+| Global-route overflow | none | 1,281 after 8 passes, 1,627 after repair and a second route (run 10: 1,110; run 15: 1,342 and 1,345) | runs 10, 14 and 15 |
+| Detailed route | no violation | 141,940 after the first pass, 86% of them between x = 160 and 360 um (run 10: 108,980) | run 14 |
+| DRC | none beyond a stock block's | 23 rules in 130 of 650 windows (M4 bends and spacing most, 2,744 at most), in the centre | `signoff run`, run 14 |
+| LVS | clean | 3,231 shorts, no open (run 10: 3,050 shorts) | `signoff run`, run 14 |
+| Static IR drop | at most 2.5% | VDD 2.35%, VSS 1.90% | `signoff run`, run 14 |
+| Estimated against extracted capacitance | within 10% on 90% of nets > 20 um, M2 to M7 | 39% (M7) to 83% (M4) of nets within 10% on each layer, with the capacitance fitted to run 08 | scripts/checks rc_correlation, run 14 |
+| Global-route WNS against sign-off | within 25 ps | -324.4 ps after the second global route against -318.4 ps, 6.0 ps apart | scripts/checks grt_vs_signoff, run 14 |
+| Scan shift | every chain | 32 chains, 14,690 flops | scripts/checks scan_shift, run 14 final netlist |
+| Control outputs after reset | none unknown | 15 outputs known at every sample in 200 cycles | scripts/checks reset_x, run 14 |
+| Testbench | every run passes | 15 of 15 items | `signoff run`, run 14 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 97.4% of branches | `signoff run`, run 14 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run`, run 14 |
 | Protocol models | no error, no deadlock | pass, seeded faults caught | `make model` |
 | Floorplan and scan targets | every item | 9 of 9 | scripts/check_floorplan.tcl, CI clone of commit 5305e75 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for run 10: Liberty at SS, TT and FF, SPEF at SS and FF, SDC of modes func and shift, LEF and netlist | flow/views.tcl, run 10 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass (ir, power, gate simulation, equivalence and crossings among them); routing, drc, lvs, slack, clocks and electrical open; sdc, constrained and exceptions pass every item and fail only on their pending rows, now removed; power 122.8 mW; run 12: SIGNOFF FAIL, 17 pass, equivalence, gate simulation and the RTL comparison fail on the stitching fault, power and IR drop cannot run on it; run 13: SIGNOFF FAIL, 21 pass (equivalence, gate simulation, crossings, power 124.32 mW and IR among them), parasitics fails on the 3,564 nets that its ECO left without wires | `signoff run signoff/sukkur_pre.toml`, runs 10, 12 and 13 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for run 14 by make: Liberty at SS, TT and FF (one session a corner), SPEF at SS and FF, SDC of modes func and shift, LEF and netlist | flow/views.tcl, run 14 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 14: 19 checks pass (equivalence, gate simulation, the RTL comparison, crossings, parasitics, power 125.86 mW and IR drop among them); routing, drc, lvs, slack, clocks and electrical open; sdc, constrained and exceptions failed on the audit's time-out beside another run, and pass every item when run again alone with clocks (72 minutes); run 10: SIGNOFF FAIL, 19 pass; run 13: SIGNOFF FAIL, 21 pass, parasitics failed on the ECO's lost wires | `signoff run signoff/sukkur_pre.toml`, runs 10, 13 and 14 |
 
 Open, in order: the centre's routing (review R9). The global route
-overflows by 1,110 to 1,395 after eight passes on runs 10 to 13, most of
-it on M6 at x = 240 to 340 um, and neither more passes, another router nor
-a lower placement density does better (run 11's trials); the detailed
-router's one pass leaves 109,000 to 133,000 violations and about 3,000
-LVS shorts. The second whole route after repair at global route undoes
-much of the repair (run 13: -200.2 to -274.2 ps); repair there now sizes
-and swaps thresholds only, which on run 12's route lost 22 ps on the
-second route against 95 ps, and no layout has been built with it yet. The
-port-register clock window (R10): the rf_rd_data registers are clocked
-late once the clock nets are routed, so the hold delay of their inputs
-sets the worst setup misses at SS and the worst hold misses at FF. The
-ECO stage now ends on a routed database with threshold swaps, written in
-a session of its own; its routed repair (ECO_REROUTE=1) routes its nets
-globally in minutes, but its detailed router stopped with DRT-1231 on
-pins of nets that it had not changed. Next is `make signoff` again from a
-clean checkout, to build and judge a layout with the corrected ECO and
-the repair by sizing, and the capacitance table, which no per-layer value
-can bring within 10% on 90% of nets. CI passed in 2,096 s on commit
-c8cda43 beside a sign-off run, over its 20-minute aim.
+overflows by 1,110 to 1,627 on runs 10 to 15, most of it on M6 at x = 240
+to 340 um, and neither more passes, another router nor a lower placement
+density does better (run 11's trials); the detailed router's one pass
+leaves 109,000 to 142,000 violations and about 3,000 LVS shorts. On run
+13's tree each bank of staging pair 1 sends 512 read-data loads more than
+50 um west, to the multiplexers that choose between the pairs, beside pair
+0. The second whole route after repair at global route undoes much of the
+repair (run 14: -179.0 to -324.4 ps). The port-register clock window
+(R10): the rf_rd_data registers are clocked late once the clock nets are
+routed, so the hold delay of their inputs sets the worst setup misses at
+SS; buffering the long clock wires before the balance (run 15, now in the
+flow) holds the window after the tree but not on the global route, and
+gained 97 ps of setup after the second route. The ECO stage ends on a
+routed database with threshold swaps, written in a session of its own;
+its routed repair (ECO_REROUTE=1) is off, since its detailed router
+stopped with DRT-1231 on pins of nets that it had not changed. Next is
+`make signoff` from a clean checkout of the landing commit, which builds
+the tree with buffered clock wires and buffered scan inputs, and the
+capacitance table, which no per-layer value can bring within 10% on 90% of
+nets. CI passed in 1,873 s on commit 4720ea2, over its 20-minute aim.
 
 ## Repository
 
@@ -128,7 +124,7 @@ $FLOW_HOME. build/ holds every result and is not committed.
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command (33 to 40 minutes with four make jobs, about 20 of them global placement, against an aim of 20): sign-off of lock, design, bench, coverage and mutants; reference-model tests; own-check self-tests; flow through detailed placement with its checks; early sign-off; floorplan and scan check |
+| `bash .ci/run` | the test command (31 minutes on commit 4720ea2 with four make jobs, about 20 of them global placement, against an aim of 20): sign-off of lock, design, bench, coverage and mutants; reference-model tests; own-check self-tests; flow through detailed placement with its checks; early sign-off; floorplan and scan check |
 | `make bench` | every testbench run |
 | `make model` | the Murphi models (outside CI) |
 | `make synth place` | synthesis and placement |
