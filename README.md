@@ -29,7 +29,8 @@ pass, and an ECO of threshold swaps written into the routed database in a
 session of its own. The whole sign-off run was made on it in both modes at
 every corner with extracted parasitics (runs/signoff.csv). Its constraint
 audit ran past its time-out beside another run, so sdc, constrained,
-exceptions and clocks were run again on the same layout, alone. Every miss
+exceptions and clocks were run again on the same layout by themselves,
+with every time-out doubled; the first three pass. Every miss
 stands in signoff/pending. Timing figures through a macro are estimates,
 because the macros have only a typical timing view, and every timing
 figure of run 14 is taken on a route with shorts: the global route
