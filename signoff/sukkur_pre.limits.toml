@@ -90,3 +90,13 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_save_cycles"      # FIGURE save_cycles of the workload run
 max    = 4600
+
+[[goal]]
+figure = "bench_replay_rate_pct"  # replay of the captured loads, one a cycle
+min    = 100
+
+# Outline frozen with the RTL (commit 4580876): die 494.370 x 125.280 um,
+# sized at the 47% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 61934.7
