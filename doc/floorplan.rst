@@ -10,10 +10,14 @@ Sukkur-PRE is a flat block of 4:1 outline, about 491 um by 123 um of core,
 lying between the register file on its north edge and the load-store unit
 and L1 on its south edge. Data flows across the short axis, so the wide
 buses cross the block vertically, and the long axis carries only what joins
-the two ends. The staging banks stand in the north centre, the eight record
-banks in two groups along the south edge, and the slot and warp-state banks
-at the north-east end. The packet unit, the clock entry and the scan ports
-are at the west end.
+the slices and the centre. The datapath is cut into two slices by L1 bit
+range. Slice 0 (L1 bits 0 to 255) stands at the west end and slice 1 (bits
+256 to 511) at the east end, and each holds its staging channel in the north
+row, two record channels and its L1 gap in the south row, and the rf\_ and
+mem\_ data pins of its bits. The centre between the slices holds the
+scoreboard state, the load-store port and, in the north row, the slot and
+warp-state banks with the issue-stage port. The packet unit, the clock entry
+and the scan ports are at the west end.
 
 The floorplan is written in flow/floorplan.tcl and flow/pdn.tcl, with its
 sizes in flow/sukkur_pre.tcl. Every macro and pin is found by query (master
@@ -21,8 +25,8 @@ name and hierarchy, port prefix) and every position is computed from the
 core edges. The outline figures below come from run 07, ``make place`` on
 the netlist of the frozen RTL (commit 4580876: 54,266 cells, 13,666 flops,
 15 macros), with the flow of commit f291211. The macro positions, channels
-and pin spans are those of run 10 (commit 5305e75), which shifted the
-staging row east and widened its channels.
+and pin spans are those of run 16, the first placement of the datapath
+slices (section 10).
 
 1 Outline
 =========
@@ -55,7 +59,7 @@ Rows                                   456
 2 Macros
 ========
 
-Every SRAM has its 527 signal pins on one vertical edge, on M4, and its
+Every SRAM has its signal pins (521 on the 64 x 256 bank) on one vertical edge, on M4, and its
 supply on M4 stripes across its width. Each bank is therefore paired with
 another across a channel into which both pin faces open. The north row
 uses R0 and MY and the south row MX and R180, so that in both rows the
@@ -63,68 +67,60 @@ read-data band (the lower part of the pin edge in R0) faces the spine. Each
 macro is placed flush with its core edge, less than one M4 pitch (48 nm)
 inward where that puts its pins on the M4 tracks.
 
-The placement rules are these.
+Bank b of a staging pair or record pair holds bits 256b to 256b+255 of
+every L1 line that passes through it, so the channels are formed across
+pairs by bank index. The placement rules are these.
 
-==================  ===================  ==========================================
-Macro               Orientation          Position
-==================  ===================  ==========================================
-Staging pair k      MY left, R0 right    north edge, two pairs side by side,
-                                         41.904 um east of the core centre,
-                                         50 um channel
-Record pair k       R180 left, MX right  south edge, pairs 0 and 1 from the west
-                                         end, pairs 2 and 3 to the east end,
-                                         18.5 um channel
-Slot, bits 95:64    R0                   north-east corner
-Slot, bits 63:0     MY                   facing it across an 18.5 um channel
-Warp state          R0                   backing onto the low slot bank
-==================  ===================  ==========================================
+===================  ===================  ==========================================
+Channel              Banks, orientation   Position
+===================  ===================  ==========================================
+Staging b            bank b of staging    north edge, slice b, inner bank over the
+                     pair 0 (MY) and of   L1 gap, outer bank over the inner record
+                     pair 1 (R0)          group, 50 um channel
+Record (g, b)        bank b of record     south edge, slice b, group 0 at the core
+                     pairs 2g (R180) and  end and group 1 beside it, 18.5 um
+                     2g+1 (MX)            channel
+Slot                 bits 63:0 (MY) and   north centre, the high bank backing onto
+                     bits 95:64 (R0)      staging channel 1's inner bank, 18.5 um
+                                          channel
+Warp state           MY                   north centre, backing onto staging
+                                          channel 0's inner bank
+===================  ===================  ==========================================
 
-Pairs are taken in name order of the query, so that staging pair k holds
-banks 2k and 2k+1 and receives half k of a register-file row. The run
-placed the macros as follows (lower-left corner, um).
+Slice 1 is the mirror of slice 0 about the core centre. Run 16 placed the
+macros as follows (lower-left corner, um).
 
 =========================================  =======  =========  ========
 Instance                                   Orient   x          y
 =========================================  =======  =========  ========
-u_streamer.g_stage[0].u_bank0.u_macro      MY       172.589    77.376
-u_streamer.g_stage[0].u_bank1.u_macro      R0       255.839    77.376
-u_streamer.g_stage[1].u_bank0.u_macro      MY       289.089    77.376
-u_streamer.g_stage[1].u_bank1.u_macro      R0       372.339    77.376
-u_warp_state.u_bank.u_macro                R0       432.990    102.576
-u_icap.u_slot_low.u_macro                  MY       449.710    82.176
-u_icap.u_slot_high.u_macro                 R0       484.930    82.176
 u_scoreboard.g_pair[0].u_bank0.u_macro     R180     1.080      1.080
-u_scoreboard.g_pair[0].u_bank1.u_macro     MX       52.830     1.080
-u_scoreboard.g_pair[1].u_bank0.u_macro     R180     86.080     1.080
-u_scoreboard.g_pair[1].u_bank1.u_macro     MX       137.830    1.080
-u_scoreboard.g_pair[2].u_bank0.u_macro     R180     323.290    1.080
-u_scoreboard.g_pair[2].u_bank1.u_macro     MX       375.040    1.080
-u_scoreboard.g_pair[3].u_bank0.u_macro     R180     408.290    1.080
-u_scoreboard.g_pair[3].u_bank1.u_macro     MX       460.040    1.080
+u_scoreboard.g_pair[1].u_bank0.u_macro     MX       52.830     1.080
+u_scoreboard.g_pair[2].u_bank0.u_macro     R180     86.080     1.080
+u_scoreboard.g_pair[3].u_bank0.u_macro     MX       137.830    1.080
+u_streamer.g_stage[0].u_bank0.u_macro      MY       87.830     77.376
+u_streamer.g_stage[1].u_bank0.u_macro      R0       171.080    77.376
+u_warp_state.u_bank.u_macro                MY       204.330    102.576
+u_icap.u_slot_low.u_macro                  MY       246.460    82.176
+u_icap.u_slot_high.u_macro                 R0       281.680    82.176
+u_streamer.g_stage[0].u_bank1.u_macro      MY       290.040    77.376
+u_streamer.g_stage[1].u_bank1.u_macro      R0       373.290    77.376
+u_scoreboard.g_pair[2].u_bank1.u_macro     R180     323.290    1.080
+u_scoreboard.g_pair[3].u_bank1.u_macro     MX       375.040    1.080
+u_scoreboard.g_pair[0].u_bank1.u_macro     R180     408.290    1.080
+u_scoreboard.g_pair[1].u_bank1.u_macro     MX       460.040    1.080
 =========================================  =======  =========  ========
 
-The record groups stand flush with the west and east core edges, and the
-151.3 um between them is the south centre, which holds the scoreboard
-state, the tag pipeline and the lsu\_ and mem\_ pins. Pairs in a group abut
-back to back, as do the two staging pairs, so that no strip narrower than
-a tapped row is left between macros.
-
+The L1 gap of slice 0 runs from x = 171.1 to 216.1 um and that of slice 1
+from 278.3 to 323.3 um, and the south centre between them is 62.2 um wide.
 Over a macro only M5 to M7 are free, so M6 is the only horizontal signal
 layer there. Where a staging bank stands over a record bank, the long axis
-is crossed by M6 alone, apart from the 30 um strip between the two rows.
-With the staging row centred (runs 03 to 09), the west staging bank stood
-over the inner west record bank (x = 140 to 171 um), and every global
-route of runs 07 to 09 overflowed most in that column and the one east of
-it. The staging row therefore stands 41.904 um (776 sites) east of the
-core centre, so that its west bank starts east of the west record group
-and its third bank ends west of the east group. Only the fourth bank
-stands over a record bank (x = 375 to 406 um), at the east end, where
-fewer nets cross (run 09's placement: 1,668 nets across x = 340 um against
-2,705 across x = 155 um). It still spans the core centre and stands above the
-mem\_ pins. Run 10's trials (runs/10_staging_shift_route.rst) took the
-overflow of a two-pass global route on the placement from 18,059 at the
-centre to 1,943 at a shift of 48.6 um, and to 555 with the channel and
-keep-out below.
+is crossed by M6 and the 29.5 um spine alone. In each slice this happens
+only under the outer staging bank (x = 87.8 to 119.3 um and 375.0 to
+406.5 um). The wide buses that cross it are the slice's own record traffic
+(the outer record channel's line, write data and held line), and of the
+buses to the centre only lsu_rec_data to the outer channel (section 10). The centred staging row of runs 03 to 09
+stood over the inner west record bank, and every global route of runs 07
+to 09 overflowed most in that column.
 
 3 Channels and keep-outs
 ========================
@@ -140,18 +136,18 @@ which stacked with the density target and left the staging channels about
 row 50 to 150 um away.
 
 The channel widths follow from the cells they must hold and from the tap
-rule. A staging channel holds its pair's 512 rf\_ input registers, 512
-write-data flops, 512 holding flops and 512 rf\_ output registers (2,048
-scan flops of 0.36 um2), their multiplexers and the hold cells of the bank
-inputs, about 1,000 um2. At the placement density of 0.60 that takes 33 um
-of rows, so the channel was 40 um wide in runs 07 to 09 (Sukkur-PRE Design
-Review, R8; the review's own figure of about 500 um2 left out the port and
-holding flops). With the staging row shifted east, the rows west of the
-first staging bank are free, and at 40 um part of the west pair's datapath
-went there: the global route over that bank carried rf\_ port nets and the
-bank's own write and read data across it on M6 (run 10's trials). The
-channels are therefore 50 um wide, and after run 10's placement they are
-55% and 62% full.
+rule. A staging channel holds the rf\_ input registers of its 512 bits, the
+write-data flops of its two banks, the holding flops and the rf\_ output
+registers of those bits (2,048 scan flops of 0.36 um2), their multiplexers
+and the hold cells of the bank inputs, about 1,000 um2. At the placement
+density of 0.60 that takes 33 um of rows, and at 40 um (runs 07 to 09) part
+of a pair's datapath was placed beside its outer bank and crossed it on M6
+(run 10's trials), so the channels are 50 um wide. The L1 gap, below the
+inner staging bank of the slice and beside the staging channel, holds the 512 mem\_ data pins of the slice on M5 and M7 (30%
+and 40% of the tracks over its 41 um between the halos), the request and
+response registers of those bits and the read register of the slice's
+records, about 900 um2 with the response copies, which at 0.60 fills its
+45 um with the spine above it.
 
 =========  ========  ===========  ============  ==================================
 Channel    Width     Row length   Row area      Rule
@@ -159,6 +155,8 @@ Channel    Width     Row length   Row area      Rule
 Staging    50.0 um   46.0 um      2,151 um2     R8 cell area at 0.60 density,
                                                 over the 24 um minimum, and
                                                 room for the datapath (run 10)
+L1 gap     45.0 um   41.0 um      1,918 um2     512 mem\_ pins on two layers, the
+                                                slice's L1 registers
 Record     18.5 um   14.5 um      679 um2       specification minimum 12 um,
                                                 widened for taps
 Slot       18.5 um   14.5 um      609 um2       taps
@@ -168,34 +166,45 @@ Slot       18.5 um   14.5 um      609 um2       taps
 ======
 
 Pins are placed on the tracks of the layers below, alternating between the
-two layers of an edge and spread evenly over the span of their group. The
-table gives the groups of run 10 (spans in um along the edge).
+two or three layers of a group and spread evenly over its span. The table
+gives the groups of run 16 (spans in um along the edge).
 
 ================================  ======  ==========  ===============  ======
 Group                             Edge    Layers      Span             Pins
 ================================  ======  ==========  ===============  ======
-rf\_ data, pair 0                 north   M3, M5, M7  205.8 to 255.8   1,024
-rf\_ data, pair 1                 north   M3, M5, M7  322.3 to 372.3   1,024
-rf\_ enables and addresses        north   M7, M5      283.1 to 295.1   24
-iss\_                             north   M5, M7      407.6 to 491.3   369
-lsu\_                             south   M5, M7      173.1 to 224.4   576
-mem\_                             south   M5, M7      224.4 to 321.3   1,087
+rf\_ data, slice 0                north   M3, M5, M7  121.1 to 171.1   1,024
+rf\_ data, slice 1                north   M3, M5, M7  323.3 to 373.3   1,024
+rf\_ control, iss\_ stop and warp  north   M3, M5, M7  223.1 to 244.5   164
+iss\_ issue, completion, slots    north   M3, M5, M7  265.2 to 279.7   229
+mem\_ data, slice 0               south   M5, M7      173.1 to 214.1   512
+mem\_ data, slice 1               south   M5, M7      280.3 to 321.3   512
+mem\_ control                     south   M5, M7      218.1 to 223.8   63
+lsu\_                             south   M5, M7      223.8 to 276.3   576
 pkt\_                             west    M4, M6      70.6 to 122.2    100
 clk_cu, clk_fe, rst\_, scan_en    west    M6          59.6 to 65.6     5
-scan_in, scan_out                 west    M4, M6      3.1 to 54.6      64
+scan_in, scan_out                 west    M6          3.1 to 54.6      64
 ================================  ======  ==========  ===============  ======
 
-Each staging pair carries the half of the register-file row that passes
-through it: pair h holds bits 512h to 512h+511 of rf_rd_data and rf_wr_data,
-interleaved bit by bit, over its 40 um channel only, so that each slice
-drops straight into its channel. On three layers the 1,024 pins take 31% of
-the M3 tracks, 41% of the M5 tracks and 55% of the M7 tracks over the
-channel. Spread over the whole pair (runs 03 to 05) half of the pins had to
-turn along the long axis first, and with 16 um over each bank beside the
-channel (run 07) the pins over a bank turned on M6 above it, where the
-global route of run 07 overflowed most. The lsu\_ and mem\_ groups share the
-south centre in proportion to their pin counts. The clocks and resets enter
-at mid-height, from which the clk_cu trunk runs to the block centre.
+Staging channel b carries bits 256b to 256b+255 of both halves of a
+register-file row: bits 256b to 256b+255 of rf_rd_data and rf_wr_data over
+the left half of the channel (half 0, the left bank) and bits 512+256b to
+512+256b+255 over the right half (half 1, the right bank), read and write
+bits interleaved. On three layers the 1,024 pins take 25% of the M3 tracks,
+33% of the M5 tracks and 44% of the M7 tracks over the 50 um channel. Spread over
+the whole pair (runs 03 to 05) half of the pins had to turn along the long
+axis first, and with 16 um over each bank beside the channel (run 07) the
+pins over a bank turned on M6 above it, where the global route of run 07
+overflowed most. The L1 gap of slice b carries mem_req_data and
+mem_rsp_data bits 256b to 256b+255, interleaved, so that each pin stands
+beside the staging channel and the record channels of its bits. The
+remaining L1 pins (valid, write, address, tags, credit) and the lsu\_ port
+share the south centre in proportion to their counts. No north or south
+pin stands over a bank: the register-file control, the stop handshake and
+the warp-state port take the gap east of the warp-state bank, into which
+its pins face, and the issue, completion and slot ports the slot channel.
+The scan ports take M6 only, since the west record bank beside them blocks
+M1 to M4. The clocks and resets
+enter at mid-height, from which the clk_cu trunk runs to the block centre.
 
 5 Power grid
 ============
@@ -241,14 +250,15 @@ V5.M6.AUX.2 and V7.M8.AUX.2 keep markers, as many as before or fewer. A stack
 now has 24 cuts in place of 61, so its resistance is about 2.5 times as
 high. The IR drop has not been estimated again since.
 M6 is the only horizontal signal layer over a bank, and where a staging
-bank stands over a record bank (x = 140 to 171 um and 323 to 354 um) the
+bank stood over a record bank (x = 140 to 171 um and 323 to 354 um in
+runs 08 and 09) the
 M6 straps took 14% of the tracks of the narrowest cross-section of the core.
 Run 08's global route overflowed most there. The straps are therefore cut
 over the eight record and four staging banks: pdngen lays the grid once,
 then again with an M6 obstruction over each strap's width across these
 banks, and the obstructions are removed. The M5 to M8 stacks over the banks
 stay, since the obstructions miss their pads, so a bank's straps still reach
-M8 where they cross it. Over the three small banks at the east end the M6
+M8 where they cross it. Over the three small banks in the north centre the M6
 straps remain.
 
 The M9 bump columns of each net lie 50 um apart, VDD and VSS alternating
@@ -266,23 +276,17 @@ net with check_power_grid.
 
 Global placement is timing-driven, with the functional constraints, at a
 target density of 0.60 and one site of padding on each side of a cell.
-During global placement the north row from 60 um off the west core edge to
-the first staging bank carries a partial blockage at 5% density, which the
-placement stage removes before legalisation. The packet unit keeps the
-first 60 um beside its pins. Without it, cells of the staging datapath and
-the scoreboard spread into that row and reached their banks and pins over
-the first staging bank on M6; with it, the wire length of a two-pass global
-route on the placement fell from 1,858,782 to 1,779,194 um at a shift of
-48.6 um and the overflow from 1,943 to 1,101 (run 10's trials). At
-0.60 part of the west staging pair's register-file writer is placed west of
-the staging row (run 08), and its nets cross the strip at x = 140 to 171 um
-where the staging and record banks overlap and only 29 um of the height has
-M2 and M4. A trial at 0.70 from run 08's grid database cut the nets across
-x = 150 um from 2,602 to 2,069 and the overflow of a two-pass global route
-on the placement from 32,919 to 23,424. After the tree and eight passes,
-though, it overflowed by 52,227 against 28,201, with a new hot spot at the
-east staging channel, and setup at SS fell to -74.2 ps after the tree
-(-1.6 ps at 0.60), so the target stays at 0.60.
+No region carries a blockage. Runs 10 to 15 held the north row west of the
+centred staging row to 5% during global placement, so that the staging
+datapath did not spread there and cross the first staging bank on M6 (run
+10's trials took the overflow of a two-pass global route on the placement
+from 1,943 to 1,101). With the slices, the outer end of each north row lies
+beyond the outer staging bank, and run 16 placed 4.6% and 3.8% of the rows
+there (x = 50 to 100 and 450 to 494 um). A trial at 0.70 from run 08's grid
+database cut the overflow of a two-pass global route on the placement, but
+after the tree and eight passes it overflowed by 52,227 against 28,201, and
+setup at SS fell to -74.2 ps after the tree (-1.6 ps at 0.60), so the
+target stays at 0.60.
 Resizing during timing-driven placement is kept virtual, because kept
 changes made the placement diverge late on this block. The routability
 mode is not used: on this block it never reached its congestion target, and
@@ -340,25 +344,28 @@ outline, channel and chain reports, and fails on a missing input or a line
 it cannot read. ``make check-floorplan-selftest`` plants one fault at a
 time in a copy of the placed database and expects each to be found: a
 staging bank turned away from its channel, an rf\_ pin moved to the west
-edge, a scan input left open, an unreadable chain-list line, a missing
-channel report, a record bank pushed off the die and a constraint naming a
-missing port. On the run of section 9 every case failed as expected and the
-unchanged copy passed. The items are these.
+edge, an rf\_ pin of slice 0 moved over the channel of slice 1, an iss\_
+pin moved over a slot bank, a scan input left open, an unreadable
+chain-list line, a missing channel report, a record bank pushed off the die
+and a constraint naming a missing port. The items are these.
 
 ============  =================================================================
 Item          Rule
 ============  =================================================================
 outline       core sized at 47% from the outline report, aspect 4.0 +/- 0.1
 utilization   placed utilization, reported
-macros        north row R0 or MY and south row MX or R180, flush with the edge,
-              each pair facing across at least 24 um (staging) or 12 um
-              (record), staging over the centre, slot and warp banks east of
-              it, record banks split evenly
+macros        north row R0 or MY and south row MX or R180, flush with the edge;
+              bank b of both staging pairs facing across at least 24 um, and
+              bank b of record pairs 2g and 2g+1 across at least 12 um, in
+              slice b (west of the centre for b = 0, east for b = 1); slot
+              and warp banks between the staging pairs; no record bank under
+              the inner bank of a staging pair; record banks split evenly
 halo          no cell within 2 um of a macro
 channels      every channel of the floorplan report between two macro faces,
               and its fill (cell area over channel area) reported
 rows          no row under 14 um, a tap in every row
-pins          each group on its edge, layers and span
+pins          each group on its edge, layers and span (rf\_ and mem\_ data
+              by slice), no north or south pin over a bank
 layers        signals on M2 to M7, no signal special wire on M8 or M9, no
               supply strap on M7, both nets strapped on M8 and M9
 scan          32 chains traced from scan_in to scan_out, each at most 512
@@ -476,3 +483,67 @@ Total    6978538    3715097    53.2%    206610
 =======  =========  =========  =======  ==========
 
 The layout picture is build/flow/reports/place_layout.png.
+
+10 Datapath slices
+==================
+
+Runs 10 to 15 kept the staging row in the north centre with each staging
+pair holding one half of a register-file row, so that every 512-bit choice
+between the pairs (the held line and mem_req_data) took one input from the
+other pair's channel, about 117 um away, and every wide bus entered within
+the middle 200 um of the block (2,048 rf\_ data pins over x = 205 to
+372 um, 1,663 lsu\_ and mem\_ pins over 173 to 321 um). Their placements
+packed the cells between x = 160 and 400 um, the global routes overflowed by
+1,110 to 1,627 after the tree, and 86% of run 14's detailed-route violations
+lay between x = 160 and 360 um (Sukkur-PRE Design Review, C1 and C2).
+
+A staging or record bank b holds L1 bits 256b to 256b+255 of every line
+that passes through it, whichever half or pair it belongs to. Every wide
+choice is made bit by bit between banks of the same index: the held line
+and mem_req_data choose between bank b of the two staging pairs, the save
+line of a record pair is the pair's two banks side by side, and the group
+line registers choose between bank b of two record pairs. Placing the banks
+by index therefore keeps each bit of these choices, its rf\_ pins (both
+halves), its mem\_ pins and its port registers in one column, the slice.
+Only four groups of wide buses still run between the slices and the
+centre, each one 256 bits a slice:
+
+- the records written from lsu_rec_data, which may go to any bank;
+- the replay data, which may come from either slice;
+- the scoreboard state, the bitmap, the slots and the warp-state words,
+  held in the centre, in both directions;
+- the slot and warp-state save lines into the group 1 line register of each
+  slice, which stands in the slice's inner record channel.
+
+The save-area layout and the Interface Specification do not change. Two RTL
+changes follow from the placement by index (Sukkur-PRE Block
+Specification, section 6.3). The banks of a staging pair now stand in two
+channels, so each bank has its own copy of the pair's controls, and the two
+banks of a record pair stand in two slices, so the record write-data flops
+are shared by the two banks of a channel instead of a pair.
+
+scripts/analysis/cut_estimate.py counts, for each vertical cut, the wide
+bus bits whose endpoints lie on both sides, and the horizontal tracks there
+(M2 and M4 where no macro stands, M6 over the full height, power straps not
+deducted). It leaves out control, addresses and the nets that repair adds,
+so it is a lower bound. The table compares the centred plan on run 14's
+macros with the slices on run 16's.
+
+=======  =============  ========  =============  ========
+Cut      Centred plan   Demand    Slices         Demand
+=======  =============  ========  =============  ========
+100 um   768            14.0%     768            23.2%
+150 um   768            14.0%     2,144          39.0%
+200 um   1,024          18.6%     2,144          39.0%
+250 um   1,792          23.3%     256            4.5%
+300 um   2,976          54.2%     1,632          29.7%
+350 um   1,440          26.2%     1,216          22.1%
+400 um   1,440          43.6%     768            23.2%
+=======  =============  ========  =============  ========
+
+The model's peak falls from 54% to 39% of the tracks, and under the two
+columns where a staging bank stands over a record bank (100 and 400 um)
+only the records of the slice pass. On run 14's placement the nets across
+the cuts were 2.3 to 2.9 times the model's count at 200 and 250 um (3,015
+and 4,092 nets, scripts/analysis/nets_across.tcl), where the placer had
+packed the datapath.

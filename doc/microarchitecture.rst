@@ -201,14 +201,15 @@ than 128 lines are held between the drain pointer and the read counter.
 Response writes own their pair in the following cycle. The drain reads the
 other pair in that cycle, and for a register-file row it reads whichever half
 is filled and free. The first half goes into the 512-bit holding register of
-its pair, beside the pair's channel, and the second half is joined with it
-into the rf_wr_data register. Every drain read also loads a second 512-bit
-register, the held line, in the spine between the pairs. A line of any other
+its pair, and the second half is joined with it into the rf_wr_data
+register. Every drain read also loads a second 512-bit register, the held
+line. Bits 256b to 256b+255 of these registers come from bank b and stand in
+staging channel b (Sukkur-PRE Floorplan, section 10). A line of any other
 segment is handed out from the held line in steps: two records, one state
 line, the bitmap, four slots (each also sent over iss_inst_wr when its bitmap
 bit is set) or eight warp-state words over iss_ws_wr. The response data
-register has one copy for each staging pair, so that each pair's write data
-comes from a register at its own channel.
+register is a single 512-bit register, whose bits 256b to 256b+255 stand in
+the L1 gap of slice b, below staging channel b.
 
 4 Replay sequencer
 ==================

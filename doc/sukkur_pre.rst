@@ -224,6 +224,19 @@ the holding registers, for the     of the two pair registers, every bit of
 records, state, slots and warp     both ran to the record banks, the state,
 state                              the slot banks and the warp-state port,
                                    about 900 nets across x = 225 um
+controls of a staging pair, one    datapath slices (Sukkur-PRE Floorplan,
+copy per bank                      section 10): the two banks of a pair
+                                   stand in two channels 202 um apart, and
+                                   every macro input comes from a flop in
+                                   its own channel
+record write data, one register    datapath slices: the two banks of a
+per record channel (bank b of two  record pair stand in two slices, so a
+pairs) instead of per pair, and    register shared by the pair would send
+the address, one copy per bank     256 nets across the centre
+mem_rsp_data register, one copy    datapath slices: both copies of a bit
+again (withdraws the copy per      stand in the same slice and feed the same
+staging pair)                      channel, 512 flops for nothing (Sukkur-PRE
+                                   Design Review, D2)
 =================================  ===========================================
 
 With them the netlist has 55,556 instances (14,690 flops) and starts at

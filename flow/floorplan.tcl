@@ -150,51 +150,98 @@ set slot_low  [find_macros $slot_low_master  * 1]
 set slot_high [find_macros $slot_high_master * 1]
 set warp      [find_macros $warp_master      * 1]
 
+# The one macro whose name, read without escapes, holds the given part.
+proc pick_macro {names part} {
+    set found {}
+    foreach name $names {
+        if {[string first $part [string map {\\ ""} $name]] >= 0} {
+            lappend found $name
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: one macro named *$part* expected, [llength $found] found"
+    }
+    return [lindex $found 0]
+}
+
 lassign [macro_size [lindex $staging 0]] bank_width bank_height
 set centre_x [expr {($core_x0 + $core_x1) / 2.0}]
 set centre_y [expr {($core_y0 + $core_y1) / 2.0}]
+set north_y  [expr {$core_y1 - $bank_height}]
+set south_y  $core_y0
 
-# Staging pairs in the north centre. The left bank of a pair is MY and the
-# right one R0, so both pin faces open on the pair's channel.
-set pair_width    [expr {2 * $bank_width + $staging_channel}]
-set staging_mid   [expr {$centre_x + $staging_offset}]
-set staging_x0    [expr {$staging_mid - $pair_width}]
-set staging_x1    [expr {$staging_mid + $pair_width}]
-set north_y       [expr {$core_y1 - $bank_height}]
-set macro_places  {}
-foreach {left right} $staging pair {0 1} {
-    set x [expr {$staging_x0 + $pair * $pair_width}]
-    lappend macro_places $left  $x MY $north_y
-    lappend macro_places $right [expr {$x + $bank_width + $staging_channel}] R0 $north_y
+# Datapath slices
+# Slice b carries L1 bits 256b to 256b+255: bank b of both staging pairs,
+# bank b of every record pair, and the rf_ and mem_ data pins of those bits.
+# Slice 0 stands flush with the west core edge and slice 1, its mirror,
+# with the east one. In the south row of a slice the outer record channel,
+# the inner one and the L1 gap follow each other towards the centre, and
+# the gap takes the slice's mem_ data pins. The staging pair of the slice
+# stands with its inner bank over the gap and its outer bank over the inner
+# record channel, so that no path to the centre passes under two banks.
+# The centre between the slices holds the scoreboard state, the load-store
+# port and, in the north row, the issue-stage banks.
+set record_pair  [expr {2 * $bank_width + $record_channel}]
+set slice_width  [expr {2 * $record_pair + $l1_gap}]
+set centre_gap   [expr {$core_x1 - $core_x0 - 2 * $slice_width}]
+set pair_width   [expr {2 * $bank_width + $staging_channel}]
+set macro_places {}
+set staging_channels {}
+set record_channels  {}
+set l1_spans {}
+set pair_x   {}
+foreach slice {0 1} {
+    # Along the slice from its outer end: outer record channel (group 0),
+    # inner record channel (group 1), L1 gap.
+    if {$slice == 0} {
+        set group_x [list $core_x0 [expr {$core_x0 + $record_pair}]]
+        set gap_x0  [expr {$core_x0 + 2 * $record_pair}]
+        set pair_x0 [expr {$gap_x0 - $bank_width - $staging_channel}]
+    } else {
+        set group_x [list [expr {$core_x1 - $record_pair}] [expr {$core_x1 - 2 * $record_pair}]]
+        set gap_x0  [expr {$core_x1 - $slice_width}]
+        set pair_x0 [expr {$gap_x0 + $l1_gap - $bank_width}]
+    }
+    lappend l1_spans [list [expr {$gap_x0 + $macro_halo}] [expr {$gap_x0 + $l1_gap - $macro_halo}]]
+
+    # Record channel (g, b) faces bank b of pairs 2g and 2g+1. The left
+    # bank is R180 and the right one MX, so both read-data bands face the
+    # spine and both pin faces open on the channel.
+    foreach group {0 1} x $group_x {
+        set left  [pick_macro $records "g_pair\[[expr {2 * $group}]\].u_bank$slice."]
+        set right [pick_macro $records "g_pair\[[expr {2 * $group + 1}]\].u_bank$slice."]
+        lappend macro_places $left  $x R180 $south_y
+        lappend macro_places $right [expr {$x + $bank_width + $record_channel}] MX $south_y
+        lappend record_channels $left $right
+    }
+
+    # Staging channel b faces bank b of pair 0 (half 0, MY) and of pair 1
+    # (half 1, R0).
+    set left  [pick_macro $staging "g_stage\[0\].u_bank$slice."]
+    set right [pick_macro $staging "g_stage\[1\].u_bank$slice."]
+    lappend macro_places $left  $pair_x0 MY $north_y
+    lappend macro_places $right [expr {$pair_x0 + $bank_width + $staging_channel}] R0 $north_y
+    lappend staging_channels $left $right
+    lappend pair_x $pair_x0
 }
+set staging_x0 [lindex $pair_x 0]
+set staging_x1 [expr {[lindex $pair_x 1] + $pair_width}]
+set inner_x0   [expr {$staging_x0 + $pair_width}]
+set inner_x1   [lindex $pair_x 1]
 
-# Slot pair and warp-state bank at the east end of the north row. The high
-# slot bank stands on the east edge, the low one faces it across the slot
-# channel, and the warp-state bank backs onto the low one.
+# Slot pair and warp-state bank in the north centre, between the slices
+# that their save lines feed and beside the iss_ pins. The warp-state bank
+# (MY) backs onto staging pair 0 and the high slot bank (R0) onto pair 1, and
+# the low slot bank faces the high one across the slot channel.
 lassign [macro_size $slot_high] high_width high_height
 lassign [macro_size $slot_low]  low_width  low_height
 lassign [macro_size $warp]      warp_width warp_height
-set high_x [expr {$core_x1 - $high_width}]
+set warp_x $inner_x0
+set high_x [expr {$inner_x1 - $high_width}]
 set low_x  [expr {$high_x - $slot_channel - $low_width}]
-set warp_x [expr {$low_x - $warp_width}]
-lappend macro_places $slot_high $high_x R0 [expr {$core_y1 - $high_height}]
+lappend macro_places $warp      $warp_x MY [expr {$core_y1 - $warp_height}]
 lappend macro_places $slot_low  $low_x  MY [expr {$core_y1 - $low_height}]
-lappend macro_places $warp      $warp_x R0 [expr {$core_y1 - $warp_height}]
-
-# Record groups along the south edge, flush with the west and east ends so
-# that no short row is left outside them, with the centre gap between. In a
-# pair the left bank is R180 and the right one MX, so both read-data bands
-# face the spine and both pin faces open on the pair's channel.
-set record_pair   [expr {2 * $bank_width + $record_channel}]
-set group_width   [expr {2 * $record_pair}]
-set group_x0      [list $core_x0 [expr {$core_x1 - $group_width}]]
-set centre_gap    [expr {$core_x1 - $core_x0 - 2 * $group_width}]
-set south_y       $core_y0
-foreach {left right} $records index {0 1 2 3} {
-    set x [expr {[lindex $group_x0 [expr {$index / 2}]] + ($index % 2) * $record_pair}]
-    lappend macro_places $left  $x R180 $south_y
-    lappend macro_places $right [expr {$x + $bank_width + $record_channel}] MX $south_y
-}
+lappend macro_places $slot_high $high_x R0 [expr {$core_y1 - $high_height}]
 
 foreach {name x orientation y} $macro_places {
     set y [track_aligned_y $name $orientation $y [expr {$y > $centre_y ? "down" : "up"}]]
@@ -203,8 +250,12 @@ foreach {name x orientation y} $macro_places {
 }
 
 # Every free strip beside a macro must keep rows long enough for taps.
-set gap_north [expr {$warp_x - $staging_x1}]
-foreach {label width} [list "record centre gap" $centre_gap "staging to warp gap" $gap_north] {
+foreach {label width} [list \
+    "L1 gap" [expr {$l1_gap}] \
+    "record centre gap" $centre_gap \
+    "west end of the north row" [expr {$staging_x0 - $core_x0}] \
+    "east end of the north row" [expr {$core_x1 - $staging_x1}] \
+    "warp to slot gap" [expr {$low_x - $warp_x - $warp_width}]] {
     if {$width < $tap_row_min + 2 * $macro_halo} {
         error "floorplan: $label of [format %.2f $width] um leaves rows without taps"
     }
@@ -239,10 +290,10 @@ proc pair_channel {left right} {
                  [expr {double([$b xMin]) / $dbu}] [expr {double(max([$a yMax], [$b yMax])) / $dbu}]]
 }
 set channel_boxes {}
-foreach {left right} $staging pair {0 1} {
-    lappend channel_boxes "staging $pair" {*}[pair_channel $left $right]
+foreach {left right} $staging_channels index {0 1} {
+    lappend channel_boxes "staging $index" {*}[pair_channel $left $right]
 }
-foreach {left right} $records index {0 1 2 3} {
+foreach {left right} $record_channels index {0 1 2 3} {
     lappend channel_boxes "record $index" {*}[pair_channel $left $right]
 }
 lappend channel_boxes "slot" {*}[pair_channel $slot_low $slot_high]
@@ -331,44 +382,70 @@ proc bus_bit {bus bit} {
     return $name
 }
 
-# Register-file data by slice. Half h of a row goes through staging pair h,
-# so each pair's pins carry that half's read and write bits in bit order.
-# They stand over the pair's channel only. Spread over the pair (run 04) or
-# 16 um over each bank (run 07), the pins over a bank turned on M6 above it.
-set rf_width      1024
-set half_width    [expr {$rf_width / 2}]
-set rf_control    [port_bits {rf_*_en}]
+# Register-file data by slice. Staging channel b takes bits 256b to
+# 256b+255 of both halves of a row, half 0 over the left half of the
+# channel and half 1 over the right, read and write bits interleaved. The
+# pins stand over the channel only: spread over a pair (run 04) or 16 um
+# over each bank (run 07), the pins over a bank turned on M6 above it.
+set rf_control [port_bits {rf_*_en}]
 foreach pin [port_bits {rf_*_addr*}] {
     lappend rf_control $pin
 }
-foreach pair {0 1} {
-    set slice {}
-    for {set bit 0} {$bit < $half_width} {incr bit} {
-        set index [expr {$pair * $half_width + $bit}]
-        lappend slice [bus_bit rf_rd_data $index] [bus_bit rf_wr_data $index]
+foreach slice {0 1} {
+    set pins {}
+    foreach half {0 1} {
+        for {set bit 0} {$bit < 256} {incr bit} {
+            set index [expr {512 * $half + 256 * $slice + $bit}]
+            lappend pins [bus_bit rf_rd_data $index] [bus_bit rf_wr_data $index]
+        }
     }
-    set mouth [expr {$staging_x0 + $pair * $pair_width + $bank_width}]
-    spread_pins $slice north [expr {$mouth - $rf_pin_reach}] \
+    set mouth [expr {[lindex $pair_x $slice] + $bank_width}]
+    spread_pins $pins north [expr {$mouth - $rf_pin_reach}] \
         [expr {$mouth + $staging_channel + $rf_pin_reach}] $rf_layers
 }
 
-# Register-file control at the mouth between the pairs, rather than over a
-# channel, so it reaches both pairs.
-spread_pins $rf_control north [expr {$staging_mid - 6.0}] [expr {$staging_mid + 6.0}] [lreverse $north_layers]
+# The rest of the north centre goes to the register-file control and the
+# issue-stage port, never over a bank, since a pin over a bank turned on M6
+# above it (run 07). The warp-state port, the stop handshake and the
+# register-file control take the gap east of the warp-state bank, into
+# which its pins face, and the slot ports the slot channel.
+set issue_pins [port_bits iss_*]
+set slot_pins  {}
+set gap_pins   $rf_control
+foreach pin $issue_pins {
+    if {[regexp {^iss_(issue|cmpl|inst_wr)_} $pin]} {
+        lappend slot_pins $pin
+    } else {
+        lappend gap_pins $pin
+    }
+}
+spread_pins $gap_pins north [expr {$warp_x + $warp_width + $macro_halo}] [expr {$low_x - $macro_halo}] $rf_layers
+spread_pins $slot_pins north [expr {$low_x + $low_width + $macro_halo}] [expr {$high_x - $macro_halo}] $rf_layers
 
-# Issue-stage port over the east end of the north row.
-spread_pins [port_bits iss_*] north [expr {$staging_x1 + 2.0}] [expr {$core_x1 - 2.0}] $north_layers
-
-# Load-store and L1 ports share the south centre in proportion to their
-# counts, load-store on the west part.
+# L1 data of slice b over its L1 gap, request and response bits
+# interleaved. The L1 control and the load-store port share the south
+# centre, the L1 control on its west part.
+foreach slice {0 1} {
+    set pins {}
+    for {set bit 0} {$bit < 256} {incr bit} {
+        set index [expr {256 * $slice + $bit}]
+        lappend pins [bus_bit mem_req_data $index] [bus_bit mem_rsp_data $index]
+    }
+    spread_pins $pins south {*}[lindex $l1_spans $slice] $south_layers
+}
+set mem_control {}
+foreach pin [port_bits mem_*] {
+    if {![regexp {^mem_(req|rsp)_data\[} $pin]} {
+        lappend mem_control $pin
+    }
+}
 set lsu_pins  [port_bits lsu_*]
-set mem_pins  [port_bits mem_*]
-set south_x0  [expr {[lindex $group_x0 0] + $group_width + $macro_halo}]
-set south_x1  [expr {[lindex $group_x0 1] - $macro_halo}]
-set south_mid [expr {$south_x0 + ($south_x1 - $south_x0) * [llength $lsu_pins] / \
-                     double([llength $lsu_pins] + [llength $mem_pins])}]
-spread_pins $lsu_pins south $south_x0 $south_mid $south_layers
-spread_pins $mem_pins south $south_mid $south_x1 $south_layers
+set south_x0  [expr {$core_x0 + $slice_width + $macro_halo}]
+set south_x1  [expr {$core_x1 - $slice_width - $macro_halo}]
+set south_mid [expr {$south_x0 + ($south_x1 - $south_x0) * [llength $mem_control] / \
+                     double([llength $lsu_pins] + [llength $mem_control])}]
+spread_pins $mem_control south $south_x0 $south_mid $south_layers
+spread_pins $lsu_pins south $south_mid $south_x1 $south_layers
 
 # West edge from the top: packet port, clocks and resets at mid-height, scan.
 set west_top [concat [port_bits pkt_*]]
@@ -376,7 +453,9 @@ set west_mid [concat [port_bits clk_*] [port_bits rst_*] [port_bits scan_en]]
 set west_low [concat [port_bits "scan_in*"] [port_bits "scan_out*"]]
 spread_pins $west_top west [expr {$centre_y + 8.0}] [expr {$core_y1 - 2.0}] $west_layers
 spread_pins $west_mid west [expr {$centre_y - 3.0}] [expr {$centre_y + 3.0}] {M6}
-spread_pins $west_low west [expr {$core_y0 + 2.0}] [expr {$centre_y - 8.0}] $west_layers
+# The scan ports face the west record bank, which blocks M1 to M4, so they
+# take M6 only.
+spread_pins $west_low west [expr {$core_y0 + 2.0}] [expr {$centre_y - 8.0}] {M6}
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
@@ -395,16 +474,6 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $unplaced] > 0} {
     error "floorplan: pins outside every edge group: [lrange $unplaced 0 20]"
-}
-
-# ----------------------------------------------------------------------------
-# North keep-out for global placement
-# ----------------------------------------------------------------------------
-if {$north_keepout_x0 >= 0.0} {
-    set keepout [list [expr {$core_x0 + $north_keepout_x0}] $north_y \
-                      [expr {$staging_x0 - $macro_halo}] $core_y1]
-    create_blockage -region $keepout -max_density $north_keepout_density
-    puts "floorplan: north keep-out $keepout at density $north_keepout_density"
 }
 
 # ----------------------------------------------------------------------------

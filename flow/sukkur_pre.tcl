@@ -42,29 +42,10 @@ if {[info exists ::env(STAGING_CHANNEL)]} {
 set record_channel     18.5
 set slot_channel       18.5
 
-# East shift of the staging row from the core centre. Where a staging bank
-# stands over a record bank, only M6 and the strip between them run east to
-# west. Centred, the west staging bank stood over the inner west record bank
-# (x = 140 to 171 um), and the overflow of runs 07 to 09 lay in that column
-# and the next. Shifted by 41.904 um (776 sites), the west bank starts east
-# of the west record group and the third bank ends west of the east one, so
-# that only the fourth stands over a record bank (run 10's trials).
-# STAGING_OFFSET in the environment sets it for a trial.
-set staging_offset     41.904
-if {[info exists ::env(STAGING_OFFSET)]} {
-    set staging_offset $::env(STAGING_OFFSET)
-}
-
-# Global placement keeps the north row west of the staging banks nearly
-# empty from this distance from the west core edge on (a partial blockage
-# at the density below, removed before legalisation), so that cells of the
-# staging datapath do not spill west of the first bank. A negative distance
-# leaves the row free. NORTH_KEEPOUT sets it for a trial.
-set north_keepout_x0      60.0
-set north_keepout_density 0.05
-if {[info exists ::env(NORTH_KEEPOUT)]} {
-    set north_keepout_x0 $::env(NORTH_KEEPOUT)
-}
+# L1 gap of each datapath slice, between its two record channels and under
+# its staging channel. It takes the slice's 512 mem_ data pins on M5 and M7
+# (30% and 40% of the tracks over 41 um) and their registers.
+set l1_gap             45.0
 
 # Macro halo, both as the row cut and the power-grid halo.
 set macro_halo         2.0
@@ -118,7 +99,13 @@ if {[info exists ::env(PLACE_DENSITY)]} {
 set place_pad          1
 set min_route_layer    M2
 set max_route_layer    M7
-set min_clock_layer    M4
+
+# Clock nets route on M5 to M7, above the cell-pin layers, at twice the
+# width and spacing. From M4 up with the default rule (runs 07 to 15) the
+# port registers spread from 36.1 ps about the mean after the tree to
+# 98.5 ps on the global route (run 15).
+set min_clock_layer    M5
+set clock_rule         {clock_2w2s *2 *2}
 
 # Wire RC of the estimates from the clock tree on, as factors on the
 # set-up's per-um values. On run 10's global-route database, the global

@@ -43,7 +43,14 @@ foreach file [concat $::setup::cell_libs($role) $::setup::macro_libs] {
 # so the three corners share their wire RC and differ in their cells.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::setup::platform/rcx_patterns.rules
-set spef $view_dir/${design_name}_[expr {[dict exists $corners $step] ? [dict get $corners $step] : "tt"}].spef
+# A mode's session extracts only to pick the SDC's reference registers, and
+# writes its SPEF under a name of its own, which it removes, so that the
+# typical corner's SPEF stays.
+if {[dict exists $corners $step]} {
+    set spef $view_dir/${design_name}_[dict get $corners $step].spef
+} else {
+    set spef $view_dir/${design_name}_$step.spef
+}
 write_spef $spef
 read_spef $spef
 

@@ -235,8 +235,7 @@ module pre_scoreboard #(
   // Record banks
   // ==========================================================================
   // Entry e lives in pair e / 128, bank e[0], row e[6:1], so a save line
-  // (entries 2k and 2k+1) is one row of one pair. The two banks of a pair
-  // share their write-data flops, since only one is written in a cycle.
+  // (entries 2k and 2k+1) is one row of one pair.
   logic               wr_valid;
   logic [IDX_W-1:0]   wr_entry;
   logic [255:0]       wr_data;
@@ -263,16 +262,41 @@ module pre_scoreboard #(
 
   logic [511:0] pair_rdata [PAIRS];
 
+  // Record channels
+  // Bank b of pairs 2g and 2g+1 face each other across channel (g, b), so
+  // that the two records of a save line lie in the two datapath slices and
+  // no bank's write data crosses between them. The two banks of a channel
+  // share their write-data flops, since one record is written in a cycle.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_chan
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      logic          write_chan;
+      logic          chan_clk;
+      logic [255:0]  wdata;
+
+      assign write_chan = wr_valid && (wr_entry >> 8) == IDX_W'(g) && wr_entry[0] == 1'(b);
+
+      pre_clock_gate u_wdata_gate (
+        .clk       (clk),
+        .enable    (rst_slice[4*g+b] | write_chan),
+        .scan_en   (scan_en),
+        .gated_clk (chan_clk)
+      );
+
+      always_ff @(posedge chan_clk) begin
+        wdata <= wr_data;
+      end
+    end
+  end
+
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     logic          ce0;
     logic          ce1;
     logic          we0;
     logic          we1;
-    logic [5:0]    addr;
-    logic [255:0]  wdata;
+    logic [5:0]    addr0;
+    logic [5:0]    addr1;
     logic          write_here;
     logic          read_here;
-    logic          wdata_clk;
 
     assign write_here = wr_valid && (wr_entry >> 7) == IDX_W'(p);
     assign read_here  = (rpl_rd_valid || line_rd_valid) && rd_pair == PAIR_W'(p);
@@ -280,42 +304,41 @@ module pre_scoreboard #(
     always_ff @(posedge clk) begin
       if (rst_slice[2*p]) begin
         ce0 <= 1'b0;
-        ce1 <= 1'b0;
         we0 <= 1'b0;
-        we1 <= 1'b0;
       end else begin
         ce0 <= (write_here & ~wr_entry[0]) | (read_here & rd_banks[0]);
-        ce1 <= (write_here & wr_entry[0]) | (read_here & rd_banks[1]);
         we0 <= write_here & ~wr_entry[0];
-        we1 <= write_here & wr_entry[0];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (write_here) begin
-        addr <= wr_entry[6:1];
+      if (rst_slice[2*p+1]) begin
+        ce1 <= 1'b0;
+        we1 <= 1'b0;
       end else begin
-        addr <= rd_row;
+        ce1 <= (write_here & wr_entry[0]) | (read_here & rd_banks[1]);
+        we1 <= write_here & wr_entry[0];
       end
     end
 
-    pre_clock_gate u_wdata_gate (
-      .clk       (clk),
-      .enable    (rst_slice[2*p] | write_here),
-      .scan_en   (scan_en),
-      .gated_clk (wdata_clk)
-    );
+    // The banks of a pair stand in different slices, so each has its own
+    // copy of the address. keep stops synthesis from merging the copies.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      addr0 <= write_here ? wr_entry[6:1] : rd_row;
+    end
 
-    always_ff @(posedge wdata_clk) begin
-      wdata <= wr_data;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      addr1 <= write_here ? wr_entry[6:1] : rd_row;
     end
 
     pre_sram_64x256 u_bank0 (
       .clk   (clk),
       .ce    (ce0),
       .we    (we0),
-      .addr  (addr),
-      .wdata (wdata),
+      .addr  (addr0),
+      .wdata (g_chan[p/2].g_bank[0].wdata),
       .rdata (pair_rdata[p][255:0])
     );
 
@@ -323,8 +346,8 @@ module pre_scoreboard #(
       .clk   (clk),
       .ce    (ce1),
       .we    (we1),
-      .addr  (addr),
-      .wdata (wdata),
+      .addr  (addr1),
+      .wdata (g_chan[p/2].g_bank[1].wdata),
       .rdata (pair_rdata[p][511:256])
     );
   end

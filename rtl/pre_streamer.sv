@@ -123,7 +123,7 @@ module pre_streamer #(
   logic                rsp_valid_q;
   logic                rsp_write_q;
   logic [7:0]          rsp_tag_q;
-  logic [1:0][511:0]   rsp_data_q;
+  logic [511:0]        rsp_data_q;
   logic                restoring;
   logic                rsp_clk;
   logic [7:0]          unacked;
@@ -150,14 +150,8 @@ module pre_streamer #(
     .gated_clk (rsp_clk)
   );
 
-  // One copy of the response data per staging pair. A single register fed
-  // both pairs' write-data multiplexers and sent 512 nets over the staging
-  // banks to the far channel. keep stops synthesis from merging the copies.
-  for (genvar p = 0; p < 2; p++) begin : g_rsp_copy
-    (* keep *)
-    always_ff @(posedge rsp_clk) begin
-      rsp_data_q[p] <= mem_rsp_data;
-    end
+  always_ff @(posedge rsp_clk) begin
+    rsp_data_q <= mem_rsp_data;
   end
 
   assign credit_ok = (credits != '0) | credit_q;
@@ -538,7 +532,7 @@ module pre_streamer #(
 
   always_ff @(posedge clk) begin
     if (rsp_header) begin
-      header_ok <= (rsp_data_q[0] == header_line(SB_ENTRIES, 1'b1));
+      header_ok <= (rsp_data_q == header_line(SB_ENTRIES, 1'b1));
     end
   end
 
@@ -644,17 +638,22 @@ module pre_streamer #(
   assign stage_read_low  = s2_valid & (s2_src == SRC_LOW);
   assign stage_read_high = s2_valid & (s2_src == SRC_HIGH);
 
+  // Bank b of both pairs carries L1 bits 256b to 256b+255, and the two face
+  // each other across one channel, so the banks of a pair stand in different
+  // channels. Each bank has its own copy of the pair's controls and its own
+  // write-data gate. keep stops synthesis from merging the copies.
   for (genvar p = 0; p < 2; p++) begin : g_stage
-    logic          ce;
-    logic          we;
-    logic [5:0]    addr;
+    logic [1:0]    ce;
+    logic [1:0]    we;
+    logic [1:0][5:0] addr;
     logic [511:0]  wdata;
     logic          save_write;
     logic          rsp_write;
     logic          save_read;
     logic          drain_here;
     logic          wdata_load;
-    logic          wdata_clk;
+    logic [1:0]    wdata_clk;
+    logic [5:0]    next_addr;
 
     assign save_write = rf_decided[3 + p];
     assign rsp_write  = rsp_body & (rsp_tag_q[0] == 1'(p));
@@ -662,53 +661,61 @@ module pre_streamer #(
     assign drain_here = drain_read & (drain_pair == 1'(p));
     assign wdata_load = rf_decided[3] | rsp_write;
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        ce <= 1'b0;
-        we <= 1'b0;
-      end else begin
-        ce <= save_write | rsp_write | save_read | drain_here;
-        we <= save_write | rsp_write;
-      end
-    end
-
-    always_ff @(posedge clk) begin
+    always_comb begin
       if (save_write) begin
-        addr <= rf_row_pipe[3 + p];
+        next_addr = rf_row_pipe[3 + p];
       end else if (rsp_write) begin
-        addr <= rsp_tag_q[6:1];
+        next_addr = rsp_tag_q[6:1];
       end else if (save_read) begin
-        addr <= s2_row;
+        next_addr = s2_row;
       end else begin
-        addr <= rd_entry[6:1];
+        next_addr = rd_entry[6:1];
       end
     end
 
-    pre_clock_gate u_wdata_gate (
-      .clk       (clk),
-      .enable    (rst | wdata_load),
-      .scan_en   (scan_en),
-      .gated_clk (wdata_clk)
-    );
+    for (genvar b = 0; b < 2; b++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          ce[b] <= 1'b0;
+          we[b] <= 1'b0;
+        end else begin
+          ce[b] <= save_write | rsp_write | save_read | drain_here;
+          we[b] <= save_write | rsp_write;
+        end
+      end
 
-    always_ff @(posedge wdata_clk) begin
-      wdata <= restoring ? rsp_data_q[p] : rf_rd_data_q[512*p +: 512];
+      (* keep *)
+      always_ff @(posedge clk) begin
+        addr[b] <= next_addr;
+      end
+
+      pre_clock_gate u_wdata_gate (
+        .clk       (clk),
+        .enable    (rst | wdata_load),
+        .scan_en   (scan_en),
+        .gated_clk (wdata_clk[b])
+      );
+
+      always_ff @(posedge wdata_clk[b]) begin
+        wdata[256*b +: 256] <= restoring ? rsp_data_q[256*b +: 256] : rf_rd_data_q[512*p + 256*b +: 256];
+      end
     end
 
     pre_sram_64x256 u_bank0 (
       .clk   (clk),
-      .ce    (ce),
-      .we    (we),
-      .addr  (addr),
+      .ce    (ce[0]),
+      .we    (we[0]),
+      .addr  (addr[0]),
       .wdata (wdata[255:0]),
       .rdata (stage_rdata[p][255:0])
     );
 
     pre_sram_64x256 u_bank1 (
       .clk   (clk),
-      .ce    (ce),
-      .we    (we),
-      .addr  (addr),
+      .ce    (ce[1]),
+      .we    (we[1]),
+      .addr  (addr[1]),
       .wdata (wdata[511:256]),
       .rdata (stage_rdata[p][511:256])
     );

@@ -175,44 +175,80 @@ foreach inst $records {
     }
 }
 
-# Facing pairs: the left bank's pins face east, the right bank's west, and
-# the channel between them is at least the specification's width.
+# The one macro of a list whose name, read without escapes, holds the part.
+proc macro_named {insts part} {
+    set found [lmap inst $insts {expr {[string first $part [string map {\\ ""} [$inst getName]]] >= 0 ? $inst : [continue]}}]
+    if {[llength $found] != 1} {
+        return ""
+    }
+    return [lindex $found 0]
+}
+
+# Facing pairs by slice: staging channel b holds bank b of both staging
+# pairs, and record channel (g, b) bank b of record pairs 2g and 2g+1. The
+# left bank's pins face east, the right bank's west, and the channel between
+# them is at least the specification's width.
+set facing {}
+foreach slice {0 1} {
+    lappend facing staging $spec_staging_gap $slice \
+        [macro_named $staging "g_stage\[0\].u_bank$slice."] [macro_named $staging "g_stage\[1\].u_bank$slice."]
+    for {set group 0} {2 * $group + 1 < $record_banks / 2} {incr group} {
+        lappend facing record $spec_record_gap $slice \
+            [macro_named $records "g_pair\[[expr {2 * $group}]\].u_bank$slice."] \
+            [macro_named $records "g_pair\[[expr {2 * $group + 1}]\].u_bank$slice."]
+    }
+}
 set channel_widths {}
-foreach {banks minimum label} [list $staging $spec_staging_gap staging $records $spec_record_gap record] {
-    foreach {left right} $banks {
-        set gap [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
-        lappend channel_widths [format "%s %.2f" $label $gap]
-        if {[pin_face $left] ne "east" || [pin_face $right] ne "west"} {
-            lappend problems "[$left getName] and [$right getName] do not face each other"
-        }
-        if {$gap < $minimum} {
-            lappend problems [format "%s channel of %.2f um under %.1f" $label $gap $minimum]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+foreach {label minimum slice left right} $facing {
+    if {$left eq "" || $right eq ""} {
+        lappend problems "$label banks of slice $slice not found by name"
+        continue
+    }
+    if {[[$left getBBox] xMin] > [[$right getBBox] xMin]} {
+        lassign [list $right $left] left right
+    }
+    set gap [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
+    lappend channel_widths [format "%s %.2f" $label $gap]
+    if {[pin_face $left] ne "east" || [pin_face $right] ne "west"} {
+        lappend problems "[$left getName] and [$right getName] do not face each other"
+    }
+    if {$gap < $minimum} {
+        lappend problems [format "%s channel of %.2f um under %.1f" $label $gap $minimum]
+    }
+
+    # Slice 0 west of the centre, slice 1 east of it
+    foreach inst [list $left $right] {
+        set west [expr {[[$inst getBBox] xMax] <= $centre_x}]
+        if {$west != ($slice == 0)} {
+            lappend problems "[$inst getName] outside slice $slice"
         }
     }
 }
 
-# Staging in the north centre, slot and warp-state banks east of it, one
-# record group each side of the centre.
-set staging_x0 [tcl::mathfunc::min {*}[lmap inst $staging {[$inst getBBox] xMin}]]
-set staging_x1 [tcl::mathfunc::max {*}[lmap inst $staging {[$inst getBBox] xMax}]]
-set centre_x   [expr {([$core xMin] + [$core xMax]) / 2}]
-if {$staging_x0 > $centre_x || $staging_x1 < $centre_x} {
-    lappend problems "staging banks do not span the centre"
-}
+# Issue-stage banks between the staging pairs, and no staging bank over a
+# record bank on the side of its pair towards the centre.
+set inner_x0   [tcl::mathfunc::max {*}[lmap inst $staging {expr {[[$inst getBBox] xMax] <= $centre_x ? [[$inst getBBox] xMax] : [continue]}}]]
+set inner_x1   [tcl::mathfunc::min {*}[lmap inst $staging {expr {[[$inst getBBox] xMin] > $centre_x ? [[$inst getBBox] xMin] : [continue]}}]]
 foreach inst [lrange $north $staging_banks end] {
-    if {[[$inst getBBox] xMin] < $staging_x1} {
-        lappend problems "[$inst getName] is not east of the staging banks"
+    if {[[$inst getBBox] xMin] < $inner_x0 || [[$inst getBBox] xMax] > $inner_x1} {
+        lappend problems "[$inst getName] is not between the staging pairs"
     }
 }
-set record_west {}
-set record_east {}
-foreach inst $records {
-    if {[[$inst getBBox] xMax] <= $centre_x} {
-        lappend record_west $inst
-    } else {
-        lappend record_east $inst
+foreach inst $staging {
+    set box [$inst getBBox]
+    set inner [expr {[$box xMax] <= $centre_x ? [$box xMax] == $inner_x0 : [$box xMin] == $inner_x1}]
+    if {!$inner} {
+        continue
+    }
+    foreach bank $records {
+        if {[[$bank getBBox] xMin] < [$box xMax] && [[$bank getBBox] xMax] > [$box xMin]} {
+            lappend problems "[$inst getName] stands over [$bank getName]"
+        }
     }
 }
+set record_west [lmap inst $records {expr {[[$inst getBBox] xMax] <= $centre_x ? $inst : [continue]}}]
+set record_east [lmap inst $records {expr {[[$inst getBBox] xMax] > $centre_x ? $inst : [continue]}}]
 if {[llength $record_west] != [llength $record_east]} {
     lappend problems "record banks split [llength $record_west] west and [llength $record_east] east"
 }
@@ -326,7 +362,7 @@ verdict rows [expr {$short == 0 && $untapped == 0}] \
 # ----------------------------------------------------------------------------
 set rules {
     rf_   north {M3 M5 M7}
-    iss_  north {M5 M7}
+    iss_  north {M3 M5 M7}
     lsu_  south {M5 M7}
     mem_  south {M5 M7}
     pkt_  west  {M4 M6}
@@ -334,13 +370,42 @@ set rules {
     rst_  west  {M4 M6}
     scan_ west  {M4 M6}
 }
+# Spans: rf_ data of slice b over staging channel b, mem_ data of slice b
+# between the record banks of its slice and the centre, the rest of rf_ and
+# iss_ between the staging pairs, L1 control and lsu_ in the south centre.
 set record_x1 [tcl::mathfunc::max {*}[lmap inst $record_west {[$inst getBBox] xMax}]]
 set record_x0 [tcl::mathfunc::min {*}[lmap inst $record_east {[$inst getBBox] xMin}]]
+set channel_x {}
+foreach slice {0 1} {
+    set left  [macro_named $staging "g_stage\[0\].u_bank$slice."]
+    set right [macro_named $staging "g_stage\[1\].u_bank$slice."]
+    if {$left eq "" || $right eq ""} {
+        give_up "staging banks of slice $slice not found by name"
+    }
+    lappend channel_x [list [[$left getBBox] xMax] [[$right getBBox] xMin]]
+}
 set spans [dict create \
-    rf_  [list $staging_x0 $staging_x1] \
-    iss_ [list $staging_x1 [$die xMax]] \
-    lsu_ [list $record_x1 $record_x0] \
-    mem_ [list $record_x1 $record_x0]]
+    rf_data0  [lindex $channel_x 0] \
+    rf_data1  [lindex $channel_x 1] \
+    rf_       [list $inner_x0 $inner_x1] \
+    iss_      [list $inner_x0 $inner_x1] \
+    mem_data0 [list $record_x1 $centre_x] \
+    mem_data1 [list $centre_x $record_x0] \
+    lsu_      [list $record_x1 $record_x0] \
+    mem_      [list $record_x1 $record_x0]]
+
+# Span key of a port: data bits by slice (L1 bit 256b to 256b+255 of the
+# register-file half or the L1 line).
+proc span_key {prefix name} {
+    if {[regexp {^rf_(rd|wr)_data\[([0-9]+)\]$} $name -> kind bit]} {
+        return rf_data[expr {($bit % 512) / 256}]
+    }
+    if {[regexp {^mem_(req|rsp)_data\[([0-9]+)\]$} $name -> kind bit]} {
+        return mem_data[expr {$bit / 256}]
+    }
+    return $prefix
+}
+
 set problems {}
 set counted 0
 foreach bterm [$block getBTerms] {
@@ -374,8 +439,17 @@ foreach bterm [$block getBTerms] {
     if {!$edge || $layer ni $layers} {
         lappend problems "$name on $layer away from the $side edge"
     }
-    if {[dict exists $spans $prefix]} {
-        lassign [dict get $spans $prefix] lo hi
+    # No pin stands over a bank at its edge
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach macro [expr {$side eq "north" ? $north : ($side eq "south" ? $records : {})}] {
+        set keep [$macro getBBox]
+        if {$x > [$keep xMin] && $x < [$keep xMax]} {
+            lappend problems "$name over [$macro getName]"
+        }
+    }
+    set key [span_key $prefix $name]
+    if {[dict exists $spans $key]} {
+        lassign [dict get $spans $key] lo hi
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         if {$x < $lo || $x > $hi} {
             lappend problems "$name outside its span"
@@ -384,7 +458,7 @@ foreach bterm [$block getBTerms] {
     incr counted
 }
 verdict pins [expr {[llength $problems] == 0}] \
-    [expr {[llength $problems] ? "[llength $problems] pins wrong, first: [join [lrange $problems 0 2] {; }]" : "$counted pins on their edges, layers and spans"}]
+    [expr {[llength $problems] ? "[llength $problems] pins wrong, first: [join [lrange $problems 0 2] {; }]" : "$counted pins on their edges, layers and spans, none over a bank"}]
 
 # ----------------------------------------------------------------------------
 # Routing and supply layers

@@ -56,6 +56,12 @@ expect macro_orient fail "do not face each other" "$work/macro_orient.log" floor
 prepare pin_side pin_side
 expect pin_side fail "rf_rd_data[0] on M3 away from the north edge" "$work/pin_side.log" floorplan pin_side
 
+prepare pin_slice pin_slice
+expect pin_slice fail "rf_rd_data[0] outside its span" "$work/pin_slice.log" floorplan pin_slice
+
+prepare pin_over_bank pin_over_bank
+expect pin_over_bank fail "iss_ready over u_icap" "$work/pin_over_bank.log" floorplan pin_over_bank
+
 prepare chain_break chain_break
 expect chain_break fail "breaks after" "$work/chain_break.log" floorplan chain_break
 
