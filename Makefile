@@ -15,7 +15,7 @@ STAMP        := scripts/content_stamp.sh
 FLOW_COMMON  := flow/common.tcl flow/sukkur_pre.tcl $(SETUP_OUTPUTS)
 FLOW_SDC     := $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: floorplan pdn place place-congestion ci-flow check-floorplan check-floorplan-selftest flow-stamps
+.PHONY: floorplan pdn place place-congestion ci-flow ci-floorplan check-floorplan check-floorplan-selftest flow-stamps
 
 floorplan: $(FLOW_DIR)/2_pdn.odb
 
@@ -74,10 +74,19 @@ place-congestion: $(FLOW_DIR)/3_place.odb
 # ----------------------------------------------------------------------------
 # Flow checks
 # ----------------------------------------------------------------------------
-# Synthesis through placement, then the constraints, the macros and the grid
-# held to the rules in scripts/check_flow.tcl.
-ci-flow: $(FLOW_DIR)/3_place.odb
-	@scripts/check_flow.sh $(FLOW_DIR)/3_place.odb $(FLOW_LOGS)/check_flow.log
+# CI builds the design through global placement and scan stitching only.
+# The constraints, the macros, the placement and the grid are held to the
+# rules in scripts/check_flow.tcl, which leaves a legalised copy of the
+# placement for the floorplan and scan check.
+CI_ODB       := $(FLOW_DIR)/3_place_gp.odb
+CI_LEGAL_ODB := $(FLOW_DIR)/3_place_ci.odb
+
+ci-flow: $(CI_ODB)
+	@scripts/check_flow.sh $(CI_ODB) $(FLOW_LOGS)/check_flow.log $(CI_LEGAL_ODB)
+
+ci-floorplan: ci-flow
+	@CHECK_ODB=$(CI_LEGAL_ODB) $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_LOGS)/ci_floorplan.log 2>&1; \
+	    status=$$?; grep '^check_floorplan' $(FLOW_LOGS)/ci_floorplan.log; exit $$status
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	@$(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1; \

@@ -101,6 +101,52 @@ The reset pins rst_cu_n and rst_fe_n carry an input delay of 0 on their own
 clock, which gives their paths a clock, and are bounded by the reset
 exception of section 4 in place of a budget.
 
+3.1 Hold at the ports and macros
+--------------------------------
+
+With a minimum input delay of 0, an input is launched at the clock arrival
+of the reference register (the one nearest the mean) and captured at its
+port register, which may be late by L within the window of 46.9 ps. Sign-off
+takes 5% OCV on both clock paths, and no reconvergence credit applies
+between the reference register and the port register, so at FF the
+capture is later by about 0.1 times the latency (run 14: 434 ps at the
+reference and 532 ps at an mem_rsp_data register, of which 37 ps came from
+the derate on the common trunk). The input path therefore needs
+
+    d_in >= L + 8 ps + 0.1 x latency(FF) + t_hold(FF)
+
+where t_hold of SDFHx1 is about 0 ps. At run 14's FF latency of about
+450 ps this is 53 ps at L = 0 and 100 ps at L = +46.9 ps. An input path of a
+port buffer and the wire to a register at its pin gives about 15 to 30 ps
+at FF, so the hold delay is about 25 to 85 ps an input, one to four hold
+cells of about 20 ps. Outputs need little, since the early register's
+clock to output (about 35 ps at FF) and its port path come on top of its
+lead. A macro input needs the SRAM model's 13 ps hold with its 10% derate,
+the 8 ps uncertainty and the skew between the macro's clock pin and the
+flop that drives it.
+
+On run 14's final database (scripts/analysis/hold_cells.tcl) the hold cells
+split by the endpoint they serve as follows.
+
+=============================  ==========  ====================================
+Endpoint                       Hold cells  Count of endpoints
+=============================  ==========  ====================================
+input-port registers           3,710       2,110 data and control inputs
+logic behind an input port     1,061       valid, tag and command inputs
+macro inputs                   3,086       3,357 SRAM inputs
+scan inputs between leaves     1,102       hops between clock leaves
+output ports                   80          2,094 outputs
+other flops                    90
+total                          9,129
+=============================  ==========  ====================================
+
+The input-port share, 1.8 cells an input, lies within the one to four of
+the derivation. Hold cells belong at the register's D pin, where they load
+a short wire. On run 14 hold cells placed at the port drove the wire to
+the register, one of them 23.6 fF at 549 ps of slew at SS on
+rf_rd_data[923] (C4 in the Sukkur-PRE Design Review). In the slices each port register stands at
+its pin (Sukkur-PRE Floorplan, section 10).
+
 4 Exceptions
 ============
 

@@ -244,3 +244,203 @@ The findings are listed in the table. Severity is S (serious) or M (minor).
      - LSU_RPL_CREDITS is 16, and the load-store unit returns a credit
        within 10 cycles.
      - Bench run replay
+
+2 Findings on the first full pass
+=================================
+
+The layout of record of the first full pass (run 14) and its documents were
+read again against the requirements, with no flow run for the reading.
+Findings C1 to C9 are listed in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 4 30 28
+
+   * - ID
+     - Failing case
+     - Sev
+     - Fix
+     - Covered by
+   * - C1
+     - The logic crowds the centre. Run 14's placement filled the columns
+       between x = 200 and 400 um to 46% to 50% of their rows and the
+       column from 50 to 100 um to 2.1%, since every wide bus entered
+       within the middle 200 um (2,048 rf\_ data pins over x = 205 to
+       372 um, 1,663 lsu\_ and mem\_ pins over 173 to 321 um). Its global
+       route overflowed by 1,627 after repair and 86% of its 141,940
+       detailed-route violations lay between x = 160 and 360 um.
+     - S
+     - Datapath slices by L1 bit range (Sukkur-PRE Floorplan, section 10):
+       each slice holds its staging channel, two record channels, its L1
+       gap and the rf\_ and mem\_ data pins of its bits.
+     - Run 16's placement: at most 47.9% of a 50 um column's rows and 2,801
+       nets across the busiest cut (4,092 on run 14); a global route on the
+       placement overflowing by 2 (column_area.tcl, nets_across.tcl,
+       congestion stage). Routed layout: open
+   * - C2
+     - The staging banks were paired by register-file half, so every
+       512-bit choice between the pairs (the held line, mem_req_data) took
+       one input from about 117 um away; run 13's probe found 512
+       read-data loads over 50 um from each bank of pair 1.
+     - S
+     - Bank b of both staging pairs faces across channel b, and bank b of
+       record pairs 2g and 2g+1 across record channel (g, b). A record
+       pair's save line is already its two banks side by side, so the
+       save-area layout and the Interface Specification stay as they are.
+       RTL: per-bank staging controls, write data per record channel,
+       address per record bank (Block Specification, section 6.3).
+     - Bench 15 of 15 on the changed RTL (save_cycles 4,540, as before);
+       cut_estimate.py; run 16's placement and global route
+   * - C3
+     - Clock nets routed from M4 up with the default rule, through the
+       most crowded layer of the centre. Port registers were 36.1 ps from
+       the mean after run 15's tree, 98.5 ps on its global route and
+       110.2 ps at run 14's sign-off, against 46.9 ps.
+     - S
+     - Clock nets on M5 to M7 with a double-width, double-spacing rule
+       from the global route on. Balance on the global route's parasitics:
+       open.
+     - Open
+   * - C4
+     - Hold cells drive the port wires. Run 14's worst setup path
+       (rf_rd_data[923]) passes three HB4xp67 cells, one of which drives
+       23.6 fF at 549 ps of slew and 356 ps of delay at SS.
+     - S
+     - The hold delay that each endpoint group needs is derived in the
+       Sukkur-PRE Constraints and Technology Set-up, section 3.1, and
+       compared with run 14's hold cells by group (hold_cells.tcl). In the
+       slices the port registers stand at their pins.
+     - Run 14: 9,129 hold cells, 3,710 at input-port registers, 3,086 at
+       macro inputs, 1,102 at scan inputs; routed slices: open
+   * - C5
+     - Detailed routing has never run to its end: one pass on runs 09 to
+       14 (49 minutes at 41.7 GB on 12 threads), on global routes that
+       overflowed.
+     - S
+     - The router runs to its end once the global route has no overflow.
+     - Open
+   * - C6
+     - Starting utilization 47.79% after the RTL changes since the freeze.
+     - M
+     - The second response copy is withdrawn (512 flops), since both copies
+       stand in one slice. The other copies stay: their destinations are
+       still apart (state and slots in the centre, records in the slices).
+     - Synthesis of commit 6f82153; open at a routed run
+   * - C7
+     - RC correlation fitted to run 08 and measured on routes with tens of
+       thousands of shorts.
+     - M
+     - To be fitted on a converged route of the slices and judged on
+       another run.
+     - Open
+   * - C8
+     - Two mutant survivors argued unobservable from the RTL alone.
+     - M
+     - A killing test or an equivalence proof for each, or the item listed.
+     - Open
+   * - C9
+     - CI took 31 to 49 minutes against the 20-minute aim, most of it
+       global placement and the repairs after it.
+     - M
+     - CI ends at global placement and the scan stitching.
+     - Open
+
+3 Findings on the datapath slices
+=================================
+
+The slice proposal (Sukkur-PRE Floorplan, sections 2 to 4 and 10, the RTL
+rows of the Block Specification, section 6.3, and the estimator) was
+reviewed by a reader who had no part in it and worked only from the
+requirements and the specification. Findings D1 to D11 are listed in the
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 4 30 28
+
+   * - ID
+     - Failing case
+     - Sev
+     - Fix
+     - Covered by
+   * - D1
+     - The estimator's peak (2,144 nets at x = 150 to 200 um, 39% of the
+       tracks) is a lower bound, and run 14's placed counts were 2.3 to 2.9
+       times its model, which read so would exceed the tracks.
+     - S
+     - Placement and a global route of the slices before the plan is
+       adopted.
+     - Run 16: 1,731 to 2,801 nets across x = 150 to 300 um (27% to 48% of
+       the tracks), a global route on the placement overflowing by 2
+   * - D2
+     - Both copies of the response register stand in one slice and feed
+       one channel: 512 flops that serve nothing.
+     - M
+     - One response register.
+     - Synthesis of commit 6f82153 (512 response flops); bench 15 of 15
+   * - D3
+     - The slot and warp-state save lines go to the group 1 line register
+       in the inner record channel and come back to the read register,
+       448 nets a slice for the detour.
+     - M
+     - None. The global route on run 16's placement has the tracks
+       (overflow 2), and moving the choice into the read register would
+       hold the assembly registers one stage longer.
+     - Run 16 global route on the placement
+   * - D4
+     - The estimator places each region at a point, so the 4.5% at
+       x = 250 um is an artifact, and it misses the outstanding bits of the
+       replay scan and the second response copy.
+     - M
+     - The placed counts (nets_across.tcl) are the figures of record; the
+       estimator's table stays as the estimate made before layout.
+     - Run 16 cut counts (Sukkur-PRE Floorplan, section 10)
+   * - D5
+     - A staging channel holds 2,320 flops with the held line, about
+       1,127 um2, 87% of its rows at 0.60.
+     - M
+     - None needed: the channels filled to 51% to 55% on run 16.
+     - Run 16 channel report
+   * - D6
+     - Synthesis merges registers with equal inputs, and the keep attribute
+       did not stop it for the per-bank staging address (an unpacked array
+       in a generate loop).
+     - M
+     - The staging address copies are one packed register, which synthesis
+       keeps (12 flops a pair). Of the reset copies, the seven unit copies
+       are merged into one in the netlist and the eight slice copies kept:
+       listed as a weakness.
+     - Netlist of commit 6f82153
+   * - D7
+     - About 167 iss\_ pins stood over the slot banks.
+     - M
+     - The issue-stage pins take the gap east of the warp-state bank and
+       the slot channel, none over a bank, and the floorplan check fails a
+       north or south pin over a bank.
+     - Floorplan check on run 16 (fails, 423 pins over the slot bank) and
+       its self-test case pin_over_bank
+   * - D8
+     - About 28 M4 scan pins face the M1 to M4 obstruction of the west
+       record bank, 1.08 um away.
+     - M
+     - Scan ports on M6.
+     - Floorplan of commit 6f82153
+   * - D9
+     - The floorplan check's rules (each pair facing, staging over the
+       centre, slot banks east) contradict the slices.
+     - M
+     - The check and Sukkur-PRE Floorplan, section 8, give the rules by
+       slice.
+     - Floorplan check on run 16 (macros pass)
+   * - D10
+     - Stale text in the Microarchitecture, the Floorplan and the Interface
+       Specification.
+     - M
+     - Updated with the slices.
+     - Documents of this change
+   * - D11
+     - Text errors in the proposal (pin count, bank names, the L1 gap "below
+       the channel", pin shares quoted for 40 um).
+     - M
+     - Corrected.
+     - Sukkur-PRE Floorplan, sections 2 to 4

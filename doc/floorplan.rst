@@ -174,7 +174,7 @@ Group                             Edge    Layers      Span             Pins
 ================================  ======  ==========  ===============  ======
 rf\_ data, slice 0                north   M3, M5, M7  121.1 to 171.1   1,024
 rf\_ data, slice 1                north   M3, M5, M7  323.3 to 373.3   1,024
-rf\_ control, iss\_ stop and warp  north   M3, M5, M7  223.1 to 244.5   164
+rf\_ control, iss\_ stop, warp    north   M3, M5, M7  223.1 to 244.5   164
 iss\_ issue, completion, slots    north   M3, M5, M7  265.2 to 279.7   229
 mem\_ data, slice 0               south   M5, M7      173.1 to 214.1   512
 mem\_ data, slice 1               south   M5, M7      280.3 to 321.3   512
@@ -375,12 +375,42 @@ scan          32 chains traced from scan_in to scan_out, each at most 512
               scan_en
 ============  =================================================================
 
-``make ci-flow`` builds the design through placement and then runs
-scripts/check_flow.sh: it fails on a constraint that matches no object, on
-any finding of check_setup (unconstrained endpoints among them), on a
-macro outside the die, off the manufacturing grid or overlapping another,
-on a check_placement violation, and on a supply pin without a net or a
-supply net that fails check_power_grid.
+``make ci-flow`` builds the design through global placement and scan
+stitching (build/flow/3_place_gp.odb) and then runs scripts/check_flow.sh
+on it. It fails on a constraint that matches no object, on any finding of
+check_setup (unconstrained endpoints among them), on a macro outside the
+die, off the manufacturing grid or overlapping another, on a placement
+that cannot be legalised or fails check_placement, and on a supply pin
+without a net or a supply net that fails check_power_grid. The repairs and
+the detailed placement are left to ``make place``.
+
+Global placement leaves the cells off the rows. On its database
+check_placement fails with 59,703 cells off their sites, the rail pins of
+the placed cells meet no rail, the 8,396 supply pins of the port buffers
+and ties added there have no net yet, and 592 cells lie within the macro
+halo, which is cut out of the rows. The check therefore legalises a copy
+without repair, with the place stage's padding, and connects its supplies
+as the place stage does. ``make ci-floorplan`` then runs the floorplan and
+scan check on that copy (build/flow/3_place_ci.odb), and the early
+sign-off of CI reads the global placement itself. The figures above come
+from check_flow.tcl and check_floorplan.tcl run without the legalisation
+on the global placement of the CI run on commit 26e35cf plus this change.
+
+That run of ``bash .ci/run`` took 2,620 s with four make jobs, against the
+20 minutes that CI aims at, while another global placement ran on the
+machine. Its steps took the times below, from the stage timers and the
+files' write times.
+
+==================================  ========  ======================================
+Step                                Time      Runs beside
+==================================  ========  ======================================
+set-up and synthesis                200 s     RTL sign-off (298 s), own-check tests
+floorplan                           69 s
+pdn                                 265 s
+global_place                        1,696 s
+check_flow.sh with legalised copy   323 s     early sign-off (219 s)
+floorplan and scan check            65 s
+==================================  ========  ======================================
 
 9 Trial placement
 =================

@@ -70,21 +70,21 @@ Sukkur-PRE Interface Specification, section 7.
 
 The engine contains the units below. Each is a module of its own file.
 
-==================  ==============  ============================================
-Unit                Module          Contents
-==================  ==============  ============================================
-Scoreboard          pre_scoreboard  records in eight banks, state flops, tag
-                                    pipeline, freeze gate
-Context streamer    pre_streamer    register-file reader and writer, staging
-                                    banks, L1 port, credit counter
-Replay sequencer    pre_replay      save-area addresses, outstanding-entry
-                                    scan, replay port
-Instruction capture pre_icap        slot banks, in-flight bitmap
-Warp state          pre_warp_state  warp-state bank, issue-stage port
-Packet unit         pre_packet      clk_fe receiver, command and event FIFOs,
-                                    decode, registers
-Control             pre_control     command state machine
-==================  ==============  ============================================
+====================  ==============  ============================================
+Unit                  Module          Contents
+====================  ==============  ============================================
+Scoreboard            pre_scoreboard  records in eight banks, state flops, tag
+                                      pipeline, freeze gate
+Context streamer      pre_streamer    register-file reader and writer, staging
+                                      banks, L1 port, credit counter
+Replay sequencer      pre_replay      save-area addresses, outstanding-entry
+                                      scan, replay port
+Instruction capture   pre_icap        slot banks, in-flight bitmap
+Warp state            pre_warp_state  warp-state bank, issue-stage port
+Packet unit           pre_packet      clk_fe receiver, command and event FIFOs,
+                                      decode, registers
+Control               pre_control     command state machine
+====================  ==============  ============================================
 
 Library modules wrap every SRAM (pre_sram_*), the clock gate
 (pre_clock_gate), the two-flop synchroniser (pre_sync), the reset

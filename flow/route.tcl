@@ -135,11 +135,9 @@ if {$step eq "global"} {
     set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
     set_layer_adjustments
 
-    # The tree builder's own rules come off, and every clock net takes the
-    # clock rule, on M5 to M7 only. On run 06, with a route short of tracks,
-    # the global router dropped the rules one clock net at a time and began
-    # its repair passes again after each; on the datapath slices it has the
-    # tracks.
+    # The tree's non-default rules come off before routing. On run 06 the
+    # global router, short of tracks, dropped them one clock net at a time
+    # and began its repair passes again after each, for over an hour.
     set rules 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getNonDefaultRule] ne "NULL"} {
@@ -147,16 +145,7 @@ if {$step eq "global"} {
             incr rules
         }
     }
-    lassign $clock_rule rule_name rule_width rule_spacing
-    create_ndr -name $rule_name -width $rule_width -spacing $rule_spacing
-    assign_ndr -ndr $rule_name -all_clocks
-    set ruled 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            incr ruled
-        }
-    }
-    puts "route: tree rules taken off $rules nets, $rule_name on $ruled clock nets"
+    puts "route: non-default rules taken off $rules nets"
 
     pin_access
     route_globally $report_dir/grt_route.log $report_dir/grt_congestion.rpt

@@ -100,12 +100,12 @@ set place_pad          1
 set min_route_layer    M2
 set max_route_layer    M7
 
-# Clock nets route on M5 to M7, above the cell-pin layers, at twice the
-# width and spacing. From M4 up with the default rule (runs 07 to 15) the
-# port registers spread from 36.1 ps about the mean after the tree to
-# 98.5 ps on the global route (run 15).
-set min_clock_layer    M5
-set clock_rule         {clock_2w2s *2 *2}
+# Clock nets route from M4 up with the default rule. On the datapath slices
+# the port registers lay within 35.3 ps of the mean on the global route
+# after the tree (run 16), against 98.5 ps on run 15's centred floorplan.
+# M5 to M7 with double width and spacing on all 1,744 clock nets made the
+# global router start its overflow passes again (run 16's trial).
+set min_clock_layer    M4
 
 # Wire RC of the estimates from the clock tree on, as factors on the
 # set-up's per-um values. On run 10's global-route database, the global
@@ -150,11 +150,11 @@ set grt_hold_buffer_percent 3
 set eco_hold_buffer_percent 3
 set eco_grt_iterations  0
 
-# Last pass of the detailed router, counted from 0. While the global route
-# overflows, the first pass leaves about 100,000 violations and each further
-# pass takes over an hour: on run 10 the first took 52 minutes (108,980
-# violations), and the second had reached 10% after 12 minutes.
-set drt_iterations     0
+# Last pass of the detailed router, counted from 0: the router's own
+# limit, so that it runs to its end. While the global route overflowed
+# (runs 09 to 15) the first pass left 100,000 to 142,000 violations and
+# each further pass took over an hour, so the route stopped after one.
+set drt_iterations     64
 
 # The detailed router runs alone, on more threads than the other stages:
 # run 10's first pass kept 7.6 of its 8 threads busy for 53 minutes and

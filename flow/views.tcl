@@ -85,4 +85,28 @@ puts "views: $dropped set_driving_cell commands left out of the timing model"
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 set tag [dict get $corners $step]
-write_timing_model -library_name ${design_name}_$tag -cell_name $design_name $view_dir/${design_name}_$tag.lib
+set model $view_dir/${design_name}_$tag.lib
+write_timing_model -library_name ${design_name}_$tag -cell_name $design_name $model
+
+# The model writer gives the supplies as signal inputs of 0 fF. They become
+# pg_pin groups on a voltage map at the corner's nominal voltage, so that a
+# reader takes them as supplies.
+set channel [open $model]
+set text [read $channel]
+close $channel
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+    error "views: no nom_voltage in $model"
+}
+foreach {net type} {VDD primary_power VSS primary_ground} {
+    set pin "    pin(\"$net\") \{\n      direction : input;\n      capacitance : 0.0000;\n    \}\n"
+    set pg  "    pg_pin(\"$net\") \{\n      voltage_name : $net;\n      pg_type : $type;\n    \}\n"
+    if {[string first $pin $text] < 0} {
+        error "views: supply pin $net not found in $model"
+    }
+    set text [string map [list $pin $pg] $text]
+}
+regsub {(  nom_voltage\s*:\s*[0-9.]+;\n)} $text "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n" text
+set channel [open $model w]
+puts -nonewline $channel $text
+close $channel
+puts "views: supplies of $model written as pg_pin at $voltage V"

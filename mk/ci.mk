@@ -9,11 +9,11 @@ SIGNOFF_CONFIG := signoff/sukkur_pre.toml
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
-# Constraints and taps on the placed database
-ci-early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb --out build/ci/early
+# Constraints and taps on the stitched global placement
+ci-early: build/flow/3_place_gp.odb
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place_gp.odb --out build/ci/early
 
-ci: ci-function refmodel-test checks-selftest ci-flow ci-early check-floorplan
+ci: ci-function refmodel-test checks-selftest ci-flow ci-early ci-floorplan
 
 # ----------------------------------------------------------------------------
 # Whole sign-off, outside CI

@@ -6,9 +6,10 @@ set -uo pipefail
 
 odb=$1
 log=$2
+legal=${3:-}
 mkdir -p "$(dirname "$log")"
 
-CHECK_ODB=$odb openroad -threads 8 -exit -no_init scripts/check_flow.tcl > "$log" 2>&1
+CHECK_ODB=$odb CHECK_LEGAL=$legal openroad -threads 8 -exit -no_init scripts/check_flow.tcl > "$log" 2>&1
 status=$?
 grep '^check_flow' "$log"
 

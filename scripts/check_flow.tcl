@@ -93,8 +93,29 @@ foreach first $macros {
 verdict macros [expr {[llength $problems] == 0 && [llength $macros] > 0}] \
     [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "[llength $macros] macros inside the die, on grid, apart"}]
 
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# CI stops at global placement, where the cells stand off the rows. With
+# CHECK_LEGAL set, the copy in memory is legalised without repair and its
+# supplies connected as in the place stage, since check_placement, the rail
+# pins and the floorplan check's halo hold only for cells in rows. The copy
+# is written to CHECK_LEGAL for the floorplan check.
+set legal_odb [expr {[info exists ::env(CHECK_LEGAL)] ? $::env(CHECK_LEGAL) : ""}]
+set legalised ""
+if {$legal_odb ne ""} {
+    foreach blockage [$block getBlockages] {
+        odb::dbBlockage_destroy $blockage
+    }
+    set_placement_padding -global -left $place_pad -right $place_pad
+    set status [catch {detailed_placement} message]
+    verdict legalise [expr {$status == 0}] [expr {$status ? "detailed_placement: $message" : "global placement legalised without repair"}]
+    global_connect
+    set legalised ", legalised copy"
+}
+
 set status [catch {check_placement -verbose} message]
-verdict placement [expr {$status == 0}] [expr {$status ? "check_placement: $message" : "check_placement clean"}]
+verdict placement [expr {$status == 0}] [expr {$status ? "check_placement: $message" : "check_placement clean$legalised"}]
 
 # ----------------------------------------------------------------------------
 # Supplies
@@ -112,6 +133,10 @@ verdict supply_pins [expr {$loose == 0}] "$loose supply pins without a net"
 foreach net {VDD VSS} {
     set status [catch {check_power_grid -net $net} message]
     verdict grid_$net [expr {$status == 0}] [expr {$status ? $message : "check_power_grid clean"}]
+}
+
+if {$legal_odb ne ""} {
+    write_db $legal_odb
 }
 
 if {$failures > 0} {

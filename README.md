@@ -98,13 +98,15 @@ stopped with DRT-1231 on pins of nets that it had not changed. Next is
 `make signoff` from a clean checkout of the landing commit, which builds
 the tree with buffered clock wires and buffered scan inputs, and the
 capacitance table, which no per-layer value can bring within 10% on 90% of
-nets. CI passed in 1,873 s on commit 4720ea2, over its 20-minute aim.
+nets. CI now stops at global placement and passed in 2,620 s on commit
+26e35cf plus this change, over its 20-minute aim, because global placement
+alone took 1,696 s of it.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| doc/ | block specification, interface, microarchitecture, floorplan, constraints, verification plan, protocol models, review table |
+| doc/ | block specification, interface, microarchitecture, floorplan, constraints, verification plan, protocol models, integration notes (doc/integration.rst), review table |
 | rtl/ | SystemVerilog RTL, one module per file |
 | models/ | simulation models of the four fakeram macros |
 | tb/ | self-checking top-level testbench and the models of the blocks around the engine |
@@ -125,7 +127,7 @@ $FLOW_HOME. build/ holds every result and is not committed.
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command (31 minutes on commit 4720ea2 with four make jobs, about 20 of them global placement, against an aim of 20): sign-off of lock, design, bench, coverage and mutants; reference-model tests; own-check self-tests; flow through detailed placement with its checks; early sign-off; floorplan and scan check |
+| `bash .ci/run` | the test command (2,620 s on commit 26e35cf plus this change with four make jobs, 1,696 s of them global placement beside another placement run, against an aim of 20 minutes): sign-off of lock, design, bench, coverage and mutants; reference-model tests; own-check self-tests; flow through global placement and scan stitching, with its checks on a copy legalised without repair; early sign-off on the global placement; floorplan and scan check on the legalised copy |
 | `make bench` | every testbench run |
 | `make model` | the Murphi models (outside CI) |
 | `make synth place` | synthesis and placement |
