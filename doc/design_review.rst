@@ -336,14 +336,25 @@ Findings C1 to C9 are listed in the table.
    * - C8
      - Two mutant survivors argued unobservable from the RTL alone.
      - M
-     - A killing test or an equivalence proof for each, or the item listed.
-     - Open
+     - The refused PREEMPT that latches the base (mutant 101 of the draw on
+       commit 6f82153) is proved equal at the ports with mem_req_addr
+       compared while mem_req_valid is high, by abc pdr with aigsmt z3
+       (``make mutant-proofs``). The staging write enables stuck at 1
+       (mutants 11 and 106) stay listed: no legal stimulus shows them and no
+       proof was reached.
+     - Sukkur-PRE Verification Plan, section 8; mutants 11 and 106 open
    * - C9
      - CI took 31 to 49 minutes against the 20-minute aim, most of it
        global placement and the repairs after it.
      - M
-     - CI ends at global placement and the scan stitching.
-     - Open
+     - CI ends at global placement and the scan stitching; its early
+       sign-off reads that database and its flow and floorplan checks a
+       copy legalised without repair. Timing-driven global placement stays:
+       without it global placement took 164 s against 1,604 s, but setup at
+       SS after the placement repairs was -78.6 ps against +41.7 ps (runs
+       16c and 16b on one netlist).
+     - CI on commit 26e35cf with the change: 2,620 s, 1,696 s of it global
+       placement beside another placement; the 20-minute aim is missed
 
 3 Findings on the datapath slices
 =================================

@@ -131,8 +131,8 @@ rf_wr_addr       out    11      row
 rf_wr_data       out    1024    row data
 ===============  =====  ======  =================================================
 
-3.2 Issue-stage port (iss\_, clk_cu, north east, budget 420 ps)
----------------------------------------------------------------
+3.2 Issue-stage port (iss\_, clk_cu, north centre, budget 420 ps)
+-----------------------------------------------------------------
 
 The issue stage reports every issued instruction and up to two completions a
 cycle. Instruction slots and warp-state words are written back over this port
@@ -184,8 +184,8 @@ lsu_rpl_data     out    256     its record
 lsu_rpl_credit   in     1       one replay credit returned
 ===============  =====  ======  =================================================
 
-3.4 L1 port (mem\_, clk_cu, south centre, budget 420 ps)
---------------------------------------------------------
+3.4 L1 port (mem\_, clk_cu, south, budget 420 ps)
+-------------------------------------------------
 
 Requests are 64-byte lines. Each request needs a credit, and L1 answers every
 request, reads with data and writes with an acknowledgement, within 32 cycles
@@ -207,6 +207,9 @@ mem_rsp_data     in     512     read data
 ===============  =====  ======  =================================================
 
 The tag is the engine's own. L1 returns it unchanged and never interprets it.
+mem_req_write, mem_req_addr, mem_req_tag and mem_req_data are defined only in
+a cycle in which mem_req_valid is high, and L1 ignores them in any other
+cycle.
 
 3.5 Packet port (pkt\_, clk_fe, west, budget 690 ps)
 ----------------------------------------------------

@@ -284,11 +284,12 @@ Port lines are printed only while the engine is out of reset.
 
 Sign-off draws 30 mutants over all modules and 20 more in the control logic,
 and runs every run of the testbench on each. The run ``signoff run
-signoff/sukkur_pre.toml --only design,bench,mutants -j 4`` on the RTL of the
-commit that adds this table caught 29 of 30 and 19 of 20, against bars of
-26 and 14. Before the pkt_in_ready check of section 2 it caught 28 and 19.
-The mutants of that draw that survived at some point are listed in the table
-below with their numbers.
+signoff/sukkur_pre.toml --only design,bench,mutants -j 4`` on the RTL in which
+each staging bank has its own copy of its pair's controls caught 29 of 30 and
+18 of 20, against bars of 26 and 14, in 7 min 25 s. Sign-off set one mutant
+aside by its rule for RAM pins (u_warp_state.bank_addr[5] inverted at every
+access) and drew another. The three survivors of that draw are listed in the
+table below with their numbers.
 
 .. list-table::
    :header-rows: 1
@@ -298,14 +299,28 @@ below with their numbers.
      - Change
      - Outcome
    * - 11
-     - Write enable of the upper bank of the high-half staging pair stuck at 1.
-     - Survives, and cannot be seen at the ports. The bank is also written in every cycle in which it is read, at the address read and with stale data, and the macro model returns the word held before the edge. In a save each staged half row is written once from a register-file read and read once for L1, and the reader does not write a row again until both pairs have read it out. In a restore each staging word is written by a response and read once by the drain, which clears its filled flag, and only a response for a new tag sets it again. rst_cu_n clears the counters and the filled flags, and rst_fe_n does not reach the streamer. Every word that the mutant overwrites is therefore written before it is read again, for any traffic that keeps the rules of the Interface Specification. The same mutant on a record bank is caught by the replay run, whose second save reads records that the replay has read.
+     - Write enable of the upper bank of the high-half staging pair (u_streamer.g_stage[1].u_bank1) stuck at 1 at the macro pin.
+     - Open. No stimulus that keeps the Interface Specification shows it, and no proof was reached (section 8.2).
+   * - 106
+     - The write-enable register of the lower bank of the same pair (g_stage[1].we[0]) loads 1 in every cycle, reset included, so the pin is 1 from the first clock.
+     - Open, for the reasons of mutant 11. The bank's ce is still cleared by the reset, so the two mutants differ only in which bank of the pair takes the extra writes.
+   * - 101
+     - A refused PREEMPT latches the save-area base (the base register alone sees the state test as true).
+     - Proved equal at the ports, mem_req_addr being compared only while mem_req_valid is high (section 8.1).
+
+An earlier draw, on the RTL of the commit that added this section, also left
+the two mutants below, which the runs now catch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Outcome
    * - 14
      - The clk_cu half of the packet FIFOs leaves reset with the early reset copy (rst[RST_HALF] stuck at 0), eight clk_cu cycles before the rest of the clk_cu logic.
      - Caught by the pkt_reset run, which sign-off runs first (one failure), and by the resets run (eight). pkt_in_ready then rises up to 0.3 ns before iss_ready in some phases of the two clocks, against a lead of at least 7.19 ns on the design. A packet in the first cycle of pkt_in_ready does not show it, because that packet reaches the clk_cu side at least four clk_cu cycles after the logic has left reset.
-   * - 100
-     - A refused PREEMPT latches the save-area base.
-     - Survives, and cannot be seen at the ports. A PREEMPT is refused only in state STOPPED, since packets wait while a save or restore runs. Nothing is requested in that state, and the next command that can run, a RESTORE, latches the base again when it starts. The only change at the ports is mem_req_addr while mem_req_valid is low, which the specification leaves undefined (item 3 of section 6 above).
    * - 101
      - The stop phase of a save tests iss_stop_ack inverted.
      - Caught since the specification fixes F at two cycles after the first cycle of iss_stop_ack. The save order check fails on the mutant in the completion_burst run (freeze point 186 against iss_stop_ack at 183).
@@ -313,3 +328,110 @@ below with their numbers.
 The draw has no mutant that exchanges two of the parallel copies of the
 clk_cu reset. Such a mutant could not be caught, since the copies are
 registered from one signal in the same cycle and always hold equal values.
+
+8.1 Base latch (mutant 101)
+---------------------------
+
+A PREEMPT is refused only in state STOPPED, since a packet waits while a save
+or restore runs. No request is made in that state, and the next command that
+makes one, a RESTORE, latches the base again. The mutant therefore changes
+mem_req_addr only while mem_req_valid is low, where the Interface
+Specification, section 3.4, gives the address no value. No test can show
+this, so the mutant is answered by a formal check, ``make mutant-proofs``,
+whose inputs are kept in tests/cases/mutants.
+
+The check builds a miter in which the original engine runs beside a copy of
+the packet unit with the mutation applied. The copy is made from the RTL at
+run time, under the build folder, and takes the inputs of the original
+packet unit in every cycle. The setup first checks on the original engine
+that the base reaches no port other than mem_req_addr, and only through the
+line address and the two address registers of the streamer, which the miter
+repeats for the mutant. The assertions are listed in the table below.
+
+=========================  ==================================================
+Assertion                  Holds
+=========================  ==================================================
+Packet unit outputs        pkt_in_ready, pkt_evt_valid, pkt_evt_data,
+                           start_save, start_restore, cut_delay and
+                           ctl_evt_ready equal in every cycle
+Request address            the mutant's mem_req_addr equals the original's
+                           in every cycle with mem_req_valid high
+=========================  ==================================================
+
+No input is constrained, so the check covers every input sequence, scan_en
+and both resets included, and it needs no rule of the Interface Specification
+beyond the meaning of mem_req_valid. Both clocks are free (multiclock). Every
+flop and FIFO word starts at zero in both copies, which stand for one engine
+from one power-up state. The SRAM macros are cut, and so are the signals
+listed below, so that each is free in every cycle. This covers whatever the
+cut logic can do, and removes the scoreboard, the slot and warp-state units,
+the replay sequencer and the streamer's counters from the model.
+
+====================  =======================================================
+Unit                  Signals cut
+====================  =======================================================
+Streamer              header_ok, body_complete, drain_finished, unacked,
+                      credit_ok, room
+Streamer inputs       slot_line_valid and index, ws_line_valid and index,
+                      seq_valid, seq_line, seq_count
+Control inputs        rec_late, cmpl_late, replay_done
+====================  =======================================================
+
+The base feeds a 30-bit adder, so the proof runs on abc pdr, with z3 for any
+trace. Signal correspondence (abc &scorr) first merges the flops that the
+two packet units hold equal. The results of ``make mutant-proofs`` on the RTL
+of this section, 6 min 28 s in all, are given in the table below. An earlier
+run of the same target proved it with 171 s of pdr.
+
+==========================  ========  =======================================
+Check                       Result    Figures
+==========================  ========  =======================================
+Fan-out of the base         pass      mem_req_addr the only port, 3 flops
+                                      (base, s4_addr, mem_req_addr), no macro
+Observable variant          fail      assertion on cut_delay at step 17,
+                                      abc bmc3, 35 s
+Proof                       pass      3,222 flops, 1,359 after &scorr, all 8
+                                      assertions proved, 295 s of pdr,
+                                      335 s in all
+==========================  ========  =======================================
+
+The observable variant takes the same miter with CUT_DELAY leaving reset at 13
+in the mutated copy, and the fan-out check was seen to fail on
+u_packet.cut_delay, which reaches 24 ports. The address assertion itself has
+not been seen to fail. A variant in which an accepted PREEMPT latches the base
+plus one needs a packet across the FIFO and a save up to its first request,
+and abc bmc3 reached 36 steps of it in 4 min without a failure. The target
+fails on any status other than these, an undecided or timed-out proof (limit
+30 min) included.
+
+Note that the Interface Specification, section 3.4, defines the request
+fields only as parts of a request. It does not state in so many words that
+they carry no meaning while mem_req_valid is low, and sign-off counts every
+output in every cycle, so the mutant still counts as a survivor there.
+
+8.2 Staging write enables (mutants 11 and 106)
+----------------------------------------------
+
+The extra write lands in every cycle in which the bank is read, at the
+address read and with stale data, and the macro returns the word held before
+the edge, so the read itself is unchanged. In a save each staged half row is
+written once from a register-file read and read once for L1, and the reader
+does not write a row again until both pairs have read it out. In a restore
+each staging word is written by a response and read once by the drain, which
+clears its filled flag, and only a response for the word's tag sets the flag
+again, in the same cycle in which it writes the word. rst_cu_n clears the
+counters and the filled flags, and rst_fe_n does not reach the streamer. The
+read data of a pair is used only in the cycle after the read, never after a
+write. Every word that the mutant overwrites is therefore written again
+before it is read, for any traffic that keeps the Interface Specification.
+The same mutant on a record bank is caught by the replay run, whose second
+save reads records that the replay has read.
+
+No proof was reached. A miter of the two engines must hold both copies of a
+64 x 256 macro and an invariant that ties each of the 64 words to the save
+counters and the register-file pipeline of the streamer, and in a restore to
+the filled flags and the drain pipeline. Sign-off's own equivalence search on each
+mutant (abc dprove, with no input constrained) stopped undecided at its CPU
+limit of 20 s. A check on a 64-bit record of the words read since their last write,
+in place of the macro contents, would avoid the copies of the macro, but it
+has not been built. Both mutants stay open.
