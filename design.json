@@ -87,7 +87,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/sukkur_pre.tcl",
+    "config": "flow/sukkur_pre/settings.tcl",
     "sdc": [
       "constraints/sukkur_pre_func.sdc"
     ]

@@ -9,7 +9,7 @@ Sukkur-PRE Clock Tree, Routing and Views
 The back end takes the placed database of Sukkur-PRE (build/flow/3_place.odb)
 to the final database, the GDS and the hand-off views. Each stage is one
 OpenROAD session on the database of the stage before, driven by make
-(mk/backend.mk). A stage reruns only when the content of one of its inputs
+(flow/lib/backend.mk). A stage reruns only when the content of one of its inputs
 has changed, so a rebuild restarts from the first stage whose inputs differ.
 
 1 Stages
@@ -19,19 +19,19 @@ The stages, their scripts and their products are listed below. Every
 database lies in build/flow, every log in build/flow/logs and every report
 in build/flow/reports.
 
-==============  ====================  ======================================
-Target          Script                Product
-==============  ====================  ======================================
-cts             flow/cts.tcl          4_1_cts_tree.odb,
-                                      4_2_cts_balanced.odb, 4_cts.odb
-route           flow/route.tcl        5_1_grt.odb, then 5_route.odb
-eco             flow/eco.tcl,         5_3_eco.odb
-                flow/eco_apply.tcl
-finish          flow/finish.tcl       6_final.odb, 6_final.def, 6_final.v,
-                flow/bumps.tcl        signoff/sukkur_pre.power.toml
-gds             flow/gds.py           6_final.gds
-views           flow/views.tcl        build/views/
-==============  ====================  ======================================
+==============  ===============================  ====================================
+Target          Script                           Product
+==============  ===============================  ====================================
+cts             flow/sukkur_pre/cts.tcl          4_1_cts_tree.odb,
+                                                 4_2_cts_balanced.odb, 4_cts.odb
+route           flow/lib/route.tcl               5_1_grt.odb, then 5_route.odb
+eco             flow/sukkur_pre/eco.tcl,         5_3_eco.odb
+                flow/sukkur_pre/eco_apply.tcl
+finish          flow/lib/finish.tcl,             6_final.odb, 6_final.def, 6_final.v,
+                flow/sukkur_pre/bumps.tcl        signoff/sukkur_pre.power.toml
+gds             flow/lib/gds.py                  6_final.gds
+views           flow/lib/views.tcl               build/views/
+==============  ===============================  ====================================
 
 Every stage that repairs timing loads the slow (SS, 0.63 V, 100 C) and the
 fast (FF) Liberty, the macros' typical view in both, and repairs to the
@@ -282,8 +282,8 @@ turning hold cells into fast buffers. The counts and figures go to
 reports/eco.rpt.
 
 The swaps are then written into the routed database in a session of its
-own (flow/eco_apply.tcl), which reads 5_route.odb and the list of swaps
-(reports/eco_swaps.txt) and swaps the masters alone. In the repair's
+own (flow/sukkur_pre/eco_apply.tcl), which reads 5_route.odb and the list
+of swaps (reports/eco_swaps.txt) and swaps the masters alone. In the repair's
 session the swaps took away the detailed wires of the nets at each swapped
 cell, while the same swap made directly on the database keeps them: run
 13's database, written from that session, had 3,564 nets without wires,
@@ -347,7 +347,7 @@ as 6_final.odb, 6_final.def and 6_final.v.
 6 GDS
 =====
 
-flow/gds.py streams 6_final.def with KLayout, using the platform's
+flow/lib/gds.py streams 6_final.def with KLayout, using the platform's
 technology file and layer map. The LEF files are given to the reader by
 absolute path, so that the DEF keeps its vias from any folder. Every cell is
 replaced by the kit's GDS. The platform ships no GDS for the four fakeram
@@ -359,10 +359,10 @@ stream.
 ===================
 
 The block is fed on M9 at the bump sites of the Sukkur-PRE Block
-Specification, section 6.4. flow/bumps.tcl reads the M9 straps of VDD and
-VSS from the database and writes the sign-off feed points. The two bump rows
-lie at a quarter and three quarters of the die height, so that no point of
-the core is more than a quarter height from a row. In each row the bumps
+Specification, section 6.4. flow/sukkur_pre/bumps.tcl reads the M9 straps
+of VDD and VSS from the database and writes the sign-off feed points. The
+two bump rows lie at a quarter and three quarters of the die height, so
+that no point of the core is more than a quarter height from a row. In each row the bumps
 stand on the M9 straps, so VDD and VSS alternate every 25 um and each rail's
 bumps are 50 um apart. Each 16 um pad is modelled by five points 4 um apart
 on the centre line of the strap under it.
@@ -405,8 +405,170 @@ The kit has one OpenRCX rule set, so the three SPEF files hold the same wire
 parasitics and the corners differ only in their cells. Every figure through a
 macro rests on its typical-only view and is an estimate.
 
-9 Status
-========
+9 Flow library
+==============
+
+The flow is kept in two folders. flow/lib/ holds what the next
+compute-unit blocks reuse unchanged: the technology set-up, synthesis, the
+scan procedures, the placement, routing, fill, GDS and view stages, and
+their make rules. flow/sukkur_pre/ holds what belongs to this block alone:
+its settings, its macro masters, its floorplan and power grid, its bumps,
+its clock structure and its ECO. The constraints stay in constraints/. The
+Makefile names the block's folder in FLOW_BLOCK, and every stage reads the
+block's scripts and settings from there.
+
+9.1 Library
+-----------
+
+The files of the library are listed below.
+
+=============================  =================================================
+File                           Content
+=============================  =================================================
+flow.mk                        entry of the make rules: requires FLOW_BLOCK and
+                               SYNTH_PERIOD, exports FLOW_BLOCK, includes the
+                               three fragments below
+backend.mk                     cts, route, eco, finish, gds and views
+synth.mk                       setup and synth
+place.mk                       floorplan (to 2_pdn.odb), place and
+                               place-congestion
+content_stamp.sh               stage stamps by content
+setup.tcl, setup_rc.tcl        technology set-up and its per-layer RC table
+block.tcl                      reads FLOW_BLOCK and sources the block's
+                               settings.tcl
+common.tcl                     views, corners, wire RC and stage hand-over
+synth.tcl, synth_abc.script    Yosys synthesis and its ABC script
+synth_clock_gate.v             pre_clock_gate mapped to the kit's ICG
+scan.tcl                       scan flop swap, stitching by placement and by
+                               clock leaf
+global_place.tcl               ties, port buffers, global placement, chains
+place.tcl                      repair and detailed placement
+congestion.tcl                 global-route congestion of the placement
+route.tcl                      global route, repair, detailed route
+finish.tcl                     fill, final database, DEF and netlist
+views.tcl                      hand-off views
+gds.py                         GDS stream
+picture.py, route_picture.py   placement and routing-layer pictures
+=============================  =================================================
+
+9.2 Block folder
+----------------
+
+A block writes the files below in its own folder under flow/. The library
+finds them by these names.
+
+==================  ===============================  ==========================
+File                Content                          Read by
+==================  ===============================  ==========================
+settings.tcl        sizes and settings by stage,     every stage, through
+                    including the SDC files          block.tcl
+                    (func_sdc_file, sdc_file,
+                    shift_sdc_file) and the scan
+                    ports and clocks
+macros.tcl          the macro masters (``macros``)   the set-up
+floorplan.tcl       outline, macros, pins, taps and  make floorplan
+                    scan swap; writes
+                    2_floorplan.odb,
+                    reports/outline.rpt and
+                    reports/channels.txt
+pdn.tcl             power grid; writes 2_pdn.odb     make floorplan
+cts.tcl             clock structure, tree and        make cts
+                    repair; writes 4_cts.odb and
+                    reports/scan_chains_cts.txt
+eco.tcl,            ECO on 5_route.odb; writes       make eco
+eco_apply.tcl       5_3_eco.odb
+bumps.tcl           bump feed points of the          make finish
+                    sign-off configuration
+==================  ===============================  ==========================
+
+Note that place.tcl reads reports/channels.txt for its channel-fill report,
+so a floorplan without channels must still write the file. The stages of
+the library take their layers, densities, pass bounds and repair bounds
+from settings.tcl and none from the block's scripts.
+
+9.3 Technology set-up
+---------------------
+
+``make setup`` builds build/setup/ from the installed kit and the block's
+macros.tcl, and only removes or tightens what the platform gives. It writes
+the files below, and the lists and margins are described with their figures
+in the Sukkur-PRE Constraints and Technology Set-up, section 6.
+
+==============  ===========================================  ===================
+File            Content                                      Reasons
+==============  ===========================================  ===================
+kit.tcl         LEF, GDS and Liberty by flavour and corner,  file paths only
+                macro views
+cells.tcl       don't-use, clock, hold-fix, delay, filler,   each don't-use
+                decap, tap and tie cells                     group carries its
+                                                             reason as a comment
+margins.tcl     setup and hold margin of placement, clock    in setup.tcl, by
+                tree, global and detailed route              stage
+rc.tcl          per-layer and wire RC for the estimates      source column of
+                                                             setup_rc.tcl
+==============  ===========================================  ===================
+
+Some reasons rest on this block's facts and must be checked for a new one:
+the falling-edge flops and latches are barred because this design has
+none, the clock buffers were chosen for the 400 ps insertion budget, the
+placement and tree margins count from the 47 ps port window and the 25 ps
+between global-route and sign-off WNS, and the capacitance of
+setup_rc.tcl was fitted on run 08's routed nets. A new block correlates
+the table on its own routed nets with ``make rc-correction`` (Sukkur-PRE
+Own Checks, section 7).
+
+9.4 Starting a new block
+------------------------
+
+A new block copies flow/lib/ as it is and writes the rest. The steps are:
+
+1. Copy flow/lib/, and write a design.json that gives the top and the RTL
+   files, which synthesis reads.
+2. Write a Makefile that sets FLOW_BLOCK to flow/NAME and SYNTH_PERIOD to
+   the synthesis clock period in ps, and then includes flow/lib/flow.mk.
+   This block's Makefile adds the CI flow checks, and mk/ holds its
+   testbench, model and own-check targets, which a new block writes for
+   itself.
+3. Write the SDC of each mode and the flow's repair SDC in constraints/.
+   The sessions after the tree set ``::clock_tree_built`` before they read
+   the SDC, so the SDC propagates the clocks only when it is set.
+4. Write flow/NAME/ with the files of section 9.2. Copies of this block's
+   files serve as a start, but the floorplan, power grid, bumps and clock
+   structure are this block's design and are written afresh from the new
+   block's data flow. cts.tcl in particular builds the clk_cu trunk, hangs
+   the macros' clock pins on the tree and balances the latency of clk_cu by
+   name.
+
+The library also holds a few conventions of this block's RTL and kit,
+which a new block meets or changes in the library:
+
+* synthesis maps the clock-gate wrapper pre_clock_gate (clk, enable,
+  scan_en, gated_clk) to ICGx1_ASAP7_75t_R;
+* the scan swap expects DFFH and DFFL flops and replaces each with its SDF
+  twin, and the stitching puts the scan_fe_clock flops alone on chain 0
+  and shares the scan_cu_clock flops among the other chains, so it serves
+  two scan clocks exactly;
+* synthesis counts cells named fakeram* as macros, and picture.py draws
+  only the four fakeram masters of this block.
+
+The flow is then driven as this block's is. ``make setup`` and ``make
+synth`` build the set-up and the netlist, ``make floorplan`` runs the
+floorplan and the power grid, ``make place`` the global and detailed
+placement, and ``make cts``, ``route``, ``eco``, ``finish``, ``gds`` and
+``views`` the stages of section 1. Each stage reruns only when the content
+of a file that it sources has changed. A session run by hand outside make
+needs FLOW_BLOCK in its environment (for example
+``FLOW_BLOCK=flow/sukkur_pre openroad -exit -no_init flow/lib/place.tcl``).
+
+The arrangement was checked against the flow before it, on this block: the
+dry run of make gives the same commands for every main target apart from
+the script paths, the set-up writes the same files apart from their header
+line, and the floorplan and power grid stages, run again on one netlist,
+write the same databases and DEF. The stages from global placement on have
+not been run since.
+
+10 Status
+=========
 
 Every stage has run on the full design, and ``make signoff`` has built two
 layouts from a clean checkout to GDS, views and sign-off (runs 13 and 14;

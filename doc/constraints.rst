@@ -10,7 +10,7 @@ Sukkur-PRE is timed as one flat level in ASAP7 with two asynchronous clocks,
 clk_cu at 937.5 ps and clk_fe at 1.25 ns, in two modes, func and shift. The
 constraints are written in ps and fF, the units of the ASAP7 Liberty, and
 live in constraints/. The technology set-up is built from the installed kit
-by flow/setup.tcl and read by synthesis and by every layout stage. Both
+by flow/lib/setup.tcl and read by synthesis and by every layout stage. Both
 follow the Sukkur-PRE Block Specification and the Sukkur-PRE Interface
 Specification, and the limits they meet are those of the sign-off limits
 file.
@@ -203,11 +203,11 @@ count.
 6 Technology set-up
 ===================
 
-``make setup`` runs flow/setup.tcl in OpenROAD and writes plain Tcl into
-build/setup/. Every list starts from what the platform gives and only
-removes or tightens, and every pattern is expanded against the loaded LEFs,
-so that an entry that matches nothing stops the set-up. The table lists the
-files.
+``make setup`` runs flow/lib/setup.tcl in OpenROAD and writes plain Tcl into
+build/setup/. The macro masters are read from flow/sukkur_pre/macros.tcl.
+Every list starts from what the platform gives and only removes or tightens,
+and every pattern is expanded against the loaded LEFs, so that an entry that
+matches nothing stops the set-up. The table lists the files.
 
 ================  =========================================================
 File              Content
@@ -310,7 +310,7 @@ detailed route    5          5          only extraction and the sign-off session
 ------------------------------------
 
 Placement and global-route estimates use the per-layer values of
-flow/setup_rc.tcl, one table that the correlation step against OpenRCX on
+flow/lib/setup_rc.tcl, one table that the correlation step against OpenRCX on
 the routed nets rewrites. Resistance is the platform's (setRC.tcl for M1 to
 M7 and the vias, the extraction rules for M8 and M9, which the platform
 leaves without resistance). Capacitance on M2 to M7 is fitted to OpenRCX on
@@ -343,7 +343,7 @@ on.
 7 Synthesis
 ===========
 
-``make synth`` runs flow/synth.tcl in Yosys with four threads for parsing
+``make synth`` runs flow/lib/synth.tcl in Yosys with four threads for parsing
 and writes build/flow/1_synth.v and its cell-count report
 build/flow/1_synth.stat. The RTL is read with read_slang from the files of
 design.json. The kit cells and the four fakeram macros are black boxes from
@@ -357,7 +357,7 @@ adder map or early ABC pass is used. Registers are split to single bits and
 named after their RTL net with the suffix ``_reg`` before flop mapping, so
 that equivalence and the SDC can find them. Flops map to DFFHQNx1, whose
 scan twin is SDFHx1. The final ABC run maps for delay at 937.5 ps with
-flow/synth_abc.script (map with a delay target, then buffering and sizing).
+flow/lib/synth_abc.script (map with a delay target, then buffering and sizing).
 ABC's default script maps for area, and on the full RTL it left the replay
 sequencer's outstanding-entry scan 130 ps short of the period at SS, with
 ideal clocks and no wires.

@@ -19,14 +19,14 @@ scoreboard state, the load-store port and, in the north row, the slot and
 warp-state banks with the issue-stage port. The packet unit, the clock entry
 and the scan ports are at the west end.
 
-The floorplan is written in flow/floorplan.tcl and flow/pdn.tcl, with its
-sizes in flow/sukkur_pre.tcl. Every macro and pin is found by query (master
-name and hierarchy, port prefix) and every position is computed from the
-core edges. The outline figures below come from run 07, ``make place`` on
-the netlist of the frozen RTL (commit 4580876: 54,266 cells, 13,666 flops,
-15 macros), with the flow of commit f291211. The macro positions, channels
-and pin spans are those of run 16, the first placement of the datapath
-slices (section 10).
+The floorplan is written in flow/sukkur_pre/floorplan.tcl and
+flow/sukkur_pre/pdn.tcl, with its sizes in flow/sukkur_pre/settings.tcl.
+Every macro and pin is found by query (master name and hierarchy, port
+prefix) and every position is computed from the core edges. The outline
+figures below come from run 07, ``make place`` on the netlist of the frozen
+RTL (commit 4580876: 54,266 cells, 13,666 flops, 15 macros), with the flow
+of commit f291211. The macro positions, channels and pin spans are those of
+run 16, the first placement of the datapath slices (section 10).
 
 1 Outline
 =========

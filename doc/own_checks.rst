@@ -59,7 +59,7 @@ check-reset-x              1_synth.v, models/\*.sv
 check-clock-slew           6_final.odb, the modes and SDC of the sign-off configuration
 check-utilization-slvt     2_floorplan.odb, 6_final.odb, reports/outline.rpt
 check-rc-correlation       6_final.odb, 5_1_grt.odb, build/setup/rc.tcl
-rc-correction              as check-rc-correlation, and flow/setup_rc.tcl
+rc-correction              as check-rc-correlation, and flow/lib/setup_rc.tcl
 check-grt-vs-signoff       reports/grt_timing.rpt, build/signoff/sukkur_pre/report.json
 checks                     every check above, each run even when an earlier one fails
 checks-selftest            tests/cases/checks only, no layout needed
@@ -179,7 +179,7 @@ judged net is written to build/checks/rc/nets.tsv.
 
 ``make rc-correction`` fits the capacitance per um of each layer that has at
 least 30 judged nets and writes the set-up's RC table, in the layout of
-flow/setup_rc.tcl, to build/checks/rc_correction.tcl. The fit takes every
+flow/lib/setup_rc.tcl, to build/checks/rc_correction.tcl. The fit takes every
 judged net's extracted total and its routed length on each layer, and
 minimises the sum of absolute relative errors by reweighted least squares.
 This centres each layer's errors on zero, as the 10% window needs, where a
@@ -206,9 +206,9 @@ layer only.
 7.1 Correction from run 08
 --------------------------
 
-The capacitance of flow/setup_rc.tcl was fitted on run 08. The estimate is
+The capacitance of flow/lib/setup_rc.tcl was fitted on run 08. The estimate is
 rc_estimate.tcl at TT on run 08's global-route database, with the table
-written as flow/setup.tcl writes it. The reference is sign-off's OpenRCX
+written as flow/lib/setup.tcl writes it. The reference is sign-off's OpenRCX
 extraction of run 08's final database, and the routed lengths are those of
 rc_lengths.tcl on the same database. The fit raised every layer by 16% to
 32% over the platform's values, and the signal wire from 0.173 to

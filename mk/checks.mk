@@ -19,7 +19,7 @@ GRT_REPORT      ?= $(FLOW_OUT)/reports/grt_timing.rpt
 SIGNOFF_RUN     ?= sukkur_pre
 SIGNOFF_REPORT  ?= build/signoff/$(SIGNOFF_RUN)/report.json
 SETUP_RC        ?= build/setup/rc.tcl
-SETUP_RC_TABLE  ?= flow/setup_rc.tcl
+SETUP_RC_TABLE  ?= flow/lib/setup_rc.tcl
 MACRO_MODELS    ?= $(sort $(wildcard models/*.sv))
 RCX_RULES       ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 

@@ -11,6 +11,13 @@ lists every such run in order. Slack figures are at the slow corner (SS) in
 mode func unless a record says otherwise, and every figure through a macro
 is an estimate, since the macros have only a typical timing view.
 
+The records name the flow scripts by their paths at the time of the run.
+Every record up to run 15 was written before the flow was split into its
+library (flow/lib/) and the block's own folder (flow/sukkur_pre/), so
+flow/cts.tcl there is now flow/sukkur_pre/cts.tcl and flow/route.tcl is
+flow/lib/route.tcl. The Sukkur-PRE Clock Tree, Routing and Views, section
+9, lists the files of each folder.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 18 16 10 10 10 12 8 10

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # check_floorplan.tcl : placed design against floorplan and scan targets
 # ----------------------------------------------------------------------------
-source flow/sukkur_pre.tcl
+source flow/sukkur_pre/settings.tcl
 
 set flow_dir   [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set odb_file   [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$flow_dir/3_place.odb"}]

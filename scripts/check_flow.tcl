@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # check_flow.tcl : constraints, macros and supplies of the placed design
 # ----------------------------------------------------------------------------
-source flow/common.tcl
+source flow/lib/common.tcl
 
 set failures 0
 proc verdict {item ok detail} {

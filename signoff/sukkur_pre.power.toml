@@ -1,4 +1,4 @@
-# Written by flow/bumps.tcl from the final grid: two bump rows, 16 um pads on the M9 straps
+# Written by flow/sukkur_pre/bumps.tcl from the final grid: two bump rows, 16 um pads on the M9 straps
 [power]
 sources.VDD = [
     ["M9", 6.780, 23.320],

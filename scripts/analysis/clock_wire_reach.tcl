@@ -1,13 +1,14 @@
 # ----------------------------------------------------------------------------
 # clock_wire_reach.tcl : clock nets whose loads stand far from their driver
 # ----------------------------------------------------------------------------
-# Run as: FLOW_DIR=dir ODB=stage.odb [REACH=60] openroad -exit -no_init scripts/analysis/clock_wire_reach.tcl
+# Run as: FLOW_BLOCK=flow/sukkur_pre FLOW_DIR=dir ODB=stage.odb [REACH=60]
+#         openroad -exit -no_init scripts/analysis/clock_wire_reach.tcl
 # Reads FLOW_DIR/ODB and, for every net of signal type CLOCK with a driver,
 # takes the largest Manhattan distance between the driver's and a load's
 # origin. It prints the count of nets over REACH um and one line a net (lines
 # "D") for the 30 farthest: distance, loads, driver master and farthest
 # load. The script fails if the database has no clock net.
-source flow/common.tcl
+source flow/lib/common.tcl
 read_db $flow_dir/$::env(ODB)
 set reach [expr {[info exists ::env(REACH)] ? $::env(REACH) : 60.0}]
 set block [ord::get_db_block]

@@ -2,7 +2,8 @@
 # estimate_vs_route.tcl : wire capacitance and clock arrival, placement
 # estimate against global routes, on one global-route database
 # ----------------------------------------------------------------------------
-# Run as: FLOW_DIR=dir OUT=prefix openroad -exit -no_init scripts/analysis/estimate_vs_route.tcl
+# Run as: FLOW_BLOCK=flow/sukkur_pre FLOW_DIR=dir OUT=prefix
+#         openroad -exit -no_init scripts/analysis/estimate_vs_route.tcl
 # Reads FLOW_DIR/5_1_grt.odb with the flow's views and constraints, and for
 # each of estimate_parasitics -placement and -global_routing writes
 #   OUT_cap_MODE.txt  net, wire capacitance (fF), kind (clock or signal),
@@ -10,7 +11,7 @@
 #                     twentieth signal net
 #   OUT_arr_MODE.txt  clk_cu register clock pin, late arrival at SS (ps)
 # The figures of run 11's record were read from these files.
-source flow/common.tcl
+source flow/lib/common.tcl
 load_stage 5_1_grt.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file

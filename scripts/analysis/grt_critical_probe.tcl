@@ -2,14 +2,14 @@
 # grt_critical_probe.tcl : the second global route with and without
 # timing-critical nets routed first
 # ----------------------------------------------------------------------------
-# Run as: FLOW_DIR=dir CNP=percent openroad -exit -no_init \
+# Run as: FLOW_BLOCK=flow/sukkur_pre FLOW_DIR=dir CNP=percent openroad -exit -no_init \
 #         scripts/analysis/grt_critical_probe.tcl
 # Reads FLOW_DIR/5_1_grt_setup.odb (the route after setup repair), legalises
 # it, routes the whole design again as the repair step does, with
 # -critical_nets_percentage CNP when CNP is above 0, and prints the slack on
 # global-route parasitics before and after (lines "T ..."). It writes no
 # database.
-source flow/common.tcl
+source flow/lib/common.tcl
 source $setup_dir/cells.tcl
 source $setup_dir/margins.tcl
 set ::clock_tree_built 1

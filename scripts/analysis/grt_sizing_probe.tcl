@@ -2,12 +2,13 @@
 # grt_sizing_probe.tcl : repair at global route by sizing alone, then a
 # second whole route
 # ----------------------------------------------------------------------------
-# Run as: FLOW_DIR=dir openroad -exit -no_init scripts/analysis/grt_sizing_probe.tcl
+# Run as: FLOW_BLOCK=flow/sukkur_pre FLOW_DIR=dir
+#         openroad -exit -no_init scripts/analysis/grt_sizing_probe.tcl
 # Reads FLOW_DIR/5_1_grt_route.odb, runs repair_design and a setup repair
 # without buffering, cloning, buffer removal or pin swaps, legalises, routes
 # the whole design again, and prints the slack on global-route parasitics
 # after each step (lines "T ..."). It writes FLOW_DIR/5_1_grt_sizing.odb.
-source flow/common.tcl
+source flow/lib/common.tcl
 source $setup_dir/cells.tcl
 source $setup_dir/margins.tcl
 set ::clock_tree_built 1

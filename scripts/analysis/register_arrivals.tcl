@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # register_arrivals.tcl : late clock arrival of every clk_cu register at SS
 # ----------------------------------------------------------------------------
-# Run as: FLOW_DIR=dir ODB=stage.odb OUT=file [SCALE=1] [GRT=1]
+# Run as: FLOW_BLOCK=flow/sukkur_pre FLOW_DIR=dir ODB=stage.odb OUT=file [SCALE=1] [GRT=1]
 #         openroad -exit -no_init scripts/analysis/register_arrivals.tcl
 # Reads FLOW_DIR/ODB with the flow's views and constraints, on placement
 # parasitics (the set-up's wire RC, or tree_wire_scale with SCALE=1) or on
@@ -12,7 +12,7 @@
 # tab-separated. scripts/analysis/arrival_shift.py sets these
 # beside the sink arrivals of a sign-off timing run. The script fails if no
 # register has an arrival.
-source flow/common.tcl
+source flow/lib/common.tcl
 load_stage $::env(ODB)
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -1,13 +1,13 @@
 # ----------------------------------------------------------------------------
 # scan_hops.tcl : scan hops by clock leaf, with hold slack at SI
 # ----------------------------------------------------------------------------
-# Run as: FLOW_DIR=dir ODB=stage.odb [CHAINS=scan_chains_cts.txt]
+# Run as: FLOW_BLOCK=flow/sukkur_pre FLOW_DIR=dir ODB=stage.odb [CHAINS=scan_chains_cts.txt]
 #         openroad -exit -no_init scripts/analysis/scan_hops.tcl
 # Reads a tree database on the tree stage's scaled placement estimates and
 # writes one line a hop to FLOW_DIR/reports/scan_hops.txt: chain, flops,
 # same leaf net (1) or not, capture minus launch clock arrival at SS, and
 # the hold slack at the capturing SI pin, in ps.
-source flow/common.tcl
+source flow/lib/common.tcl
 source $setup_dir/cells.tcl
 load_stage $::env(ODB)
 set ::clock_tree_built 1

@@ -1,14 +1,15 @@
 # ----------------------------------------------------------------------------
 # stage_read_sinks.tcl : where the read data of each staging bank goes
 # ----------------------------------------------------------------------------
-# Run as: FLOW_DIR=dir STAGE=4_cts.odb openroad -exit -no_init scripts/analysis/stage_read_sinks.tcl
+# Run as: FLOW_BLOCK=flow/sukkur_pre FLOW_DIR=dir STAGE=4_cts.odb
+#         openroad -exit -no_init scripts/analysis/stage_read_sinks.tcl
 # Reads FLOW_DIR/STAGE and, for each staging bank, takes the loads of its
 # read-data nets (u_streamer.g_stage[k].u_bankb.rdata[*]) and prints one line
 # a bank and cell kind (master without its flavour): the count of loads, the
 # minimum, quartiles and maximum of their x in um, and how many stand more
 # than 50 um from the bank's pin face along the long axis. Lines start "S".
 # The script fails if a bank has no read-data net.
-source flow/common.tcl
+source flow/lib/common.tcl
 load_stage $::env(STAGE)
 set block [ord::get_db_block]
 foreach k {0 1} {

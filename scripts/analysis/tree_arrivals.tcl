@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # tree_arrivals.tcl : clock arrival by clock gate, ungated tree and macro
 # ----------------------------------------------------------------------------
-# Run as: FLOW_DIR=dir ODB=stage.odb OUT=file [SCALE=1] [GRT=1]
+# Run as: FLOW_BLOCK=flow/sukkur_pre FLOW_DIR=dir ODB=stage.odb OUT=file [SCALE=1] [GRT=1]
 #         openroad -exit -no_init scripts/analysis/tree_arrivals.tcl
 # Reads FLOW_DIR/ODB with the flow's views and constraints on placement
 # parasitics (the set-up's wire RC, or tree_wire_scale with SCALE=1), or on
@@ -9,7 +9,7 @@
 # registers' count and mean, least and largest late arrival, and its clock
 # pin's arrival), one for the registers under the trunk's last net that no
 # gate clocks, and one a macro, at SS and FF, in ps.
-source flow/common.tcl
+source flow/lib/common.tcl
 load_stage $::env(ODB)
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -1,14 +1,14 @@
 # ----------------------------------------------------------------------------
 # vt_swap_probe.tcl : threshold swaps for setup, and their cost in hold
 # ----------------------------------------------------------------------------
-# Run as: FLOW_DIR=dir ODB=stage.odb openroad -exit -no_init \
+# Run as: FLOW_BLOCK=flow/sukkur_pre FLOW_DIR=dir ODB=stage.odb openroad -exit -no_init \
 #         scripts/analysis/vt_swap_probe.tcl
 # Reads a globally routed database on global-route parasitics, repairs setup
 # by threshold swaps alone, then takes back every swap on a path that misses
 # hold at SS or FF, and prints the slack after each step (lines "T ...").
 # It writes no database. It gave the figures of run 12's 5_1_grt.odb that
 # the ECO section of the backend description quotes.
-source flow/common.tcl
+source flow/lib/common.tcl
 source $setup_dir/cells.tcl
 source $setup_dir/margins.tcl
 set ::clock_tree_built 1

@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
 # global_place.tcl : global placement and scan chain stitching
 # ----------------------------------------------------------------------------
-source flow/common.tcl
-source flow/scan.tcl
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
 
 # Nets are weighted by the paths of the functional mode.
 set sdc_file $func_sdc_file

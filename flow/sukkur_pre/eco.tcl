@@ -9,7 +9,7 @@
 # wires stand as they are. The routed repair follows only with ECO_REROUTE=1
 # (eco_reroute below): sizing, hold buffers, legalisation, and a route of
 # the nets that lost their wires.
-source flow/common.tcl
+source flow/lib/common.tcl
 source $setup_dir/cells.tcl
 source $setup_dir/margins.tcl
 
@@ -223,7 +223,7 @@ close $channel
 slack_figures "after swaps"
 
 # The swaps are written into the routed database in a session of its own
-# (flow/eco_apply.tcl), which swaps the masters alone. In this session the
+# (eco_apply.tcl), which swaps the masters alone. In this session the
 # repair has the global router's database callback: it marks the nets of
 # each swapped cell for a new route and takes their detailed wires away.
 # Written from here, run 13's database had 3,564 nets without wires, and
@@ -235,7 +235,7 @@ if {!$eco_reroute} {
     }
     close $channel
     set ::env(FLOW_DIR) $flow_dir
-    exec openroad -threads $threads -exit -no_init flow/eco_apply.tcl >@ stdout 2>@ stderr
+    exec openroad -threads $threads -exit -no_init $block_dir/eco_apply.tcl >@ stdout 2>@ stderr
     exit
 }
 

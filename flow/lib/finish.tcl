@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # finish.tcl : fill, final database, DEF and netlist
 # ----------------------------------------------------------------------------
-source flow/common.tcl
+source flow/lib/common.tcl
 source $setup_dir/cells.tcl
 source $setup_dir/kit.tcl
 

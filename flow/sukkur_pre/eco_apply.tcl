@@ -1,13 +1,13 @@
 # ----------------------------------------------------------------------------
 # eco_apply.tcl : the ECO's threshold swaps written into the routed database
 # ----------------------------------------------------------------------------
-# Run by flow/eco.tcl in a session of its own. Reads 5_route.odb and
+# Run by eco.tcl in a session of its own. Reads 5_route.odb and
 # reports/eco_swaps.txt (instance and new master, one a line), swaps each
 # master, and fails if a swap changes anything but the threshold flavour or
 # if a net loses its wires. Writes 5_3_eco.odb and the slack after the swaps
 # to reports/eco.rpt, on the parasitics that eco.tcl names in ECO_SPEF_SLOW
 # and ECO_SPEF_FAST, read before the SDC and again after it.
-source flow/common.tcl
+source flow/lib/common.tcl
 
 set ::clock_tree_built 1
 read_db $flow_dir/5_route.odb

@@ -4,7 +4,7 @@
 # Writes the [power] sources of the sign-off configuration from the grid in
 # the database. BUMP_ODB names the database (default 6_final.odb) and
 # BUMP_OUT the file (default signoff/sukkur_pre.power.toml).
-source flow/sukkur_pre.tcl
+source flow/lib/block.tcl
 
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set odb_name [expr {[info exists ::env(BUMP_ODB)] ? $::env(BUMP_ODB) : "6_final.odb"}]
@@ -62,7 +62,7 @@ proc m9_straps {net_name} {
 set out_file [expr {[info exists ::env(BUMP_OUT)] ? $::env(BUMP_OUT) : "signoff/sukkur_pre.power.toml"}]
 file mkdir [file dirname $out_file]
 set out [open $out_file w]
-puts $out "# Written by flow/bumps.tcl from the final grid: two bump rows, 16 um pads on the M9 straps"
+puts $out "# Written by flow/sukkur_pre/bumps.tcl from the final grid: two bump rows, 16 um pads on the M9 straps"
 puts $out "\[power\]"
 set half [expr {$pad_size / 2.0}]
 set summary {}

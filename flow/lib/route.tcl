@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # ROUTE_STEP selects the step: global (4_cts.odb to 5_1_grt_route.odb),
 # repair (to 5_1_grt.odb) or detailed (to 5_route.odb).
-source flow/common.tcl
+source flow/lib/common.tcl
 source $setup_dir/cells.tcl
 source $setup_dir/margins.tcl
 

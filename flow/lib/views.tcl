@@ -5,14 +5,14 @@
 # that corner), abstract (LEF and netlist) or func and shift (SDC of the
 # mode). Each corner has a session of its own, since a timing model written
 # with several corners loaded takes the slow clock to output at every one.
-source flow/sukkur_pre.tcl
+source flow/lib/block.tcl
 source build/setup/kit.tcl
 
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/views"}]
 set step     [expr {[info exists ::env(VIEW_STEP)] ? $::env(VIEW_STEP) : ""}]
 set corners  {slow ss typical tt fast ff}
-set modes    [dict create func $func_sdc_file shift constraints/sukkur_pre_shift.sdc]
+set modes    [dict create func $func_sdc_file shift $shift_sdc_file]
 if {![dict exists $corners $step] && ![dict exists $modes $step] && $step ne "abstract"} {
     error "views: VIEW_STEP must be one of [dict keys $corners] abstract [dict keys $modes], not '$step'"
 }

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # congestion.tcl : global-route congestion of the placed design
 # ----------------------------------------------------------------------------
-source flow/common.tcl
+source flow/lib/common.tcl
 load_stage 3_place.odb
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer

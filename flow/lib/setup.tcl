@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# setup.tcl : technology set-up of Sukkur-PRE from the installed kit
+# setup.tcl : technology set-up from the installed kit
 # ----------------------------------------------------------------------------
 # Run in openroad from the project root. Every list starts from what the
 # platform gives and only removes or tightens. The files written to SETUP_DIR
@@ -81,8 +81,11 @@ foreach vt $vt_synthesis {
 set synth_dff_lib [lindex [liberty_files $lib_dir $vt_primary SS] end]
 
 # The macros have a typical view only, used at every corner under a 10%
-# derate in the SDC.
-set macros {fakeram7_64x256 fakeram_256x64 fakeram7_256x32 fakeram7_128x64}
+# derate in the SDC. The block names its masters.
+if {![info exists ::env(FLOW_BLOCK)]} {
+    fail "FLOW_BLOCK must name the block's flow folder"
+}
+source $::env(FLOW_BLOCK)/macros.tcl
 set macro_lefs {}
 set macro_libs {}
 foreach macro $macros {
@@ -319,7 +322,7 @@ proc write_file {path banner lines} {
     puts $channel "# [string repeat - 76]"
     puts $channel "# [file tail $path] : $banner"
     puts $channel "# [string repeat - 76]"
-    puts $channel "# Written by flow/setup.tcl from the installed kit. Do not edit."
+    puts $channel "# Written by flow/lib/setup.tcl from the installed kit. Do not edit."
     foreach line $lines {
         puts $channel $line
     }

@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
-# synth.tcl : Yosys synthesis of Sukkur-PRE at the slow corner
+# synth.tcl : Yosys synthesis at the slow corner
 # ----------------------------------------------------------------------------
-# Run as yosys -c flow/synth.tcl from the project root, with SYNTH_TOP,
-# SYNTH_FILES, SYNTH_PERIOD (ps) and SYNTH_OUT set by mk/synth.mk.
+# Run as yosys -c flow/lib/synth.tcl from the project root, with SYNTH_TOP,
+# SYNTH_FILES, SYNTH_PERIOD (ps) and SYNTH_OUT set by flow/lib/synth.mk.
 yosys -import
 
 source build/setup/kit.tcl
@@ -47,7 +47,7 @@ hierarchy -check -top $top
 synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
 
 # Clock gates
-techmap -map flow/synth_clock_gate.v
+techmap -map flow/lib/synth_clock_gate.v
 select -assert-none t:pre_clock_gate
 
 # ----------------------------------------------------------------------------
@@ -76,7 +76,7 @@ close $channel
 # Standard-cell mapping with delay targets, then buffering and sizing. The
 # default &nf script of abc maps for area and left the replay scan 130 ps
 # short of the period at synthesis.
-abc -D $period -constr $constraints -script flow/synth_abc.script {*}$liberty_args {*}$dont_use_args
+abc -D $period -constr $constraints -script flow/lib/synth_abc.script {*}$liberty_args {*}$dont_use_args
 splitnets
 opt_clean -purge
 
@@ -154,7 +154,7 @@ set channel [open $report w]
 puts $channel "# [string repeat - 76]"
 puts $channel "# [file tail $report] : cell counts of the synthesised netlist"
 puts $channel "# [string repeat - 76]"
-puts $channel "# Written by flow/synth.tcl."
+puts $channel "# Written by flow/lib/synth.tcl."
 puts $channel [join $summary \n]
 puts $channel ""
 puts $channel $stat

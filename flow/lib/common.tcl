@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # common.tcl : views, corners and paths shared by layout stages
 # ----------------------------------------------------------------------------
-source flow/sukkur_pre.tcl
+source flow/lib/block.tcl
 
 set platform_dir  $::env(FLOW_HOME)/platforms/asap7
 set flow_dir      [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]

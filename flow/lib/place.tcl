@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # place.tcl : electrical repair and detailed placement
 # ----------------------------------------------------------------------------
-source flow/common.tcl
+source flow/lib/common.tcl
 load_stage 3_place_gp.odb
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer

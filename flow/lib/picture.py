@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # picture.py : placement picture of a placed DEF
 # ----------------------------------------------------------------------------
-# Run as: klayout -zz -rd def_file=DEF -rd png_file=PNG -r flow/picture.py
+# Run as: klayout -zz -rd def_file=DEF -rd png_file=PNG -r flow/lib/picture.py
 import os
 import re
 

@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
 # floorplan.tcl : outline, macros, pins, taps and scan flops
 # ----------------------------------------------------------------------------
-source flow/common.tcl
-source flow/scan.tcl
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
 
 # ----------------------------------------------------------------------------
 # Netlist

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # route_picture.py : routing-layer picture of the final GDS
 # ----------------------------------------------------------------------------
-# Run as: klayout -zz -rd gds_file=GDS -rd png_file=PNG -r flow/route_picture.py
+# Run as: klayout -zz -rd gds_file=GDS -rd png_file=PNG -r flow/lib/route_picture.py
 import klayout.lay as lay
 
 # GDS layer numbers of the drawn metals

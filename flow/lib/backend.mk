@@ -10,7 +10,7 @@ BACKEND_OPENROAD ?= openroad -threads 8 -exit -no_init
 VIEW_DIR         ?= build/views
 
 # Expanded when a recipe runs, once the other fragments have set them.
-BACKEND_COMMON    = flow/common.tcl flow/sukkur_pre.tcl $(SETUP_OUTPUTS) $(sort $(wildcard constraints/*.sdc))
+BACKEND_COMMON    = flow/lib/common.tcl flow/lib/block.tcl $(FLOW_BLOCK)/settings.tcl $(SETUP_OUTPUTS) $(sort $(wildcard constraints/*.sdc))
 
 .PHONY: cts route eco finish gds views backend-stamps
 
@@ -40,57 +40,57 @@ endef
 # A stage reruns only when the content of its inputs changed, so the flow
 # restarts from the first stage whose inputs differ.
 $(BACKEND_STAMPS)/cts.sha: backend-stamps $(BACKEND_DIR)/3_place.odb
-	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/3_place.odb flow/cts.tcl flow/scan.tcl $(BACKEND_COMMON)
+	@$(STAMP) $@ $(BACKEND_DIR)/3_place.odb $(FLOW_BLOCK)/cts.tcl flow/lib/scan.tcl $(BACKEND_COMMON)
 
 $(BACKEND_STAMPS)/global_route.sha: backend-stamps $(BACKEND_DIR)/4_cts.odb
-	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/4_cts.odb flow/route.tcl $(BACKEND_COMMON)
+	@$(STAMP) $@ $(BACKEND_DIR)/4_cts.odb flow/lib/route.tcl $(BACKEND_COMMON)
 
 $(BACKEND_STAMPS)/grt_repair.sha: backend-stamps $(BACKEND_DIR)/5_1_grt_route.odb
-	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/5_1_grt_route.odb flow/route.tcl $(BACKEND_COMMON)
+	@$(STAMP) $@ $(BACKEND_DIR)/5_1_grt_route.odb flow/lib/route.tcl $(BACKEND_COMMON)
 
 $(BACKEND_STAMPS)/detailed_route.sha: backend-stamps $(BACKEND_DIR)/5_1_grt.odb
-	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/5_1_grt.odb flow/route.tcl $(BACKEND_COMMON)
+	@$(STAMP) $@ $(BACKEND_DIR)/5_1_grt.odb flow/lib/route.tcl $(BACKEND_COMMON)
 
 $(BACKEND_STAMPS)/eco.sha: backend-stamps $(BACKEND_DIR)/5_route.odb
-	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/5_route.odb flow/eco.tcl flow/eco_apply.tcl $(BACKEND_COMMON)
+	@$(STAMP) $@ $(BACKEND_DIR)/5_route.odb $(FLOW_BLOCK)/eco.tcl $(FLOW_BLOCK)/eco_apply.tcl $(BACKEND_COMMON)
 
 $(BACKEND_STAMPS)/finish.sha: backend-stamps $(BACKEND_DIR)/5_3_eco.odb
-	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/5_3_eco.odb flow/finish.tcl flow/bumps.tcl $(BACKEND_COMMON)
+	@$(STAMP) $@ $(BACKEND_DIR)/5_3_eco.odb flow/lib/finish.tcl $(FLOW_BLOCK)/bumps.tcl $(BACKEND_COMMON)
 
 $(BACKEND_STAMPS)/gds.sha: backend-stamps $(BACKEND_DIR)/6_final.odb
-	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/6_final.def flow/gds.py $(SETUP_OUTPUTS)
+	@$(STAMP) $@ $(BACKEND_DIR)/6_final.def flow/lib/gds.py $(SETUP_OUTPUTS)
 
 $(BACKEND_STAMPS)/views.sha: backend-stamps $(BACKEND_DIR)/6_final.odb
-	@scripts/content_stamp.sh $@ $(BACKEND_DIR)/6_final.odb flow/views.tcl $(BACKEND_COMMON)
+	@$(STAMP) $@ $(BACKEND_DIR)/6_final.odb flow/lib/views.tcl $(BACKEND_COMMON)
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 $(BACKEND_DIR)/4_cts.odb: $(BACKEND_STAMPS)/cts.sha
-	$(call backend_stage,cts,,flow/cts.tcl)
+	$(call backend_stage,cts,,$(FLOW_BLOCK)/cts.tcl)
 
 $(BACKEND_DIR)/5_1_grt_route.odb: $(BACKEND_STAMPS)/global_route.sha
-	$(call backend_stage,global_route,ROUTE_STEP=global,flow/route.tcl)
+	$(call backend_stage,global_route,ROUTE_STEP=global,flow/lib/route.tcl)
 
 $(BACKEND_DIR)/5_1_grt.odb: $(BACKEND_STAMPS)/grt_repair.sha
-	$(call backend_stage,grt_repair,ROUTE_STEP=repair,flow/route.tcl)
+	$(call backend_stage,grt_repair,ROUTE_STEP=repair,flow/lib/route.tcl)
 
 $(BACKEND_DIR)/5_route.odb: $(BACKEND_STAMPS)/detailed_route.sha
-	$(call backend_stage,detailed_route,ROUTE_STEP=detailed,flow/route.tcl)
+	$(call backend_stage,detailed_route,ROUTE_STEP=detailed,flow/lib/route.tcl)
 
 $(BACKEND_DIR)/5_3_eco.odb: $(BACKEND_STAMPS)/eco.sha
-	$(call backend_stage,eco,,flow/eco.tcl)
+	$(call backend_stage,eco,,$(FLOW_BLOCK)/eco.tcl)
 
 # The bump feed points are read off the final grid for the sign-off
 # configuration.
 $(BACKEND_DIR)/6_final.odb: $(BACKEND_STAMPS)/finish.sha
-	$(call backend_stage,finish,,flow/finish.tcl)
-	$(call backend_stage,bumps,,flow/bumps.tcl)
+	$(call backend_stage,finish,,flow/lib/finish.tcl)
+	$(call backend_stage,bumps,,$(FLOW_BLOCK)/bumps.tcl)
 
 $(BACKEND_DIR)/6_final.gds: $(BACKEND_STAMPS)/gds.sha
 	@mkdir -p $(BACKEND_LOGS)
 	@echo "flow: gds"
-	@$(PYTHON_EXE) flow/gds.py --def $(BACKEND_DIR)/6_final.def --top sukkur_pre \
+	@$(PYTHON_EXE) flow/lib/gds.py --def $(BACKEND_DIR)/6_final.def --top $(SYNTH_TOP) \
 	    --kit build/setup/kit.tcl --out $@ > $(BACKEND_LOGS)/gds.log 2>&1 || \
 	    { tail -20 $(BACKEND_LOGS)/gds.log; exit 1; }
 	@tail -1 $(BACKEND_LOGS)/gds.log
@@ -99,10 +99,10 @@ $(BACKEND_DIR)/6_final.gds: $(BACKEND_STAMPS)/gds.sha
 # constraints of each mode.
 $(VIEW_DIR)/done: $(BACKEND_STAMPS)/views.sha
 	@rm -f $@
-	$(call backend_stage,views_slow,VIEW_STEP=slow,flow/views.tcl)
-	$(call backend_stage,views_typical,VIEW_STEP=typical,flow/views.tcl)
-	$(call backend_stage,views_fast,VIEW_STEP=fast,flow/views.tcl)
-	$(call backend_stage,views_abstract,VIEW_STEP=abstract,flow/views.tcl)
-	$(call backend_stage,views_func,VIEW_STEP=func,flow/views.tcl)
-	$(call backend_stage,views_shift,VIEW_STEP=shift,flow/views.tcl)
+	$(call backend_stage,views_slow,VIEW_STEP=slow,flow/lib/views.tcl)
+	$(call backend_stage,views_typical,VIEW_STEP=typical,flow/lib/views.tcl)
+	$(call backend_stage,views_fast,VIEW_STEP=fast,flow/lib/views.tcl)
+	$(call backend_stage,views_abstract,VIEW_STEP=abstract,flow/lib/views.tcl)
+	$(call backend_stage,views_func,VIEW_STEP=func,flow/lib/views.tcl)
+	$(call backend_stage,views_shift,VIEW_STEP=shift,flow/lib/views.tcl)
 	@touch $@

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# sukkur_pre.tcl : Sukkur-PRE layout settings by stage
+# settings.tcl : Sukkur-PRE layout settings by stage
 # ----------------------------------------------------------------------------
 set design_name        sukkur_pre
 set threads            8
@@ -162,9 +162,11 @@ set drt_iterations     64
 set drt_threads        12
 
 # Global placement reads the functional mode. Repair from detailed placement
-# on reads the flow's own constraints, with scan_en free.
+# on reads the flow's own constraints, with scan_en free. The hand-off views
+# write the constraints of both modes.
 set func_sdc_file      constraints/sukkur_pre_func.sdc
 set sdc_file           constraints/sukkur_pre_flow.sdc
+set shift_sdc_file     constraints/sukkur_pre_shift.sdc
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------------
 # cts.tcl : clock trees, macro clock hook-up and post-tree repair
 # ----------------------------------------------------------------------------
-source flow/common.tcl
+source flow/lib/common.tcl
 source $setup_dir/cells.tcl
 source $setup_dir/margins.tcl
-source flow/scan.tcl
+source flow/lib/scan.tcl
 load_stage 3_place.odb
 scale_wire_rc $tree_wire_scale
 

@@ -75,7 +75,7 @@ only).
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run`, run 14 |
 | Protocol models | no error, no deadlock | pass, seeded faults caught | `make model` |
 | Floorplan and scan targets | every item | 9 of 9 | scripts/check_floorplan.tcl, CI clone of commit 5305e75 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for run 14 by make: Liberty at SS, TT and FF (one session a corner), SPEF at SS and FF, SDC of modes func and shift, LEF and netlist | flow/views.tcl, run 14 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for run 14 by make: Liberty at SS, TT and FF (one session a corner), SPEF at SS and FF, SDC of modes func and shift, LEF and netlist | flow/lib/views.tcl, run 14 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 14: 19 checks pass (equivalence, gate simulation, the RTL comparison, crossings, parasitics, power 125.86 mW and IR drop among them); routing, drc, lvs, slack, clocks and electrical open; sdc, constrained and exceptions failed on the audit's time-out beside another run, and pass every item when run again alone with clocks (72 minutes); run 10: SIGNOFF FAIL, 19 pass; run 13: SIGNOFF FAIL, 21 pass, parasitics failed on the ECO's lost wires | `signoff run signoff/sukkur_pre.toml`, runs 10, 13 and 14 |
 
 Open, in order: the centre's routing (review R9). The global route
@@ -112,8 +112,9 @@ alone took 1,696 s of it.
 | tb/ | self-checking top-level testbench and the models of the blocks around the engine |
 | model/ | Python reference model and its trace checker; Murphi protocol models in model/murphi/ |
 | constraints/ | SDC for the modes func and shift, and the flow's own repair constraints |
-| flow/ | Tcl flow library: set-up, synthesis, floorplan, grid, placement, scan, clock tree, routing, ECO, finish |
-| scripts/ | stage stamps and the project's own checks |
+| flow/lib/ | flow library for the compute-unit blocks: technology set-up, synthesis, scan, placement, routing, fill, GDS, views and their make rules |
+| flow/sukkur_pre/ | the block's own flow files: settings, macros, floorplan, power grid, bumps, clock tree, ECO |
+| scripts/ | the project's own checks, view read-back and analysis scripts |
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | table of runs, run records, layout picture and report excerpts |
 | tests/ | reference-model tests and the cases that the project's checks and benches read |
