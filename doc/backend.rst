@@ -230,11 +230,11 @@ after the one named. Legalisation then reaches as far as in the tree stage
 macros' pins found no site within the default reach (DPL-0036). The stage writes the failing endpoints by
 register group and the worst paths to reports/grt_paths.rpt, and the
 slack after each repair to reports/grt_timing.rpt. Detailed
-routing runs on 12 threads (drt_threads) and writes 5_route.odb. It makes
-one pass (drt_iterations 0), because on run 10 the first pass took 52
-minutes and left 108,980 violations, and the second had reached 10% after
-12 minutes; more passes wait for a route that does not overflow. The stage fails
-if a net is left unrouted. GRT_ITERATIONS and DRT_ITERATIONS bound the
+routing runs on 12 threads (drt_threads) and writes 5_route.odb. It runs
+to the router's own end (drt_iterations 64). While the global route
+overflowed (runs 09 to 15) it made one pass, since on run 10 the first pass
+took 52 minutes and left 108,980 violations, and the second had reached 10%
+after 12 minutes. The stage fails if a net is left unrouted. GRT_ITERATIONS and DRT_ITERATIONS bound the
 passes of one trial further.
 
 4 ECO

@@ -6,11 +6,11 @@ set block [ord::get_db_block]
 
 proc first_inst {pattern} {
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match $pattern [$inst getName]]} {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
             return $inst
         }
     }
-    error "mutate: no instance matches $pattern"
+    error "mutate: no macro matches $pattern"
 }
 
 switch $::env(MUTATION) {
