@@ -625,13 +625,15 @@ foreach inst [$block getInsts] {
 puts $balance_report "builder's delay buffers removed: $unbuffered"
 puts "cts: $unbuffered delay buffers of the builder removed"
 
-# A macro later than its target cannot be mended by a chain. Its clock
-# buffer moves up the tree instead, to the input net of the buffer that
-# drives it, as many levels as keep it at or after the target; the chains
-# then close the rest. Run 10's tree had two staging and two record macros
-# 60 to 75 ps late. Late leaf buffers of the ungated tree stay where they
-# are: lifted together on run 11's first tree, 31 leaves loaded their new
-# parents so that they came 90 ps later than before.
+# A macro or a clock gate later than its target cannot be mended by a
+# chain. Its clock buffer or the gate's clock pin moves up the tree instead,
+# to the input net of the buffer that drives it, as many levels as keep it
+# at or after the target; the chains then close the rest. Run 10's tree had
+# two staging and two record macros 60 to 75 ps late, and run 16b's tree
+# the gate of the warp-state read data 62 ps late, which put its 64 port
+# registers 57.5 ps after the mean. Late leaf buffers of the ungated tree
+# stay where they are: lifted together on run 11's first tree, 31 leaves
+# loaded their new parents so that they came 90 ps later than before.
 proc driver_output_arrival {net corner} {
     set driver [net_driver $net]
     if {$driver eq ""} {
@@ -645,7 +647,8 @@ set target [balance_target $balance_clock $balance_corner $balance_quantile]
 set lifted 0
 foreach point [balance_points $balance_clock] {
     lassign $point name load sinks offset
-    if {![string match clkbuf_macro_* $name]} {
+    set gate [string match ICG* [[[$load getInst] getMaster] getName]]
+    if {![string match clkbuf_macro_* $name] && !$gate} {
         continue
     }
     set mean [mean_arrival $sinks $balance_corner]
@@ -688,7 +691,7 @@ foreach point [balance_points $balance_clock] {
     puts $balance_report [format "%-56s %5s %9.1f %9.1f %7s" $name lift $mean [expr {$target + $offset}] \
         "$levels up, [format %.1f $expected]"]
 }
-puts "cts: $lifted late macro clock buffers moved up the tree"
+puts "cts: $lifted late macro clock buffers and clock gates moved up the tree"
 # The first pass counts a buffer of the chain at first_unit ps, more than it
 # adds at SS, so that no point overshoots; the second takes the delay per
 # buffer from the first pass's chains.
