@@ -297,10 +297,18 @@ Findings C1 to C9 are listed in the table.
        the mean after run 15's tree, 98.5 ps on its global route and
        110.2 ps at run 14's sign-off, against 46.9 ps.
      - S
-     - Clock nets on M5 to M7 with a double-width, double-spacing rule
-       from the global route on. Balance on the global route's parasitics:
-       open.
-     - Open
+     - The crowding was the cause. On the slices the clock routes from M4
+       up with the default rule, and a late clock gate moves up the tree
+       as a late macro buffer does (commit 5c77b84). M5 to M7 with double
+       width and spacing on all 1,744 clock nets made the global router
+       drop the rule net by net and start its passes again (run 16's
+       trial, stopped). No balance on global-route parasitics was built.
+     - Run 16: port registers within 16.2 ps of the mean after the tree
+       and 35.3 ps on the global route; run 16d (run 16b's placement with
+       the gate lift): 54.2 ps after the tree, and on the global route
+       every functional port register within 44.5 ps, and the first and
+       last flops of scan chain 1 at 67.1 and 67.2 ps
+       (register_arrivals.tcl). Sign-off: open
    * - C4
      - Hold cells drive the port wires. Run 14's worst setup path
        (rf_rd_data[923]) passes three HB4xp67 cells, one of which drives

@@ -577,3 +577,31 @@ only the records of the slice pass. On run 14's placement the nets across
 the cuts were 2.3 to 2.9 times the model's count at 200 and 250 um (3,015
 and 4,092 nets, scripts/analysis/nets_across.tcl), where the placer had
 packed the datapath.
+
+The slices were then placed (runs 16 and 16b, runs/16_datapath_slices.rst).
+The table gives the nets across each cut of the placed databases
+(scripts/analysis/nets_across.tcl, every signal net with pins on both
+sides) against run 14's, with the tracks of the section 9 count.
+
+=======  ==========  ==========  ==========  ========  ===============
+Cut      Run 14      Run 16      Run 16b     Tracks    Run 16b demand
+=======  ==========  ==========  ==========  ========  ===============
+50 um    841         1,119       1,069       7,908     13.5%
+100 um   954         653         650         3,358     19.4%
+150 um   1,443       1,731       1,865       5,632     33.1%
+200 um   3,015       2,252       2,295       5,632     40.7%
+250 um   4,092       2,801       2,310       5,866     39.4%
+300 um   2,540       2,277       1,932       5,632     34.3%
+350 um   2,002       1,515       1,518       5,632     27.0%
+400 um   1,414       541         540         3,358     16.1%
+450 um   1,096       831         752         7,908     9.5%
+=======  ==========  ==========  ==========  ========  ===============
+
+The tracks are those of the slices' macros. Run 16b's counts lie between
+0.7 and 1.25 times the estimate, except at 250 um, where the estimate puts
+every unit of the centre at one point (review D4), and the peak fell from
+4,092 to 2,310 nets. A global route of run 16's placement (five passes)
+overflowed by 2 on one M6 cell, and after the tree by 12; run 14's
+overflowed by 1,281 after the tree. Run 16 placed the mem_rsp_data pins in
+the south centre by a fault in the pin groups, which run 16b corrects; its
+figures at 250 and 300 um show the difference.
