@@ -325,15 +325,21 @@ Findings C1 to C9 are listed in the table.
        14 (49 minutes at 41.7 GB on 12 threads), on global routes that
        overflowed.
      - S
-     - The router runs to its end once the global route has no overflow.
-     - Open
+     - The router runs to its own pass limit (drt_iterations 64) now that
+       the global route has no overflow.
+     - Run 16: 56,480 violations after the first pass, 4,999 after the
+       fourth and 915 after the tenth, in 3 hours 10 minutes at 12 threads
+       and 37.5 GB, stopped before its end; most lie at the mouth of
+       staging channel 0 and in the south centre, on M2 to M4. Open
    * - C6
      - Starting utilization 47.79% after the RTL changes since the freeze.
      - M
      - The second response copy is withdrawn (512 flops), since both copies
        stand in one slice. The other copies stay: their destinations are
        still apart (state and slots in the centre, records in the slices).
-     - Synthesis of commit 6f82153; open at a routed run
+     - Run 16b's floorplan check: 47.44% at the start, within the own
+       check's half point (scripts/checks utilization_slvt); a routed run:
+       open
    * - C7
      - RC correlation fitted to run 08 and measured on routes with tens of
        thousands of shorts.

@@ -195,9 +195,59 @@ flow/lib/route.tcl. The Sukkur-PRE Clock Tree, Routing and Views, section
      - 1,345 after the second route
      - 124,174 (router)
      - see record
+   * - 16
+     - Datapath slices by L1 bit range, first form of the RTL change
+       (outside make)
+     - detailed route, stopped at the landing (see record)
+     - -10.2 placement, -50.0 clock tree, -20.4 global route, -14.4 after
+       repair and the second route
+     - -0.03 after the second route
+     - -0.0 (FF, after the second route)
+     - 2 on the placement, 12 after the tree, 5 after the second route
+     - 915 after ten passes (router), stopped at the landing
+     - 32,104 after the repair at global route
+   * - 16b
+     - The slices with the RTL and pins of commit 6f82153 (outside make)
+     - repair at global route (stopped)
+     - +41.7 placement, -87.3 clock tree, -82.0 global route
+     - -0.92 global route
+     - -8.7 (FF, global route)
+     - 11 after the tree
+     - not routed
+     - see record
+   * - 16c
+     - Run 16b's floorplan, global placement not driven by timing
+     - placement
+     - -78.6 placement
+     - not read
+     - not read
+     - not run
+     - not routed
+     - see record
+   * - 16d
+     - Run 16b's placement, late clock gates lifted in the tree
+     - repair at global route and second route
+     - -87.3 clock tree, -3.7 global route, -25.0 after repair and the
+       second route
+     - -0.13 after the second route
+     - -8.7 (FF, after the second route)
+     - 9 after the tree
+     - not routed
+     - see record
+   * - 16e
+     - Run 16d's tree, global-route derating 0.45, 0.35, 0.25 on M2 to M4
+     - global route
+     - -200.6 global route
+     - -17.4 global route
+     - -56.4 (FF, global route)
+     - 216
+     - not routed
+     - see record
 
-Run records: `15, clock wires buffered before the balance <15_clock_wire_reach.rst>`_,
+Run records: `16, datapath slices by L1 bit range <16_datapath_slices.rst>`_,
+`15, clock wires buffered before the balance <15_clock_wire_reach.rst>`_,
 `14, make from a clean checkout with the corrected ECO <14_make_corrected_eco.rst>`_,
+`14, hand-off views read back <14_views_readback.rst>`_,
 `13, every stage by make from a clean checkout <13_make_from_clean_checkout.rst>`_,
 `12, scan chains stitched by clock leaf <12_scan_by_clock_leaf.rst>`_,
 `11, tree latency balance and repair at global route <11_latency_balance_grt_repair.rst>`_,

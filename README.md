@@ -15,54 +15,47 @@ about 50,000 standard cells and 15 SRAM macros.
 
 The block is **not signed off**. The RTL was frozen at commit 4580876, and
 the outline with it (core 492.210 x 123.120 um, die 494.370 x 125.280 um, at
-47% starting utilization). Two RTL changes were made since, each with a
-reason from run 07's global route (Sukkur-PRE Block Specification, section
-6.3), and the netlist now starts at 47.8% in the frozen outline.
+47% starting utilization). The RTL changes since are listed with their
+reasons in the Sukkur-PRE Block Specification, section 6.3; with the
+datapath slices (commit 6f82153) the netlist starts at 47.4% in the frozen
+outline.
 
-The layout of record is run 14 (runs/14_make_corrected_eco.rst), which
-`make signoff` built from a clean checkout of commit 4720ea2: run 10's
-floorplan and placement (the staging row 41.904 um east of the core centre
-with 50 um channels), a tree balanced by the STA's own arrivals with the
-scan chains stitched again by clock leaf, repair at global route by sizing
-and threshold swaps followed by a second whole route, one detailed-route
-pass, and an ECO of threshold swaps written into the routed database in a
-session of its own. The whole sign-off run was made on it in both modes at
-every corner with extracted parasitics (runs/signoff.csv). Its constraint
-audit ran past its time-out beside another run, so sdc, constrained,
-exceptions and clocks were run again on the same layout by themselves,
-with every time-out doubled; the first three pass. Every miss
-stands in signoff/pending. Timing figures through a macro are estimates,
-because the macros have only a typical timing view, and every timing
-figure of run 14 is taken on a route with shorts: the global route
-overflows by 1,627 after the second route, and the detailed-route pass
-left 141,940 violations.
+The layout of record is still run 14 (runs/14_make_corrected_eco.rst), which
+`make signoff` built from a clean checkout of commit 4720ea2 on the centred
+floorplan of runs 10 to 15: the whole sign-off run in both modes at every
+corner with extracted parasitics (runs/signoff.csv), every miss in
+signoff/pending. Every timing figure of run 14 is taken on a route with
+shorts: its global route overflowed by 1,627 after the second route, and
+its one detailed-route pass left 141,940 violations, 86% of them in the
+centre, where every wide bus entered (review C1).
 
-Runs 10 to 13 led there: run 10 (runs/10_staging_shift_route.rst) was the
-first layout with the whole sign-off run, without an ECO; runs 11 and 12
-balanced the tree and stitched the chains by leaf, and run 12's stitching
-broke equivalence (corrected in commit 6844c35); run 13, the first built by
-make alone, lost the wires of 3,564 nets in its ECO, which now writes its
-swaps in a session of its own. Run 15 (runs/15_clock_wire_reach.rst), on
-the same placement outside make, buffers every clock wire over 50 um before
-the latency balance, which the flow now does: after repair and the second
-route its setup at SS was -227.3 ps against run 14's -324.4 ps, and -251.2
-ps against -318.4 ps at sign-off (slack, LVS, parasitics and electrical
-only).
+The floorplan is now sliced by L1 bit range (Sukkur-PRE Floorplan, section
+10; runs/16_datapath_slices.rst): bank b of both staging pairs faces across
+staging channel b, bank b of the record pairs across the record channels of
+slice b, and each slice holds the rf\_ and mem\_ data pins of its bits.
+Run 16, on the slices outside make, placed with 2,801 nets across the
+busiest cut (4,092 on run 14), its global route on the placement
+overflowed by 2, and after the tree by 12 (1,281 on run 14); the port
+registers lay within 16.2 ps of the mean clock arrival after the tree and
+35.3 ps on the global route (98.5 ps on run 15), and setup at SS after
+repair and a second route was -14.4 ps (TNS -30 ps), against -324.4 ps.
+Its detailed route runs to the router's end. Run 14 stays the layout of
+record until `make signoff` from a clean checkout builds the slices.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Full save | at most 4,600 cycles | 4,536 (4,540 in the sign-off bench) | bench run workload |
 | Replay rate | one a cycle | 100% with credits back after 10 cycles | bench run replay |
 | Standard cells | about 50,000 | 55,556 instances at synthesis | runs 08 to 10 |
-| Starting utilization | 47% | 47.79% in the frozen outline (missed by 0.79 points), 54.81% final | scripts/checks utilization_slvt, run 14 |
+| Starting utilization | 47% | 47.79% in the frozen outline on run 14 (missed by 0.79 points), 54.81% final; 47.44% for the netlist of commit 6f82153 (one response register) | scripts/checks utilization_slvt, run 14; floorplan check, run 16b |
 | Outline | 4:1, fixed at RTL freeze | core 492.210 x 123.120 um, frozen | run 14 |
 | SLVT share | at most 25% of instances | 5.64% of 85,856 instances | scripts/checks utilization_slvt, run 14 |
-| Setup at SS, 5% OCV | none negative at sign-off | -318.4 ps (688 endpoints, TNS -51.6 ns), rf_rd_data inputs through their hold cells the worst; -185.5 ps after the tree, -291.4 ps at global route, -324.4 ps after repair and a second route; run 10: -384.4 ps; run 15 (tree with buffered clock wires, outside make): -227.3 ps after repair and a second route, -251.2 ps (606 endpoints, TNS -22.1 ns) in a sign-off run of parasitics, LVS, slack and electrical | `signoff run`, run 14; route stage reports, runs 14 and 15 |
+| Setup at SS, 5% OCV | none negative at sign-off | -318.4 ps (688 endpoints, TNS -51.6 ns), rf_rd_data inputs through their hold cells the worst; -185.5 ps after the tree, -291.4 ps at global route, -324.4 ps after repair and a second route; run 10: -384.4 ps; run 15 (tree with buffered clock wires, outside make): -227.3 ps after repair and a second route, -251.2 ps (606 endpoints, TNS -22.1 ns) in a sign-off run of parasitics, LVS, slack and electrical; run 16 (slices, outside make): -50.0 ps after the tree, -20.4 ps at global route, -14.4 ps (TNS -30 ps) after repair and a second route; run 16d: -3.7 ps at global route, -25.0 ps after repair and a second route | `signoff run`, run 14; route stage reports, runs 14 and 15; route stage reports, runs 16 and 16d |
 | Hold at SS and FF | no negative slack | -15.4 ps SS, -28.5 ps TT, -39.1 ps FF (533 endpoints, mem_rsp_data inputs the worst); run 10: -31.9 and -58.7 ps | `signoff run`, run 14 |
-| Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 110.2 ps SS, 98.6 ps TT, 92.2 ps FF at sign-off (1,625 of 4,635 over at SS); 76.2 ps SS and 61.8 ps FF after the tree; run 10: 104.9 ps SS (612 over); run 15 (clock wires buffered before the balance): 36.1 ps SS and 27.1 ps FF after the tree, 98.5 ps SS on the global route | `signoff run` (clocks run again alone) and clock tree, run 14; clock tree and global route, run 15 |
+| Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 110.2 ps SS, 98.6 ps TT, 92.2 ps FF at sign-off (1,625 of 4,635 over at SS); 76.2 ps SS and 61.8 ps FF after the tree; run 10: 104.9 ps SS (612 over); run 15 (clock wires buffered before the balance): 36.1 ps SS and 27.1 ps FF after the tree, 98.5 ps SS on the global route; run 16 (slices): 16.2 ps SS after the tree, 35.3 ps on the global route; run 16d (late gates lifted): 54.2 ps after the tree, on the global route every functional port register within 44.5 ps and the two ends of scan chain 1 at 67.2 ps | `signoff run` (clocks run again alone) and clock tree, run 14; clock tree and global route, run 15; clock tree and global route, runs 16 and 16d |
 | Clock-pin slew | 80 ps (SDC) | 786 pins over in 6 mode-corner runs, worst 260.8 ps (run 10: 1,054, 309.0 ps) | scripts/checks clock_slew, run 14 |
-| Global-route overflow | none | 1,281 after 8 passes, 1,627 after repair and a second route (run 10: 1,110; run 15: 1,342 and 1,345) | runs 10, 14 and 15 |
-| Detailed route | no violation | 141,940 after the first pass, 86% of them between x = 160 and 360 um (run 10: 108,980) | run 14 |
+| Global-route overflow | none | 1,281 after 8 passes, 1,627 after repair and a second route (run 10: 1,110; run 15: 1,342 and 1,345); on the slices 2 on the placement, 12 after the tree and 5 after repair and a second route (run 16), 9 after the tree (run 16d) | runs 10, 14, 15, 16 and 16d |
+| Detailed route | no violation | 141,940 after the first pass, 86% of them between x = 160 and 360 um (run 10: 108,980); on the slices (run 16, with the router's own pass limit): 56,480 after the first pass, 4,999 after the fourth, 915 after the tenth, most at the mouth of staging channel 0 and in the south centre, stopped before its end | run 14; route stage, run 16 |
 | DRC | none beyond a stock block's | 23 rules in 130 of 650 windows (M4 bends and spacing most, 2,744 at most), in the centre | `signoff run`, run 14 |
 | LVS | clean | 3,231 shorts, no open (run 10: 3,050 shorts) | `signoff run`, run 14 |
 | Static IR drop | at most 2.5% | VDD 2.35%, VSS 1.90% | `signoff run`, run 14 |
@@ -72,35 +65,27 @@ only).
 | Control outputs after reset | none unknown | 15 outputs known at every sample in 200 cycles | scripts/checks reset_x, run 14 |
 | Testbench | every run passes | 15 of 15 items | `signoff run`, run 14 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 97.4% of branches | `signoff run`, run 14 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run`, run 14 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 on run 14; 29 of 30, 18 of 20 on commit 6f82153, one survivor proved equal at the ports (Sukkur-PRE Verification Plan, section 8) | `signoff run`, run 14 and commit 6f82153; `make mutant-proofs` |
 | Protocol models | no error, no deadlock | pass, seeded faults caught | `make model` |
-| Floorplan and scan targets | every item | 9 of 9 | scripts/check_floorplan.tcl, CI clone of commit 5305e75 |
+| Floorplan and scan targets | every item | 9 of 9 on the slices (rules by slice, no pin over a bank) | scripts/check_floorplan.tcl, run 16b's placement |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for run 14 by make: Liberty at SS, TT and FF (one session a corner), SPEF at SS and FF, SDC of modes func and shift, LEF and netlist | flow/lib/views.tcl, run 14 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 14: 19 checks pass (equivalence, gate simulation, the RTL comparison, crossings, parasitics, power 125.86 mW and IR drop among them); routing, drc, lvs, slack, clocks and electrical open; sdc, constrained and exceptions failed on the audit's time-out beside another run, and pass every item when run again alone with clocks (72 minutes); run 10: SIGNOFF FAIL, 19 pass; run 13: SIGNOFF FAIL, 21 pass, parasitics failed on the ECO's lost wires | `signoff run signoff/sukkur_pre.toml`, runs 10, 13 and 14 |
 
-Open, in order: the centre's routing (review R9). The global route
-overflows by 1,110 to 1,627 on runs 10 to 15, most of it on M6 at x = 240
-to 340 um, and neither more passes, another router nor a lower placement
-density does better (run 11's trials); the detailed router's one pass
-leaves 109,000 to 142,000 violations and about 3,000 LVS shorts. On run
-13's tree each bank of staging pair 1 sends 512 read-data loads more than
-50 um west, to the multiplexers that choose between the pairs, beside pair
-0. The second whole route after repair at global route undoes much of the
-repair (run 14: -179.0 to -324.4 ps). The port-register clock window
-(R10): the rf_rd_data registers are clocked late once the clock nets are
-routed, so the hold delay of their inputs sets the worst setup misses at
-SS; buffering the long clock wires before the balance (run 15, now in the
-flow) holds the window after the tree but not on the global route, and
-gained 97 ps of setup after the second route. The ECO stage ends on a
-routed database with threshold swaps, written in a session of its own;
-its routed repair (ECO_REROUTE=1) is off, since its detailed router
-stopped with DRT-1231 on pins of nets that it had not changed. Next is
-`make signoff` from a clean checkout of the landing commit, which builds
-the tree with buffered clock wires and buffered scan inputs, and the
-capacitance table, which no per-layer value can bring within 10% on 90% of
-nets. CI now stops at global placement and passed in 2,620 s on commit
-26e35cf plus this change, over its 20-minute aim, because global placement
-alone took 1,696 s of it.
+Open, in order: `make signoff` from a clean checkout on the slices, which
+makes the next layout of record; until then every figure of the table
+above is run 14's unless it names another run. On the slices the detailed
+router runs with its own pass limit, but its first two passes take 45
+minutes each at 12 threads and 38 GB (run 16: 915 violations after ten
+passes, which took 3 hours 10 minutes, stopped before its end), so the whole make no longer fits one session
+beside its sign-off run. The second whole route after repair at global
+route still undoes part of the repair (run 16d: +21.2 ps after hold repair,
+-25.0 ps after the second route, on the restore's slot-write select). The
+two ends of scan chain 1 lie 67 ps after the mean clock arrival on run
+16d's global route. The capacitance table is to be fitted on a converged
+route of the slices and judged on another (review C7). The staging write
+enables stuck at 1 (mutants 11 and 106) stay unproved. CI misses its
+20-minute aim, since timing-driven global placement alone takes 27
+minutes.
 
 ## Repository
 
@@ -128,7 +113,7 @@ $FLOW_HOME. build/ holds every result and is not committed.
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command (2,620 s on commit 26e35cf plus this change with four make jobs, 1,696 s of them global placement beside another placement run, against an aim of 20 minutes): sign-off of lock, design, bench, coverage and mutants; reference-model tests; own-check self-tests; flow through global placement and scan stitching, with its checks on a copy legalised without repair; early sign-off on the global placement; floorplan and scan check on the legalised copy |
+| `bash .ci/run` | the test command (on commit 5c77b84, in two parts beside a detailed route on 12 threads: sign-off of the RTL, reference-model tests and self-tests 329 s with four make jobs, the flow part 2,540 s, 1,671 s of it global placement, against an aim of 20 minutes): sign-off of lock, design, bench, coverage and mutants; reference-model tests; own-check self-tests; flow through global placement and scan stitching, with its checks on a copy legalised without repair; early sign-off on the global placement; floorplan and scan check on the legalised copy |
 | `make bench` | every testbench run |
 | `make model` | the Murphi models (outside CI) |
 | `make synth place` | synthesis and placement |
