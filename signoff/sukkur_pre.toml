@@ -4,13 +4,14 @@
 include = ["signoff/sukkur_pre.limits.toml", "signoff/sukkur_pre.power.toml"]
 design  = "design.json"
 
-# Every tool's time-out is doubled. The constraint audit at SS in mode func
+# Every tool's time-out is tripled. The constraint audit at SS in mode func
 # (sdc, constrained, exceptions and clocks read it) ran past its 60 minutes
 # on run 14's layout beside a detailed route on the same machine, and took
 # 72 minutes when run again with the four checks alone (beside CI and
-# another sign-off run); on run 13's the clocks check that waits for it
-# ended 65 minutes into the run.
-patience = 2
+# another sign-off run), over the 60 minutes that a patience of 2 gives it;
+# on run 13's the clocks check that waits for it ended 65 minutes into the
+# run.
+patience = 3
 
 # A trial layout in another build folder is judged with -D flow=FOLDER.
 [vars]

@@ -162,11 +162,11 @@ if {$step eq "global"} {
 # Repair at global route
 # ----------------------------------------------------------------------------
 # Repair runs in a session of its own on the route read back from the
-# database, and the whole design is routed again once it ends. In the
-# session that routed, every change is rerouted as repair goes: there
-# repair_design took 45 to 60 minutes on run 11's route and hold repair ran
-# at about ten iterations a minute, against 14 minutes and six minutes on
-# the same kind of route read from its database.
+# database, and only the nets that it changes are routed again when it
+# ends. In the session that routed, every change is rerouted as repair
+# goes: there repair_design took 45 to 60 minutes on run 11's route and
+# hold repair ran at about ten iterations a minute, against 14 minutes and
+# six minutes on the same kind of route read from its database.
 if {$step eq "repair"} {
     set resume [expr {[info exists ::env(GRT_REPAIR_FROM)] ? $::env(GRT_REPAIR_FROM) : ""}]
     if {$resume ni {"" setup hold}} {
@@ -227,8 +227,10 @@ if {$step eq "repair"} {
 
     # Electrical and setup repair, written as 5_1_grt_setup.odb, then hold
     # repair, written as 5_1_grt_hold.odb. GRT_REPAIR_FROM=setup or hold
-    # starts again after the one named.
+    # starts again after the one named, for trials: the nets that the
+    # earlier part changed keep the routes of the first route.
     set_placement_padding -global -left $place_pad -right $place_pad
+    global_route -start_incremental
     if {$resume eq ""} {
         repair_design -verbose
         timing_figures $out "after repair_design"
@@ -279,14 +281,18 @@ if {$step eq "repair"} {
     detailed_placement -max_displacement {2000 200}
     check_placement -verbose
 
-    # The whole design is routed again, so that the detailed router gets
-    # guides for every new and moved cell.
-    grt::clear_route_guides
-    pin_access
-    route_globally $report_dir/grt_reroute.log $report_dir/grt_reroute_congestion.rpt
+    # Only the nets of new, resized and moved cells are routed again. A
+    # second route of the whole design undid the repair: on run 16d's route
+    # setup at SS went from +21.2 to -25.0 ps and hold at FF from +10.0 to
+    # -8.7 ps, and the incremental route of the same repair kept +21.2 and
+    # +10.0 ps. The router's report then counts the rerouted nets alone, and
+    # the first route's report stays that of the design.
+    tee -file $report_dir/grt_reroute.log [list global_route -end_incremental \
+        -congestion_report_file $report_dir/grt_reroute_congestion.rpt -verbose]
+    estimate_parasitics -global_routing
     timing_figures $out "after repair"
     path_figures $report_dir/grt_paths.rpt "after repair"
-    puts "route: [congested_cells $report_dir/grt_reroute.log $report_dir/grt_reroute_congestion.rpt] congested global cells after the second route"
+    puts "route: [congested_cells $report_dir/grt_reroute.log $report_dir/grt_reroute_congestion.rpt] congested global cells among the rerouted nets"
     write_guides $flow_dir/route.guide
     write_db $flow_dir/5_1_grt.odb
     report_design_area
