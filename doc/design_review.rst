@@ -354,8 +354,14 @@ Findings C1 to C9 are listed in the table.
        commit 6f82153) is proved equal at the ports with mem_req_addr
        compared while mem_req_valid is high, by abc pdr with aigsmt z3
        (``make mutant-proofs``). The staging write enables stuck at 1
-       (mutants 11 and 106) stay listed: no legal stimulus shows them and no
-       proof was reached.
+       (mutants 11 and 106) are not equal at the ports: a k-induction on
+       smtbmc with z3 proves that outside a reset the engine never reads a
+       staging word twice without writing it and takes a bank's read data
+       only in the cycle after the read, but a rst_cu_n in a save loads the
+       mutant's stale read data into rf_wr_data with rf_wr_en low (the abort
+       and cu_reset runs, 5,319 and 5,171 cycles). The Interface
+       Specification gives rf_wr_data no value while rf_wr_en is low, so no
+       test can check it, and both stay listed.
      - Sukkur-PRE Verification Plan, section 8; mutants 11 and 106 open
    * - C9
      - CI took 31 to 49 minutes against the 20-minute aim, most of it

@@ -300,7 +300,7 @@ table below with their numbers.
      - Outcome
    * - 11
      - Write enable of the upper bank of the high-half staging pair (u_streamer.g_stage[1].u_bank1) stuck at 1 at the macro pin.
-     - Open. No stimulus that keeps the Interface Specification shows it, and no proof was reached (section 8.2).
+     - Open. A proof shows that outside a reset the engine takes no value from the bank that differs (section 8.2). A rst_cu_n in a save or restore loads the bank's read data into rf_wr_data while it may differ, and the abort and cu_reset runs then show rf_wr_data different with rf_wr_en low.
    * - 106
      - The write-enable register of the lower bank of the same pair (g_stage[1].we[0]) loads 1 in every cycle, reset included, so the pin is 1 from the first clock.
      - Open, for the reasons of mutant 11. The bank's ce is still cleared by the reset, so the two mutants differ only in which bank of the pair takes the extra writes.
@@ -412,26 +412,139 @@ output in every cycle, so the mutant still counts as a survivor there.
 8.2 Staging write enables (mutants 11 and 106)
 ----------------------------------------------
 
-The extra write lands in every cycle in which the bank is read, at the
-address read and with stale data, and the macro returns the word held before
-the edge, so the read itself is unchanged. In a save each staged half row is
-written once from a register-file read and read once for L1, and the reader
-does not write a row again until both pairs have read it out. In a restore
-each staging word is written by a response and read once by the drain, which
-clears its filled flag, and only a response for the word's tag sets the flag
-again, in the same cycle in which it writes the word. rst_cu_n clears the
-counters and the filled flags, and rst_fe_n does not reach the streamer. The
-read data of a pair is used only in the cycle after the read, never after a
-write. Every word that the mutant overwrites is therefore written again
-before it is read, for any traffic that keeps the Interface Specification.
-The same mutant on a record bank is caught by the replay run, whose second
-save reads records that the replay has read.
+Both mutants make a bank of the high staging pair write in every cycle in
+which it is read. The extra write lands at the address read, with whatever
+the pair's write-data register holds, and the macro returns the word held
+before the edge (the fakeram7_64x256 model), so the read itself is
+unchanged. Such a write can only show if the engine reads the word again
+before it writes it, or if it takes the bank's read data after a write that
+found the word changed. The formal check, ``make mutant-proofs`` (target
+mutant-stage-reads), proves on the unmutated engine that neither happens
+outside a reset. It does not prove the mutants equal at the ports, and they
+are not, as section 8.2.3 shows. The same mutant on a record bank is caught
+by the replay run, whose second save reads records that the replay has read.
 
-No proof was reached. A miter of the two engines must hold both copies of a
-64 x 256 macro and an invariant that ties each of the 64 words to the save
-counters and the register-file pipeline of the streamer, and in a restore to
-the filled flags and the drain pipeline. Sign-off's own equivalence search on each
-mutant (abc dprove, with no input constrained) stopped undecided at its CPU
-limit of 20 s. A check on a 64-bit record of the words read since their last write,
-in place of the macro contents, would avoid the copies of the macro, but it
-has not been built. Both mutants stay open.
+8.2.1 Lemma
+~~~~~~~~~~~
+
+The check follows one word of each bank of the pair, chosen freely at the
+start and then held, so that it covers every word of both banks. A flag
+marks the word as changed from any read of it (ce high and we low at the
+macro pins of the engine) until the engine writes it (ce and we high). While
+the flag is low, the mutant's copy of the word equals the engine's. The two
+assertions of the table below are proved for both banks in every cycle.
+
+=========================  ==================================================
+Assertion                  Holds
+=========================  ==================================================
+Read once                  a read of the word finds the flag low
+Read data used once        mem_req_data, holding, hold_high and rf_wr_data
+                           take the bank's read data, by their load
+                           conditions without the reset, only in the cycle
+                           after a read of the bank
+=========================  ==================================================
+
+The setup checks on the engine that the read data of the two banks reaches
+no port and exactly four registers, those of the table, and that hold_high
+reaches only rf_wr_data. Every other part of the engine therefore sees the
+same values in the mutant. By the first assertion every read returns an
+unchanged word, and by the second its data is taken only in the cycle after
+the read, while the read port still holds it. The mutant then matches the
+engine at every port in every cycle, up to a reset in which one of the four
+registers takes read data that came from a write to a changed word. Their
+clock gates are enabled in every cycle of a reset, so each of them can then
+take the read data whatever its own load condition.
+
+8.2.2 Check
+~~~~~~~~~~~
+
+The harness (tests/cases/mutants/stage_reads_check.sv) holds the engine
+alone. Every flop starts at zero, the state of one engine at power-up, and a
+start from another state is not covered. The SRAM macros are cut, so their read data is free, and so are the signals of
+the table below. Each is then free in every cycle, which covers whatever the
+cut logic can do.
+
+====================  =======================================================
+Unit                  Signals cut
+====================  =======================================================
+Control inputs        start_save, start_restore, cut_delay, evt_ready,
+                      rec_late, cmpl_late, replay_done
+Streamer              header_ok, rec_sent, st_sent, slot_sent, ws_sent,
+                      bitmap_sent, credit_ok, unacked
+Streamer inputs       slot_line_valid and index, ws_line_valid and index,
+                      seq_valid, seq_line, seq_count
+====================  =======================================================
+
+The only input held is scan_en, at 0, which is mode func in the Sukkur-PRE
+Interface Specification, section 2.3. The RTL holds no scan chains, so it
+has no shift behaviour to check. Both resets and every other port are free,
+with no rule on reset length, credits or responses. L1 responses in
+particular may carry any tag in any cycle, since a response sets a filled
+flag only in the cycle in which it writes the word. The clock-gated register
+hold_pair is repeated in the harness as a flop with its gate's enable, since
+the check has one clock.
+
+The proof is a k-induction of depth 4 on smtbmc with z3. Alongside the four
+assertions of the lemma it proves 69 invariants of the engine, which the
+induction needs. They tie the control phases to the save and restore phases,
+the high pair's read and write counters to the decisions in rf_decided and
+the reads in stages 1 to 3, the bank pins to both, the drain pipeline to
+hold_pair, and the changed flag to the rows written and not yet read in a
+save and to the filled flags in a restore. Two variants, built from the RTL
+at run time, are searched without the invariants by abc bmc3, so that a
+trace can only end on the lemma. In the variant reread the high pair's read
+counter does not advance, and in the variant early the pair is read one
+cycle before its data is taken. The results of ``make mutant-stage-reads``
+on the RTL of this section, 5 min 18 s in all, are given in the table below.
+
+==========================  ========  =======================================
+Check                       Result    Figures
+==========================  ========  =======================================
+Fan-out of the read data    pass      mem_req_data, holding, hold_high,
+                                      rf_wr_data, no port, hold_high only
+                                      into rf_wr_data
+Variant reread              fail      read once, at step 32, 27 s
+Variant early               fail      read data used once, at step 31, 23 s
+Proof                       pass      394 flop bits, 73 assertions, base
+                                      case and induction passed, 254 s
+==========================  ========  =======================================
+
+The fan-out check was seen to fail on the low pair, whose read data reaches
+hold_low in place of hold_high. The target fails on any status other than
+these, an undecided or timed-out proof (limit 30 min) included.
+
+Earlier forms of the check, without the invariants, did not reach a proof on
+abc pdr. The first, without the counter cuts, timed out at 30 min in frame
+280. With the cuts, pdr ran 7 min on the read-once assertion alone, and
+6 min with restores excluded, without converging, and both runs were
+stopped. Sign-off's own equivalence search on each mutant stopped
+undecided at its CPU limit of 20 s. A miter of two engines holding two
+copies of the macro was not built.
+
+8.2.3 Reset
+~~~~~~~~~~~
+
+A reset of rst_cu_n that reaches the streamer just after it writes a changed
+word of the pair leaves the bank's read port with the mutant's stale word. Each
+cycle of the reset loads it into rf_wr_data, where it stays until the next
+register-file write. The Interface Specification, section 3.1, says only
+that a write takes effect while rf_wr_en is high, and gives rf_wr_data no
+value in other cycles. The bench was run outside make, with a line printing
+every output in every clk_cu cycle, on the RTL and on each mutant, for its
+eleven runs with sign-off's seed and reset options. The runs that differ
+are listed in the table below. No other output differed, and every run
+passed on all three.
+
+===========  ===========  ========  ====================  ==================
+Run          Mutant       Cycles    First and last (ns)   rf_wr_en high
+===========  ===========  ========  ====================  ==================
+abort        11 and 106   5,319     14,274 to 19,262      never
+cu_reset     11 and 106   5,171     1,258 to 6,108        never
+===========  ===========  ========  ====================  ==================
+
+The same reset also loads mem_req_data while mem_req_valid is low, and
+holding, whose bits feed iss_ws_wr_data and iss_inst_wr_data in every cycle.
+The runs did not show a difference there, and no check covers it. A test
+can show either mutant only by checking rf_wr_data while rf_wr_en is low,
+which the Interface Specification gives no value for, and sign-off counts
+every output in every cycle. Both mutants therefore stay open.

@@ -6,10 +6,11 @@ MUTANTS_CASES  := tests/cases/mutants
 MUTANTS_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MUTANTS_MODELS := $(sort $(wildcard models/*.sv))
 BASE_LATCH     := $(MUTANTS_OUT)/base_latch
+STAGE_READS    := $(MUTANTS_OUT)/stage_reads
 
-.PHONY: mutant-proofs mutant-base-latch
+.PHONY: mutant-proofs mutant-base-latch mutant-stage-reads
 
-mutant-proofs: mutant-base-latch
+mutant-proofs: mutant-base-latch mutant-stage-reads
 
 # ----------------------------------------------------------------------------
 # Refused PREEMPT latching the base
@@ -49,3 +50,53 @@ mutant-base-latch: $(MUTANTS_RTL) $(MUTANTS_MODELS) $(MUTANTS_CASES)/base_latch.
 	    else echo "mutant-base-latch: FAIL proof ended $${status:-without a status}"; failed=1; fi; \
 	    test $$failed -eq 0
 	@echo "mutant-base-latch: PASS mutant equal at the ports, observable variant caught"
+
+# ----------------------------------------------------------------------------
+# High staging pair write enables stuck at 1
+# ----------------------------------------------------------------------------
+# The setup checks that the high pair's read data reaches no port and only
+# the four registers whose loads the proof follows, and hold_high only
+# rf_wr_data. Both variants must fail and the proof must pass. Any other
+# status fails the target.
+STAGE_BANKS := c:u_streamer.g_stage[1].u_bank*.u_macro %co:+[rd_out]
+STAGE_COMB  := %co*:-\$$dff,\$$dlatch
+
+mutant-stage-reads: $(MUTANTS_RTL) $(MUTANTS_MODELS) $(MUTANTS_CASES)/stage_reads.sby \
+                    $(MUTANTS_CASES)/stage_reads_check.sv $(MUTANTS_CASES)/mutate.py
+	@rm -rf $(STAGE_READS)
+	@mkdir -p $(STAGE_READS)/src/high_reread $(STAGE_READS)/src/high_read_early
+	@cp $(MUTANTS_RTL) $(MUTANTS_CASES)/stage_reads_check.sv $(STAGE_READS)/src/
+	@cp $(MUTANTS_CASES)/stage_reads.sby $(STAGE_READS)/
+	@for model in $(MUTANTS_MODELS); do \
+	    awk '/^module/ { print "(* blackbox *)" } { print } /^\);/ { print "endmodule"; exit }' $$model; \
+	done > $(STAGE_READS)/src/stubs.sv
+	@for mutation in high_reread high_read_early; do \
+	    python3 $(MUTANTS_CASES)/mutate.py --keep-name $$mutation rtl/pre_streamer.sv \
+	        $(STAGE_READS)/src/$$mutation/pre_streamer.sv || exit 1; \
+	done
+	@cd $(STAGE_READS)/src && yosys -q -l ../fanout.log -p "read_slang --top sukkur_pre --ignore-timing \
+	    stubs.sv $(notdir $(MUTANTS_RTL)); proc; flatten; opt_clean; \
+	    select -assert-count 2 c:u_streamer.g_stage[1].u_bank*.u_macro; \
+	    select -assert-none $(STAGE_BANKS) $(STAGE_COMB) o:* %i; \
+	    select -assert-count 4 $(STAGE_BANKS) $(STAGE_COMB) %co:+\$$dff[D] t:\$$dff %i; \
+	    select -assert-count 1 $(STAGE_BANKS) $(STAGE_COMB) %co:+\$$dff[D] t:\$$dff %i w:u_streamer.mem_req_data %ci:+\$$dff[Q] %i; \
+	    select -assert-count 1 $(STAGE_BANKS) $(STAGE_COMB) %co:+\$$dff[D] t:\$$dff %i w:u_streamer.holding %ci:+\$$dff[Q] %i; \
+	    select -assert-count 1 $(STAGE_BANKS) $(STAGE_COMB) %co:+\$$dff[D] t:\$$dff %i w:u_streamer.hold_high %ci:+\$$dff[Q] %i; \
+	    select -assert-count 1 $(STAGE_BANKS) $(STAGE_COMB) %co:+\$$dff[D] t:\$$dff %i w:u_streamer.rf_wr_data %ci:+\$$dff[Q] %i; \
+	    select -assert-count 1 w:u_streamer.hold_high $(STAGE_COMB) %co:+\$$dff[D] t:\$$dff %i; \
+	    select -assert-count 1 w:u_streamer.hold_high $(STAGE_COMB) %co:+\$$dff[D] t:\$$dff %i w:u_streamer.rf_wr_data %ci:+\$$dff[Q] %i" || \
+	    { echo "mutant-stage-reads: FAIL the high pair's read data reaches more than mem_req_data, holding, hold_high and rf_wr_data"; exit 1; }
+	@cd $(STAGE_READS) && failed=0; \
+	    for variant in reread early; do \
+	        nice sby -f -d $$variant stage_reads.sby $$variant > $$variant.log 2>&1; \
+	        status=$$(cut -d' ' -f1 $$variant/status 2>/dev/null); \
+	        if [ "$$status" = FAIL ]; then echo "mutant-stage-reads: variant $$variant fails the check, as it must"; \
+	        else echo "mutant-stage-reads: FAIL variant $$variant ended $${status:-without a status}, expected FAIL"; failed=1; fi; \
+	    done; \
+	    nice sby -f -d proof stage_reads.sby proof > proof.log 2>&1; \
+	    status=$$(cut -d' ' -f1 proof/status 2>/dev/null); \
+	    grep -E 'summary: Elapsed clock' proof.log | sed 's/^.*summary: /mutant-stage-reads: proof /'; \
+	    if [ "$$status" = PASS ]; then echo "mutant-stage-reads: proof passed"; \
+	    else echo "mutant-stage-reads: FAIL proof ended $${status:-without a status}"; failed=1; fi; \
+	    test $$failed -eq 0
+	@echo "mutant-stage-reads: PASS high pair reads each word once per write, and its data is taken only after a read"
