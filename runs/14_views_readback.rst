@@ -83,10 +83,11 @@ corrected reader counts 12,766.) The findings are these:
 * In mode shift, check_setup finds 17,368 unconstrained endpoints at every
   corner: 12,307 flop SI pins, 3,168 macro wd_in pins, 1,024 rf_wr_data,
   512 mem_req_data, 256 lsu_rpl_data, 26 scan_out and others. Mode func has
-  none. The cause was not found. The sessions read the kit's sequential
-  libraries, whose clock-gate arcs carry the condition
-  ``(ENA) + (!ENA * SE)``, while sign-off reads copies without it, so the
-  gated clocks under scan_en = 1 are the first suspect.
+  none. The case analysis of scan_en = 1 reaches the SE pins of the 42
+  clock gates, and with the kit's clock-gate arcs OpenSTA then passes only
+  the falling edge of clk_cu through each gate, so 12,333 of the 14,690
+  flops get no rising clock edge. The fix belongs in the shift
+  constraints (section 5).
 
 Check_setup found nothing in mode func. The worst slacks on the SDC as
 written, next to run 14's sign-off, are given in the following table.
@@ -193,7 +194,113 @@ constraints are scalars, so it does not see the slew of the top-level
 driver either: with the SDC's BUFx2 drivers, the block's worst setup slack
 at SS is -315.5 ps against -270.6 ps without them.
 
-5. Bad Input
+5. Shift Mode Clock Gates
+=========================
+
+Each ICG cell of the kit has three CLK to GCLK arcs: an unconditional arc
+for both edges, and two falling arcs with the conditions
+``(ENA) + (!ENA * SE)`` and ``(!ENA * !SE)``. OpenSTA disables an
+unconditional arc when a conditional arc between the same pins evaluates
+to 1, and the first condition is 1 for any ENA once SE is held at 1. The
+gated clock then keeps its falling edge only. report_edges on the clock
+gate u_icap.u_bitmap_gate, on the view SDC at SS without SPEF, shows it:
+
+::
+
+  CLK -> GCLK combinational
+    Disabled by constant
+    ^ -> ^ 20.60:22.14
+    v -> v 21.91:23.25
+  CLK -> GCLK combinational
+    Condition: ENA+(!ENA*SE)
+    v -> v 21.91:23.25
+
+In the same session bitmap[69]_reg/CLK, behind that gate, has no rising
+arrival and a falling arrival of 5467.5 ps (the falling edge at 5 ns plus
+the tree). Its clocks property
+still lists clk_cu, so check_setup reports no unclocked register. It lists
+only the endpoints that have no arrival at all, which are the SI pins, macro
+inputs and ports fed from gated flops. The 12,333 D pins of the gated flops
+have arrivals but no check, and are not listed. Sign-off reads copies of
+the sequential libraries in which the first condition is removed, so there
+the unconditional arc stays enabled. The cells are not at fault, since GCLK
+follows CLK while SE is 1, but an integrator who reads the kit's Liberty in
+OpenSTA with the hand-off SDC sees the same as the read-back.
+
+The fix is in sukkur_pre_common.sdc. In mode shift the case analysis of 1
+is set on the SE pins of the scan flops (14,690 pins) in place of the port,
+so that the clock gates' SE pins stay free. The port then gets the scan
+budget of 4 ns on clk_cu, which times the 42 gates' SE pins. A netlist
+before the scan swap has no flop SE pin and gets no case analysis. Modes
+func and flow are unchanged. The lines below replace the port's case
+analysis in mode shift and add the port's budget beside the other scan
+budgets:
+
+::
+
+  set scan_enables [get_pins -quiet -of_objects [all_registers -edge_triggered] \
+      -filter "lib_pin_name == SE"]
+  if {[llength $scan_enables]} {
+      set_case_analysis 1 $scan_enables
+  }
+
+  if {$sdc_mode eq "shift"} {
+      set_input_delay {*}$cu_edge -max $budget(scan) [get_ports scan_en]
+      set_input_delay {*}$cu_edge -min 0.0           [get_ports scan_en]
+  }
+
+The change is not yet in the constraints. Every stage of the flow takes the
+constraint files into its content stamp, so it enters with the next layout
+built from placement on, and run 17 was being built when it was found.
+
+The sessions below were run alone, one at a time at 2 threads, on the
+views, SPEF and final database of run 14 (OpenSTA 3.1.0 for the view SDC,
+OpenROAD 26Q2 where the constraints are sourced on 6_final.odb as sign-off
+sources them). The make was not run again. The following table gives the
+results. Checks are counted by endpoint pin.
+
+======================================  ======  =============  =========  ======  =========  ========
+Session                                 Corner  Unconstrained  No rising  Setup   Setup WNS  Hold WNS
+                                                endpoints      edge       checks  (ps)       (ps)
+======================================  ======  =============  =========  ======  =========  ========
+View SDC of run 14, kit Liberty         SS      17,368         12,333     5,033   126.74     -31.50
+View SDC of run 14, sign-off copies     SS      0              0          34,886  126.74     -38.73
+Constraints sourced, kit Liberty        SS      17,368         12,333     5,033   127.29     -33.36
+Patched constraints, kit Liberty        SS      0              0          34,928  97.76      -15.39
+Patched constraints, sign-off copies    SS      0              0          34,928  97.76      -15.39
+Sign-off of run 14, mode shift          SS      not read       0          34,886  97.76      -15.39
+Constraints sourced, kit Liberty        FF      17,368         12,333     5,033   388.66     -47.53
+Patched constraints, kit Liberty        FF      0              0          34,928  364.37     -39.14
+Sign-off of run 14, mode shift          FF      not read       0          34,886  364.37     -39.14
+======================================  ======  =============  =========  ======  =========  ========
+
+With the patched constraints on the kit's Liberty, each of the 69,754 setup
+and hold checks of sign-off's shift run at SS and at FF has the same worst
+slack within 0.01 ps. The 84 new checks are the setup and hold of the
+gates' SE pins, with at least 1,620.9 ps of setup and 1,166.8 ps of hold
+slack at SS. The patch changes no slack of sign-off itself: with its
+library copies, the sessions before and after the patch agree at all 69,754
+checks. The 439 hold violators at SS that the view SDC shows with sign-off's
+copies, against sign-off's 165, come from its reference register (below).
+The view SDC sessions give the same figures with sign-off's analysis
+settings (on-chip variation, gated clock checks) as without them.
+
+A shift SDC was also written from the patched constraints as flow/lib/views.tcl
+writes it (typical corner, with sign-off's TT SPEF in place of a new
+extraction, which gives run 14's view SDC byte for byte from the constraints
+as they stand). Read back by scripts/views/read_timing.tcl, it gives no
+check_setup finding, with a setup WNS of 100.74 ps and a hold WNS of
+-17.77 ps at SS, and 363.42 ps and -38.65 ps at FF. The reference register
+of clk_cu becomes u_streamer.rf_rd_data_q[482]_reg/CLK, as in mode func,
+in place of u_warp_state.word_d1[2]_reg/CLK, which run 14 picked with the
+gated flops unclocked. The remaining difference to sign-off, at most
+2.98 ps at one check at SS, comes from that reference register, which
+sign-off picks at its own corner (u_streamer.rf_rd_data_q[68]_reg/CLK). The only
+remaining finding of these sessions is the VDD and VSS pins of run 14's
+model. On the synthesized netlist the constraints as they stand leave the
+same 12,333 flops without a rising edge, and the patched ones leave none.
+
+6. Bad Input
 ============
 
 The abstract session was run alone on a copy of the LEF without the pin
@@ -206,11 +313,13 @@ iss_cmpl_idle (build/views16/bad_lef) and failed:
 
 The TT sessions of the make run show the failure on a missing SPEF.
 
-6. Not Run
+7. Not Run
 ==========
 
 A truncated SPEF was not tried. The make was not run again after the fix of
-the model reader, so the comparison tables come from the two comparison
-sessions run alone. The shift mode's unconstrained endpoints and the cause
-of the model's offset were not diagnosed. No top-level design was timed on
-the model, and the views were not rebuilt.
+the model reader or for the shift mode's clock gates, so the comparison
+tables come from the two comparison sessions run alone, and section 5 from
+its own sessions. The patch was not run through ``make views`` or the
+sign-off command, and mode shift at TT was not read. The cause of the
+model's offset was not diagnosed. No top-level design was timed on the
+model, and the views were not rebuilt.
