@@ -202,10 +202,18 @@ repair_timing took setup at SS from -479.3 to -106.7 ps in 9 minutes. The
 route is written to 5_1_grt_route.odb, and repair runs in a session of its
 own on that database, with global-route parasitics: repair_design, setup
 repair, then hold repair with the hold buffers and delay cells alone. The
-design is then legalised and routed again as a whole, with the same pass
-bound, and written to 5_1_grt.odb. Setup repair there sizes and swaps
-thresholds only. The second route undid much of what new buffers and clones
-gained, because repair times their nets on global routes that no longer
+design is then legalised, and the nets of new, resized and moved cells are
+routed again incrementally (global_route -start_incremental before the
+repair, -end_incremental after it) and written to 5_1_grt.odb. Up to run
+16 the design was routed again as a whole after repair, and that second
+route undid part of it: on run 16d's route setup at SS went from +21.2 ps
+after hold repair to -25.0 ps and hold at FF from +10.0 to -8.7 ps, while
+the incremental route of the same repair rerouted 2,243 nets and kept
++21.2 and +10.0 ps (run 17g, a trial on run 16d's database). The router's
+congestion report of the incremental route counts the rerouted nets alone,
+so the first route's report stays the design's. Setup repair sizes and
+swaps thresholds only. A second whole route undid much of what new buffers
+and clones gained, because repair times their nets on global routes that no longer
 reach their pins (EST-0026): on run 12's route the whole setup repair went
 from -235.2 to -99.9 ps and, routed again, to -194.7 ps, while sizing and
 swaps alone went to -139.4 ps and, routed again, to -161.4 ps, with total
