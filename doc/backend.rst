@@ -101,10 +101,21 @@ registers. Every balance point then gets a chain of clock buffers
 registers up to the target. The balance points are every clock gate, every
 leaf buffer of the ungated tree, and every macro's clock buffer. A macro is
 balanced to 30 ps ahead of the target, since it captures write data with a
-50 ps hold time and launches the long read paths. A macro later than its
-target first has its buffer moved up the tree, to the input net of the
-buffer that drives it, as many levels as keep it at or after the target.
-Late leaf buffers of the ungated tree stay where they are. On run 11's
+50 ps hold time and launches the long read paths. A macro or a clock gate
+later than its target first has its clock pin moved up the tree, one level
+at a time to the input net of the buffer that drives it, and the tree is
+timed again after each move. The level kept is the one whose registers are
+least late, or the latest of those that are not late at all, since the
+chains can add delay but not take it away. Run 17's tree chose the level
+by an estimate (the upper driver's arrival plus the delay below the old
+driver), which left out the wire from the upper driver to the gate: the
+record write-data gate of channel (0, 0) came 9 ps later than before its
+lift and 64 ps after the target, and its registers, two scan-chain ends
+among them, 67 ps after the mean on the global route. Timed at each level
+(run 17h, on run 17's placement), the eight late points were lifted one to
+four levels, and on the global route every port register lay within
+33.0 ps of the mean. Late leaf buffers of the ungated tree stay where they
+are. On run 11's
 first tree, 31 of them were lifted together, and they loaded their new
 parents so much that they arrived 90 ps later than before. Before the balance, the
 builder's own delay buffers (delaybuf_*) that drive one load each come out,

@@ -627,19 +627,32 @@ puts "cts: $unbuffered delay buffers of the builder removed"
 
 # A macro or a clock gate later than its target cannot be mended by a
 # chain. Its clock buffer or the gate's clock pin moves up the tree instead,
-# to the input net of the buffer that drives it, as many levels as keep it
-# at or after the target; the chains then close the rest. Run 10's tree had
-# two staging and two record macros 60 to 75 ps late, and run 16b's tree
-# the gate of the warp-state read data 62 ps late, which put its 64 port
-# registers 57.5 ps after the mean. Late leaf buffers of the ungated tree
+# to the input net of the buffer that drives it, and the chains then close
+# the rest. Run 10's tree had two staging and two record macros 60 to 75 ps
+# late, and run 16b's tree the gate of the warp-state read data 62 ps late,
+# which put its 64 port registers 57.5 ps after the mean. Each level is
+# timed after the move, and the level kept is the one whose registers are
+# least late, the latest of those that are not late at all: run 17's tree,
+# lifted by an estimate that left out the wire from the upper driver, put
+# the record write-data gate of channel (0, 0) 9 ps later than before the
+# lift and 64 ps after the target. Late leaf buffers of the ungated tree
 # stay where they are: lifted together on run 11's first tree, 31 leaves
 # loaded their new parents so that they came 90 ps later than before.
-proc driver_output_arrival {net corner} {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-        return ""
-    }
-    return [latest_arrival [sta_pin $driver] $corner]
+proc timed_mean {sinks corner} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    return [mean_arrival $sinks $corner]
+}
+
+proc lift_rank {mean bound} {
+    return [list [expr {max(0.0, $mean - $bound)}] [expr {-$mean}]]
+}
+
+proc rank_before {left right} {
+    lassign $left late_left early_left
+    lassign $right late_right early_right
+    return [expr {$late_left < $late_right - 0.05 ||
+                  (abs($late_left - $late_right) <= 0.05 && $early_left < $early_right)}]
 }
 
 estimate_parasitics -placement
@@ -652,14 +665,18 @@ foreach point [balance_points $balance_clock] {
         continue
     }
     set mean [mean_arrival $sinks $balance_corner]
-    if {$mean eq "" || $mean <= $target + $offset + $balance_margin} {
+    set bound [expr {$target + $offset}]
+    if {$mean eq "" || $mean <= $bound + $balance_margin} {
         continue
     }
-    set net      [$load getNet]
-    set base     [driver_output_arrival $net $balance_corner]
-    set best     ""
-    set expected $mean
-    set levels   0
+    set start_net [$load getNet]
+    set best_net  $start_net
+    set best_mean $mean
+    set best_rank [lift_rank $mean $bound]
+    set levels    0
+    set best_level 0
+    set tried     {}
+    set net       $start_net
     while {1} {
         set driver [net_driver $net]
         if {$driver eq "" || ![is_tree_cell [$driver getInst]] || [string match ${balance_clock}_trunk_* [[$driver getInst] getName]]} {
@@ -669,27 +686,36 @@ foreach point [balance_points $balance_clock] {
         if {$upper eq "NULL" || [$upper getNet] eq "NULL"} {
             break
         }
-        set upper_net [$upper getNet]
-        set arrival [driver_output_arrival $upper_net $balance_corner]
-        if {$arrival eq "" || $base eq ""} {
-            break
-        }
-        set candidate [expr {$arrival + ($mean - $base)}]
-        if {$candidate < $target + $offset - 2.0 * $balance_margin} {
-            break
-        }
-        set best     $upper_net
-        set expected $candidate
-        set net      $upper_net
+        set net [$upper getNet]
         incr levels
-    }
-    if {$best ne ""} {
         $load disconnect
-        $load connect $best
+        $load connect $net
+        set moved [timed_mean $sinks $balance_corner]
+        if {$moved eq ""} {
+            break
+        }
+        lappend tried [format %.1f $moved]
+        set rank [lift_rank $moved $bound]
+        if {[rank_before $rank $best_rank]} {
+            set best_net   $net
+            set best_mean  $moved
+            set best_rank  $rank
+            set best_level $levels
+        }
+        if {$moved < $bound - 2.0 * $balance_margin} {
+            break
+        }
+    }
+    if {[$load getNet] ne $best_net} {
+        $load disconnect
+        $load connect $best_net
+        timed_mean $sinks $balance_corner
+    }
+    if {$best_level > 0} {
         incr lifted
     }
-    puts $balance_report [format "%-56s %5s %9.1f %9.1f %7s" $name lift $mean [expr {$target + $offset}] \
-        "$levels up, [format %.1f $expected]"]
+    puts $balance_report [format "%-56s %5s %9.1f %9.1f %7s" $name lift $mean $bound \
+        "$best_level up, [format %.1f $best_mean] (levels: [join $tried {, }])"]
 }
 puts "cts: $lifted late macro clock buffers and clock gates moved up the tree"
 # The first pass counts a buffer of the chain at first_unit ps, more than it
