@@ -29,11 +29,21 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # leaves it free, so that repair buffers its net, which buffer_ports and
 # repair_design skip under case analysis (run 08 left 14,741 pins on one
 # unbuffered net), and mends hold on the shift paths as well. scan_en gets
-# no budget there, so its own pins are not timed, as in both modes.
+# no budget there or in func, so its own pins are not timed.
+#
+# In shift the 1 is set on the flops' SE pins, not on the port. A 1 at a
+# clock gate's SE makes the kit's conditional CLK to GCLK fall arc true, and
+# OpenSTA then disables the unconditional arc that carries the rising edge,
+# so every gated flop would lose its clock. The gates' SE pins are timed
+# from the port's scan budget instead. A netlist before the scan swap has
+# no SE pin on its flops and gets no case analysis.
 if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$sdc_mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
+    set scan_enables [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
+    if {[llength $scan_enables]} {
+        set_case_analysis 1 $scan_enables
+    }
 } elseif {$sdc_mode ne "flow"} {
     error "sdc: unknown mode $sdc_mode"
 }
@@ -118,6 +128,12 @@ set_input_delay  {*}$cu_edge -max $budget(scan) $scan_cu_inputs
 set_input_delay  {*}$cu_edge -min 0.0           $scan_cu_inputs
 set_output_delay {*}$cu_edge -max $budget(scan) $scan_cu_outputs
 set_output_delay {*}$cu_edge -min 0.0           $scan_cu_outputs
+
+# Scan enable, shift only: it reaches the clk_cu clock gates' SE pins
+if {$sdc_mode eq "shift"} {
+    set_input_delay {*}$cu_edge -max $budget(scan) [get_ports scan_en]
+    set_input_delay {*}$cu_edge -min 0.0           [get_ports scan_en]
+}
 
 # Reset pin. rst_cu_n is asynchronous at the pin and reaches only the first
 # stages of its synchronisers, one in each domain. The input delay gives its

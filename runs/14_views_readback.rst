@@ -249,9 +249,15 @@ budgets:
       set_input_delay {*}$cu_edge -min 0.0           [get_ports scan_en]
   }
 
-The change is not yet in the constraints. Every stage of the flow takes the
-constraint files into its content stamp, so it enters with the next layout
-built from placement on, and run 17 was being built when it was found.
+The change is in the constraints from the commit after run 17's start. Every
+stage of the flow takes the constraint files into its content stamp, so
+run 17, which was being built when it was found, does not have it. An
+early sign-off (``signoff run --early``) of run 17's global placement with
+the changed constraints passed lock, placement, exceptions, constrained and
+sdc, with 67,878 timed endpoints against 67,852 for the constraints before
+the change: the 26 more are the SE pins of the 26 clock gates of that
+netlist. The change has not been run through ``make views`` or a whole
+sign-off.
 
 The sessions below were run alone, one at a time at 2 threads, on the
 views, SPEF and final database of run 14 (OpenSTA 3.1.0 for the view SDC,
