@@ -55,7 +55,9 @@ constraints/sukkur_pre_common.sdc    clocks, environment, ports, crossings
 ===================================  ===========================================
 
 scan_en is held by case analysis, at 0 in func and at 1 in shift, because it
-selects the scan path of every flop and opens every clock gate. The reset
+selects the scan path of every flop and opens every clock gate. In shift
+the 1 is set on the SE pins of the flops and not on the port, and the port
+gets the 4 ns scan budget, which times the clock gates' SE pins. The reset
 pins are never held, so that each mode times their paths.
 
 The layout flow repairs with a third file, which takes the periods and
@@ -65,9 +67,14 @@ from the port, which sign-off read as a 2.2 us slew. Global placement and
 the hand-off views keep the func constraints. Sign-off reads only func and
 shift.
 
-OpenSTA passes no clock edge through an ICG cell whose SE pin is held at 1,
-so the registers behind the 20 clock gates are untimed in mode shift in the
-flow's own sessions. Sign-off times them. The scan-in pins of SDFH flops
+The kit's ICG cells carry a falling CLK to GCLK arc with the condition
+``(ENA) + (!ENA * SE)``. With SE held at 1 the condition is true, and
+OpenSTA then disables the unconditional arc that carries the rising edge,
+so every register behind a clock gate lost its clock in mode shift when the
+port was held: 17,368 unconstrained endpoints in the read-back of run 14's
+views (the run record of the views of run 14, section 5). Sign-off reads
+library copies without that condition and timed them either way. The
+scan-in pins of SDFH flops
 keep their setup and hold checks in func with scan_en at 0 (shown in
 OpenSTA on two chained SDFHx1_ASAP7_75t_R at FF), so hold repair in func
 also covers the chains.
@@ -170,7 +177,9 @@ command FIFO words to clk_cu               900 ps, no hold      qualified by the
                                                                 pointer
 event FIFO words to clk_fe                 900 ps, no hold      qualified by the write
                                                                 pointer
-scan_en                                    case 0 or 1          mode selection
+scan_en                                    case 0 (func), 4 ns  mode selection; in shift
+                                           (shift)              the 1 is on the flops'
+                                                                SE pins
 =========================================  ===================  ========================
 
 The synchroniser first stages are found by the pattern ``*sync.stage1*/D``
