@@ -299,16 +299,19 @@ Findings C1 to C9 are listed in the table.
      - S
      - The crowding was the cause. On the slices the clock routes from M4
        up with the default rule, and a late clock gate moves up the tree
-       as a late macro buffer does (commit 5c77b84). M5 to M7 with double
+       as a late macro buffer does (commit 5c77b84), one level at a time
+       and timed after each move (commit 93467a6). M5 to M7 with double
        width and spacing on all 1,744 clock nets made the global router
        drop the rule net by net and start its passes again (run 16's
        trial, stopped). No balance on global-route parasitics was built.
      - Run 16: port registers within 16.2 ps of the mean after the tree
-       and 35.3 ps on the global route; run 16d (run 16b's placement with
-       the gate lift): 54.2 ps after the tree, and on the global route
-       every functional port register within 44.5 ps, and the first and
-       last flops of scan chain 1 at 67.1 and 67.2 ps
-       (register_arrivals.tcl). Sign-off: open
+       and 35.3 ps on the global route; run 17 (make, estimated lift):
+       54.2 ps after the tree, and on the global route every functional
+       port register within 39.3 ps and two scan-chain ends at 67.2 and
+       67.3 ps, under the record write-data gate of channel (0, 0), which
+       its lift made later; run 17h (timed lift, on run 17's placement):
+       48.9 ps after the tree and every port register within 33.0 ps on
+       the global route (register_arrivals.tcl). Sign-off: open
    * - C4
      - Hold cells drive the port wires. Run 14's worst setup path
        (rf_rd_data[923]) passes three HB4xp67 cells, one of which drives
@@ -330,7 +333,11 @@ Findings C1 to C9 are listed in the table.
      - Run 16: 56,480 violations after the first pass, 4,999 after the
        fourth and 915 after the tenth, in 3 hours 10 minutes at 12 threads
        and 37.5 GB, stopped before its end; most lie at the mouth of
-       staging channel 0 and in the south centre, on M2 to M4. Open
+       staging channel 0 and in the south centre, on M2 to M4. Run 17
+       (make): 62,026 after the first pass, 603 after the tenth and 279
+       after the fourteenth, 487 of the tenth pass's markers in one 25 um
+       square at the mouth of staging channel 0, where cells fill 53.3% of
+       the area; not ended at the landing. Open
    * - C6
      - Starting utilization 47.79% after the RTL changes since the freeze.
      - M

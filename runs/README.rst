@@ -243,8 +243,50 @@ flow/lib/route.tcl. The Sukkur-PRE Clock Tree, Routing and Views, section
      - 216
      - not routed
      - see record
+   * - 17
+     - ``make signoff`` from a clean clone on the slices (5e80163, brought
+       to 25e4768 before the global route)
+     - detailed route, pass 14 at the landing (see record)
+     - -25.9 placement, -87.3 clock tree, -3.7 global route, +21.2 after
+       repair and the incremental reroute
+     - 0 after repair
+     - +10.0 (FF, after repair)
+     - 9 after the tree
+     - 279 after 14 passes (router), not ended at the landing
+     - see record
+   * - 17g
+     - Run 16d's route, repair with an incremental reroute (outside make)
+     - repair at global route
+     - +21.2 after repair
+     - 0 after repair
+     - +10.0 (FF, after repair)
+     - 9 (first route)
+     - not routed
+     - see run 17's record
+   * - 17h
+     - Run 17's placement, tree lift timed at each level (outside make)
+     - repair at global route
+     - -86.9 clock tree, -3.4 global route, +10.2 after repair
+     - 0 after repair
+     - +9.9 (FF, after repair)
+     - 13 after the tree
+     - not routed
+     - see run 17's record
+   * - 18
+     - make from a clean clone of ce59809 (timed lift, shift constraints)
+       through the repair at global route
+     - repair at global route
+     - -25.9 placement, -86.9 clock tree, -3.4 global route, +10.2 after
+       repair
+     - 0 after repair
+     - +9.9 (FF, after repair)
+     - 13 after the tree
+     - not routed
+     - see record
 
-Run records: `16, datapath slices by L1 bit range <16_datapath_slices.rst>`_,
+Run records: `18, make with the timed lift and shift constraints <18_make_timed_lift.rst>`_,
+`17, make signoff on the datapath slices <17_make_signoff_slices.rst>`_,
+`16, datapath slices by L1 bit range <16_datapath_slices.rst>`_,
 `15, clock wires buffered before the balance <15_clock_wire_reach.rst>`_,
 `14, make from a clean checkout with the corrected ECO <14_make_corrected_eco.rst>`_,
 `14, hand-off views read back <14_views_readback.rst>`_,

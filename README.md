@@ -39,8 +39,17 @@ overflowed by 2, and after the tree by 12 (1,281 on run 14); the port
 registers lay within 16.2 ps of the mean clock arrival after the tree and
 35.3 ps on the global route (98.5 ps on run 15), and setup at SS after
 repair and a second route was -14.4 ps (TNS -30 ps), against -324.4 ps.
-Its detailed route runs to the router's end. Run 14 stays the layout of
-record until `make signoff` from a clean checkout builds the slices.
+Run 17 (runs/17_make_signoff_slices.rst) is the first `make signoff` on
+the slices, from a clean clone of commit 5e80163 brought to 25e4768 before
+its global route. Its global route overflowed by 9, setup at SS after
+repair and an incremental reroute was +21.2 ps and hold at FF +10.0 ps, and
+its detailed route had 279 violations after 14 passes when this was
+written, most of them in one 25 um square at the mouth of staging channel
+0. Run 18 (runs/18_make_timed_lift.rst), from a clean clone of commit
+ce59809 with the timed tree lift and the shift constraints, stands at the
+repair at global route (+10.2 ps, hold at FF +9.9 ps) and has not been
+routed. Run 14 stays the layout of record until a sign-off run exists on
+the slices.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -50,12 +59,12 @@ record until `make signoff` from a clean checkout builds the slices.
 | Starting utilization | 47% | 47.79% in the frozen outline on run 14 (missed by 0.79 points), 54.81% final; 47.44% for the netlist of commit 6f82153 (one response register) | scripts/checks utilization_slvt, run 14; floorplan check, run 16b |
 | Outline | 4:1, fixed at RTL freeze | core 492.210 x 123.120 um, frozen | run 14 |
 | SLVT share | at most 25% of instances | 5.64% of 85,856 instances | scripts/checks utilization_slvt, run 14 |
-| Setup at SS, 5% OCV | none negative at sign-off | -318.4 ps (688 endpoints, TNS -51.6 ns), rf_rd_data inputs through their hold cells the worst; -185.5 ps after the tree, -291.4 ps at global route, -324.4 ps after repair and a second route; run 10: -384.4 ps; run 15 (tree with buffered clock wires, outside make): -227.3 ps after repair and a second route, -251.2 ps (606 endpoints, TNS -22.1 ns) in a sign-off run of parasitics, LVS, slack and electrical; run 16 (slices, outside make): -50.0 ps after the tree, -20.4 ps at global route, -14.4 ps (TNS -30 ps) after repair and a second route; run 16d: -3.7 ps at global route, -25.0 ps after repair and a second route | `signoff run`, run 14; route stage reports, runs 14 and 15; route stage reports, runs 16 and 16d |
+| Setup at SS, 5% OCV | none negative at sign-off | -318.4 ps (688 endpoints, TNS -51.6 ns), rf_rd_data inputs through their hold cells the worst; -185.5 ps after the tree, -291.4 ps at global route, -324.4 ps after repair and a second route; run 10: -384.4 ps; run 15 (tree with buffered clock wires, outside make): -227.3 ps after repair and a second route, -251.2 ps (606 endpoints, TNS -22.1 ns) in a sign-off run of parasitics, LVS, slack and electrical; run 16 (slices, outside make): -50.0 ps after the tree, -20.4 ps at global route, -14.4 ps (TNS -30 ps) after repair and a second route; run 16d: -3.7 ps at global route, -25.0 ps after repair and a second route; run 17 (make, repair with an incremental reroute): -87.3 ps after the tree, -3.7 ps at global route, +21.2 ps after repair; run 18 (timed tree lift): +10.2 ps after repair | `signoff run`, run 14; route stage reports, runs 14 and 15; route stage reports, runs 16, 16d, 17 and 18 |
 | Hold at SS and FF | no negative slack | -15.4 ps SS, -28.5 ps TT, -39.1 ps FF (533 endpoints, mem_rsp_data inputs the worst); run 10: -31.9 and -58.7 ps | `signoff run`, run 14 |
-| Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 110.2 ps SS, 98.6 ps TT, 92.2 ps FF at sign-off (1,625 of 4,635 over at SS); 76.2 ps SS and 61.8 ps FF after the tree; run 10: 104.9 ps SS (612 over); run 15 (clock wires buffered before the balance): 36.1 ps SS and 27.1 ps FF after the tree, 98.5 ps SS on the global route; run 16 (slices): 16.2 ps SS after the tree, 35.3 ps on the global route; run 16d (late gates lifted): 54.2 ps after the tree, on the global route every functional port register within 44.5 ps and the two ends of scan chain 1 at 67.2 ps | `signoff run` (clocks run again alone) and clock tree, run 14; clock tree and global route, run 15; clock tree and global route, runs 16 and 16d |
+| Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 110.2 ps SS, 98.6 ps TT, 92.2 ps FF at sign-off (1,625 of 4,635 over at SS); 76.2 ps SS and 61.8 ps FF after the tree; run 10: 104.9 ps SS (612 over); run 15 (clock wires buffered before the balance): 36.1 ps SS and 27.1 ps FF after the tree, 98.5 ps SS on the global route; run 16 (slices): 16.2 ps SS after the tree, 35.3 ps on the global route; run 17 (make, estimated gate lift): 54.2 ps after the tree, on the global route every functional port register within 39.3 ps and two scan-chain ends at 67.3 ps; run 17h (lift timed at each level, outside make): 48.9 ps after the tree, every port register within 33.0 ps on the global route | `signoff run` (clocks run again alone) and clock tree, run 14; clock tree and global route, run 15; clock tree and global route, runs 16, 17 and 17h |
 | Clock-pin slew | 80 ps (SDC) | 786 pins over in 6 mode-corner runs, worst 260.8 ps (run 10: 1,054, 309.0 ps) | scripts/checks clock_slew, run 14 |
-| Global-route overflow | none | 1,281 after 8 passes, 1,627 after repair and a second route (run 10: 1,110; run 15: 1,342 and 1,345); on the slices 2 on the placement, 12 after the tree and 5 after repair and a second route (run 16), 9 after the tree (run 16d) | runs 10, 14, 15, 16 and 16d |
-| Detailed route | no violation | 141,940 after the first pass, 86% of them between x = 160 and 360 um (run 10: 108,980); on the slices (run 16, with the router's own pass limit): 56,480 after the first pass, 4,999 after the fourth, 915 after the tenth, most at the mouth of staging channel 0 and in the south centre, stopped before its end | run 14; route stage, run 16 |
+| Global-route overflow | none | 1,281 after 8 passes, 1,627 after repair and a second route (run 10: 1,110; run 15: 1,342 and 1,345); on the slices 2 on the placement, 12 after the tree and 5 after repair and a second route (run 16), 9 after the tree (runs 16d and 17), 13 with the timed lift (runs 17h and 18) | runs 10, 14, 15, 16, 16d, 17 and 18 |
+| Detailed route | no violation | 141,940 after the first pass, 86% of them between x = 160 and 360 um (run 10: 108,980); on the slices (run 16, with the router's own pass limit): 56,480 after the first pass, 4,999 after the fourth, 915 after the tenth, most at the mouth of staging channel 0 and in the south centre, stopped before its end; run 17 (make): 62,026 after the first pass, 603 after the tenth, 279 after the fourteenth, 487 of the tenth pass's 603 in one 25 um square at the mouth of staging channel 0, not ended at the landing | run 14; route stage, runs 16 and 17 |
 | DRC | none beyond a stock block's | 23 rules in 130 of 650 windows (M4 bends and spacing most, 2,744 at most), in the centre | `signoff run`, run 14 |
 | LVS | clean | 3,231 shorts, no open (run 10: 3,050 shorts) | `signoff run`, run 14 |
 | Static IR drop | at most 2.5% | VDD 2.35%, VSS 1.90% | `signoff run`, run 14 |
@@ -65,27 +74,31 @@ record until `make signoff` from a clean checkout builds the slices.
 | Control outputs after reset | none unknown | 15 outputs known at every sample in 200 cycles | scripts/checks reset_x, run 14 |
 | Testbench | every run passes | 15 of 15 items | `signoff run`, run 14 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 97.4% of branches | `signoff run`, run 14 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 on run 14; 29 of 30, 18 of 20 on commit 6f82153, one survivor proved equal at the ports (Sukkur-PRE Verification Plan, section 8) | `signoff run`, run 14 and commit 6f82153; `make mutant-proofs` |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 on run 14; 29 of 30, 18 of 20 on commit 6f82153, one survivor proved equal at the ports, the other two not equal at the ports only through rf_wr_data while rf_wr_en is low after a reset (Sukkur-PRE Verification Plan, section 8) | `signoff run`, run 14 and commit 6f82153; `make mutant-proofs` |
 | Protocol models | no error, no deadlock | pass, seeded faults caught | `make model` |
 | Floorplan and scan targets | every item | 9 of 9 on the slices (rules by slice, no pin over a bank) | scripts/check_floorplan.tcl, run 16b's placement |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for run 14 by make: Liberty at SS, TT and FF (one session a corner), SPEF at SS and FF, SDC of modes func and shift, LEF and netlist | flow/lib/views.tcl, run 14 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 14: 19 checks pass (equivalence, gate simulation, the RTL comparison, crossings, parasitics, power 125.86 mW and IR drop among them); routing, drc, lvs, slack, clocks and electrical open; sdc, constrained and exceptions failed on the audit's time-out beside another run, and pass every item when run again alone with clocks (72 minutes); run 10: SIGNOFF FAIL, 19 pass; run 13: SIGNOFF FAIL, 21 pass, parasitics failed on the ECO's lost wires | `signoff run signoff/sukkur_pre.toml`, runs 10, 13 and 14 |
 
-Open, in order: `make signoff` from a clean checkout on the slices, which
-makes the next layout of record; until then every figure of the table
-above is run 14's unless it names another run. On the slices the detailed
-router runs with its own pass limit, but its first two passes take 45
-minutes each at 12 threads and 38 GB (run 16: 915 violations after ten
-passes, which took 3 hours 10 minutes, stopped before its end), so the whole make no longer fits one session
-beside its sign-off run. The second whole route after repair at global
-route still undoes part of the repair (run 16d: +21.2 ps after hold repair,
--25.0 ps after the second route, on the restore's slot-write select). The
-two ends of scan chain 1 lie 67 ps after the mean clock arrival on run
-16d's global route. The capacitance table is to be fitted on a converged
-route of the slices and judged on another (review C7). The staging write
-enables stuck at 1 (mutants 11 and 106) stay unproved. CI misses its
-20-minute aim, since timing-driven global placement alone takes 27
-minutes.
+Open, in order: a sign-off run on the slices, which makes the next layout
+of record; until then every figure of the table above is run 14's unless
+it names another run. Run 17's detailed route had not ended at the
+landing, and its passes had slowed to about 15 minutes with under 300
+violations, most of them where the cells fill 53.3% of the area at the
+mouth of staging channel 0. It had run 3 hours 40 minutes at 12 threads
+and 38 GB without ending, so a whole `make signoff` takes eight hours or
+more, and two detailed routes do not fit in memory side by side. Run 17 has the estimated tree lift, which left two scan-chain ends
+67 ps after the mean clock arrival on its global route; run 18 has the
+timed lift (every port register within 33.0 ps on run 17h's global route)
+but no route yet. The shift constraints' fix for the hand-off views has
+not been through `make views`. The capacitance table is to be fitted on a
+converged route of the slices and judged on another (review C7). The
+staging write enables stuck at 1 (mutants 11 and 106) are not equal at the
+ports: a reset in a save loads a stale word into rf_wr_data with rf_wr_en
+low, which the Interface Specification gives no value, so no test can show
+them and they stay listed (Sukkur-PRE Verification Plan, section 8.2). CI
+misses its 20-minute aim, since timing-driven global placement alone takes
+about 20 to 27 minutes.
 
 ## Repository
 
