@@ -33,6 +33,24 @@ buffer_ports
 if {![file exists $sdc_file]} {
     error "global_place: $sdc_file missing"
 }
+
+# The block's partial blockages (place_keepouts: box in um and the most
+# density in percent), for global placement only: place.tcl removes them
+# before legalising.
+if {[info exists place_keepouts]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {box density} $place_keepouts {
+        lassign $box x0 y0 x1 y1
+        if {!($x0 < $x1 && $y0 < $y1 && $density >= 0 && $density < 100)} {
+            error "global_place: keep-out $box at $density% is not a box with a density below 100"
+        }
+        set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                          [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+        $blockage setMaxDensity $density
+        puts "global_place: keep-out $box at most $density% dense"
+    }
+}
 global_placement -timing_driven -keep_resize_below_overflow 0 \
     -density   $place_density \
     -pad_left  $place_pad \

@@ -97,6 +97,26 @@ if {[info exists ::env(PLACE_DENSITY)]} {
     set place_density $::env(PLACE_DENSITY)
 }
 set place_pad          1
+
+# Partial placement blockages of global placement: box in um (x0 y0 x1 y1)
+# and the most cell density that the placer leaves in it, in percent. The
+# legaliser and the later stages see none of them (place.tcl).
+#
+# The south mouth of staging channel 0, where the record row (to y = 47.88
+# um) and the staging row (from y = 77.38 um) both end at x = 171.08 um, is
+# the only passage below M6 between the channel and the centre: the flows
+# from the channel and the west record banks to the centre turn there. On
+# run 17's detailed route 487 of the 603 violations after the tenth pass lay
+# in x = 150 to 175, y = 50 to 75 um, most in x = 162.5 to 175 (end-of-line
+# keep-out and shorts on M2 to M4), where the cells filled 53.3% of the
+# area, and on run 18's global route 371 M2, 422 M4 and 289 M6 guides
+# crossed x = 170 um in that band, 49%, 69% and 63% of the tracks. Keeping
+# the global router off M2 to M4 there instead, or off M2 and M3 across the
+# block (adjustments 0.45 and 0.30), overflowed by 1,824 at x = 160 to 180
+# um on run 18's tree (run 19a). The cells leave the passage to the flows.
+set place_keepouts {
+    {158.0 47.9 178.0 77.4} 35
+}
 set min_route_layer    M2
 set max_route_layer    M7
 
