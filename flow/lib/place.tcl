@@ -29,7 +29,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
 }
 set_placement_padding -global -left $place_pad -right $place_pad
-detailed_placement
+# The legaliser's reach is that of the tree stage: on run 19 repair_design
+# put a BUFx12f at (76.7, 12.4) um, over the abutting record banks
+# g_pair[1].u_bank0 and g_pair[2].u_bank0, beyond the default reach of 500
+# sites and 100 rows from any free site (DPL-0036).
+detailed_placement -max_displacement {2000 200}
 optimize_mirroring
 check_placement -verbose
 
