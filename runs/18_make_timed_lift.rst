@@ -48,9 +48,36 @@ The placement equals run 17's but for the orientation of one flop
 differs between runs 16b and 17: detailed placement does not repeat
 exactly there.
 
+Detailed route, stopped
+=======================
+
+In a later session ``make signoff`` in the same clone went on from the
+detailed route on 12 threads, beside run 19's placement, tree and global
+route (runs/19_mouth_keepout.rst), which ran at a lower priority. It was
+stopped in its seventh pass (1,724 violations at 60% of it), once run 19's
+global route had no overflow, since two detailed routes do not fit in the
+machine's memory side by side and run 19 carries the later commit. Its
+passes, from the router's log, beside run 17's:
+
+======  ====================  ====================  =========
+Pass    Run 17 violations     Run 18 violations     Run 18
+        (minutes)             (minutes)             peak GB
+======  ====================  ====================  =========
+0       62,026 (44.1)         59,251 (21.8)         34.3
+1       22,934 (42.3)         21,504 (24.2)         37.7
+2       20,620 (22.9)         19,219 (17.4)         37.7
+3       5,540 (14.7)          5,103 (11.6)          37.7
+4       3,342 (7.5)           2,597 (6.2)           37.7
+5       2,359 (5.1)           1,826 (4.1)           37.7
+======  ====================  ====================  =========
+
+Run 18's first two passes took half the time of run 17's on the same
+thread count and a like placement. Run 17 shared its machine with other
+routes and trials in the session before; which share of its time that
+explains was not measured.
+
 Not run
 =======
 
-The detailed route, ECO, fill, GDS, views and sign-off of run 18 were not
-run. Its build folder holds every stage through 5_1_grt.odb, and ``make
-signoff`` in that clone goes on from the detailed route.
+The ECO, fill, GDS, views and sign-off of run 18 were not run, and its
+detailed route did not end.

@@ -1,0 +1,143 @@
+.. ----------------------------------------------------------------------------
+.. 19_mouth_keepout.rst : the south mouth of staging channel 0
+.. ----------------------------------------------------------------------------
+
+=====================================================
+Run 19: the South Mouth of Staging Channel 0
+=====================================================
+
+Run 17's detailed route slowed to about 15 minutes a pass with under 300
+violations, most of them in one square at the south mouth of staging
+channel 0 (runs/17_make_signoff_slices.rst). This record gives what was
+read there, one global-route trial that was rejected (run 19a) and the
+placement change that followed (run 19).
+
+The mouth
+=========
+
+Read with scripts/analysis/drt_markers.py on run 17's report after its
+tenth pass (drt_violations.rpt-10, 603 markers): 487 lie in x = 150 to 175,
+y = 50 to 75 um, and 451 in x = 160 to 175, y = 60 to 77.5 um, below the
+pin edge of staging bank g_stage[1].u_bank0 (x = 171.08 um, from y = 77.38
+um). By kind and layer in the first square: end-of-line keep-out on M2
+132, shorts on M2 80, end-of-line keep-out on M4 46 and on M3 40,
+end-of-line spacing on M2 38, metal spacing on M3 32. The next square of
+note holds 36 markers, at x = 240 to 247.5, y = 47.5 to 50 um.
+
+At x = 171.08 um the record row (g_pair[3].u_bank0, to y = 47.88 um) and
+the staging row (g_stage[1].u_bank0, from y = 77.38 um) both end, so below
+M6 the flows from channel 0 and the west record banks to the centre cross
+that line only in the band between the rows, and turn there. Route guides
+across vertical cuts in that band on run 18's global route
+(scripts/analysis/guide_crossings.py, boxes spanning at least 0.6 um on
+each side of the cut, share of the raw tracks):
+
+=========  ==========  ==========  ==========
+Cut x um   M2          M4          M6
+=========  ==========  ==========  ==========
+150        208 (27%)   325 (53%)   167 (36%)
+160        264 (35%)   405 (66%)   227 (49%)
+170        371 (49%)   422 (69%)   289 (63%)
+175        247 (33%)   364 (59%)   255 (55%)
+200        310 (41%)   390 (63%)   273 (59%)
+340        158 (21%)   311 (51%)   209 (45%)
+=========  ==========  ==========  ==========
+
+Cell fill of the square x = 150 to 175, y = 50 to 75 um on run 18
+(scripts/analysis/box_fill.tcl, by the centres of the standard cells): 44.3% after global
+placement, 51.8% after detailed placement, 54.5% after the repair at global
+route; the square x = 200 to 225 um east of it holds 42.3%, 49.2% and 54.3%.
+Fill alone does not single the mouth out; the flows across it do.
+
+Run 19a: the global router kept off the mouth
+=============================================
+
+A trial of the global route alone, outside make, on run 18's tree
+database (4_cts.odb of commit ce59809), with the global router's layer
+adjustments raised on M2 and M3 across the block (M2 0.45, M3 0.30, the
+rest as in the settings) and raised further in two regions (the mouth,
+x = 155 to 178, y = 47.9 to 77.4 um: M2 0.70, M3 0.60, M4 0.40; the square
+at x = 236 to 252, y = 42 to 58 um: M2 0.60, M3 0.50). Its aim was to
+leave the detailed router M2 and M3 for pin access, which the kit notes
+for two other kits report halved the detailed route.
+
+=======================================  ============  ============
+Figure                                   Run 18        Run 19a
+=======================================  ============  ============
+Overflow                                 13            1,824
+Overflow on M4, M6                       6, 6          642, 996
+Wire length                              1,351,497 um  1,452,529 um
+Setup at SS after global route           -3.4 ps       -161.1 ps
+Hold at FF after global route            -13.9 ps      -66.0 ps
+=======================================  ============  ============
+
+All but about 60 of the overflow lies in x = 160 to 180 um
+(scripts/analysis/overflow_columns.py), in all three bands: the flows that
+the mouth no longer took climbed to M6 over the banks, which has no room
+for them. The block's horizontal tracks at x = 171 um bind, so the global
+router cannot be kept off them. The router's resource table also gave M3
+11.69% more derated resources than original ones with these settings,
+which was not looked into. The change was not kept.
+
+Run 19: the placer kept out of the mouth
+========================================
+
+Commit 3277cf4 gives global placement a partial blockage over the mouth,
+x = 158 to 178, y = 47.9 to 77.4 um, at a density of at most 35%
+(place_keepouts in the settings); place.tcl removes it before legalising,
+as before. A test of the placer on run 18's power-grid database (three
+blockages of 25 x 25 um, without timing-driven placement) left 1.3% fill
+under a full blockage, 12.0% under a 30% partial one and 0.9% under a soft
+one, against about 40% in the squares beside them, so the placer honours
+all three kinds.
+
+Run 19 is ``make build/flow/5_1_grt.odb`` from a clean clone of commit
+3277cf4 in a build folder of its own, beside run 18's detailed route.
+Its first ``make`` stopped in detailed placement after placement repair:
+repair_design had put a BUFx12f at (76.7, 12.4) um, over the abutting
+record banks g_pair[1].u_bank0 and g_pair[2].u_bank0, beyond the
+legaliser's default reach of 500 sites and 100 rows from any free site
+(DPL-0036). Commit 9a4d808 gives that legalisation the reach of the tree
+stage, and make went on from the placement stage, keeping the global
+placement, whose inputs had not changed. The clone then stood at commit
+9a4d808.
+
+The table gives its figures at SS in mode func from the stage reports,
+next to run 18's (same scripts but for the keep-out and the reach). Run 19
+shared the machine with run 18's detailed route on 12 threads, at a lower
+priority, so its stage times are longer than its own work.
+
+==============================================  ============  ============
+Figure                                          Run 18        Run 19
+==============================================  ============  ============
+Fill of the keep-out box, global placement      39.9%         13.9%
+Fill of the keep-out box, detailed placement    47.3%         20.5%
+Fill of the keep-out box, after repair at GRT   49.9%         22.9%
+Wire length of global placement (HPWL)          937.1 mm      943.7 mm
+Setup after placement repair                    +41.7 ps      +48.6 ps
+Setup after detailed placement                  -25.9 ps      +18.1 ps
+Hold after detailed placement                   -5.3 ps       -5.0 ps
+Port registers from the mean, after the tree    48.9 ps       59.6 ps
+Port registers, after the tree, FF              37.6 ps       43.1 ps
+Setup after the tree and its repair             -86.9 ps      -52.5 ps
+Hold buffers of the tree stage                  6,007         5,368
+Balance buffers                                 512           442
+Global route overflow                           13            0
+Setup after global route                        -3.4 ps       -7.6 ps
+Setup after repair at global route              +10.2 ps      +2.4 ps
+Hold at FF after repair at global route         +9.9 ps       +10.0 ps
+Hold buffers of the repair at global route      101           85
+==============================================  ============  ============
+
+Route guides across vertical cuts in the mouth's band on run 19's global
+route, as in the first table: at x = 160 um M2 381 (50%), M4 421 (69%),
+M6 231 (50%); at x = 170 um M2 402 (53%), M4 424 (69%), M6 276 (60%). The
+flows are those of run 18; the cells' pins no longer take the tracks.
+
+Port-register window on the global route after repair
+(scripts/analysis/register_arrivals.tcl with GRT=1, 13,896 clk_cu
+registers, mean 664.8 ps, 4,130 port registers): the earliest port register
+lies 44.3 ps before the mean (u_streamer.rsp_data_q[44]_reg), the latest
+50.7 ps after it (u_scoreboard.g_chan[0].g_bank[1].wdata[182]_reg, not a
+scan-chain end), the next 40.9 ps and 31.6 ps after it (wdata[235] of
+channels (0, 0) and (1, 0)). One port register lies outside 46.9 ps.
