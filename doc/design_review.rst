@@ -311,7 +311,12 @@ Findings C1 to C9 are listed in the table.
        67.3 ps, under the record write-data gate of channel (0, 0), which
        its lift made later; run 17h (timed lift, on run 17's placement):
        48.9 ps after the tree and every port register within 33.0 ps on
-       the global route (register_arrivals.tcl). Sign-off: open
+       the global route (register_arrivals.tcl). Run 19 (make, timed
+       lift): 59.6 ps after the tree, one port register 50.7 ps after the
+       mean on the global route, and at sign-off 36.3 ps (SS), 28.2 ps (TT)
+       and 25.4 ps (FF), none over 46.9 ps (runs/19_mouth_keepout.rst):
+       the window is met. Clock-pin slew at TT: 18 pins over 60 ps, worst
+       69.9 ps, open
    * - C4
      - Hold cells drive the port wires. Run 14's worst setup path
        (rf_rd_data[923]) passes three HB4xp67 cells, one of which drives
@@ -322,14 +327,21 @@ Findings C1 to C9 are listed in the table.
        compared with run 14's hold cells by group (hold_cells.tcl). In the
        slices the port registers stand at their pins.
      - Run 14: 9,129 hold cells, 3,710 at input-port registers, 3,086 at
-       macro inputs, 1,102 at scan inputs; routed slices: open
+       macro inputs, 1,102 at scan inputs. Run 19 (routed slices): 5,368
+       hold buffers in the tree stage and 85 at global route; at sign-off
+       no cell over its capacitance limit (worst 11.5 fF against 23.0 fF
+       at SS), setup met (+23.6 ps), hold -5.5 ps at FF on 6 scan_in
+       paths; the hold cells were not counted by group on run 19. Open
+       for hold
    * - C5
      - Detailed routing has never run to its end: one pass on runs 09 to
        14 (49 minutes at 41.7 GB on 12 threads), on global routes that
        overflowed.
      - S
      - The router runs to its own pass limit (drt_iterations 64) now that
-       the global route has no overflow.
+       the global route has no overflow, and global placement keeps the
+       south mouth of staging channel 0 at most 35% dense (place_keepouts;
+       Sukkur-PRE Floorplan, section 10.1).
      - Run 16: 56,480 violations after the first pass, 4,999 after the
        fourth and 915 after the tenth, in 3 hours 10 minutes at 12 threads
        and 37.5 GB, stopped before its end; most lie at the mouth of
@@ -337,7 +349,13 @@ Findings C1 to C9 are listed in the table.
        (make): 62,026 after the first pass, 603 after the tenth and 279
        after the fourteenth, 487 of the tenth pass's markers in one 25 um
        square at the mouth of staging channel 0, where cells fill 53.3% of
-       the area; not ended at the landing. Open
+       the area; not ended at the landing. Run 19 (make, the placer kept
+       to 35% in that mouth, where the record and staging rows both end
+       at x = 171.08 um and every flow from channel 0 to the centre turns
+       below M6): no global-route overflow, 58,513 violations after the
+       first pass, 61 after the tenth, none after the thirtieth, in 2 hours
+       7.5 minutes at 12 threads and 39.5 GB (runs/19_mouth_keepout.rst).
+       Closed for the detailed route; LVS and DRC in run 19's sign-off
    * - C6
      - Starting utilization 47.79% after the RTL changes since the freeze.
      - M
@@ -345,15 +363,19 @@ Findings C1 to C9 are listed in the table.
        stand in one slice. The other copies stay: their destinations are
        still apart (state and slots in the centre, records in the slices).
      - Run 16b's floorplan check: 47.44% at the start, within the own
-       check's half point (scripts/checks utilization_slvt); a routed run:
-       open
+       check's half point; run 19 (routed): utilization_slvt PASS, 47.44%
+       at the start, 52.43% final, SLVT 2.01%. The 0.44 points over 47%
+       stay, with their cause (the copies above). Closed
    * - C7
      - RC correlation fitted to run 08 and measured on routes with tens of
        thousands of shorts.
      - M
      - To be fitted on a converged route of the slices and judged on
        another run.
-     - Open
+     - Run 19, the first converged route, still on run 08's fit: 45.0%
+       (M6) to 67.1% (M4) of nets over 20 um within 10%, median error
+       +3.5% to +11.1% (scripts/checks rc_correlation). No second
+       converged run to judge a fit on yet. Open
    * - C8
      - Two mutant survivors argued unobservable from the RTL alone.
      - M

@@ -605,3 +605,26 @@ overflowed by 2 on one M6 cell, and after the tree by 12; run 14's
 overflowed by 1,281 after the tree. Run 16 placed the mem_rsp_data pins in
 the south centre by a fault in the pin groups, which run 16b corrects; its
 figures at 250 and 300 um show the difference.
+
+10.1 The south mouth of staging channel 0
+------------------------------------------
+
+At x = 171.08 um the record row (bank g_pair[3].u_bank0, to y = 47.88 um)
+and the staging row (bank g_stage[1].u_bank0, from y = 77.38 um) both end.
+Below M6, every flow between staging channel 0 or the west record banks and
+the centre crosses that line in the 29.5 um between the rows, and turns
+there: on run 18's global route 371 M2, 422 M4 and 289 M6 guides crossed
+x = 170 um in that band, 49%, 69% and 63% of its tracks. Channel 1 has no
+such corner: below its east end lies record channel (1, 1).
+
+Global placement keeps the box x = 158 to 178, y = 47.9 to 77.4 um at
+most 35% dense by a partial blockage (place_keepouts in
+flow/sukkur_pre/settings.tcl), which place.tcl removes before legalising.
+Without it the box held 47.3% after detailed placement (run 18, whose
+placement is run 17's), and run 17's detailed route still had 521 of its
+603 violations there after the tenth pass; run 19, with it, filled the box to 20.5%, had no global-route
+overflow, and its detailed route had none of its 61 violations there after
+the tenth pass and none at all after the thirtieth
+(runs/19_mouth_keepout.rst). Keeping the global router off those tracks
+instead overflowed by 1,824 (run 19a): the block has no other horizontal
+tracks at that line.

@@ -141,3 +141,114 @@ lies 44.3 ps before the mean (u_streamer.rsp_data_q[44]_reg), the latest
 50.7 ps after it (u_scoreboard.g_chan[0].g_bank[1].wdata[182]_reg, not a
 scan-chain end), the next 40.9 ps and 31.6 ps after it (wdata[235] of
 channels (0, 0) and (1, 0)). One port register lies outside 46.9 ps.
+
+Detailed route
+==============
+
+``make signoff`` in the same clone went on from the repair at global route
+at 19:22, alone on the machine but for one CI run (31 minutes at a lower
+priority, during the first two passes). The router ran 30 passes on 12
+threads and ended with no violation after 2 hours 7.5 minutes (the stage
+7,768 s, 39.5 GB peak). Its passes, from the router's log:
+
+======  ====================  ====================  ====================
+Pass    Run 17 violations     Run 18 violations     Run 19 violations
+        (minutes)             (minutes)             (minutes)
+======  ====================  ====================  ====================
+0       62,026 (44.1)         59,251 (21.8)         58,513 (22.7)
+1       22,934 (42.3)         21,504 (24.2)         20,641 (24.6)
+2       20,620 (22.9)         19,219 (17.4)         18,976 (18.8)
+3       5,540 (14.7)          5,103 (11.6)          3,891 (12.6)
+4       3,342 (7.5)           2,597 (6.2)           1,523 (5.2)
+5       2,359 (5.1)           1,826 (4.1)           908 (3.4)
+6       1,890 (4.7)           stopped               529 (2.5)
+8       1,332 (6.1)                                 255 (3.1)
+10      603 (8.7)                                   61 (3.0)
+13      279 (14.5)                                  25 (2.1)
+14      not ended                                   3 (10.0)
+19                                                  1
+29                                                  0
+======  ====================  ====================  ====================
+
+After the fifth pass 3 of run 19's 908 markers lay in the keep-out box
+(x = 158 to 178, y = 47.9 to 77.4 um), against 1,866 of run 17's 2,359;
+after the tenth, none of 61, against 521 of 603 (drt_markers.py on the
+routers' reports of those passes).
+The fullest 5 um squares then were x = 205, y = 60 um (113 markers, below
+the south-east corner of staging bank g_stage[1].u_bank0), x = 320, y = 50
+um (110, at the north-west corner of record bank g_pair[2].u_bank1) and
+x = 240 to 250, y = 40 to 55 um (about 300 together, under the highest pin
+density of the placement); the router cleared all of them.
+
+Wire length 1,214,052 um (M2 215,832, M3 303,551, M4 302,168, M5 155,553,
+M6 213,865, M7 23,080 um) and 1,100,884 vias.
+
+ECO, finish and views
+=====================
+
+The ECO stage (its default, threshold swaps only; the routed repair runs
+only with ECO_REROUTE=1) read the route's OpenRCX extraction at setup +23.6
+ps at SS, hold +4.3 ps at SS and -5.9 ps at FF, found no swap to make and
+wrote the database unchanged (696 s). Fill, the bump feed points, the GDS
+(212 cells) and the six view sessions followed (slow 189 s, typical 186 s,
+fast 179 s, abstract 13 s, func 115 s, shift 115 s; the views were not read back
+in this run). runs/19_route_layers.png is the GDS drawn by
+flow/lib/route_picture.py, and runs/19_place_layout.png the placement
+picture of the placement stage.
+
+Sign-off
+========
+
+``signoff run signoff/sukkur_pre.toml --record``, from make, with
+signoff/pending as it stood at commit 9a4d808 (run 14's rows): SIGNOFF FAIL,
+22 checks passed; routing, drc and lvs failed only because nothing failed
+under their pending rows (routed clean, LVS clean, no DRC rule beyond those
+that stock blocks break: 75,741 markers in 14 such rules in 130 of 650
+windows); slack, clocks and electrical open:
+
+- slack, 32 of 36 items: setup met at every corner in both modes (+23.6 ps
+  at SS); hold -1.8 ps at TT (2 of 31,821 endpoints) and -5.5 ps at FF (6,
+  15.0 ps in all), scan_in[7] and scan_in[8] to the SI pins of
+  u_streamer.rsp_data_q registers the worst, in func and in shift.
+- clocks, 14 of 16 items: port registers within 36.3 ps (SS), 28.2 ps (TT)
+  and 25.4 ps (FF) of the mean clock arrival of clk_cu, none of 4,128 over
+  46.9 ps; 18 of 14,218 clock pins over the 60 ps slew limit at TT, the
+  worst 69.9 ps at u_scoreboard.g_chan[0].g_bank[0].wdata[89]_reg/CLK.
+- electrical, 10 of 13 items: 48 pins over the 0.32 ns slew limit at SS in
+  each mode, the worst 0.361 ns at _53798_/B; scan_en meets logic with no
+  buffer between (port_buffers).
+
+Other figures of the run (runs/signoff.csv): static IR drop 1.92% on VDD
+and 2.41% on VSS (limit 2.5%), power 118.64 mW, 55,330 cells at synthesis,
+cell area 11,685 um2, wire length 1,214,100 um, 67,938 timed endpoints, 12
+exceptions over 388 endpoints. The audit (sdc, constrained, exceptions)
+ended after 3,131 s. The bench, coverage, mutants, equivalence, gate
+simulation, crossings, parasitics, grid, power and IR checks passed.
+
+Own checks
+==========
+
+After the sign-off run, make ran the project's own checks on run 19
+(scripts/checks): scan_shift PASS (32 chains, 14,218 flops, longest 448),
+reset_x PASS (15 control outputs known at all 466 samples in 200 cycles),
+utilization_slvt PASS (starting utilization 47.44%, SLVT 2.01% of 77,781
+instances, final utilization 52.43%), grt_vs_signoff PASS (+2.4 ps after
+repair at global route against +23.6 ps at sign-off, 21.2 ps apart, limit
+25 ps); clock_slew FAIL (30 clock-tree pin slews over 80 ps in six
+mode-corner runs, worst 155.3 ps at SS at clkbuf_macro_539429/A) and
+rc_correlation FAIL (nets over 20 um within 10%: M2 47.2% of 2,604, M3
+58.9% of 4,501, M4 67.1% of 5,841, M5 45.9% of 2,201, M6 45.0% of 3,884,
+M7 44.9% of 263; median error +3.5% to +11.1%, with the capacitance table
+still fitted to run 08). ``make signoff`` therefore ended with an error
+after the checks, as it should with checks failing.
+
+Open after this run
+===================
+
+Hold at TT and FF (8 endpoints, at most 5.5 ps): the ECO's routed repair
+(ECO_REROUTE=1) is for them and had not run on a clean route when this was
+written. The 18 clock pins over 60 ps at TT and the own check's 30 clock
+pins over 80 ps, the 48 signal pins over 0.32 ns at SS, scan_en's missing
+port buffer, and the capacitance fit (review C7, which wants a second
+converged run to judge it on) were not worked on. The hand-off views were
+built and not read back.

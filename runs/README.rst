@@ -274,17 +274,41 @@ flow/lib/route.tcl. The Sukkur-PRE Clock Tree, Routing and Views, section
      - see run 17's record
    * - 18
      - make from a clean clone of ce59809 (timed lift, shift constraints)
-       through the repair at global route
-     - repair at global route
+       through the repair at global route, then its detailed route
+     - detailed route, stopped in pass 6
      - -25.9 placement, -86.9 clock tree, -3.4 global route, +10.2 after
        repair
      - 0 after repair
      - +9.9 (FF, after repair)
      - 13 after the tree
+     - 1,826 after 6 passes (router), stopped
+     - see record
+   * - 19a
+     - Run 18's tree, global router kept off M2 and M3 and off the mouth of
+       staging channel 0 (outside make)
+     - global route
+     - -161.1 global route
+     - -8.0 global route
+     - -66.0 (FF, global route)
+     - 1,824 after the tree
      - not routed
+     - see run 19's record
+   * - 19
+     - make from a clean clone of 3277cf4, brought to 9a4d808 before the
+       placement stage: the placer kept out of the mouth of staging
+       channel 0
+     - sign-off (``--record``): SIGNOFF FAIL, 22 checks pass; layout of
+       record
+     - +18.1 placement, -52.5 clock tree, -7.6 global route, +2.4 after
+       repair, +23.6 sign-off
+     - 0 at sign-off
+     - -5.5 (FF, sign-off), -1.8 (TT)
+     - 0 after the tree
+     - 0 after 30 passes (router); sign-off routing, LVS and DRC clean
      - see record
 
-Run records: `18, make with the timed lift and shift constraints <18_make_timed_lift.rst>`_,
+Run records: `19, the south mouth of staging channel 0 <19_mouth_keepout.rst>`_,
+`18, make with the timed lift and shift constraints <18_make_timed_lift.rst>`_,
 `17, make signoff on the datapath slices <17_make_signoff_slices.rst>`_,
 `16, datapath slices by L1 bit range <16_datapath_slices.rst>`_,
 `15, clock wires buffered before the balance <15_clock_wire_reach.rst>`_,
