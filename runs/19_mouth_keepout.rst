@@ -252,3 +252,27 @@ pins over 80 ps, the 48 signal pins over 0.32 ns at SS, scan_en's missing
 port buffer, and the capacitance fit (review C7, which wants a second
 converged run to judge it on) were not worked on. The hand-off views were
 built and not read back.
+
+Stage margins
+=============
+
+Worst slack of each stage against sign-off on run 19
+(scripts/analysis/stage_margins.py on the flow folder and the sign-off
+report; delta is the stage minus sign-off, in ps; the placement's hold at
+SS is not in its report):
+
+===============  ==========  =======  =======  =======  =======  =======
+Stage            Setup SS    Delta    Hold SS  Delta    Hold FF  Delta
+===============  ==========  =======  =======  =======  =======  =======
+Placement        +18.1       -5.5     n/a      n/a      -5.0     +0.5
+Clock tree       -52.5       -76.1    +19.6    +15.2    +12.5    +18.0
+Global route     +2.4        -21.2    +28.3    +23.9    +10.0    +15.5
+Detailed route   +23.6       0.0      +4.3     -0.1     -5.9     -0.4
+After ECO        +23.6       0.0      +4.3     -0.1     -5.9     -0.4
+Sign-off         +23.6       0.0      +4.4     0.0      -5.5     0.0
+===============  ==========  =======  =======  =======  =======  =======
+
+The global route read setup 21.2 ps pessimistic and hold at FF 15.5 ps
+optimistic against sign-off: the hold margin of the repair at global route
+left +10.0 ps at FF, and the detailed route took 15.9 ps of it. This is
+one run; the stage margins of the flow library want a second.
