@@ -246,8 +246,7 @@ Open after this run
 ===================
 
 Hold at TT and FF (8 endpoints, at most 5.5 ps): the ECO's routed repair
-(ECO_REROUTE=1) is for them and had not run on a clean route when this was
-written. The 18 clock pins over 60 ps at TT and the own check's 30 clock
+(ECO_REROUTE=1) is for them, and its two trials below were stopped. The 18 clock pins over 60 ps at TT and the own check's 30 clock
 pins over 80 ps, the 48 signal pins over 0.32 ns at SS, scan_en's missing
 port buffer, and the capacitance fit (review C7, which wants a second
 converged run to judge it on) were not worked on. The hand-off views were
@@ -276,3 +275,25 @@ The global route read setup 21.2 ps pessimistic and hold at FF 15.5 ps
 optimistic against sign-off: the hold margin of the repair at global route
 left +10.0 ps at FF, and the detailed route took 15.9 ps of it. This is
 one run; the stage margins of the flow library want a second.
+
+Routed ECO trials (runs 19b and 19c)
+====================================
+
+Two trials of the ECO stage with its routed repair (ECO_REROUTE=1),
+outside make, each on a copy of run 19's 5_route.odb in a folder of its
+own, to mend the hold misses. Both repaired hold with 16 new hold buffers
+(35 nets lost their wires), and both were stopped in the detailed router's
+first pass, which read 2,305,916 (run 19b) and 2,305,926 (run 19c)
+violations at 40% to 50% of it, with the machine's 47 GB full and swap in
+use:
+
+- run 19b, eco.tcl as it stands: grt::clear_route_guides and a global
+  route of the whole design before the detailed route;
+- run 19c, global_route -start_incremental before the repair and
+  -end_incremental after it (17 nets rerouted, no overflow) in their place.
+
+The detailed router reads about two violations for every wire and via of
+the clean route, so it treats the existing wires as in conflict rather than
+routing only the 35 nets; which setting of the session causes that was not
+found. The routed repair stays off by default, and hold at TT and FF stays
+open.
