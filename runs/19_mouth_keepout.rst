@@ -276,8 +276,8 @@ optimistic against sign-off: the hold margin of the repair at global route
 left +10.0 ps at FF, and the detailed route took 15.9 ps of it. This is
 one run; the stage margins of the flow library want a second.
 
-Routed ECO trials (runs 19b and 19c)
-====================================
+Routed ECO trials (runs 19b to 19g)
+==================================
 
 Two trials of the ECO stage with its routed repair (ECO_REROUTE=1),
 outside make, each on a copy of run 19's 5_route.odb in a folder of its
@@ -293,7 +293,28 @@ use:
   -end_incremental after it (17 nets rerouted, no overflow) in their place.
 
 The detailed router reads about two violations for every wire and via of
-the clean route, so it treats the existing wires as in conflict rather than
-routing only the 35 nets; which setting of the session causes that was not
-found. The routed repair stays off by default, and hold at TT and FF stays
-open.
+the clean route. Three further sessions, each stopped in the first pass,
+narrowed the cause:
+
+- run 19d, as run 19c with the guides of the 82,226 nets that keep their
+  wires cleared before the detailed route (297 guides left): 2,305,946
+  violations at 30% of the first pass, so the guides are not the cause;
+- run 19e, a session that reads 5_route.odb, destroys the wires of one net
+  and routes it with every other net's guides cleared: no violation at 40%
+  of the first pass; the same with extract_parasitics (OpenRCX) before the
+  route: 2,306,497 violations at 30%;
+- run 19f, eco.tcl with the detailed route moved into a session of its own
+  (eco_route.tcl) on the database that the ECO session wrote after its
+  extraction: 2,305,926 violations at 30%.
+
+After extract_parasitics, a session's routed wires read as violations to
+the detailed router, in that session and in a database written from it.
+The ECO's extraction therefore moves into a session of its own
+(eco_extract.tcl), which writes the SPEF that the ECO session reads.
+
+Run 19g is eco.tcl with that change (and the detailed route in
+eco_route.tcl, the incremental global route of run 19c) on a copy of run
+19's 5_route.odb, outside make: 16 hold buffers, 35 nets rerouted, and the
+detailed router's first pass over the clean route read 21 violations
+instead of 2.3 million. It had not ended when this was written, so the
+routed repair stays off by default.

@@ -19,8 +19,10 @@ if {[info exists ::env(DRT_ITERATIONS)]} {
 }
 
 # The routed repair is off by default. On run 12's route its detailed
-# router makes a whole pass over the design (about as long as the route
-# stage's), and it has not yet ended on a routed database.
+# router made a whole pass over the design (about as long as the route
+# stage's), and on run 19's clean route it read 2.3 million violations
+# until the extraction left this session (runs 19b to 19g); it has not yet
+# ended on a routed database.
 set eco_reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : 0}]
 
 set ::clock_tree_built 1
@@ -57,10 +59,13 @@ proc read_parasitics {{again 0}} {
         }
         return "sign-off SPEF"
     }
+    # The extraction runs in a session of its own (eco_extract.tcl): after
+    # extract_parasitics the session's routed wires read as 2.3 million
+    # violations to the detailed router, in that session and in a database
+    # written from it (runs 19b to 19f).
     if {!$again} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        write_spef $flow_dir/eco.spef
+        set ::env(FLOW_DIR) $flow_dir
+        exec openroad -threads $::threads -exit -no_init $::block_dir/eco_extract.tcl >@ stdout 2>@ stderr
     }
     foreach corner {slow fast} {
         read_spef -corner $corner $flow_dir/eco.spef
@@ -255,6 +260,10 @@ foreach inst [$block getInsts] {
 # two clones the slack fell from -498 to -1,027 ps and the session crashed.
 # Pin swaps are left out, because the nets that they move are not found
 # below: the cell keeps its master and place.
+# The global router follows the repair, so that only the nets that it
+# changes get new guides (global_route -end_incremental below).
+set_layer_adjustments
+global_route -start_incremental
 repair_timing -setup -setup_margin $::setup::margin(drt,setup) -repair_tns 100 \
     -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 
@@ -365,80 +374,23 @@ puts $channel [format "%-24s %8d" "hold patches" $patched]
 puts $channel [format "%-24s %8d" "nets rerouted" [dict size $touched]]
 close $channel
 
-# The nets without wires are routed globally. The router leaves a net with
-# detailed wires alone, so the whole-design command routes only these, in
-# 3 minutes 41 seconds for 4,642 nets on run 12's route. The incremental
-# router (global_route -start_incremental and -end_incremental) stayed in
-# its maze stage on 3,321 such nets for over 25 minutes, with and without
-# -allow_congestion, and for 48 and 52 minutes on 5,115, and was stopped
-# each time.
-grt::clear_route_guides
-pin_access
-set_layer_adjustments
-global_route -congestion_iterations $grt_iterations -allow_congestion \
-    -congestion_report_file $report_dir/eco_congestion.rpt -verbose
+# Only the nets that lost their wires are routed globally, by the
+# incremental router started before the repair. With a whole-design global
+# route after grt::clear_route_guides in its place, the detailed router
+# read 2,305,916 violations half-way through its first pass on run 19's
+# clean route (16 new hold buffers, 35 nets without wires), at 46 GB, and
+# was stopped; on run 12's
+# route, with 3,321 to 5,115 such nets, the incremental router had stayed in
+# its maze stage for 25 to 52 minutes.
+tee -file $report_dir/eco_grt.log [list global_route -end_incremental \
+    -congestion_report_file $report_dir/eco_congestion.rpt -verbose]
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# On a routed block the router can stop with DRT-1231 (a pin without access
-# point) on a net that the ECO did not touch; run 09's ECO stopped so on
-# u_streamer.hold_low[312]_reg/D. The nets of the pins that it names lose
-# their wires too, and the route is run again, at most three times.
-proc pins_without_access {log} {
-    set pins {}
-    set channel [open $log r]
-    foreach line [split [read $channel] \n] {
-        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-            lappend pins $pin
-        }
-    }
-    close $channel
-    return [lsort -unique $pins]
-}
-
-set_thread_count $drt_threads
-if {[dict size $touched] > 0} {
-    for {set attempt 1} {1} {incr attempt} {
-        set log $report_dir/eco_route_$attempt.log
-        set code [catch {
-            tee -file $log [list detailed_route \
-                -droute_end_iter $drt_iterations \
-                -output_drc      $report_dir/eco_violations.rpt \
-                -verbose         1]
-        } message]
-        if {!$code} {
-            break
-        }
-        set pins [pins_without_access $log]
-        if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3} {
-            error "eco: detailed route attempt $attempt failed: $message"
-        }
-        set channel [open $out a]
-        foreach pin $pins {
-            set iterm NULL
-            set split [string last / $pin]
-            set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-            if {$inst ne "NULL"} {
-                set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-            }
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                close $channel
-                error "eco: pin $pin of DRT-1231 not found in the database"
-            }
-            set net [$iterm getNet]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            puts $channel [format "%-24s %s (net %s), attempt %d" "no access point" $pin [$net getName] $attempt]
-        }
-        close $channel
-    }
-}
-if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
-}
-write_db $flow_dir/5_3_eco.odb
-
-read_parasitics
-slack_figures after
+# The detailed route runs in a session of its own (eco_route.tcl), on the
+# database written here.
+write_db $flow_dir/5_2_eco.odb
+set ::env(FLOW_DIR) $flow_dir
+exec openroad -threads $threads -exit -no_init $block_dir/eco_route.tcl >@ stdout 2>@ stderr
+exit
