@@ -316,5 +316,10 @@ Run 19g is eco.tcl with that change (and the detailed route in
 eco_route.tcl, the incremental global route of run 19c) on a copy of run
 19's 5_route.odb, outside make: 16 hold buffers, 35 nets rerouted, and the
 detailed router's first pass over the clean route read 21 violations
-instead of 2.3 million. It had not ended when this was written, so the
-routed repair stays off by default.
+instead of 2.3 million, and the route ended with no violation after 4
+passes. On the new route's extraction: setup at SS +23.6 ps, hold at SS
++28.5 ps and at FF +2.5 ps, against +4.3 and -5.9 ps before the ECO. The
+stage took 38 minutes (extraction session, repair, the detailed route's
+session and its extraction). The routed repair is on by default from
+commit a9d80d8's successor; its figures at sign-off have not been measured,
+since the sign-off run of this record used the ECO without it.

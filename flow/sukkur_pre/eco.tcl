@@ -18,12 +18,14 @@ if {[info exists ::env(DRT_ITERATIONS)]} {
     set drt_iterations $::env(DRT_ITERATIONS)
 }
 
-# The routed repair is off by default. On run 12's route its detailed
-# router made a whole pass over the design (about as long as the route
-# stage's), and on run 19's clean route it read 2.3 million violations
-# until the extraction left this session (runs 19b to 19g); it has not yet
-# ended on a routed database.
-set eco_reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : 0}]
+# The routed repair is on by default; ECO_REROUTE=0 keeps the threshold
+# swaps alone. On run 19's clean route it placed 16 hold buffers, rerouted
+# 35 nets, and its detailed route ended with no violation after 4 passes,
+# with setup at SS +23.6 ps, hold at SS +28.5 ps and at FF +2.5 ps on the
+# new route's extraction, against -5.9 ps at FF before (run 19g, 38
+# minutes). Before the extraction left this session it read 2.3 million
+# violations on the same route (runs 19b to 19f).
+set eco_reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : 1}]
 
 set ::clock_tree_built 1
 read_db $flow_dir/5_route.odb

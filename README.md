@@ -47,7 +47,7 @@ its detailed route had 141,940 violations (review C1).
 | Outline | 4:1, fixed at RTL freeze | core 492.210 x 123.120 um, frozen | run 14 |
 | SLVT share | at most 25% of instances | 2.01% of 77,781 instances; final utilization 52.43% (run 19) | scripts/checks utilization_slvt, run 19 |
 | Setup at SS, 5% OCV | none negative at sign-off | +23.6 ps at SS, met at every corner in both modes (run 19); +18.1 ps after placement, -52.5 ps after the tree, -7.6 ps at global route, +2.4 ps after repair at global route, +23.6 ps on the route's OpenRCX extraction in the ECO; run 14: -318.4 ps on a route with shorts | `signoff run`, run 19; stage reports, run 19 |
-| Hold at SS and FF | no negative slack | +4.4 ps SS, -1.8 ps TT (2 endpoints), -5.5 ps FF (6 endpoints, 15.0 ps in all), from scan_in[7] and scan_in[8] to SI pins of u_streamer.rsp_data_q registers; the ECO's routed repair (ECO_REROUTE=1) stopped in its detailed route on run 19's database (runs 19b and 19c); run 14: -39.1 ps FF | `signoff run`, run 19 |
+| Hold at SS and FF | no negative slack | +4.4 ps SS, -1.8 ps TT (2 endpoints), -5.5 ps FF (6 endpoints, 15.0 ps in all), from scan_in[7] and scan_in[8] to SI pins of u_streamer.rsp_data_q registers; the ECO's routed repair, on by default since, mended them outside make (run 19g: +2.5 ps at FF on OpenRCX); run 14: -39.1 ps FF | `signoff run`, run 19 |
 | Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 36.3 ps SS, 28.2 ps TT, 25.4 ps FF at sign-off, none of 4,128 over (run 19); 59.6 ps SS after the tree and 50.7 ps on the global route after repair (one register over); run 14: 110.2 ps | `signoff run`, run 19; clock tree and scripts/analysis/register_arrivals.tcl, run 19 |
 | Clock-pin slew | 80 ps (SDC), 60 ps at TT (sign-off) | sign-off: 18 of 14,218 clock pins over 60 ps at TT, worst 69.9 ps; own check: 30 pin slews over 80 ps in six mode-corner runs, worst 155.3 ps at SS at a macro clock buffer's input (clkbuf_macro_539429/A) (run 19); run 14: 786, 260.8 ps | `signoff run` and scripts/checks clock_slew, run 19 |
 | Global-route overflow | none | 0 after the tree (run 19); 13 on run 18, 1,627 on run 14 | global route, runs 19, 18 and 14 |
@@ -68,11 +68,13 @@ its detailed route had 141,940 violations (review C1).
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 19: 22 checks pass; routing, drc and lvs clean but failed on run 14's stale pending rows; slack (hold TT and FF), clocks (clock-pin slew at TT) and electrical (slew at SS, scan_en port buffer) open; run 14: SIGNOFF FAIL, 19 pass | `signoff run signoff/sukkur_pre.toml --record`, runs 19 and 14 |
 
 Open, in order: hold at TT and FF on run 19 (8 endpoints from scan_in
-ports, at most 5.5 ps). The ECO's routed repair mends them with 16 hold
-buffers, but its detailed route on run 19's clean route read 2.3 million
-violations in its first pass, whether a whole-design or an incremental
-global route came before it (runs 19b and 19c in runs/19_mouth_keepout.rst),
-so it stays off by default; the cause is not found. The 18 clock pins over
+ports, at most 5.5 ps), since its ECO ran without the routed repair. The
+routed repair, now on by default, mended them on run 19's route outside
+make (run 19g: 16 hold buffers, routed clean, hold +2.5 ps at FF on
+OpenRCX), once the ECO's extraction moved into a session of its own: after
+OpenRCX a session's routed wires had read as 2.3 million violations to the
+detailed router (runs 19b to 19f). It has not been through make and
+sign-off. The 18 clock pins over
 60 ps at TT and the 48 signal pins over 0.32 ns at SS have not been worked
 on. scan_en has no port buffer because global placement buffers the ports
 under the functional constraints, where scan_en is held by case analysis
