@@ -74,7 +74,9 @@
       "+test=restore_order",
       "+test=resets +seed=7 +verilator+rand+reset+2",
       "+test=completion_burst",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=fe_reset_accepted",
+      "+test=fe_reset_queued"
     ]
   },
   "spec": "doc/interface.rst",

@@ -7,6 +7,7 @@ module pre_packet #(
   // clk_fe side
   input  logic          clk_fe,
   input  logic          fe_half_reset,
+  input  logic          fe_cmd_reset,
   input  logic          pkt_in_valid,
   output logic          pkt_in_ready,
   input  logic [63:0]   pkt_in_data,
@@ -18,6 +19,7 @@ module pre_packet #(
   input  logic          clk_cu,
   input  logic          rst,
   input  logic          cu_half_reset,
+  input  logic          cu_evt_reset,
 
   // Control
   input  logic [3:0]    state,
@@ -43,26 +45,38 @@ module pre_packet #(
   // ==========================================================================
   logic          in_valid_q;
   logic [63:0]   in_data_q;
+  logic          in_push_q;
+  logic [63:0]   in_push_data_q;
+  logic          cmd_push;
   logic          cmd_wr_active;
   logic          cmd_wr_full;
   logic [2:0]    cmd_wr_used;
   logic [2:0]    cmd_claimed;
 
+  // A packet waits two cycles before the FIFO. rst_fe_n leaves the command
+  // FIFO as it is, so a packet taken at the first edge after the pin fell
+  // must still be in this pipe when the synchronised reset arrives, to be
+  // discarded with the rest of the window.
   always_ff @(posedge clk_fe) begin
     if (fe_half_reset) begin
       in_valid_q <= 1'b0;
+      in_push_q  <= 1'b0;
     end else begin
       in_valid_q <= pkt_in_valid & pkt_in_ready;
+      in_push_q  <= in_valid_q;
     end
   end
 
   always_ff @(posedge clk_fe) begin
-    in_data_q <= pkt_in_data;
+    in_data_q      <= pkt_in_data;
+    in_push_data_q <= in_data_q;
   end
+
+  assign cmd_push = in_push_q & ~fe_half_reset;
 
   // Ready is registered, so it counts a packet that may be taken in the
   // current cycle as already in the FIFO.
-  assign cmd_claimed = cmd_wr_used + {2'b0, in_valid_q} + {2'b0, pkt_in_ready};
+  assign cmd_claimed = cmd_wr_used + {2'b0, in_valid_q} + {2'b0, in_push_q} + {2'b0, pkt_in_ready};
 
   always_ff @(posedge clk_fe) begin
     if (fe_half_reset) begin
@@ -88,9 +102,9 @@ module pre_packet #(
 
   pre_async_fifo #(.WIDTH(64), .DEPTH(CMD_DEPTH)) u_cmd_fifo (
     .wr_clk    (clk_fe),
-    .wr_reset  (fe_half_reset),
-    .wr_push   (in_valid_q),
-    .wr_data   (in_data_q),
+    .wr_reset  (fe_cmd_reset),
+    .wr_push   (cmd_push),
+    .wr_data   (in_push_data_q),
     .wr_active (cmd_wr_active),
     .wr_full   (cmd_wr_full),
     .wr_used   (cmd_wr_used),
@@ -104,7 +118,7 @@ module pre_packet #(
 
   pre_async_fifo #(.WIDTH(32), .DEPTH(EVT_DEPTH)) u_evt_fifo (
     .wr_clk    (clk_cu),
-    .wr_reset  (cu_half_reset),
+    .wr_reset  (cu_evt_reset),
     .wr_push   (evt_push),
     .wr_data   (evt_wr_data),
     .wr_active (evt_wr_active),
@@ -162,7 +176,9 @@ module pre_packet #(
   assign cmd_tag = cmd[55:48];
   assign cmd_arg = cmd[47:0];
   assign cmd_pop = cmd_rd_valid & ~cmd_valid;
-  assign exec    = cmd_valid & ~busy & ~own_evt_valid;
+  // A command waits while the event FIFO is down, so that a packet left
+  // in the command FIFO by rst_fe_n sends its event once the reset ends.
+  assign exec    = cmd_valid & ~busy & ~own_evt_valid & evt_wr_active;
 
   always_ff @(posedge clk_cu) begin
     if (rst) begin

@@ -107,6 +107,7 @@ module sukkur_pre #(
   logic          fe_rst_fe_early;
   logic          fe_rst_cu_early;
   logic          cu_half_reset;
+  logic          cu_evt_reset;
   logic          fe_half_reset;
 
   pre_reset_sync #(
@@ -144,7 +145,10 @@ module sukkur_pre #(
     .rst_late     ()
   );
 
-  assign cu_half_reset = cu_rst_cu_early | rst[RST_HALF] | cu_rst_fe_early;
+  // rst_fe_n leaves both halves of the command FIFO running, so that the
+  // packets in it are still executed. Every other FIFO half takes both.
+  assign cu_half_reset = cu_rst_cu_early | rst[RST_HALF];
+  assign cu_evt_reset  = cu_half_reset | cu_rst_fe_early;
   assign fe_half_reset = fe_rst_fe_early | fe_rst_cu_early;
 
   // ==========================================================================
@@ -229,6 +233,7 @@ module sukkur_pre #(
   ) u_packet (
     .clk_fe        (clk_fe),
     .fe_half_reset (fe_half_reset),
+    .fe_cmd_reset  (fe_rst_cu_early),
     .pkt_in_valid  (pkt_in_valid),
     .pkt_in_ready  (pkt_in_ready),
     .pkt_in_data   (pkt_in_data),
@@ -238,6 +243,7 @@ module sukkur_pre #(
     .clk_cu        (clk_cu),
     .rst           (rst[RST_PACKET]),
     .cu_half_reset (cu_half_reset),
+    .cu_evt_reset  (cu_evt_reset),
     .state         (state),
     .busy          (busy),
     .start_save    (start_save),
