@@ -17,3 +17,8 @@ set budget(pkt)  690.0
 set budget(scan) 420.0
 
 source [file join [file dirname [info script]] sukkur_pre_common.sdc]
+
+# Repair aims 50 ps under Liberty's 320 ps slew limit, since routed wires
+# come out slower than their estimates: run 19 had 48 pins over 320 ps at
+# SS after routing, up to 361 ps.
+set_max_transition 270.0 [current_design]

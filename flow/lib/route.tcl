@@ -247,7 +247,7 @@ if {$step eq "repair"} {
         write_db $flow_dir/5_1_grt_setup.odb
     }
 
-    # Hold repair uses the set-up's hold buffers and delay cells alone, and
+    # Hold repair uses the set-up's hold buffers alone, and
     # at most grt_hold_buffer_percent of the instances. -max_iterations does
     # not bound it: on run 11's route it went on past 2,600 iterations and
     # 3,100 buffers, with the worst endpoint unchanged from the 140th.
@@ -261,7 +261,6 @@ if {$step eq "repair"} {
     set other_buffers [lsort -unique $other_buffers]
     if {$resume ne "hold" && $grt_hold_buffer_percent > 0} {
         set_dont_use $other_buffers
-        unset_dont_use $::setup::delay_cells
         if {[catch {repair_timing -hold -hold_margin $::setup::margin(grt,hold) \
                         -max_buffer_percent $grt_hold_buffer_percent -verbose} message]} {
             if {![string match *RSZ-0060* $message]} {

@@ -258,6 +258,10 @@ proc stitch_scan_chains {chain_file} {
             clock $clock]
     }
 
+    # buffer_ports runs under the functional constraints, which hold scan_en
+    # by case analysis, so it skips this port. Its buffer is placed here.
+    buffer_port_net $enable scan_en_buffer scan_en_buffer_net 1
+
     # Units: a synchroniser's stages stay together, first stage ahead, and
     # are placed at their last stage.
     set links  [synchroniser_links $flops]
@@ -478,6 +482,12 @@ proc read_chain_file {chain_file} {
 # insert_buffer stopped here with EST-0104 on the edited nets), stands at
 # the flop, and is legalised with the tree's repair.
 proc buffer_scan_input {net index} {
+    return [buffer_port_net $net scan_in_buffer_$index scan_in_buffer_net_$index]
+}
+
+# The port net's loads move behind one hold buffer, placed at the first
+# load or at the port, unless a buffer already drives them.
+proc buffer_port_net {net inst_name net_name {at_port 0}} {
     if {[llength [$net getBTerms]] == 0} {
         return 0
     }
@@ -499,11 +509,15 @@ proc buffer_scan_input {net index} {
     if {$master eq "NULL"} {
         error "scan: buffer master [lindex $::setup::hold_buffers 0] not found"
     }
-    set buffer [odb::dbInst_create $block $master scan_in_buffer_$index]
-    set first [[lindex $loads 0] getInst]
-    $buffer setLocation {*}[$first getLocation]
+    set buffer [odb::dbInst_create $block $master $inst_name]
+    if {$at_port} {
+        set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+    } else {
+        $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+    }
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block scan_in_buffer_net_$index]
+    set output [odb::dbNet_create $block $net_name]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $output

@@ -214,14 +214,6 @@ foreach base {BUFx2 BUFx3} {
     lappend hold_buffers [usable [cell $base R]]
 }
 
-# The RVT delay cells stay barred, and the hold steps free them for their
-# own run only. The fakeram inputs need about 50 ps of hold at every corner,
-# which costs several buffers a pin and thousands over the fifteen macros.
-set delay_cells {}
-foreach base {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
-    lappend delay_cells [cell $base R]
-}
-
 # ----------------------------------------------------------------------------
 # Physical cells
 # ----------------------------------------------------------------------------
@@ -365,7 +357,7 @@ foreach name $dont_use {
     lappend lines "lappend ::setup::dont_use $name"
 }
 lappend lines ""
-foreach name {clock_buffers clock_inverters hold_buffers delay_cells fillers decaps} {
+foreach name {clock_buffers clock_inverters hold_buffers fillers decaps} {
     lappend lines {*}[one_per_line ::setup::$name [set $name]]
 }
 foreach name {clock_root_buffer clock_gate tap_cell tap_distance tie_high tie_low} {

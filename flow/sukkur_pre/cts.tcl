@@ -908,7 +908,7 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::setup::margin(cts,setup) -repair_tns 100 -max_passes 1000 -verbose
 
-# Hold repair uses the set-up's hold buffers and delay cells alone.
+# Hold repair uses the set-up's hold buffers alone.
 set other_buffers {}
 foreach cell [get_lib_cells */BUF*] {
     set name [get_name $cell]
@@ -918,7 +918,6 @@ foreach cell [get_lib_cells */BUF*] {
 }
 set other_buffers [lsort -unique $other_buffers]
 set_dont_use $other_buffers
-unset_dont_use $::setup::delay_cells
 repair_timing -hold -hold_margin $::setup::margin(cts,hold) -max_buffer_percent 20 -verbose
 unset_dont_use $other_buffers
 set_dont_use $::setup::dont_use

@@ -278,7 +278,6 @@ foreach cell [get_lib_cells */BUF*] {
 }
 set other_buffers [lsort -unique $other_buffers]
 set_dont_use $other_buffers
-unset_dont_use $::setup::delay_cells
 if {[catch {repair_timing -hold -hold_margin $::setup::margin(drt,hold) \
                 -max_buffer_percent $eco_hold_buffer_percent -verbose} message]} {
     if {![string match *RSZ-0060* $message]} {
