@@ -212,7 +212,7 @@ cells), repair_design with -verbose mended 1,146 nets in 14 minutes and
 repair_timing took setup at SS from -479.3 to -106.7 ps in 9 minutes. The
 route is written to 5_1_grt_route.odb, and repair runs in a session of its
 own on that database, with global-route parasitics: repair_design, setup
-repair, then hold repair with the hold buffers and delay cells alone. The
+repair, then hold repair with the hold buffers (BUFx2 and BUFx3) alone. The
 design is then legalised, and the nets of new, resized and moved cells are
 routed again incrementally (global_route -start_incremental before the
 repair, -end_incremental after it) and written to 5_1_grt.odb. Up to run

@@ -112,7 +112,9 @@ issue stage      Take reset from the engine's rst_cu_n pin, and send     2.2, ru
                  nothing while iss_ready is low.
 load-store unit  Take reset from the engine's rst_cu_n pin, and send     2.2, rule 4
                  nothing while lsu_ready is low.
-L1 port          Take reset from the engine's rst_cu_n pin.              2.2
+L1 port          Take reset from the engine's rst_cu_n pin. L1 may       2.2
+                 drop a request that is outstanding when rst_cu_n
+                 falls or is sent after it.
 front end        Hold pkt_in_valid and its data until pkt_in_ready, and  3.5;
                  send STATUS after a front-end reset.                    2.2, rule 6
 front end        Set CUT_DELAY no lower than the load-store unit's       4.3; 8, item 7
@@ -338,12 +340,14 @@ Microarchitecture, section 8.1). The resets are listed below.
 =========  ============================  =============================================
 Pin        Minimum low                   Resets
 =========  ============================  =============================================
-rst_cu_n   32 ns, both clocks running    the engine's clk_cu logic and the clk_fe
-                                         halves of both packet FIFOs, and outside the
-                                         block the issue stage, the load-store unit
-                                         and the L1 port
-rst_fe_n   32 ns, both clocks running    the packet receiver and the clk_cu halves of
-                                         both packet FIFOs, and the front end
+rst_cu_n   32 ns, both clocks running    the engine's clk_cu logic and both halves of
+                                         both packet FIFOs, and outside the block the
+                                         issue stage, the load-store unit and the L1
+                                         port, which may drop a request outstanding at
+                                         the fall or sent after it
+rst_fe_n   32 ns, both clocks running    the packet receiver, both halves of the event
+                                         FIFO, and the front end; the command FIFO
+                                         keeps running
 =========  ============================  =============================================
 
 The synchronisers, the hold-off stages and the crossings need 11.25 ns, and
@@ -365,9 +369,17 @@ section 2.2).
 3. iss_ready and lsu_ready are low while the clk_cu logic is in reset and
    rise in the first cycle after it. An access in the first cycle in which
    they are high is accepted.
-4. rst_cu_n alone aborts a running save or restore, and the save area keeps
-   its invalid header. rst_fe_n alone lets it finish, and its event and any
-   event not yet taken at pkt_evt are lost.
+4. rst_cu_n drops every accepted packet that has not started, with no
+   event. A save or restore that has started, or that starts before the
+   clk_cu logic enters reset, is aborted. A save that rst_cu_n aborts leaves
+   the invalid header where that header's write was acknowledged before the
+   fall. Otherwise the area may keep the header that it held, and a restore
+   from it is then accepted. rst_fe_n alone lets a running save or restore
+   finish, and its event and every event not yet taken at pkt_evt within 4
+   clk_fe cycles of the fall are lost. A packet accepted before the fall of
+   rst_fe_n that has not started 4 clk_cu cycles after the fall runs once the
+   reset has ended, and its event comes ahead of those of the packets sent
+   after the reset.
 5. After rst_cu_n the engine is in state RUN with iss_stop_req and
    lsu_ret_discard low, the scoreboard and in-flight bitmap empty, the
    credit counters at 32 and 16, the save-area base at 0 and CUT_DELAY

@@ -22,7 +22,7 @@ for the delivered block.
 =================  =======  ==================================================
 Parameter          Value    Meaning
 =================  =======  ==================================================
-SB_ENTRIES         512      scoreboard entries (448 to 640 in steps of 64)
+SB_ENTRIES         512      scoreboard entries, 512 or 640 (section 7.1)
 IDX_W              9        index width, clog2(SB_ENTRIES)
 REC_BANKS          8        record banks, SB_ENTRIES / 64
 SLOTS              256      instruction slots
@@ -65,10 +65,12 @@ each clock-domain crossing. A shorter pulse is outside this specification.
 ------------------------
 
 rst_cu_n resets the engine's whole clk_cu logic and also, outside the block,
-the issue stage, the load-store unit and the L1 port of the compute unit.
-rst_fe_n resets the packet receiver and the front end. Either reset also
-resets the other domain's half of both packet FIFOs, so that the two halves
-of a FIFO always restart together.
+the issue stage, the load-store unit and the L1 port of the compute unit. L1
+may drop a request that is outstanding when rst_cu_n falls or is sent after
+it. rst_fe_n resets the packet receiver and the front end. rst_cu_n resets
+both halves of both packet FIFOs, so that the two halves of a FIFO always
+restart together. rst_fe_n resets both halves of the event FIFO and leaves
+the command FIFO running, so that the packets waiting in it are executed.
 
 The following rules hold at the ports.
 
@@ -80,16 +82,25 @@ The following rules hold at the ports.
    while the logic behind the port is in reset.
 3. A packet accepted in the window of rule 1 (from the fall of a reset to the
    fall of pkt_in_ready) is discarded with no event. A packet accepted before
-   that window is executed unless rst_cu_n aborts it (rule 5).
+   that window is executed unless rst_cu_n drops it (rule 5).
 4. iss_ready and lsu_ready are low while the clk_cu logic is in reset, and
    rise in the first cycle after it leaves reset. The issue stage and the
    load-store unit send nothing while they are low. An access in the first
    cycle in which they are high is accepted.
-5. rst_cu_n alone aborts a running save or restore. The save area keeps the
-   invalid header of section 6, so a later restore from it is refused.
-6. rst_fe_n alone lets a running save or restore finish. Its event, and every
-   event not yet taken at pkt_evt when the reset falls, is lost. The front end
-   sends a STATUS command after its own reset to learn the engine's state.
+5. rst_cu_n drops every accepted packet that has not started, with no
+   event. A save or restore that has started, or that starts before the
+   clk_cu logic enters reset, is aborted. A save that rst_cu_n aborts leaves
+   the invalid header of section 6 where that header's write was
+   acknowledged before the fall. Otherwise the area may keep the header that
+   it held, and a restore from it is then accepted.
+6. rst_fe_n alone lets a running save or restore finish, and its event is
+   lost. pkt_evt_valid falls within 4 clk_fe cycles after either reset
+   falls. An event taken before then is delivered, and every other event not
+   yet taken is lost. A packet accepted before the fall of rst_fe_n that has
+   not started 4 clk_cu cycles after the fall runs once the reset has ended,
+   and its event is delivered ahead of the events of the packets sent after
+   the reset. The front end sends a STATUS command after its own reset to
+   learn the engine's state.
 7. After rst_cu_n the engine is in state RUN with iss_stop_req and
    lsu_ret_discard low, the scoreboard and the in-flight bitmap empty, both
    credit counters at their reset counts, the save-area base at 0 and
@@ -165,7 +176,8 @@ iss_ws_wr_data     out    64      word
 ----------------------------------------------------------------
 
 The load-store unit writes a record when it sends a load to L1 and returns up
-to four tags a cycle. The replay port is credit-based (section 7.4).
+to four tags a cycle. The load-store unit writes no record for a replayed
+load. The replay port is credit-based (section 7.4).
 
 ===============  =====  ======  =================================================
 Port             Dir    Width   Description
@@ -175,7 +187,8 @@ lsu_rec_valid    in     1       record write
 lsu_rec_index    in     9       load-queue entry, IDX_W bits
 lsu_rec_data     in     256     record (section 5.3)
 lsu_ret_valid    in     4       return tag valid, one bit a lane
-lsu_ret_tag      in     36      return tags, lane k in bits 9k+8:9k
+lsu_ret_tag      in     4 x     return tags, lane k in bits
+                         IDX_W   IDX_W*k+IDX_W-1:IDX_W*k
 lsu_ret_discard  out    1       drop returns from the freeze point on
 lsu_idle         in     1       no discarded load is outstanding in L1
 lsu_rpl_valid    out    1       replay a load
@@ -247,7 +260,8 @@ Bits       Field   Description
 =========  ======  ===========================================================
 
 The opcodes are listed below. Packets are executed in arrival order, one at a
-time, and a packet waits while a save or restore runs.
+time, and a packet waits while a save or restore runs. Operand bits that an
+opcode does not use are ignored.
 
 ====  ============  =============================================================
 op    Name          Action
@@ -275,12 +289,12 @@ Bits       Field   Description
 27:20      tag     the packet's tag
 19:16      state   0 RUN, 1 SAVING, 2 STOPPED, 3 RESTORING, after the command
 15:8       error   error code for ERROR, else 0
-7:0        info    STATUS: the last error code since reset, else 0
+7:0        info    STATUS: the last error code since rst_cu_n, else 0
 =========  ======  ===========================================================
 
 The state field of a PROTOCOL error is that after the save (STOPPED). STATUS
 waits for a running command like any packet, so it reports RUN or STOPPED.
-The last error code is cleared by rst_cu_n.
+The last error code is cleared by rst_cu_n, and rst_fe_n keeps it.
 
 The error codes are these.
 
@@ -352,7 +366,7 @@ Bits       Field
 ===========
 
 A save area is a fixed sequence of 64-byte lines from a base aligned to 4 KB.
-Line n lies at byte address base + 64n. The segments follow in the order of
+Line n lies at byte address base + 64n, modulo 2^42. The segments follow in the order of
 the table, which gives the lines for SB_ENTRIES = 512.
 
 ===========  ======  =====================================================
@@ -387,8 +401,8 @@ Bits       Content
 
 The invalid header differs from the valid one only in bits 31:0. A restore
 accepts a header only if the whole line equals the valid header of this
-engine. The line count is the total of the segments for SB_ENTRIES (4,404 at
-448 entries, 4,501 at 640). State bits beyond 2 x SB_ENTRIES are zero. A slot
+engine. The line count is the total of the segments for SB_ENTRIES (4,501
+at 640). State bits beyond 2 x SB_ENTRIES are zero. A slot
 field holds whatever the slot bank holds, which is the slot's last issued
 instruction and is undefined for a slot never issued since reset. A record
 line is likewise undefined for an entry never written since reset.
@@ -424,12 +438,22 @@ SAVE_DONE is first valid at pkt_evt, in clk_cu cycles.
    completion after the cut, is a PROTOCOL error.
 5. Register-file rows are read in order and written as two lines each. Slot,
    bitmap and warp-state lines are written among them. The order of lines on
-   the port is free, since every line carries its address.
+   the port is free, since every line carries its address. Each body line is
+   written once.
 6. Once every body write is acknowledged the valid header is written, and
    SAVE_DONE is sent once that is acknowledged. The state is then STOPPED,
    and iss_stop_req and lsu_ret_discard stay high.
 
-The limit on save_cycles is 4,600.
+The limit on save_cycles is 4,600 at SB_ENTRIES = 512. It holds with L1
+within the bounds of section 8, item 8 (every request answered within 32
+cycles and every credit returned within 26), iss_cmpl_idle high from the
+freeze point on, CUT_DELAY at its reset value of 12 and pkt_evt_ready high
+when SAVE_DONE is valid, whatever the delay from iss_stop_req to
+iss_stop_ack, since a later iss_stop_ack only hides more of the wait for
+the invalid header's acknowledgement. At SB_ENTRIES = 640 a save under the
+same conditions takes about 4,620 cycles, which misses the limit with the
+slowest L1 that section 8 allows (Sukkur-PRE Block Specification, section
+6.1).
 
 7.2 Restore
 -----------
@@ -438,16 +462,18 @@ A RESTORE in state STOPPED runs the restore below.
 
 1. The header is read. If it is not valid (section 6), the engine sends
    ERROR BAD_HEADER and stays STOPPED.
-2. Every other line is read, and L1 may answer in any order. Register-file
+2. Every other line is read once, and L1 may answer in any order. Register-file
    rows are written over rf_wr, in any order. Records and state are written
    into the scoreboard. Each in-flight slot is written over iss_inst_wr, in
    slot order, and the 128 warp-state words over iss_ws_wr, in address order.
 3. The engine waits for lsu_idle high at the port, then lowers
    lsu_ret_discard.
 4. Every outstanding entry (valid and not returned) is replayed in index
-   order, at most one a cycle and one for each credit.
+   order, at most one a cycle and one for each credit. The load-store unit
+   writes no record for a replayed load.
 5. The engine lowers iss_stop_req, waits until iss_stop_ack is low at the
-   port, and sends RESTORE_DONE. The state is then RUN.
+   port, and sends RESTORE_DONE. The state is then RUN. A completion
+   presented in the first cycle in which iss_stop_req is low is applied.
 
 The restore also rebuilds the engine's own slot banks and in-flight bitmap
 from the save area, so that a later save captures the restored slots. While

@@ -315,8 +315,9 @@ Signal                    Domain  Use
 ========================  ======  ===========================================
 rst_cu_n early            clk_cu  stops the clk_cu halves of both FIFOs
 rst_cu_n late             clk_cu  resets the clk_cu logic, 8 cycles later
-rst_fe_n early            clk_cu  stops and resets the clk_cu FIFO halves
-rst_fe_n early            clk_fe  resets the receiver and the clk_fe halves
+rst_fe_n early            clk_cu  stops and resets the event FIFO's clk_cu half
+rst_fe_n early            clk_fe  resets the receiver and the event FIFO's clk_fe
+                                  half
 rst_cu_n early            clk_fe  resets the receiver and the clk_fe halves
 ========================  ======  ===========================================
 
@@ -329,6 +330,16 @@ began. The halves therefore restart together, from zero pointers, whatever
 the order in which they leave reset. pkt_in_ready is registered from the
 clk_fe half's active flag and the FIFO fill, and it counts a packet that can
 be taken in the current cycle.
+
+rst_fe_n leaves the command FIFO running, so that a packet accepted before
+its fall is still executed. A packet passes two clk_fe registers before it
+is written into the FIFO, and both are cleared by the receiver's reset. A
+packet taken at the first edge after the fall is therefore still in them
+when the synchronised reset arrives two edges later, and it is discarded
+with the rest of the window. A command waits in the decode register while
+the event FIFO's clk_cu half is not active, so that a packet left in the
+command FIFO by rst_fe_n runs, and sends its event, once that FIFO has
+restarted.
 
 iss_ready and lsu_ready are registered from the stage of the clk_cu delay
 line one ahead of the logic reset, so they fall in the first cycle of the

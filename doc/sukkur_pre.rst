@@ -150,27 +150,36 @@ scan_en.
 A full save is bound by the L1 port at one 512-bit line a cycle. The slot,
 bitmap and warp-state lines are assembled in the background and slipped into
 the register-file stream, so each segment costs only its line count. The
-table gives the lines for the three accepted sizes.
+table gives the lines for the two sizes that build, since SB_ENTRIES must be
+a multiple of 128 (Sukkur-PRE Microarchitecture, section 2.2).
 
-=================================================  =====  =====  =====
-Segment                                            448    512    640
-=================================================  =====  =====  =====
-Register file, 2,048 rows of 1,024 bits            4,096  4,096  4,096
-Records, 256 bits, two a line                      224    256    320
-Scoreboard state, two bits an entry                2      2      3
-Instruction slots, four a line                     64     64     64
-In-flight bitmap and header                        2      2      2
-Warp state, eight words a line                     16     16     16
-Total                                              4,404  4,436  4,501
-=================================================  =====  =====  =====
+=================================================  =====  =====
+Segment                                            512    640
+=================================================  =====  =====
+Register file, 2,048 rows of 1,024 bits            4,096  4,096
+Records, 256 bits, two a line                      256    320
+Scoreboard state, two bits an entry                2      3
+Instruction slots, four a line                     64     64
+In-flight bitmap and header                        2      2
+Warp state, eight words a line                     16     16
+Total                                              4,436  4,501
+=================================================  =====  =====
 
-Beyond the lines a save holds about 2 cycles from iss_stop_ack to the freeze
-point, 8 cycles of pipeline fill, the last acknowledgement (at most 32), the
-valid header's write and acknowledgement (at most 33) and about 5 cycles for
-the event to cross into clk_fe. The bound is therefore about 4,516 cycles at
-512 entries and 4,581 at 640, against the limit of 4,600. The cut follows the
-freeze point by at least CUT_DELAY (12) cycles and is hidden behind the record
-segment. The measured figure is given in the Sukkur-PRE Verification Plan.
+Three L1 round trips stand in series around the body lines, which are all
+the lines but the header. The invalid header is written when iss_stop_req
+rises and no body line goes out before its acknowledgement, which a prompt
+issue stage does not hide. With the slowest L1 of the Sukkur-PRE Interface
+Specification (section 8, item 8), a save holds, beyond its 4,435 body lines
+at 512 entries (4,500 at 640), about 2 cycles from iss_stop_ack to the
+freeze point, up to 32 more for the invalid header's acknowledgement, the
+last body line's acknowledgement (at most 32), the valid header's write and
+acknowledgement (at most 33) and about 20 cycles to make SAVE_DONE and
+carry it into clk_fe. The bound is therefore about 4,555 cycles at 512
+entries, against the limit of 4,600. At 640 entries it is about 4,620,
+which misses the limit with the slowest L1 that the Interface Specification
+allows. The cut follows the freeze point by at least CUT_DELAY (12) cycles
+and is hidden behind the record segment. The measured figure is given in the
+Sukkur-PRE Verification Plan.
 
 6.2 Timing
 ----------
@@ -207,9 +216,11 @@ Starting utilization             47.0% (cells and macros)
 
 The derivation of the outline is given in the Sukkur-PRE Floorplan.
 
-The RTL changes made since the freeze are listed below. Each leaves every
-cycle at the ports unchanged (bench 11 of 11, save_cycles 4,536) and is
-placed in the frozen outline.
+The RTL changes made since the freeze are listed below. Each is placed in
+the frozen outline. All but the last leave every cycle at the ports
+unchanged (bench 11 of 11, save_cycles 4,536). The last changes the
+packets that rst_fe_n keeps, and adds one clk_fe cycle to a packet's way
+into the command FIFO.
 
 =================================  ===========================================
 Change                             Reason
@@ -237,6 +248,12 @@ mem_rsp_data register, one copy    datapath slices: both copies of a bit
 again (withdraws the copy per      stand in the same slice and feed the same
 staging pair)                      channel, 512 flops for nothing (Sukkur-PRE
                                    Design Review, D2)
+command FIFO kept running under    failing case: a SET_BASE taken up to two
+rst_fe_n, a second clk_fe          clk_fe cycles before rst_fe_n fell, or
+register before it, and commands   queued behind a running save, was dropped
+held while the event FIFO is down  with the command FIFO, and the next save
+                                   went to the old base (Sukkur-PRE Interface
+                                   Specification, section 2.2, rules 3 and 6)
 =================================  ===========================================
 
 With them the netlist has 55,556 instances (14,690 flops) and starts at
