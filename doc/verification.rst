@@ -27,7 +27,9 @@ Model                  Behaviour
 =====================  =====================================================
 tb_front_end           Sends packets on clk_fe with random gaps and takes
                        events with a random pkt_evt_ready. Drops both
-                       outputs as soon as rst_fe_n falls.
+                       outputs as soon as rst_fe_n falls, or a set number
+                       of clk_fe edges later for a front end whose own
+                       reset lags the pin.
 tb_issue_stage         Issues arithmetic instructions, loads and stores into
                        free slots, keeps a register scoreboard so that no two
                        instructions in flight write one row, reports up to
@@ -60,8 +62,18 @@ tb_scoreboard          Monitors every port, keeps the scoreboard and in-flight
 
 Expected operations and events are formed when a packet is accepted at
 pkt_in, from the engine state that the accepted packets predict. A packet
-accepted between the fall of a reset and the fall of pkt_in_ready gets no
-expectation, so any event of it fails the run.
+accepted between the fall of either reset and the fall of pkt_in_ready gets
+no expectation, so any event of it fails the run.
+
+rst_cu_n makes every pending event optional. rst_fe_n removes the event of
+the running save or restore, which then fails the run if it comes. Every
+other pending event may be lost (Interface Specification, section 2.2, rule
+6), except those of packets that can only start after the event path has
+stopped and so must answer once the reset ends. The testbench counts among
+them the packets queued behind a save or restore with more than 16 lines
+still to move, and those accepted less than two clk_fe cycles before the
+fall. The specification gives no bound between the two cases, so the two
+cycles are the testbench's own.
 
 2 Checks
 ========
@@ -122,7 +134,7 @@ Completion          Every instruction in flight completes once issue stops
 3 Runs
 ======
 
-The eleven runs are listed in the table, with the review finding and the
+The thirteen runs are listed in the table, with the review finding and the
 protocol model case each covers. The model cases are those of the Sukkur-PRE
 Model Counterexample Cases.
 
@@ -178,6 +190,14 @@ Model Counterexample Cases.
      - Eight load and store pairs and a two-line load outstanding at the save, values in program order after the restore. A two-line load replayed and a PREEMPT queued behind the RESTORE, with iss_stop_ack falling 16 cycles late.
      - S2, S3, S4
      - MC5, MC6, MC8
+   * - fe_reset_accepted
+     - Engine idle in RUN. A SET_BASE to a new base, then rst_fe_n 0.1 or 1.1 ns after the clk_fe edge of its transfer or after one of the nine edges that follow, then a PREEMPT whose save must write at that base. The same with a CONFIG of CUT_DELAY 20, where the save's first register-file or warp-state read must come at F + 20 or later, and with a STATUS, whose event must come after the reset when the fall is less than two cycles after the transfer. Each save is cut by rst_cu_n once it shows its base or cut. Then STATUS bursts with a front end that stops two clk_fe edges after the pin, so that packets are accepted in the window of rule 3, and a save and a restore.
+     - reset rules
+     -
+   * - fe_reset_queued
+     - A STATUS, a CONFIG of CUT_DELAY 20 and a STATUS queued behind a save, rst_fe_n after 200 save lines, then a restore. The next save must cut at F + 20 or later, and SET_BASE B, SET_BASE C and a STATUS are queued behind it before rst_fe_n falls. The save ends without SAVE_DONE, both queued STATUS packets answer STOPPED ahead of a STATUS sent after the reset, and the next RESTORE reads area C.
+     - reset rules
+     -
 
 Model case MC3 asks for an assertion on the scoreboard flops inside the
 design. The testbench does not reach inside the design, so only the port
@@ -191,27 +211,31 @@ lock,design,bench`` (runs seeded with +verilator+seed+1) and from ``make -f
 mk/bench.mk bench`` for the run times, on the RTL of the commit that adds
 this document.
 
-================  ======  ========  ==========================================
-Run               Result  Time (s)  Figures
-================  ======  ========  ==========================================
-workload          pass    1.4       save_cycles 4,533, restore 7,428 cycles
-reuse             pass    1.9
-abort             pass    1.9
-cu_reset          pass    2.3
-commands          pass    4.7
-replay            pass    1.9       replay_rate_pct 100 (255 in 255 cycles)
-pkt_reset         pass    1.1       3 packets accepted in each window
-restore_order     pass    1.6
-resets            pass    1.6
-completion_burst  pass    0.8
-ordering          pass    2.4
-================  ======  ========  ==========================================
+=================  ======  ========  ==========================================
+Run                Result  Time (s)  Figures
+=================  ======  ========  ==========================================
+workload           pass    1.4       save_cycles 4,533, restore 7,428 cycles
+reuse              pass    1.9
+abort              pass    1.9
+cu_reset           pass    2.3
+commands           pass    4.7
+replay             pass    1.9       replay_rate_pct 100 (255 in 255 cycles)
+pkt_reset          pass    1.1       3 packets accepted in each window
+restore_order      pass    1.6
+resets             pass    1.6
+completion_burst   pass    0.8
+ordering           pass    2.4
+fe_reset_accepted  pass    0.7       19,622 cycles, 10 packets in the window
+fe_reset_queued    pass    1.5       37,067 cycles, first read at F + 23
+=================  ======  ========  ==========================================
 
-The eleven runs take about 26 s together. save_cycles is counted as section
-7.1 defines it, from the first cycle of iss_stop_ack to the first cycle in
-which SAVE_DONE is valid, and the workload run fails above 4,600. The restore
-time has no limit in the specification and is given for reference. Every run
-also passed with +verilator+seed+1 to +4, and with
+The rows of fe_reset_accepted and fe_reset_queued are from ``make -f
+mk/bench.mk bench`` alone, on the RTL in which rst_fe_n leaves the command
+FIFO running. The eleven other runs take about 26 s together. save_cycles
+is counted as section 7.1 defines it, from the first cycle of iss_stop_ack
+to the first cycle in which SAVE_DONE is valid, and the workload run fails
+above 4,600. The restore time has no limit in the specification and is given
+for reference. Every run also passed with +verilator+seed+1 to +4, and with
 +verilator+rand+reset+2 at two further seeds. The traces of the workload,
 reuse, commands, completion_burst and ordering runs pass the reference
 model's checker (``model/pre_model.py check``).
@@ -224,6 +248,14 @@ cycle 54,131 still sent its SAVE_DONE (0x11d20000, tag 29, STOPPED) ahead of
 the STATUS, where the Interface Specification, section 2.2, rule 6, loses
 it. The packet unit now drops the events of such a command, and the run
 passes.
+
+The fe_reset_accepted and fe_reset_queued runs fail on the packet unit as
+it was before rst_fe_n left the command FIFO running. There a SET_BASE or a
+CONFIG accepted 0.1, 1.1 or 1.35 ns before the fall of rst_fe_n was lost,
+and the next save wrote at base 0 or cut at F + 15. The STATUS events of
+packets accepted up to 2.35 ns before the fall were lost, as was every
+packet behind the first one queued behind a save, so that the restore read
+area B and not area C.
 
 6 Not checked
 =============
@@ -240,8 +272,10 @@ The following is not checked by the testbench.
 4. A request output while rst_cu_n is still low. The engine shows
    mem_req_valid for one cycle after iss_ready falls in the cu_reset run,
    while the L1 is itself in reset. The specification does not forbid it.
-5. Whether a packet accepted before a reset fell is executed. Its event may
-   come or not, and is checked only when it comes.
+5. Whether a packet accepted before rst_cu_n fell was executed before it,
+   and the event of a packet accepted two clk_fe cycles or more before
+   rst_fe_n fell that is not queued behind a save or restore. Such an event
+   may come or not, and is checked only when it comes.
 6. A record in the first cycle of iss_stop_ack and a completion in the cut
    cycle. The models never present them.
 7. Lane masks and word offsets of a record. The load-store model writes a

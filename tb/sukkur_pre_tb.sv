@@ -399,11 +399,12 @@ module sukkur_pre_tb;
     cu_reset_fall($realtime);
     #(length);
     rst_cu_n = 1;
+    cu_reset_pin_low = 0;
   endtask
 
   task automatic reset_fe(realtime length = 32.0);
     rst_fe_n = 0;
-    fe_reset_fall();
+    fe_reset_fall($realtime);
     #(length);
     rst_fe_n = 1;
   endtask
@@ -412,10 +413,11 @@ module sukkur_pre_tb;
     rst_cu_n = 0;
     rst_fe_n = 0;
     cu_reset_fall($realtime);
-    fe_reset_fall();
+    fe_reset_fall($realtime);
     #(length);
     rst_cu_n = 1;
     rst_fe_n = 1;
+    cu_reset_pin_low = 0;
   endtask
 
   task automatic wait_ready(int timeout = 2000);
@@ -1044,6 +1046,212 @@ module sukkur_pre_tb;
     iss_ack_fall = 0;
   endtask
 
+  // rst_fe_n falls phase ns after the clk_fe edge that comes spacing - 1
+  // cycles after the transfer of accepted packet number first
+  task automatic fe_reset_after(int first, int spacing, realtime phase, output bit event_before);
+    realtime fall_at;
+    while (fe_accepted.size() <= first) begin
+      @(posedge clk_fe);
+      #(0.01);
+    end
+    fall_at = fe_accepted[first].at + FE_PERIOD * (spacing - 1) + phase;
+    #(fall_at - $realtime);
+    event_before = evt_seen[int'(fe_accepted[first].data[55:48])];
+    reset_fe();
+    wait_ready();
+  endtask
+
+  // The save's first body lines, or its first error
+  task automatic wait_save_lines(int timeout = 3000);
+    int waited;
+    int errors;
+    waited = 0;
+    errors = error_count;
+    while (error_count == errors && (mon_state != ST_SAVING || mon_body_writes < 4)) begin
+      @(posedge clk_cu);
+      waited++;
+      if (waited > timeout)
+        give_up("the first lines of the save");
+    end
+  endtask
+
+  task automatic wait_cut_read(int timeout = 3000);
+    int waited;
+    waited = 0;
+    while (mon_state != ST_SAVING || mon_first_read < 0) begin
+      @(posedge clk_cu);
+      waited++;
+      if (waited > timeout)
+        give_up("the first register-file or warp-state read of the save");
+    end
+  endtask
+
+  // SET_BASE, CONFIG and STATUS accepted 1 to 10 clk_fe cycles before
+  // rst_fe_n falls, with the engine idle in RUN
+  task automatic run_fe_reset_accepted();
+    realtime phases [2] = '{0.1, 1.1};
+    int      delivered [11];
+    int      before_fall [11];
+    int      cut_min;
+    int      cut_max;
+    int      window_packets;
+    fe_gap_pct       = 0;
+    fe_evt_ready_pct = 100;
+
+    // SET_BASE, then the save shows the base in force
+    for (int spacing = 1; spacing <= 10; spacing++) begin
+      foreach (phases[p]) begin
+        logic [41:0] base;
+        int          first;
+        bit          seen;
+        base  = 42'h000_0100_0000 + (42'(2 * spacing + p) << 20);
+        first = fe_accepted.size();
+        set_base(base);
+        fe_reset_after(first, spacing, phases[p], seen);
+        void'(preempt());
+        wait_save_lines();
+        reset_cu();
+        wait_ready();
+      end
+    end
+
+    // CUT_DELAY of 20, then the save shows the cut
+    cut_min = 1000;
+    cut_max = 0;
+    for (int spacing = 1; spacing <= 10; spacing++) begin
+      foreach (phases[p]) begin
+        int first;
+        int distance;
+        bit seen;
+        first = fe_accepted.size();
+        void'(config_register(0, 20));
+        fe_reset_after(first, spacing, phases[p], seen);
+        void'(preempt());
+        wait_cut_read();
+        distance = int'(mon_first_read - mon_freeze_cycle);
+        if (distance < 20)
+          fail($sformatf("CONFIG %0d clk_fe cycles before rst_fe_n (%.1f ns past the edge): first read after the cut at F + %0d, CUT_DELAY 20",
+                         spacing, phases[p], distance));
+        cut_min = (distance < cut_min) ? distance : cut_min;
+        cut_max = (distance > cut_max) ? distance : cut_max;
+        reset_cu();
+        wait_ready();
+      end
+    end
+    note($sformatf("CONFIG before rst_fe_n: first read after the cut at F + %0d to F + %0d", cut_min, cut_max));
+
+    // STATUS, then a second one after the reset
+    for (int spacing = 1; spacing <= 10; spacing++) begin
+      delivered[spacing]   = 0;
+      before_fall[spacing] = 0;
+      foreach (phases[p]) begin
+        int first;
+        int tag;
+        bit seen;
+        first = fe_accepted.size();
+        tag   = status();
+        fe_reset_after(first, spacing, phases[p], seen);
+        check_status();
+        delivered[spacing]   += int'(evt_seen[tag]);
+        before_fall[spacing] += int'(seen);
+      end
+      note($sformatf("STATUS %0d clk_fe cycles before rst_fe_n: %0d of 2 events delivered, %0d of them before the fall",
+                     spacing, delivered[spacing], before_fall[spacing]));
+    end
+
+    // A front end that stops two clk_fe edges after the pin, so that
+    // packets are accepted in the window after the fall
+    fe_reset_lag   = 2;
+    window_packets = 0;
+    for (int spacing = 1; spacing <= 3; spacing++) begin
+      foreach (phases[p]) begin
+        int first;
+        bit seen;
+        window_tags.delete();
+        first = fe_accepted.size();
+        repeat (4) void'(status());
+        fe_reset_after(first, spacing, phases[p], seen);
+        check_status();
+        window_packets += window_tags.size();
+      end
+    end
+    fe_reset_lag = 0;
+    note($sformatf("%0d packets accepted after rst_fe_n fell", window_packets));
+    if (window_packets == 0)
+      fail("no packet was accepted in the window after rst_fe_n fell");
+
+    traffic(300);
+    save_to(BASE_A);
+    restore_from(BASE_A);
+    traffic(200);
+    drain();
+  endtask
+
+  // CONFIG, SET_BASE and STATUS queued behind a save when rst_fe_n falls
+  task automatic run_fe_reset_queued();
+    int tag;
+    int queued;
+    int distance;
+    fe_gap_pct = 0;
+
+    // Area C holds a valid image to restore from
+    traffic(400);
+    save_to(BASE_C);
+    restore_from(BASE_C);
+
+    // CUT_DELAY of 20 behind a STATUS and the save to D
+    traffic(300);
+    set_base(BASE_D);
+    void'(preempt());
+    wait_progress(ST_SAVING, "body writes", 200);
+    void'(status());
+    void'(config_register(0, 20));
+    queued = status();
+    while (fe_tx_q.size() > 0)
+      cycles(1);
+    cycles(20);
+    reset_fe();
+    if (mon_state != ST_SAVING)
+      fail("the save ended before rst_fe_n fell");
+    wait_ready();
+    check_status();
+    if (!evt_seen[queued])
+      fail("the STATUS queued behind the save to D did not answer after rst_fe_n");
+    restore_from(BASE_D);
+
+    // The next save cuts at F + 20, and bases B and C wait behind it
+    traffic(300);
+    set_base(BASE_A);
+    void'(preempt());
+    wait_cut_read();
+    distance = int'(mon_first_read - mon_freeze_cycle);
+    note($sformatf("save after the queued CONFIG: first read after the cut at F + %0d", distance));
+    if (distance < 20)
+      fail($sformatf("first read after the cut at F + %0d after a CONFIG of CUT_DELAY 20", distance));
+    wait_progress(ST_SAVING, "body writes", 200);
+    set_base(BASE_B);
+    set_base(BASE_C);
+    queued = status();
+    while (fe_tx_q.size() > 0)
+      cycles(1);
+    cycles(20);
+    reset_fe();
+    if (mon_state != ST_SAVING)
+      fail("the save ended before rst_fe_n fell");
+    wait_ready();
+    check_status();
+    if (!evt_seen[queued])
+      fail("the STATUS queued behind the save to A did not answer after rst_fe_n");
+    if (mon_state != ST_STOPPED)
+      fail("the save to A did not finish after rst_fe_n");
+
+    // The restore reads area C
+    tag = restore();
+    wait_event(tag);
+    traffic(200);
+    drain();
+  endtask
+
   // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
@@ -1069,18 +1277,20 @@ module sukkur_pre_tb;
     check_status();
 
     case (test_name)
-      "workload":         run_workload();
-      "reuse":            run_reuse();
-      "abort":            run_abort();
-      "cu_reset":         run_cu_reset();
-      "commands":         run_commands();
-      "replay":           run_replay();
-      "pkt_reset":        run_pkt_reset();
-      "restore_order":    run_restore_order();
-      "resets":           run_resets();
-      "completion_burst": run_completion_burst();
-      "ordering":         run_ordering();
-      default:            fail($sformatf("unknown test %s", test_name));
+      "workload":          run_workload();
+      "reuse":             run_reuse();
+      "abort":             run_abort();
+      "cu_reset":          run_cu_reset();
+      "commands":          run_commands();
+      "replay":            run_replay();
+      "pkt_reset":         run_pkt_reset();
+      "restore_order":     run_restore_order();
+      "resets":            run_resets();
+      "completion_burst":  run_completion_burst();
+      "ordering":          run_ordering();
+      "fe_reset_accepted": run_fe_reset_accepted();
+      "fe_reset_queued":   run_fe_reset_queued();
+      default:             fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

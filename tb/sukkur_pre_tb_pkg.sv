@@ -15,6 +15,7 @@ package sukkur_pre_tb_pkg;
   localparam int LSU_RPL_CREDITS = 16;
   localparam int CUT_DELAY_RESET = 12;
   localparam int SCAN_CHAINS     = 32;
+  localparam realtime FE_PERIOD  = 1.25;
 
   // --------------------------------------------------------------------------
   // Save area
@@ -112,6 +113,7 @@ package sukkur_pre_tb_pkg;
 
   int  fe_gap_pct;              // chance of an idle cycle between packets
   int  fe_evt_ready_pct;        // chance of pkt_evt_ready in a cycle
+  int  fe_reset_lag;            // clk_fe edges the front end runs on after rst_fe_n falls
 
   // --------------------------------------------------------------------------
   // Register file, warp state and memory contents
@@ -216,6 +218,7 @@ package sukkur_pre_tb_pkg;
     int error;
     int info;
     bit optional;
+    realtime accepted_at;
   } evt_exp_t;
 
   evt_exp_t evt_expected [$];
@@ -239,11 +242,13 @@ package sukkur_pre_tb_pkg;
     logic [41:0] base;
     int          tag;
     int          cut_delay;
+    realtime     accepted_at;
   } op_t;
 
-  op_t    op_expected [$];
-  int     cut_delay_now;
-  int     mon_op_tag;
+  op_t     op_expected [$];
+  int      cut_delay_now;
+  int      mon_op_tag;
+  realtime mon_op_accepted_at;
 
   // Engine state as predicted from the accepted packets
   int          pred_state;
@@ -259,9 +264,12 @@ package sukkur_pre_tb_pkg;
   realtime     fe_ready_lead_min;
   int          fe_ready_rises;
   realtime     cu_reset_fall_at;
+  bit          cu_reset_pin_low;
+  realtime     pred_accepted_at;
   longint mon_cut_cycle;
   longint mon_freeze_cycle;
   longint mon_ack_cycle;
+  longint mon_first_read;          // first rf_rd_en or iss_ws_rd_en of a save
   longint mon_stopreq_fall;
   longint mon_discard_fall;
   int     mon_saves_done;
@@ -422,13 +430,14 @@ package sukkur_pre_tb_pkg;
   function automatic void expect_event(int code, int tag, int state, int error, int info,
                                        bit optional = 0, int state_alt = -1);
     evt_exp_t e;
-    e.code      = code;
-    e.tag       = tag;
-    e.state     = state;
-    e.state_alt = state_alt;
-    e.error     = error;
-    e.info      = info;
-    e.optional  = optional;
+    e.code        = code;
+    e.tag         = tag;
+    e.state       = state;
+    e.state_alt   = state_alt;
+    e.error       = error;
+    e.info        = info;
+    e.optional    = optional;
+    e.accepted_at = pred_accepted_at;
     evt_expected.push_back(e);
     evt_seen[tag] = 0;
   endfunction
@@ -517,7 +526,7 @@ package sukkur_pre_tb_pkg;
   // --------------------------------------------------------------------------
   // Accepted packets give the expected operations and events, in order
   // --------------------------------------------------------------------------
-  function automatic void accept_packet(logic [63:0] data);
+  function automatic void accept_packet(logic [63:0] data, realtime at);
     int          op;
     int          tag;
     logic [47:0] arg;
@@ -525,6 +534,7 @@ package sukkur_pre_tb_pkg;
     op  = int'(data[63:60]);
     tag = int'(data[55:48]);
     arg = data[47:0];
+    pred_accepted_at = at;
 
     // Discarded in the window after a reset
     if (pkt_window_open) begin
@@ -537,10 +547,11 @@ package sukkur_pre_tb_pkg;
       OP_PREEMPT: begin
         if (pred_state == ST_RUN) begin
           op_t o;
-          o.kind      = OPK_SAVE;
-          o.base      = pred_base;
-          o.tag       = tag;
-          o.cut_delay = pred_cut_delay;
+          o.kind        = OPK_SAVE;
+          o.base        = pred_base;
+          o.tag         = tag;
+          o.cut_delay   = pred_cut_delay;
+          o.accepted_at = at;
           op_expected.push_back(o);
           if (pred_protocol_next != 0) begin
             expect_event(EV_ERROR, tag, ST_STOPPED, ER_PROTOCOL, 0);
@@ -561,10 +572,11 @@ package sukkur_pre_tb_pkg;
           bit  valid;
           line  = base_line(pred_base);
           valid = pred_area_valid.exists(line) ? pred_area_valid[line] : header_ok(mem_read(line));
-          o.kind      = OPK_RESTORE;
-          o.base      = pred_base;
-          o.tag       = tag;
-          o.cut_delay = pred_cut_delay;
+          o.kind        = OPK_RESTORE;
+          o.base        = pred_base;
+          o.tag         = tag;
+          o.cut_delay   = pred_cut_delay;
+          o.accepted_at = at;
           op_expected.push_back(o);
           if (valid) begin
             expect_event(EV_RESTORE_DONE, tag, ST_RUN, 0, 0);
@@ -598,6 +610,7 @@ package sukkur_pre_tb_pkg;
   function automatic void cu_reset_fall(realtime at);
     cu_reset_epoch++;
     cu_reset_fall_at = at;
+    cu_reset_pin_low = 1;
     if (mon_op_active != 0)
       event_forbid(mon_op_tag);
     events_may_be_lost();
@@ -612,13 +625,36 @@ package sukkur_pre_tb_pkg;
     fe_ready_watch     = 0;
   endfunction
 
-  // rst_fe_n lets the command finish, but its event is lost
-  function automatic void fe_reset_fall();
+  // A save or restore that still has 16 lines to move cannot end within the
+  // few clk_cu cycles that the event FIFO takes to stop.
+  function automatic bit op_far_from_end();
+    if (mon_op_active == 0)
+      return 0;
+    if (mon_state == ST_SAVING)
+      return mon_body_writes + 16 < AREA_LINES - 1;
+    return mon_body_reads + 16 < AREA_LINES - 1;
+  endfunction
+
+  // rst_fe_n lets the running command finish, but its event is lost. A packet
+  // that can only start after the event FIFO has stopped answers once the
+  // reset ends, so the events of packets queued behind a save or restore that
+  // runs on, or accepted less than two clk_fe cycles before the fall, stay
+  // required. Every other pending event may be lost.
+  function automatic void fe_reset_fall(realtime at);
+    bit behind_op;
     fe_reset_epoch++;
+    behind_op = op_far_from_end();
     if (mon_op_active != 0)
       event_forbid(mon_op_tag);
-    events_may_be_lost();
-    fe_ready_watch = 0;
+    foreach (evt_expected[i]) begin
+      bit waits;
+      waits = at - evt_expected[i].accepted_at < 2 * FE_PERIOD ||
+              (behind_op && evt_expected[i].accepted_at > mon_op_accepted_at);
+      if (cu_reset_pin_low || !waits)
+        evt_expected[i].optional = 1;
+    end
+    pkt_window_open = 1;
+    fe_ready_watch  = 0;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -680,6 +716,10 @@ package sukkur_pre_tb_pkg;
     fe_ready_lead_min = 1.0e9;
     fe_ready_rises = 0;
     cu_reset_fall_at = 0;
+    cu_reset_pin_low = 0;
+    pred_accepted_at = 0;
+    mon_op_accepted_at = 0;
+    mon_first_read = -1;
     iss_directed_q.delete();
     lsu_release_at = -1;
     mon_cut_cycle = -1;
@@ -737,6 +777,7 @@ package sukkur_pre_tb_pkg;
     l1_lat_max = 32;
     fe_gap_pct = 30;
     fe_evt_ready_pct = 70;
+    fe_reset_lag = 0;
   endfunction
 
 endpackage

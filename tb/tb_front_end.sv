@@ -25,6 +25,9 @@ module tb_front_end
   longint      evt_first_valid;
   longint      cu_cycle_prev_edge;
   int          evt_epoch;
+  bit          lag_live;
+  int          lag_edges;
+  wire         live;
 
   initial begin
     valid_q            = 0;
@@ -36,11 +39,20 @@ module tb_front_end
     evt_first_valid    = 0;
     evt_epoch          = 0;
     cu_cycle_prev_edge = 0;
+    lag_live           = 0;
+    lag_edges          = 0;
   end
 
-  // The front end drops its outputs as soon as its reset falls
-  assign pkt_in_valid  = valid_q && rst_fe_n;
-  assign pkt_evt_ready = evt_ready_q && rst_fe_n;
+  // The front end drops its outputs as soon as its reset falls, or
+  // fe_reset_lag clk_fe edges later
+  assign live          = rst_fe_n || lag_live;
+  assign pkt_in_valid  = valid_q && live;
+  assign pkt_evt_ready = evt_ready_q && live;
+
+  always @(negedge rst_fe_n) begin
+    lag_live  = fe_reset_lag > 0;
+    lag_edges = 0;
+  end
 
   // Transfers at the clk_fe edge
   always @(posedge clk_fe) begin
@@ -62,7 +74,7 @@ module tb_front_end
     if (pkt_window_open && !pkt_in_ready)
       pkt_window_open = 0;
 
-    if (rst_fe_n) begin
+    if (live) begin
       if (pkt_in_valid && pkt_in_ready) begin
         pkt_log_t entry;
         if (!iss_ready && reset_done_once)
@@ -71,7 +83,7 @@ module tb_front_end
         entry.cu_cycle = cu_cycle;
         entry.at       = $realtime;
         fe_accepted.push_back(entry);
-        accept_packet(pkt_in_data);
+        accept_packet(pkt_in_data, $realtime);
         taken = 1;
         trace(cu_cycle, $sformatf("PKT %h", pkt_in_data));
       end
@@ -106,6 +118,8 @@ module tb_front_end
     end
     cu_cycle_prev_edge  = cu_cycle;
     cu_cycle_at_fe_edge = cu_cycle;
+    if (!rst_fe_n && lag_live)
+      lag_edges++;
   end
 
   // pkt_in_ready rises only after the clk_cu logic has left reset
@@ -123,9 +137,12 @@ module tb_front_end
     end
   end
 
-  // Drive the next cycle
+  // Drive the next cycle. The lag ends at a falling edge, so that the
+  // engine's clk_fe flops and this model see the same last transfer.
   always @(negedge clk_fe) begin
-    if (!rst_fe_n) begin
+    if (lag_live && lag_edges >= fe_reset_lag)
+      lag_live = 0;
+    if (!(rst_fe_n || lag_live)) begin
       valid_q     <= 0;
       evt_ready_q <= 0;
       fe_tx_q.delete();

@@ -369,10 +369,12 @@ module tb_scoreboard
       op.base = '0;
       op.tag  = 0;
       op.cut_delay = CUT_DELAY_RESET;
+      op.accepted_at = 0;
     end else begin
       op = op_expected.pop_front();
     end
     mon_op_tag = op.tag;
+    mon_op_accepted_at = op.accepted_at;
     op_kind = kind;
     op_base = base_line(op.base);
     mon_op_active = 1;
@@ -391,6 +393,7 @@ module tb_scoreboard
       mon_cut_cycle    = -1;
       mon_freeze_cycle = -1;
       mon_ack_cycle    = -1;
+      mon_first_read   = -1;
       mon_body_writes  = 0;
       mon_state        = ST_SAVING;
     end else begin
@@ -455,6 +458,8 @@ module tb_scoreboard
       if (s_first_rf_read < 0)
         s_first_rf_read = k;
     end
+    if ((rf_rd_en || iss_ws_rd_en) && mon_first_read < 0)
+      mon_first_read = k;
     if (iss_ws_rd_en && s_cut < 0)
       fail("iss_ws_rd_en before the cut");
     if (rf_wr_en)
