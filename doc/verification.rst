@@ -68,12 +68,12 @@ no expectation, so any event of it fails the run.
 rst_cu_n makes every pending event optional. rst_fe_n removes the event of
 the running save or restore, which then fails the run if it comes. Every
 other pending event may be lost (Interface Specification, section 2.2, rule
-6), except those of packets that can only start after the event path has
-stopped and so must answer once the reset ends. The testbench counts among
-them the packets queued behind a save or restore with more than 16 lines
-still to move, and those accepted less than two clk_fe cycles before the
-fall. The specification gives no bound between the two cases, so the two
-cycles are the testbench's own.
+6), except those of packets that can only start more than 4 clk_cu cycles
+after the fall and so must answer once the reset ends. The testbench does
+not see when a packet starts, so it counts among them the packets queued
+behind a save or restore with more than 16 lines still to move, and those
+accepted less than two clk_fe cycles before the fall, which reach the
+command decode later than that.
 
 2 Checks
 ========
@@ -230,8 +230,7 @@ fe_reset_queued    pass    1.5       37,067 cycles, first read at F + 23
 =================  ======  ========  ==========================================
 
 The rows of fe_reset_accepted and fe_reset_queued are from ``make -f
-mk/bench.mk bench`` alone, on the RTL in which rst_fe_n leaves the command
-FIFO running. The eleven other runs take about 26 s together. save_cycles
+mk/bench.mk bench`` alone. The eleven other runs take about 26 s together. save_cycles
 is counted as section 7.1 defines it, from the first cycle of iss_stop_ack
 to the first cycle in which SAVE_DONE is valid, and the workload run fails
 above 4,600. The restore time has no limit in the specification and is given
@@ -248,14 +247,6 @@ cycle 54,131 still sent its SAVE_DONE (0x11d20000, tag 29, STOPPED) ahead of
 the STATUS, where the Interface Specification, section 2.2, rule 6, loses
 it. The packet unit now drops the events of such a command, and the run
 passes.
-
-The fe_reset_accepted and fe_reset_queued runs fail on the packet unit as
-it was before rst_fe_n left the command FIFO running. There a SET_BASE or a
-CONFIG accepted 0.1, 1.1 or 1.35 ns before the fall of rst_fe_n was lost,
-and the next save wrote at base 0 or cut at F + 15. The STATUS events of
-packets accepted up to 2.35 ns before the fall were lost, as was every
-packet behind the first one queued behind a save, so that the restore read
-area B and not area C.
 
 6 Not checked
 =============
