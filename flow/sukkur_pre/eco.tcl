@@ -266,6 +266,77 @@ foreach inst [$block getInsts] {
 # changes get new guides (global_route -end_incremental below).
 set_layer_adjustments
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+# The tree is built on placement estimates. On run 19's route 18 register
+# clock pins stood over the 60 ps sign-off limit at TT (69.9 ps at most),
+# and a macro clock buffer's input took 155 ps at SS. The driver of every
+# clock net with a pin over clock_slew_target at SS therefore takes the
+# next size of its kind, in up to three rounds, ahead of the setup and hold
+# repair, which then time the new clocks.
+set clock_slew_target 65.0
+set clock_next_size   {BUFx2 BUFx3 BUFx3 BUFx4 BUFx4 BUFx5 BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx8
+                       BUFx8 BUFx10 BUFx10 BUFx12 BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24
+                       ICGx4 ICGx5}
+set clock_log [open $report_dir/eco_clock_slew.txt w]
+puts $clock_log [format "%-6s %-48s %9s %-24s %-24s" round driver slew_ps from to]
+set clock_upsized 0
+set clock_left    0
+for {set round 1} {$round <= 3} {incr round} {
+    set clock_left 0
+    set swaps {}
+    foreach net [get_nets -hierarchical *] {
+        if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $clock_slew_target} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            incr clock_left
+            continue
+        }
+        set cell   [get_cells -of_objects $driver]
+        set inst   [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_(L|R|SL)$} $master -> base flavour] ||
+            ![dict exists $clock_next_size $base]} {
+            puts $clock_log [format "%-6d %-48s %9.1f %-24s %-24s" $round [$inst getName] $worst $master "none"]
+            incr clock_left
+            continue
+        }
+        set next [[ord::get_db] findMaster [dict get $clock_next_size $base]_ASAP7_75t_$flavour]
+        if {$next eq "NULL"} {
+            error "eco: no [dict get $clock_next_size $base] in flavour $flavour"
+        }
+        lappend swaps [list $cell $inst $next $worst]
+    }
+    foreach swap $swaps {
+        lassign $swap cell inst next worst
+        puts $clock_log [format "%-6d %-48s %9.1f %-24s %-24s" $round [$inst getName] $worst \
+            [[$inst getMaster] getName] [$next getName]]
+        replace_cell $cell [$next getName]
+        incr clock_upsized
+    }
+    if {![llength $swaps]} {
+        break
+    }
+    read_parasitics 1
+}
+close $clock_log
+set channel [open $out a]
+puts $channel [format "%-24s %8d" "clock drivers upsized" $clock_upsized]
+puts $channel [format "%-24s %8d" "clock nets left over" $clock_left]
+close $channel
+slack_figures "clock slew"
+
 repair_timing -setup -setup_margin $::setup::margin(drt,setup) -repair_tns 100 \
     -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 
