@@ -2,7 +2,8 @@
 # hold_cells.tcl : hold buffers of a layout by the endpoint they serve
 # ----------------------------------------------------------------------------
 # Run as: DB=odb openroad -no_splash -exit scripts/analysis/hold_cells.tcl
-# A hold cell is an instance of an HB master. Each chain of buffers,
+# A hold cell is an instance of an HB master or a buffer that hold repair
+# placed (named hold*). Fails on a layout without one. Each chain of buffers,
 # inverters and hold cells is followed downstream to its sinks, and the cell
 # is counted under the kind of the first sink found: macro input, output
 # port, scan input or enable, flop D pin (split by whether the chain starts
@@ -96,7 +97,7 @@ proc from_input {net depth} {
 array set count {}
 set total 0
 foreach inst [$block getInsts] {
-    if {![string match HB* [[$inst getMaster] getName]]} {
+    if {![string match HB* [[$inst getMaster] getName]] && ![string match hold* [$inst getName]]} {
         continue
     }
     incr total
@@ -107,6 +108,9 @@ foreach inst [$block getInsts] {
     regsub {^(other:)([A-Z]+)[^/]*} $kind {\1\2} kind
     incr count($kind)
     incr count([[$inst getMaster] getName])
+}
+if {$total == 0} {
+    error "hold_cells: no hold cell in $::env(DB)"
 }
 puts "hold cells: $total"
 foreach key [lsort [array names count]] {
