@@ -657,6 +657,7 @@ proc rank_before {left right} {
 
 estimate_parasitics -placement
 set target [balance_target $balance_clock $balance_corner $balance_quantile]
+set lift_slew_limit 80.0
 set lifted 0
 foreach point [balance_points $balance_clock] {
     lassign $point name load sinks offset
@@ -692,6 +693,16 @@ foreach point [balance_points $balance_clock] {
         $load connect $net
         set moved [timed_mean $sinks $balance_corner]
         if {$moved eq ""} {
+            break
+        }
+        # A level whose net is too long for the clock pin's slew limit is
+        # not taken, nor any above it. On run 20's tree the record
+        # write-data gate of channel (0, 1), lifted eight levels to the
+        # trunk's last net, saw 307.6 ps of slew at SS, and its registers
+        # stood up to 123 ps after the mean.
+        set slew [get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] slew_max]
+        if {$slew > $lift_slew_limit} {
+            lappend tried "[format %.1f $moved] at [format %.0f $slew] ps slew"
             break
         }
         lappend tried [format %.1f $moved]
