@@ -75,8 +75,7 @@
       "+test=resets +seed=7 +verilator+rand+reset+2",
       "+test=completion_burst",
       "+test=ordering",
-      "+test=fe_reset_accepted",
-      "+test=fe_reset_queued"
+      "+test=fe_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -134,7 +134,7 @@ Completion          Every instruction in flight completes once issue stops
 3 Runs
 ======
 
-The thirteen runs are listed in the table, with the review finding and the
+The twelve runs are listed in the table, with the review finding and the
 protocol model case each covers. The model cases are those of the Sukkur-PRE
 Model Counterexample Cases.
 
@@ -190,12 +190,8 @@ Model Counterexample Cases.
      - Eight load and store pairs and a two-line load outstanding at the save, values in program order after the restore. A two-line load replayed and a PREEMPT queued behind the RESTORE, with iss_stop_ack falling 16 cycles late.
      - S2, S3, S4
      - MC5, MC6, MC8
-   * - fe_reset_accepted
-     - Engine idle in RUN. A SET_BASE to a new base, then rst_fe_n 0.1 or 1.1 ns after the clk_fe edge of its transfer or after one of the nine edges that follow, then a PREEMPT whose save must write at that base. The same with a CONFIG of CUT_DELAY 20, where the save's first register-file or warp-state read must come at F + 20 or later, and with a STATUS, whose event must come after the reset when the fall is less than two cycles after the transfer. Each save is cut by rst_cu_n once it shows its base or cut. Then STATUS bursts with a front end that stops two clk_fe edges after the pin, so that packets are accepted in the window of rule 3, and a save and a restore.
-     - reset rules
-     -
-   * - fe_reset_queued
-     - A STATUS, a CONFIG of CUT_DELAY 20 and a STATUS queued behind a save, rst_fe_n after 200 save lines, then a restore. The next save must cut at F + 20 or later, and SET_BASE B, SET_BASE C and a STATUS are queued behind it before rst_fe_n falls. The save ends without SAVE_DONE, both queued STATUS packets answer STOPPED ahead of a STATUS sent after the reset, and the next RESTORE reads area C.
+   * - fe_reset
+     - Packets accepted before rst_fe_n, in two parts. First: engine idle in RUN. A SET_BASE to a new base, then rst_fe_n 0.1 or 1.1 ns after the clk_fe edge of its transfer or after one of the nine edges that follow, then a PREEMPT whose save must write at that base. The same with a CONFIG of CUT_DELAY 20, where the save's first register-file or warp-state read must come at F + 20 or later, and with a STATUS, whose event must come after the reset when the fall is less than two cycles after the transfer. Each save is cut by rst_cu_n once it shows its base or cut. Then STATUS bursts with a front end that stops two clk_fe edges after the pin, so that packets are accepted in the window of rule 3, and a save and a restore. Second: a STATUS, a CONFIG of CUT_DELAY 20 and a STATUS queued behind a save, rst_fe_n after 200 save lines, then a restore. The next save must cut at F + 20 or later, and SET_BASE B, SET_BASE C and a STATUS are queued behind it before rst_fe_n falls. The save ends without SAVE_DONE, both queued STATUS packets answer STOPPED ahead of a STATUS sent after the reset, and the next RESTORE reads area C.
      - reset rules
      -
 
@@ -225,12 +221,11 @@ restore_order      pass    1.6
 resets             pass    1.6
 completion_burst   pass    0.8
 ordering           pass    2.4
-fe_reset_accepted  pass    0.7       19,622 cycles, 10 packets in the window
-fe_reset_queued    pass    1.5       37,067 cycles, first read at F + 23
+fe_reset           pass    2.0       56,641 cycles, 10 packets in the window, first read at F + 23
 =================  ======  ========  ==========================================
 
-The rows of fe_reset_accepted and fe_reset_queued are from ``make -f
-mk/bench.mk bench`` alone. The eleven other runs take about 26 s together. save_cycles
+The fe_reset row is from ``make -f mk/bench.mk bench`` alone. The eleven
+other runs take about 26 s together. save_cycles
 is counted as section 7.1 defines it, from the first cycle of iss_stop_ack
 to the first cycle in which SAVE_DONE is valid, and the workload run fails
 above 4,600. The restore time has no limit in the specification and is given

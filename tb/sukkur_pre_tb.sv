@@ -1288,8 +1288,10 @@ module sukkur_pre_tb;
       "resets":            run_resets();
       "completion_burst":  run_completion_burst();
       "ordering":          run_ordering();
-      "fe_reset_accepted": run_fe_reset_accepted();
-      "fe_reset_queued":   run_fe_reset_queued();
+      "fe_reset": begin
+        run_fe_reset_accepted();
+        run_fe_reset_queued();
+      end
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
