@@ -42,9 +42,10 @@ Command state machine   RUN, SAVING, STOPPED and RESTORING, SET_BASE, CONFIG of
                         CUT_DELAY, STATUS with the last error, and every error code
 ======================  ==========================================================
 
-The line counts of the save area for the accepted sizes follow from the
-segment sizes of the specification. They are computed by ``Layout`` and held
-by the tests.
+The line counts of the save area follow from the segment sizes of the
+specification. They are computed by ``Layout`` and held by the tests. The
+RTL builds at 512 and 640 entries only, and the model keeps 448 and 576,
+which do not build, as checks of its own layout arithmetic.
 
 ==========  =====  =====  =====  =====
 Entries     448    512    576    640
@@ -150,7 +151,7 @@ during a restore, and the bound of save_cycles.
 =======
 
 ``make refmodel-test`` runs tests/test_model.py under pytest. The tests hold
-the layout at every accepted size, the field places at 448 and 576 entries,
+the layout at all four sizes, the field places at 448 and 576 entries,
 both headers, the packet and event fields, every command and error, the
 scoreboard rules with entry reuse on the cycle after a tag and in the same
 cycle, the freeze at the port, the bitmap rule and the cut function. A
