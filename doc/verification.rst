@@ -415,6 +415,12 @@ Proof                       pass      3,222 flops, 1,359 after &scorr, all 8
                                       335 s in all
 ==========================  ========  =======================================
 
+Since the packet unit has separate resets for the command and event FIFOs,
+the miter drives the mutated copy with both. On that RTL the whole ``make
+mutant-proofs`` target passed in about 3 min: the observable variant failed
+at step 17 in 8 s, the proof held all 8 assertions in 66 s, and the
+stage-read proof of section 8.2 passed in 69 s.
+
 The observable variant takes the same miter with CUT_DELAY leaving reset at 13
 in the mutated copy, and the fan-out check was seen to fail on
 u_packet.cut_delay, which reaches 24 ports. The address assertion itself has

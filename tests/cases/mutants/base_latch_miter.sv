@@ -83,6 +83,7 @@ module base_latch_miter (
   pre_packet_mutant u_packet_mutant (
     .clk_fe        (clk_fe),
     .fe_half_reset (dut.u_packet.fe_half_reset),
+    .fe_cmd_reset  (dut.u_packet.fe_cmd_reset),
     .pkt_in_valid  (pkt_in_valid),
     .pkt_in_ready  (mutant_pkt_in_ready),
     .pkt_in_data   (pkt_in_data),
@@ -92,6 +93,7 @@ module base_latch_miter (
     .clk_cu        (clk_cu),
     .rst           (dut.u_packet.rst),
     .cu_half_reset (dut.u_packet.cu_half_reset),
+    .cu_evt_reset  (dut.u_packet.cu_evt_reset),
     .state         (dut.u_packet.state),
     .busy          (dut.u_packet.busy),
     .start_save    (mutant_start_save),
