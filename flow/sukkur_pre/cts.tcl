@@ -655,6 +655,99 @@ proc rank_before {left right} {
                   (abs($late_left - $late_right) <= 0.05 && $early_left < $early_right)}]
 }
 
+# ----------------------------------------------------------------------------
+# Input-port registers ahead of the mean
+# ----------------------------------------------------------------------------
+# An input is timed from the mean clock arrival with a minimum delay of 0,
+# and the reference register of its input delay shares no common path
+# credit with the capturing register, so the 5% OCV of the whole tree falls
+# on input hold. On run 20a's tree the median input port endpoint missed
+# hold at FF by 52 ps before repair, 17 ps of it from capturing registers
+# later than the mean, and on run 20 hold repair placed 12,193 BUFx2 on the input
+# paths. The chains of a port point therefore aim port_lead ahead of the
+# mean register arrival at SS, and each port gate then moves up the tree to
+# the level whose registers come nearest that bound, within the clock pin's
+# slew limit. The port window of 46.9 ps leaves about 20 ps for the spread
+# under a gate.
+#
+# A port point is a balance point at least half of whose registers capture
+# data from an input port at their D pin, and none of which launches a path
+# to an output. The scan ports and the reset inputs do not count.
+proc input_port_registers {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![regexp {^(scan_|rst_)} [get_full_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set captures [dict create]
+    foreach path [find_timing_paths -from $inputs -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin lib_pin_name] eq "D"} {
+            dict set captures [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
+        }
+    }
+    return $captures
+}
+
+proc output_port_registers {} {
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_* [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    set launches [dict create]
+    foreach path [find_timing_paths -to $outputs -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+        if {$cell ne ""} {
+            dict set launches [string map {\\ {}} [get_full_name $cell]] 1
+        }
+    }
+    return $launches
+}
+
+proc is_port_point {sinks} {
+    set captures 0
+    foreach iterm $sinks {
+        set name [string map {\\ {}} [[$iterm getInst] getName]]
+        if {[dict exists $::output_registers $name]} {
+            return 0
+        }
+        if {[dict exists $::input_registers $name]} {
+            incr captures
+        }
+    }
+    return [expr {[llength $sinks] > 0 && 2 * $captures >= [llength $sinks]}]
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set input_registers  [input_port_registers]
+set output_registers [output_port_registers]
+set port_points {}
+foreach point [balance_points $balance_clock] {
+    if {[is_port_point [lindex $point 2]]} {
+        lappend port_points [lindex $point 0]
+    }
+}
+puts "cts: [dict size $input_registers] input-port registers, [dict size $output_registers] output-port registers, [llength $port_points] port points"
+set port_lead 25.0
+
+proc register_mean {clock corner} {
+    sta::worst_slack_cmd max
+    set times {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"] {
+        set time [latest_arrival $pin $corner]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
 estimate_parasitics -placement
 set target [balance_target $balance_clock $balance_corner $balance_quantile]
 set lift_slew_limit 80.0
@@ -757,7 +850,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
             error "cts: balance buffers add [format %.1f $unit_delay] ps each, too little to balance with"
         }
     }
-    puts "cts: balance pass $pass, target [format %.1f $target] ps at $balance_corner, [format %.1f $unit_delay] ps a buffer"
+    set pass_mean [register_mean $balance_clock $balance_corner]
+    puts "cts: balance pass $pass, target [format %.1f $target] ps at $balance_corner, register mean [format %.1f $pass_mean] ps, [format %.1f $unit_delay] ps a buffer"
     foreach point $points {
         lassign $point name load sinks offset
         set mean [mean_arrival $sinks $balance_corner]
@@ -765,6 +859,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
             continue
         }
         set short [expr {$target + $offset - $mean}]
+        if {[lsearch -exact $port_points $name] >= 0} {
+            set short [expr {$pass_mean - $port_lead - $mean}]
+        }
         set count 0
         if {$short > $balance_margin} {
             set count [expr {int($pass == 1 ? floor($short / $unit_delay) : round($short / $unit_delay))}]
@@ -787,6 +884,67 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     set_placement_padding -global -left $place_pad -right $place_pad
     detailed_placement -max_displacement $legal_displacement
 }
+
+# Port gates up the tree
+estimate_parasitics -placement
+set register_mean_before [register_mean $balance_clock $balance_corner]
+set port_lifted 0
+foreach point [balance_points $balance_clock] {
+    lassign $point name load sinks offset
+    set gate [string match ICG* [[[$load getInst] getMaster] getName]]
+    if {!$gate || ![is_port_point $sinks]} {
+        continue
+    }
+    set mean [mean_arrival $sinks $balance_corner]
+    set bound [expr {$register_mean_before - $port_lead}]
+    set best_net   [$load getNet]
+    set best_mean  $mean
+    set best_level 0
+    set levels     0
+    set tried      {}
+    set net        $best_net
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_tree_cell [$driver getInst]] || [string match ${balance_clock}_trunk_* [[$driver getInst] getName]]} {
+            break
+        }
+        set upper [[$driver getInst] findITerm A]
+        if {$upper eq "NULL" || [$upper getNet] eq "NULL"} {
+            break
+        }
+        set net [$upper getNet]
+        incr levels
+        $load disconnect
+        $load connect $net
+        set moved [timed_mean $sinks $balance_corner]
+        set slew [get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] slew_max]
+        if {$moved eq "" || $slew > $lift_slew_limit} {
+            lappend tried "[format %.1f $moved] at [format %.0f $slew] ps slew"
+            break
+        }
+        lappend tried [format %.1f $moved]
+        if {abs($moved - $bound) < abs($best_mean - $bound)} {
+            set best_net   $net
+            set best_mean  $moved
+            set best_level $levels
+        }
+        if {$moved < $bound} {
+            break
+        }
+    }
+    if {[$load getNet] ne $best_net} {
+        $load disconnect
+        $load connect $best_net
+        timed_mean $sinks $balance_corner
+    }
+    if {$best_level > 0} {
+        incr port_lifted
+    }
+    puts $balance_report [format "%-56s %5s %9.1f %9.1f %7s" $name port $mean $bound \
+        "$best_level up, [format %.1f $best_mean] (levels: [join $tried {, }])"]
+}
+puts "cts: $port_lifted input-port clock gates moved up the tree"
+
 estimate_parasitics -placement
 set target [balance_target $balance_clock $balance_corner $balance_quantile]
 puts $balance_report [format "balance buffers %d, target after %.1f ps" $added_total $target]
