@@ -114,7 +114,11 @@ lift and 64 ps after the target, and its registers, two scan-chain ends
 among them, 67 ps after the mean on the global route. Timed at each level
 (run 17h, on run 17's placement), the eight late points were lifted one to
 four levels, and on the global route every port register lay within
-33.0 ps of the mean. Late leaf buffers of the ungated tree stay where they
+33.0 ps of the mean. A level at which the moved clock pin sees more than
+80 ps of slew at SS is not taken, nor any above it. Run 20's tree lifted the
+record write-data gate of channel (0, 1) eight levels, onto the last net
+of the trunk, where its pin saw 307.6 ps of slew and its registers stood up
+to 123 ps after the mean. Late leaf buffers of the ungated tree stay where they
 are. On run 11's
 first tree, 31 of them were lifted together, and they loaded their new
 parents so much that they arrived 90 ps later than before. Before the balance, the
@@ -128,6 +132,22 @@ overshoots. The second pass takes the delay a buffer added in the first
 (24.8 ps on run 11) and closes the rest; run 11's tree took 549 of them. reports/cts_balance.rpt lists
 every point with its mean, target and chain, and the balanced tree is
 written as 4_2_cts_balanced.odb.
+
+The registers that capture input-port data are balanced ahead of the
+mean instead. An input's minimum delay of 0 counts from the clock arrival
+at a reference register near the mean, and the STA gives that register and
+the capturing one no common-path credit, so the 5% OCV of both whole clock
+paths falls on input hold. On run 20a's tree, with every point raised to
+the target, the median rf_rd_data endpoint missed hold at FF by 51.7 ps
+before repair, and hold repair without the HB cells placed about 12,000
+BUFx2 on input paths (run 20). A port point is a gate or leaf buffer at
+least half of whose registers capture input data at their D pin and none
+of which launches a path to an output other than scan_out. Its chain aims
+25 ps ahead of the mean register arrival of the pass at SS, and a port
+gate then moves up the tree to the level whose registers come nearest that
+bound, within the same 80 ps slew limit. On run 21's tree 22 points were
+port points, and hold repair placed 12,004 buffers against 14,640 on run
+20a's tree of the same placement.
 
 From the tree on, the wire RC of the estimates is scaled by the setting
 tree_wire_scale (1.20 for signal and clock nets). On run 10's global-route

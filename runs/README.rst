@@ -306,8 +306,31 @@ flow/lib/route.tcl. The Sukkur-PRE Clock Tree, Routing and Views, section
      - 0 after the tree
      - 0 after 30 passes (router); sign-off routing, LVS and DRC clean
      - see record
+   * - 20
+     - make from a clean clone of fd2724a, brought to 897f986 before the
+       detailed route: command FIFO kept under rst_fe_n, hold repair
+       without the HB cells (15,122 BUFx2 after the tree)
+     - four detailed-route passes, 35,442 violations, stopped
+     - +13.0 placement, -133.1 clock tree, -121.2 after repair at global
+       route
+     - not read
+     - +10.0 (FF, global route)
+     - 15 after the tree
+     - 35,442 (router, pass 3)
+     - 54% utilization after the tree
+   * - 20a
+     - Run 20's placement, tree stage alone with the lift bounded by clock
+       pin slew (outside make)
+     - global route and its repair
+     - -88.5 clock tree
+     - not read
+     - not read
+     - 23 before repair, 0 after
+     - not routed
+     - see run 20's record
 
-Run records: `19, the south mouth of staging channel 0 <19_mouth_keepout.rst>`_,
+Run records: `20, hold repair without the delay cells <20_hold_without_delay_cells.rst>`_,
+`19, the south mouth of staging channel 0 <19_mouth_keepout.rst>`_,
 `18, make with the timed lift and shift constraints <18_make_timed_lift.rst>`_,
 `17, make signoff on the datapath slices <17_make_signoff_slices.rst>`_,
 `16, datapath slices by L1 bit range <16_datapath_slices.rst>`_,
