@@ -20,7 +20,22 @@ reasons in the Sukkur-PRE Block Specification, section 6.3; with the
 datapath slices (commit 6f82153) the netlist starts at 47.4% in the frozen
 outline.
 
-The layout of record is run 19 (runs/19_mouth_keepout.rst): `make signoff`
+The layout of record is run 19, and it is not of the current design. Two
+changes came after it, and the one layout that carries them (run 20,
+runs/20_hold_without_delay_cells.rst) did not route. The packet unit now
+keeps the command FIFO running under rst_fe_n, so that every packet
+accepted before its fall is executed (commit 2730809, a failing case, listed
+in the Block Specification, section 6.3). Hold repair now keeps the HB
+delay cells barred and uses BUFx2 and BUFx3 alone, as the set-up's cell
+lists say (commit fd2724a). Run 20 (`make gds views` from a clean clone of
+fd2724a) met hold at global route with 15,122 hold buffers after the tree,
+12,193 of them on input-port paths, against 5,368 on run 19, and the
+global route then overflowed by 15 and the detailed route left 35,442
+violations after four passes (3,891 on run 19), so it was stopped. With
+the HB cells barred, hold is therefore a listed miss of the current design,
+and no layout of the current RTL has been signed off.
+
+Run 19 (runs/19_mouth_keepout.rst) is `make signoff`
 from a clean clone of commit 3277cf4, brought to 9a4d808 before its
 placement stage (a wider legaliser reach; the global placement's inputs did
 not change), on the floorplan sliced by L1 bit range (Sukkur-PRE Floorplan,
@@ -67,31 +82,35 @@ its detailed route had 141,940 violations (review C1).
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for run 19 by make (Liberty at SS, TT and FF in one session a corner, SPEF, SDC of modes func and shift, LEF and netlist), not read back; run 14's views read back (runs/14_views_readback.rst) | flow/lib/views.tcl, run 19 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 19: 22 checks pass; routing, drc and lvs clean but failed on run 14's stale pending rows; slack (hold TT and FF), clocks (clock-pin slew at TT) and electrical (slew at SS, scan_en port buffer) open; run 14: SIGNOFF FAIL, 19 pass | `signoff run signoff/sukkur_pre.toml --record`, runs 19 and 14 |
 
-Open, in order: hold at TT and FF on run 19 (8 endpoints from scan_in
-ports, at most 5.5 ps), since its ECO ran without the routed repair. The
-routed repair, now on by default, mended them on run 19's route outside
-make (run 19g: 16 hold buffers, routed clean, hold +2.5 ps at FF on
-OpenRCX), once the ECO's extraction moved into a session of its own: after
-OpenRCX a session's routed wires had read as 2.3 million violations to the
-detailed router (runs 19b to 19f). It has not been through make and
-sign-off. The 18 clock pins over
-60 ps at TT and the 48 signal pins over 0.32 ns at SS have not been worked
-on. scan_en has no port buffer because global placement buffers the ports
-under the functional constraints, where scan_en is held by case analysis
-and buffer_ports skips it. The capacitance table is to be
-fitted on run 19's route and judged on another converged run (review C7);
-only one run has routed clean so far. The hand-off views of run 19 have not
-been read back. The staging write enables stuck at 1 (mutants 11 and 106)
-are not equal at the ports: a reset in a save loads a stale word into
-rf_wr_data with rf_wr_en low, which the Interface Specification gives no
-value, so no test can show them and they stay listed (Sukkur-PRE
-Verification Plan, section 8.2). CI misses its 20-minute aim, since
-timing-driven global placement alone takes about 18 to 27 minutes (31
-minutes in all on commit f0e57af, beside a detailed route). A whole `make
-signoff` from a clean checkout takes about five hours on this machine, by
-run 19's stage times, taken in three makes and partly beside other runs
-(global placement 18 minutes, tree 35, detailed route 2 hours 10, ECO 12,
-views 13, sign-off about 60).
+Open, in order. A layout of the current RTL that routes: hold without the
+HB delay cells needs fewer buffers on the input ports first. The tree now
+clocks the input-port registers 25 ps ahead of the mean clock arrival at
+SS (commit 14ca824). On run 20's placement that left 12,004 hold buffers
+after the tree against 14,640, and the global route had no overflow, with
+setup at -9.1 ps and hold at +8.4 ps (FF) after its repair (run 21, `make
+signoff` from a clean clone of 2b07eca with that tree stage). The latency balance no longer lifts a
+clock gate onto a net where its clock pin would see more than 80 ps of
+slew (commit e740104); on run 20's placement that put the port registers
+within 40.5 ps of the mean at SS after the tree, against 80.5 ps (run 20a,
+tree stage alone). On run 19 hold missed at TT and FF (8 endpoints from
+scan_in ports, at most 5.5 ps), since its ECO ran without the routed
+repair; the routed repair, now on by default, mended them on run 19's route
+outside make (run 19g), and it has not been through make and sign-off. The
+18 clock pins over 60 ps at TT and the 48 signal pins over 0.32 ns at SS
+of run 19 are addressed by the ECO's clock-driver upsizing (commit 897f986)
+and the flow's 270 ps slew target (commit fd2724a), and neither has been
+judged on a routed layout. scan_en now has a port buffer (run 20), not yet
+on a signed-off layout. The capacitance table is to be fitted on a
+converged route and judged on another (review C7); only run 19 has routed
+clean so far. The hand-off views of run 19 have not been read back. The
+staging write enables stuck at 1 (mutants 11 and 106) are not equal at the
+ports: a reset in a save loads a stale word into rf_wr_data with rf_wr_en
+low, which the Interface Specification gives no value, so no test can show
+them and they stay listed (Sukkur-PRE Verification Plan, section 8.2). CI
+misses its 20-minute aim, since timing-driven global placement alone takes
+about 9 to 27 minutes (31 minutes in all on commit f0e57af, beside a
+detailed route). A whole `make signoff` from a clean checkout takes about
+five hours, by run 19's stage times.
 
 ## Repository
 
