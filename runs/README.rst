@@ -328,8 +328,20 @@ flow/lib/route.tcl. The Sukkur-PRE Clock Tree, Routing and Views, section
      - 23 before repair, 0 after
      - not routed
      - see run 20's record
+   * - 21
+     - make from a clean clone of 2b07eca, brought to 14ca824 for the
+       tree: input-port registers clocked 25 ps ahead of the mean, hold
+       repair without the HB cells (12,004 BUFx2 after the tree)
+     - detailed route, 984 violations after twelve passes, not ended
+     - -75.5 clock tree, -9.1 after repair at global route
+     - -0.009 after repair at global route
+     - +8.4 (FF, global route)
+     - 0 after the tree
+     - 984 (router, pass 11)
+     - 53% utilization after the tree
 
-Run records: `20, hold repair without the delay cells <20_hold_without_delay_cells.rst>`_,
+Run records: `21, input-port registers ahead of the mean <21_input_port_lead.rst>`_,
+`20, hold repair without the delay cells <20_hold_without_delay_cells.rst>`_,
 `19, the south mouth of staging channel 0 <19_mouth_keepout.rst>`_,
 `18, make with the timed lift and shift constraints <18_make_timed_lift.rst>`_,
 `17, make signoff on the datapath slices <17_make_signoff_slices.rst>`_,

@@ -21,19 +21,24 @@ datapath slices (commit 6f82153) the netlist starts at 47.4% in the frozen
 outline.
 
 The layout of record is run 19, and it is not of the current design. Two
-changes came after it, and the one layout that carries them (run 20,
-runs/20_hold_without_delay_cells.rst) did not route. The packet unit now
-keeps the command FIFO running under rst_fe_n, so that every packet
-accepted before its fall is executed (commit 2730809, a failing case, listed
-in the Block Specification, section 6.3). Hold repair now keeps the HB
-delay cells barred and uses BUFx2 and BUFx3 alone, as the set-up's cell
-lists say (commit fd2724a). Run 20 (`make gds views` from a clean clone of
-fd2724a) met hold at global route with 15,122 hold buffers after the tree,
-12,193 of them on input-port paths, against 5,368 on run 19, and the
-global route then overflowed by 15 and the detailed route left 35,442
-violations after four passes (3,891 on run 19), so it was stopped. With
-the HB cells barred, hold is therefore a listed miss of the current design,
-and no layout of the current RTL has been signed off.
+changes came after it. The packet unit now keeps the command FIFO running
+under rst_fe_n, so that every packet accepted before its fall is executed
+(commit 2730809, a failing case, listed in the Block Specification, section
+6.3). Hold repair now keeps the HB delay cells barred and uses BUFx2 and
+BUFx3 alone, as the set-up's cell lists say (commit fd2724a). Run 20
+(runs/20_hold_without_delay_cells.rst) met hold at global route with 15,122
+hold buffers after the tree, 12,193 of them on input-port paths, against
+5,368 on run 19; its global route overflowed by 15 and the detailed route
+left 35,442 violations after four passes, so it was stopped. Run 21
+(runs/21_input_port_lead.rst, `make signoff` from a clean clone of 2b07eca,
+brought to 14ca824 for its tree stage) clocks the input-port registers 25 ps
+ahead of the mean clock arrival. It met hold at global route with 12,004
+buffers after the tree and 188 more at global route (+8.4 ps at FF, setup
+-9.1 ps at SS), with no overflow, and its detailed route fell from 75,342
+violations after the first pass to 984 after the twelfth. That route, the
+ECO and the sign-off had not ended when this was written, so no layout of
+the current RTL has been signed off, and hold without the HB cells is
+listed as open in signoff/pending.
 
 Run 19 (runs/19_mouth_keepout.rst) is `make signoff`
 from a clean clone of commit 3277cf4, brought to 9a4d808 before its
@@ -57,12 +62,12 @@ its detailed route had 141,940 violations (review C1).
 |---|---|---|---|
 | Full save | at most 4,600 cycles | 4,536 (4,540 in the sign-off bench) | bench run workload |
 | Replay rate | one a cycle | 100% with credits back after 10 cycles | bench run replay |
-| Standard cells | about 50,000 | 55,330 at synthesis (run 19) | `signoff run`, run 19 |
+| Standard cells | about 50,000 | 55,484 at synthesis on the current RTL (runs 20 and 21); 55,330 on run 19 | synthesis, run 21; `signoff run`, run 19 |
 | Starting utilization | 47% | 47.44% in the frozen outline (8,664 um2 of cells and 20,088 um2 of macros over 60,601 um2), within the own check's half point; 47.79% on run 14 | scripts/checks utilization_slvt, run 19 |
 | Outline | 4:1, fixed at RTL freeze | core 492.210 x 123.120 um, frozen | run 14 |
 | SLVT share | at most 25% of instances | 2.01% of 77,781 instances; final utilization 52.43% (run 19) | scripts/checks utilization_slvt, run 19 |
 | Setup at SS, 5% OCV | none negative at sign-off | +23.6 ps at SS, met at every corner in both modes (run 19); +18.1 ps after placement, -52.5 ps after the tree, -7.6 ps at global route, +2.4 ps after repair at global route, +23.6 ps on the route's OpenRCX extraction in the ECO; run 14: -318.4 ps on a route with shorts | `signoff run`, run 19; stage reports, run 19 |
-| Hold at SS and FF | no negative slack | +4.4 ps SS, -1.8 ps TT (2 endpoints), -5.5 ps FF (6 endpoints, 15.0 ps in all), from scan_in[7] and scan_in[8] to SI pins of u_streamer.rsp_data_q registers; the ECO's routed repair, on by default since, mended them outside make (run 19g: +2.5 ps at FF on OpenRCX); run 14: -39.1 ps FF | `signoff run`, run 19 |
+| Hold at SS and FF | no negative slack | current RTL, HB cells barred: +37.8 ps SS and +8.4 ps FF after repair at global route, 12,192 hold buffers (run 21, sign-off not reached); run 19: +4.4 ps SS, -1.8 ps TT (2 endpoints), -5.5 ps FF (6 endpoints, 15.0 ps in all), from scan_in[7] and scan_in[8] to SI pins of u_streamer.rsp_data_q registers; the ECO's routed repair, on by default since, mended them outside make (run 19g: +2.5 ps at FF on OpenRCX); run 14: -39.1 ps FF | `signoff run`, run 19 |
 | Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 36.3 ps SS, 28.2 ps TT, 25.4 ps FF at sign-off, none of 4,128 over (run 19); 59.6 ps SS after the tree and 50.7 ps on the global route after repair (one register over); run 14: 110.2 ps | `signoff run`, run 19; clock tree and scripts/analysis/register_arrivals.tcl, run 19 |
 | Clock-pin slew | 80 ps (SDC), 60 ps at TT (sign-off) | sign-off: 18 of 14,218 clock pins over 60 ps at TT, worst 69.9 ps; own check: 30 pin slews over 80 ps in six mode-corner runs, worst 155.3 ps at SS at a macro clock buffer's input (clkbuf_macro_539429/A) (run 19); run 14: 786, 260.8 ps | `signoff run` and scripts/checks clock_slew, run 19 |
 | Global-route overflow | none | 0 after the tree (run 19); 13 on run 18, 1,627 on run 14 | global route, runs 19, 18 and 14 |
@@ -74,7 +79,7 @@ its detailed route had 141,940 violations (review C1).
 | Global-route WNS against sign-off | within 25 ps | +2.4 ps after repair at global route against +23.6 ps at sign-off, 21.2 ps apart (run 19) | scripts/checks grt_vs_signoff, run 19 |
 | Scan shift | every chain | 32 chains, 14,218 flops, longest 448 | scripts/checks scan_shift, run 19 final netlist |
 | Control outputs after reset | none unknown | 15 outputs known at all 466 samples in 200 cycles | scripts/checks reset_x, run 19 |
-| Testbench | every run passes | 15 of 15 items | `signoff run`, run 19 |
+| Testbench | every run passes | 16 of 16 items on the current RTL (twelve runs); 15 of 15 on run 19 | `signoff run --only lock,design,bench,coverage,mutants`; run 19 |
 | Coverage | 90% of lines and branches | 99.55% of lines, 97.4% of branches | `signoff run`, run 19 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (run 19); one survivor proved equal at the ports, the other two not equal at the ports only through rf_wr_data while rf_wr_en is low after a reset (Sukkur-PRE Verification Plan, section 8) | `signoff run`, run 19; `make mutant-proofs` |
 | Protocol models | no error, no deadlock | pass, seeded faults caught | `make model` |
@@ -82,13 +87,11 @@ its detailed route had 141,940 violations (review C1).
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for run 19 by make (Liberty at SS, TT and FF in one session a corner, SPEF, SDC of modes func and shift, LEF and netlist), not read back; run 14's views read back (runs/14_views_readback.rst) | flow/lib/views.tcl, run 19 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 19: 22 checks pass; routing, drc and lvs clean but failed on run 14's stale pending rows; slack (hold TT and FF), clocks (clock-pin slew at TT) and electrical (slew at SS, scan_en port buffer) open; run 14: SIGNOFF FAIL, 19 pass | `signoff run signoff/sukkur_pre.toml --record`, runs 19 and 14 |
 
-Open, in order. A layout of the current RTL that routes: hold without the
-HB delay cells needs fewer buffers on the input ports first. The tree now
-clocks the input-port registers 25 ps ahead of the mean clock arrival at
-SS (commit 14ca824). On run 20's placement that left 12,004 hold buffers
-after the tree against 14,640, and the global route had no overflow, with
-setup at -9.1 ps and hold at +8.4 ps (FF) after its repair (run 21, `make
-signoff` from a clean clone of 2b07eca with that tree stage). The latency balance no longer lifts a
+Open, in order. Run 21's detailed route, ECO, views and sign-off, which
+carry the current RTL and hold repair without the HB cells; its port
+registers stood 51.1 ps from the mean at SS after the tree, over the 46.9 ps
+window, since the port chains aim at a mean that the balance raises after
+them (run 21's record). The latency balance no longer lifts a
 clock gate onto a net where its clock pin would see more than 80 ps of
 slew (commit e740104); on run 20's placement that put the port registers
 within 40.5 ps of the mean at SS after the tree, against 80.5 ps (run 20a,
