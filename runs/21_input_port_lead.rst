@@ -118,9 +118,9 @@ minutes, at up to 38 GB. Run 19 routed clean after 30 passes.
 The markers left after the eleventh pass lie at the block centre, not
 among the hold buffers. scripts/analysis/drt_markers.py on
 drt_violations.rpt-10 puts 1,043 of the 1,119 in x = 220 to 280, y = 20 to
-80 um, and about 840 in x = 240 to 256, y = 44 to 56 um, mostly end-of-line
-keep-out and shorts on M2 to M4. The cells whose centres lie in that small
-box on 5_1_grt.odb (a probe script outside the tree) fill 54% of it: 226
+80 um, and 885 in x = 240 to 255, y = 45 to 55 um, mostly end-of-line
+keep-out and shorts on M2 to M4. The cells whose centres lie in x = 240 to
+256, y = 44 to 56 um on 5_1_grt.odb (a probe script outside the tree) fill 54% of that box: 226
 BUFx4f wire buffers of the repair (wire*), 218 AO32x1, 129 OA21x2, 123
 BUFx2, and a single hold buffer.
 
