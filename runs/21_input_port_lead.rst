@@ -110,10 +110,14 @@ Pass                        Run 19        Run 20        Run 21
 9                           61                          1,962
 10                          not recorded                1,119
 11                          not recorded                984
+12                          not recorded                861
+13                          not recorded                810
+14                          not recorded                636
 ==========================  ============  ============  ============
 
 The first pass took about 23 minutes and the first twelve 2 hours 25
-minutes, at up to 38 GB. Run 19 routed clean after 30 passes.
+minutes, at up to 38 GB, and the later passes 8 to 14 minutes each. Run 19
+routed clean after 30 passes.
 
 The markers left after the eleventh pass lie at the block centre, not
 among the hold buffers. scripts/analysis/drt_markers.py on
@@ -122,7 +126,9 @@ drt_violations.rpt-10 puts 1,043 of the 1,119 in x = 220 to 280, y = 20 to
 keep-out and shorts on M2 to M4. The cells whose centres lie in x = 240 to
 256, y = 44 to 56 um on 5_1_grt.odb (a probe script outside the tree) fill 54% of that box: 226
 BUFx4f wire buffers of the repair (wire*), 218 AO32x1, 129 OA21x2, 123
-BUFx2, and a single hold buffer.
+BUFx2, and a single hold buffer. Run 20's 5_1_grt.odb holds the same
+cells in that box, so they come from the placement stage, which both runs
+share.
 
 Open
 ====

@@ -332,12 +332,12 @@ flow/lib/route.tcl. The Sukkur-PRE Clock Tree, Routing and Views, section
      - make from a clean clone of 2b07eca, brought to 14ca824 for the
        tree: input-port registers clocked 25 ps ahead of the mean, hold
        repair without the HB cells (12,004 BUFx2 after the tree)
-     - detailed route, 984 violations after twelve passes, not ended
+     - detailed route, 636 violations after fifteen passes, not ended
      - -75.5 clock tree, -9.1 after repair at global route
      - -0.009 after repair at global route
      - +8.4 (FF, global route)
      - 0 after the tree
-     - 984 (router, pass 11)
+     - 636 (router, pass 14)
      - 53% utilization after the tree
 
 Run records: `21, input-port registers ahead of the mean <21_input_port_lead.rst>`_,

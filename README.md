@@ -35,7 +35,7 @@ brought to 14ca824 for its tree stage) clocks the input-port registers 25 ps
 ahead of the mean clock arrival. It met hold at global route with 12,004
 buffers after the tree and 188 more at global route (+8.4 ps at FF, setup
 -9.1 ps at SS), with no overflow, and its detailed route fell from 75,342
-violations after the first pass to 984 after the twelfth. That route, the
+violations after the first pass to 636 after the fifteenth. That route, the
 ECO and the sign-off had not ended when this was written, so no layout of
 the current RTL has been signed off, and hold without the HB cells is
 listed as open in signoff/pending.
