@@ -114,8 +114,21 @@ set place_pad          1
 # the global router off M2 to M4 there instead, or off M2 and M3 across the
 # block (adjustments 0.45 and 0.30), overflowed by 1,824 at x = 160 to 180
 # um on run 18's tree (run 19a). The cells leave the passage to the flows.
+#
+# The block centre, where the flows between the west and east halves cross
+# the logic that joins them, holds the most routing demand of the block: on
+# run 21's global route the guides in x = 244 to 252, y = 48 to 52 um
+# covered more M2 and M3 than anywhere else (639 M2 and 429 M3 guide
+# crossings in a 4 um bin, against 577 and 383 at the 99th percentile), and
+# 1,043 of the 1,119 violations after the tenth pass of its detailed route
+# lay in x = 220 to 280, y = 20 to 80 um, 885 of them in x = 240 to 255,
+# y = 45 to 55 um, where each late pass then took 15 minutes with little more than
+# one thread at work. The cells filled 37% to 44% of that box after global placement
+# and 40% to 61% once repair, the tree and hold repair had added theirs, so
+# global placement leaves it at 25% and the repair cells land in the room.
 set place_keepouts {
     {158.0 47.9 178.0 77.4} 35
+    {236.0 40.0 262.0 60.0} 25
 }
 set min_route_layer    M2
 set max_route_layer    M7
