@@ -748,6 +748,55 @@ proc register_mean {clock corner} {
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# A late clock gate or macro clock buffer that the walk up its own branch
+# leaves late is tried on the nearest nets of the ungated tree whose
+# drivers' outputs arrive earlier than its clock pin, within the clock
+# pin's slew limit. On run 22's tree u_streamer.u_rsp_gate_clone_1 hung
+# under a delay buffer of the builder, 700.8 ps at SS against a port bound
+# of 655.9 ps, with the level above it 70 um away at 83 ps of slew, and the
+# write-data gate of scoreboard channel (0, 1) stood at 811.6 ps against a
+# target of 683.6 ps, its level above at 98 ps; the tree's worst setup
+# after its repair was -154.3 ps (-75.5 ps on run 21), hold repair placed
+# 14,663 BUFx2 (12,004 on run 21) and the global route overflowed by 35
+# beside the rf_rd_data and rf_wr_data ports. The nearest earlier nets
+# brought the rsp gate's registers to 572 ps: such a net counts with the
+# chain that brings them up to the bound.
+set nearby_reach      60.0
+set nearby_candidates 8
+
+proc nearby_tree_nets {load clock reach before corner} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    lassign [centre [[$load getInst] getBBox]] x y
+    set found {}
+    foreach net [tree_nets [[[$block findBTerm $clock] getNet] getName]] {
+        set driver [net_driver $net]
+        if {$driver eq "" || $net eq [$load getNet]} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {![is_tree_cell $inst] || [regexp "^(${clock}_trunk_|clkbuf_macro_)" [$inst getName]]} {
+            continue
+        }
+        lassign [centre [$inst getBBox]] dx dy
+        set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+        if {$distance > $reach} {
+            continue
+        }
+        set time [latest_arrival [sta_pin $driver] $corner]
+        if {$time eq "" || $time >= $before} {
+            continue
+        }
+        lappend found [list $distance $net]
+    }
+    set nets {}
+    foreach entry [lsort -real -index 0 $found] {
+        lappend nets [lindex $entry 1]
+    }
+    return $nets
+}
+
+
 estimate_parasitics -placement
 set target [balance_target $balance_clock $balance_corner $balance_quantile]
 set lift_slew_limit 80.0
@@ -763,10 +812,12 @@ foreach point [balance_points $balance_clock] {
     if {$mean eq "" || $mean <= $bound + $balance_margin} {
         continue
     }
+    set clock_pin [latest_arrival [sta_pin $load] $balance_corner]
     set start_net [$load getNet]
     set best_net  $start_net
     set best_mean $mean
     set best_rank [lift_rank $mean $bound]
+    set moved_to  ""
     set levels    0
     set best_level 0
     set tried     {}
@@ -810,16 +861,40 @@ foreach point [balance_points $balance_clock] {
             break
         }
     }
+    if {[lindex $best_rank 0] > $balance_margin} {
+        set nearby [nearby_tree_nets $load $balance_clock $nearby_reach $clock_pin $balance_corner]
+        foreach net [lrange $nearby 0 [expr {$nearby_candidates - 1}]] {
+            $load disconnect
+            $load connect $net
+            set moved [timed_mean $sinks $balance_corner]
+            if {$moved eq ""} {
+                continue
+            }
+            set slew [get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] slew_max]
+            lappend tried "[$net getName] [format %.1f $moved] at [format %.0f $slew] ps slew"
+            set rank [lift_rank $moved $bound]
+            if {$slew <= $lift_slew_limit && [rank_before $rank $best_rank]} {
+                set best_net  $net
+                set best_mean $moved
+                set best_rank $rank
+                set moved_to  [$net getName]
+            }
+        }
+    }
     if {[$load getNet] ne $best_net} {
         $load disconnect
         $load connect $best_net
         timed_mean $sinks $balance_corner
     }
-    if {$best_level > 0} {
+    set how "$best_level up"
+    if {$moved_to ne ""} {
+        set how "to $moved_to"
+    }
+    if {$best_level > 0 || $moved_to ne ""} {
         incr lifted
     }
     puts $balance_report [format "%-56s %5s %9.1f %9.1f %7s" $name lift $mean $bound \
-        "$best_level up, [format %.1f $best_mean] (levels: [join $tried {, }])"]
+        "$how, [format %.1f $best_mean] (tried: [join $tried {, }])"]
 }
 puts "cts: $lifted late macro clock buffers and clock gates moved up the tree"
 # The first pass counts a buffer of the chain at first_unit ps, more than it
@@ -888,7 +963,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # Port gates up the tree
 estimate_parasitics -placement
 set register_mean_before [register_mean $balance_clock $balance_corner]
-set port_lifted 0
+set port_lifted  0
+set port_chained 0
 foreach point [balance_points $balance_clock] {
     lassign $point name load sinks offset
     set gate [string match ICG* [[[$load getInst] getMaster] getName]]
@@ -897,7 +973,9 @@ foreach point [balance_points $balance_clock] {
     }
     set mean [mean_arrival $sinks $balance_corner]
     set bound [expr {$register_mean_before - $port_lead}]
-    set best_net   [$load getNet]
+    set clock_pin  [latest_arrival [sta_pin $load] $balance_corner]
+    set start_net  [$load getNet]
+    set best_net   $start_net
     set best_mean  $mean
     set best_level 0
     set levels     0
@@ -932,18 +1010,67 @@ foreach point [balance_points $balance_clock] {
             break
         }
     }
+    set moved_to   ""
+    set best_count 0
+    if {$best_mean > $bound + $balance_margin} {
+        set nearby [nearby_tree_nets $load $balance_clock $nearby_reach $clock_pin $balance_corner]
+        foreach net [lrange $nearby 0 [expr {$nearby_candidates - 1}]] {
+            $load disconnect
+            $load connect $net
+            set moved [timed_mean $sinks $balance_corner]
+            if {$moved eq ""} {
+                continue
+            }
+            set slew [get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] slew_max]
+            set count 0
+            if {$moved < $bound} {
+                set count [expr {int(round(($bound - $moved) / $unit_delay))}]
+            }
+            set expected [expr {$moved + $count * $unit_delay}]
+            lappend tried "[$net getName] [format %.1f $moved] at [format %.0f $slew] ps slew"
+            if {$slew <= $lift_slew_limit && abs($expected - $bound) < abs($best_mean - $bound)} {
+                set best_net   $net
+                set best_mean  $expected
+                set best_count $count
+                set moved_to   [$net getName]
+            }
+        }
+    }
     if {[$load getNet] ne $best_net} {
         $load disconnect
         $load connect $best_net
         timed_mean $sinks $balance_corner
     }
-    if {$best_level > 0} {
+    # A nearer net that comes early gets a chain of its own up to the bound.
+    if {$moved_to ne "" && $best_count > 0} {
+        lassign [centre [[$load getInst] getBBox]] x y
+        for {set index 0} {$index < $best_count} {incr index} {
+            set buffer_name clkbal_[incr added_total]
+            insert_buffer \
+                -buffer_cell $delay_master \
+                -load_pins   [sta_pin $load] \
+                -location    [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name $buffer_name \
+                -net_name    ${buffer_name}_net
+        }
+        incr port_chained $best_count
+        set best_mean [timed_mean $sinks $balance_corner]
+    }
+    if {$best_level > 0 || $moved_to ne ""} {
         incr port_lifted
     }
+    set how "$best_level up"
+    if {$moved_to ne ""} {
+        set how "to $moved_to"
+    }
     puts $balance_report [format "%-56s %5s %9.1f %9.1f %7s" $name port $mean $bound \
-        "$best_level up, [format %.1f $best_mean] (levels: [join $tried {, }])"]
+        "$how, [format %.1f $best_mean] (tried: [join $tried {, }])"]
 }
-puts "cts: $port_lifted input-port clock gates moved up the tree"
+puts "cts: $port_lifted input-port clock gates moved up the tree, $port_chained chain buffers in front of moved gates"
+if {$port_chained > 0} {
+    set_placement_padding -global -left $place_pad -right $place_pad
+    detailed_placement -max_displacement $legal_displacement
+}
 
 estimate_parasitics -placement
 set target [balance_target $balance_clock $balance_corner $balance_quantile]
