@@ -118,7 +118,15 @@ four levels, and on the global route every port register lay within
 80 ps of slew at SS is not taken, nor any above it. Run 20's tree lifted the
 record write-data gate of channel (0, 1) eight levels, onto the last net
 of the trunk, where its pin saw 307.6 ps of slew and its registers stood up
-to 123 ps after the mean. Late leaf buffers of the ungated tree stay where they
+to 123 ps after the mean. A gate or macro buffer that the walk leaves more
+than the 6 ps margin late then tries the eight nearest nets of the ungated
+tree, within 60 um of its driver, whose drivers' outputs arrive before its
+clock pin, and keeps the best of them by the same rule and slew limit; its
+chain then brings it up to the target. On run 22's tree the clone of the
+rsp port gate, which hung under a delay buffer of the builder, went from
+739.3 to 572.4 ps at SS, and the scoreboard write-data gate of channel
+(0, 1) from 811.6 to 784.1 ps (the only nearer net within the slew limit).
+Late leaf buffers of the ungated tree stay where they
 are. On run 11's
 first tree, 31 of them were lifted together, and they loaded their new
 parents so much that they arrived 90 ps later than before. Before the balance, the
@@ -145,9 +153,17 @@ least half of whose registers capture input data at their D pin and none
 of which launches a path to an output other than scan_out. Its chain aims
 25 ps ahead of the mean register arrival of the pass at SS, and a port
 gate then moves up the tree to the level whose registers come nearest that
-bound, within the same 80 ps slew limit. On run 21's tree 22 points were
-port points, and hold repair placed 12,004 buffers against 14,640 on run
-20a's tree of the same placement.
+bound, within the same 80 ps slew limit. A port gate that is still late
+after that tries the same nearby nets, each counted with the chain that
+would bring its registers up to the bound, and takes the nearest result
+with its chain. On run 21's tree 22 points were port points, and hold
+repair placed 12,004 buffers against 14,640 on run 20a's tree of the same
+placement. On run 22's placement the tree without the nearby nets (run
+22a) left the rsp port gate clone at 700.8 ps against a bound of 655.9 ps
+and the scoreboard gate at 811.6 ps; hold repair placed 14,663 buffers and
+the global route overflowed by 35 beside the rf_rd_data and rf_wr_data
+ports. With them, hold repair placed 13,120 and the overflow was 2 before
+the repair at global route and none after it.
 
 From the tree on, the wire RC of the estimates is scaled by the setting
 tree_wire_scale (1.20 for signal and clock nets). On run 10's global-route

@@ -628,3 +628,27 @@ the tenth pass and none at all after the thirtieth
 (runs/19_mouth_keepout.rst). Keeping the global router off those tracks
 instead overflowed by 1,824 (run 19a): the block has no other horizontal
 tracks at that line.
+
+10.2 The block centre
+---------------------
+
+The flows between the west and east halves cross at the centre, where the
+logic that joins them lies too. On run 21's global route the 4 um bins of
+x = 244 to 252, y = 48 to 52 um held the most M2 and M3 guides of the
+block (639 and 429, against 577 and 383 at the 99th percentile), and its
+detailed route still had 1,043 of its 1,119 violations in x = 220 to
+280, y = 20 to 80 um after the tenth pass, 885 of them in x = 240 to 255,
+y = 45 to 55 um (end-of-line keep-out, shorts and spacing on M2 to M4).
+Each of its last passes then took about 15 minutes with little more than
+one thread at work. The cells filled 38.5% of the box x = 236 to 262,
+y = 40 to 60 um after global placement, 47.5% after detailed placement and
+51.4% after the tree and the repair at global route, and 226 BUFx4f wire
+buffers of placement's repair, strung along long nets that cross the
+centre, lay in x = 240 to 256, y = 44 to 56 um.
+
+Global placement keeps that box at most 25% dense (place_keepouts). On
+run 22 the box then held 9.7% after global placement, 16.8% after detailed
+placement and 19.3% at global route, and its bins fell to 240 to 382 M2
+guides. The cells pushed out lie east of the box: the bins of x = 264 to
+272, y = 44 to 48 um then held the most M2 guides of the block (683 and
+660).

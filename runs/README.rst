@@ -339,8 +339,31 @@ flow/lib/route.tcl. The Sukkur-PRE Clock Tree, Routing and Views, section
      - 0 after the tree
      - 636 (router, pass 14)
      - 53% utilization after the tree
+   * - 22a
+     - make from a clean clone of 76d3e85: global placement keeps the
+       block centre at most 25% dense
+     - first detailed-route pass, 92,403 violations, stopped
+     - +5.0 placement, -154.3 clock tree, -47.0 after repair at global
+       route
+     - -0.052 after repair at global route
+     - +9.5 (FF, global route)
+     - 35 before repair (after the tree)
+     - 92,403 (router, pass 0)
+     - 54% utilization after the tree
+   * - 22
+     - run 22a's placement, tree stage of 84d605a (late gates try the
+       nearest earlier tree nets), make from the detailed route on
+     - detailed route, 1 violation after 51 passes, not ended when
+       recorded
+     - -157.4 clock tree, -45.7 after repair at global route
+     - -0.046 after repair at global route
+     - +9.6 (FF, global route)
+     - 2 before repair, 0 after
+     - 1 (router, pass 50)
+     - 54% utilization after the tree
 
-Run records: `21, input-port registers ahead of the mean <21_input_port_lead.rst>`_,
+Run records: `22, centre keep-out and nearby tree nets <22_centre_keepout.rst>`_,
+`21, input-port registers ahead of the mean <21_input_port_lead.rst>`_,
 `20, hold repair without the delay cells <20_hold_without_delay_cells.rst>`_,
 `19, the south mouth of staging channel 0 <19_mouth_keepout.rst>`_,
 `18, make with the timed lift and shift constraints <18_make_timed_lift.rst>`_,

@@ -35,10 +35,18 @@ brought to 14ca824 for its tree stage) clocks the input-port registers 25 ps
 ahead of the mean clock arrival. It met hold at global route with 12,004
 buffers after the tree and 188 more at global route (+8.4 ps at FF, setup
 -9.1 ps at SS), with no overflow, and its detailed route fell from 75,342
-violations after the first pass to 636 after the fifteenth. That route, the
-ECO and the sign-off had not ended when this was written, so no layout of
-the current RTL has been signed off, and hold without the HB cells is
-listed as open in signoff/pending.
+violations after the first pass to 636 after the fifteenth, nearly all at
+the block centre, and was ended unfinished. Run 22
+(runs/22_centre_keepout.rst, `make signoff` from a clean clone, its
+placement at 76d3e85 and its tree and route at 84d605a) keeps global
+placement off the block centre (at most 25% dense) and lets a late clock
+gate take a nearer earlier net of the tree. It met hold at global route
+with 13,120 buffers after the tree and 128 more (+9.6 ps at FF; setup
+-45.7 ps at SS on one input path), and its detailed route fell from 74,411
+violations after the first pass to one after the 39th, which stayed to
+the 51st. The ECO and the sign-off had not run when this was written, so
+no layout of the current RTL has been signed off, and hold without the HB
+cells is listed as open in signoff/pending.
 
 Run 19 (runs/19_mouth_keepout.rst) is `make signoff`
 from a clean clone of commit 3277cf4, brought to 9a4d808 before its
@@ -67,11 +75,11 @@ its detailed route had 141,940 violations (review C1).
 | Outline | 4:1, fixed at RTL freeze | core 492.210 x 123.120 um, frozen | run 14 |
 | SLVT share | at most 25% of instances | 2.01% of 77,781 instances; final utilization 52.43% (run 19) | scripts/checks utilization_slvt, run 19 |
 | Setup at SS, 5% OCV | none negative at sign-off | +23.6 ps at SS, met at every corner in both modes (run 19); +18.1 ps after placement, -52.5 ps after the tree, -7.6 ps at global route, +2.4 ps after repair at global route, +23.6 ps on the route's OpenRCX extraction in the ECO; run 14: -318.4 ps on a route with shorts | `signoff run`, run 19; stage reports, run 19 |
-| Hold at SS and FF | no negative slack | current RTL, HB cells barred: +37.8 ps SS and +8.4 ps FF after repair at global route, 12,192 hold buffers (run 21, sign-off not reached); run 19: +4.4 ps SS, -1.8 ps TT (2 endpoints), -5.5 ps FF (6 endpoints, 15.0 ps in all), from scan_in[7] and scan_in[8] to SI pins of u_streamer.rsp_data_q registers; the ECO's routed repair, on by default since, mended them outside make (run 19g: +2.5 ps at FF on OpenRCX); run 14: -39.1 ps FF | `signoff run`, run 19 |
+| Hold at SS and FF | no negative slack | current RTL, HB cells barred: +20.9 ps SS and +9.6 ps FF after repair at global route, 13,248 hold buffers (run 22, sign-off not reached); run 21: +37.8 ps SS and +8.4 ps FF, 12,192 buffers; run 19: +4.4 ps SS, -1.8 ps TT (2 endpoints), -5.5 ps FF (6 endpoints, 15.0 ps in all), from scan_in[7] and scan_in[8] to SI pins of u_streamer.rsp_data_q registers; the ECO's routed repair, on by default since, mended them outside make (run 19g: +2.5 ps at FF on OpenRCX); run 14: -39.1 ps FF | `signoff run`, run 19 |
 | Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 36.3 ps SS, 28.2 ps TT, 25.4 ps FF at sign-off, none of 4,128 over (run 19); 59.6 ps SS after the tree and 50.7 ps on the global route after repair (one register over); run 14: 110.2 ps | `signoff run`, run 19; clock tree and scripts/analysis/register_arrivals.tcl, run 19 |
 | Clock-pin slew | 80 ps (SDC), 60 ps at TT (sign-off) | sign-off: 18 of 14,218 clock pins over 60 ps at TT, worst 69.9 ps; own check: 30 pin slews over 80 ps in six mode-corner runs, worst 155.3 ps at SS at a macro clock buffer's input (clkbuf_macro_539429/A) (run 19); run 14: 786, 260.8 ps | `signoff run` and scripts/checks clock_slew, run 19 |
 | Global-route overflow | none | 0 after the tree (run 19); 13 on run 18, 1,627 on run 14 | global route, runs 19, 18 and 14 |
-| Detailed route | no violation | 0 after 30 passes, 58,513 after the first, 61 after the tenth (run 19); run 17 (without the mouth keep-out): 279 after 14 passes, 487 of the tenth pass's 603 at the mouth of staging channel 0 | `signoff run` routing and route stage, run 19; run 17 |
+| Detailed route | no violation | current RTL: 1 after 51 passes, 74,411 after the first, 815 after the tenth (run 22, not ended when recorded); 0 after 30 passes, 58,513 after the first, 61 after the tenth (run 19); run 17 (without the mouth keep-out): 279 after 14 passes, 487 of the tenth pass's 603 at the mouth of staging channel 0 | `signoff run` routing and route stage, run 19; run 17 |
 | DRC | none beyond a stock block's | none beyond a stock block's: 75,741 markers in 14 rules that stock blocks break too, in 130 of 650 windows (run 19) | `signoff run`, run 19 |
 | LVS | clean | clean: no short, no open of 82,258 nets, every port labelled (run 19; the kit has no LVS deck, so the GDS's metal is traced to the cells' pins) | `signoff run`, run 19 |
 | Static IR drop | at most 2.5% | VDD 1.92%, VSS 2.41% (run 19) | `signoff run`, run 19 |
@@ -87,11 +95,13 @@ its detailed route had 141,940 violations (review C1).
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for run 19 by make (Liberty at SS, TT and FF in one session a corner, SPEF, SDC of modes func and shift, LEF and netlist), not read back; run 14's views read back (runs/14_views_readback.rst) | flow/lib/views.tcl, run 19 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 19: 22 checks pass; routing, drc and lvs clean but failed on run 14's stale pending rows; slack (hold TT and FF), clocks (clock-pin slew at TT) and electrical (slew at SS, scan_en port buffer) open; run 14: SIGNOFF FAIL, 19 pass | `signoff run signoff/sukkur_pre.toml --record`, runs 19 and 14 |
 
-Open, in order. Run 21's detailed route, ECO, views and sign-off, which
-carry the current RTL and hold repair without the HB cells; its port
-registers stood 51.1 ps from the mean at SS after the tree, over the 46.9 ps
-window, since the port chains aim at a mean that the balance raises after
-them (run 21's record). The latency balance no longer lifts a
+Open, in order. Run 22's last detailed-route passes (one M3 spacing
+marker at (358.0, 116.4) um from the 39th pass on), ECO, views and
+sign-off, which carry the current RTL and hold repair without the HB cells;
+its port registers stood 78.9 ps from the mean at SS on the global route
+(151 early registers over the 46.9 ps window), since the port chains aim
+at a mean that the balance raises after them, and moving them later costs
+input hold buffers beside the ports (run 22's record). The latency balance no longer lifts a
 clock gate onto a net where its clock pin would see more than 80 ps of
 slew (commit e740104); on run 20's placement that put the port registers
 within 40.5 ps of the mean at SS after the tree, against 80.5 ps (run 20a,
