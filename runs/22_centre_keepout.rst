@@ -136,8 +136,11 @@ Pass                        Run 21        Run 22
 50                          not reached   1
 ==========================  ============  ============
 
-The route started at about 21:38 and had run 51 passes by 01:04 the next
-day, at up to 40.0 GB. From the 39th pass one marker stays: M3 spacing
+The route started at about 21:38 and had run 51 passes by 00:42 the next
+day, at up to 40.0 GB. Its log then stopped in the 52nd pass at 90% with
+the one violation, and at 02:31 it had written nothing for 1 hour 50
+minutes while its process still ran on about two threads (load average
+2.0). From the 39th pass one marker stays: M3 spacing
 between VDD and net53398 at (358.0, 116.4) um, in the rf_rd_data and
 rf_wr_data port region, where run 22a's global route had overflowed. None
 of the late markers lay at the block centre.
@@ -145,8 +148,8 @@ of the late markers lay at the block centre.
 Open
 ====
 
-When this record was written the detailed route was in its last passes
-(64 at most) with one violation, and the ECO, the fill, the GDS, the
+When this record was written the detailed route was held in its 52nd pass
+(64 at most) with one violation, as above, and the ECO, the fill, the GDS, the
 views and the sign-off had not run. The port window at global route is
 78.9 ps at SS, over the 46.9 ps limit (above). Giving the early port
 points a chain up to the bound after the second pass would close it, but
