@@ -44,7 +44,8 @@ gate take a nearer earlier net of the tree. It met hold at global route
 with 13,120 buffers after the tree and 128 more (+9.6 ps at FF; setup
 -45.7 ps at SS on one input path), and its detailed route fell from 74,411
 violations after the first pass to one after the 39th, which stayed to
-the 51st. The ECO and the sign-off had not run when this was written, so
+the 51st; the router then wrote nothing for nearly two hours in its 52nd
+pass. The ECO and the sign-off had not run when this was written, so
 no layout of the current RTL has been signed off, and hold without the HB
 cells is listed as open in signoff/pending.
 
