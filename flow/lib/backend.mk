@@ -75,11 +75,19 @@ $(BACKEND_DIR)/5_1_grt_route.odb: $(BACKEND_STAMPS)/global_route.sha
 $(BACKEND_DIR)/5_1_grt.odb: $(BACKEND_STAMPS)/grt_repair.sha
 	$(call backend_stage,grt_repair,ROUTE_STEP=repair,flow/lib/route.tcl)
 
+# The detailed router's last pass, counted from 0, in the route and in the
+# ECO's route, below the router's own limit that the block's settings give.
+# On run 22's route one spacing violation stood from the 39th pass to the
+# 52nd, the stubborn-tile passes among them took 10 minutes each, and the
+# 53rd had not ended after two hours. The route now stops after the 40th
+# pass, and the ECO routes the nets of the violations left once more.
+DRT_ITERATIONS ?= 40
+
 $(BACKEND_DIR)/5_route.odb: $(BACKEND_STAMPS)/detailed_route.sha
-	$(call backend_stage,detailed_route,ROUTE_STEP=detailed,flow/lib/route.tcl)
+	$(call backend_stage,detailed_route,ROUTE_STEP=detailed DRT_ITERATIONS=$(DRT_ITERATIONS),flow/lib/route.tcl)
 
 $(BACKEND_DIR)/5_3_eco.odb: $(BACKEND_STAMPS)/eco.sha
-	$(call backend_stage,eco,,$(FLOW_BLOCK)/eco.tcl)
+	$(call backend_stage,eco,DRT_ITERATIONS=$(DRT_ITERATIONS),$(FLOW_BLOCK)/eco.tcl)
 
 # The bump feed points are read off the final grid for the sign-off
 # configuration.

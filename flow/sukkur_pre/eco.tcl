@@ -433,6 +433,66 @@ foreach net [$block getNets] {
         dict set touched [$net getName] $net
     }
 }
+
+# The nets of the violations that the detailed route left lose their wires
+# too, and are routed again from their guides with the repair's nets. The
+# count is the route stage's own line in its log, and the nets come from
+# its violation report; a count without a report, or a report that names
+# another count, stops the stage.
+proc route_violation_nets {} {
+    global flow_dir report_dir
+    set log $flow_dir/logs/detailed_route.log
+    if {![file exists $log]} {
+        error "eco: $log not found"
+    }
+    set channel [open $log r]
+    set count ""
+    foreach line [split [read $channel] \n] {
+        regexp {^route: (\d+) violations after detailed routing} $line -> count
+    }
+    close $channel
+    if {$count eq ""} {
+        error "eco: no violation count in $log"
+    }
+    if {$count == 0} {
+        return {}
+    }
+    set report $report_dir/drt_violations.rpt
+    if {![file exists $report]} {
+        error "eco: the route left $count violations and $report is missing"
+    }
+    set channel [open $report r]
+    set found 0
+    set names {}
+    foreach line [split [read $channel] \n] {
+        if {[string match "violation type:*" $line]} {
+            incr found
+        } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+                lappend names $name
+            }
+        }
+    }
+    close $channel
+    if {$found != $count} {
+        error "eco: $report lists $found violations, the route's log $count"
+    }
+    return [lsort -unique $names]
+}
+set violation_nets 0
+foreach name [route_violation_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "eco: net $name of a route violation not found"
+    }
+    if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr violation_nets
+    }
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -443,6 +503,7 @@ set channel [open $out a]
 puts $channel [format "%-24s %8d" "instances changed" $changed]
 puts $channel [format "%-24s %8d" "instances removed" $removed]
 puts $channel [format "%-24s %8d" "hold patches" $patched]
+puts $channel [format "%-24s %8d" "route violation nets" $violation_nets]
 puts $channel [format "%-24s %8d" "nets rerouted" [dict size $touched]]
 close $channel
 
