@@ -285,11 +285,14 @@ after the one named. Legalisation then reaches as far as in the tree stage
 macros' pins found no site within the default reach (DPL-0036). The stage writes the failing endpoints by
 register group and the worst paths to reports/grt_paths.rpt, and the
 slack after each repair to reports/grt_timing.rpt. Detailed
-routing runs on 12 threads (drt_threads) and writes 5_route.odb. It runs
-to the router's own end (drt_iterations 64). While the global route
-overflowed (runs 09 to 15) it made one pass, since on run 10 the first pass
-took 52 minutes and left 108,980 violations, and the second had reached 10%
-after 12 minutes. The stage fails if a net is left unrouted. GRT_ITERATIONS and DRT_ITERATIONS bound the
+routing runs on 12 threads (drt_threads) and writes 5_route.odb. Its last
+pass is the 40th (DRT_ITERATIONS in flow/lib/backend.mk, counted from 0,
+below the router's own limit of 64 in the settings), in the route and in
+the ECO's route. On run 22's route one spacing violation stood from the
+39th pass to the 52nd, the stubborn-tile passes among them took 10 minutes
+each, and the 53rd had not ended after two hours; the ECO routes the nets
+of the violations that the route leaves once more (section 4). The stage
+fails if a net is left unrouted. GRT_ITERATIONS bounds the global route's
 passes of one trial further.
 
 4 ECO
@@ -356,39 +359,68 @@ without wires; setup at SS went from -223.0 to -223.0 ps, total negative
 slack from -55.2 to -46.3 ns, and hold stayed at -11.3 ps at SS and -36.6
 ps at FF.
 
-The routed repair runs only with ECO_REROUTE=1. Setup is repaired by sizing
-and threshold swaps. Pin swaps are left out, because they move nets between
-the pins of a cell that keeps its master and place, which the stage does not
-find among the changed cells; run 12's ECO had swapped pins on 52 cells
-before this was seen. Rebuffering builds its trees from global routes, which
-on a routed database need not reach every pin, and on run 08's route it
-stopped the stage (RSZ-0074), while two clones made the slack worse by 500
-ps and crashed the session. Hold is repaired to its margin with at most 3%
-of the instance count in buffers (eco_hold_buffer_percent), and a hold
-endpoint that repair leaves gets a hold buffer at its load by insert_buffer.
-Only new and resized cells move in legalisation, because every other cell is
-locked, and they may move up to 2,000 sites and 200 rows. A net whose pins
-were added, resized or moved loses its detailed wires. The whole-design
-global route then routes only the nets without wires, because the router
-leaves a net with detailed wires alone: on run 12's route it routed 4,642
-such nets in 3 minutes 41 seconds. The incremental router
-(global_route -start_incremental and -end_incremental), which the stage
-used before, stayed in its maze stage on 3,321 such nets for over 25
-minutes, with and without -allow_congestion, and for 48 and 52 minutes on
-run 12's 5,115, and was stopped each time; on 201 nets of new hold buffers
-it took a second.
+The routed repair follows unless ECO_REROUTE=0, on the database with the
+swaps, in the same session, inside an incremental global route
+(global_route -start_incremental before the first change and
+-end_incremental after the last), in this order:
 
-The detailed router then makes a whole pass over the design. On run 09, and
-in a trial of this routed repair on run 12's route (global-route
-parasitics, 7 threads, 41 GB), it stopped with DRT-1231, a pin
-without access point, between 20% and 30% of the pass: run 12's three pins
-(a scan input and two data inputs) are on cells and nets that the ECO had
-not changed, with their wires in place. The stage reads the router's log
-(reports/eco_route_N.log), clears the wires of the nets of the pins that
-DRT-1231 names and routes again, at most three times. This loop has not run
-to its end on a routed database, so the routed repair is off by default.
-The stage writes 5_3_eco.odb and reports its slack before and after in
-reports/eco.rpt.
+* Clock slew: the driver of each clock net with a pin over 65 ps at SS
+  takes the next size of its kind, in up to three rounds. On run 19's route
+  18 register clock pins stood over sign-off's 60 ps limit at TT.
+* Port window: sign-off holds every register on a port path within 5% of
+  the period (46.9 ps) of the mean clock arrival of clk_cu at each corner,
+  a register's latency taken midway between its early and late arrival, as
+  the constraints' own measure (at_mean_arrival) takes it. An early port
+  register's clock pin goes behind a chain of the tree's delay buffer
+  (BUFx4), one chain for the early pins of a clock net that need the same
+  count, aimed 8 ps inside the window at both corners and on the mean that
+  the chains themselves give; a pin that a chain would take past the late
+  side gets a shorter one or none. A second and third round, with the
+  delay a buffer added in the round before, take the pins still more than
+  4 ps short. On run 22's global route (its 5_1_grt.odb, global-route
+  parasitics, the step alone) the port registers stood from 73.6 ps ahead
+  of the mean to 42.3 ps after it at SS, 99 beyond the window, and 41.4 ps
+  ahead at FF; 72 buffers in 70 chains took them to 42.6 ps ahead and 39.9
+  ps after at SS and 32.0 ps ahead at FF, and hold repair then placed 709
+  buffers for +5.0 ps at FF (172 buffers and 44.1 ps ahead with a 5 ps
+  aim). The later captures cost input hold, which the hold repair mends.
+* Setup: sizing and threshold swaps. Pin swaps are left out, because they
+  move nets between the pins of a cell that keeps its master and place,
+  which the stage does not find among the changed cells. Rebuffering
+  builds its trees from global routes, which on a routed database need not
+  reach every pin: on run 08's route it stopped the stage (RSZ-0074).
+* Hold: repair to the hold margin with the hold cells alone (BUFx2 and
+  BUFx3), at most 3% of the instance count in buffers
+  (eco_hold_buffer_percent), and a hold buffer at the load of an endpoint
+  that repair leaves, by insert_buffer.
+* Legalisation: every cell that kept its master and place is locked, so
+  only new and resized cells move, up to 2,000 sites and 200 rows.
+
+A net whose pins were added, resized or moved loses its detailed wires, and
+so do the nets of the violations that the detailed route left: the count is
+the route stage's own line in its log, the nets come from its violation
+report (reports/drt_violations.rpt), and a count without a report, or a
+report with another count, stops the stage. The incremental global route
+then routes the changed nets, and the detailed route runs in a session of
+its own (flow/sukkur_pre/eco_route.tcl) on the database written at that
+point (5_2_eco.odb). A whole-design global route there read 2,305,916
+violations to the detailed router half-way through its first pass on run
+19's route, at 46 GB, and was stopped. On a routed block the detailed
+router can stop with DRT-1231 (a pin without access point) on nets that the
+ECO did not change, as on run 09 and on run 12's route: the stage reads the
+router's log (reports/eco_route_N.log), clears the wires of the nets of the
+pins named and routes again; a route that ends with violations is run again
+once the nets that they name (supply nets aside) have lost their wires,
+within the same three attempts. It fails if a violation
+or an unrouted net is left, writes 5_3_eco.odb, extracts the new route with
+OpenRCX and reports the slack on it in reports/eco.rpt, with the counts of
+each step; the port window's chains are listed in
+reports/eco_port_window.txt and the clock drivers in
+reports/eco_clock_slew.txt. On run 19's clean route (run 19g) the routed
+repair placed 16 hold buffers, rerouted 35 nets and ended with no violation
+after 4 passes, with setup at SS +23.6 ps and hold at FF +2.5 ps on the new
+route's extraction, in 38 minutes; that was before the clock slew and port
+window steps.
 
 5 Fill and final database
 =========================

@@ -34,6 +34,33 @@ proc pins_without_access {log} {
     return [lsort -unique $pins]
 }
 
+# The nets named in the router's violation report, other than supply nets
+proc violation_nets {report} {
+    global block
+    if {![file exists $report]} {
+        error "eco_route: [detailed_route_num_drvs] violations and no report $report"
+    }
+    set channel [open $report r]
+    set nets {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    set net [$block findNet [string map {\\ ""} $name]]
+                }
+                if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+                    lappend nets $net
+                }
+            }
+        }
+    }
+    close $channel
+    return $nets
+}
+
+# A route that ends with violations is run again once the nets that they
+# name have lost their wires, within the same three attempts.
 set_thread_count $drt_threads
 for {set attempt 1} {1} {incr attempt} {
     set log $report_dir/eco_route_$attempt.log
@@ -44,7 +71,23 @@ for {set attempt 1} {1} {incr attempt} {
             -verbose         1]
     } message]
     if {!$code} {
-        break
+        set markers [detailed_route_num_drvs]
+        if {$markers == 0 || $attempt == 3} {
+            break
+        }
+        set nets [violation_nets $report_dir/eco_violations.rpt]
+        if {![llength $nets]} {
+            break
+        }
+        set channel [open $out a]
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts $channel [format "%-24s %s, attempt %d" "violation net" [$net getName] $attempt]
+        }
+        close $channel
+        continue
     }
     set pins [pins_without_access $log]
     if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3} {
