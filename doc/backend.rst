@@ -378,12 +378,16 @@ swaps, in the same session, inside an incremental global route
   side gets a shorter one or none. A second and third round, with the
   delay a buffer added in the round before, take the pins still more than
   4 ps short. On run 22's global route (its 5_1_grt.odb, global-route
-  parasitics, the step alone) the port registers stood from 73.6 ps ahead
+  parasitics, scripts/analysis/port_window_probe.tcl) the port registers stood from 73.6 ps ahead
   of the mean to 42.3 ps after it at SS, 99 beyond the window, and 41.4 ps
   ahead at FF; 72 buffers in 70 chains took them to 42.6 ps ahead and 39.9
   ps after at SS and 32.0 ps ahead at FF, and hold repair then placed 709
   buffers for +5.0 ps at FF (172 buffers and 44.1 ps ahead with a 5 ps
   aim). The later captures cost input hold, which the hold repair mends.
+  In the same probe the threshold swaps took setup at SS from -45.7 to
+  +5.1 ps: the one failing path, iss_issue_inst[87] to
+  u_icap.issue_inst_q[87], ran through seven hold buffers with +105.1 ps
+  of hold slack at FF.
 * Setup: sizing and threshold swaps. Pin swaps are left out, because they
   move nets between the pins of a cell that keeps its master and place,
   which the stage does not find among the changed cells. Rebuffering
