@@ -459,7 +459,7 @@ proc port_window_figures {label latencies means ports} {
 # 22's global route. check_placement builds it. On run 22's route it then
 # failed its padding check on one cell (DPL-0011), against the padding
 # that the flow sets only for legalisation, so its verdict is logged and
-# not used here; the legalisation below checks the placement.
+# not used here.
 if {[catch {check_placement} message]} {
     puts "eco: check_placement before the port window: $message"
 }
