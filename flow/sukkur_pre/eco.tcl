@@ -457,9 +457,8 @@ proc port_window_figures {label latencies means ports} {
 # which a session that has not placed must build first; without it
 # insert_buffer stopped with signal 8 in dpl::Opendp::pointOffMacro on run
 # 22's global route. check_placement builds it. On run 22's route it then
-# failed its padding check on one cell (DPL-0011), against the padding
-# that the flow sets only for legalisation, so its verdict is logged and
-# not used here.
+# failed its padding check on one cell (DPL-0011, the cell not named), so
+# its verdict is logged and not used here.
 if {[catch {check_placement} message]} {
     puts "eco: check_placement before the port window: $message"
 }
