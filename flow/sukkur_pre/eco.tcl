@@ -563,8 +563,8 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
     # The delay that a buffer added at SS on this round's chains
     set units {}
     dict for {pin data} $measured {
-        lassign $data before count
-        lappend units [expr {([dict get $latencies $pin slow] - $before) / $count}]
+        lassign $data earlier count
+        lappend units [expr {([dict get $latencies $pin slow] - $earlier) / $count}]
     }
     set port_unit [lindex [lsort -real $units] [expr {[llength $units] / 2}]]
     puts $port_log [format "round %d: %.1f ps a buffer at SS, mean %.1f ps" $round $port_unit [dict get $means slow]]
