@@ -406,8 +406,11 @@ the route stage's own line in its log, the nets come from its violation
 report (reports/drt_violations.rpt), and a count without a report, or a
 report with another count, stops the stage. The incremental global route
 then routes the changed nets, and the detailed route runs in a session of
-its own (flow/sukkur_pre/eco_route.tcl) on the database written at that
-point (5_2_eco.odb). A whole-design global route there read 2,305,916
+its own (flow/sukkur_pre/eco_route.tcl, the make step's second command,
+after the repair's session has ended) on the database written at that
+point (5_2_eco.odb). Started from the repair's session, it had run beside
+that session's memory and was killed at 35.8 GB, 30% into its first pass,
+on run 23's route. A whole-design global route there read 2,305,916
 violations to the detailed router half-way through its first pass on run
 19's route, at 46 GB, and was stopped. On a routed block the detailed
 router can stop with DRT-1231 (a pin without access point) on nets that the

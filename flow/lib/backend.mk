@@ -86,8 +86,11 @@ DRT_ITERATIONS ?= 40
 $(BACKEND_DIR)/5_route.odb: $(BACKEND_STAMPS)/detailed_route.sha
 	$(call backend_stage,detailed_route,ROUTE_STEP=detailed DRT_ITERATIONS=$(DRT_ITERATIONS),flow/lib/route.tcl)
 
+# The repair, then the detailed route of the nets that it changed, each in
+# a session of its own.
 $(BACKEND_DIR)/5_3_eco.odb: $(BACKEND_STAMPS)/eco.sha
-	$(call backend_stage,eco,DRT_ITERATIONS=$(DRT_ITERATIONS),$(FLOW_BLOCK)/eco.tcl)
+	$(call backend_stage,eco,,$(FLOW_BLOCK)/eco.tcl)
+	$(call backend_stage,eco_route,DRT_ITERATIONS=$(DRT_ITERATIONS),$(FLOW_BLOCK)/eco_route.tcl)
 
 # The bump feed points are read off the final grid for the sign-off
 # configuration.

@@ -15,11 +15,6 @@ source flow/lib/common.tcl
 source $setup_dir/cells.tcl
 source $setup_dir/margins.tcl
 
-# A trial can bound the router's repair passes further than the settings do.
-if {[info exists ::env(DRT_ITERATIONS)]} {
-    set drt_iterations $::env(DRT_ITERATIONS)
-}
-
 # The routed repair is on by default; ECO_REROUTE=0 keeps the threshold
 # swaps alone. On run 19's clean route it placed 16 hold buffers, rerouted
 # 35 nets, and its detailed route ended with no violation after 4 passes,
@@ -765,9 +760,9 @@ tee -file $report_dir/eco_grt.log [list global_route -end_incremental \
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# The detailed route runs in a session of its own (eco_route.tcl), on the
-# database written here.
+# The detailed route runs in a session of its own (eco_route.tcl), which
+# the make step starts on the database written here once this session has
+# ended. Started from this session, it ran beside this session's memory and
+# was killed at 35.8 GB, 30% into its first pass on run 23's route.
 write_db $flow_dir/5_2_eco.odb
-set ::env(FLOW_DIR) $flow_dir
-exec openroad -threads $threads -exit -no_init $block_dir/eco_route.tcl >@ stdout 2>@ stderr
 exit

@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
 # eco_route.tcl : detailed route of the ECO's routed repair
 # ----------------------------------------------------------------------------
-# Run by eco.tcl in a session of its own, with no extraction before the
-# route. Reads 5_2_eco.odb, in which the nets that the repair changed have
+# Run by the make step after eco.tcl has ended, in a session of its own,
+# with no extraction before the route. Reads 5_2_eco.odb, in which the nets that the repair changed have
 # lost their wires and have new global routes, routes them, writes
 # 5_3_eco.odb, and appends the slack after the route to reports/eco.rpt, on
 # an OpenRCX extraction of the new route, read before the SDC and again
