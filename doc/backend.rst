@@ -664,44 +664,24 @@ not been run since.
 10 Status
 =========
 
-Every stage has run on the full design, and ``make signoff`` has built two
-layouts from a clean checkout to GDS, views and sign-off (runs 13 and 14;
-run 14, runs/14_make_corrected_eco.rst, is the layout of record). No
-layout is signed off. What stands in the way, read on runs 10 to 15:
+Every stage has run on the full design. ``make signoff`` has built run 19
+from a clean checkout to GDS, views and sign-off (runs/19_mouth_keepout.rst,
+the layout of record, SIGNOFF FAIL on hold at TT and FF, clock-pin slew at
+TT, signal slew at SS and scan_en's port buffer). It is of the RTL before
+the packet unit's rst_fe_n change, and its hold repair used the HB delay
+cells, which every stage now keeps barred.
 
-* The global route overflows by about 1,300 after eight passes, most of it
-  in the centre (review R9), and the detailed router's one pass leaves
-  109,000 to 142,000 violations, with about 39,000 shorts on run 14. Each
-  bank of staging pair 1 sends 512 read-data loads more than 50 um west,
-  to the multiplexers of the held line's copies and of mem_req_data beside
-  pair 0.
-* The second whole route after repair at global route undoes much of the
-  repair: run 13 (whole repair) went from -200.2 to -274.2 ps, run 14
-  (sizing and threshold swaps) from -179.0 to -324.4 ps with an overflow
-  of 1,627, and run 15 (sizing, buffered clock wires) from -172.2 to
-  -227.3 ps.
-* The port registers drift from the mean clock arrival once the clock nets
-  are routed (review R10). Buffering the long clock wires keeps them
-  within the window after the tree (run 15: 36.1 ps at SS) but not on the
-  global route (98.5 ps); the balance runs on placement estimates.
-* The ECO stage makes threshold swaps with a hold guard on the routed
-  database, and writes them into it in a session of its own, since run
-  13's database, written from the repair's session, had lost the wires of
-  3,564 nets. Its routed repair (ECO_REROUTE=1) routes its nets globally in
-  minutes, but its detailed router has stopped with DRT-1231 on pins of
-  nets that it had not changed, on run 09 and on run 12's route.
-* The stages read the SDC as they load a database, before any parasitics,
-  so the register that at_mean_arrival picks as the port budgets'
-  reference is chosen by cell delays alone. The sign-off timing script
-  (its audit.tcl) reads the SPEF, then the SDC, then the SPEF again. On
-  run 13's ECO database read that way setup at SS reads -205.6 ps
-  against -218.0 ps, and hold at FF -36.6 against -34.9 ps. The repair
-  step of the global route and the ECO stage now read the SDC after the
-  parasitics (after run 13). Run so on run 13's databases outside the
-  make (build folders eco_t14 and grt_t14), the ECO read -223.0 ps of
-  setup at SS (TNS -55.2 ns) and hold -11.3 and -36.6 ps before its swaps,
-  -223.0 ps (TNS -46.3 ns) after them, and the repair step, resumed after
-  hold repair, read -286.0 ps (TNS -63.6 ns) and hold -21.9 and -65.9 ps
-  after the second route, against -274.2 ps (-77.5 ns), -5.3 and -42.9 ps
-  in the make. The global step still reads the SDC first, because the
-  global router takes its clock nets from the timer.
+On the current RTL and hold repair, run 23 (runs/23_port_window_eco.rst)
+reached the ECO's detailed route. Hold at global route was met with
+BUFx2 and BUFx3 alone (13,248 buffers, +9.6 ps at FF), the detailed route
+ended its 40 passes with one violation, and the ECO's repair met setup
+and, on its own estimate, hold (+5.0 ps at FF, 368 buffers) after its
+port-window chains (section 4). Its route of the 1,389 changed nets among
+the fixed wires of the rest did not converge (16,379 violations after the
+first pass, 10,143 after the twelfth): two thirds of the first pass's
+violations lay behind the rf\_ data pins of slice 0, where the chains and
+the input hold buffers went. The stage's detailed route also stopped twice
+with DRT-1231 on SE pins of scan flops whose nets it had not changed. A
+whole-design detailed route of the repaired database was started outside
+make as run 23b; bringing the port registers into the window before the
+detailed route is the other way open.

@@ -15,12 +15,14 @@ and the load-store unit and L1 on its south edge. The packet port from the
 front end, both clocks, the resets and the scan ports enter on the west
 edge, and the issue-stage port lies in the centre of the north edge.
 
-The layout of record is run 14, built by make from a clean checkout of the
-centred floorplan, and it is not signed off. The flow now builds the
-datapath slices of the Sukkur-PRE Floorplan, section 10, whose pin map is
-given below; run 14's pins followed the centred plan. Its figures were taken on a route with shorts (141,940
-violations after one detailed-route pass, 3,231 LVS shorts), so they
-describe the block as it stands and not a bound for the top. The block is
+The layout of record is run 19, built by make from a clean checkout on the
+datapath slices, and it is not signed off (hold at TT and FF, clock-pin
+and signal slew open); no layout of the current RTL has reached sign-off.
+The figures in sections 3 to 9 are those of run 14, the layout of
+record before it, on the centred floorplan whose pins differ from the map
+below, and were taken on a route with shorts (141,940 violations after one
+detailed-route pass, 3,231 LVS shorts), so they describe that layout and
+not a bound for the top. Run 19's main figures are in its run record. The block is
 handed over as GDS, LEF, Liberty, netlist, SPEF and SDC (Sukkur-PRE Clock
 Tree, Routing and Views, section 8).
 

@@ -361,8 +361,19 @@ flow/lib/route.tcl. The Sukkur-PRE Clock Tree, Routing and Views, section
      - 2 before repair, 0 after
      - 1 (router, pass 50)
      - 54% utilization after the tree
+   * - 23
+     - run 22's build from the detailed route on, make at 33ac21f: route
+       bound at 40 passes, port-window chains and hold repair in the ECO
+     - ECO's detailed route, 10,143 violations after 12 passes, stopped
+     - -23.5 route (OpenRCX), +15.3 after the ECO's swaps
+     - 0 after the ECO's swaps
+     - +5.0 (FF, ECO estimate before its route)
+     - 0 in the ECO's incremental global route
+     - 1 (router, pass 40); 10,143 (ECO route, pass 11)
+     - 54% utilization after the tree
 
-Run records: `22, centre keep-out and nearby tree nets <22_centre_keepout.rst>`_,
+Run records: `23, route bound and port-window ECO <23_port_window_eco.rst>`_,
+`22, centre keep-out and nearby tree nets <22_centre_keepout.rst>`_,
 `21, input-port registers ahead of the mean <21_input_port_lead.rst>`_,
 `20, hold repair without the delay cells <20_hold_without_delay_cells.rst>`_,
 `19, the south mouth of staging channel 0 <19_mouth_keepout.rst>`_,

@@ -16,56 +16,37 @@ about 50,000 standard cells and 15 SRAM macros.
 The block is **not signed off**. The RTL was frozen at commit 4580876, and
 the outline with it (core 492.210 x 123.120 um, die 494.370 x 125.280 um, at
 47% starting utilization). The RTL changes since are listed with their
-reasons in the Sukkur-PRE Block Specification, section 6.3; with the
-datapath slices (commit 6f82153) the netlist starts at 47.4% in the frozen
-outline.
+reasons in the Sukkur-PRE Block Specification, section 6.3; the last of
+them (commit 2730809) keeps the command FIFO running under rst_fe_n, so
+that every packet accepted before its fall is executed. Hold repair keeps
+the HB delay cells barred in every stage and uses BUFx2 and BUFx3, as the
+set-up's cell lists say (commit fd2724a).
 
-The layout of record is run 19, and it is not of the current design. Two
-changes came after it. The packet unit now keeps the command FIFO running
-under rst_fe_n, so that every packet accepted before its fall is executed
-(commit 2730809, a failing case, listed in the Block Specification, section
-6.3). Hold repair now keeps the HB delay cells barred and uses BUFx2 and
-BUFx3 alone, as the set-up's cell lists say (commit fd2724a). Run 20
-(runs/20_hold_without_delay_cells.rst) met hold at global route with 15,122
-hold buffers after the tree, 12,193 of them on input-port paths, against
-5,368 on run 19; its global route overflowed by 15 and the detailed route
-left 35,442 violations after four passes, so it was stopped. Run 21
-(runs/21_input_port_lead.rst, `make signoff` from a clean clone of 2b07eca,
-brought to 14ca824 for its tree stage) clocks the input-port registers 25 ps
-ahead of the mean clock arrival. It met hold at global route with 12,004
-buffers after the tree and 188 more at global route (+8.4 ps at FF, setup
--9.1 ps at SS), with no overflow, and its detailed route fell from 75,342
-violations after the first pass to 636 after the fifteenth, nearly all at
-the block centre, and was ended unfinished. Run 22
-(runs/22_centre_keepout.rst, `make signoff` from a clean clone, its
-placement at 76d3e85 and its tree and route at 84d605a) keeps global
-placement off the block centre (at most 25% dense) and lets a late clock
-gate take a nearer earlier net of the tree. It met hold at global route
-with 13,120 buffers after the tree and 128 more (+9.6 ps at FF; setup
--45.7 ps at SS on one input path), and its detailed route fell from 74,411
-violations after the first pass to one after the 39th, which stayed to
-the 51st; the router then wrote nothing for nearly two hours in its 52nd
-pass. The ECO and the sign-off had not run when this was written, so
-no layout of the current RTL has been signed off, and hold without the HB
-cells is listed as open in signoff/pending.
+The layout of record is run 19 (runs/19_mouth_keepout.rst), `make
+signoff` from a clean clone of 3277cf4, brought to 9a4d808 before its
+placement. It is of the RTL before commit 2730809, and its hold repair
+used the HB cells. Its sign-off run gave **SIGNOFF FAIL**: routing, LVS
+and DRC clean, setup met at every corner (+23.6 ps at SS), the port
+registers within 36.3 ps of the mean clock arrival; hold -1.8 ps at TT and
+-5.5 ps at FF (8 endpoints from scan_in ports), 18 clock pins over 60 ps of
+slew at TT, 48 signal pins over 0.32 ns at SS and scan_en without a port
+buffer open.
 
-Run 19 (runs/19_mouth_keepout.rst) is `make signoff`
-from a clean clone of commit 3277cf4, brought to 9a4d808 before its
-placement stage (a wider legaliser reach; the global placement's inputs did
-not change), on the floorplan sliced by L1 bit range (Sukkur-PRE Floorplan,
-sections 10 and 10.1). Its global route had no overflow, its detailed route
-ended with no violation after 30 passes (2 hours 7.5 minutes on 12
-threads, 39.5 GB), and the whole sign-off run in both modes at every corner
-with extracted parasitics gave **SIGNOFF FAIL** with 22 checks passing:
-routing, LVS and DRC are clean and failed only on run 14's stale pending
-rows (removed since); setup is met at every corner (+23.6 ps at SS) and the
-port registers lie within 36.3 ps of the mean clock arrival (46.9 ps
-allowed); what stays open is hold at TT and FF (-1.8 and -5.5 ps, 8
-endpoints from scan_in ports), 18 clock pins over the 60 ps slew limit at
-TT (69.9 ps) and 48 signal pins over 0.32 ns of slew at SS (0.361 ns), and
-scan_en without a port buffer. Run 14, on the centred floorplan of runs 10
-to 15, was the layout of record before it; its global route overflowed and
-its detailed route had 141,940 violations (review C1).
+No layout of the current RTL and hold repair has been signed off. The
+latest, run 23 (runs/23_port_window_eco.rst, built by make in the clone
+of run 22 from its detailed route on, at commit 33ac21f), met hold at
+global route with 13,248 hold buffers (+9.6 ps at FF),
+and its detailed route ended its 40 passes with one violation. Its ECO
+met setup (+15.3 ps at SS after two threshold swaps), took the port
+registers from 69.3 ps ahead of the mean clock arrival at SS to 42.7 ps
+ahead with 64 chain buffers, and met hold on its own estimate (+5.0 ps at
+FF) with 368 more hold buffers, the HB cells barred. The ECO's detailed
+route of the 1,389 nets that it changed did not converge (16,379
+violations after its first pass, 10,143 after its twelfth) and was
+stopped: most of the violations lie behind the rf\_ data pins of slice 0,
+where the chains and the hold buffers that they called for went. A
+whole-design detailed route of the ECO's database (run 23b, outside make)
+was started to judge routing it again from its guides.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -75,12 +56,12 @@ its detailed route had 141,940 violations (review C1).
 | Starting utilization | 47% | 47.44% in the frozen outline (8,664 um2 of cells and 20,088 um2 of macros over 60,601 um2), within the own check's half point; 47.79% on run 14 | scripts/checks utilization_slvt, run 19 |
 | Outline | 4:1, fixed at RTL freeze | core 492.210 x 123.120 um, frozen | run 14 |
 | SLVT share | at most 25% of instances | 2.01% of 77,781 instances; final utilization 52.43% (run 19) | scripts/checks utilization_slvt, run 19 |
-| Setup at SS, 5% OCV | none negative at sign-off | +23.6 ps at SS, met at every corner in both modes (run 19); +18.1 ps after placement, -52.5 ps after the tree, -7.6 ps at global route, +2.4 ps after repair at global route, +23.6 ps on the route's OpenRCX extraction in the ECO; run 14: -318.4 ps on a route with shorts | `signoff run`, run 19; stage reports, run 19 |
-| Hold at SS and FF | no negative slack | current RTL, HB cells barred: +20.9 ps SS and +9.6 ps FF after repair at global route, 13,248 hold buffers (run 22, sign-off not reached); run 21: +37.8 ps SS and +8.4 ps FF, 12,192 buffers; run 19: +4.4 ps SS, -1.8 ps TT (2 endpoints), -5.5 ps FF (6 endpoints, 15.0 ps in all), from scan_in[7] and scan_in[8] to SI pins of u_streamer.rsp_data_q registers; the ECO's routed repair, on by default since, mended them outside make (run 19g: +2.5 ps at FF on OpenRCX); run 14: -39.1 ps FF | `signoff run`, run 19 |
-| Port registers from the mean clock arrival | 5% of the period (46.9 ps) | 36.3 ps SS, 28.2 ps TT, 25.4 ps FF at sign-off, none of 4,128 over (run 19); 59.6 ps SS after the tree and 50.7 ps on the global route after repair (one register over); run 14: 110.2 ps | `signoff run`, run 19; clock tree and scripts/analysis/register_arrivals.tcl, run 19 |
+| Setup at SS, 5% OCV | none negative at sign-off | run 19: +23.6 ps at SS, met at every corner in both modes; current RTL (run 23): -45.7 ps after repair at global route, -23.5 ps on the route's OpenRCX extraction and +15.3 ps after the ECO's two threshold swaps, before its routed repair, which did not route | `signoff run`, run 19; eco.rpt, run 23 |
+| Hold at SS and FF | no negative slack | run 19 (HB cells in hold repair): +4.4 ps SS, -1.8 ps TT (2 endpoints), -5.5 ps FF (6 endpoints), from scan_in[7] and scan_in[8] to SI pins of u_streamer.rsp_data_q registers; current RTL, HB cells barred (run 23): +20.9 ps SS and +9.6 ps FF after repair at global route (13,248 hold buffers), -12.2 ps SS and -7.4 ps FF on the route's extraction, +5.0 ps FF on the ECO's estimate with 368 more buffers, not routed | `signoff run`, run 19; stage reports and eco.rpt, run 23 |
+| Port registers from the mean clock arrival | 5% of the period (46.9 ps) | run 19: 36.3 ps SS, 28.2 ps TT, 25.4 ps FF at sign-off, none of 4,128 over; run 23: 69.3 ps ahead at SS on the route (87 registers over), 42.7 ps after the ECO's 64 chain buffers, not routed | `signoff run`, run 19; eco_port_window.txt, run 23 |
 | Clock-pin slew | 80 ps (SDC), 60 ps at TT (sign-off) | sign-off: 18 of 14,218 clock pins over 60 ps at TT, worst 69.9 ps; own check: 30 pin slews over 80 ps in six mode-corner runs, worst 155.3 ps at SS at a macro clock buffer's input (clkbuf_macro_539429/A) (run 19); run 14: 786, 260.8 ps | `signoff run` and scripts/checks clock_slew, run 19 |
 | Global-route overflow | none | 0 after the tree (run 19); 13 on run 18, 1,627 on run 14 | global route, runs 19, 18 and 14 |
-| Detailed route | no violation | current RTL: 1 after 51 passes, 74,411 after the first, 815 after the tenth (run 22, not ended when recorded); 0 after 30 passes, 58,513 after the first, 61 after the tenth (run 19); run 17 (without the mouth keep-out): 279 after 14 passes, 487 of the tenth pass's 603 at the mouth of staging channel 0 | `signoff run` routing and route stage, run 19; run 17 |
+| Detailed route | no violation | run 19: 0 after 30 passes; run 23 (current RTL): 1 after 40 passes (74,411 after the first), then 10,143 after the twelfth pass of the ECO's route of its 1,389 changed nets, stopped | `signoff run` routing, run 19; route and ECO logs, run 23 |
 | DRC | none beyond a stock block's | none beyond a stock block's: 75,741 markers in 14 rules that stock blocks break too, in 130 of 650 windows (run 19) | `signoff run`, run 19 |
 | LVS | clean | clean: no short, no open of 82,258 nets, every port labelled (run 19; the kit has no LVS deck, so the GDS's metal is traced to the cells' pins) | `signoff run`, run 19 |
 | Static IR drop | at most 2.5% | VDD 1.92%, VSS 2.41% (run 19) | `signoff run`, run 19 |
@@ -93,38 +74,60 @@ its detailed route had 141,940 violations (review C1).
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (run 19); one survivor proved equal at the ports, the other two not equal at the ports only through rf_wr_data while rf_wr_en is low after a reset (Sukkur-PRE Verification Plan, section 8) | `signoff run`, run 19; `make mutant-proofs` |
 | Protocol models | no error, no deadlock | pass, seeded faults caught | `make model` |
 | Floorplan and scan targets | every item | 9 of 9 on the slices (rules by slice, no pin over a bank) | scripts/check_floorplan.tcl, run 16b's placement |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for run 19 by make (Liberty at SS, TT and FF in one session a corner, SPEF, SDC of modes func and shift, LEF and netlist), not read back; run 14's views read back (runs/14_views_readback.rst) | flow/lib/views.tcl, run 19 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for run 19 by make (Liberty at SS, TT and FF in one session a corner, SPEF, SDC of modes func and shift, LEF and netlist), not read back; run 14's views read back (runs/14_views_readback.rst); none for the current RTL | flow/lib/views.tcl, run 19 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 19: 22 checks pass; routing, drc and lvs clean but failed on run 14's stale pending rows; slack (hold TT and FF), clocks (clock-pin slew at TT) and electrical (slew at SS, scan_en port buffer) open; run 14: SIGNOFF FAIL, 19 pass | `signoff run signoff/sukkur_pre.toml --record`, runs 19 and 14 |
 
-Open, in order. Run 22's last detailed-route passes (one M3 spacing
-marker at (358.0, 116.4) um from the 39th pass on), ECO, views and
-sign-off, which carry the current RTL and hold repair without the HB cells;
-its port registers stood 78.9 ps from the mean at SS on the global route
-(151 early registers over the 46.9 ps window), since the port chains aim
-at a mean that the balance raises after them, and moving them later costs
-input hold buffers beside the ports (run 22's record). The latency balance no longer lifts a
-clock gate onto a net where its clock pin would see more than 80 ps of
-slew (commit e740104); on run 20's placement that put the port registers
-within 40.5 ps of the mean at SS after the tree, against 80.5 ps (run 20a,
-tree stage alone). On run 19 hold missed at TT and FF (8 endpoints from
-scan_in ports, at most 5.5 ps), since its ECO ran without the routed
-repair; the routed repair, now on by default, mended them on run 19's route
-outside make (run 19g), and it has not been through make and sign-off. The
-18 clock pins over 60 ps at TT and the 48 signal pins over 0.32 ns at SS
-of run 19 are addressed by the ECO's clock-driver upsizing (commit 897f986)
-and the flow's 270 ps slew target (commit fd2724a), and neither has been
-judged on a routed layout. scan_en now has a port buffer (run 20), not yet
-on a signed-off layout. The capacitance table is to be fitted on a
-converged route and judged on another (review C7); only run 19 has routed
-clean so far. The hand-off views of run 19 have not been read back. The
-staging write enables stuck at 1 (mutants 11 and 106) are not equal at the
-ports: a reset in a save loads a stale word into rf_wr_data with rf_wr_en
-low, which the Interface Specification gives no value, so no test can show
-them and they stay listed (Sukkur-PRE Verification Plan, section 8.2). CI
-misses its 20-minute aim, since timing-driven global placement alone takes
-about 9 to 27 minutes (31 minutes in all on commit f0e57af, beside a
-detailed route). A whole `make signoff` from a clean checkout takes about
-five hours, by run 19's stage times.
+Open, in order:
+
+1. A routed layout of the current RTL, with hold met by BUFx2 and BUFx3
+   alone, through the ECO, the views and sign-off. On run 23 the ECO's
+   routed repair placed its port-window chains and 368 hold buffers
+   mostly behind the rf\_ pins of slice 0, and its route of the changed
+   nets among the fixed wires of the rest did not converge. The ways
+   left are to route the repaired database as a whole (run 23b, started
+   outside make, to be judged), or to take the port registers into the
+   window before the detailed route, at the tree or at global route,
+   where the ports' hold buffers are placed with the rest. Hold without
+   the HB cells stays a listed miss in signoff/pending until then.
+2. The ECO's detailed route stopped twice with DRT-1231 (no access
+   point) on SE pins of scan flops on scan-enable nets that it had not
+   changed (run 23); the stage clears those nets' wires and routes again,
+   within three attempts in all.
+3. On run 19, 18 clock pins over 60 ps at TT and 48 signal pins over 0.32
+   ns at SS; the ECO's clock-driver upsizing (commit 897f986) and the
+   flow's 270 ps slew target (commit fd2724a) are for them, and neither
+   has been judged on a routed layout. scan_en has a port buffer since
+   run 20, on no routed layout yet.
+4. The capacitance table is to be fitted on a converged route and judged
+   on another (review C7); only run 19 has routed clean so far.
+5. The hand-off views of run 19 have not been read back. The Sukkur-PRE
+   Integration Notes give the figures of run 14, the layout of record
+   before run 19.
+6. The staging write enables stuck at 1 (mutants 11 and 106) are not
+   equal at the ports: a reset in a save loads a stale word into
+   rf_wr_data with rf_wr_en low, which the Interface Specification gives
+   no value, so no test can show them and they stay listed (Sukkur-PRE
+   Verification Plan, section 8.2).
+7. The detailed route's pass limit is DRT_ITERATIONS in
+   flow/lib/backend.mk (40), which make passes to the route and the ECO;
+   flow/sukkur_pre/settings.tcl still sets drt_iterations to 64 with the
+   reason that the router runs to its end, which no longer holds for make,
+   and is left as it is since that file is an input of every stage.
+   DRT_ITERATIONS is not among the stage inputs that decide a rerun.
+8. CI misses its 20-minute aim at times: 18 minutes 42 seconds on commit
+   6c89501 at a lower priority beside a detailed route, 31 minutes on
+   f0e57af; timing-driven global placement alone takes 9 to 27 minutes.
+   A whole `make signoff` from a clean checkout takes five hours or more:
+   floorplan to global route about 1.5 hours and the detailed route 2
+   hours 51 minutes (run 23), the ECO's repair 10 minutes and its route
+   (not yet ended on the current RTL), views and sign-off about 1.5
+   hours (run 19).
+
+The scripts in scripts/analysis are outside the build and CI, and each
+says in its header what it reads. The probes of the port window and of
+the whole route of the repair (port_window_probe.tcl,
+eco_full_route_probe.tcl) run at commit 33ac21f on the databases that run
+23's record names.
 
 ## Repository
 
@@ -152,7 +155,7 @@ $FLOW_HOME. build/ holds every result and is not committed.
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command (on commit f0e57af, 31 minutes 12 seconds at a lower priority beside a detailed route on 12 threads, against an aim of 20 minutes): sign-off of lock, design, bench, coverage and mutants; reference-model tests; own-check self-tests; flow through global placement and scan stitching, with its checks on a copy legalised without repair; early sign-off on the global placement; floorplan and scan check on the legalised copy |
+| `bash .ci/run` | the test command (on commit 6c89501, 18 minutes 42 seconds at a lower priority beside a detailed route on 12 threads, against an aim of 20 minutes): sign-off of lock, design, bench, coverage and mutants; reference-model tests; own-check self-tests; flow through global placement and scan stitching, with its checks on a copy legalised without repair; early sign-off on the global placement; floorplan and scan check on the legalised copy |
 | `make bench` | every testbench run |
 | `make model` | the Murphi models (outside CI) |
 | `make synth place` | synthesis and placement |
