@@ -142,3 +142,31 @@ scripts/analysis/eco_full_route_probe.tcl, outside make, reads the same
 5_2_eco.odb, destroys the detailed wires of all 91,305 signal and clock
 nets and routes the whole design from the guides with the route stage's
 settings (12 threads, passes 0 to 40). It started at 17:39.
+
+Run 23c: port window at global route
+------------------------------------
+
+The repair at global route with the block's step before hold repair
+(flow/sukkur_pre/grt_before_hold.tcl, the port window of
+flow/sukkur_pre/port_window.tcl), run by hand with ROUTE_STEP=repair on a
+copy of run 23's 5_1_grt_route.odb and its reports (FLOW_DIR
+/var/cache/sukkur_pre/grtpw, the set-up of run 23's build; 314 s, 2.7
+GB), before the code was committed with these figures
+(reports/grt_timing.rpt and grt_port_window.rpt, ps):
+
+=======================  ==========  ==========  ==========
+Step                     Setup SS    Hold SS     Hold FF
+=======================  ==========  ==========  ==========
+setup repair             +15.3       -16.4       -25.7
+port window (72)         +8.7        -17.0       -29.5
+hold repair (1,135)      +8.7        +20.9       +10.0
+incremental route        -45.7       +20.9       +2.6
+=======================  ==========  ==========  ==========
+
+The port registers went from 73.6 ps ahead of the mean at SS (649.6 ps;
+99 beyond the window) and 41.4 ps ahead at FF to 42.6 ps ahead and 39.9
+ps after at SS and 32.0 ps ahead at FF, in 70 chains. The incremental
+route rerouted 13,601 nets with no overflow. Hold and chain buffers in x =
+120 to 180 um, y = 80 um to the north edge (the rf\_ data pins of slice
+0): 3,157 of 13,248 on run 23's 5_1_grt.odb, 3,438 of 13,940 on its
+5_2_eco.odb, and 3,581 of 14,327 here.

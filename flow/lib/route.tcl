@@ -247,6 +247,13 @@ if {$step eq "repair"} {
         write_db $flow_dir/5_1_grt_setup.odb
     }
 
+    # A block's own step before hold repair, if it has one
+    # (FLOW_BLOCK/grt_before_hold.tcl).
+    if {$resume ne "hold" && [file exists $block_dir/grt_before_hold.tcl]} {
+        source $block_dir/grt_before_hold.tcl
+        timing_figures $out "after block step"
+    }
+
     # Hold repair uses the set-up's hold buffers alone, and
     # at most grt_hold_buffer_percent of the instances. -max_iterations does
     # not bound it: on run 11's route it went on past 2,600 iterations and

@@ -83,12 +83,16 @@ Open, in order:
    alone, through the ECO, the views and sign-off. On run 23 the ECO's
    routed repair placed its port-window chains and 368 hold buffers
    mostly behind the rf\_ pins of slice 0, and its route of the changed
-   nets among the fixed wires of the rest did not converge. The ways
-   left are to route the repaired database as a whole (run 23b, started
-   outside make, to be judged), or to take the port registers into the
-   window before the detailed route, at the tree or at global route,
-   where the ports' hold buffers are placed with the rest. Hold without
-   the HB cells stays a listed miss in signoff/pending until then.
+   nets among the fixed wires of the rest did not converge. The repair
+   at global route now places the chains and the hold buffers that they
+   call for before the detailed route (commit after 33cb6c0, Sukkur-PRE
+   Clock Tree, Routing and Views, section 3); on run 23's global route,
+   outside make, it met the window with 72 chain buffers and 1,135 hold
+   buffers, no overflow, hold +2.6 ps at FF. No route has been made with
+   it. A whole-design route of run 23's repaired database (run 23b,
+   outside make) was started to judge how the router takes such a strip.
+   Hold without the HB cells stays a listed miss in signoff/pending until
+   a layout is signed off.
 2. The ECO's detailed route stopped twice with DRT-1231 (no access
    point) on SE pins of scan flops on scan-enable nets that it had not
    changed (run 23); the stage clears those nets' wires and routes again,
