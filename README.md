@@ -85,7 +85,7 @@ Open, in order:
    mostly behind the rf\_ pins of slice 0, and its route of the changed
    nets among the fixed wires of the rest did not converge. The repair
    at global route now places the chains and the hold buffers that they
-   call for before the detailed route (commit after 33cb6c0, Sukkur-PRE
+   call for before the detailed route (commit d6397c0, Sukkur-PRE
    Clock Tree, Routing and Views, section 3); on run 23's global route,
    outside make, it met the window with 72 chain buffers and 1,135 hold
    buffers, no overflow, hold +2.6 ps at FF. No route has been made with
