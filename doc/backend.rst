@@ -705,8 +705,8 @@ first pass, 10,143 after the twelfth): two thirds of the first pass's
 violations lay behind the rf\_ data pins of slice 0, where the chains and
 the input hold buffers went. The stage's detailed route also stopped twice
 with DRT-1231 on SE pins of scan flops whose nets it had not changed. A
-whole-design detailed route of the repaired database was started outside
-make as run 23b. The repair at global route now brings the port registers
-into the window before the detailed route (section 3); on run 23's global
-route it met the window with no overflow, and no route has been made
-with it yet.
+whole-design detailed route of the repaired database (run 23b, outside
+make) ended its first pass at 77,792 violations and was stopped. The
+repair at global route now brings the port registers into the window
+before the detailed route (section 3); on run 23's global route it met the
+window with no overflow, and run 24 is the first route made with it.

@@ -141,7 +141,10 @@ Run 23b: whole route of the repair
 scripts/analysis/eco_full_route_probe.tcl, outside make, reads the same
 5_2_eco.odb, destroys the detailed wires of all 91,305 signal and clock
 nets and routes the whole design from the guides with the route stage's
-settings (12 threads, passes 0 to 40). It started at 17:39.
+settings (12 threads, passes 0 to 40). It started at 17:39, ended its
+first pass with 77,792 violations (74,411 on run 23's own route), and was
+stopped in its second pass at 18:03 to leave the machine to run 24, the
+route with the port window at global route (run 23c).
 
 Run 23c: port window at global route
 ------------------------------------

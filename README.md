@@ -44,9 +44,9 @@ FF) with 368 more hold buffers, the HB cells barred. The ECO's detailed
 route of the 1,389 nets that it changed did not converge (16,379
 violations after its first pass, 10,143 after its twelfth) and was
 stopped: most of the violations lie behind the rf\_ data pins of slice 0,
-where the chains and the hold buffers that they called for went. A
-whole-design detailed route of the ECO's database (run 23b, outside make)
-was started to judge routing it again from its guides.
+where the chains and the hold buffers that they called for went. The
+repair at global route now places the chains and those hold buffers
+before the detailed route (commit d6397c0), and run 24 routes with it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -89,8 +89,11 @@ Open, in order:
    Clock Tree, Routing and Views, section 3); on run 23's global route,
    outside make, it met the window with 72 chain buffers and 1,135 hold
    buffers, no overflow, hold +2.6 ps at FF. No route has been made with
-   it. A whole-design route of run 23's repaired database (run 23b,
-   outside make) was started to judge how the router takes such a strip.
+   it yet: run 24, `make signoff` from the global route on in run 23's
+   clone at commit fd4dba9, was started at 18:03. A whole-design route of
+   run 23's repaired database (run 23b, outside make) ended its first
+   pass at 77,792 violations (74,411 on run 23's route) and was stopped
+   for it.
    Hold without the HB cells stays a listed miss in signoff/pending until
    a layout is signed off.
 2. The ECO's detailed route stopped twice with DRT-1231 (no access
