@@ -430,11 +430,12 @@ on run 23's route. A whole-design global route there read 2,305,916
 violations to the detailed router half-way through its first pass on run
 19's route, at 46 GB, and was stopped. On a routed block the detailed
 router can stop with DRT-1231 (a pin without access point) on nets that the
-ECO did not change, as on run 09 and on run 12's route: the stage reads the
+ECO did not change, as on run 09, run 12 and run 23: the stage reads the
 router's log (reports/eco_route_N.log), clears the wires of the nets of the
 pins named and routes again; a route that ends with violations is run again
 once the nets that they name (supply nets aside) have lost their wires,
-within the same three attempts. It fails if a violation
+within the same five attempts (run 23's route stopped with DRT-1231 in
+two of its three). It fails if a violation
 or an unrouted net is left, writes 5_3_eco.odb, extracts the new route with
 OpenRCX and reports the slack on it in reports/eco.rpt, with the counts of
 each step; the port window's chains are listed in

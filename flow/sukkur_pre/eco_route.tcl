@@ -20,8 +20,12 @@ set out   $report_dir/eco.rpt
 
 # On a routed block the router can stop with DRT-1231 (a pin without access
 # point) on a net that the ECO did not touch; run 09's ECO stopped so on
-# u_streamer.hold_low[312]_reg/D. The nets of the pins that it names lose
-# their wires too, and the route is run again, at most three times.
+# u_streamer.hold_low[312]_reg/D, and run 23's twice, on SE pins of scan
+# flops whose scan-enable nets kept their wires. The nets of the pins that
+# it names lose their wires too, and the route is run again, up to
+# eco_route_attempts in all: run 23's third attempt was its first to pass
+# its second pass.
+set eco_route_attempts 5
 proc pins_without_access {log} {
     set pins {}
     set channel [open $log r]
@@ -60,7 +64,7 @@ proc violation_nets {report} {
 }
 
 # A route that ends with violations is run again once the nets that they
-# name have lost their wires, within the same three attempts.
+# name have lost their wires, within the same attempts.
 set_thread_count $drt_threads
 for {set attempt 1} {1} {incr attempt} {
     set log $report_dir/eco_route_$attempt.log
@@ -72,7 +76,7 @@ for {set attempt 1} {1} {incr attempt} {
     } message]
     if {!$code} {
         set markers [detailed_route_num_drvs]
-        if {$markers == 0 || $attempt == 3} {
+        if {$markers == 0 || $attempt == $eco_route_attempts} {
             break
         }
         set nets [violation_nets $report_dir/eco_violations.rpt]
@@ -90,7 +94,7 @@ for {set attempt 1} {1} {incr attempt} {
         continue
     }
     set pins [pins_without_access $log]
-    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3} {
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == $eco_route_attempts} {
         error "eco_route: detailed route attempt $attempt failed: $message"
     }
     set channel [open $out a]
