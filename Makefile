@@ -11,6 +11,10 @@ SHELL := /bin/bash
 FLOW_BLOCK   := flow/sukkur_pre
 SYNTH_PERIOD := 937.5
 
+# Block files that the repair at global route and the ECO source
+GRT_REPAIR_INPUTS := $(FLOW_BLOCK)/grt_before_hold.tcl $(FLOW_BLOCK)/port_window.tcl
+ECO_INPUTS        := $(FLOW_BLOCK)/port_window.tcl
+
 include flow/lib/flow.mk
 include $(sort $(wildcard mk/*.mk))
 

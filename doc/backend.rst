@@ -643,7 +643,10 @@ A new block copies flow/lib/ as it is and writes the rest. The steps are:
 1. Copy flow/lib/, and write a design.json that gives the top and the RTL
    files, which synthesis reads.
 2. Write a Makefile that sets FLOW_BLOCK to flow/NAME and SYNTH_PERIOD to
-   the synthesis clock period in ps, and then includes flow/lib/flow.mk.
+   the synthesis clock period in ps, GRT_REPAIR_INPUTS and ECO_INPUTS to
+   the block's files that its grt_before_hold.tcl and its ECO source
+   (they join those stages' inputs, which decide a rerun), and then
+   includes flow/lib/flow.mk.
    This block's Makefile adds the CI flow checks, and mk/ holds its
    testbench, model and own-check targets, which a new block writes for
    itself.

@@ -173,3 +173,16 @@ route rerouted 13,601 nets with no overflow. Hold and chain buffers in x =
 120 to 180 um, y = 80 um to the north edge (the rf\_ data pins of slice
 0): 3,157 of 13,248 on run 23's 5_1_grt.odb, 3,438 of 13,940 on its
 5_2_eco.odb, and 3,581 of 14,327 here.
+
+Run 23d: a larger hold margin at global route (rejected)
+--------------------------------------------------------
+
+Hold at FF read 17.0 ps worse on run 23's route extraction than after the
+repair at global route (15.5 ps on run 19), against the set-up's hold
+margin there of 10 ps. The same repair as run 23c with a hold margin of 25
+ps, set in the block's step by hand on another copy (FLOW_DIR
+/var/cache/sukkur_pre/grtpw2, 415 s), placed 2,813 hold buffers and
+stopped at its bound (RSZ-0060, 3% of the instances) with hold at FF +3.4
+ps; after the incremental route setup at SS was -269.1 ps (TNS -1.88 ns),
+hold +36.3 ps at SS and +3.9 ps at FF, with no overflow. The larger margin
+was rejected and not committed; the set-up's 10 ps stands.

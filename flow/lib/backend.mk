@@ -10,6 +10,9 @@ BACKEND_OPENROAD ?= openroad -threads 8 -exit -no_init
 VIEW_DIR         ?= build/views
 
 # Expanded when a recipe runs, once the other fragments have set them.
+# GRT_REPAIR_INPUTS and ECO_INPUTS name the block's files that the repair
+# at global route (its hook grt_before_hold.tcl) and the ECO source
+# besides the library's and the block's stage scripts.
 BACKEND_COMMON    = flow/lib/common.tcl flow/lib/block.tcl $(FLOW_BLOCK)/settings.tcl $(SETUP_OUTPUTS) $(sort $(wildcard constraints/*.sdc))
 
 .PHONY: cts route eco finish gds views backend-stamps
@@ -46,13 +49,13 @@ $(BACKEND_STAMPS)/global_route.sha: backend-stamps $(BACKEND_DIR)/4_cts.odb
 	@$(STAMP) $@ $(BACKEND_DIR)/4_cts.odb flow/lib/route.tcl $(BACKEND_COMMON)
 
 $(BACKEND_STAMPS)/grt_repair.sha: backend-stamps $(BACKEND_DIR)/5_1_grt_route.odb
-	@$(STAMP) $@ $(BACKEND_DIR)/5_1_grt_route.odb flow/lib/route.tcl $(BACKEND_COMMON)
+	@$(STAMP) $@ $(BACKEND_DIR)/5_1_grt_route.odb flow/lib/route.tcl $(BACKEND_COMMON) $(GRT_REPAIR_INPUTS)
 
 $(BACKEND_STAMPS)/detailed_route.sha: backend-stamps $(BACKEND_DIR)/5_1_grt.odb
 	@$(STAMP) $@ $(BACKEND_DIR)/5_1_grt.odb flow/lib/route.tcl $(BACKEND_COMMON)
 
 $(BACKEND_STAMPS)/eco.sha: backend-stamps $(BACKEND_DIR)/5_route.odb
-	@$(STAMP) $@ $(BACKEND_DIR)/5_route.odb $(FLOW_BLOCK)/eco.tcl $(FLOW_BLOCK)/eco_apply.tcl $(FLOW_BLOCK)/eco_route.tcl $(FLOW_BLOCK)/eco_extract.tcl $(BACKEND_COMMON)
+	@$(STAMP) $@ $(BACKEND_DIR)/5_route.odb $(FLOW_BLOCK)/eco.tcl $(FLOW_BLOCK)/eco_apply.tcl $(FLOW_BLOCK)/eco_route.tcl $(FLOW_BLOCK)/eco_extract.tcl $(BACKEND_COMMON) $(ECO_INPUTS)
 
 $(BACKEND_STAMPS)/finish.sha: backend-stamps $(BACKEND_DIR)/5_3_eco.odb
 	@$(STAMP) $@ $(BACKEND_DIR)/5_3_eco.odb flow/lib/finish.tcl $(FLOW_BLOCK)/bumps.tcl $(BACKEND_COMMON)
