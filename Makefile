@@ -11,8 +11,10 @@ SHELL := /bin/bash
 FLOW_BLOCK   := flow/sukkur_pre
 SYNTH_PERIOD := 937.5
 
-# Block files that the repair at global route and the ECO source
-GRT_REPAIR_INPUTS := $(FLOW_BLOCK)/grt_before_hold.tcl $(FLOW_BLOCK)/port_window.tcl
+# Block files that the repair at global route and the ECO source. The
+# block has no step of its own at global route (grt_before_hold.tcl): with
+# the port window there, run 24's detailed route did not converge.
+GRT_REPAIR_INPUTS :=
 ECO_INPUTS        := $(FLOW_BLOCK)/port_window.tcl
 
 include flow/lib/flow.mk

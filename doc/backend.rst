@@ -280,21 +280,18 @@ buffers without gain after the 880th. On run 11's route, 2,770 buffers had
 taken hold TNS at FF from -53.7 to about -1.2 ns. Electrical and setup
 repair are written to 5_1_grt_setup.odb and hold repair to
 5_1_grt_hold.odb, and GRT_REPAIR_FROM=setup or hold starts the step again
-after the one named. Between setup and hold repair the block's own step
-runs (flow/sukkur_pre/grt_before_hold.tcl): it brings the port registers
-into the window of the mean clock arrival with the chains of section 4
-(flow/sukkur_pre/port_window.tcl), so that the input hold buffers that
-the later captures call for are placed and routed with the rest, before
-the detailed route, and writes reports/grt_port_window.rpt and
-grt_port_window.txt. On run 23, whose chains came in the ECO, the ECO's
-route of those buffers did not converge. On run 23's 5_1_grt_route.odb,
-outside make, the step took the port registers from 73.6 ps ahead of the
-mean at SS (99 beyond the window) to 42.6 ps ahead and 39.9 ps after it
-(32.0 ps ahead at FF) with 72 buffers in 70 chains; hold repair then
-placed 1,135 buffers (128 without the step), and after the incremental
-route of 13,601 nets there was no overflow, hold was +20.9 ps at SS and
-+2.6 ps at FF, and setup at SS -45.7 ps on the input path that the ECO's
-threshold swaps meet (section 4). Legalisation then reaches as far as in the tree stage
+after the one named. Between setup and hold repair the library runs the
+block's own step if the block has one (FLOW_BLOCK/grt_before_hold.tcl),
+and this block has none. Run 24 brought the port registers into the
+window of the mean clock arrival there, with the chains of section 4, so
+that the input hold buffers that the later captures call for would be
+placed and routed before the detailed route: on run 23's global route the
+step took the port registers from 73.6 ps ahead of the mean at SS to 42.6
+ps ahead with 72 buffers, hold repair placed 1,135 buffers (128 without
+the step), and the incremental route of 13,601 nets had no overflow, with
+hold +2.6 ps at FF. The detailed route then had 56,830 violations after
+four passes, against 6,291 without the step (runs/24_grt_port_window.rst),
+and the step was taken out. Legalisation then reaches as far as in the tree stage
 (2,000 um and 200 rows), because on run 11 six hold buffers beside the
 macros' pins found no site within the default reach (DPL-0036). The stage writes the failing endpoints by
 register group and the worst paths to reports/grt_paths.rpt, and the
@@ -381,9 +378,7 @@ swaps, in the same session, inside an incremental global route
 * Clock slew: the driver of each clock net with a pin over 65 ps at SS
   takes the next size of its kind, in up to three rounds. On run 19's route
   18 register clock pins stood over sign-off's 60 ps limit at TT.
-* Port window (flow/sukkur_pre/port_window.tcl, run first at global
-  route, section 3, and here again for the registers that the route
-  leaves outside): sign-off holds every register on a port path within 5% of
+* Port window (flow/sukkur_pre/port_window.tcl): sign-off holds every register on a port path within 5% of
   the period (46.9 ps) of the mean clock arrival of clk_cu at each corner,
   a register's latency taken midway between its early and late arrival, as
   the constraints' own measure (at_mean_arrival) takes it. An early port
@@ -591,10 +586,10 @@ eco_apply.tcl,      5_2_eco.odb and 5_3_eco.odb
 eco_extract.tcl,
 eco_route.tcl
 grt_before_hold.tcl the block's step before hold     make route (its repair
-                    repair at global route, if the   step), if present
-                    block has one
-port_window.tcl     chains in front of early port    grt_before_hold.tcl,
-                    registers' clock pins            eco.tcl
+                    repair at global route, if the   step), if present;
+                    block has one                    this block has none
+port_window.tcl     chains in front of early port    eco.tcl
+                    registers' clock pins
 bumps.tcl           bump feed points of the          make finish
                     sign-off configuration
 ==================  ===============================  ==========================
@@ -644,7 +639,8 @@ A new block copies flow/lib/ as it is and writes the rest. The steps are:
    files, which synthesis reads.
 2. Write a Makefile that sets FLOW_BLOCK to flow/NAME and SYNTH_PERIOD to
    the synthesis clock period in ps, GRT_REPAIR_INPUTS and ECO_INPUTS to
-   the block's files that its grt_before_hold.tcl and its ECO source
+   the block's files that its grt_before_hold.tcl, if any, and its ECO
+   source
    (they join those stages' inputs, which decide a rerun), and then
    includes flow/lib/flow.mk.
    This block's Makefile adds the CI flow checks, and mk/ holds its
@@ -710,7 +706,9 @@ violations lay behind the rf\_ data pins of slice 0, where the chains and
 the input hold buffers went. The stage's detailed route also stopped twice
 with DRT-1231 on SE pins of scan flops whose nets it had not changed. A
 whole-design detailed route of the repaired database (run 23b, outside
-make) ended its first pass at 77,792 violations and was stopped. The
-repair at global route now brings the port registers into the window
-before the detailed route (section 3); on run 23's global route it met the
-window with no overflow, and run 24 is the first route made with it.
+make) ended its first pass at 77,792 violations and was stopped. Run 24
+brought the port registers into the window in the repair at global route
+instead (section 3), and its detailed route did not converge (56,830
+violations after four passes), so that step was taken out again. Where
+the port registers and their input hold buffers are to be brought into
+the window is open.

@@ -371,8 +371,19 @@ flow/lib/route.tcl. The Sukkur-PRE Clock Tree, Routing and Views, section
      - 0 in the ECO's incremental global route
      - 1 (router, pass 40); 10,143 (ECO route, pass 11)
      - 54% utilization after the tree
+   * - 24
+     - run 23's clone, make from the global route on at fd4dba9 (a78ee1f
+       from the ECO on): port window at global route, before hold repair
+     - detailed route, 56,830 violations after four passes
+     - -45.7 after repair at global route
+     - -0.054 after repair at global route
+     - +2.6 (FF, global route)
+     - 0 after repair (13,601 nets rerouted)
+     - 56,830 (router, pass 3)
+     - 54% utilization after repair
 
-Run records: `23, route bound and port-window ECO <23_port_window_eco.rst>`_,
+Run records: `24, port window at global route <24_grt_port_window.rst>`_,
+`23, route bound and port-window ECO <23_port_window_eco.rst>`_,
 `22, centre keep-out and nearby tree nets <22_centre_keepout.rst>`_,
 `21, input-port registers ahead of the mean <21_input_port_lead.rst>`_,
 `20, hold repair without the delay cells <20_hold_without_delay_cells.rst>`_,

@@ -338,9 +338,8 @@ slack_figures "clock slew"
 # Port window
 # ----------------------------------------------------------------------------
 # The port registers that the route leaves outside the window of the mean
-# clock arrival get chains too (port_window.tcl), after those that the
-# repair at global route has placed. On run 23's route, whose global route
-# had placed none, 64 buffers in 63 chains took the port registers from
+# clock arrival get chains (port_window.tcl). On run 23's route 64 buffers
+# in 63 chains took the port registers from
 # 69.3 ps ahead of the mean at SS to 42.7 ps ahead, and the hold buffers
 # that they called for went behind the rf_ data pins of slice 0, where the
 # ECO's route of the changed nets did not converge.

@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
 # port_window.tcl : port registers brought into the window of the mean
 # ----------------------------------------------------------------------------
-# Sourced by the repair at global route (grt_before_hold.tcl) and by the
-# ECO (eco.tcl), in a session that has read the SDC, the parasitics or
-# their estimate, and the set-up's cell lists, with these set:
+# Sourced by the ECO (eco.tcl), and on run 24 by the repair at global
+# route, in a session that has read the SDC, the parasitics or their
+# estimate, and the set-up's cell lists, with these set:
 #   dbu              database units per micron
 #   port_report      file to which the figures before and after are added
 #   port_window_log  file of the chains, written anew

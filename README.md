@@ -44,9 +44,10 @@ FF) with 368 more hold buffers, the HB cells barred. The ECO's detailed
 route of the 1,389 nets that it changed did not converge (16,379
 violations after its first pass, 10,143 after its twelfth) and was
 stopped: most of the violations lie behind the rf\_ data pins of slice 0,
-where the chains and the hold buffers that they called for went. The
-repair at global route now places the chains and those hold buffers
-before the detailed route (commit d6397c0), and run 24 routes with it.
+where the chains and the hold buffers that they called for went. With
+the chains and those hold buffers placed at global route instead, run
+24's detailed route did not converge (56,830 violations after four
+passes), and the flow went back to run 23's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -83,17 +84,21 @@ Open, in order:
    alone, through the ECO, the views and sign-off. On run 23 the ECO's
    routed repair placed its port-window chains and 368 hold buffers
    mostly behind the rf\_ pins of slice 0, and its route of the changed
-   nets among the fixed wires of the rest did not converge. The repair
-   at global route now places the chains and the hold buffers that they
-   call for before the detailed route (commit d6397c0, Sukkur-PRE
-   Clock Tree, Routing and Views, section 3); on run 23's global route,
-   outside make, it met the window with 72 chain buffers and 1,135 hold
-   buffers, no overflow, hold +2.6 ps at FF. No route has been made with
-   it yet: run 24, `make signoff` from the global route on in run 23's
-   clone at commit fd4dba9, was started at 18:03. A whole-design route of
-   run 23's repaired database (run 23b, outside make) ended its first
-   pass at 77,792 violations (74,411 on run 23's route) and was stopped
-   for it.
+   nets among the fixed wires of the rest did not converge. Run 24
+   (runs/24_grt_port_window.rst, make from the global route on at commit
+   fd4dba9) placed the chains and the hold buffers that they call for in
+   the repair at global route instead (commit d6397c0): it met the window
+   there with 72 chain buffers and 1,135 hold buffers, no overflow and
+   hold +2.6 ps at FF, but its detailed route did not converge (118,411
+   violations after the first pass, 56,830 after the fourth, against
+   74,411 and 6,291 on run 23), and that step was taken out again, so
+   that the flow is run 23's. A larger hold margin at
+   global route (25 ps, run 23d) cost 2,813 buffers and -269.1 ps of
+   setup, and was rejected. A whole-design route of run 23's repaired
+   database (run 23b) ended its first pass at 77,792 violations and was
+   stopped. What the repair at global route and the ECO should do with
+   the port registers and the input hold buffers behind the rf\_ pins of
+   slice 0 is open.
    Hold without the HB cells stays a listed miss in signoff/pending until
    a layout is signed off.
 2. The ECO's detailed route stopped twice with DRT-1231 (no access
