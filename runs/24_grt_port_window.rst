@@ -46,13 +46,18 @@ The next passes gave 76,957, 76,301 and 56,830 violations (run 23:
 so the route is not converging as run 23's did. The repair at global
 route placed 1,207 new cells (72 chain and 1,135 hold buffers, against 128
 hold buffers on run 22), its incremental route rerouted 13,601 nets, and
-the first pass's violations are 1.6 times run 23's. Where they lie has
-not been read yet.
+the first pass's violations are 1.6 times run 23's.
+
+The fifth and sixth passes gave 53,451 and 52,160. The violation report
+after the sixth (reports/drt_violations.rpt-5.rpt, which lists at most
+10,000 of a kind and so holds 32,503 of them) puts 23,277 in x = 120 to
+180 um, 17,364 of those in x = 120 to 140, y = 100 to 120 um, and 8,818
+in x = 350 to 400 um; 29,680 lie above y = 100 um. These are the west end
+of the rf\_ data pins of slice 0 (x = 121.1 to 171.1 um) and their mirror
+in slice 1, where the input-port registers of rf_rd_data and their hold
+buffers stand. The route was stopped after the sixth pass, at 21:08.
 
 The step at global route was taken out of the flow again (the block's
 grt_before_hold.tcl removed; the library's hook and port_window.tcl stay),
-so that the flow is run 23's. The route was left running for its sixth
-pass, after which it writes its violation report
-(reports/drt_violations.rpt-5.rpt), to see where the violations lie; the
-ECO, the views and the sign-off of this run cannot be reached within the
-route's time.
+so that the flow is run 23's. The ECO, the views and the sign-off of this
+run were not reached.
