@@ -126,9 +126,10 @@ Open, in order:
    reason that the router runs to its end, which no longer holds for make,
    and is left as it is since that file is an input of every stage.
    DRT_ITERATIONS is not among the stage inputs that decide a rerun.
-8. CI misses its 20-minute aim at times: 18 minutes 42 seconds on commit
-   6c89501 at a lower priority beside a detailed route, 31 minutes on
-   f0e57af; timing-driven global placement alone takes 9 to 27 minutes.
+8. CI misses its 20-minute aim at times: 16 minutes 25 seconds on commit
+   7009cf2 alone on the machine, 18 minutes 42 seconds on 6c89501 at a
+   lower priority beside a detailed route, 31 minutes on f0e57af;
+   timing-driven global placement alone takes 9 to 27 minutes.
    A whole `make signoff` from a clean checkout takes five hours or more:
    floorplan to global route about 1.5 hours and the detailed route 2
    hours 51 minutes (run 23), the ECO's repair 10 minutes and its route
@@ -167,7 +168,7 @@ $FLOW_HOME. build/ holds every result and is not committed.
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command (on commit 6c89501, 18 minutes 42 seconds at a lower priority beside a detailed route on 12 threads, against an aim of 20 minutes): sign-off of lock, design, bench, coverage and mutants; reference-model tests; own-check self-tests; flow through global placement and scan stitching, with its checks on a copy legalised without repair; early sign-off on the global placement; floorplan and scan check on the legalised copy |
+| `bash .ci/run` | the test command (on commit 7009cf2, 16 minutes 25 seconds alone on the machine, against an aim of 20 minutes): sign-off of lock, design, bench, coverage and mutants; reference-model tests; own-check self-tests; flow through global placement and scan stitching, with its checks on a copy legalised without repair; early sign-off on the global placement; floorplan and scan check on the legalised copy |
 | `make bench` | every testbench run |
 | `make model` | the Murphi models (outside CI) |
 | `make synth place` | synthesis and placement |
