@@ -4,13 +4,13 @@
 # ECO_SPEF_DIR may name a folder of sign-off parasitics (CORNER.spef); else
 # the routed nets are extracted here with the platform's OpenRCX rules.
 #
-# The stage has two parts. Threshold swaps come first: a cell that changes
-# only its threshold flavour keeps its outline and its pins, so the routed
-# wires stand as they are. The routed repair follows unless ECO_REROUTE=0
-# (eco_reroute below): clock drivers sized for slew, chains in front of
-# early port registers, sizing for setup, hold buffers, legalisation, and a
-# route of the nets that lost their wires and of the nets of the violations
-# that the detailed route left.
+# The stage has two parts. Threshold swaps come first, for setup and then
+# for hold: a cell that changes only its threshold flavour keeps its
+# outline and its pins, so the routed wires stand as they are. The routed
+# repair follows unless ECO_REROUTE=0 (eco_reroute below): clock drivers
+# sized for slew, the port registers' window measured, sizing for setup,
+# hold buffers, legalisation, and a route of the nets that lost their wires
+# and of the nets of the violations that the detailed route left.
 source flow/lib/common.tcl
 source $setup_dir/cells.tcl
 source $setup_dir/margins.tcl
@@ -226,6 +226,110 @@ puts $channel [format "%-24s %8d" "other changes undone" $undone]
 close $channel
 slack_figures "after swaps"
 
+# ----------------------------------------------------------------------------
+# Threshold swaps for hold
+# ----------------------------------------------------------------------------
+# A slower flavour lengthens the short paths through a cell, in the same
+# outline and pins, so hold is mended first by swaps to RVT, the slowest
+# flavour, of the LVT and SLVT logic cells on each path that misses hold
+# at either corner by the stage's margin. Registers, clock gates, macros
+# and the cells that drive a clock net keep their flavour. A swap that
+# leaves a path short of the setup margin at SS is taken back and not
+# tried again. Only what the swaps leave gets hold buffers below, whose
+# placement and route the rest of the routed repair has to find room for.
+proc is_hold_swap_candidate {inst} {
+    set master [[$inst getMaster] getName]
+    if {[$inst getMaster] ne "NULL" && [[$inst getMaster] isBlock]} {
+        return 0
+    }
+    if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} $master -> base flavour]} {
+        return 0
+    }
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC|TIE|TAP|FILL|DECAP)} $base]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 0
+        }
+    }
+    return [expr {[[ord::get_db] findMaster ${base}_ASAP7_75t_R] ne "NULL"}]
+}
+
+proc path_instances {path} {
+    set insts {}
+    foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell ne ""} {
+            lappend insts [sta::sta_to_db_inst $cell]
+        }
+    }
+    return [lsort -unique $insts]
+}
+
+set hold_swapped [dict create]
+set hold_barred  [dict create]
+set hold_swaps_taken_back 0
+for {set round 1} {$round <= 8} {incr round} {
+    set swaps 0
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max $::setup::margin(drt,hold)] {
+            foreach inst [path_instances $path] {
+                set name [$inst getName]
+                if {[dict exists $hold_swapped $name] || [dict exists $hold_barred $name] ||
+                    ![is_hold_swap_candidate $inst]} {
+                    continue
+                }
+                regexp {^(.+)_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> base flavour
+                dict set hold_swapped $name [list $inst [[$inst getMaster] getName]]
+                if {![$inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_R]]} {
+                    error "eco: $name cannot take ${base}_ASAP7_75t_R"
+                }
+                incr swaps
+            }
+        }
+    }
+    if {$swaps == 0} {
+        break
+    }
+    read_parasitics 1
+    # Setup at SS: a hold swap on a path short of the setup margin goes back.
+    for {set check 1} {$check <= 20} {incr check} {
+        set taken 0
+        foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max $::setup::margin(drt,setup)] {
+            foreach inst [path_instances $path] {
+                set name [$inst getName]
+                if {[dict exists $hold_swapped $name]} {
+                    set master [[ord::get_db] findMaster [lindex [dict get $hold_swapped $name] 1]]
+                    if {![$inst swapMaster $master]} {
+                        error "eco: $name cannot take its master back"
+                    }
+                    dict unset hold_swapped $name
+                    dict set hold_barred $name 1
+                    incr taken
+                }
+            }
+        }
+        incr hold_swaps_taken_back $taken
+        if {$taken == 0} {
+            break
+        }
+        read_parasitics 1
+        if {$check == 20} {
+            error "eco: hold swaps still on failing setup paths after $check rounds"
+        }
+    }
+    slack_figures "hold swap $round"
+}
+set channel [open $out a]
+puts $channel [format "%-24s %8d" "hold swaps kept" [dict size $hold_swapped]]
+puts $channel [format "%-24s %8d" "taken back for setup" $hold_swaps_taken_back]
+close $channel
+slack_figures "hold swaps"
+
 # The swaps are written into the routed database in a session of its own
 # (eco_apply.tcl), which swaps the masters alone. In this session the
 # repair has the global router's database callback: it marks the nets of
@@ -337,12 +441,19 @@ slack_figures "clock slew"
 # ----------------------------------------------------------------------------
 # Port window
 # ----------------------------------------------------------------------------
-# The port registers that the route leaves outside the window of the mean
-# clock arrival get chains (port_window.tcl). On run 23's route 64 buffers
-# in 63 chains took the port registers from
-# 69.3 ps ahead of the mean at SS to 42.7 ps ahead, and the hold buffers
-# that they called for went behind the rf_ data pins of slice 0, where the
-# ECO's route of the changed nets did not converge.
+# The port registers' distance from the mean clock arrival is measured on
+# the route's extraction and written to reports/eco.rpt (port_window.tcl).
+# The step adds no chains (eco_port_rounds 0): on run 23's route 64 buffers
+# in 63 chains took the port registers from 69.3 ps ahead of the mean at SS
+# to 42.7 ps ahead, the 368 hold buffers that they called for went behind
+# the rf_ data pins of slice 0, and the ECO's route of the changed nets did
+# not converge there. ECO_PORT_ROUNDS and ECO_PORT_MARGIN set the rounds
+# and the margin for a probe outside make.
+set eco_port_rounds [expr {[info exists ::env(ECO_PORT_ROUNDS)] ? $::env(ECO_PORT_ROUNDS) : 0}]
+set port_rounds     $eco_port_rounds
+if {[info exists ::env(ECO_PORT_MARGIN)]} {
+    set port_window_margin $::env(ECO_PORT_MARGIN)
+}
 set port_report     $out
 set port_window_log $report_dir/eco_port_window.txt
 source $block_dir/port_window.tcl

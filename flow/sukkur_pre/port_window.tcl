@@ -7,6 +7,7 @@
 #   dbu              database units per micron
 #   port_report      file to which the figures before and after are added
 #   port_window_log  file of the chains, written anew
+# and may set port_rounds and port_window_margin (below).
 # Adds chains of the tree's delay buffer in front of early port registers'
 # clock pins and leaves their legalisation and routing to the caller.
 #
@@ -32,9 +33,15 @@
 # against 172 and 44.1 ps ahead of the mean with a margin of 5 ps.
 set port_clock          clk_cu
 set port_window         [expr {0.05 * [get_property [get_clocks $port_clock] period]}]
-set port_window_margin  8.0
+# The caller may set port_rounds (0 measures the window and adds no chain)
+# and port_window_margin before it sources this file.
+if {![info exists port_window_margin]} {
+    set port_window_margin 8.0
+}
+if {![info exists port_rounds]} {
+    set port_rounds 3
+}
 set port_delay_master   [lindex $::setup::clock_buffers 0]
-set port_rounds         3
 
 proc cell_centre {inst} {
     set box [$inst getBBox]
