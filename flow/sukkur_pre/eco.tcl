@@ -462,46 +462,55 @@ slack_figures "port window"
 repair_timing -setup -setup_margin $::setup::margin(drt,setup) -repair_tns 100 \
     -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 
-set other_buffers {}
-foreach cell [get_lib_cells */BUF*] {
-    set name [get_name $cell]
-    if {$name ni $::setup::hold_buffers && $name ni $::setup::dont_use} {
-        lappend other_buffers $name
-    }
-}
-set other_buffers [lsort -unique $other_buffers]
-set_dont_use $other_buffers
-if {[catch {repair_timing -hold -hold_margin $::setup::margin(drt,hold) \
-                -max_buffer_percent $eco_hold_buffer_percent -verbose} message]} {
-    if {![string match *RSZ-0060* $message]} {
-        error $message
-    }
-    puts "eco: hold repair stopped at its buffer bound"
-}
-
-# Hold endpoints that repair_timing leaves get a buffer in front of the pin.
-set hold_buffer [lindex $::setup::hold_buffers end]
+# Hold buffers for what the threshold swaps leave, unless ECO_HOLD_BUFFERS=0,
+# which keeps the routed repair to the clock drivers, the setup sizing and
+# the nets of the route's violations.
+set eco_hold_buffers [expr {[info exists ::env(ECO_HOLD_BUFFERS)] ? $::env(ECO_HOLD_BUFFERS) : 1}]
 set patched 0
-foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -slack_max 0] {
-    set pin  [get_property $path endpoint]
-    set name [get_full_name $pin]
-    if {[get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq ""} {
-        continue
+if {$eco_hold_buffers} {
+    set other_buffers {}
+    foreach cell [get_lib_cells */BUF*] {
+        set name [get_name $cell]
+        if {$name ni $::setup::hold_buffers && $name ni $::setup::dont_use} {
+            lappend other_buffers $name
+        }
     }
-    set net  [get_nets -of_objects $pin]
-    set load [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-    insert_buffer \
-        -buffer_cell $hold_buffer \
-        -net         [get_full_name $net] \
-        -load_pins   $pin \
-        -location    [list [expr {double([$load xMin]) / $dbu}] [expr {double([$load yMin]) / $dbu}]] \
-        -buffer_name eco_hold_$patched \
-        -net_name    eco_hold_net_$patched
-    incr patched
+    set other_buffers [lsort -unique $other_buffers]
+    set_dont_use $other_buffers
+    if {[catch {repair_timing -hold -hold_margin $::setup::margin(drt,hold) \
+                    -max_buffer_percent $eco_hold_buffer_percent -verbose} message]} {
+        if {![string match *RSZ-0060* $message]} {
+            error $message
+        }
+        puts "eco: hold repair stopped at its buffer bound"
+    }
+
+    # Hold endpoints that repair_timing leaves get a buffer in front of the pin.
+    set hold_buffer [lindex $::setup::hold_buffers end]
+    set patched 0
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -slack_max 0] {
+        set pin  [get_property $path endpoint]
+        set name [get_full_name $pin]
+        if {[get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq ""} {
+            continue
+        }
+        set net  [get_nets -of_objects $pin]
+        set load [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        insert_buffer \
+            -buffer_cell $hold_buffer \
+            -net         [get_full_name $net] \
+            -load_pins   $pin \
+            -location    [list [expr {double([$load xMin]) / $dbu}] [expr {double([$load yMin]) / $dbu}]] \
+            -buffer_name eco_hold_$patched \
+            -net_name    eco_hold_net_$patched
+        incr patched
+    }
+    unset_dont_use $other_buffers
+    set_dont_use $::setup::dont_use
+    puts "eco: $patched hold endpoints patched by insert_buffer"
+} else {
+    puts "eco: no hold buffers (ECO_HOLD_BUFFERS=0)"
 }
-unset_dont_use $other_buffers
-set_dont_use $::setup::dont_use
-puts "eco: $patched hold endpoints patched by insert_buffer"
 
 # Only new and resized cells move in legalisation.
 foreach inst [$block getInsts] {
@@ -530,6 +539,7 @@ foreach inst [$block getInsts] {
 # the router builds it again from the incremental guides.
 set touched [dict create]
 set changed 0
+set added   0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now  [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -537,6 +547,9 @@ foreach inst [$block getInsts] {
         continue
     }
     incr changed
+    if {![dict exists $before $name]} {
+        incr added
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -624,6 +637,7 @@ dict for {name net} $touched {
 set channel [open $out a]
 puts $channel [format "%-24s %8d" "instances changed" $changed]
 puts $channel [format "%-24s %8d" "instances removed" $removed]
+puts $channel [format "%-24s %8d" "instances added" $added]
 puts $channel [format "%-24s %8d" "hold patches" $patched]
 puts $channel [format "%-24s %8d" "route violation nets" $violation_nets]
 puts $channel [format "%-24s %8d" "nets rerouted" [dict size $touched]]
