@@ -183,10 +183,10 @@ set grt_hold_buffer_percent 3
 set eco_hold_buffer_percent 3
 set eco_grt_iterations  0
 
-# Last pass of the detailed router, counted from 0: the router's own
-# limit, so that it runs to its end. While the global route overflowed
-# (runs 09 to 15) the first pass left 100,000 to 142,000 violations and
-# each further pass took over an hour, so the route stopped after one.
+# Last pass of the detailed router, counted from 0, for a session run
+# without DRT_ITERATIONS in its environment: the router's own limit, so
+# that it runs to its end. make passes DRT_ITERATIONS (flow/lib/backend.mk,
+# 40) to the route and the ECO's route, which takes the place of this one.
 set drt_iterations     64
 
 # The detailed router runs alone, on more threads than the other stages:
