@@ -350,6 +350,18 @@ ps at FF before and after, the same figures as the written database of run
 turning hold cells into fast buffers. The counts and figures go to
 reports/eco.rpt.
 
+Hold swaps follow the setup swaps, in the same part of the stage. A slower
+flavour lengthens the short paths through a cell in the same outline and
+pins, so every LVT or SLVT logic cell on a path that misses hold at SS or
+FF by the detailed-route margin (5 ps) takes its RVT master, the slowest
+flavour; registers, clock gates, macros and the drivers of clock nets keep
+theirs. After each round the extraction is read again, and a swapped cell
+on a path short of the setup margin at SS takes its old master back and is
+not tried again; up to eight rounds run, until a round finds no cell to
+swap. The counts go to reports/eco.rpt (hold swaps kept, taken back for
+setup). Only what the swaps leave gets hold buffers in the routed repair.
+A path that holds no LVT or SLVT cell gains nothing from this step.
+
 The swaps are then written into the routed database in a session of its
 own (flow/sukkur_pre/eco_apply.tcl), which reads 5_route.odb and the list
 of swaps (reports/eco_swaps.txt) and swaps the masters alone. In the repair's
@@ -381,24 +393,23 @@ swaps, in the same session, inside an incremental global route
 * Port window (flow/sukkur_pre/port_window.tcl): sign-off holds every register on a port path within 5% of
   the period (46.9 ps) of the mean clock arrival of clk_cu at each corner,
   a register's latency taken midway between its early and late arrival, as
-  the constraints' own measure (at_mean_arrival) takes it. An early port
-  register's clock pin goes behind a chain of the tree's delay buffer
-  (BUFx4), one chain for the early pins of a clock net that need the same
-  count, aimed 8 ps inside the window at both corners and on the mean that
-  the chains themselves give; a pin that a chain would take past the late
-  side gets a shorter one or none. A second and third round, with the
-  delay a buffer added in the round before, take the pins still more than
-  4 ps short. On run 22's global route (its 5_1_grt.odb, global-route
-  parasitics, scripts/analysis/port_window_probe.tcl) the port registers stood from 73.6 ps ahead
-  of the mean to 42.3 ps after it at SS, 99 beyond the window, and 41.4 ps
-  ahead at FF; 72 buffers in 70 chains took them to 42.6 ps ahead and 39.9
-  ps after at SS and 32.0 ps ahead at FF, and hold repair then placed 709
-  buffers for +5.0 ps at FF (172 buffers and 44.1 ps ahead with a 5 ps
-  aim). The later captures cost input hold, which the hold repair mends.
-  In the same probe the threshold swaps took setup at SS from -45.7 to
-  +5.1 ps: the one failing path, iss_issue_inst[87] to
-  u_icap.issue_inst_q[87], ran through seven hold buffers with +105.1 ps
-  of hold slack at FF.
+  the constraints' own measure (at_mean_arrival) takes it. The stage
+  measures the port registers against that window on the route's
+  extraction and writes the figures to reports/eco.rpt; it adds no chains
+  (eco_port_rounds 0 in eco.tcl). The file can put an early port
+  register's clock pin behind a chain of the tree's delay buffer (BUFx4),
+  one chain for the early pins of a clock net that need the same count,
+  aimed port_window_margin (8 ps) inside the window at both corners, in up
+  to port_rounds rounds; ECO_PORT_ROUNDS and ECO_PORT_MARGIN set them for a
+  probe outside make. On run 23's route 64 buffers in 63 chains took the
+  port registers from 69.3 ps ahead of the mean at SS to 42.7 ps ahead,
+  hold at FF fell from -7.4 to -16.0 ps with them, and the 368 hold buffers
+  that the repair then placed went behind the rf\_ data pins of slice 0,
+  where the route of the changed nets did not converge
+  (runs/23_port_window_eco.rst). On run 22's global route (global-route
+  parasitics, scripts/analysis/port_window_probe.tcl) 72 buffers in 70
+  chains took them from 73.6 to 42.6 ps ahead at SS, and hold repair then
+  placed 709 buffers (172 buffers and 44.1 ps ahead with a 5 ps aim).
 * Setup: sizing and threshold swaps. Pin swaps are left out, because they
   move nets between the pins of a cell that keeps its master and place,
   which the stage does not find among the changed cells. Rebuffering
@@ -407,7 +418,9 @@ swaps, in the same session, inside an incremental global route
 * Hold: repair to the hold margin with the hold cells alone (BUFx2 and
   BUFx3), at most 3% of the instance count in buffers
   (eco_hold_buffer_percent), and a hold buffer at the load of an endpoint
-  that repair leaves, by insert_buffer.
+  that repair leaves, by insert_buffer. ECO_HOLD_BUFFERS=0 leaves this step
+  out, so that the routed repair keeps to the clock drivers, the setup
+  sizing and the nets of the route's violations.
 * Legalisation: every cell that kept its master and place is locked, so
   only new and resized cells move, up to 2,000 sites and 200 rows.
 
@@ -563,36 +576,38 @@ picture.py, route_picture.py   placement and routing-layer pictures
 A block writes the files below in its own folder under flow/. The library
 finds them by these names.
 
-==================  ===============================  ==========================
-File                Content                          Read by
-==================  ===============================  ==========================
-settings.tcl        sizes and settings by stage,     every stage, through
-                    including the SDC files          block.tcl
-                    (func_sdc_file, sdc_file,
-                    shift_sdc_file) and the scan
-                    ports and clocks
-macros.tcl          the macro masters (``macros``)   the set-up
-floorplan.tcl       outline, macros, pins, taps and  make floorplan
-                    scan swap; writes
-                    2_floorplan.odb,
-                    reports/outline.rpt and
-                    reports/channels.txt
-pdn.tcl             power grid; writes 2_pdn.odb     make floorplan
-cts.tcl             clock structure, tree and        make cts
-                    repair; writes 4_cts.odb and
-                    reports/scan_chains_cts.txt
-eco.tcl,            ECO on 5_route.odb; writes       make eco
-eco_apply.tcl,      5_2_eco.odb and 5_3_eco.odb
+====================  ===============================  ==========================
+File                  Content                          Read by
+====================  ===============================  ==========================
+settings.tcl          sizes and settings by stage,     every stage, through
+                      including the SDC files          block.tcl
+                      (func_sdc_file, sdc_file,
+                      shift_sdc_file) and the scan
+                      ports and clocks
+macros.tcl            the macro masters (``macros``)   the set-up
+floorplan.tcl         outline, macros, pins, taps and  make floorplan
+                      scan swap; writes
+                      2_floorplan.odb,
+                      reports/outline.rpt and
+                      reports/channels.txt
+pdn.tcl               power grid; writes 2_pdn.odb     make floorplan
+cts.tcl               clock structure, tree and        make cts
+                      repair; writes 4_cts.odb and
+                      reports/scan_chains_cts.txt
+eco.tcl,              ECO on 5_route.odb; writes       make eco
+eco_apply.tcl,        5_2_eco.odb and 5_3_eco.odb
 eco_extract.tcl,
 eco_route.tcl
-grt_before_hold.tcl the block's step before hold     make route (its repair
-                    repair at global route, if the   step), if present;
-                    block has one                    this block has none
-port_window.tcl     chains in front of early port    eco.tcl
-                    registers' clock pins
-bumps.tcl           bump feed points of the          make finish
-                    sign-off configuration
-==================  ===============================  ==========================
+grt_before_hold.tcl   the block's step before hold     make route (its repair
+                      repair at global route, if the   step), if present;
+                      block has one; this block has    scripts/retired/ holds
+                      none                             the one of commit
+                                                       d6397c0, outside make
+port_window.tcl       chains in front of early port    eco.tcl
+                      registers' clock pins
+bumps.tcl             bump feed points of the          make finish
+                      sign-off configuration
+====================  ===============================  ==========================
 
 Note that place.tcl reads reports/channels.txt for its channel-fill report,
 so a floorplan without channels must still write the file. The stages of

@@ -11,22 +11,22 @@ axis) was synthesized, floorplanned with the outline sized after the scan
 swap, and placed through detailed placement with ``make place``. The picture
 is 04_place_layout.png in this folder.
 
-============================================  ===========  ===========
-Figure                                        Run 03       Run 04
-============================================  ===========  ===========
-Instances at synthesis                        51,551       54,915
-Flops, clock gates                            11,910, 20   12,988, 22
+============================================  =============  ===========
+Figure                                        Run 03         Run 04
+============================================  =============  ===========
+Instances at synthesis                        51,551         54,915
+Flops, clock gates                            11,910, 20     12,988, 22
 Core (um)                                     477.7 x 119.9  491.3 x 122.9
 Die (um)                                      479.9 x 122.0  493.5 x 125.0
-Utilization placed (cells, taps, macros)      48.5% sized  50.3%
-Placer's final weighted congestion            1.565        1.474
-Placer's routing overflow, last iterations    5,538        4,257 to 4,493
-Setup WNS at SS, ideal clocks                 not read     -609.2 ps
-Setup TNS at SS                               not read     -349.8 ns
-Hold WNS, ideal clocks                        not read     -5.3 ps
-clk_fe setup WNS                              not read     +108.8 ps
-Global placement time                         851 s        1,573 s
-============================================  ===========  ===========
+Utilization placed (cells, taps, macros)      48.5% sized    50.3%
+Placer's final weighted congestion            1.565          1.474
+Placer's routing overflow, last iterations    5,538          4,257 to 4,493
+Setup WNS at SS, ideal clocks                 not read       -609.2 ps
+Setup TNS at SS                               not read       -349.8 ns
+Hold WNS, ideal clocks                        not read       -5.3 ps
+clk_fe setup WNS                              not read       +108.8 ps
+Global placement time                         851 s          1,573 s
+============================================  =============  ===========
 
 The placement is legal (check_placement clean), every channel holds its
 rows with taps, and the floorplan and scan check passes all nine items (32

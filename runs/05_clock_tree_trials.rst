@@ -14,16 +14,16 @@ before the tree and hung on the register tree afterwards. None of the three
 runs finished timing repair, and each was stopped, so the figures below are
 from before repair.
 
-==========================================  ==========  ==========  ==========
-Figure                                      A           B           C
-==========================================  ==========  ==========  ==========
-Clock gates                                 x1 as       moved to    cloned over
-                                            synthesized centroids   100 um, x4
-Insertion at SS / FF (ps)                   736 / 442   551 / 362   486 / 318
-Port registers from the mean, SS / FF (ps)  57.5 / 59.8 68.8 / 54.1 60.0 / 47.2
-Setup WNS at SS (ps)                        -912        -991        -1040
-Hold WNS at FF (ps)                         -118        -97         -96
-==========================================  ==========  ==========  ==========
+==========================================  ===========  ===========  ==========
+Figure                                      A            B            C
+==========================================  ===========  ===========  ==========
+Clock gates                                 x1 as        moved to     cloned over
+                                            synthesized  centroids    100 um, x4
+Insertion at SS / FF (ps)                   736 / 442    551 / 362    486 / 318
+Port registers from the mean, SS / FF (ps)  57.5 / 59.8  68.8 / 54.1  60.0 / 47.2
+Setup WNS at SS (ps)                        -912         -991         -1040
+Hold WNS at FF (ps)                         -118         -97          -96
+==========================================  ===========  ===========  ==========
 
 The port-register window is 47 ps and the insertion budget about 400 ps, so
 run C misses both (review R10 stays open). Setup repair after the tree

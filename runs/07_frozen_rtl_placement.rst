@@ -28,23 +28,23 @@ the first attempt was still there after 5,000 iterations. The first
 attempt reweighted nets twice, the second once, so the reweighting was not
 the cause, and the routability mode was taken out.
 
-==========================================  ============  ============
-Figure                                      Run 04        Run 07
-==========================================  ============  ============
-Instances at synthesis                      54,915        54,281
-Flops, clock gates                          12,988, 22    13,666, 24
-Core (um)                                   491.3 x 122.9 492.2 x 123.1
-Global placement time                       1,573 s       1,439 s
-Wire length after detailed placement (um)   not read      1,330,802
-Buffers from repair_design                  9,602         5,948
-Setup WNS at SS before repair_timing        -609.2 ps     -511.8 ps
-Setup WNS at SS after repair_timing         not run       -7.8 ps
-Setup WNS at SS after detailed placement    -609.2 ps     -52.4 ps
-Setup TNS at SS after detailed placement    -349.8 ns     -61.7 ps
-Hold WNS at FF, ideal clocks                -5.3 ps       -5.5 ps
-Utilization placed                          50.3%         49%
-Staging channel fill                        44.0%, 51.5%  55.1%, 56.9%
-==========================================  ============  ============
+==========================================  =============  ============
+Figure                                      Run 04         Run 07
+==========================================  =============  ============
+Instances at synthesis                      54,915         54,281
+Flops, clock gates                          12,988, 22     13,666, 24
+Core (um)                                   491.3 x 122.9  492.2 x 123.1
+Global placement time                       1,573 s        1,439 s
+Wire length after detailed placement (um)   not read       1,330,802
+Buffers from repair_design                  9,602          5,948
+Setup WNS at SS before repair_timing        -609.2 ps      -511.8 ps
+Setup WNS at SS after repair_timing         not run        -7.8 ps
+Setup WNS at SS after detailed placement    -609.2 ps      -52.4 ps
+Setup TNS at SS after detailed placement    -349.8 ns      -61.7 ps
+Hold WNS at FF, ideal clocks                -5.3 ps        -5.5 ps
+Utilization placed                          50.3%          49%
+Staging channel fill                        44.0%, 51.5%   55.1%, 56.9%
+==========================================  =============  ============
 
 The reset, replay, freeze-count and dispatch paths of run 04 are gone from
 the report. repair_timing (1,000 passes at most) reached -7.8 ps over 82

@@ -47,23 +47,23 @@ Placement and global route
 The same global route (two passes, the new adjustments, no clock tree) was
 run on the placements of runs 07 and 08 to compare them.
 
-==========================================  ============  ============
-Figure                                      Run 07        Run 08
-==========================================  ============  ============
-Instances at synthesis                      54,281        55,556
-Flops                                       13,666        14,690
-Starting utilization                        47.0%         47.8%
-Global placement time                       1,439 s       1,315 s
-Setup WNS at SS after detailed placement    -52.4 ps      +30.2 ps
-Setup TNS at SS after detailed placement    -61.7 ps      0
-Hold WNS, ideal clocks                      -5.5 ps       -5.8 ps
-Staging channel fill                        55%, 57%      48%, 54%
-Nets across x = 200 / 250 um                4,173 / 3,975 4,014 / 3,645
-Overflow, two passes on the placement       67,820        32,919
-  M2, M4, M6                                20,903,       5,385,
-                                            13,902,       8,859,
-                                            32,631        18,512
-==========================================  ============  ============
+==========================================  =============  ============
+Figure                                      Run 07         Run 08
+==========================================  =============  ============
+Instances at synthesis                      54,281         55,556
+Flops                                       13,666         14,690
+Starting utilization                        47.0%          47.8%
+Global placement time                       1,439 s        1,315 s
+Setup WNS at SS after detailed placement    -52.4 ps       +30.2 ps
+Setup TNS at SS after detailed placement    -61.7 ps       0
+Hold WNS, ideal clocks                      -5.5 ps        -5.8 ps
+Staging channel fill                        55%, 57%       48%, 54%
+Nets across x = 200 / 250 um                4,173 / 3,975  4,014 / 3,645
+Overflow, two passes on the placement       67,820         32,919
+M2, M4, M6                                  20,903,        5,385,
+                                            13,902,        8,859,
+                                            32,631         18,512
+==========================================  =============  ============
 
 The overflow of the placement halved. Over the staging banks (x = 200 to
 280 um, the top 25 um) it fell from 12,773 to 4,058 in the sum over the
@@ -125,19 +125,19 @@ A trial placed the same grid database at a density target of 0.70 and took
 it through the tree (with the clones by strips of x) and eight global
 passes, outside the run, in build folders of its own.
 
-==========================================  ============  ============
-Figure                                      0.60 (run)    0.70 (trial)
-==========================================  ============  ============
-Nets across x = 150 / 250 um                2,602 / 3,645 2,069 / 3,473
-Overflow, two passes on the placement       32,919        23,424
-Setup WNS at SS after detailed placement    +30.2 ps      +29.8 ps
-Staging channel fill                        48%, 54%      55%, 62%
-Setup WNS at SS after the tree              -1.6 ps       -74.2 ps
-Hold WNS at FF after the tree               +10.3 ps      -4.5 ps
-Port registers from the mean, SS / FF       73.9 / 61.1   60.2 / 63.3
-Hold buffers                                3,066         1,661
-Overflow after eight passes                 28,201        52,227
-==========================================  ============  ============
+==========================================  =============  ============
+Figure                                      0.60 (run)     0.70 (trial)
+==========================================  =============  ============
+Nets across x = 150 / 250 um                2,602 / 3,645  2,069 / 3,473
+Overflow, two passes on the placement       32,919         23,424
+Setup WNS at SS after detailed placement    +30.2 ps       +29.8 ps
+Staging channel fill                        48%, 54%       55%, 62%
+Setup WNS at SS after the tree              -1.6 ps        -74.2 ps
+Hold WNS at FF after the tree               +10.3 ps       -4.5 ps
+Port registers from the mean, SS / FF       73.9 / 61.1    60.2 / 63.3
+Hold buffers                                3,066          1,661
+Overflow after eight passes                 28,201         52,227
+==========================================  =============  ============
 
 The denser placement kept more of the west staging pair's logic in the
 centre, but after the tree the overflow moved to the east staging channel

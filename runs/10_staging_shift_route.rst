@@ -58,23 +58,23 @@ The staging row was shifted east from the core centre by a setting
 a two-pass global route on the placement (flow/congestion.tcl), four to
 five trials side by side.
 
-=================  =======  ========  ==========  ===========  ============
-Trial              Shift    Channel   Keep-out    Setup after  Overflow,
-                   (um)     (um)                  placement    two passes
-=================  =======  ========  ==========  ===========  ============
-run 09             0        40        none        -15.9 ps     18,059
-o16                16.2     40        none        -25.3 ps     10,913
-o32                32.4     40        none        +1.2 ps      5,914
-o37                37.8     40        none        -73.3 ps     4,621
-o43                43.2     40        none        -31.9 ps     3,125
-o48                48.6     40        none        -58.9 ps     1,943
+=================  =======  ========  ==========  =================  ============
+Trial              Shift    Channel   Keep-out    Setup after        Overflow,
+                   (um)     (um)                  placement          two passes
+=================  =======  ========  ==========  =================  ============
+run 09             0        40        none        -15.9 ps           18,059
+o16                16.2     40        none        -25.3 ps           10,913
+o32                32.4     40        none        +1.2 ps            5,914
+o37                37.8     40        none        -73.3 ps           4,621
+o43                43.2     40        none        -31.9 ps           3,125
+o48                48.6     40        none        -58.9 ps           1,943
 o54                54.0     40        none        stopped: DPL-0036
-o59                59.4     40        none        -27.7 ps     1,005
-o48k               48.6     40        from 60 um  -56.0 ps     1,101
-o48c50             48.6     50        none        -63.3 ps     965
-o48c50k            48.6     50        from 60 um  -61.8 ps     1,034
-o42c50k (run 10)   41.904   50        from 60 um  -59.4 ps     555
-=================  =======  ========  ==========  ===========  ============
+o59                59.4     40        none        -27.7 ps           1,005
+o48k               48.6     40        from 60 um  -56.0 ps           1,101
+o48c50             48.6     50        none        -63.3 ps           965
+o48c50k            48.6     50        from 60 um  -61.8 ps           1,034
+o42c50k (run 10)   41.904   50        from 60 um  -59.4 ps           555
+=================  =======  ========  ==========  =================  ============
 
 The wire length of the two-pass route fell with the shift (1,899,564 um at
 16.2 um to 1,855,141 um at 59.4 um) and further with the keep-out

@@ -155,17 +155,17 @@ ungated tree, whose late leaves the balance leaves as they are.
 Global route
 ============
 
-=========================================  ============  ============  ============
-Figure, after eight passes                 Run 10        Run 11a       Run 11
-=========================================  ============  ============  ============
-Overflow                                   1,110         1,206         1,269
-Congested global cells                     662           764           773
-Wire length (um)                           1,910,073     1,943,994     1,931,122
-Setup WNS at SS                            -390.6 ps     -378.2 ps     -342.5 ps
-Setup TNS at SS                            -219 ns       -150.4 ns     -51.0 ns
-Failing setup endpoints at SS              3,310         2,303         1,145
-Hold WNS at SS / FF                        -32.2 / -61.1 -97.2 / -112  -75.5 / -108.2
-=========================================  ============  ============  ============
+=========================================  =============  ============  ============
+Figure, after eight passes                 Run 10         Run 11a       Run 11
+=========================================  =============  ============  ============
+Overflow                                   1,110          1,206         1,269
+Congested global cells                     662            764           773
+Wire length (um)                           1,910,073      1,943,994     1,931,122
+Setup WNS at SS                            -390.6 ps      -378.2 ps     -342.5 ps
+Setup TNS at SS                            -219 ns        -150.4 ns     -51.0 ns
+Failing setup endpoints at SS              3,310          2,303         1,145
+Hold WNS at SS / FF                        -32.2 / -61.1  -97.2 / -112  -75.5 / -108.2
+=========================================  =============  ============  ============
 
 Run 11a's repair at global route: repair_design mended 821 nets with 1,663
 buffers in about 45 minutes beside other runs, and repair_timing ended at
