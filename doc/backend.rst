@@ -291,18 +291,22 @@ ps ahead with 72 buffers, hold repair placed 1,135 buffers (128 without
 the step), and the incremental route of 13,601 nets had no overflow, with
 hold +2.6 ps at FF. The detailed route then had 56,830 violations after
 four passes, against 6,291 without the step (runs/24_grt_port_window.rst),
-and the step was taken out. Legalisation then reaches as far as in the tree stage
+and the step was taken out; it stays outside make as
+scripts/retired/grt_before_hold.tcl. Legalisation then reaches as far as in the tree stage
 (2,000 um and 200 rows), because on run 11 six hold buffers beside the
 macros' pins found no site within the default reach (DPL-0036). The stage writes the failing endpoints by
 register group and the worst paths to reports/grt_paths.rpt, and the
 slack after each repair to reports/grt_timing.rpt. Detailed
 routing runs on 12 threads (drt_threads) and writes 5_route.odb. Its last
-pass is the 40th (DRT_ITERATIONS in flow/lib/backend.mk, counted from 0,
-below the router's own limit of 64 in the settings), in the route and in
-the ECO's route. On run 22's route one spacing violation stood from the
-39th pass to the 52nd, the stubborn-tile passes among them took 10 minutes
-each, and the 53rd had not ended after two hours; the ECO routes the nets
-of the violations that the route leaves once more (section 4). The stage
+pass, counted from 0, is DRT_ITERATIONS, in the route and in the ECO's
+route: the library's default is the 40th (flow/lib/backend.mk), below the
+router's own limit of 64 in the settings, and this block's Makefile sets
+the 18th. On runs 22 and 23 the 18th pass left 20 violations, run 23
+reached one at its 39th pass, and run 22's 53rd had not ended after two
+hours; on run 25, which repeated their counts, passes 12 to 15 took 9 to
+15 minutes each with one or two of the twelve threads busy. The ECO
+clears the wires of the nets of the violations that the route leaves and
+routes them again (section 4). The stage
 fails if a net is left unrouted. GRT_ITERATIONS bounds the global route's
 passes of one trial further.
 
@@ -446,7 +450,8 @@ within the same five attempts (run 23's route stopped with DRT-1231 in
 two of its three). It fails if a violation
 or an unrouted net is left, writes 5_3_eco.odb, extracts the new route with
 OpenRCX and reports the slack on it in reports/eco.rpt, with the counts of
-each step; the port window's chains are listed in
+each step, the port registers' distances from the mean among them; the
+chains, when ECO_PORT_ROUNDS asks for them, are listed in
 reports/eco_port_window.txt and the clock drivers in
 reports/eco_clock_slew.txt. On run 19's clean route (run 19g) the routed
 repair placed 16 hold buffers, rerouted 35 nets and ended with no violation
@@ -702,28 +707,21 @@ not been run since.
 10 Status
 =========
 
-Every stage has run on the full design. ``make signoff`` has built run 19
-from a clean checkout to GDS, views and sign-off (runs/19_mouth_keepout.rst,
-the layout of record, SIGNOFF FAIL on hold at TT and FF, clock-pin slew at
-TT, signal slew at SS and scan_en's port buffer). It is of the RTL before
-the packet unit's rst_fe_n change, and its hold repair used the HB delay
-cells, which every stage now keeps barred.
+Every stage has run on the full design. The last layout built to GDS,
+views and sign-off is run 19 (runs/19_mouth_keepout.rst, SIGNOFF FAIL on
+hold at TT and FF, clock-pin slew at TT, signal slew at SS and scan_en's
+port buffer). It is of the RTL before the packet unit's rst_fe_n change,
+and its hold repair used the HB delay cells, which every stage now keeps
+barred.
 
-On the current RTL and hold repair, run 23 (runs/23_port_window_eco.rst)
-reached the ECO's detailed route. Hold at global route was met with
-BUFx2 and BUFx3 alone (13,248 buffers, +9.6 ps at FF), the detailed route
-ended its 40 passes with one violation, and the ECO's repair met setup
-and, on its own estimate, hold (+5.0 ps at FF, 368 buffers) after its
-port-window chains (section 4). Its route of the 1,389 changed nets among
-the fixed wires of the rest did not converge (16,379 violations after the
-first pass, 10,143 after the twelfth): two thirds of the first pass's
-violations lay behind the rf\_ data pins of slice 0, where the chains and
-the input hold buffers went. The stage's detailed route also stopped twice
-with DRT-1231 on SE pins of scan flops whose nets it had not changed. A
-whole-design detailed route of the repaired database (run 23b, outside
-make) ended its first pass at 77,792 violations and was stopped. Run 24
-brought the port registers into the window in the repair at global route
-instead (section 3), and its detailed route did not converge (56,830
-violations after four passes), so that step was taken out again. Where
-the port registers and their input hold buffers are to be brought into
-the window is open.
+No layout of the current RTL has finished. Run 25
+(runs/25_hold_swap_eco.rst), ``make`` from an empty build folder,
+repeated runs 22 and 23 figure for figure through the global route (hold
+met there with BUFx2 and BUFx3 alone, +9.6 ps at FF) and pass for pass
+into its detailed route, which had not ended when this was written. The
+ECO of section 4, with its hold swaps and a port window that is measured
+only, has not run on a routed database. The port window's chains, placed
+in the ECO (run 23) or in the repair at global route (run 24), led to
+detailed routes that did not converge behind the rf\_ data pins of slice
+0 (runs/23_port_window_eco.rst, runs/24_grt_port_window.rst); where the
+port registers are to be brought into the window is open.

@@ -381,8 +381,20 @@ flow/lib/route.tcl. The Sukkur-PRE Clock Tree, Routing and Views, section
      - 0 after repair (13,601 nets rerouted)
      - 56,830 (router, pass 3)
      - 54% utilization after repair
+   * - 25
+     - make from an empty build folder at 322fa56: current RTL, hold-swap
+       ECO; the route stops after its 18th pass from the next make on
+     - detailed route, 92 violations after 16 passes, not ended in the
+       session
+     - -45.7 after repair at global route
+     - -0.046 after repair at global route
+     - +9.6 (FF, global route)
+     - 0 after repair (2 before)
+     - 92 (router, pass 15)
+     - not read
 
-Run records: `24, port window at global route <24_grt_port_window.rst>`_,
+Run records: `25, the current RTL from a clean checkout <25_hold_swap_eco.rst>`_,
+`24, port window at global route <24_grt_port_window.rst>`_,
 `23, route bound and port-window ECO <23_port_window_eco.rst>`_,
 `22, centre keep-out and nearby tree nets <22_centre_keepout.rst>`_,
 `21, input-port registers ahead of the mean <21_input_port_lead.rst>`_,

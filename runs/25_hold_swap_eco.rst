@@ -1,0 +1,109 @@
+.. ----------------------------------------------------------------------------
+.. 25_hold_swap_eco.rst : the current RTL from a clean checkout, hold-swap ECO
+.. ----------------------------------------------------------------------------
+
+==================================================
+Run 25: Current RTL from a Clean Checkout
+==================================================
+
+Run 25 builds the current RTL (with the packet unit's rst_fe_n change of
+commit 2730809) with the flow as it stands, from an empty build folder:
+``make route`` in a checkout of commit 322fa56, then ``make gds``, the
+views and ``signoff run signoff/sukkur_pre.toml --record``, as far as the
+working session reached. The stages up to the detailed route are those of
+runs 22 and 23; the ECO is the one of commits 5ecb592 and 097ec79, which
+mends hold first by swaps to RVT and adds no port-window chains (Sukkur-PRE
+Clock Tree, Routing and Views, section 4).
+
+The machine had 15 cores of an Intel Xeon at 2.0 GHz and 47 GB of memory,
+with no swap. Each stage ran on 8 threads and the detailed route on 12, as
+the block's settings pin them. CI (``bash .ci/run``, commit 322fa56) ran
+beside the floorplan and placement at a lower priority and passed in 1,507
+s.
+
+Floorplan to global route
+=========================
+
+======================  ========  =========  ======================================
+Stage                   Time (s)  Peak (GB)  Figures
+======================  ========  =========  ======================================
+synthesis               about 60             55,499 instances (15 macros)
+floorplan               38        0.9
+power grid              157       2.1
+global placement        936       1.4
+placement               368       1.7
+clock tree              2,118     2.2        19 port points, 696 balance buffers,
+                                             13,120 hold buffers; setup -157.4 ps
+                                             at SS, hold +19.0 ps at SS and +12.9
+                                             ps at FF (placement estimates)
+global route            387       3.6        overflow 2 in 1 global cell
+repair at global route  307       2.6        125 buffers by repair_design, 128
+                                             hold buffers, overflow 0; setup
+                                             -45.7 ps at SS, hold +20.9 ps at SS
+                                             and +9.6 ps at FF
+======================  ========  =========  ======================================
+
+The figures come from the stages' logs and reports/cts_post_repair.rpt,
+grt_timing.rpt and grt_congestion.rpt. Those that the records of runs 22
+and 23 give (696 balance buffers, 13,120 hold buffers of the tree stage,
+overflow 2 before the repair at global route, and after it setup -45.7 ps
+at SS and hold +20.9 ps at SS and +9.6 ps at FF) are repeated here, and so
+are run 23's detailed-route counts below: the build repeats from a clean
+checkout on another machine at the same thread counts.
+
+Detailed route
+==============
+
+``make route`` started the detailed route at 00:29 on 12 threads, with
+the pass limit of that commit (DRT_ITERATIONS 40). Each pass, from the
+router's log (logs/detailed_route.log), against run 23's count:
+
+======  ==========  =========  ==========  ================
+Pass    Violations  Minutes    CPU/wall    Run 23's count
+======  ==========  =========  ==========  ================
+0       74,411      44.7       11.1        74,411
+1       28,900      40.5       11.3        28,900
+2       26,108      29.0       11.1        26,108
+3       6,291       21.5       10.3        6,291
+4       3,445       11.0       9.1         3,445
+5       2,293       6.1        7.9         2,293
+6       1,811       5.9        6.9         1,811
+7       1,473       4.9        6.6         1,473
+8       1,158       5.5        5.0         1,158
+9       815         6.8        4.3         815
+10      586         6.7        3.2         586
+11      346         9.6        2.3         346
+12      259         14.7       1.8         259
+13      214         9.3        2.0         214
+14      143         12.2       1.3         143
+15      92          10.9       1.6         92
+======  ==========  =========  ==========  ================
+
+The first 16 passes took 3 hours 59 minutes, the first three 1 hour 54
+minutes. The router held 34.3 GB or less from the fourth pass on and
+peaked at 40.1 GB in the second. From the eleventh pass on each pass
+kept fewer than three of its twelve threads busy (CPU time over wall
+time), at the few tiles where the violations were left, and took 9 to 15
+minutes. On runs 22 and 23 the passes after the 18th (20 violations) took
+them to 1 by the 39th.
+
+The route had not ended when the session's work landed, and at this rate
+its 41 passes would end after the session does; a route that a session
+ends leaves no database. So the block's Makefile now stops the route
+after its 18th pass (DRT_ITERATIONS 18) and leaves the nets of the
+violations that remain to the ECO, which clears their wires and routes
+them again; the next ``make route`` runs the detailed route again from
+the saved global route.
+
+State when the session's work landed
+====================================
+
+What ran, in full: synthesis, floorplan, power grid, global placement,
+placement, clock tree, global route and its repair (databases up to
+5_1_grt.odb), and CI on commit 322fa56. What had not ended: the detailed
+route (16 of its 41 passes). What did not run: the ECO (so the hold swaps
+of commit 5ecb592 have no figure on a routed database), fill, GDS, the
+views, ``signoff run`` and the own checks. No figure of this run goes into
+runs/signoff.csv.
+
+runs/25_place_layout.png is the placement stage's picture.
