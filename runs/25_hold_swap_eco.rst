@@ -83,7 +83,7 @@ The first 16 passes took 3 hours 59 minutes, the first three 1 hour 54
 minutes. The router held 34.3 GB or less from the fourth pass on and
 peaked at 40.1 GB in the second. From pass 11 (counted from 0) on, each pass
 kept fewer than three of its twelve threads busy (CPU time over wall
-time), at the few tiles where the violations were left, and took 9 to 15
+time) and took 9 to 15
 minutes. On runs 22 and 23 the passes after the 18th (20 violations) took
 them to 1 by the 39th.
 
