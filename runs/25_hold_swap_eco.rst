@@ -95,6 +95,36 @@ violations that remain to the ECO, which clears their wires and routes
 them again; the next ``make route`` runs the detailed route again from
 the saved global route.
 
+Hold swaps on the global route
+==============================
+
+scripts/analysis/hold_swap_probe.tcl ran the ECO's hold-swap step, as
+flow/sukkur_pre/eco.tcl has it, on this run's 5_1_grt.odb with
+global-route parasitics, 4 threads, beside the detailed route, at a hold
+margin of 20 ps (MARGIN=20; at the stage's own 5 ps no path is short on
+this database). Log: the probe's "T" lines.
+
+=====================  ==========  ==========  ==========
+Figure (ps)            Before      Round 1     After
+=====================  ==========  ==========  ==========
+Setup at SS            -45.7       -45.7       -45.7
+Hold at SS             +23.3       +42.2       +42.2
+Hold at FF             +9.2        +9.8        +9.8
+=====================  ==========  ==========  ==========
+
+The first round swapped 607 cells to RVT and the second found none; none
+was taken back for setup. 1,654 endpoints stayed short of the 20 ps
+margin at FF. The worst path at FF runs from u_icap.bank_addr[6]_reg
+through one RVT inverter to the address pin of the macro
+u_icap.u_slot_high.u_macro (50 ps hold time in the macro's model), and
+holds no LVT or SLVT cell to swap; the next, from pkt_in_data[44] to
+u_packet.in_data_q[44]_reg, runs through two RVT buffers. So on this
+database the swaps mend hold at SS and hardly at FF, where the ECO's
+hold buffers (ECO_HOLD_BUFFERS, on by default) are still needed. The
+figures before the step differ from the stage's report (+20.9 ps at SS,
++9.6 ps at FF); the probe reads the SDC before the parasitics, and the
+difference was not looked into further.
+
 State when the session's work landed
 ====================================
 
@@ -102,7 +132,8 @@ What ran, in full: synthesis, floorplan, power grid, global placement,
 placement, clock tree, global route and its repair (databases up to
 5_1_grt.odb), and CI on commit 322fa56. What had not ended: the detailed
 route (16 of its 41 passes). What did not run: the ECO (so the hold swaps
-of commit 5ecb592 have no figure on a routed database), fill, GDS, the
+of commit 5ecb592 have no figure on a routed database, only the probe's
+on the global route above), fill, GDS, the
 views, ``signoff run`` and the own checks. No figure of this run goes into
 runs/signoff.csv.
 

@@ -93,7 +93,12 @@ Open, in order:
    unless ECO_HOLD_BUFFERS=0 (commit 097ec79), and routes the nets that
    it changed.
    No run of this ECO has reached a routed database: run 25's detailed
-   route had not ended when this was written.
+   route had not ended when this was written. On run 25's global route
+   (scripts/analysis/hold_swap_probe.tcl, a 20 ps margin) the hold swaps
+   took hold at SS from +23.3 to +42.2 ps and at FF only from +9.2 to
+   +9.8 ps: the worst paths at FF, into a macro's address pins and from
+   pkt_in ports, hold no LVT or SLVT cell, so the ECO's hold buffers stay
+   on.
    The port window's chains ran in the ECO at commit 33ac21f (run 23)
    and in the repair at global route at commit d6397c0 (run 24), and
    neither route converged behind the rf\_ data pins of slice 0
