@@ -17,7 +17,10 @@ edge, and the issue-stage port lies in the centre of the north edge.
 
 The layout of record is run 19, built by make from a clean checkout on the
 datapath slices, and it is not signed off (hold at TT and FF, clock-pin
-and signal slew open); no layout of the current RTL has reached sign-off.
+and signal slew open). Its RTL is that before commit 2730809, which loses
+packets that pkt_in accepted before rst_fe_n fell, against the Interface
+Specification, section 2.2, rules 3 and 6; no layout of the current RTL
+has finished.
 The figures in sections 3 to 9 are those of run 14, the layout of
 record before it, on the centred floorplan whose pins differ from the map
 below, and were taken on a route with shorts (141,940 violations after one
