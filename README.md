@@ -81,62 +81,59 @@ up to the detailed route.
 Open, in order:
 
 1. A routed layout of the current RTL, through the ECO, the views and
-   sign-off. The flow as it stands repairs hold at global route with
-   BUFx2 and BUFx3, stops the detailed route after its 18th pass
+   sign-off. The flow as it stands repairs hold at global route with BUFx2
+   and BUFx3, stops the detailed route after its 18th pass
    (DRT_ITERATIONS, 18 in the Makefile in place of the library's 40, a
-   stage input since commit a88d578) and leaves the nets of the
-   violations left to the ECO's route, and in the ECO first swaps the LVT and SLVT logic cells on
-   paths short of the hold margin to RVT, each swap taken back where it
-   leaves setup at SS short of its margin (commit 5ecb592). The ECO then
-   measures the port-register window and adds no chains to it unless
-   ECO_PORT_ROUNDS is set, places hold buffers for what the swaps leave
-   unless ECO_HOLD_BUFFERS=0 (commit 097ec79), and routes the nets that
-   it changed.
-   No run of this ECO has reached a routed database: run 25's detailed
-   route had not ended when this was written. On run 25's global route
-   (scripts/analysis/hold_swap_probe.tcl, a 20 ps margin) the hold swaps
-   took hold at SS from +23.3 to +42.2 ps and at FF only from +9.2 to
-   +9.8 ps: the worst paths at FF, into a macro's address pins and from
-   pkt_in ports, hold no LVT or SLVT cell, so the ECO's hold buffers stay
-   on.
-   The port window's chains ran in the ECO at commit 33ac21f (run 23)
-   and in the repair at global route at commit d6397c0 (run 24), and
+   stage input since commit a88d578) and leaves the nets of the violations
+   left to the ECO's route, and in the ECO first swaps the LVT and SLVT
+   logic cells on paths short of the hold margin to RVT, each swap taken
+   back where it leaves setup at SS short of its margin (commit 5ecb592).
+   The ECO then measures the port-register window and adds no chains to it
+   unless ECO_PORT_ROUNDS is set, places hold buffers for what the swaps
+   leave unless ECO_HOLD_BUFFERS=0 (commit 097ec79), and routes the nets
+   that it changed. No run of this ECO has reached a routed database: run
+   25's detailed route had not ended when this was written. On run 25's
+   global route (scripts/analysis/hold_swap_probe.tcl, a 20 ps margin) the
+   hold swaps took hold at SS from +23.3 to +42.2 ps and at FF only from
+   +9.2 to +9.8 ps: the worst paths at FF, into a macro's address pins and
+   from pkt_in ports, hold no LVT or SLVT cell, so the ECO's hold buffers
+   stay on. The port window's chains ran in the ECO at commit 33ac21f (run
+   23) and in the repair at global route at commit d6397c0 (run 24), and
    neither route converged behind the rf\_ data pins of slice 0
    (runs/23_port_window_eco.rst, runs/24_grt_port_window.rst). Where the
-   port registers are to be brought into the window is open; a layout
-   that misses it lists the miss with its figure. Hold without the HB
-   cells stays a listed miss in signoff/pending until a layout is signed
-   off.
-2. The ECO's detailed route stopped twice with DRT-1231 (no access
-   point) on SE pins of scan flops on scan-enable nets that it had not
-   changed (run 23); the stage clears those nets' wires and routes again,
-   within five attempts in all (three on run 23).
+   port registers are to be brought into the window is open; a layout that
+   misses it lists the miss with its figure. Hold without the HB cells
+   stays a listed miss in signoff/pending until a layout is signed off.
+2. The ECO's detailed route stopped twice with DRT-1231 (no access point)
+   on SE pins of scan flops on scan-enable nets that it had not changed
+   (run 23); the stage clears those nets' wires and routes again, within
+   five attempts in all (three on run 23).
 3. On run 19, 18 clock pins over 60 ps at TT and 48 signal pins over 0.32
    ns at SS; the ECO's clock-driver upsizing (commit 897f986) and the
    flow's 270 ps slew target (commit fd2724a) are for them, and neither
-   has been judged on a routed layout. scan_en has a port buffer since
-   run 20, on no routed layout yet.
+   has been judged on a routed layout. scan_en has a port buffer since run
+   20, on no routed layout yet.
 4. The capacitance table is to be fitted on a converged route and judged
    on another (review C7); only run 19 has routed clean so far.
 5. The hand-off views of run 19 have not been read back. The Sukkur-PRE
    Integration Notes give the figures of run 14, the layout of record
    before run 19.
-6. The staging write enables stuck at 1 (mutants 11 and 106) are not
-   equal at the ports: a reset in a save loads a stale word into
-   rf_wr_data with rf_wr_en low, which the Interface Specification gives
-   no value, so no test can show them and they stay listed (Sukkur-PRE
-   Verification Plan, section 8.2).
+6. The staging write enables stuck at 1 (mutants 11 and 106) are not equal
+   at the ports: a reset in a save loads a stale word into rf_wr_data with
+   rf_wr_en low, which the Interface Specification gives no value, so no
+   test can show them and they stay listed (Sukkur-PRE Verification Plan,
+   section 8.2).
 7. Run times. CI misses its 20-minute aim at times: 25 minutes 7 seconds
    on commit 322fa56 at a lower priority beside make's floorplan and
    placement, 16 minutes 25 seconds on 7009cf2 alone on the machine;
    timing-driven global placement alone takes 9 to 27 minutes. A whole
    `make signoff` from a clean checkout takes longer than one working
-   session on a machine of 15 cores at 2.0 GHz: run 25 took 1 hour 13 minutes from
-   synthesis to the end of the repair at global route and 3 hours 59
-   minutes for the first 16 passes of its detailed route, and on run 19
-   the ECO, views and sign-off took about 1.5 hours more. Each stage
-   reruns only when the content of its inputs changes, so a build folder
-   kept from an earlier session goes on from its last stage.
+   session on a machine of 15 cores at 2.0 GHz: run 25 took 1 hour 13
+   minutes from synthesis to the end of the repair at global route and 3
+   hours 59 minutes for the first 16 passes of its detailed route, and on
+   run 19 the ECO, views and sign-off took about 1.5 hours more. Each
+   stage reruns only when the content of its inputs changes, so a build
+   folder kept from an earlier session goes on from its last stage.
 
 The scripts in scripts/analysis are outside the build and CI, and each
 says in its header what it reads. The probes of the port window and of
