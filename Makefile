@@ -17,16 +17,6 @@ SYNTH_PERIOD := 937.5
 GRT_REPAIR_INPUTS :=
 ECO_INPUTS        := $(FLOW_BLOCK)/port_window.tcl
 
-# The detailed route stops after its 18th pass (counted from 0), in place
-# of the library's 40th. On runs 22 and 23 the 18th pass left 20
-# violations and the 22 passes after it took them to 1; on run 25, which
-# repeated their counts, passes 12 to 15 took 9 to 15 minutes each with
-# one or two of the twelve threads busy. The ECO clears the wires of the
-# nets of the violations that the route leaves and routes them again
-# (Sukkur-PRE Clock Tree, Routing and Views, section 4), so that the route
-# and the ECO fit one working session.
-DRT_ITERATIONS := 18
-
 include flow/lib/flow.mk
 include $(sort $(wildcard mk/*.mk))
 

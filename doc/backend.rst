@@ -298,13 +298,12 @@ macros' pins found no site within the default reach (DPL-0036). The stage writes
 register group and the worst paths to reports/grt_paths.rpt, and the
 slack after each repair to reports/grt_timing.rpt. Detailed
 routing runs on 12 threads (drt_threads) and writes 5_route.odb. Its last
-pass, counted from 0, is DRT_ITERATIONS, in the route and in the ECO's
-route: the library's default is the 40th (flow/lib/backend.mk), below the
-router's own limit of 64 in the settings, and this block's Makefile sets
-the 18th. On runs 22 and 23 the 18th pass left 20 violations, run 23
-reached one at its 39th pass, and run 22's 53rd had not ended after two
-hours; on run 25, which repeated their counts, passes 12 to 15 took 9 to
-15 minutes each with one or two of the twelve threads busy. The ECO
+pass is the 40th (DRT_ITERATIONS in flow/lib/backend.mk, counted from 0,
+below the router's own limit of 64 in the settings), in the route and in
+the ECO's route. On runs 22, 23 and 25 one spacing violation was left from
+the 39th pass on, and run 22's 53rd pass had not ended after two hours.
+On run 25 passes 0 to 18 took 4 hours 21 minutes and left 20
+violations, and passes 19 to 40 took 51 minutes and left 1. The ECO
 clears the wires of the nets of the violations that the route leaves and
 routes them again (section 4). The stage
 fails if a net is left unrouted. GRT_ITERATIONS bounds the global route's

@@ -54,9 +54,10 @@ checkout on another machine at the same thread counts.
 Detailed route
 ==============
 
-``make route`` started the detailed route at 00:29 on 12 threads, with
-the pass limit of that commit (DRT_ITERATIONS 40). Each pass, from the
-router's log (logs/detailed_route.log), against run 23's count:
+``make route`` ran the detailed route from 00:29 to 05:45 on 12 threads,
+with the pass limit of the flow (DRT_ITERATIONS 40): 18,941 s, 41.0 GB
+peak. Each pass, from the router's log (logs/detailed_route.log), against
+run 23's count:
 
 ======  ==========  =========  ==========  ================
 Pass    Violations  Minutes    CPU/wall    Run 23's count
@@ -77,23 +78,30 @@ Pass    Violations  Minutes    CPU/wall    Run 23's count
 13      214         9.3        2.0         214
 14      143         12.2       1.3         143
 15      92          10.9       1.6         92
+16      72          8.1                    72
+17      71          9.7                    71
+18      20          4.5                    20
+22      6           10.9                   6
+27      5           5.7                    5
+32      3           4.9                    3
+35      2           3.9                    2
+39      1           4.2                    1
+40      1           0.0                    1
 ======  ==========  =========  ==========  ================
 
-The first 16 passes took 3 hours 59 minutes, the first three 1 hour 54
-minutes. The router held 34.3 GB or less from the fourth pass on and
-peaked at 40.1 GB in the second. From pass 11 (counted from 0) on, each pass
-kept fewer than three of its twelve threads busy (CPU time over wall
-time) and took 9 to 15
-minutes. On runs 22 and 23 the passes after the 18th (20 violations) took
-them to 1 by the 39th.
+Passes 0 to 18 took 4 hours 21 minutes and passes 19 to 40 took 51
+minutes. The router held 34.3 GB or less from the fourth pass on, after a
+peak of 40.1 GB in the second. Passes 11 to 15 each kept fewer than
+three of its twelve threads busy (CPU time over wall time), and passes 11
+to 17 took 8 to 15 minutes each. The one violation left is the one of run
+23: M3 metal spacing between VDD and net53398 at (358.017, 116.353) um,
+with 1,248,130 vias, run 23's count.
 
-The route had not ended when the session's work landed, and at this rate
-its 41 passes would end after the session does; a route that a session
-ends leaves no database. So the block's Makefile now stops the route
-after its 18th pass (DRT_ITERATIONS 18) and leaves the nets of the
-violations that remain to the ECO, which clears their wires and routes
-them again; the next ``make route`` runs the detailed route again from
-the saved global route.
+While passes 12 to 17 ran, the block's Makefile was set to stop the route
+after its 18th pass (commit b3b5f0e), on the estimate that the later
+passes would take as long; they took 51 minutes in all, and the next
+commit took the setting back, so the flow's limit stays 40 and this
+route is the flow's own.
 
 Hold swaps on the global route
 ==============================
@@ -129,12 +137,11 @@ State when the session's work landed
 ====================================
 
 What ran, in full: synthesis, floorplan, power grid, global placement,
-placement, clock tree, global route and its repair (databases up to
-5_1_grt.odb), and CI on commit 322fa56. What had not ended: the detailed
-route (16 of its 41 passes). What did not run: the ECO (so the hold swaps
-of commit 5ecb592 have no figure on a routed database, only the probe's
-on the global route above), fill, GDS, the
-views, ``signoff run`` and the own checks. No figure of this run goes into
+placement, clock tree, global route and its repair, and the detailed
+route (databases up to 5_route.odb), and CI on commits 322fa56 and
+7704789. The ECO (``make gds``, 05:45) had started when the session's
+work landed; its figures, fill, GDS, the views, ``signoff run`` and the
+own checks are not in this record. No figure of this run goes into
 runs/signoff.csv.
 
 runs/25_place_layout.png is the placement stage's picture.

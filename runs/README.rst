@@ -383,14 +383,13 @@ flow/lib/route.tcl. The Sukkur-PRE Clock Tree, Routing and Views, section
      - 54% utilization after repair
    * - 25
      - make from an empty build folder at 322fa56: current RTL, hold-swap
-       ECO; the route stops after its 18th pass from the next make on
-     - detailed route, 92 violations after 16 passes, not ended in the
-       session
+       ECO
+     - ECO, started at the end of the session
      - -45.7 after repair at global route
      - -0.046 after repair at global route
      - +9.6 (FF, global route)
      - 0 after repair (2 before)
-     - 92 (router, pass 15)
+     - 1 (router, pass 40)
      - not read
 
 Run records: `25, the current RTL from a clean checkout <25_hold_swap_eco.rst>`_,

@@ -40,14 +40,12 @@ commit 322fa56, builds the current RTL with the flow as it stands. It
 repeated runs 22 and 23 figure for figure through the global route (hold
 met there with BUFx2 and BUFx3 alone, +20.9 ps at SS and +9.6 ps at FF
 with 13,248 hold buffers; setup -45.7 ps at SS; no overflow) and pass for
-pass into the detailed route, which had ended 16 of its 41 passes (92
-violations) after four hours when this was written and cannot end within
-the working session. The ECO, the views and sign-off have not run on it.
-The detailed route now stops after its 18th pass (DRT_ITERATIONS in the
-Makefile) and leaves the nets of the violations that remain to the ECO's
-route. The table gives run 19's figures for the last finished layout and,
-for the current RTL, those of runs 25 and 23, whose builds are the same
-up to the detailed route.
+pass through the detailed route, which ended its 41 passes with one
+violation, as run 23's did, after 5 hours 16 minutes. The ECO had started
+on it when this was written; the views and sign-off have not run. The
+table gives run 19's figures for the last finished layout and, for the
+current RTL, those of runs 25 and 23, whose builds are the same through
+the detailed route.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -62,7 +60,7 @@ up to the detailed route.
 | Port registers from the mean clock arrival | 5% of the period (46.9 ps) | run 19: 36.3 ps SS, 28.2 ps TT, 25.4 ps FF at sign-off, none of 4,128 over; run 23: 69.3 ps ahead at SS on the route (87 registers over), 42.7 ps after the ECO's 64 chain buffers, not routed | `signoff run`, run 19; eco_port_window.txt, run 23 |
 | Clock-pin slew | 80 ps (SDC), 60 ps at TT (sign-off) | sign-off: 18 of 14,218 clock pins over 60 ps at TT, worst 69.9 ps; own check: 30 pin slews over 80 ps in six mode-corner runs, worst 155.3 ps at SS at a macro clock buffer's input (clkbuf_macro_539429/A) (run 19); run 14: 786, 260.8 ps | `signoff run` and scripts/checks clock_slew, run 19 |
 | Global-route overflow | none | 0 after the repair at global route on the current RTL (run 25, 2 before it); 0 after the tree (run 19); 13 on run 18, 1,627 on run 14 | global route, runs 25, 19, 18 and 14 |
-| Detailed route | no violation | run 19: 0 after 30 passes; current RTL: run 23 1 after 41 passes (74,411 after the first), then 10,143 after the twelfth pass of the ECO's route of its 1,389 changed nets, stopped; run 25 92 after 16 passes, the same counts as run 23's, not ended | `signoff run` routing, run 19; route and ECO logs, runs 23 and 25 |
+| Detailed route | no violation | run 19: 0 after 30 passes; current RTL: run 23 1 after 41 passes (74,411 after the first), then 10,143 after the twelfth pass of the ECO's route of its 1,389 changed nets, stopped; run 25 1 after 41 passes, the same counts as run 23's at every pass | `signoff run` routing, run 19; route and ECO logs, runs 23 and 25 |
 | DRC | none beyond a stock block's | none beyond a stock block's: 75,741 markers in 14 rules that stock blocks break too, in 130 of 650 windows (run 19) | `signoff run`, run 19 |
 | LVS | clean | clean: no short, no open of 82,258 nets, every port labelled (run 19; the kit has no LVS deck, so the GDS's metal is traced to the cells' pins) | `signoff run`, run 19 |
 | Static IR drop | at most 2.5% | VDD 1.92%, VSS 2.41% (run 19) | `signoff run`, run 19 |
@@ -82,28 +80,28 @@ Open, in order:
 
 1. A routed layout of the current RTL, through the ECO, the views and
    sign-off. The flow as it stands repairs hold at global route with BUFx2
-   and BUFx3, stops the detailed route after its 18th pass
-   (DRT_ITERATIONS, 18 in the Makefile in place of the library's 40, a
-   stage input since commit a88d578) and leaves the nets of the violations
-   left to the ECO's route, and in the ECO first swaps the LVT and SLVT
-   logic cells on paths short of the hold margin to RVT, each swap taken
-   back where it leaves setup at SS short of its margin (commit 5ecb592).
-   The ECO then measures the port-register window and adds no chains to it
-   unless ECO_PORT_ROUNDS is set, places hold buffers for what the swaps
-   leave unless ECO_HOLD_BUFFERS=0 (commit 097ec79), and routes the nets
-   that it changed. No run of this ECO has reached a routed database: run
-   25's detailed route had not ended when this was written. On run 25's
-   global route (scripts/analysis/hold_swap_probe.tcl, a 20 ps margin) the
-   hold swaps took hold at SS from +23.3 to +42.2 ps and at FF only from
-   +9.2 to +9.8 ps: the worst paths at FF, into a macro's address pins and
-   from pkt_in ports, hold no LVT or SLVT cell, so the ECO's hold buffers
-   stay on. The port window's chains ran in the ECO at commit 33ac21f (run
-   23) and in the repair at global route at commit d6397c0 (run 24), and
-   neither route converged behind the rf\_ data pins of slice 0
-   (runs/23_port_window_eco.rst, runs/24_grt_port_window.rst). Where the
-   port registers are to be brought into the window is open; a layout that
-   misses it lists the miss with its figure. Hold without the HB cells
-   stays a listed miss in signoff/pending until a layout is signed off.
+   and BUFx3, stops the detailed route after its 40th pass (DRT_ITERATIONS
+   in flow/lib/backend.mk, a stage input since commit a88d578), and in the
+   ECO first swaps the LVT and SLVT logic cells on paths short of the hold
+   margin to RVT, each swap taken back where it leaves setup at SS short
+   of its margin (commit 5ecb592). The ECO then measures the port-register
+   window and adds no chains to it unless ECO_PORT_ROUNDS is set, places
+   hold buffers for what the swaps leave unless ECO_HOLD_BUFFERS=0 (commit
+   097ec79), and routes the nets that it changed and those of the
+   violations that the route left. No run of this ECO had ended when this
+   was written: run 25's ECO had started on its route of one violation. On
+   run 25's global route (scripts/analysis/hold_swap_probe.tcl, a 20 ps
+   margin) the hold swaps took hold at SS from +23.3 to +42.2 ps and at FF
+   only from +9.2 to +9.8 ps: the worst paths at FF, into a macro's
+   address pins and from pkt_in ports, hold no LVT or SLVT cell, so the
+   ECO's hold buffers stay on. The port window's chains ran in the ECO at
+   commit 33ac21f (run 23) and in the repair at global route at commit
+   d6397c0 (run 24), and neither route converged behind the rf\_ data pins
+   of slice 0 (runs/23_port_window_eco.rst, runs/24_grt_port_window.rst).
+   Where the port registers are to be brought into the window is open; a
+   layout that misses it lists the miss with its figure. Hold without the
+   HB cells stays a listed miss in signoff/pending until a layout is
+   signed off.
 2. The ECO's detailed route stopped twice with DRT-1231 (no access point)
    on SE pins of scan flops on scan-enable nets that it had not changed
    (run 23); the stage clears those nets' wires and routes again, within
@@ -123,19 +121,18 @@ Open, in order:
    rf_wr_en low, which the Interface Specification gives no value, so no
    test can show them and they stay listed (Sukkur-PRE Verification Plan,
    section 8.2).
-7. Run times. CI misses its 20-minute aim at times: 28 minutes 1 second
-   on commit 7704789 beside the late passes of a detailed route, 25
-   minutes 7 seconds on 322fa56 at a lower priority beside make's
-   floorplan and placement, 16 minutes 25 seconds on 7009cf2 alone on the
-   machine;
+7. Run times. CI misses its 20-minute aim at times: 28 minutes 1 second on
+   commit 7704789 beside the late passes of a detailed route, 25 minutes 7
+   seconds on 322fa56 at a lower priority beside make's floorplan and
+   placement, 16 minutes 25 seconds on 7009cf2 alone on the machine;
    timing-driven global placement alone takes 9 to 27 minutes. A whole
    `make signoff` from a clean checkout takes longer than one working
    session on a machine of 15 cores at 2.0 GHz: run 25 took 1 hour 13
-   minutes from synthesis to the end of the repair at global route and 3
-   hours 59 minutes for the first 16 passes of its detailed route, and on
-   run 19 the ECO, views and sign-off took about 1.5 hours more. Each
-   stage reruns only when the content of its inputs changes, so a build
-   folder kept from an earlier session goes on from its last stage.
+   minutes from synthesis to the end of the repair at global route and 5
+   hours 16 minutes for its detailed route, and on run 19 the ECO, views
+   and sign-off took about 1.5 hours more. Each stage reruns only when the
+   content of its inputs changes, so a build folder kept from an earlier
+   session goes on from its last stage.
 
 The scripts in scripts/analysis are outside the build and CI, and each
 says in its header what it reads. The probes of the port window and of
