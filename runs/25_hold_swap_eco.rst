@@ -133,15 +133,45 @@ figures before the step differ from the stage's report (+20.9 ps at SS,
 +9.6 ps at FF); the probe reads the SDC before the parasitics, and the
 difference was not looked into further.
 
+ECO
+===
+
+``make gds DRT_ITERATIONS=40`` (the flow's value, given on the command
+line while the Makefile of commit b3b5f0e set 18) started the ECO at 05:45
+on the route's database. The repair's session (flow/sukkur_pre/eco.tcl)
+took 1,396 s and 12.5 GB, and wrote, on the route's OpenRCX extraction
+(reports/eco.rpt, ps):
+
+=======================  ==========  ==========  ==========
+Step                     Setup SS    Hold SS     Hold FF
+=======================  ==========  ==========  ==========
+before                   -23.5       -12.2       -7.4
+setup swaps (2 kept)     +15.3       -12.2       -7.4
+hold swaps (26 kept)     +15.3       +2.7        -3.5
+clock drivers (6)        +15.3       +2.7        -3.5
+=======================  ==========  ==========  ==========
+
+The figures before the swaps are run 23's. The hold swaps took 26 LVT and
+SLVT cells to RVT in one round, and none back for setup. The port window,
+measured and given no chains, stood at 69.3 ps ahead of the mean to 32.7
+ps after it at SS (mean 606.3 ps, 87 registers early) and 38.8 ps ahead
+to 20.2 ps after it at FF (none outside the 46.9 ps window). Hold repair
+then found 12 endpoints short of the margin and placed 11 hold buffers
+(BUFx2 and BUFx3), and insert_buffer patched none; 13 instances changed,
+11 of them added. With the one net of the route's violation, 31 nets lost
+their wires for the ECO's route, against 368 hold buffers and 1,389 nets
+on run 23, whose ECO added the port-window chains. The ECO's detailed
+route (eco_route.tcl) started at 06:09.
+
 State when the session's work landed
 ====================================
 
 What ran, in full: synthesis, floorplan, power grid, global placement,
 placement, clock tree, global route and its repair, and the detailed
 route (databases up to 5_route.odb), and CI on commits 322fa56 and
-7704789. The ECO (``make gds``, 05:45) had started when the session's
-work landed; its figures, fill, GDS, the views, ``signoff run`` and the
-own checks are not in this record. No figure of this run goes into
+7704789, and the ECO's repair. The ECO's route had started when the
+session's work landed; its result, fill, GDS, the views, ``signoff run``
+and the own checks are not in this record. No figure of this run goes into
 runs/signoff.csv.
 
 runs/25_place_layout.png is the placement stage's picture.

@@ -41,8 +41,12 @@ repeated runs 22 and 23 figure for figure through the global route (hold
 met there with BUFx2 and BUFx3 alone, +20.9 ps at SS and +9.6 ps at FF
 with 13,248 hold buffers; setup -45.7 ps at SS; no overflow) and pass for
 pass through the detailed route, which ended its 41 passes with one
-violation, as run 23's did, after 5 hours 16 minutes. The ECO had started
-on it when this was written; the views and sign-off have not run. The
+violation, as run 23's did, after 5 hours 16 minutes. Its ECO repair, on
+the route's extraction, took setup at SS from -23.5 to +15.3 ps with two
+threshold swaps and hold from -12.2 to +2.7 ps at SS and from -7.4 to -3.5
+ps at FF with 26 hold swaps to RVT, then placed 11 hold buffers, so that
+31 nets lost their wires (1,389 on run 23). Its route of those nets had
+started when this was written; the views and sign-off have not run. The
 table gives run 19's figures for the last finished layout and, for the
 current RTL, those of runs 25 and 23, whose builds are the same through
 the detailed route.
@@ -56,11 +60,11 @@ the detailed route.
 | Outline | 4:1, fixed at RTL freeze | core 492.210 x 123.120 um, frozen | run 14 |
 | SLVT share | at most 25% of instances | 2.01% of 77,781 instances; final utilization 52.43% (run 19) | scripts/checks utilization_slvt, run 19 |
 | Setup at SS, 5% OCV | none negative at sign-off | run 19: +23.6 ps at SS, met at every corner in both modes; current RTL (run 23): -45.7 ps after repair at global route (run 25 the same), -23.5 ps on the route's OpenRCX extraction and +15.3 ps after the ECO's two threshold swaps, before its routed repair, which did not route | `signoff run`, run 19; eco.rpt, run 23 |
-| Hold at SS and FF | no negative slack | run 19 (HB cells in hold repair): +4.4 ps SS, -1.8 ps TT (2 endpoints), -5.5 ps FF (6 endpoints), from scan_in[7] and scan_in[8] to SI pins of u_streamer.rsp_data_q registers; current RTL, HB cells barred (run 23): +20.9 ps SS and +9.6 ps FF after repair at global route (13,248 hold buffers; run 25 the same), -12.2 ps SS and -7.4 ps FF on the route's extraction, +5.0 ps FF on the ECO's estimate with 368 more buffers, not routed | `signoff run`, run 19; stage reports and eco.rpt, run 23 |
-| Port registers from the mean clock arrival | 5% of the period (46.9 ps) | run 19: 36.3 ps SS, 28.2 ps TT, 25.4 ps FF at sign-off, none of 4,128 over; run 23: 69.3 ps ahead at SS on the route (87 registers over), 42.7 ps after the ECO's 64 chain buffers, not routed | `signoff run`, run 19; eco_port_window.txt, run 23 |
+| Hold at SS and FF | no negative slack | run 19 (HB cells in hold repair): +4.4 ps SS, -1.8 ps TT (2 endpoints), -5.5 ps FF (6 endpoints), from scan_in[7] and scan_in[8] to SI pins of u_streamer.rsp_data_q registers; current RTL, HB cells barred (run 23): +20.9 ps SS and +9.6 ps FF after repair at global route (13,248 hold buffers; run 25 the same), -12.2 ps SS and -7.4 ps FF on the route's extraction (run 25 the same), +5.0 ps FF on the ECO's estimate with 368 more buffers, not routed; run 25's ECO: +2.7 ps SS and -3.5 ps FF after 26 hold swaps to RVT, then 11 hold buffers, route not ended | `signoff run`, run 19; stage reports and eco.rpt, run 23 |
+| Port registers from the mean clock arrival | 5% of the period (46.9 ps) | run 19: 36.3 ps SS, 28.2 ps TT, 25.4 ps FF at sign-off, none of 4,128 over; run 23: 69.3 ps ahead at SS on the route (87 registers over), 42.7 ps after the ECO's 64 chain buffers, not routed; run 25: the same 69.3 ps ahead at SS (87 over) and 38.8 ps at FF, measured by the ECO, no chains | `signoff run`, run 19; eco_port_window.txt, run 23 |
 | Clock-pin slew | 80 ps (SDC), 60 ps at TT (sign-off) | sign-off: 18 of 14,218 clock pins over 60 ps at TT, worst 69.9 ps; own check: 30 pin slews over 80 ps in six mode-corner runs, worst 155.3 ps at SS at a macro clock buffer's input (clkbuf_macro_539429/A) (run 19); run 14: 786, 260.8 ps | `signoff run` and scripts/checks clock_slew, run 19 |
 | Global-route overflow | none | 0 after the repair at global route on the current RTL (run 25, 2 before it); 0 after the tree (run 19); 13 on run 18, 1,627 on run 14 | global route, runs 25, 19, 18 and 14 |
-| Detailed route | no violation | run 19: 0 after 30 passes; current RTL: run 23 1 after 41 passes (74,411 after the first), then 10,143 after the twelfth pass of the ECO's route of its 1,389 changed nets, stopped; run 25 1 after 41 passes, the same counts as run 23's at every pass | `signoff run` routing, run 19; route and ECO logs, runs 23 and 25 |
+| Detailed route | no violation | run 19: 0 after 30 passes; current RTL: run 23 1 after 41 passes (74,411 after the first), then 10,143 after the twelfth pass of the ECO's route of its 1,389 changed nets, stopped; run 25 1 after 41 passes, the same counts as run 23's at every pass, then its ECO's route of 31 nets, not ended | `signoff run` routing, run 19; route and ECO logs, runs 23 and 25 |
 | DRC | none beyond a stock block's | none beyond a stock block's: 75,741 markers in 14 rules that stock blocks break too, in 130 of 650 windows (run 19) | `signoff run`, run 19 |
 | LVS | clean | clean: no short, no open of 82,258 nets, every port labelled (run 19; the kit has no LVS deck, so the GDS's metal is traced to the cells' pins) | `signoff run`, run 19 |
 | Static IR drop | at most 2.5% | VDD 1.92%, VSS 2.41% (run 19) | `signoff run`, run 19 |
@@ -88,20 +92,21 @@ Open, in order:
    window and adds no chains to it unless ECO_PORT_ROUNDS is set, places
    hold buffers for what the swaps leave unless ECO_HOLD_BUFFERS=0 (commit
    097ec79), and routes the nets that it changed and those of the
-   violations that the route left. No run of this ECO had ended when this
-   was written: run 25's ECO had started on its route of one violation. On
-   run 25's global route (scripts/analysis/hold_swap_probe.tcl, a 20 ps
-   margin) the hold swaps took hold at SS from +23.3 to +42.2 ps and at FF
-   only from +9.2 to +9.8 ps: the worst paths at FF, into a macro's
-   address pins and from pkt_in ports, hold no LVT or SLVT cell, so the
-   ECO's hold buffers stay on. The port window's chains ran in the ECO at
-   commit 33ac21f (run 23) and in the repair at global route at commit
-   d6397c0 (run 24), and neither route converged behind the rf\_ data pins
-   of slice 0 (runs/23_port_window_eco.rst, runs/24_grt_port_window.rst).
-   Where the port registers are to be brought into the window is open; a
-   layout that misses it lists the miss with its figure. Hold without the
-   HB cells stays a listed miss in signoff/pending until a layout is
-   signed off.
+   violations that the route left. On run 25's route the repair made 2
+   setup swaps and 26 hold swaps (hold at FF -7.4 to -3.5 ps on the
+   extraction) and 11 hold buffers, and its route of the 31 nets that lost
+   their wires had not ended when this was written. On run 25's global
+   route (scripts/analysis/hold_swap_probe.tcl, a 20 ps margin) the hold
+   swaps took hold at SS from +23.3 to +42.2 ps and at FF only from +9.2
+   to +9.8 ps: the worst paths at FF, into a macro's address pins and from
+   pkt_in ports, hold no LVT or SLVT cell, so the ECO's hold buffers stay
+   on. The port window's chains ran in the ECO at commit 33ac21f (run 23)
+   and in the repair at global route at commit d6397c0 (run 24), and
+   neither route converged behind the rf\_ data pins of slice 0
+   (runs/23_port_window_eco.rst, runs/24_grt_port_window.rst). Where the
+   port registers are to be brought into the window is open; a layout that
+   misses it lists the miss with its figure. Hold without the HB cells
+   stays a listed miss in signoff/pending until a layout is signed off.
 2. The ECO's detailed route stopped twice with DRT-1231 (no access point)
    on SE pins of scan flops on scan-enable nets that it had not changed
    (run 23); the stage clears those nets' wires and routes again, within
