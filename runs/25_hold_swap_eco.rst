@@ -161,7 +161,12 @@ then found 12 endpoints short of the margin and placed 11 hold buffers
 11 of them added. With the one net of the route's violation, 31 nets lost
 their wires for the ECO's route, against 368 hold buffers and 1,389 nets
 on run 23, whose ECO added the port-window chains. The ECO's detailed
-route (eco_route.tcl) started at 06:09.
+route (eco_route.tcl) started at 06:09. Its first attempt stopped at 06:25,
+70% into its first pass with 39 violations, on DRT-1231 (no access point)
+at the SE pin of a scan flop, slot_line_data[149]_reg, as run 23's did
+twice (reports/eco_route_1.log); the stage cleared that pin's net and
+started its second attempt, which was in its first pass when the
+session's work landed.
 
 State when the session's work landed
 ====================================
