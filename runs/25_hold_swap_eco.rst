@@ -165,8 +165,11 @@ route (eco_route.tcl) started at 06:09. Its first attempt stopped at 06:25,
 70% into its first pass with 39 violations, on DRT-1231 (no access point)
 at the SE pin of a scan flop, slot_line_data[149]_reg, as run 23's did
 twice (reports/eco_route_1.log); the stage cleared that pin's net and
-started its second attempt, which was in its first pass when the
-session's work landed.
+started its second attempt at 06:27. That attempt's first pass ended
+with 159 violations, and its second pass stopped at 06:50 on DRT-1231 at
+another SE pin, u_scoreboard.g_chan[1].g_bank[0].wdata[235]_reg
+(reports/eco_route_2.log); the third attempt was starting when the
+session's work landed. The stage allows five.
 
 State when the session's work landed
 ====================================

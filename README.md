@@ -109,7 +109,7 @@ Open, in order:
    stays a listed miss in signoff/pending until a layout is signed off.
 2. The ECO's detailed route stopped twice with DRT-1231 (no access point)
    on SE pins of scan flops on scan-enable nets that it had not changed on
-   run 23, and once on run 25 (slot_line_data[149]_reg/SE); the stage
+   run 23, and once on run 25 in two of its first two attempts (slot_line_data[149]_reg/SE, then u_scoreboard.g_chan[1].g_bank[0].wdata[235]_reg/SE); the stage
    clears those nets' wires and routes again, within five attempts in all
    (three on run 23).
 3. On run 19, 18 clock pins over 60 ps at TT and 48 signal pins over 0.32
