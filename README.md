@@ -107,11 +107,12 @@ Open, in order:
    port registers are to be brought into the window is open; a layout that
    misses it lists the miss with its figure. Hold without the HB cells
    stays a listed miss in signoff/pending until a layout is signed off.
-2. The ECO's detailed route stopped twice with DRT-1231 (no access point)
-   on SE pins of scan flops on scan-enable nets that it had not changed on
-   run 23, and once on run 25 in two of its first two attempts (slot_line_data[149]_reg/SE, then u_scoreboard.g_chan[1].g_bank[0].wdata[235]_reg/SE); the stage
-   clears those nets' wires and routes again, within five attempts in all
-   (three on run 23).
+2. The ECO's detailed route stopped with DRT-1231 (no access point) on SE
+   pins of scan flops, on scan-enable nets that it had not changed: twice
+   on run 23, and in both of run 25's first two attempts
+   (slot_line_data[149]_reg/SE, then
+   u_scoreboard.g_chan[1].g_bank[0].wdata[235]_reg/SE). The stage clears
+   those nets' wires and routes again, within five attempts in all.
 3. On run 19, 18 clock pins over 60 ps at TT and 48 signal pins over 0.32
    ns at SS; the ECO's clock-driver upsizing (commit 897f986) and the
    flow's 270 ps slew target (commit fd2724a) are for them, and neither
