@@ -19,19 +19,21 @@ The stages, their scripts and their products are listed below. Every
 database lies in build/flow, every log in build/flow/logs and every report
 in build/flow/reports.
 
-==============  ===============================  ====================================
-Target          Script                           Product
-==============  ===============================  ====================================
-cts             flow/sukkur_pre/cts.tcl          4_1_cts_tree.odb,
-                                                 4_2_cts_balanced.odb, 4_cts.odb
-route           flow/lib/route.tcl               5_1_grt.odb, then 5_route.odb
-eco             flow/sukkur_pre/eco.tcl,         5_3_eco.odb
-                flow/sukkur_pre/eco_apply.tcl
-finish          flow/lib/finish.tcl,             6_final.odb, 6_final.def, 6_final.v,
-                flow/sukkur_pre/bumps.tcl        signoff/sukkur_pre.power.toml
-gds             flow/lib/gds.py                  6_final.gds
-views           flow/lib/views.tcl               build/views/
-==============  ===============================  ====================================
+==============  ====================================  ====================================
+Target          Script                                Product
+==============  ====================================  ====================================
+cts             flow/sukkur_pre/cts.tcl               4_1_cts_tree.odb,
+                                                      4_2_cts_balanced.odb, 4_cts.odb
+route           flow/lib/route.tcl                    5_1_grt.odb, then 5_route.odb
+eco             flow/sukkur_pre/eco.tcl,              5_2_eco.odb, then 5_3_eco.odb
+                flow/sukkur_pre/eco_apply.tcl,
+                flow/sukkur_pre/eco_route.tcl,
+                flow/sukkur_pre/eco_route_step.tcl
+finish          flow/lib/finish.tcl,                  6_final.odb, 6_final.def, 6_final.v,
+                flow/sukkur_pre/bumps.tcl             signoff/sukkur_pre.power.toml
+gds             flow/lib/gds.py                       6_final.gds
+views           flow/lib/views.tcl                    build/views/
+==============  ====================================  ====================================
 
 Every stage that repairs timing loads the slow (SS, 0.63 V, 100 C) and the
 fast (FF) Liberty, the macros' typical view in both, and repairs to the
@@ -432,25 +434,49 @@ so do the nets of the violations that the detailed route left: the count is
 the route stage's own line in its log, the nets come from its violation
 report (reports/drt_violations.rpt), and a count without a report, or a
 report with another count, stops the stage. The incremental global route
-then routes the changed nets, and the detailed route runs in a session of
-its own (flow/sukkur_pre/eco_route.tcl, the make step's second command,
-after the repair's session has ended) on the database written at that
-point (5_2_eco.odb). Started from the repair's session, it had run beside
-that session's memory and was killed at 35.8 GB, 30% into its first pass,
-on run 23's route. A whole-design global route there read 2,305,916
-violations to the detailed router half-way through its first pass on run
-19's route, at 46 GB, and was stopped. On a routed block the detailed
-router can stop with DRT-1231 (a pin without access point) on nets that the
-ECO did not change, as on run 09, run 12 and run 23: the stage reads the
-router's log (reports/eco_route_N.log), clears the wires of the nets of the
-pins named and routes again; a route that ends with violations is run again
-once the nets that they name (supply nets aside) have lost their wires,
-within the same five attempts (run 23's route stopped with DRT-1231 in
-two of its three). It fails if a violation
-or an unrouted net is left, writes 5_3_eco.odb, extracts the new route with
-OpenRCX and reports the slack on it in reports/eco.rpt, with the counts of
-each step, the port registers' distances from the mean among them; the
-chains, when ECO_PORT_ROUNDS asks for them, are listed in
+then routes the changed nets, and the repair's session writes the database
+at that point (5_2_eco.odb) and ends. The detailed route follows, the make
+step's second command (flow/sukkur_pre/eco_route.tcl), which runs each of
+its steps in an OpenROAD session of its own (flow/sukkur_pre/eco_route_step.tcl),
+so that no router state outlives a stopped route. Started from the
+repair's session, the route had run beside that session's memory and was
+killed at 35.8 GB, 30% into its first pass, on run 23's route. A
+whole-design global route there read 2,305,916 violations to the detailed
+router half-way through its first pass on run 19's route, at 46 GB, and was
+stopped.
+
+The router reads the routed block back from the database, and its first
+pass goes over every routing window of the block. On a routed block it can
+stop with DRT-1231 (a pin without access point) on a net that the ECO did
+not change: on run 09 at a D pin and on runs 23 and 25 at SE pins of scan
+flops, pins that the kit draws with an M2 shape. The stage then works in
+attempts, at most five:
+
+* an attempt routes its input with the flow's pass limit (DRT_ITERATIONS),
+  and keeps the router's log (reports/eco_route_K.log) and violation report
+  (reports/eco_violations_K.rpt);
+* when the router stops with DRT-1231, the pins that it names are written
+  with their shapes and the points of their nets' wires that lie on them
+  (reports/eco_route_K.log.pins), those nets lose their wires in the
+  attempt's input, and the next attempt routes the result;
+* when a route ends with violations, the nets that the violation report
+  names (supply nets aside) lose their wires in the routed result, and the
+  next attempt routes that; a report whose count of violations differs
+  from the router's stops the stage;
+* the first route that ends with no violation is checked for nets without
+  wires, extracted with OpenRCX, its slack is written to reports/eco.rpt,
+  and it becomes 5_3_eco.odb.
+
+Every outcome is a line of reports/eco.rpt. After the fifth attempt, or on
+any other stop of a step, the stage fails and writes no 5_3_eco.odb. The
+stage in this form has not yet run on a routed layout of the block
+(runs/26_eco_route_sessions.rst).
+scripts/analysis/pin_contacts.tcl prints, for a routed database, where the
+wires meet the SE, SI and D pins of the scan flops.
+
+The stage's report holds the counts of each step, the port registers'
+distances from the mean among them; the chains, when ECO_PORT_ROUNDS asks
+for them, are listed in
 reports/eco_port_window.txt and the clock drivers in
 reports/eco_clock_slew.txt. On run 19's clean route (run 19g) the routed
 repair placed 16 hold buffers, rerouted 35 nets and ended with no violation
@@ -601,7 +627,9 @@ cts.tcl               clock structure, tree and        make cts
 eco.tcl,              ECO on 5_route.odb; writes       make eco
 eco_apply.tcl,        5_2_eco.odb and 5_3_eco.odb
 eco_extract.tcl,
-eco_route.tcl
+eco_route.tcl,
+eco_route_step.tcl,
+eco_pins.tcl
 grt_before_hold.tcl   the block's step before hold     make route (its repair
                       repair at global route, if the   step), if present;
                       block has one; this block has    scripts/retired/ holds

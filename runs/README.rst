@@ -391,8 +391,19 @@ flow/lib/route.tcl. The Sukkur-PRE Clock Tree, Routing and Views, section
      - 0 after repair (2 before)
      - 1 (router, pass 40)
      - not read
+   * - 26
+     - make from an empty build folder at 49171eb: current RTL, the ECO's
+       route in sessions of its own
+     - detailed route, running when the session's work landed
+     - -45.7 after repair at global route
+     - -0.046 after repair at global route
+     - +9.6 (FF, global route)
+     - 0 after repair (2 before)
+     - not ended
+     - not read
 
-Run records: `25, the current RTL from a clean checkout <25_hold_swap_eco.rst>`_,
+Run records: `26, the ECO's route in sessions of its own <26_eco_route_sessions.rst>`_,
+`25, the current RTL from a clean checkout <25_hold_swap_eco.rst>`_,
 `24, port window at global route <24_grt_port_window.rst>`_,
 `23, route bound and port-window ECO <23_port_window_eco.rst>`_,
 `22, centre keep-out and nearby tree nets <22_centre_keepout.rst>`_,

@@ -55,7 +55,7 @@ $(BACKEND_STAMPS)/detailed_route.sha: backend-stamps $(BACKEND_DIR)/5_1_grt.odb
 	@$(STAMP) $@ $(BACKEND_DIR)/5_1_grt.odb flow/lib/route.tcl $(BACKEND_COMMON) --value DRT_ITERATIONS=$(DRT_ITERATIONS)
 
 $(BACKEND_STAMPS)/eco.sha: backend-stamps $(BACKEND_DIR)/5_route.odb
-	@$(STAMP) $@ $(BACKEND_DIR)/5_route.odb $(FLOW_BLOCK)/eco.tcl $(FLOW_BLOCK)/eco_apply.tcl $(FLOW_BLOCK)/eco_route.tcl $(FLOW_BLOCK)/eco_extract.tcl $(BACKEND_COMMON) $(ECO_INPUTS) --value DRT_ITERATIONS=$(DRT_ITERATIONS)
+	@$(STAMP) $@ $(BACKEND_DIR)/5_route.odb $(FLOW_BLOCK)/eco.tcl $(FLOW_BLOCK)/eco_apply.tcl $(FLOW_BLOCK)/eco_route.tcl $(FLOW_BLOCK)/eco_route_step.tcl $(FLOW_BLOCK)/eco_pins.tcl $(FLOW_BLOCK)/eco_extract.tcl $(BACKEND_COMMON) $(ECO_INPUTS) --value DRT_ITERATIONS=$(DRT_ITERATIONS)
 
 $(BACKEND_STAMPS)/finish.sha: backend-stamps $(BACKEND_DIR)/5_3_eco.odb
 	@$(STAMP) $@ $(BACKEND_DIR)/5_3_eco.odb flow/lib/finish.tcl $(FLOW_BLOCK)/bumps.tcl $(BACKEND_COMMON)

@@ -1,160 +1,172 @@
 # ----------------------------------------------------------------------------
 # eco_route.tcl : detailed route of the ECO's routed repair
 # ----------------------------------------------------------------------------
-# Run by the make step after eco.tcl has ended, in a session of its own,
-# with no extraction before the route. Reads 5_2_eco.odb, in which the nets that the repair changed have
-# lost their wires and have new global routes, routes them, writes
-# 5_3_eco.odb, and appends the slack after the route to reports/eco.rpt, on
-# an OpenRCX extraction of the new route, read before the SDC and again
-# after it.
-source flow/lib/common.tcl
+# Run by the make step after eco.tcl has ended. Reads 5_2_eco.odb, in which
+# the nets that the repair changed have lost their wires and have new
+# global routes, and routes them. Each step runs in an OpenROAD session of
+# its own (eco_route_step.tcl), so that no router state outlives a stopped
+# route:
+#
+# * an attempt routes its input database with the flow's pass limit;
+# * when the router stops with DRT-1231 (a pin without access point), the
+#   nets of the pins that it names lose their wires in that input, and the
+#   next attempt routes the result;
+# * when a route ends with violations, the nets that the violation report
+#   names lose their wires in the routed result, and the next attempt
+#   routes that;
+# * the first route that ends with no violation is checked for nets without
+#   wires and extracted with OpenRCX, its slack is appended to
+#   reports/eco.rpt, and it is written as 5_3_eco.odb.
+#
+# After eco_route_attempts attempts, or on any other stop of a step, the
+# stage fails and writes no 5_3_eco.odb. Every step's outcome is a line of
+# reports/eco.rpt, and each attempt keeps its router log
+# (reports/eco_route_K.log) and violation report (eco_violations_K.rpt).
+source flow/lib/block.tcl
 
-if {[info exists ::env(DRT_ITERATIONS)]} {
-    set drt_iterations $::env(DRT_ITERATIONS)
+set flow_dir   [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set report_dir $flow_dir/reports
+set out        $report_dir/eco.rpt
+if {![info exists ::env(DRT_ITERATIONS)]} {
+    set ::env(DRT_ITERATIONS) $drt_iterations
 }
-set ::clock_tree_built 1
-read_db $flow_dir/5_2_eco.odb
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-set block [ord::get_db_block]
-set out   $report_dir/eco.rpt
-
-# On a routed block the router can stop with DRT-1231 (a pin without access
-# point) on a net that the ECO did not touch; run 09's ECO stopped so on
-# u_streamer.hold_low[312]_reg/D, and run 23's twice, on SE pins of scan
-# flops whose scan-enable nets kept their wires. The nets of the pins that
-# it names lose their wires too, and the route is run again, up to
-# eco_route_attempts in all: run 23's third attempt was its first to pass
-# its second pass.
 set eco_route_attempts 5
-proc pins_without_access {log} {
-    set pins {}
-    set channel [open $log r]
-    foreach line [split [read $channel] \n] {
-        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-            lappend pins $pin
-        }
-    }
+
+proc note {text} {
+    global out
+    set channel [open $out a]
+    puts $channel $text
     close $channel
-    return [lsort -unique $pins]
+    puts "eco_route: $text"
 }
 
-# The nets named in the router's violation report, other than supply nets
-proc violation_nets {report} {
-    global block
+# One step in a session of its own, with its environment and its own log
+proc run_step {label environment} {
+    global threads report_dir block_dir
+    set assignments {}
+    foreach {name value} $environment {
+        lappend assignments $name=$value
+    }
+    set code [catch {
+        exec env {*}$assignments openroad -threads $threads -exit -no_init $block_dir/eco_route_step.tcl \
+            > $report_dir/eco_route_$label.session.log 2>@1
+    } message]
+    if {$code} {
+        note [format "%-24s %s" "step failed" "$label, reports/eco_route_$label.session.log"]
+        error "eco_route: step $label failed: [lindex [split [string trim $message] \n] end]"
+    }
+}
+
+# The nets named in a violation report: each "srcs:" line's net: entries.
+# A violation count with no report, or a report whose count of violations
+# differs from the router's, stops the stage.
+proc violation_list {report markers list} {
     if {![file exists $report]} {
-        error "eco_route: [detailed_route_num_drvs] violations and no report $report"
+        error "eco_route: $markers violations and no report $report"
     }
     set channel [open $report r]
-    set nets {}
+    set found 0
+    set names {}
     foreach line [split [read $channel] \n] {
-        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        if {[string match "violation type:*" $line]} {
+            incr found
+        } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
             foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
-                set net [$block findNet $name]
-                if {$net eq "NULL"} {
-                    set net [$block findNet [string map {\\ ""} $name]]
-                }
-                if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
-                    lappend nets $net
-                }
+                lappend names $name
             }
         }
     }
     close $channel
-    return $nets
+    if {$found != $markers} {
+        error "eco_route: $report lists $found violations, the router $markers"
+    }
+    set channel [open $list w]
+    foreach name [lsort -unique $names] {
+        puts $channel [list net $name]
+    }
+    close $channel
+    return [llength [lsort -unique $names]]
 }
 
-# A route that ends with violations is run again once the nets that they
-# name have lost their wires, within the same attempts.
-set_thread_count $drt_threads
-for {set attempt 1} {1} {incr attempt} {
-    set log $report_dir/eco_route_$attempt.log
-    set code [catch {
-        tee -file $log [list detailed_route \
-            -droute_end_iter $drt_iterations \
-            -output_drc      $report_dir/eco_violations.rpt \
-            -verbose         1]
-    } message]
-    if {!$code} {
-        set markers [detailed_route_num_drvs]
-        if {$markers == 0 || $attempt == $eco_route_attempts} {
+file delete $flow_dir/5_3_eco.odb
+foreach old [glob -nocomplain $flow_dir/5_2_eco_*.odb $flow_dir/5_3_eco_*.odb] {
+    file delete $old
+}
+set input $flow_dir/5_2_eco.odb
+set routed ""
+for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
+    set result $report_dir/eco_route_$attempt.result
+    file delete $result
+    set attempt_out $flow_dir/5_3_eco_$attempt.odb
+    run_step $attempt [list \
+        ECO_ROUTE_STEP   route \
+        ECO_ROUTE_IN     $input \
+        ECO_ROUTE_OUT    $attempt_out \
+        ECO_ROUTE_LOG    $report_dir/eco_route_$attempt.log \
+        ECO_ROUTE_DRC    $report_dir/eco_violations_$attempt.rpt \
+        ECO_ROUTE_RESULT $result]
+    if {![file exists $result]} {
+        error "eco_route: attempt $attempt wrote no result"
+    }
+    set channel [open $result r]
+    set words [string trim [read $channel]]
+    close $channel
+    set kind [lindex $words 0]
+    if {$kind eq "end" && [string is integer -strict [lindex $words 1]]} {
+        set markers [lindex $words 1]
+        note [format "%-24s %d, attempt %d" "route violations" $markers $attempt]
+        if {$markers == 0} {
+            set routed $attempt_out
             break
         }
-        set nets [violation_nets $report_dir/eco_violations.rpt]
-        if {![llength $nets]} {
-            break
+        if {$attempt == $eco_route_attempts} {
+            error "eco_route: $markers violations after the detailed route, attempt $attempt of $eco_route_attempts"
         }
-        set channel [open $out a]
-        foreach net $nets {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            puts $channel [format "%-24s %s, attempt %d" "violation net" [$net getName] $attempt]
+        set list $report_dir/eco_route_$attempt.strip
+        set count [violation_list $report_dir/eco_violations_$attempt.rpt $markers $list]
+        note [format "%-24s %d, attempt %d" "violation nets" $count $attempt]
+        set next_input $attempt_out
+    } elseif {$kind eq "no_access" && [llength $words] > 1} {
+        if {$attempt == $eco_route_attempts} {
+            error "eco_route: DRT-1231 on [lrange $words 1 end], attempt $attempt of $eco_route_attempts"
+        }
+        set list $report_dir/eco_route_$attempt.strip
+        set channel [open $list w]
+        foreach pin [lrange $words 1 end] {
+            puts $channel [list pin $pin]
+            note [format "%-24s %s, attempt %d" "no access point" $pin $attempt]
         }
         close $channel
-        continue
+        set next_input $input
+    } else {
+        error "eco_route: unparsed result of attempt $attempt: $words"
     }
-    set pins [pins_without_access $log]
-    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == $eco_route_attempts} {
-        error "eco_route: detailed route attempt $attempt failed: $message"
-    }
-    set channel [open $out a]
-    foreach pin $pins {
-        set iterm NULL
-        set split [string last / $pin]
-        set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$inst ne "NULL"} {
-            set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-        }
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            close $channel
-            error "eco_route: pin $pin of DRT-1231 not found in the database"
-        }
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts $channel [format "%-24s %s (net %s), attempt %d" "no access point" $pin [$net getName] $attempt]
-    }
+    set stripped $flow_dir/5_2_eco_[expr {$attempt + 1}].odb
+    set strip_result $report_dir/eco_route_${attempt}_strip.result
+    file delete $strip_result
+    run_step ${attempt}_strip [list \
+        ECO_ROUTE_STEP   strip \
+        ECO_ROUTE_IN     $next_input \
+        ECO_ROUTE_OUT    $stripped \
+        ECO_ROUTE_LIST   $list \
+        ECO_ROUTE_RESULT $strip_result]
+    set channel [open $strip_result r]
+    set words [string trim [read $channel]]
     close $channel
-}
-set markers [detailed_route_num_drvs]
-if {$markers > 0} {
-    error "eco_route: $markers violations after the detailed route"
-}
-if {![design_is_routed]} {
-    error "eco_route: the design has unrouted nets"
-}
-write_db $flow_dir/5_3_eco.odb
-
-# Slack on the new route's extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/eco.spef
-proc read_route_parasitics {} {
-    global flow_dir
-    foreach corner {slow fast} {
-        read_spef -corner $corner $flow_dir/eco.spef
+    if {[lindex $words 0] ne "stripped" || ![string is integer -strict [lindex $words 1]]} {
+        error "eco_route: unparsed result of the clearing after attempt $attempt: $words"
     }
-}
-read_route_parasitics
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-read_route_parasitics
-proc worst_slack_at {corner side} {
-    set worst ""
-    foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} {
-            set worst $slack
-        }
+    note [format "%-24s %d, attempt %d" "nets cleared" [lindex $words 1] $attempt]
+    if {[lindex $words 1] == 0} {
+        error "eco_route: attempt $attempt left no net whose wires could be cleared"
     }
-    if {$worst eq ""} {
-        error "eco_route: no $side path at $corner"
-    }
-    return $worst
+    set input $stripped
 }
-set channel [open $out a]
-puts $channel [format "%-12s setup_wns_slow %8.1f  hold_wns_slow %8.1f  hold_wns_fast %8.1f  setup_tns %10.1f" \
-    after [worst_slack_at slow max] [worst_slack_at slow min] [worst_slack_at fast min] \
-    [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
-close $channel
+if {$routed eq ""} {
+    error "eco_route: no route ended"
+}
+run_step report [list ECO_ROUTE_STEP report ECO_ROUTE_IN $routed]
+file rename -force $routed $flow_dir/5_3_eco.odb
+foreach old [glob -nocomplain $flow_dir/5_2_eco_*.odb $flow_dir/5_3_eco_*.odb] {
+    file delete $old
+}

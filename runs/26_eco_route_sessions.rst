@@ -1,0 +1,102 @@
+.. ----------------------------------------------------------------------------
+.. 26_eco_route_sessions.rst : the ECO's route in sessions of its own
+.. ----------------------------------------------------------------------------
+
+==========================================================
+Run 26: The ECO's Route in Sessions of Its Own
+==========================================================
+
+Run 26 builds the current RTL once more from an empty build folder, for the
+ECO's detailed route in the form that runs each attempt in an OpenROAD
+session of its own (flow/sukkur_pre/eco_route.tcl and eco_route_step.tcl).
+``make route`` ran in a checkout of commit 49171eb; the stages through the
+detailed route have the same inputs at the commit that brings the new ECO
+route, so their stamps carry over, and ``make signoff`` is to follow on the
+route's database.
+
+The machine had 15 cores of an Intel Xeon at 2.0 GHz and 47 GB of memory,
+with no swap. Each stage ran on 8 threads and the detailed route on 12, as
+the block's settings pin them.
+
+Why the stage changed
+=====================
+
+From a clean checkout of commit 49171eb, ``make signoff`` stopped in the
+ECO's detailed route with ``eco_route: 159 violations after the detailed
+route`` after ``[INFO DRT-0180] Post processing``, and make exited with
+status 2 (flow/lib/backend.mk, the 5_3_eco.odb rule). That stage ran its
+attempts in the one session: when the router stopped with DRT-1231 it
+cleared the wires of the named pin's net and called the router again in the
+same session, and on a route that ended with violations it cleared their
+nets' wires and routed again, up to five attempts. Run 25's record shows
+the first two attempts on the same route database: DRT-1231 at
+slot_line_data[149]_reg/SE 70% into the first pass, then 159 violations
+after the second attempt's first pass and DRT-1231 at
+u_scoreboard.g_chan[1].g_bank[0].wdata[235]_reg/SE in its second pass.
+
+The new stage runs each attempt, each clearing of wires and the final
+extraction in a session of its own, keeps each attempt's router log,
+violation report and, on DRT-1231, the named pins' shapes and the points
+where their nets' wires meet them (reports/eco_route_K.log.pins), and
+writes every outcome to reports/eco.rpt. It still fails, with no
+5_3_eco.odb, when the fifth attempt ends with violations.
+
+What was read about DRT-1231
+============================
+
+The following was read or run in this session; none of it finds the cause.
+
+* The router's machine code (the disassembled FlexDRWorker::initNet_term of
+  the installed OpenROAD, 26Q2): for each pin of a net that a routing
+  window routes, it takes the access points of the instance's pin-access
+  index, drops those outside the window's route box, and raises DRT-1231
+  when none is left.
+* The SE, SI and D pins of the kit's SDFH flops are drawn with M2 shapes
+  (SE a strip 1.018 um long), besides M1; most other cells' pins are M1
+  alone.
+* On OpenROAD's own gcd design (asap7, routed by the installed flow, outside
+  this repository): a detailed route of the routed block, with nothing
+  changed, found 4 M1 spacing violations in its first pass, all on the
+  clock net, which its fourth pass cleared; the block's stored access
+  points and pin-access indices were not used by the router (the same
+  result with every index moved by 50).
+* On a test block of 256 SDFHx1 flops on eight scan-enable nets (outside
+  this repository, routed by the installed flow): the router's default
+  first pass on a routed block is its incremental mode (the same wire
+  length and 14 violations as a single step in that mode, after 1 net in
+  50 lost its wires), and a detailed route of the routed block ran without
+  DRT-1231. One SE pin there met its net's wires at two points 0.756 um
+  apart, each at an access point of the kit's SDFHx1 SE pin.
+
+The driver was exercised on gcd with a copy of the flow's block folder
+(two threads): a pass limit of 0 ended each of five attempts with
+violations and the stage failed as it should; a pass limit of 3 ended the
+first attempt with none and wrote 5_3_eco.odb and the slack; a stand-in
+route step that reported DRT-1231 on one pin led to that net's wires being
+cleared and a second attempt that ended clean.
+
+Stages
+======
+
+======================  ========  =========  ======================================
+Stage                   Time (s)  Peak (GB)  Figures
+======================  ========  =========  ======================================
+synthesis               about 60             55,499 instances (15 macros)
+floorplan               28        0.9
+power grid              156       2.1
+global placement        1,091     1.4
+placement               370       1.7
+clock tree              2,443     2.2        13,120 hold buffers
+global route            316       3.6        overflow 2 in 1 global cell
+repair at global route  243       2.6        125 buffers by repair_design, 128
+                                             hold buffers, overflow 0; setup
+                                             -45.7 ps at SS, hold +20.9 ps at SS
+                                             and +9.6 ps at FF
+======================  ========  =========  ======================================
+
+The figures come from the stages' logs and reports/grt_timing.rpt and
+grt_route.log; they are run 25's again.
+
+The machine stopped 10 minutes into the first start of ``make route``
+(21:13, during global placement); make started again at 21:41 and kept the
+synthesis, floorplan and power grid, whose stamps matched.

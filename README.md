@@ -35,21 +35,28 @@ clock arrival; hold -1.8 ps at TT and -5.5 ps at FF (8 endpoints from
 scan_in ports), 18 clock pins over 60 ps of slew at TT, 48 signal pins
 over 0.32 ns at SS and scan_en without a port buffer open.
 
+`make signoff` from a clean checkout stops in the ECO's detailed route: at
+commit 49171eb the stage ended with 159 violations and make exited with
+status 2, so no 5_3_eco.odb, GDS, hand-off views or sign-off of the current
+RTL exist. The stage now runs each route attempt in an OpenROAD session of
+its own (flow/sukkur_pre/eco_route.tcl). In that form it has not yet run on
+a routed layout of the block, and the cause of the router's DRT-1231 stops
+(open item 2) is not found.
+
 Run 25 (runs/25_hold_swap_eco.rst), `make` from an empty build folder at
-commit 322fa56, builds the current RTL with the flow as it stands. It
-repeated runs 22 and 23 figure for figure through the global route (hold
-met there with BUFx2 and BUFx3 alone, +20.9 ps at SS and +9.6 ps at FF
-with 13,248 hold buffers; setup -45.7 ps at SS; no overflow) and pass for
-pass through the detailed route, which ended its 41 passes with one
-violation, as run 23's did, after 5 hours 16 minutes. Its ECO repair, on
-the route's extraction, took setup at SS from -23.5 to +15.3 ps with two
-threshold swaps and hold from -12.2 to +2.7 ps at SS and from -7.4 to -3.5
-ps at FF with 26 hold swaps to RVT, then placed 11 hold buffers, so that
-31 nets lost their wires (1,389 on run 23). Its route of those nets had
-started when this was written; the views and sign-off have not run. The
-table gives run 19's figures for the last finished layout and, for the
-current RTL, those of runs 25 and 23, whose builds are the same through
-the detailed route.
+commit 322fa56, built the current RTL through the detailed route: hold met
+at global route with BUFx2 and BUFx3 alone (+20.9 ps at SS and +9.6 ps at
+FF with 13,248 hold buffers; setup -45.7 ps at SS; no overflow), and the
+detailed route ended its 41 passes with one violation, as run 23's did,
+after 5 hours 16 minutes. Its ECO repair, on the route's extraction, took
+setup at SS from -23.5 to +15.3 ps with two threshold swaps and hold from
+-12.2 to +2.7 ps at SS and from -7.4 to -3.5 ps at FF with 26 hold swaps to
+RVT, then placed 11 hold buffers, so that 31 nets lost their wires (1,389
+on run 23); its route stopped twice on DRT-1231 and did not end in the
+session. Run 26 (runs/26_eco_route_sessions.rst) builds the current RTL
+again from an empty build folder, for the ECO's route in its new form. The table gives run 19's figures for the
+last finished layout and, for the current RTL, those of runs 25 and 23,
+whose builds are the same through the detailed route.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -64,7 +71,7 @@ the detailed route.
 | Port registers from the mean clock arrival | 5% of the period (46.9 ps) | run 19: 36.3 ps SS, 28.2 ps TT, 25.4 ps FF at sign-off, none of 4,128 over; run 23: 69.3 ps ahead at SS on the route (87 registers over), 42.7 ps after the ECO's 64 chain buffers, not routed; run 25: the same 69.3 ps ahead at SS (87 over) and 38.8 ps at FF, measured by the ECO, no chains | `signoff run`, run 19; eco_port_window.txt, run 23 |
 | Clock-pin slew | 80 ps (SDC), 60 ps at TT (sign-off) | sign-off: 18 of 14,218 clock pins over 60 ps at TT, worst 69.9 ps; own check: 30 pin slews over 80 ps in six mode-corner runs, worst 155.3 ps at SS at a macro clock buffer's input (clkbuf_macro_539429/A) (run 19); run 14: 786, 260.8 ps | `signoff run` and scripts/checks clock_slew, run 19 |
 | Global-route overflow | none | 0 after the repair at global route on the current RTL (run 25, 2 before it); 0 after the tree (run 19); 13 on run 18, 1,627 on run 14 | global route, runs 25, 19, 18 and 14 |
-| Detailed route | no violation | run 19: 0 after 30 passes; current RTL: run 23 1 after 41 passes (74,411 after the first), then 10,143 after the twelfth pass of the ECO's route of its 1,389 changed nets, stopped; run 25 1 after 41 passes, the same counts as run 23's at every pass, then its ECO's route of 31 nets, not ended | `signoff run` routing, run 19; route and ECO logs, runs 23 and 25 |
+| Detailed route | no violation | run 19: 0 after 30 passes; current RTL: run 23 1 after 41 passes (74,411 after the first), then 10,143 after the twelfth pass of the ECO's route of its 1,389 changed nets, stopped; run 25 1 after 41 passes, the same counts as run 23's at every pass, then its ECO's route of 31 nets stopped twice on DRT-1231; from a clean checkout of 49171eb the ECO's route ended with 159 violations | `signoff run` routing, run 19; route and ECO logs, runs 23 and 25 |
 | DRC | none beyond a stock block's | none beyond a stock block's: 75,741 markers in 14 rules that stock blocks break too, in 130 of 650 windows (run 19) | `signoff run`, run 19 |
 | LVS | clean | clean: no short, no open of 82,258 nets, every port labelled (run 19; the kit has no LVS deck, so the GDS's metal is traced to the cells' pins) | `signoff run`, run 19 |
 | Static IR drop | at most 2.5% | VDD 1.92%, VSS 2.41% (run 19) | `signoff run`, run 19 |
@@ -94,8 +101,8 @@ Open, in order:
    097ec79), and routes the nets that it changed and those of the
    violations that the route left. On run 25's route the repair made 2
    setup swaps and 26 hold swaps (hold at FF -7.4 to -3.5 ps on the
-   extraction) and 11 hold buffers, and its route of the 31 nets that lost
-   their wires had not ended when this was written. On run 25's global
+   extraction) and 11 hold buffers; the route of the 31 nets that lost
+   their wires is open item 2. On run 25's global
    route (scripts/analysis/hold_swap_probe.tcl, a 20 ps margin) the hold
    swaps took hold at SS from +23.3 to +42.2 ps and at FF only from +9.2
    to +9.8 ps: the worst paths at FF, into a macro's address pins and from
@@ -107,12 +114,23 @@ Open, in order:
    port registers are to be brought into the window is open; a layout that
    misses it lists the miss with its figure. Hold without the HB cells
    stays a listed miss in signoff/pending until a layout is signed off.
-2. The ECO's detailed route stopped with DRT-1231 (no access point) on SE
-   pins of scan flops, on scan-enable nets that it had not changed: twice
-   on run 23, and in both of run 25's first two attempts
-   (slot_line_data[149]_reg/SE, then
-   u_scoreboard.g_chan[1].g_bank[0].wdata[235]_reg/SE). The stage clears
-   those nets' wires and routes again, within five attempts in all.
+2. The ECO's detailed route does not end clean on the current RTL's route,
+   so `make signoff` stops there. The router reads the routed block back
+   and stops with DRT-1231 (no access point) at pins of scan flops that the
+   kit draws with an M2 shape, on nets that the ECO did not change: on run
+   25's route at slot_line_data[149]_reg/SE and then, once that net had
+   lost its wires, at u_scoreboard.g_chan[1].g_bank[0].wdata[235]_reg/SE
+   (run 23's route, the same database, stopped at the same two pins). At
+   commit 49171eb, with its attempts in one session, the stage ended with
+   159 violations. Why these pins lose their access points is not found.
+   The router keeps, for each pin of a net that it routes in a window,
+   only the pin's access points inside that window, and stops when a pin
+   keeps none (read off the disassembled router, FlexDRWorker::initNet_term);
+   how such a pin comes into a window is not known. Each attempt now runs in a session of its own and writes, for
+   each pin that DRT-1231 names, its shapes and where its net's wires meet
+   it (reports/eco_route_K.log.pins); scripts/analysis/pin_contacts.tcl
+   gives the same for the scan flops of a routed database. Neither has run
+   on the block's route yet.
 3. On run 19, 18 clock pins over 60 ps at TT and 48 signal pins over 0.32
    ns at SS; the ECO's clock-driver upsizing (commit 897f986) and the
    flow's 270 ps slew target (commit fd2724a) are for them, and neither
@@ -181,4 +199,4 @@ $FLOW_HOME. build/ holds every result and is not committed.
 | `make bench` | every testbench run |
 | `make model` | the Murphi models (outside CI) |
 | `make synth place` | synthesis and placement |
-| `make signoff` | every stage to GDS, the hand-off views, `signoff run signoff/sukkur_pre.toml --record` (its figures into runs/signoff.csv) and the project's own checks |
+| `make signoff` | every stage to GDS, the hand-off views, `signoff run signoff/sukkur_pre.toml --record` (its figures into runs/signoff.csv) and the project's own checks; from a clean checkout it stops today in the ECO's detailed route (open item 2). runs/signoff.csv holds run 19's figures, the last sign-off run, on the RTL before commit 2730809 |
