@@ -16,7 +16,9 @@ route's database.
 
 The machine had 15 cores of an Intel Xeon at 2.0 GHz and 47 GB of memory,
 with no swap. Each stage ran on 8 threads and the detailed route on 12, as
-the block's settings pin them.
+the block's settings pin them. CI (``bash .ci/run``, commit 35dc9a7, in a
+clone of its own) ran beside the detailed route's first pass at a lower
+priority and passed in 2,051 s.
 
 Why the stage changed
 =====================

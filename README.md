@@ -146,7 +146,9 @@ Open, in order:
    rf_wr_en low, which the Interface Specification gives no value, so no
    test can show them and they stay listed (Sukkur-PRE Verification Plan,
    section 8.2).
-7. Run times. CI misses its 20-minute aim at times: 28 minutes 1 second on
+7. Run times. CI misses its 20-minute aim at times: 34 minutes 11 seconds
+   on commit 35dc9a7 at a lower priority beside a detailed route's first
+   pass and another flow, 28 minutes 1 second on
    commit 7704789 beside the late passes of a detailed route, 25 minutes 7
    seconds on 322fa56 at a lower priority beside make's floorplan and
    placement, 16 minutes 25 seconds on 7009cf2 alone on the machine;
@@ -195,7 +197,7 @@ $FLOW_HOME. build/ holds every result and is not committed.
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command (on commit 7704789, 28 minutes 1 second beside a detailed route; on 322fa56, 25 minutes 7 seconds at a lower priority beside make's placement; on 7009cf2, 16 minutes 25 seconds alone on the machine; the aim is 20 minutes): sign-off of lock, design, bench, coverage and mutants; reference-model tests; own-check self-tests; flow through global placement and scan stitching, with its checks on a copy legalised without repair; early sign-off on the global placement; floorplan and scan check on the legalised copy |
+| `bash .ci/run` | the test command (on commit 35dc9a7, 34 minutes 11 seconds at a lower priority beside a detailed route; on 7704789, 28 minutes 1 second beside a detailed route; on 322fa56, 25 minutes 7 seconds at a lower priority beside make's placement; on 7009cf2, 16 minutes 25 seconds alone on the machine; the aim is 20 minutes): sign-off of lock, design, bench, coverage and mutants; reference-model tests; own-check self-tests; flow through global placement and scan stitching, with its checks on a copy legalised without repair; early sign-off on the global placement; floorplan and scan check on the legalised copy |
 | `make bench` | every testbench run |
 | `make model` | the Murphi models (outside CI) |
 | `make synth place` | synthesis and placement |
