@@ -102,3 +102,18 @@ grt_route.log; they are run 25's again.
 The machine stopped 10 minutes into the first start of ``make route``
 (21:13, during global placement); make started again at 21:41 and kept the
 synthesis, floorplan and power grid, whose stamps matched.
+
+Detailed route
+==============
+
+The detailed route started at 22:55 on 12 threads with the flow's pass
+limit (DRT_ITERATIONS 40). The router found no pin without access point
+in its pin access (#stdCellPinNoAp 0 of 273,997 pins, 551 unique
+instances, 12 s). Its counts after passes 0 to 18 (74,411, 28,900, 26,108,
+6,291, 3,445, 2,293, 1,811, 1,473, 1,158, 815, 586, 346, 259, 214, 143, 92,
+72, 71 and 20) are run 25's; pass 21 ended at about 02:55 with 14
+violations. The route had not ended when the session's work landed. A
+script of the session then runs ``make signoff`` on its database and the
+analysis scripts on the two pins at which run 25's ECO route stopped; their
+results are not in this record.
+

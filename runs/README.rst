@@ -394,7 +394,8 @@ flow/lib/route.tcl. The Sukkur-PRE Clock Tree, Routing and Views, section
    * - 26
      - make from an empty build folder at 49171eb: current RTL, the ECO's
        route in sessions of its own
-     - detailed route, running when the session's work landed
+     - detailed route, pass 21 (14 violations) when the session's work
+       landed
      - -45.7 after repair at global route
      - -0.046 after repair at global route
      - +9.6 (FF, global route)

@@ -54,7 +54,9 @@ setup at SS from -23.5 to +15.3 ps with two threshold swaps and hold from
 RVT, then placed 11 hold buffers, so that 31 nets lost their wires (1,389
 on run 23); its route stopped twice on DRT-1231 and did not end in the
 session. Run 26 (runs/26_eco_route_sessions.rst) builds the current RTL
-again from an empty build folder, for the ECO's route in its new form. The table gives run 19's figures for the
+again from an empty build folder, for the ECO's route in its new form: it
+repeats run 25 through the repair at global route and, pass for pass, into
+the detailed route, whose end and ECO are not in this repository. The table gives run 19's figures for the
 last finished layout and, for the current RTL, those of runs 25 and 23,
 whose builds are the same through the detailed route.
 
