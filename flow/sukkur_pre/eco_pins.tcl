@@ -36,6 +36,24 @@ proc find_pin_named {name} {
     return NULL
 }
 
+# A point of an instance's master in the block's coordinates, for the
+# orientations of rows
+proc to_block {inst x y} {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x_origin y_origin
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+        error "eco_pins: [$inst getName] has orientation $orient"
+    }
+    if {$orient in {MY R180}} {
+        set x [expr {[$master getWidth] - $x}]
+    }
+    if {$orient in {MX R180}} {
+        set y [expr {[$master getHeight] - $y}]
+    }
+    return [list [expr {$x_origin + $x}] [expr {$y_origin + $y}]]
+}
+
 # The routing-layer shapes of an instance pin in the block's coordinates,
 # as {layer xmin ymin xmax ymax}
 proc pin_shapes {iterm} {
@@ -138,4 +156,65 @@ proc write_pin_contacts {channel pin iterm} {
     foreach contact [contacts_on $shapes [wire_points $net]] {
         puts $channel "  on $contact"
     }
+}
+
+# Instance pins whose nets' wires meet one of the pin's routing-layer shapes
+# at a point that is not an access point of the pin, as a list of {pin net
+# kind layer x y}. The access points are those that the database holds for
+# the master pin, every pin-access index together, in the block's
+# coordinates; the caller runs pin_access first, so that they are those of
+# the design as it stands. The router, reading such a route back, takes the
+# pin into the routing window that holds the point and stops with DRT-1231
+# when none of the pin's access points lies in that window.
+proc contacts_off_access {layers} {
+    global block
+    set access [dict create]
+    foreach ap [$block getAccessPoints] {
+        set mpin [$ap getMPin]
+        if {$mpin eq "NULL"} {
+            continue
+        }
+        set key [list [[$mpin getMaster] getName] [[$mpin getMTerm] getName]]
+        dict lappend access $key [list [[$ap getLayer] getName] {*}[lrange [$ap getPoint] 0 1]]
+    }
+    set found {}
+    set net_points [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+                continue
+            }
+            set shapes {}
+            foreach shape [pin_shapes $iterm] {
+                if {[lindex $shape 0] in $layers} {
+                    lappend shapes $shape
+                }
+            }
+            if {![llength $shapes]} {
+                continue
+            }
+            set id [$net getId]
+            if {![dict exists $net_points $id]} {
+                dict set net_points $id [wire_points $net]
+            }
+            set points {}
+            set key [list [$master getName] [[$iterm getMTerm] getName]]
+            if {[dict exists $access $key]} {
+                foreach point [dict get $access $key] {
+                    lassign $point layer x y
+                    lassign [to_block $inst $x $y] x y
+                    dict set points "$layer $x $y" 1
+                }
+            }
+            foreach contact [contacts_on $shapes [dict get $net_points $id]] {
+                lassign $contact kind layer x y
+                if {![dict exists $points "$layer $x $y"]} {
+                    lappend found [list "[$inst getName]/[[$iterm getMTerm] getName]" [$net getName] $kind $layer $x $y]
+                }
+            }
+        }
+    }
+    return $found
 }

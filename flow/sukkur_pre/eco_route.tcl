@@ -7,6 +7,15 @@
 # its own (eco_route_step.tcl), so that no router state outlives a stopped
 # route:
 #
+# * before the first attempt, and with each later clearing of wires, every
+#   net whose wires meet a pin of its own on a routing layer at a point that
+#   is not one of the pin's access points loses its wires: read back, such
+#   a route makes the router take the pin into the routing window that
+#   holds the point, and the router stops with DRT-1231 when none of the
+#   pin's access points lies in that window (on a test block of 2,048 scan
+#   flops, all eight such contacts lay on lines of the global-route grid,
+#   where the router splits its windows, and the route of that block's ECO
+#   stopped on one of them);
 # * an attempt routes its input database with the flow's pass limit;
 # * when the router stops with DRT-1231 (a pin without access point), the
 #   nets of the pins that it names lose their wires in that input, and the
@@ -92,7 +101,38 @@ file delete $flow_dir/5_3_eco.odb
 foreach old [glob -nocomplain $flow_dir/5_2_eco_*.odb $flow_dir/5_3_eco_*.odb] {
     file delete $old
 }
-set input $flow_dir/5_2_eco.odb
+# Clearing of wires in a session of its own: the nets in the list, then
+# those met off their pins' access points. Returns the database written.
+proc strip {label input output list must_clear} {
+    global report_dir
+    set result $report_dir/eco_route_${label}_strip.result
+    file delete $result
+    run_step ${label}_strip [list \
+        ECO_ROUTE_STEP   strip \
+        ECO_ROUTE_IN     $input \
+        ECO_ROUTE_OUT    $output \
+        ECO_ROUTE_LIST   $list \
+        ECO_ROUTE_RESULT $result]
+    set channel [open $result r]
+    set words [string trim [read $channel]]
+    close $channel
+    if {[llength $words] != 4 || [lindex $words 0] ne "stripped" || [lindex $words 2] ne "off_access" ||
+        ![string is integer -strict [lindex $words 1]] || ![string is integer -strict [lindex $words 3]]} {
+        error "eco_route: unparsed result of clearing $label: $words"
+    }
+    note [format "%-24s %d, attempt %s" "nets cleared" [lindex $words 1] $label]
+    note [format "%-24s %d, attempt %s" "nets off access points" [lindex $words 3] $label]
+    if {$must_clear && [lindex $words 1] + [lindex $words 3] == 0} {
+        error "eco_route: attempt $label left no net whose wires could be cleared"
+    }
+    return $output
+}
+
+# Before the first attempt, the nets that meet a pin of their own off its
+# access points lose their wires.
+set list $report_dir/eco_route_0.strip
+close [open $list w]
+set input [strip 0 $flow_dir/5_2_eco.odb $flow_dir/5_2_eco_1.odb $list 0]
 set routed ""
 for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
     set result $report_dir/eco_route_$attempt.result
@@ -141,26 +181,7 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
     } else {
         error "eco_route: unparsed result of attempt $attempt: $words"
     }
-    set stripped $flow_dir/5_2_eco_[expr {$attempt + 1}].odb
-    set strip_result $report_dir/eco_route_${attempt}_strip.result
-    file delete $strip_result
-    run_step ${attempt}_strip [list \
-        ECO_ROUTE_STEP   strip \
-        ECO_ROUTE_IN     $next_input \
-        ECO_ROUTE_OUT    $stripped \
-        ECO_ROUTE_LIST   $list \
-        ECO_ROUTE_RESULT $strip_result]
-    set channel [open $strip_result r]
-    set words [string trim [read $channel]]
-    close $channel
-    if {[lindex $words 0] ne "stripped" || ![string is integer -strict [lindex $words 1]]} {
-        error "eco_route: unparsed result of the clearing after attempt $attempt: $words"
-    }
-    note [format "%-24s %d, attempt %d" "nets cleared" [lindex $words 1] $attempt]
-    if {[lindex $words 1] == 0} {
-        error "eco_route: attempt $attempt left no net whose wires could be cleared"
-    }
-    set input $stripped
+    set input [strip $attempt $next_input $flow_dir/5_2_eco_[expr {$attempt + 1}].odb $list 1]
 }
 if {$routed eq ""} {
     error "eco_route: no route ended"

@@ -10,9 +10,13 @@
 #           stopped with DRT-1231 on the pins named). Any other stop of the
 #           router leaves no result file, and the driver stops.
 #   strip   reads ECO_ROUTE_IN and the list ECO_ROUTE_LIST ("pin NAME" or
-#           "net NAME", one a line), destroys the wires of each net named or
-#           reached by a pin named (supply nets aside), writes ECO_ROUTE_OUT,
-#           and writes "stripped N" to ECO_ROUTE_RESULT when that is set.
+#           "net NAME", one a line, or none), destroys the wires of each net
+#           named or reached by a pin named (supply nets aside), then runs
+#           pin_access and destroys the wires of every net that meets a pin
+#           of its own on a routing layer at a point that is not one of the
+#           pin's access points (listed in ECO_ROUTE_LIST.off_access),
+#           writes ECO_ROUTE_OUT, and writes "stripped N off_access M" to
+#           ECO_ROUTE_RESULT when that is set.
 #   report  reads ECO_ROUTE_IN, fails on a net without wires, extracts the
 #           route with OpenRCX and appends the slack to reports/eco.rpt.
 source flow/lib/common.tcl
@@ -102,6 +106,9 @@ if {$step eq "strip"} {
     close $channel
     set stripped 0
     foreach line $lines {
+        if {[string trim $line] eq ""} {
+            continue
+        }
         lassign $line kind name
         if {$kind eq "pin"} {
             set iterm [find_pin_named $name]
@@ -125,11 +132,38 @@ if {$step eq "strip"} {
             incr stripped
         }
     }
-    puts "eco_route_step: wires of $stripped nets destroyed"
+    puts "eco_route_step: wires of $stripped listed nets destroyed"
+
+    # Then every net whose wires meet a pin of its own off the pin's access
+    # points, as pin_access finds them on the design as it stands.
+    set layers {}
+    set low  [[[ord::get_db_tech] findLayer $min_route_layer] getRoutingLevel]
+    set high [[[ord::get_db_tech] findLayer $max_route_layer] getRoutingLevel]
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $low &&
+            [$layer getRoutingLevel] <= $high} {
+            lappend layers [$layer getName]
+        }
+    }
+    set_thread_count $threads
+    pin_access
+    set off_access 0
+    set channel [open $::env(ECO_ROUTE_LIST).off_access w]
+    foreach contact [contacts_off_access $layers] {
+        lassign $contact pin name kind layer x y
+        puts $channel $contact
+        set net [find_net_named $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr off_access
+        }
+    }
+    close $channel
+    puts "eco_route_step: wires of $off_access nets met off their pins' access points destroyed"
     write_db $::env(ECO_ROUTE_OUT)
     if {[info exists ::env(ECO_ROUTE_RESULT)]} {
         set channel [open $::env(ECO_ROUTE_RESULT) w]
-        puts $channel "stripped $stripped"
+        puts $channel "stripped $stripped off_access $off_access"
         close $channel
     }
     exit
