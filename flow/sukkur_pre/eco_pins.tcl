@@ -158,16 +158,53 @@ proc write_pin_contacts {channel pin iterm} {
     }
 }
 
+# Whether a line of the global-route grid passes through the point, or
+# between it and the nearest of the access points given ({layer x y}): the
+# router's windows end on those lines.
+proc split_from_access {x y points} {
+    global grid_x grid_y
+    set nearest ""
+    set best ""
+    foreach point $points {
+        lassign $point layer ax ay
+        set distance [expr {abs($ax - $x) + abs($ay - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest [list $ax $ay]
+        }
+    }
+    if {$nearest eq ""} {
+        return 1
+    }
+    lassign $nearest ax ay
+    foreach {low high lines} [list [expr {min($x, $ax)}] [expr {max($x, $ax)}] $grid_x \
+                                   [expr {min($y, $ay)}] [expr {max($y, $ay)}] $grid_y] {
+        foreach line $lines {
+            if {$line > $high} {
+                break
+            }
+            if {$line >= $low} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # Instance pins whose nets' wires meet one of the pin's routing-layer shapes
-# at a point that is not an access point of the pin, as a list of {pin net
-# kind layer x y}. The access points are those that the database holds for
+# at a point that is not an access point of the pin, where a line of the
+# global-route grid passes through the point or between it and the pin's
+# nearest access point, as a list of {pin net kind layer x y}. The access points are those that the database holds for
 # the master pin, every pin-access index together, in the block's
 # coordinates; the caller runs pin_access first, so that they are those of
 # the design as it stands. The router, reading such a route back, takes the
 # pin into the routing window that holds the point and stops with DRT-1231
 # when none of the pin's access points lies in that window.
 proc contacts_off_access {layers} {
-    global block
+    global block grid_x grid_y
+    set grid [$block getGCellGrid]
+    set grid_x [lsort -integer [$grid getGridX]]
+    set grid_y [lsort -integer [$grid getGridY]]
     set access [dict create]
     foreach ap [$block getAccessPoints] {
         set mpin [$ap getMPin]
@@ -210,9 +247,10 @@ proc contacts_off_access {layers} {
             }
             foreach contact [contacts_on $shapes [dict get $net_points $id]] {
                 lassign $contact kind layer x y
-                if {![dict exists $points "$layer $x $y"]} {
-                    lappend found [list "[$inst getName]/[[$iterm getMTerm] getName]" [$net getName] $kind $layer $x $y]
+                if {[dict exists $points "$layer $x $y"] || ![split_from_access $x $y [dict keys $points]]} {
+                    continue
                 }
+                lappend found [list "[$inst getName]/[[$iterm getMTerm] getName]" [$net getName] $kind $layer $x $y]
             }
         }
     }

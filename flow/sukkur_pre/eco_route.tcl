@@ -9,13 +9,12 @@
 #
 # * before the first attempt, and with each later clearing of wires, every
 #   net whose wires meet a pin of its own on a routing layer at a point that
-#   is not one of the pin's access points loses its wires: read back, such
-#   a route makes the router take the pin into the routing window that
-#   holds the point, and the router stops with DRT-1231 when none of the
-#   pin's access points lies in that window (on a test block of 2,048 scan
-#   flops, all eight such contacts lay on lines of the global-route grid,
-#   where the router splits its windows, and the route of that block's ECO
-#   stopped on one of them);
+#   is not one of the pin's access points, on a line of the global-route
+#   grid or with such a line between it and the pin's nearest access point,
+#   loses its wires. The router's routing windows end on those lines; read
+#   back, such a route makes the router take the pin into the window that
+#   holds the point, and it stops with DRT-1231 when none of the pin's
+#   access points lies in that window (eco_pins.tcl, contacts_off_access);
 # * an attempt routes its input database with the flow's pass limit;
 # * when the router stops with DRT-1231 (a pin without access point), the
 #   nets of the pins that it names lose their wires in that input, and the

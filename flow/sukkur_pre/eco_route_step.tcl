@@ -14,7 +14,9 @@
 #           named or reached by a pin named (supply nets aside), then runs
 #           pin_access and destroys the wires of every net that meets a pin
 #           of its own on a routing layer at a point that is not one of the
-#           pin's access points (listed in ECO_ROUTE_LIST.off_access),
+#           pin's access points, where a line of the global-route grid
+#           passes through it or between it and the pin's nearest access
+#           point (listed in ECO_ROUTE_LIST.off_access),
 #           writes ECO_ROUTE_OUT, and writes "stripped N off_access M" to
 #           ECO_ROUTE_RESULT when that is set.
 #   report  reads ECO_ROUTE_IN, fails on a net without wires, extracts the
