@@ -446,19 +446,36 @@ router half-way through its first pass on run 19's route, at 46 GB, and was
 stopped.
 
 The router reads the routed block back from the database, and its first
-pass goes over every routing window of the block. On a routed block it can
-stop with DRT-1231 (a pin without access point) on a net that the ECO did
-not change: on run 09 at a D pin and on runs 23 and 25 at SE pins of scan
-flops, pins that the kit draws with an M2 shape. The stage then works in
-attempts, at most five:
+pass goes over every routing window of the block. A window ends on lines of
+the global-route grid (0.570 um): every seventh line, at an offset that
+changes from pass to pass. For each pin of a net that it routes, the router
+keeps only the pin's access points inside the window, and it stops with
+DRT-1231 (a pin without access point) when a pin keeps none. The detailed
+route can leave a wire that meets a pin of its own net, on a routing layer,
+at a point that is not an access point and lies on one of those lines; read
+back, the window beyond the line takes the pin in from that point and holds
+none of its access points. So it was on run 25's route at
+slot_line_data[149]_reg/SE (first pass) and
+u_scoreboard.g_chan[1].g_bank[0].wdata[235]_reg/SE (second pass), pins of
+scan flops that the kit draws with an M2 strip (run 26's record gives the
+points). The stage therefore works as follows:
 
+* a clearing step, before the first attempt and after each, runs
+  pin_access and destroys the wires of every net that meets a pin of its
+  own on a routing layer at a point that is not one of the pin's access
+  points, where a grid line passes through the point or between it and the
+  pin's nearest access point (flow/sukkur_pre/eco_pins.tcl,
+  contacts_off_access; the contacts are listed in
+  reports/eco_route_K.strip.off_access); the access points are those of
+  every pin-access index of the master pin together, so a contact at an
+  access point of another index is not found;
 * an attempt routes its input with the flow's pass limit (DRT_ITERATIONS),
   and keeps the router's log (reports/eco_route_K.log) and violation report
   (reports/eco_violations_K.rpt);
-* when the router stops with DRT-1231, the pins that it names are written
-  with their shapes and the points of their nets' wires that lie on them
-  (reports/eco_route_K.log.pins), those nets lose their wires in the
-  attempt's input, and the next attempt routes the result;
+* when the router stops with DRT-1231 all the same, the pins that it names
+  are written with their shapes and the points of their nets' wires that
+  lie on them (reports/eco_route_K.log.pins), those nets lose their wires
+  in the attempt's input, and the next attempt routes the result;
 * when a route ends with violations, the nets that the violation report
   names (supply nets aside) lose their wires in the routed result, and the
   next attempt routes that; a report whose count of violations differs
@@ -469,10 +486,11 @@ attempts, at most five:
 
 Every outcome is a line of reports/eco.rpt. After the fifth attempt, or on
 any other stop of a step, the stage fails and writes no 5_3_eco.odb. The
-stage in this form has not yet run on a routed layout of the block
-(runs/26_eco_route_sessions.rst).
-scripts/analysis/pin_contacts.tcl prints, for a routed database, where the
-wires meet the SE, SI and D pins of the scan flops.
+stage in this form has not ended on a routed layout of the block
+(runs/26_eco_route_sessions.rst). scripts/analysis/pin_contacts.tcl prints,
+for a routed database, where the wires meet the SE, SI and D pins of the
+scan flops, and pin_access_db.tcl with pin_access_points.py prints a pin's
+access points beside those points.
 
 The stage's report holds the counts of each step, the port registers'
 distances from the mean among them; the chains, when ECO_PORT_ROUNDS asks

@@ -46,7 +46,8 @@ writes every outcome to reports/eco.rpt. It still fails, with no
 What was read about DRT-1231
 ============================
 
-The following was read or run in this session; none of it finds the cause.
+The following was read or run in this session before the block's route
+ended; the next two sections give the cause.
 
 * The router's machine code (the disassembled FlexDRWorker::initNet_term of
   the installed OpenROAD, 26Q2): for each pin of a net that a routing
@@ -76,6 +77,56 @@ violations and the stage failed as it should; a pass limit of 3 ended the
 first attempt with none and wrote 5_3_eco.odb and the slack; a stand-in
 route step that reported DRT-1231 on one pin led to that net's wires being
 cleared and a second attempt that ended clean.
+
+A test block that stops the same way
+====================================
+
+A test block of 2,048 SDFHx1 flops in 32 chains, with two-level logic
+between them (outside this repository, 50% utilization, placed and routed
+clean by the installed flow on 2 threads), had 1 net in 100 lose its wires
+(138 nets), and the ECO's route of this commit's first form (commit
+35dc9a7, a copy of the block folder with 2 threads) stopped in its first
+pass with DRT-1231 at r293/SE. Its pin record (reports/eco_route_1.log.pins)
+showed net1064's M2 wire meeting the pin's M2 strip at x = 15.960 um, and
+pin_access on that database put the strip's last access point at 15.957
+um: the contact is 3 nm past it and lies on line 28 of the global-route
+grid (0.570 um), 28 being a multiple of 7, an edge of the first pass's
+windows. Over the block, 8 nets met a pin of theirs on a routing layer off
+its access points, every contact on a grid line.
+
+The cause on the block's route
+==============================
+
+scripts/analysis/pin_access_db.tcl (pin_access on 5_route.odb, 8 threads)
+and pin_access_points.py, with pin_contacts.tcl, read the two pins at
+which run 25's ECO route stopped:
+
+======================================================  ==========  ============  ==========  ===========
+Pin                                                     Contact x   Nearest       Grid line   Line mod 7
+                                                        (um)        access point
+                                                                    (um)
+======================================================  ==========  ============  ==========  ===========
+slot_line_data[149]_reg/SE                              131.670     131.661       231         0
+u_scoreboard.g_chan[1].g_bank[0].wdata[235]_reg/SE      122.550     122.553       215         5
+======================================================  ==========  ============  ==========  ===========
+
+Each point is an end of an M2 wire of the pin's own net on the pin's M2
+strip, not at an access point, on a line of the global-route grid. Run
+25's ECO route stopped at the first pin in its first pass, whose windows
+end on lines 7k, and at the second in its second pass, whose windows end
+two lines back (7k - 2, that is 5 mod 7). The clearing procedure of commit
+71aaed9 (contacts_off_access) found 410 contacts of 348 nets on this route
+that a grid line passes through or separates from the pin's nearest access
+point, both pins among them, in 43 s.
+
+pin_contacts.tcl counted the distinct wire points on the scan flops' pins:
+one on 14,277 D, 14,168 SE and 14,252 SI pins, two or three on 182 pins.
+
+The ECO's route with the clearing
+=================================
+
+The same test block's ECO database, routed by the stage with the clearing
+(commit b0b8a81), cleared 8 nets before its first attempt.
 
 Stages
 ======

@@ -38,10 +38,11 @@ over 0.32 ns at SS and scan_en without a port buffer open.
 `make signoff` from a clean checkout stops in the ECO's detailed route: at
 commit 49171eb the stage ended with 159 violations and make exited with
 status 2, so no 5_3_eco.odb, GDS, hand-off views or sign-off of the current
-RTL exist. The stage now runs each route attempt in an OpenROAD session of
-its own (flow/sukkur_pre/eco_route.tcl). In that form it has not yet run on
-a routed layout of the block, and the cause of the router's DRT-1231 stops
-(open item 2) is not found.
+RTL exist. The cause of the router's DRT-1231 stops there is found (open
+item 2), and the stage now clears the nets that cause them before each
+attempt, each attempt in an OpenROAD session of its own
+(flow/sukkur_pre/eco_route.tcl); in that form it has not ended on the
+block's route.
 
 Run 25 (runs/25_hold_swap_eco.rst), `make` from an empty build folder at
 commit 322fa56, built the current RTL through the detailed route: hold met
@@ -116,23 +117,32 @@ Open, in order:
    port registers are to be brought into the window is open; a layout that
    misses it lists the miss with its figure. Hold without the HB cells
    stays a listed miss in signoff/pending until a layout is signed off.
-2. The ECO's detailed route does not end clean on the current RTL's route,
-   so `make signoff` stops there. The router reads the routed block back
-   and stops with DRT-1231 (no access point) at pins of scan flops that the
-   kit draws with an M2 shape, on nets that the ECO did not change: on run
-   25's route at slot_line_data[149]_reg/SE and then, once that net had
-   lost its wires, at u_scoreboard.g_chan[1].g_bank[0].wdata[235]_reg/SE
-   (run 23's route, the same database, stopped at the same two pins). At
-   commit 49171eb, with its attempts in one session, the stage ended with
-   159 violations. Why these pins lose their access points is not found.
-   The router keeps, for each pin of a net that it routes in a window,
-   only the pin's access points inside that window, and stops when a pin
-   keeps none (read off the disassembled router, FlexDRWorker::initNet_term);
-   how such a pin comes into a window is not known. Each attempt now runs in a session of its own and writes, for
-   each pin that DRT-1231 names, its shapes and where its net's wires meet
-   it (reports/eco_route_K.log.pins); scripts/analysis/pin_contacts.tcl
-   gives the same for the scan flops of a routed database. Neither has run
-   on the block's route yet.
+2. The ECO's detailed route has not ended clean on the current RTL's
+   route, so `make signoff` stops there; at commit 49171eb the stage ended
+   with 159 violations. Its stops were DRT-1231 (no access point) on run
+   25's route (run 23's again) at slot_line_data[149]_reg/SE in the first
+   pass and, once that net had lost its wires, at
+   u_scoreboard.g_chan[1].g_bank[0].wdata[235]_reg/SE in the second. The
+   cause, read on run 26's route with scripts/analysis/pin_contacts.tcl,
+   pin_access_db.tcl and pin_access_points.py: the route's wires meet each
+   of these pins' M2 strips at a point that is not an access point of the
+   pin (x = 131.670 um, 9 nm past the nearest; x = 122.550 um, 3 nm from
+   it), and each point lies on a line of the global-route grid (lines 231
+   and 215 of 0.570 um), where the router's windows end: every seventh
+   line in the first pass, and those two lines back in the second. The
+   router, reading the route back, takes the pin into the window beyond
+   the line, keeps only the pin's access points inside that window (read
+   off the disassembled router, FlexDRWorker::initNet_term), finds none,
+   and stops. On that route 348 nets meet a pin of theirs off its access
+   points on a grid line or with one between the contact and the pin's
+   nearest access point (410 contacts, both pins among them; eco_pins.tcl,
+   contacts_off_access, after pin_access). The ECO's route now clears those
+   nets' wires before each attempt and runs each attempt in a session of
+   its own (flow/sukkur_pre/eco_route.tcl, eco_route_step.tcl,
+   eco_pins.tcl). On a test block of 2,048 scan flops outside the
+   repository the same stop happened without the clearing, at a contact on
+   a grid line. Whether the ECO's route now ends clean on the block is not
+   known: run 26's ECO has no result in this repository.
 3. On run 19, 18 clock pins over 60 ps at TT and 48 signal pins over 0.32
    ns at SS; the ECO's clock-driver upsizing (commit 897f986) and the
    flow's 270 ps slew target (commit fd2724a) are for them, and neither
@@ -203,4 +213,4 @@ $FLOW_HOME. build/ holds every result and is not committed.
 | `make bench` | every testbench run |
 | `make model` | the Murphi models (outside CI) |
 | `make synth place` | synthesis and placement |
-| `make signoff` | every stage to GDS, the hand-off views, `signoff run signoff/sukkur_pre.toml --record` (its figures into runs/signoff.csv) and the project's own checks; from a clean checkout it stops today in the ECO's detailed route (open item 2). runs/signoff.csv holds run 19's figures, the last sign-off run, on the RTL before commit 2730809 |
+| `make signoff` | every stage to GDS, the hand-off views, `signoff run signoff/sukkur_pre.toml --record` (its figures into runs/signoff.csv) and the project's own checks; from a clean checkout at 49171eb it stopped in the ECO's detailed route, and with the ECO route of commit 71aaed9 it has not yet run through (open item 2). runs/signoff.csv holds run 19's figures, the last sign-off run, on the RTL before commit 2730809 |
