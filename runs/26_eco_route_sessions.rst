@@ -126,7 +126,29 @@ The ECO's route with the clearing
 =================================
 
 The same test block's ECO database, routed by the stage with the clearing
-(commit b0b8a81), cleared 8 nets before its first attempt.
+(commit b0b8a81, 3 threads), cleared 8 nets before its first attempt. The
+first pass ended with 822 violations and no DRT-1231, where the stage's
+first form had stopped at about 35% of it. The run was stopped in its
+second pass at 04:29 by the session's memory guard, which ended the test
+block's runs when less than 3 GB of memory was free, to leave room for the
+block's ECO route.
+
+On the block, ``make signoff`` (checkout at commit 71aaed9; the stamps of
+the stages through the detailed route carried over) ran the ECO's repair
+from 03:49 in 1,294 s at a peak of 12.5 GB. Its report (reports/eco.rpt)
+gives run 25's figures again: setup at SS from -23.5 to +15.3 ps with 2
+threshold swaps, hold from -12.2 to +2.7 ps at SS and from -7.4 to -3.5 ps
+at FF with 26 hold swaps to RVT, 6 clock drivers upsized, the port
+registers from 69.3 ps ahead of the mean at SS (87 early) with no chains,
+11 hold buffers added and 13 instances changed, and 31 nets rerouted with
+the one net of the route's violation. The ECO's route then cleared 348
+nets met off their pins' access points before its first attempt. That
+attempt's first pass went past 70%, where run 25's first stop was, and
+ended with 5,479 violations and no DRT-1231 at 04:45; its second pass,
+whose windows end on the lines of run 25's second stop, ended with 754
+violations and no DRT-1231 at 05:06. The third pass was running when the
+session's work landed; the route's end, fill, GDS, the views and the
+sign-off run are not in this record.
 
 Stages
 ======
@@ -163,8 +185,8 @@ in its pin access (#stdCellPinNoAp 0 of 273,997 pins, 551 unique
 instances, 12 s). Its counts after passes 0 to 18 (74,411, 28,900, 26,108,
 6,291, 3,445, 2,293, 1,811, 1,473, 1,158, 815, 586, 346, 259, 214, 143, 92,
 72, 71 and 20) are run 25's; pass 21 ended at about 02:55 with 14
-violations. The route had not ended when the session's work landed. A
-script of the session then runs ``make signoff`` on its database and the
-analysis scripts on the two pins at which run 25's ECO route stopped; their
-results are not in this record.
+violations. The route ended its 41 passes at about 03:49 with one violation, as run
+25's did. A script of the session then ran ``make signoff`` on its database
+and the analysis scripts on the two pins at which run 25's ECO route
+stopped (below).
 

@@ -56,8 +56,9 @@ RVT, then placed 11 hold buffers, so that 31 nets lost their wires (1,389
 on run 23); its route stopped twice on DRT-1231 and did not end in the
 session. Run 26 (runs/26_eco_route_sessions.rst) builds the current RTL
 again from an empty build folder, for the ECO's route in its new form: it
-repeats run 25 through the repair at global route and, pass for pass, into
-the detailed route, whose end and ECO are not in this repository. The table gives run 19's figures for the
+repeats run 25 through the repair at global route, the detailed route (one
+violation after 41 passes) and the ECO's repair; its ECO route had passed
+the points of both stops when the session's work landed. The table gives run 19's figures for the
 last finished layout and, for the current RTL, those of runs 25 and 23,
 whose builds are the same through the detailed route.
 
@@ -141,8 +142,9 @@ Open, in order:
    its own (flow/sukkur_pre/eco_route.tcl, eco_route_step.tcl,
    eco_pins.tcl). On a test block of 2,048 scan flops outside the
    repository the same stop happened without the clearing, at a contact on
-   a grid line. Whether the ECO's route now ends clean on the block is not
-   known: run 26's ECO has no result in this repository.
+   a grid line. On run 26's route, with 348 nets cleared, the ECO route's
+   first attempt ended its first two passes with 5,479 and 754 violations
+   and no DRT-1231; whether it ends clean is not in this repository.
 3. On run 19, 18 clock pins over 60 ps at TT and 48 signal pins over 0.32
    ns at SS; the ECO's clock-driver upsizing (commit 897f986) and the
    flow's 270 ps slew target (commit fd2724a) are for them, and neither
