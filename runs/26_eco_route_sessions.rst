@@ -185,7 +185,7 @@ in its pin access (#stdCellPinNoAp 0 of 273,997 pins, 551 unique
 instances, 12 s). Its counts after passes 0 to 18 (74,411, 28,900, 26,108,
 6,291, 3,445, 2,293, 1,811, 1,473, 1,158, 815, 586, 346, 259, 214, 143, 92,
 72, 71 and 20) are run 25's; pass 21 ended at about 02:55 with 14
-violations. The route ended its 41 passes at about 03:49 with one violation, as run
+violations. The route ended its 41 passes at about 03:49 (17,634 s, 41.1 GB peak) with one violation, as run
 25's did. A script of the session then ran ``make signoff`` on its database
 and the analysis scripts on the two pins at which run 25's ECO route
 stopped (below).
