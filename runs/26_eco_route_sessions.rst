@@ -133,9 +133,12 @@ second pass at 04:29 by the session's memory guard, which ended the test
 block's runs when less than 3 GB of memory was free, to leave room for the
 block's ECO route.
 
-On the block, ``make signoff`` (checkout at commit 71aaed9; the stamps of
-the stages through the detailed route carried over) ran the ECO's repair
-from 03:49 in 1,294 s at a peak of 12.5 GB. Its report (reports/eco.rpt)
+On the block, ``make signoff`` started at 03:49 in the checkout at commit
+b0b8a81 (the stamps of the stages through the detailed route carried over)
+and ran the ECO's repair in 1,294 s at a peak of 12.5 GB; its route step
+started at 04:20 with the ECO route's scripts of commit 71aaed9, whose
+clearing takes only the contacts that a grid line separates from the
+access points (eco.tcl is the same in both). Its report (reports/eco.rpt)
 gives run 25's figures again: setup at SS from -23.5 to +15.3 ps with 2
 threshold swaps, hold from -12.2 to +2.7 ps at SS and from -7.4 to -3.5 ps
 at FF with 26 hold swaps to RVT, 6 clock drivers upsized, the port
