@@ -149,8 +149,9 @@ nets met off their pins' access points before its first attempt. That
 attempt's first pass went past 70%, where run 25's first stop was, and
 ended with 5,479 violations and no DRT-1231 at 04:45; its second pass,
 whose windows end on the lines of run 25's second stop, ended with 754
-violations and no DRT-1231 at 05:06. The third pass was running when the
-session's work landed; the route's end, fill, GDS, the views and the
+violations and no DRT-1231 at 05:06. The third and fourth passes ended
+with 567 and 161 violations, and the fifth was at 90% with 63 at 05:16,
+when the session's work landed; the route's end, fill, GDS, the views and the
 sign-off run are not in this record.
 
 Stages

@@ -394,13 +394,13 @@ flow/lib/route.tcl. The Sukkur-PRE Clock Tree, Routing and Views, section
    * - 26
      - make from an empty build folder at 49171eb: current RTL, the ECO's
        route in sessions of its own
-     - ECO route, third pass of its first attempt when the session's work
+     - ECO route, fifth pass of its first attempt when the session's work
        landed
      - -45.7 after repair at global route
      - -0.046 after repair at global route
      - +9.6 (FF, global route)
      - 0 after repair (2 before)
-     - 1 (router, pass 40); 754 (ECO route, pass 1)
+     - 1 (router, pass 40); 161 (ECO route, pass 3)
      - not read
 
 Run records: `26, the ECO's route in sessions of its own <26_eco_route_sessions.rst>`_,

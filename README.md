@@ -143,8 +143,9 @@ Open, in order:
    eco_pins.tcl). On a test block of 2,048 scan flops outside the
    repository the same stop happened without the clearing, at a contact on
    a grid line. On run 26's route, with 348 nets cleared, the ECO route's
-   first attempt ended its first two passes with 5,479 and 754 violations
-   and no DRT-1231; whether it ends clean is not in this repository.
+   first attempt ended its first four passes with 5,479, 754, 567 and 161
+   violations and no DRT-1231; whether it ends clean is not in this
+   repository.
 3. On run 19, 18 clock pins over 60 ps at TT and 48 signal pins over 0.32
    ns at SS; the ECO's clock-driver upsizing (commit 897f986) and the
    flow's 270 ps slew target (commit fd2724a) are for them, and neither
